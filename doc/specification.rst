@@ -324,9 +324,11 @@ and counted.
 
 For each accept taken from the queue, the window is the W = ``RO_WINDOW`` + 1
 words whose newest address is ``acc - RO_OFFSET`` (modulo 512), read oldest
-first. At the window's start the readout computes the age of that newest word,
-``a = (pointer_newest - (acc - RO_OFFSET)) mod 512``, and sends the window only
-if:
+first. The readout follows how many words have been written since each queued
+accept was taken. This wait w saturates at 504, which no window can pass, so
+it never wraps however long the accept waits. At the window's start the
+readout computes the age of the window's newest word as ``a = w + RO_OFFSET``,
+without a modulo, and sends the window only if:
 
 * a >= 2, so the window never reaches the word being written,
 * a + W - 1 <= 503, a guard of 8 words against overwriting while the window

@@ -35,6 +35,7 @@ module tpg_readout
 );
 
   localparam int QUEUE_DEPTH = 8;
+  localparam logic [HIST_ADDR_W-1:0] WAIT_LIMIT = 9'd504;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -51,6 +52,7 @@ module tpg_readout
   logic [5:0]               window;
   logic [HIST_ADDR_W-1:0]   newest;
   logic [HIST_ADDR_W-1:0]   queue [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0]   queue_stale;
   logic [2:0]               queue_write;
   logic [2:0]               queue_read;
   logic [3:0]               queue_used;
@@ -59,9 +61,12 @@ module tpg_readout
   logic                     pop;
   logic [HIST_ADDR_W-1:0]   window_accept;
   logic [HIST_ADDR_W-1:0]   window_newest;
+  logic [8:0]               window_offset;
+  logic                     window_stale;
   logic [5:0]               window_last;
-  logic [HIST_ADDR_W-1:0]   age;
-  logic [HIST_ADDR_W:0]     span;
+  logic [HIST_ADDR_W-1:0]   wait_words;
+  logic [HIST_ADDR_W:0]     age;
+  logic [HIST_ADDR_W+1:0]   span;
   logic                     window_pass;
   logic                     window_fail;
   logic [5:0]               reads_left;
@@ -136,10 +141,23 @@ module tpg_readout
     end
   end
 
+  // Mark an accept that has waited 504 words or more. No window of it can
+  // pass, and the wait computed modulo 512 would alias once it reached 512.
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      if (push && (queue_write == 3'(entry))) begin
+        queue_stale[entry] <= 1'b0;
+      end else if (HIST_ADDR_W'(newest - queue[entry]) >= WAIT_LIMIT) begin
+        queue_stale[entry] <= 1'b1;
+      end
+    end
+  end
+
   // Check the window against the write pointer
-  assign age = newest - window_newest;
-  assign span = {1'b0, age} + {4'd0, window_last};
-  assign window_pass = (age >= 9'd2) && (span <= 10'd503) && (span < count);
+  assign wait_words = newest - window_accept;
+  assign age = {1'b0, wait_words} + {1'b0, window_offset};
+  assign span = {1'b0, age} + {5'd0, window_last};
+  assign window_pass = !window_stale && (age >= 10'd2) && (span <= 11'd503) && (span < {1'b0, count});
   assign window_fail = (state == CHECK) && core_ready && !window_pass;
 
   // Take the window's values at its start
@@ -147,6 +165,8 @@ module tpg_readout
     if ((state == IDLE) && (queue_used != '0)) begin
       window_accept <= queue[queue_read];
       window_newest <= queue[queue_read] - offset;
+      window_offset <= offset;
+      window_stale <= queue_stale[queue_read];
       window_last <= window;
     end
   end
