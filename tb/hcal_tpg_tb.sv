@@ -195,6 +195,7 @@ module hcal_tpg_tb;
   word_t history[int];
   int newest_frame = -1;
   int latency = -1;
+  bit stream_print;
   bit core_was_active = 0;
   int epoch_first_frame[int];
   logic [31:0] staging[CHANNELS];
@@ -459,6 +460,8 @@ module hcal_tpg_tb;
     end
     if (!got_valid && got != '0)
       fail($sformatf("prim_data %016h without prim_valid at edge %0d", got, at_edge));
+    if (stream_print && got_valid)
+      $display("STREAM %0d %016h", at_edge, got);
     if (latency < 0) begin
       if (got_valid) begin
         int pick;
@@ -3166,6 +3169,7 @@ module hcal_tpg_tb;
     if ($value$plusargs("test=%s", name))
       test_name = name;
     void'($value$plusargs("seed=%d", seed));
+    stream_print = $test$plusargs("stream");
     void'($urandom(seed));
     note($sformatf("seed %0d, core period %0.3f ns", seed, period_ns));
     case (test_name)
