@@ -50,8 +50,10 @@ $(TOP_BUILD)/8_groute.odb: $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/route_layers.tcl $
 # each mode
 PNR_SETTINGS ?=
 export PNR_SETTINGS
+# The tree and later stages time the partitions at every corner, so they need
+# each corner's view
 $(TOP_BUILD)/9_cts.odb: $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/report.tcl flow/common/checks.tcl $(PNR_SETTINGS) \
-                        $(TOP_BUILD)/7_resize.odb
+                        $(TOP_BUILD)/7_resize.odb $(TOWER_VIEW_FILES)
 	$(call top_stage,cts,9_cts)
 	$(call top_report,9_cts)
 
