@@ -13,7 +13,8 @@ FOUR_STATE_REPLACE ?=
 SCAN_SHIFT_DIR ?= $(BUILD)/scan_shift
 SCAN_TOWER_NETLIST ?= $(TOWER)/$(TOWER_PLACED).v
 SCAN_TOWER_LOG ?= $(TOWER)/logs/5_stitch.log
-SCAN_TOP_NETLIST ?= $(TOP_NETLIST)
+SCAN_TOP_NETLIST ?= $(BUILD)/hcal_tpg/11_finish.v
+SCAN_TOP_LOG ?= $(BUILD)/hcal_tpg/6_place.log
 
 .PHONY: tests four-state scan-shift scan-shift-tower scan-shift-top
 
@@ -31,7 +32,9 @@ scan-shift-tower: $(SCAN_TOWER_NETLIST)
 	SIM=$(TEST_SIM) tests/scan_shift/run.sh $< tpg_tower $(call chain_count,TOWER_CHAINS) \
 	  $(SCAN_SHIFT_DIR)/tpg_tower $(SCAN_TOWER_LOG)
 
-# The top's chains run through the partitions, so their netlist comes too
+# The top's chains run through the partitions, whose netlist and stitch log
+# come too. The rule names no prerequisite, because one would start the layout
+# flows. A missing file fails the test instead.
 scan-shift-top:
 	SIM=$(TEST_SIM) tests/scan_shift/run.sh $(SCAN_TOP_NETLIST) hcal_tpg $(call chain_count,TOP_CHAINS) \
-	  $(SCAN_SHIFT_DIR)/hcal_tpg "" $(SCAN_TOWER_NETLIST)
+	  $(SCAN_SHIFT_DIR)/hcal_tpg "$(SCAN_TOP_LOG)" $(SCAN_TOWER_NETLIST) "$(SCAN_TOWER_LOG)"

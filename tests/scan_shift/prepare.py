@@ -6,12 +6,10 @@ import re
 import sys
 from pathlib import Path
 
-NOT_STITCHED = 3
-
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|\S")
 SIMPLE_NAME = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*$")
 COMMENT = re.compile(r"//[^\n]*|/\*.*?\*/|\(\*.*?\*\)", re.S)
-REPORT_LINE = re.compile(r"scan: chain (\d+) holds (\d+) flops")
+REPORT_LINE = re.compile(r"scan: chain (\d+) holds (\d+) (top )?flops")
 
 
 class NetlistError(Exception):
@@ -176,7 +174,8 @@ class Module:
         self.cells[name] = cell
         self.pins[name] = pins
 
-    def drivers(self):
+    def drivers(self, modules):
+        """Driver of each net, as the port bit or the instance and its pin bit."""
         driver = {}
         for port in self.ports:
             if self.directions[port] == "input":
@@ -184,17 +183,37 @@ class Module:
                     driver[self.find(bit)] = ("port", bit)
         for name, cell in self.cells.items():
             for pin in self.outputs_of.get(cell, ()):
-                for bit in self.pins[name].get(pin, []):
-                    driver[self.find(bit)] = (name, pin)
+                bits = self.pins[name].get(pin, [])
+                labels = modules[cell].bits(pin) if cell in modules else [pin] * len(bits)
+                for bit, label in zip(bits, labels):
+                    driver[self.find(bit)] = (name, label)
         return driver
 
+    def connection(self, name, label, modules):
+        """Net on one pin bit of an instance of a read module."""
+        pin = label.partition("[")[0]
+        place = modules[self.cells[name]].bits(pin).index(label)
+        return self.find(self.pins[name][pin][place])
 
-def read_module(path, top, outputs_of):
+    def loads_of_unknown(self, net):
+        """Instances of cells with no known outputs that touch a net."""
+        return [(name, self.cells[name]) for name, pins in self.pins.items()
+                if self.cells[name] not in self.outputs_of
+                and any(self.find(bit) == net for bits in pins.values() for bit in bits)]
+
+
+def read_modules(path, wanted, outputs_of):
+    """The modules of a netlist whose names are in wanted."""
     items = tokens(Path(path).read_text())
-    try:
-        start = next(i for i in range(len(items) - 1) if items[i] == "module" and name_of(items[i + 1]) == top)
-    except StopIteration:
-        raise NetlistError(f"{path} holds no module {top}")
+    modules = {}
+    for start in (i for i in range(len(items) - 1) if items[i] == "module"):
+        name = name_of(items[start + 1])
+        if name in wanted:
+            modules[name] = read_module(items, start, name, outputs_of)
+    return modules
+
+
+def read_module(items, start, top, outputs_of):
     end = items.index("endmodule", start)
     statements, current = [], []
     for token in items[start:end]:
@@ -239,48 +258,77 @@ def read_outputs(path):
     return outputs
 
 
-def trace(module, drivers, chain):
-    """Flops of one chain from scan_in to scan_out, whether it inverts, or why it stops."""
-    net = module.find(f"scan_out[{chain}]")
-    flops, seen, inverted = [], set(), False
+def trace(module, net, modules, drivers, done):
+    """Walk back from a net to an input port through buffers, inverters, scan
+    flops and read modules. Gives the flops from the output back, the
+    inversion, the module pins passed, the port bit reached and why the walk
+    stopped."""
+    flops, route, seen, inverted = [], [], set(), False
     while True:
         if net.startswith("1'b"):
-            return None, False, "tied off"
-        driver = drivers.get(net)
+            return flops, inverted, route, None, "tied off"
+        driver = drivers[module.name].get(net)
         if driver is None:
-            return None, False, f"stops at {net}, which nothing drives"
+            unknown = module.loads_of_unknown(net)
+            if unknown:
+                name, cell = unknown[0]
+                return flops, inverted, route, None, f"stops at {net} on {name}, whose module {cell} was not read"
+            return flops, inverted, route, None, f"stops at {net}, which nothing drives"
         name, pin = driver
         if name == "port":
-            if pin != f"scan_in[{chain}]":
-                return None, False, f"reaches the input {pin}"
-            return list(reversed(flops)), inverted, None
+            return flops, inverted, route, pin, None
         if name in seen:
-            return None, False, f"loops at {name}"
+            return flops, inverted, route, None, f"loops at {name}"
         seen.add(name)
         cell = module.cells[name]
         pins = module.pins[name]
+
+        # Go through an instance of a read module from its output back to its input
+        if cell in modules:
+            inner = modules[cell]
+            if (cell, pin) not in done:
+                done[cell, pin] = trace(inner, inner.find(pin), modules, drivers, done)
+            inner_flops, inner_inverted, inner_route, port, stop = done[cell, pin]
+            if stop:
+                return flops, inverted, route, None, f"in {name}, {cell} {pin} {stop}"
+            if not port.startswith("scan_in["):
+                return flops, inverted, route, None, f"in {name}, {cell} {pin} reaches the input {port}"
+            flops += [f"{name}/{flop}" for flop in inner_flops]
+            inverted ^= inner_inverted
+            route += [(name, pin)] + [(f"{name}/{place}", label) for place, label in inner_route]
+            net = module.connection(name, port, modules)
+            continue
+
         inputs = [other for other in pins if other not in module.outputs_of.get(cell, ())]
         if "SCD" in pins and "SCE" in pins:
             flops.append(name)
             inverted ^= pin.endswith("_N")
             net = module.find(pins["SCD"][0])
         elif "tie" in cell:
-            return None, False, "tied off"
+            return flops, inverted, route, None, "tied off"
         elif len(inputs) == 1 and pin in ("X", "Y"):
             inverted ^= pin == "Y"
             net = module.find(pins[inputs[0]][0])
         else:
-            return None, False, f"stops at {cell} {name}"
+            return flops, inverted, route, None, f"stops at {cell} {name}"
 
 
-def read_report(path):
-    lengths = {}
-    if path and Path(path).is_file():
-        for line in Path(path).read_text().splitlines():
-            found = REPORT_LINE.search(line)
-            if found:
-                lengths[int(found.group(1))] = int(found.group(2))
-    return lengths
+def read_report(path, chains):
+    """Chain lengths of a stitch log, and whether they count the level's own flops only."""
+    lengths, own = {}, set()
+    for line in Path(path).read_text().splitlines():
+        found = REPORT_LINE.search(line)
+        if found:
+            chain = int(found.group(1))
+            if chain >= chains:
+                raise NetlistError(f"{path} lists chain {chain}, beyond the {chains} chains")
+            lengths[chain] = int(found.group(2))
+            if found.group(3):
+                own.add(chain)
+    missing = [chain for chain in range(chains) if chain not in lengths]
+    if missing:
+        raise NetlistError(f"{path} gives no length for chains {', '.join(map(str, missing))}")
+    return lengths, own
 
 
 def write_bench(out, module, top, lengths, inverted):
@@ -334,62 +382,120 @@ def main():
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--cells", required=True, help="the kit's cell models")
     parser.add_argument("--report", help="the flow's stitch log, whose lengths the test expects")
+    parser.add_argument("--partition", nargs=2, action="append", default=[], metavar=("NETLIST", "LOG"),
+                        help="a netlist of modules that the top instantiates, and its stitch log or ''")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
+    top = arguments.top
+    chains = arguments.chains
 
+    # Read the top, then the modules that it instantiates from the other netlists
     try:
-        module = read_module(arguments.netlist, arguments.top, read_outputs(arguments.cells))
-    except (NetlistError, OSError) as error:
-        print(f"scan_shift {arguments.top}: {error}")
+        outputs_of = read_outputs(arguments.cells)
+        modules = read_modules(arguments.netlist, {top}, outputs_of)
+        if top not in modules:
+            raise NetlistError(f"{arguments.netlist} holds no module {top}")
+        module = modules.pop(top)
+        print(f"scan_shift {top}: {len(module.cells)} cells read from {arguments.netlist}")
+        unknown = set(module.cells.values()) - set(outputs_of)
+        partition_lengths = {}
+        for netlist, report in arguments.partition:
+            found = read_modules(netlist, unknown, outputs_of)
+            if not found:
+                raise NetlistError(f"{netlist} defines no module that {top} instantiates")
+            for name, partition in found.items():
+                count = sum(cell == name for cell in module.cells.values())
+                print(f"scan_shift {top}: {len(partition.cells)} cells of {name} read from {netlist}, "
+                      f"{count} instances")
+                outputs_of[name] = {port for port in partition.ports if partition.directions[port] == "output"}
+                modules[name] = partition
+                if report:
+                    width = len(partition.bits("scan_out"))
+                    partition_lengths[name], _ = read_report(report, width)
+                    print(f"scan_shift {top}: lengths of {name} from {report}")
+        reported, own = read_report(arguments.report, chains) if arguments.report else ({}, set())
+    except (NetlistError, OSError, ValueError) as error:
+        print(f"scan_shift {top}: {error}")
         return 1
-    for port in ("scan_en", "scan_mode", "scan_in", "scan_out"):
-        if port not in module.directions:
-            print(f"scan_shift {arguments.top}: the netlist has no port {port}")
-            return 1
-    drivers = module.drivers()
-    print(f"scan_shift {arguments.top}: {len(module.cells)} cells read from {arguments.netlist}")
+    for name, checked in [(top, module)] + list(modules.items()):
+        for port in ("scan_en", "scan_mode", "scan_in", "scan_out"):
+            if port not in checked.directions:
+                print(f"scan_shift {top}: {name} has no port {port}")
+                return 1
+    drivers = {name: checked.drivers(modules) for name, checked in [(top, module)] + list(modules.items())}
+    instances = sorted(name for name, cell in module.cells.items() if cell in modules)
 
     # Trace each chain back from its output, and list its flops
-    traced, inverted, stops, orders = [], [], [], []
-    for chain in range(arguments.chains):
-        flops, flip, stop = trace(module, drivers, chain)
+    done = {}
+    traced, inverted, stops, orders, routes = [], [], [], [], []
+    for chain in range(chains):
+        flops, flip, route, port, stop = trace(module, module.find(f"scan_out[{chain}]"), modules, drivers, done)
+        if not stop and port != f"scan_in[{chain}]":
+            stop = f"reaches the input {port}"
+        flops = None if stop else list(reversed(flops))
         traced.append(len(flops) if flops is not None else None)
         inverted.append(flip)
         stops.append(stop)
+        routes.append(sorted((name, pin) for name, pin in route if "/" not in name))
         orders += [f"{chain} {place} {flop}" for place, flop in enumerate(flops or [])]
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     (out / "chains.txt").write_text("".join(line + "\n" for line in orders))
     if all(stop == "tied off" for stop in stops):
-        print(f"scan_shift {arguments.top}: not run, scan_out[0] to scan_out[{arguments.chains - 1}] are tied off, "
-              "so the chains are not stitched yet")
-        return NOT_STITCHED
+        print(f"scan_shift {top}: scan_out[0] to scan_out[{chains - 1}] are tied off, so the netlist has no "
+              "stitched chains to shift through")
+        return 1
 
-    # Expect the stitch report's lengths where there is one
-    reported = read_report(arguments.report)
+    # Expect the stitch log's lengths, to which a chain that runs through the
+    # partitions adds their own chain's length
     if reported:
-        print(f"scan_shift {arguments.top}: expected lengths from {arguments.report}")
+        print(f"scan_shift {top}: expected lengths from {arguments.report}")
     else:
-        print(f"scan_shift {arguments.top}: no stitch report, so the traced lengths are expected")
-    lengths, problems = [], 0
-    print(f"  {'chain':>5}  {'report':>6}  {'traced':>6}  note")
-    for chain in range(arguments.chains):
-        length = reported.get(chain, traced[chain])
+        print(f"scan_shift {top}: no stitch log, so the traced lengths are expected")
+    lengths, problems = [], []
+    print(f"  {'chain':>5}  {'log':>5}  {'partitions':>10}  {'expected':>8}  {'traced':>6}  note")
+    for chain in range(chains):
+        planned = sorted((name, f"scan_out[{chain}]") for name in instances
+                         if f"scan_out[{chain}]" in modules[module.cells[name]].bits("scan_out"))
+        through = 0
+        for name, pin in planned:
+            cell = module.cells[name]
+            inner = done.get((cell, pin))
+            if cell in partition_lengths:
+                through += partition_lengths[cell][chain]
+            elif inner and not inner[4]:
+                through += len(inner[0])
+            else:
+                through = None
+                break
+        length = traced[chain]
+        if chain in own:
+            length = reported[chain] + through if through is not None else None
+        elif chain in reported:
+            length = reported[chain]
         note = "inverts" if inverted[chain] else ""
         if stops[chain]:
             note = stops[chain]
-        elif chain in reported and reported[chain] != traced[chain]:
-            note = "traced length differs from the report"
-        if length is None:
-            problems += 1
+            problems.append(chain)
+        elif routes[chain] != planned:
+            passed = ", ".join(f"{name} {pin}" for name, pin in routes[chain]) or "no partition"
+            note = f"runs through {passed}, not through every partition's chain {chain}"
+            problems.append(chain)
+        elif length != traced[chain]:
+            note = "traced length differs from the log"
+        if length is None and chain not in problems:
+            problems.append(chain)
         lengths.append(length)
-        print(f"  {chain:>5}  {reported.get(chain, '-'):>6}  {traced[chain] if traced[chain] is not None else '-':>6}  {note}")
+        shown = [reported.get(chain, "-"), through if planned else "-", length, traced[chain]]
+        shown = ["-" if value is None else value for value in shown]
+        print(f"  {chain:>5}  {shown[0]:>5}  {shown[1]:>10}  {shown[2]:>8}  {shown[3]:>6}  {note}")
     if problems:
-        print(f"scan_shift {arguments.top}: {problems} chains have no length to expect")
+        listed = ", ".join(map(str, problems))
+        print(f"scan_shift {top}: not shifted, because of the notes on chain{'s' if len(problems) > 1 else ''} {listed}")
         return 1
 
-    write_bench(out, module, arguments.top, lengths, inverted)
-    print(f"scan_shift {arguments.top}: test files written to {arguments.out}")
+    write_bench(out, module, top, lengths, inverted)
+    print(f"scan_shift {top}: test files written to {arguments.out}")
     return 0
 
 
