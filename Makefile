@@ -195,16 +195,16 @@ early-tower: $(TOWER)/$(TOWER_PLACED).def
 early-top: $(TOP_EARLY) $(TOWER_VIEW_FILES)
 	$(SIGNOFF_RUN) signoff/hcal_tpg.toml --early $(TOP_EARLY)
 
-# Lock, design files and testbench of each level. The top's testbench must
-# be there: a missing one fails.
+# Lock, design files, testbench and its coverage of each level. The top's
+# testbench must be there: a missing one fails.
 bench: bench-tower bench-top
 
 bench-tower:
-	$(SIGNOFF_RUN) signoff/tpg_tower.toml --only lock,design,bench
+	$(SIGNOFF_RUN) signoff/tpg_tower.toml --only lock,design,bench,coverage
 
 bench-top:
 	@test -f tb/hcal_tpg_tb.sv || { echo "bench: tb/hcal_tpg_tb.sv is missing"; exit 1; }
-	$(SIGNOFF_RUN) signoff/hcal_tpg.toml --only lock,design,bench
+	$(SIGNOFF_RUN) signoff/hcal_tpg.toml --only lock,design,bench,coverage
 
 # Mutants of each level; a survivor gets a better test
 mutants: mutants-tower mutants-top
@@ -245,10 +245,20 @@ cts-top: top-cts
 route-top: top-route
 finish-top: top-finish
 
-# Later stages
+# Sign-off command on each routed level, into build/signoff/NAME
+SIGNOFF_JOBS ?= $(NUM_CORES)
+.PHONY: signoff-tower signoff-top
+signoff-tower:
+	signoff run -j $(SIGNOFF_JOBS) signoff/tpg_tower.toml
+
+signoff-top:
+	signoff run -j $(SIGNOFF_JOBS) signoff/hcal_tpg.toml
+
+# Both levels from their sources to GDS, the sign-off command on each, and
+# the own checks, with a summary in build/signoff_all
 signoff:
-	@echo "$@: not written yet"
-	@exit 1
+	BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) scripts/signoff.sh
 
 clean:
 	rm -rf $(SYNTH_DIR) $(TOWER) $(BUILD)/signoff
+include scripts/targets.mk

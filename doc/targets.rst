@@ -1,0 +1,313 @@
+HCAL trigger primitive generator: layout targets
+================================================
+
+Sign-off does not hold the layout to some targets of the statement of work.
+It reports the partition's utilization without a bound, and it leaves out the
+die shape, the channels between the partitions and the current density of
+the supply grid. ``make targets`` checks these on the final layouts of both
+levels. The checks read the final database of each level with the
+place-and-route tool (``$(PNR)``) and the current files that sign-off's drop
+analysis writes, and they print one line for every target with the measured
+figure and its bound.
+
+Running the checks
+------------------
+
+Run from the project root:
+
+.. code-block:: sh
+
+   make targets
+   make targets-tower
+   make targets-top
+
+Each line of a target starts with ``pass`` or ``FAIL``, and the last line is
+``targets: N passed, N failed``. The command fails when a target fails or a
+check did not finish. A check that stops before its closing line (a missing
+database, a crash) counts as one failure, and so does a missing or unreadable
+current file. Logs and the extracted supply shapes are written to
+``build/targets/tpg_tower/`` and ``build/targets/hcal_tpg/``.
+
+The inputs are make variables:
+
+==========================  ====================================  ===========================================
+Variable                    Default                               Meaning
+==========================  ====================================  ===========================================
+``TARGETS_TOWER_DB``        ``build/tpg_tower/11_finish.odb``     final partition, or an edited DEF copy
+``TARGETS_TOP_DB``          ``build/hcal_tpg/11_finish.odb``      final top, or an edited DEF copy
+``TARGETS_TOWER_CURRENTS``  ``build/signoff/tpg_tower/ir``        folder with ``VDD.current.csv`` and
+                                                                  ``VSS.current.csv`` of the partition
+``TARGETS_TOP_CURRENTS``    ``build/signoff/hcal_tpg/ir``         the same for the top
+``UTILIZATION_TOLERANCE``   ``1.0``                               points of utilization either side of 53%
+``ASPECT_MIN``              ``1.9``                               lowest width over height of the die
+``ASPECT_MAX``              ``2.1``                               highest width over height of the die
+==========================  ====================================  ===========================================
+
+The defaults point at the folders that a plain ``signoff run`` of each level
+writes. The current files of the recorded runs are kept under other names, so
+you check them with:
+
+.. code-block:: sh
+
+   make targets TARGETS_TOWER_CURRENTS=build/signoff/tpg_tower.full/ir \
+                TARGETS_TOP_CURRENTS=build/signoff/hcal_tpg.record/ir
+
+Both levels together take under half a minute on four threads. Most of it is the
+current density check of the top, which matches 220,000 segments of each net
+to the layout's shapes.
+
+Targets and bounds
+------------------
+
+=============================  =========  ===================================  ==========================================
+Target                         Level      Bound                                Source of the bound
+=============================  =========  ===================================  ==========================================
+Partition utilization          tpg_tower  52% to 54%                           specification, Floorplan (53%), and the
+                                                                               tolerance below
+Die                            hcal_tpg   rectangle, wider than high,          specification, Floorplan ("about 2:1")
+                                          aspect 1.9 to 2.1
+Partition order                hcal_tpg   ``u_tower0`` to ``u_tower3`` from    specification, Levels
+                                          south to north
+Channels between partitions    hcal_tpg   at most 40 um each                   statement of work, specification,
+                                                                               Floorplan
+South and north margins        hcal_tpg   40 um, below 40.42 um                specification, Floorplan
+West margin                    hcal_tpg   40 um, below 40.48 um                specification, Floorplan
+Current density of each        both       ratio to the LEF limit at most 1.0   technology LEF, ``DCCURRENTDENSITY``
+supply wire and via array
+Supply segments found          both       every segment of the current file    a check that can't run fails
+                                          on a shape of the layout
+=============================  =========  ===================================  ==========================================
+
+Partition utilization
+~~~~~~~~~~~~~~~~~~~~~
+
+Utilization is the area of every instance except fill over the area of the
+partition's core, on the final database. Standard cells, antenna diodes, tap
+and decap cells and the three coefficient SRAMs all count. The fill cells
+are the ones the flow places after routing (``sg13g2_fill_1`` to
+``sg13g2_fill_8``). Decap cells share their LEF class, so the check picks fill
+by name and not by class. The flow places no tap or decap cells at present.
+
+The specification asks for 53% on the final layout and gives no tolerance.
+The floorplan check of the placed partition uses 53% only as a ceiling,
+because the clock tree, repair and hold buffers still add cells after
+placement. The final figure is therefore held to 53% within one point either
+way. The core is rounded up to whole rows and sites, so an exact 53% can't be
+reached.
+
+Floorplan of the top
+~~~~~~~~~~~~~~~~~~~~
+
+The die must be a rectangle (four corners), wider than high, with an aspect
+of 1.9 to 2.1. The specification says "about 2:1" without a tolerance, and
+the top's floorplan check of the placed top uses the same band.
+
+Channels and margins are measured between the placed partition instances,
+whose outlines are the partition's LEF abstract. A channel is the gap
+between one partition's north edge and the next one's south edge. The
+specification gives 40 um margins to the north, south and west edges. The
+flow rounds each margin up to its placement grid (0.42 um north-south and
+one site, 0.48 um, east-west), so a margin passes from 40 um up to, but not
+including, 40 um plus one grid step. The width of the east region is given
+only as "about 1 mm" and is not checked.
+
+Current density
+~~~~~~~~~~~~~~~
+
+The drop analysis of sign-off writes one current file per supply net. Each
+row is a segment of its resistor network, with both ends (layer, x, y in um)
+and the current in amperes. The check compares every segment with the
+``DCCURRENTDENSITY AVERAGE`` value of its layer in the platform's technology
+LEF:
+
+=============================  ===================  ========================
+Layer                          Limit                Unit
+=============================  ===================  ========================
+Metal1                         1                    mA per um of width
+Metal2 to Metal5               2                    mA per um of width
+TopMetal1                      15                   mA per um of width
+TopMetal2                      16                   mA per um of width
+Via1 to Via4                   0.4                  mA per cut
+TopVia1                        1.4                  mA per cut
+TopVia2                        10                   mA per cut
+=============================  ===================  ========================
+
+The cut layers' values are those of the SG13G2 Process Specification
+(section 2.15, Maximum Current Densities), which gives them in mA per via, so
+the check reads them per cut and not per um2 of cut area. That section gives
+every limit for 11 years of operation at 105 C with less than 0.01% failures
+(note A.v). The slow timing corner runs at 125 C, and the check does not
+derate the limits for it. A design that must run at 125 C for its whole life
+needs lower limits, which you can compare with the ratios below. For narrow
+lines the process specification also gives a total current (0.36 mA for
+Metal1 up to 0.36 um, 0.6 mA for Metal2 to Metal5 up to 0.3 um). At those
+widths the value per um of width is never the higher one, so it is the only
+one checked.
+
+The width of a segment on one layer comes from the final database. The
+shapes are the special wires of the net (Metal1 rails, straps on Metal5,
+TopMetal1 and TopMetal2), the metal of its vias, the level's supply pins and
+the supply pins of the cells, SRAMs and partitions, because the analysis
+runs current through all of them. A segment takes the widest shape that
+holds both its ends, measured across its longer extent as the analysis does.
+A segment that crosses from one shape into an overlapping one takes the
+narrower of the two. A segment that lies on no shape fails the net.
+
+A segment between two layers is a via. The analysis merges nodes that lie
+within half its node pitch of each other (10 um, or ten routing pitches where
+that is less), so a via's nodes can sit up to 5 um from its cuts. Each such
+segment is therefore charged to the nearest via array between the same two
+layers within 5 um (the one with fewer cuts on a tie), and the current of an
+array is the sum of its segments' currents over its number of cuts. Where the
+analysis merged the nodes of two neighbouring arrays into one segment, the
+whole current is charged to one of them, which overstates its density. A via
+segment with no array in reach fails the net.
+
+For each net the check prints the worst wire segment of every metal layer
+and the worst array of every cut layer, with its current, width or cut count,
+place and ratio.
+
+Results on the recorded layouts
+-------------------------------
+
+These figures come from ``make targets`` on the final databases of both
+levels (the layouts that the recorded sign-off runs read), with the current
+files of the partition's whole sign-off run
+(``build/signoff/tpg_tower.full/ir``) and of the top's recorded run
+(``build/signoff/hcal_tpg.record/ir``). It ended with
+``targets: 53 passed, 0 failed``.
+
+============================  ====================================  ==================
+Target                        Measured                              Bound
+============================  ====================================  ==================
+Partition utilization         53.42% (641,113 of 1,200,229 um2,     52% to 54%
+                              50,866 fill cells left out)
+Die                           3893.28 x 1939.14 um, aspect 2.008    1.9 to 2.1
+Partition order               ``u_tower0`` to ``u_tower3``          south to north
+Channels                      39.90 um, all three                   at most 40 um
+South, north, west margins    40.32 um each                         40 um, below one
+                                                                    grid step more
+============================  ====================================  ==================
+
+The worst current density ratios, as a share of each layer's limit, were:
+
+==========  ===============  ===============  ===============  ===============
+Layer       tpg_tower VDD    tpg_tower VSS    hcal_tpg VDD     hcal_tpg VSS
+==========  ===============  ===============  ===============  ===============
+Metal1      0.090            0.084            0.162            0.103
+Via1        0.008            0.007            0.010            0.009
+Via2        0.008            0.007            0.010            0.009
+Via3        0.008            0.007            0.010            0.009
+Metal4      0.003            0.003            below 0.001      below 0.001
+Via4        0.008            0.007            0.010            0.009
+Metal5      0.003            0.002            below 0.001      below 0.001
+TopVia1     0.008            0.007            0.007            0.007
+TopMetal1   0.000            0.000            0.004            0.004
+TopVia2                                       0.003            0.003
+TopMetal2                                     0.000            0.000
+==========  ===============  ===============  ===============  ===============
+
+Every segment was found on a shape (152,168 and 149,269 in the partition,
+224,390 and 219,232 in the top). The worst Metal1 segments lie in the pin
+fingers of cells (0.26 um wide). The worst one of the top carries 0.042 mA,
+at (2884.86, 900.31) um. The top layer of each level reads zero, because the
+analysis feeds every node of the level's top-layer supply pins at the supply
+voltage. The partition's TopMetal1 and the top's TopMetal2 are therefore not
+really checked until the analysis has real feed points, such as bumps or
+pads.
+
+Failures on bad inputs
+----------------------
+
+Each check was run once on a bad input kept outside the checkout, here called
+``$BAD``. The lines below are what the checks printed.
+
+The utilization check fails with a tighter tolerance:
+
+.. code-block:: sh
+
+   make targets-tower UTILIZATION_TOLERANCE=0.2 TARGETS_TOWER_CURRENTS=build/signoff/tpg_tower.full/ir
+
+.. code-block:: text
+
+   FAIL utilization: 53.42% (52.8 to 53.2%)
+   targets: 20 passed, 1 failed
+
+The floorplan checks fail on an edited DEF copy of the top, in which the die
+is 201.6 um higher and ``u_tower1`` is moved 10.08 um to the north:
+
+.. code-block:: sh
+
+   make targets-top TARGETS_TOP_DB=$BAD/hcal_tpg_edited.def TARGETS_TOP_CURRENTS=build/signoff/hcal_tpg.record/ir
+
+.. code-block:: text
+
+   FAIL die: 3893.28 x 2140.74 um, 4 corners, aspect 1.819 (rectangle, wider than high, 1.90 to 2.10)
+   FAIL channel u_tower0 to u_tower1: 49.98 um (at most 40.00 um)
+   pass channel u_tower1 to u_tower2: 29.82 um (at most 40.00 um)
+   FAIL north margin: 241.92 um (40.00 um, below 40.42 um)
+   targets: 29 passed, 3 failed
+
+The current density checks fail on a copy of the partition's current files.
+In ``VDD.current.csv`` the first Metal1 segment was raised from 2.975 uA to
+2.975 mA and the TopVia1 segment at (42.42, 7.56) um to 10 mA. In
+``VSS.current.csv`` the first segment was moved to y = 1 um, where no shape
+lies:
+
+.. code-block:: sh
+
+   make targets-tower TARGETS_TOWER_CURRENTS=$BAD/tower_ir
+
+.. code-block:: text
+
+   FAIL VDD Metal1: 2.6802 mA/um, 2.9750 mA on 1.11 um at (5.57, 136.08), ratio 2.680 (limit 1 mA/um)
+   FAIL VDD TopVia1: 5.0000 mA per cut, 10.0000 mA over 2 cuts at (42.42, 7.56), ratio 3.571 (limit 1.4 mA per cut)
+   FAIL VSS shapes: 1 of 149269 segments on no supply shape, first Metal1 (5.57, 1.00) to (5.82, 1.00)
+   targets: 18 passed, 3 failed
+
+The raised Metal1 segment crosses a 1.11 um high pin finger of a cell on the
+rail, which is why its width is not the rail's 0.44 um.
+
+A missing current file fails. The default folder ``build/signoff/tpg_tower/ir``
+did not exist when ``make targets-tower`` was run:
+
+.. code-block:: text
+
+   FAIL VDD current density: [Errno 2] No such file or directory: 'build/signoff/tpg_tower/ir/VDD.current.csv'
+   FAIL VSS current density: [Errno 2] No such file or directory: 'build/signoff/tpg_tower/ir/VSS.current.csv'
+   targets: 1 passed, 2 failed
+
+Edited copies in ``$BAD`` of a current file with an unreadable row, of one
+with its header alone, and of the technology LEF with Metal1's limit as a
+width table each failed as well, run through ``scripts/current_density.py``
+directly:
+
+.. code-block:: text
+
+   FAIL VDD current density: $BAD/garbled/VDD.current.csv:2: can't read 'Metal1,abc,1,Metal1,2,1,1e-6'
+   FAIL VDD shapes: $BAD/empty/VDD.current.csv holds no segments
+   FAIL current density: $BAD/table.lef:96: can't read 'DCCURRENTDENSITY AVERAGE'
+
+A missing database stops the layout check before its closing line, and the
+current density check then finds no shapes:
+
+.. code-block:: sh
+
+   make targets-tower TARGETS_TOWER_DB=$BAD/missing.odb TARGETS_TOWER_CURRENTS=build/signoff/tpg_tower.full/ir
+
+.. code-block:: text
+
+   FAIL current density: [Errno 2] No such file or directory: 'build/targets/tpg_tower/supply_shapes.txt'
+   FAIL build/targets/tpg_tower/layout.log: the check did not finish
+   targets: 0 passed, 2 failed
+
+Not checked
+-----------
+
+The checks hold only the average current of the supply nets. Peak and RMS
+currents and the signal nets are not checked, and the limits are not derated
+for temperature. The currents are those of sign-off's static analysis, which
+feeds each level over all its top-layer pins, so they read low next to a
+design fed from bumps or pads. The east region of the top is not checked.
+The checks were run on the layouts and current files named above only, and
+``make targets`` is not one of the CI steps.

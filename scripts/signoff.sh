@@ -1,0 +1,78 @@
+#!/bin/bash
+# Whole sign-off of both levels
+
+set -uo pipefail
+
+build=${BUILD:-build}
+jobs=${NUM_CORES:-8}
+folder=$build/signoff_all
+mkdir -p "$folder"
+rm -f "$folder"/*.log "$folder"/summary.txt
+started=$(date +%s)
+
+# Run one make target into its own log, and keep its exit status
+step() {
+  local name=$1
+  shift
+  local begin=$(date +%s)
+  echo "signoff: $name started"
+  make --no-print-directory "$@" > "$folder/$name.log" 2>&1
+  local status=$?
+  echo "$status $(( $(date +%s) - begin ))" > "$folder/$name.status"
+  echo "signoff: $name ended with status $status after $(( $(date +%s) - begin )) s"
+}
+
+# Lay out the partition to GDS and its views
+rm -f "$folder"/*.status
+step layout-tower finish-tower NUM_CORES=$jobs
+
+# Sign off the partition while the top is laid out
+step signoff-tower signoff-tower SIGNOFF_JOBS=6 &
+step layout-top top-finish NUM_CORES=$jobs &
+wait
+
+# Sign off the top beside the own checks that need no sign-off output
+step signoff-top signoff-top SIGNOFF_JOBS=$jobs &
+(
+  step flat-timing flat-timing
+  step scan-shift-tower scan-shift-tower SCAN_TOWER_NETLIST=$build/tpg_tower/11_finish.v \
+    SCAN_SHIFT_DIR=$build/scan_shift_final
+  step scan-shift-top scan-shift-top SCAN_TOP_NETLIST=$build/hcal_tpg/11_finish.v \
+    SCAN_TOWER_NETLIST=$build/tpg_tower/11_finish.v SCAN_SHIFT_DIR=$build/scan_shift_final
+  step four-state four-state
+  step port-map port-map PORT_MAP_TOP=$build/hcal_tpg/11_finish.v PORT_MAP_PARTITION=$build/tpg_tower/11_finish.v
+  step stream-compare stream-compare
+  step spef spef
+) &
+wait
+
+# Current density reads the sign-off runs' current files
+step targets targets
+
+# List every step, and take a failed own check as open where signoff/pending lists it
+failed=0
+opened=0
+passed=0
+{
+  printf "%-18s %-7s %8s\n" step result seconds
+  for file in "$folder"/*.status; do
+    name=$(basename "$file" .status)
+    read -r status seconds < "$file"
+    result=pass
+    if [[ $status -ne 0 ]]; then
+      if [[ -f signoff/pending ]] && grep -qE "^${name//-/_}[[:space:]]" signoff/pending; then
+        result=open
+      else
+        result=FAIL
+      fi
+    fi
+    printf "%-18s %-7s %8s\n" "$name" "$result" "$seconds"
+  done
+} > "$folder/summary.txt"
+passed=$(grep -c ' pass ' "$folder/summary.txt")
+opened=$(grep -c ' open ' "$folder/summary.txt")
+failed=$(grep -c ' FAIL ' "$folder/summary.txt")
+cat "$folder/summary.txt"
+echo "signoff: $passed passed, $opened open, $failed failed in $(( $(date +%s) - started )) s"
+grep -h '^SIGNOFF ' "$folder"/signoff-*.log
+[[ $failed -eq 0 ]]
