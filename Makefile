@@ -261,4 +261,5 @@ signoff:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(TOWER) $(BUILD)/signoff
+include scripts/flat_timing.mk
 include scripts/targets.mk

@@ -34,7 +34,6 @@ wait
 # Sign off the top beside the own checks that need no sign-off output
 step signoff-top signoff-top SIGNOFF_JOBS=$jobs &
 (
-  step flat-timing flat-timing
   step scan-shift-tower scan-shift-tower SCAN_TOWER_NETLIST=$build/tpg_tower/11_finish.v \
     SCAN_SHIFT_DIR=$build/scan_shift_final
   step scan-shift-top scan-shift-top SCAN_TOP_NETLIST=$build/hcal_tpg/11_finish.v \
@@ -46,7 +45,9 @@ step signoff-top signoff-top SIGNOFF_JOBS=$jobs &
 ) &
 wait
 
-# Current density reads the sign-off runs' current files
+# Flat timing and current density read the sign-off runs' parasitics and
+# current files
+step flat-timing flat-timing-signoff
 step targets targets
 
 # List every step, and take a failed own check as open where signoff/pending lists it
