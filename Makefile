@@ -261,5 +261,6 @@ signoff:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(TOWER) $(BUILD)/signoff
+include tests/stream/stream.mk
 include scripts/flat_timing.mk
 include scripts/targets.mk

@@ -34,6 +34,7 @@ wait
 # Sign off the top beside the own checks that need no sign-off output
 step signoff-top signoff-top SIGNOFF_JOBS=$jobs &
 (
+  step synth-ref synth-ref
   step scan-shift-tower scan-shift-tower SCAN_TOWER_NETLIST=$build/tpg_tower/11_finish.v \
     SCAN_SHIFT_DIR=$build/scan_shift_final
   step scan-shift-top scan-shift-top SCAN_TOP_NETLIST=$build/hcal_tpg/11_finish.v \
