@@ -156,26 +156,37 @@ their ``+test`` argument (see the verification plan).
      - The configuration access takes the first macro edge that neither
        iteration uses, as the partition RTL already does; the specification
        now says so.
-     - Partition assertion under ``frame``; a directed re-lock by two phases
-       with a coefficient write pending is not written yet (open)
+     - ``frame``: six re-locks by two phases, each with a ``COEF_HI`` write
+       held by the lock sequence, and the partition's slot assertion
    * - R20
      - With ``RO_WINDOW`` = 63, a second queued accept started after
        ``RO_OFFSET`` was raised to 480 computes an age of (65 + 480) mod 512
        = 33, passes the check, and sends words written after the accept under
        its header.
      - high
-     - Open: compute the age from a saturating count of frames since the
-       accept, without the modulo, and drop the window beyond 503.
-     - Not built and not tested yet
+     - The age is the wait since the accept plus ``RO_OFFSET``, without a
+       modulo, and a wait of 504 words or more marks the accept so that its
+       window is dropped.
+     - ``readout``: ``RO_OFFSET`` raised to 480 behind two queued accepts,
+       and eight queued 64-word windows (fails on the RTL before the fix)
    * - R21
      - ``rst_ahb_n`` asserted while the core performs a slow access (a tower
        register held by a re-lock) ends before the core acknowledges. The
        slave then starts a new access, loads the held registers while the
        partition still reads them, and takes the old acknowledge as its own.
      - high
-     - Open: after its reset the slave waits for a core-busy level,
-       synchronized into ``clk_ahb``, to fall, not only for the acknowledge.
-     - Not built and not tested yet
+     - No change. The core copies the held values when it takes a request
+       and never acknowledges a request that fell before it finished, and
+       the interface description now says so. At the minimum reset length
+       the slave raises its next request at least 160 ns after the reset
+       asserts (80 ns of reset, two cycles to leave it, two to start the
+       access), so the core had finished every slow access by then in the
+       runs below.
+     - ``reset_ahb``: resets at every half cycle over a ``COEF_HI`` write and
+       every 7 ns over a ``BANK`` write, both held by a re-lock. The case
+       of the finding, a core still busy when the next request comes, was
+       never reached, so the core's finish without an acknowledge is not
+       covered by any test
    * - R22
      - The port table gave ``ahb_*`` as 88 bits; the signals it lists add up
        to 90.

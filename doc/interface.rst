@@ -215,6 +215,11 @@ Reset            Minimum length  What it does
                                  is not performed at all; it is never performed in part.
                                  After the reset the slave waits for the core's acknowledge to
                                  fall before it starts the next access, which stalls meanwhile.
+                                 The core copies the held values when it takes a request, and
+                                 never acknowledges a request that fell before it finished,
+                                 even if the slave has raised the next one meanwhile. That next
+                                 access waits until the old one has finished in the core, and
+                                 then gets its own response.
 ===============  ==============  ==========================================================
 
 While the core-in-reset flag is set:

@@ -86,6 +86,12 @@ The model also records which coefficient words were written. A valid window
 that would read a word the bench never wrote is reported as a bench fault,
 because the memories start random in netlist runs.
 
+The readout window rule is part of the model as well. The age of a window is
+the number of words written while its accept waited, saturated at 504, plus
+the ``RO_OFFSET`` in force at the window's start, with no modulo. The bench
+judges every window that is sent, and every accept that gives no window, by
+this age.
+
 Runs
 ----
 
@@ -139,10 +145,15 @@ Runs
      - A single spurious strobe, lost strobes, strobes moved by one and two
        cycles, runs broken by a locked strobe and by a third phase, gaps
        inside a run, ``RELOCK_COUNT`` 0, 3, 4 and 15, a configuration write
-       during the re-lock
+       during the re-lock. Then six moves by two cycles with ``RELOCK_COUNT``
+       1, each with ``COEF_LO`` written and the ``COEF_HI`` write issued so
+       that the lock sequence holds it, and a swap to the bank that holds the
+       written words
      - Every word, ``OFFPHASE_COUNT``, ``STATUS``, and that the configuration
-       write completes
-     - R6, R18
+       write completes. Each held write takes more wait states than an
+       unheld one and reads back in full, and the windows on the new bank
+       use the written words. The partition's slot assertion stays quiet
+     - R6, R18, R19
    * - ``bank``
      - Six bank swaps under traffic at random offsets, writes into the old
        bank right after each swap, 30 shadow writes under traffic
@@ -152,12 +163,19 @@ Runs
    * - ``readout``
      - Accepts with the default window, a readout reset after a low beat,
        offsets 0 to 2, a full queue with 64-word windows and 100 extra
-       accepts, offsets 436, 441 and 511, 300 dropped windows, a core reset
-       with accepts around it, offset 50 soon after it
+       accepts, offsets 436, 441 and 511, 300 dropped windows. With 64-word
+       windows, ``RO_OFFSET`` raised from 4 to 480 while two accepts wait
+       behind the first window, and eight accepts at offset 2 with the offset
+       raised to 100 during the seventh window, so that the last accept waits
+       about 450 words. Then a core reset with accepts around it, offset 50
+       soon after it
      - Header fields, every data beat against the words seen on
        ``prim_data``, windows sent or dropped as the rule gives, dropped
-       counters, the header's saturated windows field, ``HISTORY`` count
-     - R4, R8, R17
+       counters, the header's saturated windows field, ``HISTORY`` count.
+       The raised offsets drop the waiting windows, which a modulo-512 age
+       would pass (the run checks that it would), and the drops appear in
+       ``RO_DROPPED_WINDOWS`` and in the next header
+     - R4, R8, R17, R20
    * - ``reset_core``
      - Core reset at its minimum length in each of eight AHB cycles of a
        transfer, with accepts in every readout cycle around it and a strobe
@@ -178,11 +196,21 @@ Runs
    * - ``reset_ahb``
      - Configuration reset at its minimum length in each of ten AHB cycles of
        a write to ``FLAG_ENERGY`` or a coefficient word, then a write to
-       ``FLAG_TIME`` one cycle before the first cycle out of reset
+       ``FLAG_TIME`` one cycle before the first cycle out of reset. Then the
+       same reset during slow writes: a ``COEF_HI`` write held by a re-lock,
+       at every half cycle, and a ``BANK`` write held by a re-lock, every
+       7 ns, each from the edge that samples the write data to past the
+       core's acknowledge. Another access to a different register starts in
+       the first cycle out of reset: a coefficient read or write in another
+       tower, a read of ``RELOCK_COUNT`` or of the next coefficient word
      - Register holds the old or the new value in full, the early write not
        taken and the slave idle, the access in the first cycle after the reset
-       completes, neighbours unchanged, traffic unaffected
-     - R5
+       completes, neighbours unchanged, traffic unaffected. The slow write is
+       performed in full or not at all, the new access gets OKAY after wait
+       states with its own read data, a write lands in full in the shadow
+       bank left by the slow write, and the reads that follow are right, so
+       no acknowledge is taken twice
+     - R5, R21
    * - ``reset_all``
      - All resets together from the start state, the register map with the
        complement of each reset value written to every writable register, then
@@ -227,6 +255,15 @@ leaves free. The bench accepts each allowed outcome and no other:
   its accept and the next header, or meet a full queue.
 * Calibration registers are written only while no valid crossing is in
   flight, so that the free order of those writes never matters.
+* A window takes ``RO_OFFSET`` and ``RO_WINDOW`` at its start. While a write
+  to either is in flight, and for eight readout cycles after it completes,
+  a window may use the old or the new value. An accept that waited across
+  such a write may be dropped by either.
+* A slow write cut by ``rst_ahb_n`` may or may not be performed. The bench
+  reads the word back, or ``BANK``, and takes the bank that the access in
+  the first cycle after the reset must have seen from it. Both banks hold
+  the same words for every window, so the frame of such a swap never
+  matters.
 
 Assumptions
 -----------
@@ -245,32 +282,36 @@ The bench rests on these readings where the documents are not explicit:
   accepts four cycles apart all reach the window rule.
 * ``RO_OFFSET`` and ``RO_WINDOW`` are checked for their reset values only after
   all resets together, and the bench writes them again after any other reset.
+* Windows queued behind one another start within a few readout cycles of the
+  one ahead, so the seventh of eight queued 64-word windows, which starts
+  about 384 words after its accept, still passes the guard.
 
 Results
 -------
 
 Run on the RTL with the IHP wrapper list, each run with its own seed, at
 8.316 ns, four runs at a time as the sign-off command starts them. The eleven
-runs take about 8 s together:
+runs take 10 to 12 s together on a shared machine:
 
 ==============  ========  ==============  ===============  ======
 Run             Time (s)  Words compared  Readout windows  Result
 ==============  ========  ==============  ===============  ======
-``workload``    0.74      530             9                pass
-``fit``         1.40      1666            0                pass
-``phase``       2.16      2178            0                pass
-``frame``       0.19      275             0                pass
-``bank``        0.61      1590            8                pass
-``readout``     0.64      2000            19               pass
-``reset_core``  0.40      530             23               pass
-``reset_ro``    0.21      513             16               pass
-``reset_ahb``   0.14      429             6                pass
-``reset_all``   0.98      177             6                pass
-``rawbus``      0.16      222             0                pass
+``workload``    0.81      530             9                pass
+``fit``         1.53      1666            0                pass
+``phase``       3.25      2178            0                pass
+``frame``       0.32      990             0                pass
+``bank``        0.47      1590            8                pass
+``readout``     0.92      2793            29               pass
+``reset_core``  0.25      530             23               pass
+``reset_ro``    0.29      513             16               pass
+``reset_ahb``   1.58      8413            6                pass
+``reset_all``   0.87      177             6                pass
+``rawbus``      0.12      222             0                pass
 ==============  ========  ==============  ===============  ======
 
 All runs print ``latency_cycles`` 25, and ``workload`` prints
-``cycles_per_crossing`` 3.000. The eleven runs also pass in the four-state
+``cycles_per_crossing`` 3.000. Together they cover 99.5% of the RTL's lines
+and 97.5% of its branches. The eleven runs also pass in the four-state
 simulator from its unknown start, and ``fit``, ``phase`` and the four reset
 runs pass from random starts with seeds 2 and 3. Note that the random start is
 the simulator's initial state. When the clocks run before any reset, the
@@ -281,12 +322,58 @@ The bench was checked for blind spots by changing the model in three places
 (the owner rule, the flag comparison and the readout window's first word).
 Each change failed the run that covers it.
 
+Review findings R19 to R21
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The R20 cases were run on the readout RTL from before its fix, which takes
+the age modulo 512, with a file list that takes that one file in place of the
+present one and the bench built as the sign-off command builds it. The
+``readout`` run then failed with 12 errors, all in the two new cases, because
+the windows behind the raised offsets were sent with words written after
+their accepts::
+
+   accept waited 65 words: age 545, or 33 modulo 512
+   ERROR   70808.7 ns: window of crossing number 361 sent although its age of about 546 breaks the window rule
+   ERROR   72916.8 ns: 3 windows for three accepts with RO_OFFSET raised to 480 behind the first
+   ERROR   75236.9 ns: header 00007e46 after 2 dropped windows and no dropped accept
+   ERROR   75543.3 ns: RO_DROPPED_WINDOWS 304, expected 306
+   accept waited 447 words: age 547, or 35 modulo 512
+   ERROR   89145.4 ns: 8 windows for eight accepts behind 64-word windows, 7 expected
+
+On the present RTL the run passes. Three windows are dropped, and the
+seventh window of the long case is sent after a wait of 384 words.
+
+In the R19 case each of the six held coefficient writes took 11 wait states,
+against 8 for an unheld one, so the lock sequence held every one of them. The
+run passes, the words read back, the windows on the written bank match the
+model and the partition's slot assertion stays quiet. No RTL with the old
+configuration slot was at hand, so this case has not been seen to fail.
+
+In the R21 cases the held tower write took 11 wait states (9 unheld) and the
+held ``BANK`` write 15. Of the 67 resets, 52 left the slow write performed and
+15 left it out, none in part, and every access in the first cycle after the
+reset got its own response. The run passes. Note that the access in the first
+cycle after the reset never waited longer than an access on an idle core
+(5 wait states for ``RELOCK_COUNT``, also in a separate sweep of 516 trigger
+and reset offsets around a held ``BANK`` write), and coverage shows that the slave's
+wait for a busy core after its reset and the core's finish without an
+acknowledge are never reached. The case therefore shows the outcome that the
+interface description requires, but not yet the hazard of the finding, and
+it has not been seen to fail.
+
 Mutants
 ~~~~~~~
 
 The sign-off mutant check draws 50 mutants at each level and runs every bench
-run against each. At the top level every mutant is caught or proved
-equivalent. The ``phase`` run, the class and reciprocal cases of ``fit``, the
+run against each. At the top level 30 of 30 mutants and 19 of 20 control
+mutants are caught, and three more are proved equivalent. The survivor is
+``!window_stale`` stuck at 1 in the readout's window rule. The flag marks an
+accept that has waited 504 words. An accept waits behind at most seven
+windows of at most 64 words, each read in about 131 readout cycles (two per
+word and the header), which is about 460 words, so no input sequence sets the
+flag with the present queue depth and window length, and no port shows the
+mutant. The flag stays as the guard that the specification gives for a
+longer wait. The ``phase`` run, the class and reciprocal cases of ``fit``, the
 complement and second read of the register map, and the early transfers of
 the reset runs were added for mutants that earlier draws left alive.
 
@@ -327,7 +414,8 @@ Not checked
 Scan shift and the ``shift`` mode are covered by the scan simulation, not by
 this bench. The accepts-dropped field of the header is not driven to
 saturation, and ``OFFPHASE_COUNT`` and the dropped counters are not driven to
-65535.
+65535. A queued accept's wait is never driven to its saturation at 504,
+because eight queued windows of 64 words last only about 450 frames.
 
 The reciprocal's boundary cases use tower energies up to 8000 (leading one at
 bit 12), because an exact sum above that needs more than two full-scale

@@ -566,6 +566,8 @@ module hcal_tpg_tb;
     int epoch;
     int offset;
     int window;
+    int offset_alt;
+    int window_alt;
     int pending;
     bit near_reset;
   } accept_t;
@@ -578,6 +580,45 @@ module hcal_tpg_tb;
   int ro_offset_cfg = 4;
   int ro_window_cfg = 3;
   int k0_candidates[int][$];
+
+  // A window takes RO_OFFSET and RO_WINDOW at its start, so a write in flight leaves two values possible
+  int ro_offset_other = 4;
+  int ro_window_other = 3;
+  bit ro_config_flight = 0;
+  longint ro_config_settle = 0;
+
+  function automatic bit ro_config_open();
+    return ro_config_flight || ro_edge <= ro_config_settle;
+  endfunction
+
+  function automatic int offset_other();
+    return ro_config_open() ? ro_offset_other : ro_offset_cfg;
+  endfunction
+
+  function automatic int window_other();
+    return ro_config_open() ? ro_window_other : ro_window_cfg;
+  endfunction
+
+  function automatic void ro_config_issue(int address, logic [31:0] data);
+    if (address != 16'h001c && address != 16'h0020)
+      return;
+    ro_config_flight = 1;
+    ro_offset_other = address == 16'h001c ? int'(data[8:0]) : ro_offset_cfg;
+    ro_window_other = address == 16'h0020 ? int'(data[5:0]) : ro_window_cfg;
+    foreach (accepts[i]) begin
+      if (address == 16'h001c)
+        accepts[i].offset_alt = ro_offset_other;
+      else
+        accepts[i].window_alt = ro_window_other;
+    end
+  endfunction
+
+  // Keep the old value possible for a few readout cycles after the write completes
+  function automatic void ro_config_done(int old_offset, int old_window);
+    ro_offset_other = old_offset;
+    ro_window_other = old_window;
+    ro_config_settle = ro_edge + 8;
+  endfunction
   int accepts_issued = 0;
   int windows_received = 0;
   int accepts_skipped = 0;
@@ -594,6 +635,7 @@ module hcal_tpg_tb;
   accept_t window_accept;
   int window_acc_address;
   int window_size;
+  int window_offset[2];
 
   // A window taken from the queue but cut before its header is neither refused nor emptied, so it may go uncounted
   function automatic void readout_core_reset();
@@ -627,11 +669,6 @@ module hcal_tpg_tb;
     return frame;
   endfunction
 
-  // Apply the window rule
-  function automatic bit window_passes(int age, int size, int count);
-    return age >= MIN_AGE && age + size - 1 <= GUARD_AGE && age + size - 1 < count;
-  endfunction
-
   function automatic int written_count(int newest, int k0);
     int count;
     count = newest - k0 + 1;
@@ -640,22 +677,24 @@ module hcal_tpg_tb;
     return count > HISTORY_WORDS ? HISTORY_WORDS : count;
   endfunction
 
-  // Test whether a lost accept could have been dropped
+  // Test whether a lost accept could have been dropped, with either register value that its wait saw
   function automatic bit drop_possible(accept_t accept);
-    int size;
-    size = accept.window + 1;
     if (accept.near_reset || accept.pending >= QUEUE_DEPTH || accept.newest < 0)
       return 1;
     if (!k0_candidates.exists(accept.epoch))
       return 1;
-    foreach (k0_candidates[accept.epoch][i])
-      for (int n = accept.newest - 2; n <= newest_frame + 1; n++) begin
-        int age;
-        age = n - (accept.newest - accept.offset);
-        for (int slip = -1; slip <= 1; slip++)
-          if (!window_passes(age + slip, size, written_count(n, k0_candidates[accept.epoch][i])))
-            return 1;
-      end
+    for (int choice = 0; choice < 4; choice++) begin
+      int offset;
+      int size;
+      offset = choice % 2 == 0 ? accept.offset : accept.offset_alt;
+      size = (choice < 2 ? accept.window : accept.window_alt) + 1;
+      foreach (k0_candidates[accept.epoch][i])
+        for (int n = accept.newest - 2; n <= newest_frame + 1; n++)
+          for (int slip = -1; slip <= 1; slip++)
+            if (!window_passes(readout_age(n - accept.newest + slip, offset), size,
+                               written_count(n, k0_candidates[accept.epoch][i])))
+              return 1;
+    end
     return 0;
   endfunction
 
@@ -701,10 +740,14 @@ module hcal_tpg_tb;
       end
       window_accept = accepts.pop_front();
     end
-    if (size_field != window_accept.window)
-      fail($sformatf("header %08h gives W-1 = %0d, RO_WINDOW is %0d", header, size_field, window_accept.window));
+    window_offset[0] = ro_offset_cfg;
+    window_offset[1] = offset_other();
+    if (size_field != ro_window_cfg && size_field != window_other()) begin
+      fail($sformatf("header %08h gives W-1 = %0d, RO_WINDOW is %0d", header, size_field, ro_window_cfg));
+      size_field = ro_window_cfg;
+    end
     window_acc_address = address;
-    window_size = window_accept.window + 1;
+    window_size = size_field + 1;
     beats_expected = 2 * window_size;
     beats.delete();
     in_window = 1;
@@ -715,69 +758,92 @@ module hcal_tpg_tb;
   // Check a window against the words seen on prim_data
   function automatic void finish_window(bit truncated);
     int alive[$];
+    int alive_offset[$];
     int epoch;
     epoch = window_accept.epoch;
     in_window = 0;
     if (window_accept.newest < 0 || !k0_candidates.exists(epoch))
       return;
-    foreach (k0_candidates[epoch][j]) begin
-      int k0;
-      int acc_frame;
-      int newest;
-      bit good;
-      k0 = k0_candidates[epoch][j];
-      acc_frame = resolve_frame(k0, window_acc_address, window_accept.newest);
-      newest = acc_frame - window_accept.offset;
-      good = acc_frame >= window_accept.newest - 2 && acc_frame <= window_accept.newest;
-      for (int b = 0; b < beats.size() && good; b++) begin
-        int frame;
-        frame = newest - window_size + 1 + b / 2;
-        if (frame < k0 || !history.exists(frame))
-          good = 0;
-        else if (beats[b] != (b % 2 == 0 ? history[frame][31:0] : history[frame][63:32]))
-          good = 0;
+    foreach (k0_candidates[epoch][j])
+      for (int choice = 0; choice < 2; choice++) begin
+        int k0;
+        int acc_frame;
+        int newest;
+        bit good;
+        if (choice == 1 && window_offset[1] == window_offset[0])
+          continue;
+        k0 = k0_candidates[epoch][j];
+        acc_frame = resolve_frame(k0, window_acc_address, window_accept.newest);
+        newest = acc_frame - window_offset[choice];
+        good = acc_frame >= window_accept.newest - 2 && acc_frame <= window_accept.newest;
+        for (int b = 0; b < beats.size() && good; b++) begin
+          int frame;
+          frame = newest - window_size + 1 + b / 2;
+          if (frame < k0 || !history.exists(frame))
+            good = 0;
+          else if (beats[b] != (b % 2 == 0 ? history[frame][31:0] : history[frame][63:32]))
+            good = 0;
+        end
+        if (good) begin
+          alive.push_back(k0);
+          alive_offset.push_back(window_offset[choice]);
+        end
       end
-      if (good)
-        alive.push_back(k0);
-    end
     if (alive.size() == 0) begin
       int k0;
       int acc_frame;
       int newest;
       k0 = k0_candidates[epoch][k0_candidates[epoch].size() / 2];
       acc_frame = resolve_frame(k0, window_acc_address, window_accept.newest);
-      newest = acc_frame - window_accept.offset;
+      newest = acc_frame - window_offset[0];
       fail($sformatf("readout window of crossing number %0d (W %0d, offset %0d) does not match the history",
-                     window_acc_address, window_size, window_accept.offset));
-      for (int b = 0; b < beats.size(); b++) begin
+                     window_acc_address, window_size, window_offset[0]));
+      for (int b = 0, shown = 0; b < beats.size() && shown < 8; b++) begin
         int frame;
         frame = newest - window_size + 1 + b / 2;
+        shown++;
         if (!history.exists(frame))
           $display("  beat %0d: frame %0d not written, got %08h", b, frame, beats[b]);
         else if (beats[b] != (b % 2 == 0 ? history[frame][31:0] : history[frame][63:32]))
           $display("  beat %0d: frame %0d expected %08h got %08h", b, frame,
                    b % 2 == 0 ? history[frame][31:0] : history[frame][63:32], beats[b]);
+        else
+          shown--;
       end
-      return;
+
+      // Judge the rule with every alignment and offset that remain
+      foreach (k0_candidates[epoch][j])
+        for (int choice = 0; choice < 2; choice++) begin
+          alive.push_back(k0_candidates[epoch][j]);
+          alive_offset.push_back(window_offset[choice]);
+        end
+      truncated = 1;
     end
 
     // Check the distance rule at the window's start
     begin
       bit rule_ok;
+      int age;
       rule_ok = 0;
       foreach (alive[j]) begin
         int acc_frame;
         acc_frame = resolve_frame(alive[j], window_acc_address, window_accept.newest);
+        age = readout_age(window_start_newest - acc_frame, alive_offset[j]);
         for (int n = window_start_newest - 2; n <= window_start_newest; n++)
-          if (window_passes(n - (acc_frame - window_accept.offset), window_size, written_count(n, alive[j])))
+          if (window_passes(readout_age(n - acc_frame, alive_offset[j]), window_size, written_count(n, alive[j])))
             rule_ok = 1;
       end
       if (!rule_ok)
-        fail($sformatf("window of crossing number %0d sent although it breaks the distance rule (newest word frame %0d)",
-                       window_acc_address, window_start_newest));
+        fail($sformatf("window of crossing number %0d sent although its age of about %0d breaks the window rule",
+                       window_acc_address, age));
     end
-    if (!truncated)
-      k0_candidates[epoch] = alive;
+    if (!truncated) begin
+      int kept[$];
+      foreach (alive[j])
+        if (kept.size() == 0 || kept[kept.size() - 1] != alive[j])
+          kept.push_back(alive[j]);
+      k0_candidates[epoch] = kept;
+    end
   endfunction
 
   int window_start_newest = -1;
@@ -855,6 +921,8 @@ module hcal_tpg_tb;
       accept.epoch = core_epoch;
       accept.offset = ro_offset_cfg;
       accept.window = ro_window_cfg;
+      accept.offset_alt = offset_other();
+      accept.window_alt = window_other();
       accept.pending = accepts.size();
       accept.near_reset = core_unsettled();
       accepts.push_back(accept);
@@ -1165,10 +1233,12 @@ module hcal_tpg_tb;
         end
         7: begin
           top_shadow[7] = data & 32'h1ff;
+          ro_config_done(ro_offset_cfg, ro_window_cfg);
           ro_offset_cfg = int'(data[8:0]);
         end
         8: begin
           top_shadow[8] = data & 32'h3f;
+          ro_config_done(ro_offset_cfg, ro_window_cfg);
           ro_window_cfg = int'(data[5:0]);
         end
         default: ;
@@ -1298,6 +1368,8 @@ module hcal_tpg_tb;
       request = ahb_requests.pop_front();
       start = $realtime;
       entry = decode(request.address);
+      if (request.write)
+        ro_config_issue(request.address, request.data);
       ahb_transfer(request.write, request.address, request.data, request.size, request.start_now,
                    response.rdata, response.error, response.aborted, response.waits);
       response.okay = !response.error && !response.aborted;
@@ -1310,6 +1382,7 @@ module hcal_tpg_tb;
                            request.address, request.size));
         default: ;
       endcase
+      ro_config_flight = 0;
       ahb_responses[ahb_done] = response;
       ahb_done++;
     end
@@ -2530,9 +2603,40 @@ module hcal_tpg_tb;
       fail($sformatf("only %0d windows after empty slots", windows_checked - windows_before));
   endtask
 
+  // Move the strobe by one or two cycles. With RELOCK_COUNT 1 the lock sequence starts within three core edges.
+  task automatic move_strobe(int cycles);
+    @(posedge clk_core);
+    #(0.1);
+    strobe_phase = (strobe_phase + cycles) % 3;
+  endtask
+
+  // Write a register and move the strobe delay_ns after the address phase, so that the lock sequence holds the
+  // core's access
+  task automatic write_held(int address, logic [31:0] data, int cycles, real delay_ns, output int waits);
+    response_t response;
+    @(negedge clk_ahb);
+    #(1.0);
+    fork
+      ahb_call(make_request(REQUEST_WRITE_MUST, 1, address, data), response);
+      begin
+        #(AHB_PERIOD_NS - 1.0 + delay_ns);
+        move_strobe(cycles);
+      end
+    join
+    waits = response.waits;
+  endtask
+
+  task automatic write_plain(int address, logic [31:0] data, output int waits);
+    response_t response;
+    ahb_call(make_request(REQUEST_WRITE_MUST, 1, address, data), response);
+    waits = response.waits;
+  endtask
+
   // Run frame lock, re-lock and empty slots
   task automatic test_frame();
     int phase;
+    int plain_waits;
+    int windows_before;
     power_up(0);
     for (int c = 0; c < CHANNELS; c++) begin
       write_coef(c, 16, template_word(0, c, 0, 0));
@@ -2609,6 +2713,48 @@ module hcal_tpg_tb;
     wait_core(3 * 30);
     expect_register(16'h0010, 32'd14, 32'hffff);
     expect_register(16'h000c, 32'h7, 32'h7);
+
+    // Hold a coefficient write in the lock sequence of a move by two cycles, which lengthens two frames. The
+    // configuration access then meets the iteration-2 read of the window that entered at c*+5, unless it waits
+    // for a free macro edge.
+    note("re-lock by two phases with a coefficient write held");
+    write_register(16'h0008, 32'd1);
+    for (int c = 0; c < CHANNELS; c++) begin
+      write_coef(c, 16, template_word(1, c, 0, 0));
+      write_coef(c, 16 + channel_sign(c), template_word(1, c, 0, 1));
+    end
+    write_plain(coef_address(0, 16) + 4, template_word(1, 0, 0, 0)[63:32], plain_waits);
+    for (int i = 0; i < 6; i++) begin
+      int channel;
+      int relocks;
+      int waits;
+      word_t word;
+      channel = 2 * i + i % 2;
+      word = template_word(2, channel, 0, 0);
+      relocks = tracker.relock_events;
+      write_register(coef_address(channel, 16), word[31:0]);
+      write_held(coef_address(channel, 16) + 4, word[63:32], 2, 3.0 * i, waits);
+      phase = (phase + 2) % 3;
+      wait_core(3 * 4);
+      if (tracker.relock_events != relocks + 1)
+        fail($sformatf("bench: strobe move %0d gave %0d re-locks", i, tracker.relock_events - relocks));
+      if (waits <= plain_waits)
+        fail($sformatf("bench: coefficient write %0d took %0d wait states, no more than unheld (%0d)", i, waits,
+                       plain_waits));
+      note($sformatf("channel %0d word written in %0d wait states, %0d unheld", channel, waits, plain_waits));
+      check_register(coef_address(channel, 16));
+      check_register(coef_address(channel, 16) + 4);
+      wait_core(3 * 10);
+    end
+
+    // Swap to the written bank so that every window reads the held words
+    stop_strobes();
+    swap_banks_quiet();
+    windows_before = windows_checked;
+    start_strobes(phase);
+    wait_core(3 * 40);
+    if (windows_checked - windows_before < 30)
+      fail($sformatf("only %0d windows on the bank with the held words", windows_checked - windows_before));
     stop_strobes();
     if (tracker.relock_events < 4)
       fail($sformatf("frame test re-locked only %0d times", tracker.relock_events));
@@ -2664,10 +2810,44 @@ module hcal_tpg_tb;
     check_dropped(0, 0);
   endtask
 
+  // Show that the next queued accept's wait drops its window by the saturating age but passes a modulo-512 one
+  function automatic void check_age_split(int offset, int size);
+    int waited;
+    if (accepts.size() == 0 || accepts[0].newest < 0) begin
+      fail("bench: no accept waits at the end of the window ahead");
+      return;
+    end
+    waited = newest_frame - accepts[0].newest;
+    if (window_passes(readout_age(waited, offset), size, HISTORY_WORDS) ||
+        !window_passes((waited + offset) % HISTORY_WORDS, size, HISTORY_WORDS))
+      fail($sformatf("bench: a wait of %0d words with offset %0d does not tell the age rules apart", waited, offset));
+    else
+      note($sformatf("accept waited %0d words: age %0d, or %0d modulo 512", waited, readout_age(waited, offset),
+                     (waited + offset) % HISTORY_WORDS));
+  endfunction
+
+  // Send one window and check the dropped counts in its header
+  task automatic expect_header_drops(int windows_dropped);
+    last_header = '0;
+    accept_one(1, "a small offset after dropped windows");
+    if (last_header[30:23] != 8'(windows_dropped) || last_header[22:15] != 8'd0)
+      fail($sformatf("header %08h after %0d dropped windows and no dropped accept", last_header, windows_dropped));
+  endtask
+
+  task automatic wait_windows(int count);
+    int guard;
+    guard = 0;
+    while (windows_received < count && guard < 4000) begin
+      @(negedge clk_ro);
+      guard++;
+    end
+  endtask
+
   // Run the readout queue, window rules and framing
   task automatic test_readout();
     logic [31:0] value;
     bit okay;
+    int received;
     power_up(0);
     program_both_banks();
     start_strobes(1);
@@ -2741,6 +2921,50 @@ module hcal_tpg_tb;
     read_register(16'h002c, value, okay);
     if (value[25:16] != 10'd512)
       fail($sformatf("HISTORY count %0d after more than 512 frames", value[25:16]));
+
+    // Raise the offset while accepts wait behind a 64-word window. Their age is then beyond the guard, and
+    // only a modulo-512 age would let them pass.
+    note("offset raised to 480 while two accepts wait");
+    write_register(16'h0020, 32'd63);
+    write_register(16'h001c, 32'd4);
+    received = windows_received;
+    issue_accepts(3, 2);
+    wait_windows(received + 1);
+    write_register(16'h001c, 32'd480);
+    if (!in_window || accepts.size() != 2)
+      fail($sformatf("bench: RO_OFFSET written with %0d accepts waiting, in window %0b", accepts.size(), in_window));
+    while (in_window)
+      @(negedge clk_ro);
+    check_age_split(480, 64);
+    wait_readout_idle();
+    if (windows_received - received != 1)
+      fail($sformatf("%0d windows for three accepts with RO_OFFSET raised to 480 behind the first",
+                     windows_received - received));
+    write_register(16'h001c, 32'd4);
+    expect_header_drops(2);
+    check_dropped(92, 306);
+
+    // Let the last of eight accepts wait behind seven long windows, and raise the offset during the seventh
+    note("accept waiting behind seven 64-word windows");
+    write_register(16'h001c, 32'd2);
+    received = windows_received;
+    issue_accepts(8, 1);
+    wait_windows(received + 7);
+    note($sformatf("seventh window started %0d words after its accept", window_start_newest - window_accept.newest));
+    if (window_start_newest - window_accept.newest < 300)
+      fail("bench: the seventh accept did not wait long");
+    write_register(16'h001c, 32'd100);
+    if (!in_window || accepts.size() != 1)
+      fail($sformatf("bench: RO_OFFSET written with %0d accepts waiting, in window %0b", accepts.size(), in_window));
+    while (in_window)
+      @(negedge clk_ro);
+    check_age_split(100, 64);
+    wait_readout_idle();
+    if (windows_received - received != 7)
+      fail($sformatf("%0d windows for eight accepts behind 64-word windows, 7 expected", windows_received - received));
+    write_register(16'h001c, 32'd4);
+    expect_header_drops(1);
+    check_dropped(92, 307);
 
     note("core reset: windows reaching before it are dropped");
     write_register(16'h0020, 32'd3);
@@ -2956,9 +3180,211 @@ module hcal_tpg_tb;
       check_register(16'h0018);
       check_register(16'h001c);
     end
+    test_held_resets();
     stop_strobes();
     wait_readout_idle();
     check_dropped(0, 0);
+  endtask
+
+  // Give the coefficient words of the held-access cases values of their own
+  function automatic word_t held_word(int channel, int word_index, int version);
+    return {16'(16'hc000 + 16'(version)), 8'(channel), 8'(word_index), 16'(16'h5000 + 16'(version)),
+            8'(channel), 8'(word_index)};
+  endfunction
+
+  // Read both halves of a shadow-bank word
+  task automatic read_word(int channel, int word_index, output word_t word, output bit okay);
+    response_t low;
+    response_t high;
+    raw_transfer(0, coef_address(channel, word_index), '0, 0, low);
+    raw_transfer(0, coef_address(channel, word_index) + 4, '0, 0, high);
+    word = {high.rdata, low.rdata};
+    okay = low.okay && high.okay;
+  endtask
+
+  task automatic set_shadow_word(int channel, int word_index, word_t word);
+    settings.coef[channel][!bank_active][word_index] = word;
+    settings.known[channel][!bank_active][word_index] = 1;
+  endtask
+
+  // Take the active bank from BANK after a write that may or may not have been performed. Both banks hold the
+  // same words for every window, so the frame of the swap does not matter.
+  task automatic follow_bank();
+    response_t response;
+    raw_transfer(0, 16'h0004, '0, 0, response);
+    if (!response.okay)
+      fail("BANK not readable after a configuration reset");
+    bank_active = response.rdata[0];
+    foreach (hyps[h]) begin
+      hyps[h].bank_before = bank_active;
+      hyps[h].swap_frame = 32'h7fff_ffff;
+    end
+  endtask
+
+  localparam int OLD_CHANNEL = 1;
+  localparam int NEW_CHANNEL = 2 * DEPTHS + 1;
+
+  // Reset the slave at one offset during a slow write, start another access in the first cycle out of reset,
+  // and check both
+  task automatic reset_during_slow_write(bit bank_write, int step, real trigger_ns, real reset_ns,
+                                         output bit performed);
+    int w;
+    int kind;
+    bit old_bank;
+    word_t old_word;
+    word_t new_word;
+    word_t before_old;
+    word_t value;
+    int old_address;
+    logic [31:0] old_data;
+    int new_address;
+    bit write_new;
+    logic [31:0] expected;
+    response_t old_response;
+    response_t new_response;
+    bit okay;
+    w = 112 + step % 14;
+    kind = step % 4;
+    old_bank = bank_active;
+    before_old = settings.coef[OLD_CHANNEL][!bank_active][w];
+    old_word = held_word(OLD_CHANNEL, w, 200 + step);
+    new_word = held_word(NEW_CHANNEL, w, 200 + step);
+    old_address = bank_write ? 16'h0004 : coef_address(OLD_CHANNEL, w) + 4;
+    old_data = bank_write ? 32'h1 : old_word[63:32];
+    if (!bank_write)
+      write_register(coef_address(OLD_CHANNEL, w), old_word[31:0]);
+
+    // Pick the new access: a read or write in another tower, a top read, or a read of the next word
+    write_new = kind == 1;
+    case (kind)
+      0: new_address = coef_address(NEW_CHANNEL, w);
+      1: begin
+        new_address = coef_address(NEW_CHANNEL, w) + 4;
+        write_register(coef_address(NEW_CHANNEL, w), new_word[31:0]);
+      end
+      2: new_address = 16'h0008;
+      default: new_address = coef_address(OLD_CHANNEL, w + 1) + 4;
+    endcase
+    @(negedge clk_ahb);
+    #(1.0);
+    fork
+      raw_transfer(1, old_address, old_data, 0, old_response);
+      begin
+        #(AHB_PERIOD_NS - 1.0 + trigger_ns);
+        move_strobe(1 + step % 2);
+      end
+      begin
+        #(AHB_PERIOD_NS - 1.0 + reset_ns);
+        pulse_ahb_reset(AHB_RESET_NS);
+      end
+    join
+
+    // Start the new access in the first cycle out of reset
+    while (!(rst_ahb_n && ahb_sync == 2))
+      @(negedge clk_ahb);
+    raw_transfer(write_new, new_address, new_word[63:32], 1, new_response);
+
+    // Find out whether the old write was performed, which decides the bank that the new access saw
+    if (bank_write) begin
+      follow_bank();
+      performed = bank_active != old_bank;
+    end else begin
+      read_word(OLD_CHANNEL, w, value, okay);
+      performed = okay && value == old_word;
+      if (!okay)
+        fail("read-back of the held word failed");
+      else if (!performed && value != before_old)
+        fail($sformatf("held word is %016h after the reset, expected %016h or %016h", value, before_old, old_word));
+      set_shadow_word(OLD_CHANNEL, w, performed ? old_word : before_old);
+    end
+    case (kind)
+      0: expected = settings.coef[NEW_CHANNEL][!bank_active][w][31:0];
+      1: expected = '0;
+      2: expected = 32'd1;
+      default: expected = settings.coef[OLD_CHANNEL][!bank_active][w + 1][63:32];
+    endcase
+    note($sformatf("reset at %0.0f ns: old write %s and %s, new %s of 0x%04h in %0d wait states", reset_ns,
+                   old_response.aborted ? "cut" : "completed", performed ? "performed" : "not performed",
+                   write_new ? "write" : "read", new_address, new_response.waits));
+
+    // Check that the new access got its own response, after a wait for the core
+    if (!new_response.okay)
+      fail($sformatf("access to 0x%04h in the first cycle after the reset got %s", new_address,
+                     new_response.aborted ? "no response" : "ERROR"));
+    else if (new_response.waits == 0)
+      fail($sformatf("access to 0x%04h ended without a wait state, on an old acknowledge", new_address));
+    else if (new_response.rdata != expected)
+      fail($sformatf("%s of 0x%04h after the reset gave %08h, expected %08h", write_new ? "write" : "read",
+                     new_address, new_response.rdata, expected));
+    if (write_new)
+      set_shadow_word(NEW_CHANNEL, w, new_word);
+    read_word(NEW_CHANNEL, w, value, okay);
+    if (!okay || value != settings.coef[NEW_CHANNEL][!bank_active][w])
+      fail($sformatf("word 0x%02h of channel %0d is %016h after the reset, expected %016h", w, NEW_CHANNEL, value,
+                     settings.coef[NEW_CHANNEL][!bank_active][w]));
+
+    // Read the neighbours, which also shows a second acknowledge
+    check_register(coef_address(OLD_CHANNEL, w + 1));
+    check_register(coef_address(OLD_CHANNEL, w - 1) + 4);
+    check_register(coef_address(NEW_CHANNEL, w + 1) + 4);
+    check_register(16'h0008);
+    check_register(16'h0004);
+    wait_core(3 * 6);
+  endtask
+
+  // Reset the slave while the core performs a slow write, from the edge that samples the write data until after
+  // the core's acknowledge. A tower write is held by a re-lock, and a BANK write, the slowest access, by a re-lock
+  // and its own four frames. Both banks hold the same words for the windows and their own words elsewhere.
+  task automatic test_held_resets();
+    int plain_waits;
+    int held_waits;
+    int bank_waits;
+    int performed;
+    int cases;
+    note("configuration reset during held writes");
+    write_register(16'h0008, 32'd1);
+    for (int c = 0; c < CHANNELS; c++) begin
+      write_coef(c, 16, template_word(0, c, 0, 0));
+      write_coef(c, 16 + channel_sign(c), template_word(0, c, 0, 1));
+    end
+    for (int b = 0; b < 2; b++) begin
+      for (int w = 111; w < 128; w++) begin
+        write_coef(OLD_CHANNEL, w, held_word(OLD_CHANNEL, w, 100 + 2 * w + b));
+        write_coef(NEW_CHANNEL, w, held_word(NEW_CHANNEL, w, 100 + 2 * w + b));
+      end
+      write_register(16'h0004, 32'h1);
+      follow_bank();
+    end
+    write_plain(coef_address(OLD_CHANNEL, 111) + 4, held_word(OLD_CHANNEL, 111, 0)[63:32], plain_waits);
+    write_held(coef_address(OLD_CHANNEL, 111) + 4, held_word(OLD_CHANNEL, 111, 0)[63:32], 1, 10.0, held_waits);
+    wait_core(3 * 6);
+    write_held(16'h0004, 32'h1, 2, 4.0, bank_waits);
+    follow_bank();
+    wait_core(3 * 6);
+    note($sformatf("held tower write took %0d wait states (unheld %0d), held BANK write %0d", held_waits,
+                   plain_waits, bank_waits));
+    if (held_waits <= plain_waits || bank_waits <= held_waits)
+      fail("bench: the re-lock did not hold the writes");
+
+    // Step the reset by half a cycle over the held tower write
+    performed = 0;
+    cases = 0;
+    for (int step = 0; step < 2 * held_waits; step++) begin
+      bit done;
+      reset_during_slow_write(0, step, 10.0, 1.5 * AHB_PERIOD_NS + 1.0 + 0.5 * AHB_PERIOD_NS * step, done);
+      performed += done;
+      cases++;
+    end
+
+    // Step it by 7 ns over the held BANK write, so that it meets every phase of the clocks but never an AHB edge
+    for (int step = 0; step < 3 * bank_waits; step++) begin
+      bit done;
+      reset_during_slow_write(1, step, 4.0, 1.5 * AHB_PERIOD_NS + 1.5 + 7.0 * step, done);
+      performed += done;
+      cases++;
+    end
+    note($sformatf("old write performed in %0d of %0d reset cases", performed, cases));
+    write_register(16'h0008, 32'd4);
   endtask
 
   // Run all resets together; the start state is the simulator's, random in netlist runs

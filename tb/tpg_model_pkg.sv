@@ -10,6 +10,7 @@ package tpg_model_pkg;
   localparam int GUARD_AGE = 503;
   localparam int MIN_AGE = 2;
   localparam int QUEUE_DEPTH = 8;
+  localparam int WAIT_LIMIT = 504;
   localparam int WORDS_PER_BANK = 128;
   localparam logic [31:0] ID_VALUE = 32'h5450_4700 | 32'(DEPTHS);
 
@@ -123,6 +124,15 @@ package tpg_model_pkg;
 
   function automatic logic [15:0] tower_slice(tower_fields_t fields);
     return {fields.flag, 5'(fields.time_field), 10'(fields.energy)};
+  endfunction
+
+  // Judge a readout window at its start, with a saturating wait and no modulo
+  function automatic int readout_age(int waited, int offset);
+    return (waited > WAIT_LIMIT ? WAIT_LIMIT : waited) + offset;
+  endfunction
+
+  function automatic bit window_passes(int age, int size, int count);
+    return age >= MIN_AGE && age + size - 1 <= GUARD_AGE && age + size - 1 < count;
   endfunction
 
   // Hold calibration and coefficients
