@@ -109,7 +109,7 @@ Parasitics              a net that joins two or more pins or ports is missing fr
                         level's file, or a driver with loads has no parasitics, or parasitics
                         for only part of its net
 Clock crossing          ``clk_core`` and ``clk_ro`` differ by more than 100 ps at the registers
-                        of a path between them
+                        of a path between them, at the slow corner
 Readout tree            ``clk_ro`` arrives over a spread of more than 300 ps at its port registers
 Clock slew              a register clock pin is slower than a ``set_max_transition
                         -clock_path`` limit of the constraints
@@ -157,8 +157,13 @@ the range and worst of the skew over every register path across a boundary.
 Boundary skew has no bound of its own, because the slacks already carry it.
 The crossing skew is given as the core tree's arrival less the readout
 tree's, for the paths in both directions. The specification (Clock trees)
-bounds it at 100 ps, and the readout tree's spread at its port registers at
-300 ps.
+bounds it at 100 ps at the slow corner, and the readout tree's spread at its
+port registers at 300 ps at every corner. The two trees scale differently
+from the slow to the fast corner, because the readout tree carries more of
+its delay in wire, so their difference moves by about 90 ps toward an
+earlier core tree at the fast corner. That figure is printed but not bound.
+The crossing paths' hold slack at the fast corner is what guards them there,
+and the slack check holds it.
 
 The constraints set no clock-path slew limit, so the sessions print that no
 clock pin slew is reported.

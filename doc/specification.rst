@@ -496,3 +496,7 @@ partition's own insertion delay from the partition's timing views. The
 ``clk_ro`` tree reaches the bus registers in the three channels, the readout
 and the history read port, balanced within 300 ps at every port register, and
 within 100 ps of ``clk_core`` at the registers of every path between the two.
+The 100 ps bound holds at the slow corner, as every timing target does. At
+the fast corner the difference between the two trees grows by about 90 ps,
+because the readout tree carries more of its delay in wire, and the hold
+checks of the crossing paths cover that corner.
