@@ -62,6 +62,13 @@ the layouts as they stand, mark both databases as old:
 
    make flat-timing -o build/tpg_tower/11_finish.odb -o build/hcal_tpg/11_finish.odb
 
+``make signoff`` runs ``make flat-timing-signoff`` instead, once both
+levels are signed off. It times the same sessions on the parasitics that the
+sign-off runs extracted (``build/signoff/NAME/parasitics``), which carry each
+corner's wire capacitance, so the slacks agree with sign-off's. On the same
+layout the flow's own extraction read the top's worst setup path 0.32 ns
+better (see the run record ``top_readout``).
+
 These variables select the inputs. A ``%`` in a parasitics file name stands
 for the corner.
 

@@ -500,3 +500,25 @@ The 100 ps bound holds at the slow corner, as every timing target does. At
 the fast corner the difference between the two trees grows by about 90 ps,
 because the readout tree carries more of its delay in wire, and the hold
 checks of the crossing paths cover that corner.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit e04351c, the last commit that
+changed ``rtl/``. A later change to the RTL needs a reason from a report, a
+review finding or a failing test, and both levels are then laid out and
+signed off again. The final layouts built from the frozen RTL give these
+outlines, which join the limits:
+
+============  ===================  ===================  ==============  ==============  ===========
+Level         Die (um)             Core (um)            Standard cells  Macros (um2)    Utilization
+                                                        (um2)
+============  ===================  ===================  ==============  ==============  ===========
+tpg_tower     2819.52 x 434.70     2809.92 x 427.14     361,572         279,542         53.4%
+hcal_tpg      3893.28 x 1939.14    3885.60 x 1931.58    402,461         5,203,882       74.7%
+============  ===================  ===================  ==============  ==============  ===========
+
+The partition's macros are its three coefficient SRAMs. The top's are the
+four partitions and the two history SRAMs, and its utilization counts them
+whole. The die is 2.01:1, and the channels between the partitions are
+39.90 um wide.

@@ -45,6 +45,9 @@ Run                        Level     Stage          WNS      TNS        Hold    
 `top_route`_ (tree)        top       9_cts          +1.442   0          +0.055   n/a       n/a   389,457     75.2%        daeba8f + tree
 `top_route`_ (first)       top       11_finish      -0.125   -0.125     +0.044   n/a       0     406,540     75.5%        daeba8f + tree
 `top_route`_               top       11_finish      +1.248   0          +0.043   0         0     396,205     75.3%        daeba8f + tree
+`top_readout`_ (placed)    top       7_resize       -0.181   -0.385     -0.444   n/a       n/a   n/a         74%          24960c1
+`top_readout`_ (tree)      top       9_cts          +0.686   0          +0.057   n/a       n/a   n/a         75%          24960c1
+`top_readout`_             top       11_finish      +0.090   0          +0.071   0         0     402,460     75%          24960c1
 =========================  ========  =============  =======  =========  =======  ========  ====  ==========  ===========  ================
 
 The overflow of ``tower_resize`` comes from a global route of the placed
@@ -70,6 +73,7 @@ the top.
 .. _top_timed: top_timed.rst
 .. _top_resize: top_resize.rst
 .. _top_route: top_route.rst
+.. _top_readout: top_readout.rst
 
 Sign-off
 --------

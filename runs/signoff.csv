@@ -1,20 +1,20 @@
 name,figure,value
 hcal_tpg,bench_cycles_per_crossing,3
 hcal_tpg,bench_latency_cycles,25
-hcal_tpg,cell_area_um2,396205
+hcal_tpg,cell_area_um2,402461
 hcal_tpg,core_area_um2,7.50535e+06
 hcal_tpg,die_area_um2,7.54961e+06
 hcal_tpg,excepted_endpoints,1176
 hcal_tpg,exceptions,10
-hcal_tpg,hold_slack_ns,0.04341
+hcal_tpg,hold_slack_ns,0.071299
 hcal_tpg,latency_spread_cycles,0
 hcal_tpg,max_delays_ns,8.3167
 hcal_tpg,period_ns,8.316
-hcal_tpg,power_mw,116.688
-hcal_tpg,setup_slack_ns,1.24826
-hcal_tpg,synth_cells,19080
-hcal_tpg,timed_endpoints,13198
-hcal_tpg,wire_length_um,2.22279e+06
+hcal_tpg,power_mw,117.145
+hcal_tpg,setup_slack_ns,0.090203
+hcal_tpg,synth_cells,19291
+hcal_tpg,timed_endpoints,13270
+hcal_tpg,wire_length_um,2.22023e+06
 tpg_tower,bench_cycles_per_crossing,3
 tpg_tower,bench_latency_cycles,25
 tpg_tower,cell_area_um2,361572
