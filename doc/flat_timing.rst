@@ -178,42 +178,36 @@ clock pin slew is reported.
 Results
 -------
 
-The run below timed the final databases in ``build/`` with both marked as
-old, because make held one of the top's RTL files newer than its layout.
+``make signoff`` on a clean checkout of commit f2c251a timed the final
+layouts on the sign-off runs' parasitics:
 
 .. code-block:: text
 
    mode   corner    setup     hold boundary boundary   failing     partition    other-side boundary  core-ro   clk_ro   time status
                                       setup     hold setup/hold     insertion     insertion     skew     skew   spread    (s)
-   func   slow      0.887    0.218    1.976    0.433       0/0  1.615..1.766  1.654..1.778   -0.146   +0.086    0.144      5 PASS
-   func   fast      3.166    0.053    3.571    0.131       0/0  0.709..0.771  0.714..0.770   -0.043   -0.026    0.052      5 PASS
-   shift  slow      2.634    0.218    2.634    0.433       0/0  1.615..1.766  1.654..1.778   -0.146   +0.086    0.144      5 PASS
-   shift  fast      5.926    0.053    5.926    0.131       0/0  0.709..0.771  0.714..0.770   -0.043   -0.026    0.052      5 PASS
-   flat-timing: 4 sessions in 10 s
+   func   slow      0.090    0.274    1.140    0.374       0/0  1.970..2.157  2.011..2.167   -0.190   -0.097    0.169      5 PASS
+   func   fast      2.826    0.064    3.553    0.092       0/0  0.811..0.894  0.823..0.878   +0.063   -0.168    0.169      5 PASS
+   shift  slow      1.958    0.274    1.958    0.374       0/0  1.970..2.157  2.011..2.167   -0.190   -0.097    0.169      5 PASS
+   shift  fast      5.827    0.064    5.827    0.092       0/0  0.811..0.894  0.823..0.878   +0.063   -0.168    0.169      5 PASS
 
-A session of 476,032 cells took 4 to 7 s, of which linking and reading the
-parasitics took about 2 s. The four sessions took 8 to 12 s two at a time
-over five runs, depending on the other load of the machine. A run with the
-typical corner added took 19 s for six sessions and passed, with a worst
-setup slack of 2.603 ns and hold of 0.116 ns in ``func``.
-
-The worst setup path of the block lies inside ``u_tower0``, from the
-configuration request register to ``cfg_rdata[9]``, at 0.887 ns. The
-partition's own report of its final stage gives the same slack. Across the
-boundaries the worst setup path runs from the core reset synchronizer into
-the clock gate enable of a partition's configuration request (1.976 ns), and
-the worst hold path from ``smp_code[25]`` into a partition's sample register
-(0.433 ns), both at the slow corner. In ``func`` at the slow corner the path
-groups read:
+A session of 476,538 cells took about 5 s, and the four took 10 s two at a
+time. The worst setup path of the block is the top's own reciprocal path in
+``u_result2`` (0.090 ns), as the top's sign-off gives it, and the worst hold
+slack, 0.064 ns in ``clk_core`` at the fast corner, equals the partition's
+own sign-off figure. Across the boundaries the worst setup path runs from the core reset
+synchronizer into the clock gate enable of a partition's configuration
+request (1.140 ns), and the worst hold path from ``smp_code[49]`` into a
+partition's sample register (0.374 ns at the slow corner, 0.092 ns at the
+fast one). In ``func`` at the slow corner the path groups read:
 
 ==============  =========  ========
 Path group      Setup ns   Hold ns
 ==============  =========  ========
-asynchronous    2.199      1.061
-clk_ahb         6.499      0.272
-clk_core        0.887      0.242
-clk_ro          2.183      0.218
-path delay      4.648
+asynchronous    1.443      1.099
+clk_ahb         6.348      0.274
+clk_core        0.090      0.313
+clk_ro          1.091      0.306
+path delay      6.134
 ==============  =========  ========
 
 Each partition has 239 port registers. At the slow corner:
@@ -221,22 +215,23 @@ Each partition has 239 port registers. At the slow corner:
 ==============================  =========  ==========  ==========
 Group                           Registers  Least ns    Greatest ns
 ==============================  =========  ==========  ==========
-``u_tower0`` port registers     239        1.645       1.764
-``u_tower1`` port registers     239        1.647       1.766
-``u_tower2`` port registers     239        1.624       1.743
-``u_tower3`` port registers     239        1.615       1.735
-Registers on the other side     628        1.654       1.778
+``u_tower0`` port registers     239        1.970       2.083
+``u_tower1`` port registers     239        1.975       2.088
+``u_tower2`` port registers     239        2.043       2.156
+``u_tower3`` port registers     239        2.044       2.157
+Registers on the other side     627        2.011       2.167
 ==============================  =========  ==========  ==========
 
 .. code-block:: text
 
-   flat_timing: launch less capture at 884 register paths across a boundary: -0.146 to +0.114 ns, worst -0.146 ns from u_tower2/fit_time[39]$_DFF_PN0_/CLK to u_result2.time_capture[39]$_DFF_P_/CLK
-   flat_timing: clk_core less clk_ro at 67 crossing paths: -0.021 to +0.086 ns, worst +0.086 ns from u_config_core.ro_offset[8]$_DFF_PP0_/CLK to u_readout.offset[8]$_DFF_P_/CLK
-   flat_timing: clk_ro at 420 port registers: 1.673 ns (u_raw_bus.first_stage[34]$_DFF_P_/CLK) to 1.818 ns (u_raw_bus.raw_out[142]$_DFF_P_/CLK), spread 0.144 ns
+   flat_timing: launch less capture at 884 register paths across a boundary: -0.190 to +0.177 ns, worst -0.190 ns from u_tower1/fit_amp[31]$_DFF_PN0_/CLK to u_result1.amp_capture[31]$_DFF_P_/CLK
+   flat_timing: clk_core less clk_ro at 67 crossing paths: -0.097 to -0.009 ns, worst -0.097 ns from u_history.written_count[6]$_DFFE_PP0P_/CLK to u_readout.count[6]$_DFF_P_/CLK
+   flat_timing: clk_ro at 420 port registers: 2.130 ns (u_reset_ro.u_sync.u_first/CLK) to 2.300 ns (u_raw_bus.raw_out[125]$_DFF_P_/CLK), spread 0.169 ns
 
-The crossing skew of -21 to +86 ps at the slow corner is the range that the
-run record of the top's route gives after routing (Clock trees), with 14 ps
-left to the bound. At the fast corner it narrows to -26 to +15 ps.
+The crossing skew at the slow corner keeps 3 ps to its bound. At the fast
+corner the core tree comes 125 to 168 ps before the readout tree at the
+crossing registers, which the check reports without a bound (see Clock
+measures), and the crossing paths' hold slack there is positive.
 
 Seeing the checks fail
 ----------------------

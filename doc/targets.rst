@@ -44,13 +44,7 @@ Variable                    Default                               Meaning
 ==========================  ====================================  ===========================================
 
 The defaults point at the folders that a plain ``signoff run`` of each level
-writes. The current files of the recorded runs are kept under other names, so
-you check them with:
-
-.. code-block:: sh
-
-   make targets TARGETS_TOWER_CURRENTS=build/signoff/tpg_tower.full/ir \
-                TARGETS_TOP_CURRENTS=build/signoff/hcal_tpg.record/ir
+writes, and ``make signoff`` runs the checks once both levels are signed off.
 
 Both levels together take under half a minute on four threads. Most of it is the
 current density check of the top, which matches 220,000 segments of each net
@@ -167,14 +161,12 @@ For each net the check prints the worst wire segment of every metal layer
 and the worst array of every cut layer, with its current, width or cut count,
 place and ratio.
 
-Results on the recorded layouts
--------------------------------
+Results
+-------
 
-These figures come from ``make targets`` on the final databases of both
-levels (the layouts that the recorded sign-off runs read), with the current
-files of the partition's whole sign-off run
-(``build/signoff/tpg_tower.full/ir``) and of the top's recorded run
-(``build/signoff/hcal_tpg.record/ir``). It ended with
+These figures come from ``make signoff`` on a clean checkout of commit
+f2c251a, which ran ``make targets`` on the final databases of both levels and
+the current files of their sign-off runs. It ended with
 ``targets: 53 passed, 0 failed``.
 
 ============================  ====================================  ==================
@@ -194,27 +186,27 @@ The worst current density ratios, as a share of each layer's limit, were:
 ==========  ===============  ===============  ===============  ===============
 Layer       tpg_tower VDD    tpg_tower VSS    hcal_tpg VDD     hcal_tpg VSS
 ==========  ===============  ===============  ===============  ===============
-Metal1      0.090            0.084            0.162            0.103
-Via1        0.008            0.007            0.010            0.009
-Via2        0.008            0.007            0.010            0.009
-Via3        0.008            0.007            0.010            0.009
+Metal1      0.090            0.084            0.099            0.119
+Via1        0.008            0.007            0.009            0.009
+Via2        0.008            0.007            0.009            0.009
+Via3        0.008            0.007            0.009            0.009
 Metal4      0.003            0.003            below 0.001      below 0.001
-Via4        0.008            0.007            0.010            0.009
+Via4        0.008            0.007            0.009            0.009
 Metal5      0.003            0.002            below 0.001      below 0.001
-TopVia1     0.008            0.007            0.007            0.007
+TopVia1     0.008            0.007            0.006            0.006
 TopMetal1   0.000            0.000            0.004            0.004
 TopVia2                                       0.003            0.003
 TopMetal2                                     0.000            0.000
 ==========  ===============  ===============  ===============  ===============
 
 Every segment was found on a shape (152,168 and 149,269 in the partition,
-224,390 and 219,232 in the top). The worst Metal1 segments lie in the pin
-fingers of cells (0.26 um wide). The worst one of the top carries 0.042 mA,
-at (2884.86, 900.31) um. The top layer of each level reads zero, because the
-analysis feeds every node of the level's top-layer supply pins at the supply
-voltage. The partition's TopMetal1 and the top's TopMetal2 are therefore not
-really checked until the analysis has real feed points, such as bumps or
-pads.
+224,713 and 220,124 in the top). The worst Metal1 segments lie in the pin
+fingers of cells (0.26 um wide). The worst one of the top carries 0.031 mA,
+at (2907.68, 805.14) um on VSS. The top layer of each level reads zero,
+because the analysis feeds every node of the level's top-layer supply pins
+at the supply voltage. The partition's TopMetal1 and the top's TopMetal2 are
+therefore not really checked until the analysis has real feed points, such
+as bumps or pads.
 
 Failures on bad inputs
 ----------------------

@@ -75,6 +75,15 @@ passed=$(grep -c ' pass ' "$folder/summary.txt")
 opened=$(grep -c ' open ' "$folder/summary.txt")
 failed=$(grep -c ' FAIL ' "$folder/summary.txt")
 cat "$folder/summary.txt"
+
+# Write the excerpts that runs/ keeps of each level's run
+source_line="from make signoff on commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown)"
+for level in tpg_tower hcal_tpg; do
+  log=$folder/signoff-tower.log
+  [[ $level == hcal_tpg ]] && log=$folder/signoff-top.log
+  python3 scripts/signoff_excerpt.py --report "$build/signoff/$level/report.json" --log "$log" \
+    --source "$source_line" > "$folder/excerpt_$level.txt" || echo "signoff: no excerpt of $level"
+done
 echo "signoff: $passed passed, $opened open, $failed failed in $(( $(date +%s) - started )) s"
 grep -h '^SIGNOFF ' "$folder"/signoff-*.log
 [[ $failed -eq 0 ]]
