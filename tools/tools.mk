@@ -24,6 +24,14 @@ EQUIVALENCE = EQUIV_TOP=$(1) EQUIV_KIT=flow/common/$(2).tcl EQUIV_FILES="$(3)" E
 	EQUIV_THREADS=$(NUM_CORES) EQUIV_BUDGET=$(EQUIV_BUDGET) \
 	tclsh tools/equiv.tcl 2>&1 | tee $(6).log
 
+# netlist equivalence(top, kit, reference netlist, netlist, folder, clocks,
+#                     held inputs as name=value)
+EQUIV_NETLISTS_THREADS ?= 4
+EQUIVALENCE_NETLISTS = EQUIV_TOP=$(1) EQUIV_KIT=flow/common/$(2).tcl EQUIV_GOLDEN=$(3) EQUIV_NETLIST=$(4) \
+	EQUIV_DIR=$(5) EQUIV_CLOCKS="$(6)" EQUIV_CONSTANTS="$(7)" \
+	EQUIV_THREADS=$(EQUIV_NETLISTS_THREADS) EQUIV_BUDGET=$(EQUIV_BUDGET) \
+	tclsh tools/equiv_netlists.tcl 2>&1 | tee $(5).log
+
 # Fail where one of the tools is missing
 .PHONY: check-tools
 check-tools:
