@@ -73,6 +73,7 @@ TOWER_ENV := DESIGN_NAME=tpg_tower PLATFORM=$(PLATFORM) RESULTS_DIR=$(TOWER) NUM
              SDC_FILE=constraints/tpg_tower.sdc SYNTH_NETLIST_FILES=$(SYNTH_DIR)/tpg_tower.v \
              PNR_SETTINGS=$(PNR_SETTINGS)
 TOWER_COMMON := flow/common/stage.tcl flow/common/checks.tcl flow/common/$(PLATFORM).tcl \
+                flow/common/parasitics.tcl flow/common/extract.tcl flow/common/clock.tcl \
                 flow/tpg_tower/config.tcl constraints/tpg_tower.sdc
 
 floorplan-tower: $(TOWER)/4_power.odb
@@ -264,3 +265,6 @@ clean:
 include tests/stream/stream.mk
 include scripts/flat_timing.mk
 include scripts/targets.mk
+include scripts/equiv_chain.mk
+include scripts/clock_slew.mk
+include scripts/cell_classes.mk

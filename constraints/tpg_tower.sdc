@@ -18,6 +18,12 @@ if {$mode eq "shift"} {
 set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
+# Clock-tree slew. Sign-off holds register clock pins to 0.15 ns at the typical
+# corner, and the slow corner's edges are about 1.6 times as slow, so every
+# clock pin is held to 0.25 ns at the slow corner. That stays within the
+# libraries' fourth slew point (0.33 ns), below which their tables are dense.
+set_max_transition -clock_path 0.25 [all_clocks]
+
 # Scan controls per mode. The layout flow runs in the mode "flow", which leaves
 # them free, so that repair sees the shift paths along with the functional ones.
 if {$mode eq "func"} {

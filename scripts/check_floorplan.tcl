@@ -51,14 +51,13 @@ if {$used > $utilization} {
     pass [format "utilization %.1f%%, final target %.0f%%" [expr {100 * $used}] [expr {100 * $utilization}]]
 }
 
-# Shape: the top die around four partitions stays at its aspect
-set core_width [microns [$core dx]]
-set core_height [microns [$core dy]]
-set aspect [expr {($core_width + $top_extra_width) / ($top_partitions * $core_height + $top_extra_height)}]
-if {abs($aspect - $top_aspect) > 0.01 * $top_aspect} {
-    fault [format "core %.2f x %.2f um gives the top an aspect of %.3f, planned %.1f" $core_width $core_height $aspect $top_aspect]
+# Shape: the frozen outline
+set width [microns [$core dx]]
+set height [microns [$core dy]]
+if {abs($width - $core_width) > 0.005 || abs($height - $core_height) > 0.005} {
+    fault [format "core %.2f x %.2f um, frozen at %.2f x %.2f um" $width $height $core_width $core_height]
 } else {
-    pass [format "core %.2f x %.2f um gives the top an aspect of %.3f" $core_width $core_height $aspect]
+    pass [format "core %.2f x %.2f um, as frozen" $width $height]
 }
 
 # SRAMs: one per channel, north edge, centred over the channel's share

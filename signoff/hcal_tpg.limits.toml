@@ -116,3 +116,14 @@ max = 33
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline frozen with the RTL: 3893.28 x 1939.14 um, about 2:1 with the long side east-west
+[[goal]]
+figure = "die_area_um2"
+max = 7550000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.9
+max = 2.1

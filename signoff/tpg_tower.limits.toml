@@ -26,3 +26,8 @@ ir_drop_pct = 1.5
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Outline frozen with the RTL: 2819.52 x 434.70 um at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1226000

@@ -20,3 +20,4 @@ foreach corner {slow fast} {
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -fields {fanout capacitance slew} -digits 3
 report_design_area
+write_endpoint_slacks $::env(RESULTS_DIR)/${stage}_${mode}_endpoints.tsv {slow fast}

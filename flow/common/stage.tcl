@@ -2,6 +2,7 @@
 
 source flow/common/$::env(PLATFORM).tcl
 source flow/common/checks.tcl
+source flow/common/parasitics.tcl
 file mkdir $::env(RESULTS_DIR)
 set_thread_count $::env(NUM_CORES)
 
@@ -21,10 +22,9 @@ proc read_libraries {} {
 # Read constraints and wire values. The flow's own mode leaves the scan
 # controls free; func and shift are sign-off's modes.
 proc read_constraints {{mode flow}} {
-    global kit
     set ::env(SIGNOFF_MODE) $mode
     read_sdc_strict $::env(SDC_FILE)
-    source $::env(FLOW_HOME)/platforms/$kit(name)/setRC.tcl
+    corner_estimates {slow fast}
 }
 
 # Start from the synthesized netlist
@@ -62,25 +62,7 @@ proc tool_settings {} {
 
 # Wire values for timing: extracted once the design is routed, else estimated
 proc stage_parasitics {} {
-    global kit
-    set routed 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-            set routed 1
-            break
-        }
-    }
-    if {$routed} {
-        set spef $::env(RESULTS_DIR)/parasitics_[pid].spef
-        extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
-        write_spef $spef
-        foreach corner {slow fast} {
-            read_spef -corner $corner $spef
-        }
-        file delete $spef
-    } else {
-        estimate_parasitics -placement
-    }
+    corner_parasitics $::env(RESULTS_DIR)/parasitics_[pid] {slow fast}
 }
 
 # Save the database and its DEF

@@ -1,6 +1,7 @@
 # Partition timing view at one corner
 
 source flow/common/$::env(PLATFORM).tcl
+source flow/common/parasitics.tcl
 set_thread_count $::env(NUM_CORES)
 set design $::env(DESIGN_NAME)
 set corner $::env(VIEW_CORNER)
@@ -23,19 +24,11 @@ if {[info exists tree_stages] && $::env(VIEW_STAGE) in $tree_stages} {
 }
 set ::env(SIGNOFF_MODE) flow
 read_sdc $::env(VIEW_SDC)
-source $::env(FLOW_HOME)/platforms/$kit(name)/setRC.tcl
+corner_estimates [list $corner]
 set_routing_layers -signal $signal_layers
 
-# Take the wires from extraction once the partition is routed
-if {$::env(VIEW_STAGE) eq $final_stage} {
-    set spef $folder/${design}_$corner.spef
-    extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
-    file delete $spef
-} else {
-    estimate_parasitics -placement
-}
+# Take this corner's wires from extraction once the partition is routed
+corner_parasitics $folder/${design}_view [list $corner]
 
 write_timing_model -library_name ${design}_$corner $folder/${design}_$corner.lib
 puts "views: wrote $folder/${design}_$corner.lib from $::env(VIEW_STAGE)"

@@ -2,11 +2,12 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join $root flow common checks.tcl]
+source [file join $root flow common clock.tcl]
 puts "hcal_tpg: reading 7_resize"
 read_corners
 read_db [file join $paths(build) 7_resize.odb]
 read_sdc $paths(sdc)
-source $::env(FLOW_HOME)/platforms/$kit(name)/setRC.tcl
+corner_estimates {slow fast}
 tool_settings
 set_routing_layers -signal $layers(signal)
 estimate_parasitics -placement
@@ -40,7 +41,11 @@ detailed_placement
 # Build the three trees. The partitions' clock pins count with the insertion
 # delay of their timing views, so the top's core registers are clocked about
 # as late as the partitions' own.
-clock_tree_synthesis -sink_clustering_size $tree(cluster_size) -max_skew $tree(max_skew)
+create_ndr -name clock_trunk -width $tree(trunk_rule) -spacing $tree(trunk_rule)
+set_routing_layers -signal $layers(signal) -clock $tree(trunk_layers)
+clock_tree_synthesis -buf_list $tree(buffers) -root_buf $tree(root_buffer) -no_inverters \
+    -sink_clustering_size $tree(cluster_size) -max_skew $tree(max_skew) -apply_ndr none
+assign_trunk_rule clock_trunk [concat $tree(buffers) $tree(root_buffer)]
 detailed_placement
 
 # Read the constraints again, so that the port budgets count from the
@@ -51,14 +56,13 @@ estimate_parasitics -placement
 report_clock_skew -digits 3
 report_crossing_skew
 
-# Delay the readout tree at its root to meet the core tree at the registers
-# between them. The core tree waits for the partitions' own insertion delay,
-# and the readout tree, balanced alone, comes earlier.
-set delays [delay_readout_tree 16 -placement]
-puts "hcal_tpg: $delays buffers delay the readout tree"
+# Balance the readout and core trees at the registers between them. The
+# core tree waits for the partitions' own insertion delay, and the readout
+# tree, balanced alone, comes earlier.
+set steps [trim_crossing 16 {estimate_parasitics -placement}]
+puts "hcal_tpg: $steps steps balance the trees"
 detailed_placement
 read_sdc $paths(sdc)
-add_sram_hold_margin
 estimate_parasitics -placement
 report_clock_skew -digits 3
 report_crossing_skew

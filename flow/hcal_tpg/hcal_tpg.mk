@@ -11,7 +11,7 @@ TOWER_LEF ?= build/tpg_tower/views/tpg_tower.lef
 TOWER_LIB ?= build/tpg_tower/views/tpg_tower_slow.lib
 export TOP_BUILD TOP_NETLIST TOP_SDC TOWER_LEF TOWER_LIB
 
-TOP_SETTINGS := $(TOP_FLOW)/settings.tcl flow/common/ihp-sg13g2.tcl
+TOP_SETTINGS := $(TOP_FLOW)/settings.tcl flow/common/ihp-sg13g2.tcl flow/common/parasitics.tcl flow/common/extract.tcl flow/common/clock.tcl
 
 # Run one stage script on the stage before it: $(call top_stage,script,stage)
 define top_stage
@@ -52,7 +52,7 @@ PNR_SETTINGS ?=
 export PNR_SETTINGS
 # The tree and later stages time the partitions at every corner, so they need
 # each corner's view
-$(TOP_BUILD)/9_cts.odb: $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/report.tcl flow/common/checks.tcl $(PNR_SETTINGS) \
+$(TOP_BUILD)/9_cts.odb: $(TOP_FLOW)/cts.tcl $(TOP_SETTINGS) $(TOP_FLOW)/report.tcl flow/common/checks.tcl $(PNR_SETTINGS) \
                         $(TOP_BUILD)/7_resize.odb $(TOWER_VIEW_FILES)
 	$(call top_stage,cts,9_cts)
 	$(call top_report,9_cts)
@@ -62,8 +62,12 @@ $(TOP_BUILD)/9_cts.odb: $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/report.tcl flow/common/c
 $(TOP_BUILD)/10_route.odb: $(TOP_FLOW)/route.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_BUILD)/9_cts.odb
 	$(call top_stage,route,10_route)
 
+# Balance of the core and readout trees on the extracted routed layout
+$(TOP_BUILD)/10_eco.odb: $(TOP_FLOW)/eco.tcl $(TOP_BUILD)/10_route.odb
+	$(call top_stage,eco,10_eco)
+
 # Final database and netlist, then their timing in each mode
-$(TOP_BUILD)/11_finish.odb: $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/report.tcl $(TOP_BUILD)/10_route.odb
+$(TOP_BUILD)/11_finish.odb: $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/report.tcl $(TOP_BUILD)/10_eco.odb
 	$(call top_stage,finish,11_finish)
 	$(call top_report,11_finish)
 $(TOP_BUILD)/11_finish.v: $(TOP_BUILD)/11_finish.odb ;

@@ -22,3 +22,6 @@ report_tns -min -digits 3
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -fields {fanout capacitance slew} -digits 3
 report_design_area
+if {$stage in $tree_stages} {
+    write_endpoint_slacks [file join $paths(build) ${stage}_$::env(SIGNOFF_MODE)_endpoints.tsv] {slow fast}
+}

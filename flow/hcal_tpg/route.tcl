@@ -4,8 +4,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join $root flow common checks.tcl]
 load_tree_stage 9_cts
 tool_settings
-add_sram_hold_margin
-set_routing_layers -signal $layers(signal)
+set_routing_layers -signal $layers(signal) -clock $tree(trunk_layers)
 source [file join [file dirname [info script]] route_layers.tcl]
 set block [ord::get_db_block]
 
@@ -49,11 +48,10 @@ global_route -congestion_report_file [file join $paths(build) 10_route_congestio
 estimate_parasitics -global_routing
 report_functional
 
-# Delay the readout tree again where the global routes leave the core tree
-# later at the registers between them
+# Balance the trees again on the global routes
 global_route -start_incremental
-set delays [delay_readout_tree 4 -global_routing]
-puts "hcal_tpg: $delays more buffers delay the readout tree"
+set steps [trim_crossing 4 {estimate_parasitics -global_routing}]
+puts "hcal_tpg: $steps more steps balance the trees"
 
 # Repair hold again on the global routes, with the scan controls free as in
 # the tree stage

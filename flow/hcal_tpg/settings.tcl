@@ -2,6 +2,7 @@
 
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 source [file join $root flow common ihp-sg13g2.tcl]
+source [file join $root flow common parasitics.tcl]
 set_thread_count 4
 
 # Inputs and build folder
@@ -22,6 +23,11 @@ if {![info exists ::env(SIGNOFF_MODE)]} { set ::env(SIGNOFF_MODE) flow }
 # Masters
 set tower_master tpg_tower
 set history_master RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# Die, frozen with the RTL. The floorplan derives it again from the partition
+# view and the margins below, and fails where that differs.
+set plan(die_width) 3893.28
+set plan(die_height) 1939.14
 
 # Floorplan margins in um. Channels between partitions may not exceed 40 um. Each
 # tower's result logic took 56,000 um2 at synthesis, which fills a 320 um column beside
@@ -88,7 +94,7 @@ proc load_stage {name} {
     read_db [file join $paths(build) $name.odb]
     read_libraries
     read_sdc $paths(sdc)
-    source $::env(FLOW_HOME)/platforms/$kit(name)/setRC.tcl
+    corner_estimates {slow}
 }
 
 proc save_stage {name} {
@@ -167,6 +173,12 @@ proc plan_floorplan {} {
     set north [expr {$south + 1}]
     set fp(sram_south_y) [snap_up [expr {$fp(tower_y,$south) + $plan(sram_halo)}] $grid(y)]
     set fp(sram_north_y) [snap_down [expr {$fp(tower_y,$north) + $fp(tower_h) - $plan(sram_halo) - $fp(sram_h)}] $grid(y)]
+
+    # Hold the derived die to the frozen one
+    if {abs($fp(die_w) - $plan(die_width)) > 0.005 || abs($fp(die_h) - $plan(die_height)) > 0.005} {
+        error [format "hcal_tpg: the partitions and margins give a die of %.2f x %.2f um, frozen at %.2f x %.2f um" \
+            $fp(die_w) $fp(die_h) $plan(die_width) $plan(die_height)]
+    }
 }
 
 # Stages behind the clock trees
@@ -177,32 +189,38 @@ set tree_stages {9_cts 10_route 11_finish}
 # flow then lists such endpoints without failing on them.
 set tree_checks [lsearch -all -inline -not -exact $setup_checks -unconstrained_endpoints]
 
-# Clock tree. Leaves stay within the cells' fanout limit of 8, and the skew
-# bound keeps the tree builder from spending skew on timing.
+# Clock trees. Leaves stay within the cells' fanout limit of 8, and the skew
+# bound keeps the tree builder from spending skew on timing. The trees take
+# the partition's cells: buffers of drive 4 to 16 and no inverters. Trunk
+# nets run on Metal4 to TopMetal1, and on Metal4 and Metal5 at twice the
+# width and spacing, so that the long trunks up the east region and into the
+# channels carry less of their delay in wire.
 set tree(cluster_size) 8
 set tree(max_skew) 0.15
+set tree(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree(root_buffer) sg13g2_buf_16
+set tree(trunk_layers) Metal4-TopMetal1
+set tree(trunk_rule) {Metal4:Metal5 *2}
 
-# The readout tree is delayed at its root by whole buffers until the middle
-# of its skew range against the core tree, at the registers between them,
-# comes nearest to -0.04 ns on the estimates. Extraction moved that middle
-# 0.04 to 0.07 ns toward a later core tree, since the core tree has nearly
-# twice the wire, and widened the range to about 0.11 ns.
+# The core and readout trees are balanced at the registers between them by
+# whole buffers at the root of the earlier tree, until the middle of their
+# skew range comes nearest to zero: after the tree on the placement, again
+# on the global routes, and last on the extracted routed layout.
 set tree(delay_cell) sg13g2_buf_8
-set tree(crossing_aim) -0.04
+set tree(crossing_aim) 0.0
+set tree(crossing_tolerance) 0.02
 
-# Setup repair behind the tree keeps 0.5 ns in hand. Routing took 0.27 ns
-# from the worst core path, and sign-off's slow corner, with more wire
-# capacitance than the flow's extraction, read it 0.26 ns worse again.
-set repair(setup_margin) 0.5
+# Setup repair behind the tree keeps 0.2 ns in hand for routing, which the
+# global-route estimates read about that much worse than extraction.
+set repair(setup_margin) 0.2
 
 # Port buffers where buffer_ports puts none
 set repair(port_buffer) sg13g2_buf_2
 
-# Hold repair keeps 0.05 ns in hand everywhere. The history SRAMs' clock pins
-# get a hold uncertainty of 0.1 ns in the flow alone, so their inputs keep
-# 0.1 ns over the constraints, as the partition's SRAMs needed at sign-off.
+# Hold repair keeps 0.05 ns in hand everywhere on the estimates, and 0.03 ns
+# on the extracted routed layout
 set repair(hold_margin) 0.05
-set repair(sram_hold_uncertainty) 0.1
+set repair(eco_hold_margin) 0.03
 
 # Routing, antenna diodes and fill. The router's result depends on its thread
 # count, so the count is fixed. Decap cells break rule M1.b, so the rows get
@@ -234,7 +252,7 @@ proc load_tree_stage {name} {
     read_db [file join $paths(build) $name.odb]
     set ::clock_tree_built 1
     read_sdc $paths(sdc)
-    source $::env(FLOW_HOME)/platforms/$kit(name)/setRC.tcl
+    corner_estimates {slow fast}
 }
 
 # Apply the place-and-route tool's own settings, where the flow has them
@@ -244,36 +262,12 @@ proc tool_settings {} {
     }
 }
 
-# Raise the hold uncertainty at the history SRAMs' clock pins
-proc add_sram_hold_margin {} {
-    global history_master repair
-    set srams [get_cells -hierarchical -filter "ref_name == $history_master"]
-    set pins [get_pins -of_objects $srams -filter "name =~ *_CLK"]
-    set_clock_uncertainty -hold $repair(sram_hold_uncertainty) $pins
-    set ::sram_hold_margin 1
-}
-
-# Wire values for timing: extracted once the design is routed, else estimated
+# Wire values for timing: extracted once the design is routed, else
+# estimated. Extraction reads the partitions' abstract.
+set extraction_lefs [list $paths(tower_lef)]
 proc stage_parasitics {} {
-    global kit paths
-    set routed 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-            set routed 1
-            break
-        }
-    }
-    if {!$routed} {
-        estimate_parasitics -placement
-        return
-    }
-    set spef [file join $paths(build) parasitics_[pid].spef]
-    extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
-    write_spef $spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
-    file delete $spef
+    global paths
+    corner_parasitics [file join $paths(build) parasitics_[pid]] {slow fast}
 }
 
 # Report timing at both corners
@@ -332,7 +326,6 @@ proc crossing_skew {} {
         }
     }
     read_sdc $paths(sdc)
-    if {[info exists ::sram_hold_margin]} { add_sram_hold_margin }
     return [list $worst [expr {$count ? $sum / $count : 0.0}] $count $least $greatest]
 }
 
@@ -353,36 +346,80 @@ proc report_functional {} {
     unset_case_analysis $controls
 }
 
-# Delay the readout tree at its root, a buffer at a time, while that brings
-# the middle of the crossing skew range nearer to the aim. Returns the count.
-proc delay_readout_tree {limit estimate} {
+# Delay buffers at the root of a clock tree
+proc tree_delays {clock} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ${clock}_delay* [$inst getName]]} { lappend found $inst }
+    }
+    return $found
+}
+
+proc add_tree_delay {clock} {
     global tree
-    set block [ord::get_db_block]
+    insert_buffer -net $clock -buffer_cell $tree(delay_cell) -buffer_name ${clock}_delay -net_name ${clock}_delay
+}
+
+proc remove_tree_delay {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    foreach iterm [$output getITerms] {
+        $iterm connect $input
+    }
+    foreach bterm [$output getBTerms] {
+        $bterm connect $input
+    }
+    odb::dbNet_destroy $output
+}
+
+# Move the middle of the skew range between the core and readout trees
+# toward the aim, a buffer at a time: take a delay buffer out of the later
+# tree where it has one, else add one to the earlier tree. Each step is
+# kept only where it brings the middle nearer. The refresh command brings
+# the wire values up to date after each step. Returns the steps kept.
+proc trim_crossing {limit refresh} {
+    global tree
     lassign [crossing_skew] - - - least greatest
     set middle [expr {($least + $greatest) / 2}]
-    set delays 0
-    while {$middle > $tree(crossing_aim) && $delays < $limit} {
-        set buffer [insert_buffer -net clk_ro -buffer_cell $tree(delay_cell) -buffer_name clk_ro_delay \
-                        -net_name clk_ro_delay]
-        estimate_parasitics {*}$estimate
+    set steps 0
+    while {abs($middle - $tree(crossing_aim)) > $tree(crossing_tolerance) && $steps < $limit} {
+        if {$middle > $tree(crossing_aim)} {
+            lassign {clk_core clk_ro} later earlier
+        } else {
+            lassign {clk_ro clk_core} later earlier
+        }
+        set delays [tree_delays $later]
+        if {[llength $delays]} {
+            set removed [lindex $delays end]
+            set action "take [$removed getName] out of"
+            set tree_of $later
+            remove_tree_delay $removed
+        } else {
+            set added [get_full_name [add_tree_delay $earlier]]
+            set action "add $added to"
+            set tree_of $earlier
+        }
+        {*}$refresh
         lassign [crossing_skew] - - - least greatest
         set next [expr {($least + $greatest) / 2}]
+        puts [format "hcal_tpg: %s the %s tree, middle of the crossing skew %+.3f to %+.3f ns" \
+            $action $tree_of $middle $next]
 
-        # Take the buffer out again where it overshoots further than it helped
-        if {abs($next - $tree(crossing_aim)) > abs($middle - $tree(crossing_aim))} {
-            set inst [$block findInst [get_full_name $buffer]]
-            set input [[$inst findITerm A] getNet]
-            set output [[$inst findITerm X] getNet]
-            odb::dbInst_destroy $inst
-            foreach iterm [$output getITerms] {
-                $iterm connect $input
+        # Undo a step that overshoots further than it helped
+        if {abs($next - $tree(crossing_aim)) >= abs($middle - $tree(crossing_aim))} {
+            if {[info exists added]} {
+                remove_tree_delay [[ord::get_db_block] findInst $added]
+            } else {
+                add_tree_delay $tree_of
             }
-            odb::dbNet_destroy $output
-            estimate_parasitics {*}$estimate
+            {*}$refresh
+            puts "hcal_tpg: step undone"
             break
         }
+        unset -nocomplain added
         set middle $next
-        incr delays
+        incr steps
     }
-    return $delays
+    return $steps
 }

@@ -4,9 +4,8 @@ source flow/common/stage.tcl
 source flow/tpg_tower/config.tcl
 load_stage 9_cts
 tool_settings
-add_sram_hold_margin
 set_thread_count $route_threads
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $cts_trunk_layers
 foreach {layer share} $route_adjustments {
     set_global_routing_layer_adjustment $layer $share
 }

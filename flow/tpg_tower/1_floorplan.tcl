@@ -6,15 +6,19 @@ load_netlist
 set block [ord::get_db_block]
 set units [$block getDefUnits]
 
-# Size the core from the netlist
-set outline [derive_outline]
-dict with outline {}
+# Hold the netlist to the frozen core
+set needed [needed_core]
+dict with needed {}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, core %.0f um2 at %.0f%%" \
+puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, need %.0f um2 of core at %.0f%%" \
     $cell_area $sram_area $core_area [expr {100 * $utilization}]]
-puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" \
-    $core_width $core_height $die_width $die_height]
+puts [format "floorplan: core %.2f x %.2f um (%.0f um2), die %.2f x %.2f um" \
+    $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height]
+if {$core_area > $core_width * $core_height} {
+    error [format "floorplan: the netlist needs %.0f um2 of core at %.0f%%, more than the frozen %.2f x %.2f um" \
+        $core_area [expr {100 * $utilization}] $core_width $core_height]
+}
 
 initialize_floorplan -site $kit(site) \
     -die_area [list 0 0 $die_width $die_height] \

@@ -2,6 +2,7 @@
 
 source flow/common/stage.tcl
 source flow/tpg_tower/config.tcl
+source flow/common/clock.tcl
 load_stage 7_resize
 tool_settings
 set_routing_layers -signal $signal_layers
@@ -11,15 +12,19 @@ estimate_parasitics -placement
 buffer_ports
 detailed_placement
 
-# Build the core clock's tree
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+# Build the core clock's tree from the planned cells, its trunk nets on the
+# upper layers with a wide, spaced rule
+create_ndr -name clock_trunk -width $cts_trunk_rule -spacing $cts_trunk_rule
+set_routing_layers -signal $signal_layers -clock $cts_trunk_layers
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -no_inverters \
+    -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -apply_ndr none
+assign_trunk_rule clock_trunk [concat $cts_buffers $cts_root_buffer]
 detailed_placement
 
 # Read the constraints again, so that the port budgets count from the
 # tree's mean arrival at the registers
 set ::clock_tree_built 1
 read_constraints
-add_sram_hold_margin
 estimate_parasitics -placement
 report_clock_skew -digits 3
 

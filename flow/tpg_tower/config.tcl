@@ -1,18 +1,15 @@
 # Tower partition settings
 
-# Outline
+# Outline, frozen with the RTL. The core was derived from the first
+# synthesis: cells with 20% growth for scan, the tree and repair, plus the
+# SRAMs, at 53% utilization, shaped so that the top die is 2:1. The floorplan
+# fails where a netlist no longer fits it.
 set utilization 0.53
 set growth 1.20
 set margin_x 4.8
 set margin_y 3.78
-
-# Top die around the four partitions, about 2:1. The partitions are stacked
-# with three 40 um channels and 40 um north and south margins (200 um), beside
-# a 40 um west margin and the 950 um east region (990 um).
-set top_partitions 4
-set top_aspect 2.0
-set top_extra_height 200.0
-set top_extra_width 990.0
+set core_width 2809.92
+set core_height 427.14
 
 # Coefficient SRAMs, one per depth channel, found by the channel's wrapper
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -46,18 +43,23 @@ set max_wire_length 1500
 
 # Clock tree. The cells' fanout limit of 8 binds the tree's leaves as well.
 # The skew bound keeps the tree builder from spending skew on timing, and
-# stays under 2% of the functional period.
+# stays under 2% of the functional period. The tree takes buffers of drive 4
+# to 16 alone, whose rise and fall match, and no inverters, so that both
+# edges and the core and readout trees of the top scale alike over corners.
+# Trunk nets, which reach no register or SRAM, run on Metal4 and Metal5 at
+# twice the width and spacing, which halves their resistance and their
+# coupling. The slew aim comes from the constraints' clock-path limit.
 set cts_cluster_size 8
 set cts_max_skew 0.15
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_trunk_layers Metal4-Metal5
+set cts_trunk_rule {Metal4:Metal5 *2}
 
 # Hold is repaired to 0.1 ns of slack, which the SRAMs' inputs need at the
-# fast corner. In the flow alone the SRAMs' clock pins get a hold
-# uncertainty of 0.1 ns, the constraints' 0.05 ns and 0.05 ns more, because
-# the flow reads their hold about 30 ps better than sign-off does. Sign-off's
-# fast corner has less wire capacitance, and the SRAMs' hold time grows as
-# the data edge gets sharper.
+# fast corner: their hold time grows as the data edge gets sharper, and the
+# estimates before routing read the edges slower than extraction does.
 set hold_margin 0.1
-set sram_hold_uncertainty 0.1
 
 # Detailed routing, antenna diodes and fill. The router's result depends on
 # its thread count, so the count is fixed. Decap cells break rule M1.b, so
@@ -75,18 +77,12 @@ set final_stage 11_finish
 set scan_chains 8
 set scan_first_stages {*u_first}
 
-# Derive the core from the synthesized netlist in the open block. The core
-# must reach the final utilization with the growth on the cells, and its
-# shape keeps the top die at its aspect: with core width w and height h,
-# (w + extra width) = aspect * (partitions * h + extra height) and w * h is
-# the core area.
-proc derive_outline {} {
-    global kit sram_master utilization growth
-    global top_partitions top_aspect top_extra_height top_extra_width
+# Sum the cell and SRAM areas of the open block, and the core that they
+# need at the final utilization with the growth on the cells
+proc needed_core {} {
+    global utilization growth
     set block [ord::get_db_block]
     set units [$block getDefUnits]
-
-    # Sum the cell and SRAM areas
     set cell_area 0.0
     set sram_area 0.0
     foreach inst [$block getInsts] {
@@ -99,24 +95,5 @@ proc derive_outline {} {
         }
     }
     set core_area [expr {($growth * $cell_area + $sram_area) / $utilization}]
-
-    # Solve the aspect rule for the height, then round up to rows and sites
-    set a [expr {$top_aspect * $top_partitions}]
-    set b [expr {$top_aspect * $top_extra_height - $top_extra_width}]
-    set height [expr {(-$b + sqrt($b * $b + 4.0 * $a * $core_area)) / (2.0 * $a)}]
-    set width [expr {$core_area / $height}]
-    set core_height [expr {ceil($height / $kit(row_height) - 1e-9) * $kit(row_height)}]
-    set core_width [expr {ceil($width / $kit(site_width) - 1e-9) * $kit(site_width)}]
-
-    return [dict create cell_area $cell_area sram_area $sram_area core_area $core_area \
-        core_width $core_width core_height $core_height]
-}
-
-# Raise the hold uncertainty at the SRAMs' clock pins. Reports and views
-# read the constraints alone and leave it out.
-proc add_sram_hold_margin {} {
-    global sram_master sram_hold_uncertainty
-    set srams [get_cells -hierarchical -filter "ref_name == $sram_master"]
-    set pins [get_pins -of_objects $srams -filter "name == A_CLK"]
-    set_clock_uncertainty -hold $sram_hold_uncertainty $pins
+    return [dict create cell_area $cell_area sram_area $sram_area core_area $core_area]
 }

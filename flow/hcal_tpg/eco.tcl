@@ -1,0 +1,94 @@
+# Top ECO on the routed layout
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join $root flow common checks.tcl]
+load_tree_stage 10_route
+tool_settings
+set_routing_layers -signal $layers(signal) -clock $tree(trunk_layers)
+source [file join [file dirname [info script]] route_layers.tcl]
+set_thread_count $route(threads)
+set block [ord::get_db_block]
+
+# Take the fill out, so that new cells find room
+remove_fillers
+
+# Route what an edit touched and extract again. The clock port nets and the
+# delay nets lose their wires, so that the router lays them anew.
+proc eco_refresh {} {
+    global block
+    detailed_placement
+    foreach net [$block getNets] {
+        if {[string match clk_core* [$net getName]] || [string match clk_ro* [$net getName]]} {
+            if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} {
+                set wire [$net getWire]
+                if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            }
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc [file join $::paths(build) 10_eco_drc.rpt] -verbose 0
+    stage_parasitics
+    global_route -start_incremental
+}
+
+# Balance the core and readout trees on extracted wires
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+stage_parasitics
+report_crossing_skew
+global_route -start_incremental
+set steps [trim_crossing 4 eco_refresh]
+global_route -end_incremental
+puts "hcal_tpg: $steps steps balance the trees on the routed layout"
+report_crossing_skew
+
+# Repair hold on the extracted wires with a small margin. The global-route
+# estimates read the history SRAMs' inputs up to 0.05 ns better than
+# extraction, so those ends come out of routing with little slack.
+unset_case_analysis [get_ports {scan_mode scan_en}]
+stage_parasitics
+set before [lmap inst [$block getInsts] {$inst getName}]
+global_route -start_incremental
+repair_timing -hold -hold_margin $repair(eco_hold_margin)
+set added [lmap inst [$block getInsts] {
+    if {[$inst getName] in $before} continue
+    set inst
+}]
+puts "hcal_tpg: hold repair on the extracted wires added [llength $added] cells"
+detailed_placement
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc [file join $paths(build) 10_eco_drc.rpt] -verbose 0
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+
+# Fill the rows and join the fill cells to the supplies
+filler_placement $route(fill)
+global_connect
+check_placement -verbose
+check_supplies {VDD VSS}
+
+# Report timing on the extracted wires at both corners, in the functional mode
+stage_parasitics
+report_corners
+report_crossing_skew
+
+save_stage 10_eco
+
+# Fail on the router's violations
+set violations 0
+set violations_report [file join $paths(build) 10_eco_drc.rpt]
+if {[file exists $violations_report]} {
+    set file [open $violations_report]
+    set violations [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+}
+if {$violations} {
+    error "eco: $violations violations left, listed in $violations_report"
+}
+puts "eco: no violations"
