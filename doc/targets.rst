@@ -70,6 +70,7 @@ Current density of each        both       ratio to the LEF limit at most 1.0   t
 supply wire and via array
 Supply segments found          both       every segment of the current file    a check that can't run fails
                                           on a shape of the layout
+Current on the feed layer      both       more than zero on each net           the feed points below
 =============================  =========  ===================================  ==========================================
 
 Partition utilization
@@ -161,6 +162,75 @@ For each net the check prints the worst wire segment of every metal layer
 and the worst array of every cut layer, with its current, width or cut count,
 place and ratio.
 
+The layer that holds the level's feed points (TopMetal1 in the partition,
+TopMetal2 in the top) must carry current on each net. An analysis that feeds
+a net over all its pins holds that whole layer at the supply, so the layer
+carries none and its density tells nothing. The check then fails, which
+shows a configuration that has lost its feed points.
+
+Feed points
+-----------
+
+Sign-off holds each supply net at its voltage only at the feed points of the
+level's configuration. ``signoff/hcal_tpg.toml`` and ``signoff/tpg_tower.toml``
+include them from ``signoff/hcal_tpg.feeds.toml`` and
+``signoff/tpg_tower.feeds.toml``, which ``scripts/feed_points.py`` writes from
+the routed top. Both lists follow the top's layout, so you must write them
+again after a new layout of either level and must not edit them by hand.
+
+The top is fed at the die edge, where the grid of a wire-bonded chip meets
+the block. Its TopMetal2 straps run from the west to the east edge of the die,
+5 um wide, with one strap of each net every 50 um (38 of VDD and 39 of VSS).
+Each strap end at the die edge gets one feed point on the strap's centre
+line, 2.5 um inside the die. The analysis widens a point to a square of the
+strap's width, so the feed covers the last 5 um of the strap. Five shorter
+TopMetal2 straps in the margins and channels (three of VDD, two of VSS) stop
+short of the die edge and are not fed.
+
+The partition is fed where the top feeds it, at the TopVia2 arrays through
+which the top's TopMetal2 straps land on the partition's TopMetal1 supply
+pins. The script places the pins of the partition's abstract as each
+instance is placed and oriented in the top's DEF, keeps every crossing with
+a strap of the same net that holds a TopVia2 array, and writes the centre of
+the crossing in the partition's own coordinates. A crossing without an array
+is not a feed. The instances stand 474.6 um apart, which is not a multiple of
+the 50 um strap pitch, so no two of them are fed at the same places:
+
+=========  ==========  =================  ==========  =================
+Instance   VDD points  Lowest VDD row     VSS points  Lowest VSS row
+=========  ==========  =================  ==========  =================
+u_tower0   592         48.46 um           675         23.46 um
+u_tower1   666         23.86 um           600         48.86 um
+u_tower2   592         49.26 um           675         24.26 um
+u_tower3   666         24.66 um           600         49.66 um
+=========  ==========  =================  ==========  =================
+
+The columns are the same in all four (74 pins of VDD and 75 of VSS). Each net
+takes the instance with the fewest crossings, whose pins have the longest
+unfed ends: VDD takes ``u_tower0`` and VSS takes ``u_tower1``. A union of the
+four would feed the pins every 25 um, twice as often as any instance is fed.
+
+Write the lists with:
+
+.. code-block:: sh
+
+   make feeds
+   make feeds-check
+
+``make feeds-check`` writes nothing and fails where a committed list differs
+from what the layout gives, or where the script can't run (a missing file,
+no strap at the die edge, no crossing with a TopVia2 array). The inputs are
+make variables:
+
+====================  ========================================  ==========================
+Variable              Default                                   Meaning
+====================  ========================================  ==========================
+``FEEDS_TOP_DEF``     ``build/hcal_tpg/11_finish.def``          routed top
+``FEEDS_TOWER_LEF``   ``build/tpg_tower/views/tpg_tower.lef``   abstract of the partition
+``FEEDS_TOP_LIST``    ``signoff/hcal_tpg.feeds.toml``           feed list of the top
+``FEEDS_TOWER_LIST``  ``signoff/tpg_tower.feeds.toml``          feed list of the partition
+====================  ========================================  ==========================
+
 Results
 -------
 
@@ -181,32 +251,47 @@ South, north, west margins    40.32 um each                         40 um, below
                                                                     grid step more
 ============================  ====================================  ==================
 
+The current figures come from sign-off's drop analysis with the feed points
+above, run alone (``signoff run --only ir``) on the same final layouts, and
+from ``make targets`` on its current files, which ended with
+``targets: 57 passed, 0 failed``. The drop at each level was:
+
+=========  ==================  ==================  ==========
+Level      VDD                 VSS                 Bound
+=========  ==================  ==================  ==========
+tpg_tower  0.028% (0.33 mV)    0.025% (0.30 mV)    1.5%
+hcal_tpg   0.437% (5.25 mV)    0.284% (3.41 mV)    1.5%
+Sum        0.465%              0.309%              3%
+=========  ==================  ==================  ==========
+
 The worst current density ratios, as a share of each layer's limit, were:
 
 ==========  ===============  ===============  ===============  ===============
 Layer       tpg_tower VDD    tpg_tower VSS    hcal_tpg VDD     hcal_tpg VSS
 ==========  ===============  ===============  ===============  ===============
-Metal1      0.090            0.084            0.099            0.119
-Via1        0.008            0.007            0.009            0.009
-Via2        0.008            0.007            0.009            0.009
-Via3        0.008            0.007            0.009            0.009
-Metal4      0.003            0.003            below 0.001      below 0.001
-Via4        0.008            0.007            0.009            0.009
-Metal5      0.003            0.002            below 0.001      below 0.001
-TopVia1     0.008            0.007            0.006            0.006
-TopMetal1   0.000            0.000            0.004            0.004
-TopVia2                                       0.003            0.003
-TopMetal2                                     0.000            0.000
+Metal1      0.090            0.085            0.387            0.130
+Via1        0.008            0.007            0.043            0.009
+Via2        0.008            0.007            0.043            0.009
+Via3        0.008            0.007            0.043            0.009
+Metal4      0.003            0.003            0.022            0.040
+Via4        0.008            0.007            0.043            0.009
+Metal5      0.003            0.002            0.028            0.033
+TopVia1     0.008            0.007            0.030            0.020
+TopMetal1   0.001            0.001            0.043            0.043
+TopVia2                                       0.035            0.036
+TopMetal2                                     0.034            0.035
 ==========  ===============  ===============  ===============  ===============
 
 Every segment was found on a shape (152,168 and 149,269 in the partition,
-224,713 and 220,124 in the top). The worst Metal1 segments lie in the pin
-fingers of cells (0.26 um wide). The worst one of the top carries 0.031 mA,
-at (2907.68, 805.14) um on VSS. The top layer of each level reads zero,
-because the analysis feeds every node of the level's top-layer supply pins
-at the supply voltage. The partition's TopMetal1 and the top's TopMetal2 are
-therefore not really checked until the analysis has real feed points, such
-as bumps or pads.
+224,713 and 220,124 in the top). In the partition the worst Metal1 segments
+lie in the pin fingers of cells (0.26 um wide), as before the feed points,
+because its TopMetal1 pins are fed every 50 um and carry at most 0.041 mA.
+In the top the worst segment is a VDD rail in the west margin beside the
+channel between ``u_tower1`` and ``u_tower2``, at (24.60, 982.80) um. It
+carries 0.170 mA on 0.44 um, because the rails of the margins and channels run
+parallel to the TopMetal2 straps and take a share of the current near the
+feed points. The top's TopMetal2 straps carry up to 2.79 mA next to a feed
+point (VSS at (13.84, 1213.78) um).
 
 Failures on bad inputs
 ----------------------
@@ -293,13 +378,50 @@ current density check then finds no shapes:
    FAIL build/targets/tpg_tower/layout.log: the check did not finish
    targets: 0 passed, 2 failed
 
+The runs above were made before the feed layer check, on current files of an
+analysis that fed each level over its pins. Those files now fail that check
+too. The partition's current files of the sign-off run named in the results,
+which were written before the feed lists existed, fail it as follows:
+
+.. code-block:: text
+
+   FAIL VDD feed: TopMetal1 carries no current, so the analysis did not feed the net at its feed points
+   FAIL VSS feed: TopMetal1 carries no current, so the analysis did not feed the net at its feed points
+   targets: 21 passed, 2 failed
+
+``make feeds-check`` failed on a copy of the top's list in which one feed
+point was moved by 2 um, and on a missing list of the partition
+(``FEEDS_TOP_LIST=$BAD/edited.feeds.toml FEEDS_TOWER_LIST=$BAD/missing.toml``):
+
+.. code-block:: text
+
+   -  ["TopMetal2", 2.500, 40.780],
+   +  ["TopMetal2", 2.500, 38.780],
+   FAIL feed_points: $BAD/edited.feeds.toml differs from what the layout gives (11 diff lines)
+   FAIL feed_points: [Errno 2] No such file or directory: '$BAD/missing.toml'
+
+``scripts/feed_points.py`` failed on a copy of the top's DEF in which every
+TopMetal2 strap stops 1 um short of both die edges, and on a copy of the
+partition's abstract with its VDD pins moved 20 um to the east, off the top's
+vias:
+
+.. code-block:: text
+
+   FAIL feed_points: no TopMetal2 strap of VDD reaches the die edge
+   FAIL feed_points: u_tower0: no TopMetal2 strap of VDD crosses a TopMetal1 pin through a via (592 crossings without one)
+
 Not checked
 -----------
 
 The checks hold only the average current of the supply nets. Peak and RMS
 currents and the signal nets are not checked, and the limits are not derated
-for temperature. The currents are those of sign-off's static analysis, which
-feeds each level over all its top-layer pins, so they read low next to a
-design fed from bumps or pads. The east region of the top is not checked.
-The checks were run on the layouts and current files named above only, and
-``make targets`` is not one of the CI steps.
+for temperature. The currents are those of sign-off's static analysis, with an
+ideal supply at each feed point. The chip's grid outside the die, the bond
+wires and the pads are not modelled. The partition's analysis holds its feed
+points at the supply and leaves the top's grid to the top's own analysis,
+which is why the two drops are added. The partition's list holds the crossings
+of one instance for each net. The other pattern of crossings read up to 0.001
+mV more (0.333 mV against 0.332 mV on VDD), and the sum of the drops takes the
+higher figure. The east region of the top is not checked. The checks were run
+on the layouts and current files named above only, and neither ``make
+targets`` nor ``make feeds-check`` is one of the CI steps.

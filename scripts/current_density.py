@@ -187,6 +187,8 @@ def main():
     parser.add_argument("--shapes", required=True, help="supply shapes written by check_targets.tcl")
     parser.add_argument("--currents", required=True, help="folder of NET.current.csv")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
+    parser.add_argument("--fed-layer",
+                        help="layer of the feed points, whose segments must carry current")
     parser.add_argument("--via-reach", type=float, default=5.0,
                         help="distance in um from a via array within which its analysis nodes may lie")
     args = parser.parse_args()
@@ -242,6 +244,13 @@ def main():
                 text = (f"{net} {layer}: {density:.4f} mA/um, {current:.4f} mA on {size:.2f} um "
                         f"at ({where[0]:.2f}, {where[1]:.2f}), ratio {ratio:.3f} (limit {limit:g} mA/um)")
             report(ratio <= 1.0, text)
+
+        # A net fed along its whole top layer leaves that layer without current
+        if args.fed_layer:
+            current = worst.get(args.fed_layer, (0, 0, 0, 0.0))[3]
+            report(current > 0, f"{net} feed: {args.fed_layer} carries {current:.4f} mA in its densest segment"
+                   if current > 0 else f"{net} feed: {args.fed_layer} carries no current, "
+                   "so the analysis did not feed the net at its feed points")
 
     print(f"current_density: {args.level}, {passed} passed, {failed} failed")
     return 1 if failed else 0

@@ -11,6 +11,10 @@ TARGETS_TOP_DB ?= $(TOP_BUILD)/11_finish.odb
 TARGETS_TOWER_CURRENTS ?= $(BUILD)/signoff/tpg_tower/ir
 TARGETS_TOP_CURRENTS ?= $(BUILD)/signoff/hcal_tpg/ir
 
+# Layer of each level's feed points, which must carry current
+TARGETS_FED_LAYER_tpg_tower := TopMetal1
+TARGETS_FED_LAYER_hcal_tpg := TopMetal2
+
 # Bounds the specification leaves open
 UTILIZATION_TOLERANCE ?= 1.0
 ASPECT_MIN ?= 1.9
@@ -30,7 +34,8 @@ define TARGETS_CHECKS
 	  $(PNR) -threads 4 -exit scripts/check_targets.tcl 2>&1 | tee $(TARGETS_DIR)/$(1)/layout.log
 	@echo "== targets: $(1) current density, $(3)"
 	-@python3 scripts/current_density.py --level $(1) --lef $(TARGETS_LEF) \
-	  --shapes $(TARGETS_DIR)/$(1)/supply_shapes.txt --currents $(3) 2>&1 | tee $(TARGETS_DIR)/$(1)/current.log
+	  --shapes $(TARGETS_DIR)/$(1)/supply_shapes.txt --currents $(3) --fed-layer $(TARGETS_FED_LAYER_$(1)) \
+	  2>&1 | tee $(TARGETS_DIR)/$(1)/current.log
 endef
 
 # Count the target lines of the logs. A log without its closing line comes
@@ -64,3 +69,24 @@ targets:
 	$(call TARGETS_CHECKS,tpg_tower,$(TARGETS_TOWER_DB),$(TARGETS_TOWER_CURRENTS))
 	$(call TARGETS_CHECKS,hcal_tpg,$(TARGETS_TOP_DB),$(TARGETS_TOP_CURRENTS))
 	$(call TARGETS_SUMMARY,$(TARGETS_TOWER_LOGS) $(TARGETS_TOP_LOGS))
+
+# Feed points of the drop analysis at both levels, from the routed top and
+# the partition's abstract. feeds writes the lists under signoff/, and
+# feeds-check fails where a committed list differs from the layout's.
+FEEDS_TOP_DEF ?= $(TOP_BUILD)/11_finish.def
+FEEDS_TOWER_LEF ?= $(TOWER_LEF)
+FEEDS_TOP_LIST ?= signoff/hcal_tpg.feeds.toml
+FEEDS_TOWER_LIST ?= signoff/tpg_tower.feeds.toml
+
+.PHONY: feeds feeds-check
+
+feeds:
+	python3 scripts/feed_points.py hcal_tpg --def $(FEEDS_TOP_DEF) --output $(FEEDS_TOP_LIST)
+	python3 scripts/feed_points.py tpg_tower --def $(FEEDS_TOP_DEF) --lef $(FEEDS_TOWER_LEF) --output $(FEEDS_TOWER_LIST)
+
+feeds-check:
+	@status=0; \
+	python3 scripts/feed_points.py hcal_tpg --def $(FEEDS_TOP_DEF) --output $(FEEDS_TOP_LIST) --check || status=1; \
+	python3 scripts/feed_points.py tpg_tower --def $(FEEDS_TOP_DEF) --lef $(FEEDS_TOWER_LEF) \
+	  --output $(FEEDS_TOWER_LIST) --check || status=1; \
+	exit $$status

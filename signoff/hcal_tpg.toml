@@ -1,5 +1,5 @@
 # Trigger primitive generator sign-off
-include = "signoff/hcal_tpg.limits.toml"
+include = ["signoff/hcal_tpg.limits.toml", "signoff/hcal_tpg.feeds.toml"]
 design = "design.json"
 related_clocks = [["clk_core", "clk_ro"]]
 

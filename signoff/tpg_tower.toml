@@ -1,5 +1,5 @@
 # Tower partition sign-off
-include = "signoff/tpg_tower.limits.toml"
+include = ["signoff/tpg_tower.limits.toml", "signoff/tpg_tower.feeds.toml"]
 design = "designs/tpg_tower.json"
 
 [files]
