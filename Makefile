@@ -268,3 +268,13 @@ include scripts/targets.mk
 include scripts/equiv_chain.mk
 include scripts/clock_slew.mk
 include scripts/cell_classes.mk
+
+# Flow against sign-off on the 50 worst setup and hold endpoints of each level
+.PHONY: correlation
+correlation:
+	@mkdir -p $(BUILD)/correlation
+	for level in tpg_tower hcal_tpg; do \
+	  python3 scripts/correlation.py $(BUILD)/$$level/11_finish_func_endpoints.tsv $(BUILD)/signoff/$$level/timing/func \
+	    --table $(BUILD)/correlation/$$level.tsv || exit 1; \
+	done
+include scripts/views.mk

@@ -46,17 +46,27 @@ step signoff-top signoff-top SIGNOFF_JOBS=$jobs &
 ) &
 wait
 
-# Flat timing and current density read the sign-off runs' parasitics and
-# current files
+# Prove the routed partition against the placed one, and build the hand-off
+# views, beside the checks that read the sign-off runs' files: parasitics,
+# currents, slacks and timing reports
+step equiv-routed-tower equiv-routed-tower &
+step views views &
 step flat-timing flat-timing-signoff
+step clock-slew clock-slew
 step targets targets
+step feeds-check feeds-check
+step correlation correlation
+step cell-classes-tower cell-classes-tower
+step cell-classes-top cell-classes-top
+wait
+step check-views check-views
 
 # List every step, and take a failed own check as open where signoff/pending lists it
 failed=0
 opened=0
 passed=0
 {
-  printf "%-18s %-7s %8s\n" step result seconds
+  printf "%-20s %-7s %8s\n" step result seconds
   for file in "$folder"/*.status; do
     name=$(basename "$file" .status)
     read -r status seconds < "$file"
@@ -68,7 +78,7 @@ passed=0
         result=FAIL
       fi
     fi
-    printf "%-18s %-7s %8s\n" "$name" "$result" "$seconds"
+    printf "%-20s %-7s %8s\n" "$name" "$result" "$seconds"
   done
 } > "$folder/summary.txt"
 passed=$(grep -c ' pass ' "$folder/summary.txt")

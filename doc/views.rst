@@ -1,0 +1,213 @@
+HCAL trigger primitive generator: hand-off views
+================================================
+
+Chip integration receives both levels of the design as views of their final
+routed layouts: the partition ``tpg_tower`` and the top ``hcal_tpg``, which
+places four partitions and the two history SRAMs. Each level gets a folder of
+its own, written from its final database (``11_finish.odb``) with nothing
+taken from the sign-off installation.
+
+Views
+-----
+
+Each level's folder holds these files, where ``LEVEL`` is ``tpg_tower`` or
+``hcal_tpg``:
+
+===========================  ==========================================================================
+File                         Contents
+===========================  ==========================================================================
+``LEVEL.gds``                layout, with the SRAMs' and, at the top, the partitions' layouts merged in
+``LEVEL.lef``                abstract with signal and supply pins, blocked on every layer the level owns
+``LEVEL_CORNER.lib``         timing model at the slow, typical and fast corner
+``LEVEL.v``                  netlist
+``LEVEL_pg.v``               netlist with supply pins, for LVS at chip level
+``LEVEL_CORNER.spef``        parasitics at the slow, typical and fast corner
+``LEVEL_MODE.sdc``           constraints of the functional (``func``) and scan-shift (``shift``) mode
+===========================  ==========================================================================
+
+The GDS is the one that the flow streams from the final DEF. The partition's
+abstract blocks Metal1 to TopMetal1 over its whole outline, so the top routes
+over it on TopMetal2 alone. The top's abstract blocks Metal1 to TopMetal2, and
+writing it fails when one of them is left open.
+
+Each timing model is written in a session that reads only its own corner's
+libraries, because with several corners loaded every model would get the slow
+corner's clock-to-output delays. The session reads the level's constraints in
+the layout flow's mode, which leaves the scan controls free, so the model
+keeps the shift arcs beside the functional ones. The constraints lose their
+``set_driving_cell`` lines first, since the model would count the port driver
+into every arc. The partition's models come from the flow's own timing-view
+script. The top's are written the same way, with each partition read as a
+macro by the partition's hand-off model of the same corner.
+
+The parasitics come from one extraction of the final database, made as
+sign-off makes it: OpenROAD's extractor on a DEF of the layout, the kit's
+rules and the via resistances of the technology LEF. The three corner files
+differ only in their capacitance unit, which carries sign-off's scale (1.12 at
+the slow corner, 1.00 at the typical and 0.88 at the fast). The top's
+extraction reads the partition's hand-off abstract and stops at its pins. On
+the last signed-off layouts every file of both levels matched sign-off's own
+parasitics line for line, apart from the date and the program in the header.
+Sign-off writes the typical corner's unit as ``1 PF`` where these files have
+``1.00 PF``.
+
+Constraints
+-----------
+
+The constraints of both levels source a helper of the sign-off command, which
+places every port budget against the register nearest the mean clock arrival.
+A chip team can't read that helper, so each hand-off SDC is written by the
+timer itself. The session loads all three corners and each corner's
+parasitics, marks the clock tree as built, applies the level's constraints in
+the given mode and writes them back with ``write_sdc``. Every delay is then a
+number, and every port budget names its reference register by
+``-reference_pin``. Because all three corners are loaded, that register is the
+one nearest the mean arrival at every corner, so one file serves each corner.
+Sign-off picks the register at each corner on its own, and the check below
+shows what that difference costs.
+
+Each exception keeps its reason as a comment right above it. While the
+constraints are applied, every ``set_case_analysis``, ``set_false_path``,
+``set_max_delay``, ``set_min_delay``, ``set_multicycle_path``,
+``set_disable_timing`` and ``set_clock_groups`` call is recorded with the file
+and line it came from. ``scripts/handoff_sdc.py`` then matches each exception
+of the written file to the calls that set it, and copies the comment block
+right above each call. It fails where an exception matches no call, where a
+call has no comment above it, or where a call is missing from the written
+file.
+
+With several corners loaded the timer names the first corner's library in
+every ``set_driving_cell``. The script drops that library name, because a
+session at another corner doesn't have it.
+
+Building
+--------
+
+Build the views, the manifest and the path check with:
+
+.. code-block:: sh
+
+   make views
+
+===================  ==================  ===========================================
+Variable             Default             Contents
+===================  ==================  ===========================================
+``VIEWS_BUILD``      ``build``           build folder that holds both final layouts
+``VIEWS_DIR``        ``build/views``     output, one folder per level
+===================  ==================  ===========================================
+
+Make writes each view once its inputs change, and keeps its logs in
+``VIEWS_DIR/logs`` and its scratch files in ``VIEWS_DIR/work``. Every tool
+session runs on four threads. On the last signed-off layouts the whole set
+took about a minute.
+
+``make manifest``, which ``make views`` runs last, writes
+``VIEWS_DIR/MANIFEST.tsv``. It lists every hand-off file with its size and
+SHA-256, under the commit that built it and a note of whether the working
+tree differed from that commit. Before it lists anything, it fails where a
+file is missing or empty, or where an SDC, Liberty, LEF, SPEF or netlist
+names a folder of the build machine (an absolute path that begins with
+``opt``, ``var``, ``work`` or ``root``). The GDS is not scanned.
+
+Reload check
+------------
+
+``make check-views`` proves that the hand-off files alone reproduce
+sign-off's timing. For each level, mode (``func``, ``shift``) and corner
+(slow, fast) it starts a fresh OpenSTA session that reads the cells' and
+SRAMs' Liberty of that corner from the kit, at the top the partition's
+hand-off model, and then the level's netlist, parasitics and SDC from
+``VIEWS_DIR``. Nothing comes from the build folder or the sign-off
+installation. The session compares the worst setup and hold slack with the
+figures ``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns`` in
+sign-off's report of the level (``VIEWS_BUILD/signoff/LEVEL/report.json``,
+corners ``slow_1p08V_125C`` and ``fast_1p32V_m40C``).
+
+A session fails when a file or a figure is missing, or when a slack differs
+from sign-off's by more than 10 ps. The target fails when any session fails
+or when fewer than 16 figures were compared. It writes the figures to
+``VIEWS_DIR/check_views.tsv`` and each session's log to ``VIEWS_DIR/logs``.
+``CHECK_TOWER_LIBS`` points the top's sessions at other partition models,
+with ``%`` for the corner.
+
+The check runs in OpenSTA, the timer that sign-off uses. The place-and-route
+tool counts an output budget from the early arrival at its reference
+register, and in that tool the partition's shift-mode setup at the slow
+corner read 92 ps below sign-off.
+
+Results on the last signed-off layouts
+--------------------------------------
+
+The views were built from the layouts of the last sign-off and checked
+against that sign-off's reports. Slacks are in ns.
+
+=============  ======  ======  =====  ========  ======  ==========
+Level          Mode    Corner  Check  Sign-off  Reload  Difference
+=============  ======  ======  =====  ========  ======  ==========
+``tpg_tower``  func    slow    setup    0.4786  0.4786     -0.0000
+``tpg_tower``  func    slow    hold     0.2593  0.2577     -0.0016
+``tpg_tower``  func    fast    setup    3.1898  3.1898     +0.0001
+``tpg_tower``  func    fast    hold     0.0642  0.0642     -0.0000
+``tpg_tower``  shift   slow    setup   26.9727 26.9710     -0.0017
+``tpg_tower``  shift   slow    hold     0.2593  0.2577     -0.0016
+``tpg_tower``  shift   fast    setup   28.8738 28.8738     +0.0001
+``tpg_tower``  shift   fast    hold     0.0642  0.0642     +0.0000
+``hcal_tpg``   func    slow    setup    0.0902  0.0902     +0.0000
+``hcal_tpg``   func    slow    hold     0.2737  0.2739     +0.0002
+``hcal_tpg``   func    fast    setup    2.8260  2.8260     -0.0000
+``hcal_tpg``   func    fast    hold     0.0713  0.0700     -0.0013
+``hcal_tpg``   shift   slow    setup    2.9518  2.8537     -0.0980
+``hcal_tpg``   shift   slow    hold     0.2737  0.2739     +0.0002
+``hcal_tpg``   shift   fast    setup    6.2611  6.3353     +0.0741
+``hcal_tpg``   shift   fast    hold     0.0713  0.0700     -0.0013
+=============  ======  ======  =====  ========  ======  ==========
+
+Two figures fail, so ``make check-views`` fails on these layouts. Both are
+the top's shift-mode setup path from ``rst_core_n`` to the partition pin
+``u_tower3/rst_n``, and both come from the partition's model alone. That
+sign-off read the partition through its older models, which took one
+unscaled extraction at every corner. The hand-off models take each corner's
+capacitance scale, and their setup time of ``rst_n``, which drives a long
+buffer chain inside the partition, is about 99 ps longer at the slow corner
+and 75 ps shorter at the fast one. With the older models (``CHECK_TOWER_LIBS`` set to them) every figure of
+the top agrees within 1.3 ps and the target passes. The check will pass on
+the hand-off models once the top is signed off on them.
+
+The remaining differences, up to 1.7 ps, come from the reference registers of
+the port budgets, which sign-off chooses at each corner and the hand-off SDC
+chooses for all corners together.
+
+How the checks were seen to fail
+--------------------------------
+
+Each check was run once on a bad input, kept outside the repository:
+
+==================================  =============================================  ==============================================
+Check                               Bad input                                      Result
+==================================  =============================================  ==============================================
+Reload check                        ``tpg_tower_func.sdc`` with the ``-max``       ``tpg_tower func slow setup`` read 0.2870 ns
+                                    output delay of ``scan_out[5]`` raised from    against 0.4786 ns, ``check-views: FAIL``
+                                    4.0 to 5.0 ns
+Reload check                        ``tpg_tower_fast.spef`` removed                both fast sessions of ``tpg_tower`` stopped with
+                                                                                   the file named as missing, ``check-views: FAIL``
+Exception reasons                   a copy of the top's constraints without the    ``has no comment right above it`` for
+                                    comment above ``set_false_path -hold -from     ``set_false_path -hold -from $resets``, exit 1
+                                    $resets``
+Exception reasons                   a written SDC with an added                    ``no call in the constraints matches`` for each
+                                    ``set_false_path -setup -from                  copy, exit 1
+                                    [get_ports {ro_l1a}]``
+Path check                          ``tpg_tower_func.sdc`` with the line           the line named with its number, a missing SPEF
+                                    ``source`` of the sign-off helper added, and   named too, ``manifest: FAIL``, no manifest
+                                    a missing SPEF                                 written
+Owned layers of the top abstract    the partition's database written with the      ``leaves TopMetal2 unblocked``, exit 1
+                                    top's list of owned layers
+==================================  =============================================  ==============================================
+
+What was not checked
+--------------------
+
+The timing models were not compared with the flat timing of the netlists they
+stand for, beyond the top's reload check above. The netlist with supply pins
+was not run through LVS, and the GDS was not run through DRC or LVS here,
+since it is the file that sign-off checked. The LEF abstracts were only
+checked for their obstructions, and the typical corner was not reloaded.

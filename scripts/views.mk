@@ -1,0 +1,156 @@
+# Hand-off views of both levels
+
+VIEWS_BUILD ?= $(BUILD)
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_CORNERS := slow typ fast
+VIEWS_MODES := func shift
+VIEWS_WORK := $(VIEWS_DIR)/work
+VIEWS_LOGS := $(VIEWS_DIR)/logs
+VIEWS_ENV := PLATFORM=$(PLATFORM) NUM_CORES=4
+VIEWS_KIT := flow/common/$(PLATFORM).tcl
+
+VIEWS_TOWER := $(VIEWS_DIR)/tpg_tower
+VIEWS_TOP := $(VIEWS_DIR)/hcal_tpg
+VIEWS_TOWER_DB := $(VIEWS_BUILD)/tpg_tower/11_finish.odb
+VIEWS_TOP_DB := $(VIEWS_BUILD)/hcal_tpg/11_finish.odb
+
+# Partition timing views, with % for the corner
+VIEWS_TOWER_LIBS := $(VIEWS_TOWER)/tpg_tower_%.lib
+
+# Files of one level: $(call level_views,folder,name)
+level_views = $(1)/$(2).gds $(1)/$(2).lef $(1)/$(2).v $(1)/$(2)_pg.v \
+              $(foreach corner,$(VIEWS_CORNERS),$(1)/$(2)_$(corner).lib $(1)/$(2)_$(corner).spef) \
+              $(foreach mode,$(VIEWS_MODES),$(1)/$(2)_$(mode).sdc)
+VIEWS_FILES := $(call level_views,$(VIEWS_TOWER),tpg_tower) $(call level_views,$(VIEWS_TOP),hcal_tpg)
+
+.PHONY: views views-files manifest check-views
+views: manifest
+
+views-files: $(VIEWS_FILES)
+
+manifest: views-files scripts/manifest.py
+	@python3 scripts/manifest.py --root $(VIEWS_DIR) --output $(VIEWS_DIR)/MANIFEST.tsv $(VIEWS_FILES)
+
+# Run one step of the views script: $(call view_step,step,level,database,log,variables)
+define view_step
+	@mkdir -p $(VIEWS_LOGS)
+	@echo "views: $(2) $(1)"
+	$(VIEWS_ENV) VIEW_STEP=$(1) VIEW_LEVEL=$(2) VIEW_DB=$(3) VIEW_DIR=$(VIEWS_DIR)/$(2) VIEW_WORK=$(VIEWS_WORK)/$(2) $(5) \
+	  $(PNR) -exit scripts/write_views.tcl 2>&1 | tee $(VIEWS_LOGS)/$(4).log
+endef
+
+# Layouts, as the flow streamed them with the SRAMs and partitions merged
+$(VIEWS_TOWER)/tpg_tower.gds: $(VIEWS_BUILD)/tpg_tower/11_finish.gds
+$(VIEWS_TOP)/hcal_tpg.gds: $(VIEWS_BUILD)/hcal_tpg/11_finish.gds
+$(VIEWS_TOWER)/tpg_tower.gds $(VIEWS_TOP)/hcal_tpg.gds:
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# Netlists, plain and with supply pins
+$(VIEWS_TOWER)/tpg_tower.v $(VIEWS_TOWER)/tpg_tower_pg.v &: $(VIEWS_TOWER_DB) scripts/write_views.tcl
+	$(call view_step,netlist,tpg_tower,$<,tpg_tower_netlist)
+
+$(VIEWS_TOP)/hcal_tpg.v $(VIEWS_TOP)/hcal_tpg_pg.v &: $(VIEWS_TOP_DB) scripts/write_views.tcl
+	$(call view_step,netlist,hcal_tpg,$<,hcal_tpg_netlist)
+
+# Each corner's parasitics from one extraction. At the top the extractor
+# reads the partition's hand-off abstract.
+$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOWER)/tpg_tower_$(corner).spef) &: $(VIEWS_TOWER_DB) \
+        flow/common/write_spef.tcl flow/common/parasitics.tcl flow/common/extract.tcl $(VIEWS_KIT)
+	@mkdir -p $(VIEWS_TOWER) $(VIEWS_LOGS)
+	$(VIEWS_ENV) RESULTS_DIR=$(dir $<) SPEF_STAGE=11_finish SPEF_CORNERS="$(VIEWS_CORNERS)" SPEF_STEM=$(VIEWS_TOWER)/tpg_tower \
+	  $(PNR) -exit flow/common/write_spef.tcl 2>&1 | tee $(VIEWS_LOGS)/tpg_tower_spef.log
+
+$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)/hcal_tpg_$(corner).spef) &: $(VIEWS_TOP_DB) $(VIEWS_TOWER)/tpg_tower.lef \
+        flow/common/write_spef.tcl flow/common/parasitics.tcl flow/common/extract.tcl $(VIEWS_KIT)
+	@mkdir -p $(VIEWS_TOP) $(VIEWS_LOGS)
+	$(VIEWS_ENV) RESULTS_DIR=$(dir $<) SPEF_STAGE=11_finish SPEF_CORNERS="$(VIEWS_CORNERS)" SPEF_STEM=$(VIEWS_TOP)/hcal_tpg \
+	  SPEF_LEFS=$(VIEWS_TOWER)/tpg_tower.lef $(PNR) -exit flow/common/write_spef.tcl 2>&1 | tee $(VIEWS_LOGS)/hcal_tpg_spef.log
+
+# Partition abstract and timing views by the flow's own scripts. Each
+# session gets a folder of its own that links the final database, because
+# the scripts write beside it.
+$(VIEWS_WORK)/tpg_tower_%/11_finish.odb: $(VIEWS_TOWER_DB)
+	@mkdir -p $(dir $@)
+	ln -sf $(abspath $<) $@
+
+$(VIEWS_TOWER)/tpg_tower.lef: $(VIEWS_WORK)/tpg_tower_lef/11_finish.odb flow/common/abstract.tcl
+	@mkdir -p $(VIEWS_TOWER) $(VIEWS_LOGS)
+	$(VIEWS_ENV) DESIGN_NAME=tpg_tower RESULTS_DIR=$(dir $<) VIEW_STAGE=11_finish \
+	  $(PNR) -exit flow/common/abstract.tcl 2>&1 | tee $(VIEWS_LOGS)/tpg_tower_lef.log
+	cp $(dir $<)views/tpg_tower.lef $@
+
+# Keep the links and view constraints between runs
+.SECONDARY: $(foreach session,lef $(VIEWS_CORNERS),$(VIEWS_WORK)/tpg_tower_$(session)/11_finish.odb) \
+            $(VIEWS_WORK)/tpg_tower_view.sdc $(VIEWS_WORK)/hcal_tpg_view.sdc
+
+# Constraints of the timing views, without port drivers
+$(VIEWS_WORK)/%_view.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+$(VIEWS_TOWER)/tpg_tower_%.lib: $(VIEWS_WORK)/tpg_tower_%/11_finish.odb $(VIEWS_WORK)/tpg_tower_view.sdc \
+                                flow/common/timing_view.tcl flow/common/parasitics.tcl flow/tpg_tower/config.tcl $(VIEWS_KIT)
+	@mkdir -p $(VIEWS_TOWER) $(VIEWS_LOGS) $(dir $<)views
+	$(VIEWS_ENV) DESIGN_NAME=tpg_tower RESULTS_DIR=$(dir $<) VIEW_STAGE=11_finish VIEW_CORNER=$* \
+	  VIEW_SDC=$(VIEWS_WORK)/tpg_tower_view.sdc $(PNR) -exit flow/common/timing_view.tcl 2>&1 \
+	  | tee $(VIEWS_LOGS)/tpg_tower_$*_lib.log
+	cp $(dir $<)views/tpg_tower_$*.lib $@
+
+# Top abstract, blocked on every layer from Metal1 to TopMetal2
+$(VIEWS_TOP)/hcal_tpg.lef: $(VIEWS_TOP_DB) scripts/write_views.tcl
+	$(call view_step,lef,hcal_tpg,$<,hcal_tpg_lef,VIEW_LAYERS="Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2")
+
+# Top timing views, one corner a session, each partition read by its own view
+$(VIEWS_TOP)/hcal_tpg_%.lib: $(VIEWS_TOP_DB) $(VIEWS_TOP)/hcal_tpg_%.spef $(VIEWS_TOWER)/tpg_tower_%.lib \
+                             $(VIEWS_WORK)/hcal_tpg_view.sdc scripts/write_views.tcl $(VIEWS_KIT)
+	$(call view_step,liberty,hcal_tpg,$<,hcal_tpg_$*_lib,VIEW_CORNER=$* VIEW_BLOCK_LIBS=$(VIEWS_TOWER_LIBS) VIEW_SDC=$(VIEWS_WORK)/hcal_tpg_view.sdc)
+
+# Hand-off constraints of each mode, as the timer writes them on the final
+# layout, then the reason of each exception from the comments above it
+$(VIEWS_TOWER)/tpg_tower_%.sdc: $(VIEWS_TOWER_DB) constraints/tpg_tower.sdc scripts/write_views.tcl scripts/handoff_sdc.py $(VIEWS_KIT) \
+                                $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOWER)/tpg_tower_$(corner).spef)
+	$(call view_step,sdc,tpg_tower,$<,tpg_tower_$*_sdc,VIEW_MODE=$* VIEW_SDC=constraints/tpg_tower.sdc)
+	python3 scripts/handoff_sdc.py $(VIEWS_WORK)/tpg_tower/tpg_tower_$*.raw.sdc $(VIEWS_WORK)/tpg_tower/tpg_tower_$*.calls.json \
+	  $@ --title "tpg_tower constraints, mode $*"
+
+$(VIEWS_TOP)/hcal_tpg_%.sdc: $(VIEWS_TOP_DB) constraints/hcal_tpg.sdc scripts/write_views.tcl scripts/handoff_sdc.py $(VIEWS_KIT) \
+                             $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)/hcal_tpg_$(corner).spef $(VIEWS_TOWER)/tpg_tower_$(corner).lib)
+	$(call view_step,sdc,hcal_tpg,$<,hcal_tpg_$*_sdc,VIEW_MODE=$* VIEW_SDC=constraints/hcal_tpg.sdc VIEW_BLOCK_LIBS=$(VIEWS_TOWER_LIBS))
+	python3 scripts/handoff_sdc.py $(VIEWS_WORK)/hcal_tpg/hcal_tpg_$*.raw.sdc $(VIEWS_WORK)/hcal_tpg/hcal_tpg_$*.calls.json \
+	  $@ --title "hcal_tpg constraints, mode $*"
+
+# Reload check: each level, mode and corner in a fresh session on the
+# hand-off files alone, against sign-off's worst slacks. CHECK_TOWER_LIBS
+# can point the top's check at other partition views. The check runs in
+# OpenSTA, the timer of sign-off, because the place-and-route tool counts an
+# output budget from the early arrival at its reference pin, and read the
+# partition's shift-mode setup at the slow corner 92 ps below sign-off.
+STA ?= sta
+CHECK_TIME_LIMIT ?= 900
+CHECK_VIEWS_CORNERS := slow fast
+CHECK_TOWER_LIBS ?= $(VIEWS_TOWER_LIBS)
+CHECK_SIGNOFF ?= $(VIEWS_BUILD)/signoff
+CHECK_ROWS ?= $(VIEWS_DIR)/check_views.tsv
+check-views: scripts/check_views.tcl
+	@mkdir -p $(VIEWS_LOGS)
+	@printf "level\tmode\tcorner\tcheck\tsignoff_ns\treload_ns\tdifference_ns\tverdict\n" > $(CHECK_ROWS)
+	@failed=0; \
+	for level in tpg_tower hcal_tpg; do \
+	  blocks=; [ $$level = hcal_tpg ] && blocks="$(CHECK_TOWER_LIBS)"; \
+	  for mode in $(VIEWS_MODES); do \
+	    for corner in $(CHECK_VIEWS_CORNERS); do \
+	      $(VIEWS_ENV) CHECK_LEVEL=$$level CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DIR=$(VIEWS_DIR)/$$level \
+	        CHECK_BLOCK_LIBS="$$blocks" CHECK_REPORT=$(CHECK_SIGNOFF)/$$level/report.json CHECK_ROW=$(CHECK_ROWS) \
+	        timeout $(CHECK_TIME_LIMIT) $(STA) -no_init -no_splash -threads 4 -exit scripts/check_views.tcl > $(VIEWS_LOGS)/check_$${level}_$${mode}_$$corner.log 2>&1 \
+	        || failed=1; \
+	      grep '^check_views: ' $(VIEWS_LOGS)/check_$${level}_$${mode}_$$corner.log \
+	        || echo "check_views: $$level $$mode $$corner left no result"; \
+	    done; \
+	  done; \
+	done; \
+	if [ $$failed = 0 ] && [ $$(awk 'NR > 1' $(CHECK_ROWS) | wc -l) = 16 ]; then \
+	  echo "check-views: PASS"; \
+	else \
+	  echo "check-views: FAIL"; exit 1; \
+	fi
