@@ -31,8 +31,47 @@ proc eco_refresh {} {
     global_route -start_incremental
 }
 
-# Balance the core and readout trees on extracted wires
+# Upsize each tree cell that drives a clock pin slower than the aim, on the
+# extracted wires. The tree builder aims at the limit at the registers alone,
+# and a long trunk into the channels can come out slower.
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
+stage_parasitics
+set resized {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set index [lsearch -exact $tree(buffers) $master]
+    if {$index < 0 || $index == [llength $tree(buffers)] - 1} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    set slowest 0.0
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set slowest [expr {max($slowest, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$slowest > $tree(slew_aim)} {
+        lappend resized $inst
+        puts [format "hcal_tpg: %s (%s) drives a clock slew of %.3f ns" [$inst getName] $master $slowest]
+    }
+}
+global_route -start_incremental
+foreach inst $resized {
+    set master [[$inst getMaster] getName]
+    set bigger [lindex $tree(buffers) [expr {[lsearch -exact $tree(buffers) $master] + 1}]]
+    $inst swapMaster [[ord::get_db] findMaster $bigger]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+}
+puts "hcal_tpg: [llength $resized] tree cells upsized for slew"
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc [file join $paths(build) 10_eco_drc.rpt] -verbose 0
+
+# Balance the core and readout trees on extracted wires
 stage_parasitics
 report_crossing_skew
 global_route -start_incremental

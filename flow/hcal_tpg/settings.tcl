@@ -202,6 +202,10 @@ set tree(root_buffer) sg13g2_buf_16
 set tree(trunk_layers) Metal4-TopMetal1
 set tree(trunk_rule) {Metal4:Metal5 *2}
 
+# On the extracted routed layout a tree cell is upsized where a clock pin that
+# it drives is slower than 0.225 ns, nine tenths of the constraints' limit
+set tree(slew_aim) 0.225
+
 # The core and readout trees are balanced at the registers between them by
 # whole buffers at the root of the earlier tree, until the middle of their
 # skew range comes nearest to zero: after the tree on the placement, again
