@@ -168,10 +168,12 @@ Runs
        behind the first window, and eight accepts at offset 2 with the offset
        raised to 100 during the seventh window, so that the last accept waits
        about 450 words. Then a core reset with accepts around it, offset 50
-       soon after it
+       soon after it, and a core reset of 4 us with 280 accepts in
+       consecutive readout cycles inside it
      - Header fields, every data beat against the words seen on
        ``prim_data``, windows sent or dropped as the rule gives, dropped
-       counters, the header's saturated windows field, ``HISTORY`` count.
+       counters, the header's saturated windows and accepts fields,
+       ``HISTORY`` count.
        The raised offsets drop the waiting windows, which a modulo-512 age
        would pass (the run checks that it would), and the drops appear in
        ``RO_DROPPED_WINDOWS`` and in the next header
@@ -179,12 +181,15 @@ Runs
    * - ``reset_core``
      - Core reset at its minimum length in each of eight AHB cycles of a
        transfer, with accepts in every readout cycle around it and a strobe
-       one or two cycles before the first cycle out of reset, then a long
-       reset with register accesses
+       one or two cycles before the first cycle out of reset. Then eight
+       core resets that fall 19 to 47 ns (in 4 ns steps) before the edge
+       that samples an access to ``FLAG_TIME``, and a long reset with
+       register accesses
      - Lock in the first cycle and not before, words after the reset from
        bank 0, ``BANK``, ``OFFPHASE_COUNT`` and calibration back at reset
        values, ERROR while the flag is set, ``ID`` during the reset, dropped
-       counters
+       counters. An access whose address phase comes after the reset pin
+       fell ends with ERROR, because the core cannot answer it
      - R5, R9
    * - ``reset_ro``
      - Readout reset at its minimum length in each of ten cycles after an
@@ -194,16 +199,23 @@ Runs
        for the accept in the first cycle after it, dropped counters cleared
      - R5, R8
    * - ``reset_ahb``
-     - Configuration reset at its minimum length in each of ten AHB cycles of
+     - Six pairs of accesses back to back, the second address phase held on
+       the bus through the first one's data phase. Configuration reset at
+       its minimum length in each of ten AHB cycles of
        a write to ``FLAG_ENERGY`` or a coefficient word, then a write to
        ``FLAG_TIME`` one cycle before the first cycle out of reset. Then the
        same reset during slow writes: a ``COEF_HI`` write held by a re-lock,
        at every half cycle, and a ``BANK`` write held by a re-lock, every
        7 ns, each from the edge that samples the write data to past the
-       core's acknowledge. Another access to a different register starts in
-       the first cycle out of reset: a coefficient read or write in another
-       tower, a read of ``RELOCK_COUNT`` or of the next coefficient word
-     - Register holds the old or the new value in full, the early write not
+       core's acknowledge. Then a ``FLAG_ENERGY`` write held by a re-lock,
+       with the reset every 1.5 ns over the end of the lock sequence, and a
+       held ``BANK`` write with two more re-locks during its four frames,
+       with the reset every 1 ns over the same span. Another access to a
+       different register starts in the first cycle out of reset: a
+       coefficient read or write in another tower, a read of
+       ``RELOCK_COUNT`` or of the next coefficient word
+     - Each access of a pair gets its own response, and the second waits.
+       Register holds the old or the new value in full, the early write not
        taken and the slave idle, the access in the first cycle after the reset
        completes, neighbours unchanged, traffic unaffected. The slow write is
        performed in full or not at all, the new access gets OKAY after wait
@@ -242,8 +254,10 @@ Some outcomes depend on the order of events that the interface description
 leaves free. The bench accepts each allowed outcome and no other:
 
 * An AHB access that starts while the core-in-reset flag may be changing can
-  end with OKAY or ERROR. A coefficient write cut by a core reset leaves its
-  word unknown, and the bench rewrites it before any window reads it.
+  end with OKAY or ERROR, unless the reset pin fell before its address phase,
+  in which case it must end with ERROR. A coefficient write cut by a core
+  reset leaves its word unknown, and the bench rewrites it before any window
+  reads it.
 * The header's crossing number is the newest word written at the accept or
   one of the two before it.
 * An accept near a core reset is either refused or queued and emptied. The
@@ -291,32 +305,34 @@ Results
 
 Run on the RTL with the IHP wrapper list, each run with its own seed, at
 8.316 ns, four runs at a time as the sign-off command starts them. The eleven
-runs take 10 to 12 s together on a shared machine:
+runs take about 10 s together on a shared machine:
 
 ==============  ========  ==============  ===============  ======
 Run             Time (s)  Words compared  Readout windows  Result
 ==============  ========  ==============  ===============  ======
-``workload``    0.81      530             9                pass
-``fit``         1.53      1666            0                pass
-``phase``       3.25      2178            0                pass
-``frame``       0.32      990             0                pass
-``bank``        0.47      1590            8                pass
-``readout``     0.92      2793            29               pass
-``reset_core``  0.25      530             23               pass
-``reset_ro``    0.29      513             16               pass
-``reset_ahb``   1.58      8413            6                pass
-``reset_all``   0.87      177             6                pass
+``workload``    0.53      530             9                pass
+``fit``         1.24      1666            0                pass
+``phase``       2.49      2178            0                pass
+``frame``       0.35      990             0                pass
+``bank``        0.62      1590            8                pass
+``readout``     0.63      2843            30               pass
+``reset_core``  0.35      593             23               pass
+``reset_ro``    0.17      513             16               pass
+``reset_ahb``   2.24      12068           6                pass
+``reset_all``   1.12      177             6                pass
 ``rawbus``      0.12      222             0                pass
 ==============  ========  ==============  ===============  ======
 
 All runs print ``latency_cycles`` 25, and ``workload`` prints
-``cycles_per_crossing`` 3.000. Together they cover 99.5% of the RTL's lines
-and 97.5% of its branches. The eleven runs also pass in the four-state
+``cycles_per_crossing`` 3.000. Together they cover 100% of the RTL's lines
+(636 of 636) and 98.9% of its branches (277 of 280). The three branches left
+are listed under Not checked. The eleven runs also passed in the four-state
 simulator from its unknown start, and ``fit``, ``phase`` and the four reset
-runs pass from random starts with seeds 2 and 3. Note that the random start is
-the simulator's initial state. When the clocks run before any reset, the
-partition's SRAM slot assertion checks that random state and fails, so every
-run asserts its resets before the first clock edge.
+runs passed from random starts with seeds 2 and 3, before the cases of the
+next section were added. Those runs have not been repeated since. Note that
+the random start is the simulator's initial state. When the clocks run before
+any reset, the partition's SRAM slot assertion checks that random state and
+fails, so every run asserts its resets before the first clock edge.
 
 The bench was checked for blind spots by changing the model in three places
 (the owner rule, the flag comparison and the readout window's first word).
@@ -350,30 +366,91 @@ model and the partition's slot assertion stays quiet. No RTL with the old
 configuration slot was at hand, so this case has not been seen to fail.
 
 In the R21 cases the held tower write took 11 wait states (9 unheld) and the
-held ``BANK`` write 15. Of the 67 resets, 52 left the slow write performed and
-15 left it out, none in part, and every access in the first cycle after the
-reset got its own response. The run passes. Note that the access in the first
-cycle after the reset never waited longer than an access on an idle core
-(5 wait states for ``RELOCK_COUNT``, also in a separate sweep of 516 trigger
-and reset offsets around a held ``BANK`` write), and coverage shows that the slave's
-wait for a busy core after its reset and the core's finish without an
-acknowledge are never reached. The case therefore shows the outcome that the
-interface description requires, but not yet the hazard of the finding, and
-it has not been seen to fail.
+held ``BANK`` write 15. Of the first 67 resets, 51 left the slow write
+performed and 16 left it out, none in part, and every access in the first
+cycle after the reset got its own response. None of these 67 reaches the case
+of the finding, because at the minimum reset length the slave raises its next
+request about 140 to 160 ns after the reset falls, and a held ``BANK`` write
+then takes about 140 ns in the core from the end of the lock sequence.
+
+Two more re-locks keep the ``BANK`` write in the core longer. The first strobe
+move holds the write, and two more moves, 60 ns and 124 ns after the address
+phase, start a lock sequence right after each one ends, so that the write's
+four frames are lengthened. The reset falls every 1 ns over the span in which
+the core takes the write. Of these 24 resets, 23 left the write performed and
+one left it out, and the access in the first cycle after the reset got its own
+response in each. In 11 of them the core was still busy with the ``BANK``
+write when the next request reached it (for one to three core cycles), so it
+finished the old write without an acknowledge and then took the new one. The
+bench cannot see that state at its ports, so this count was taken from a
+scratch copy of the bench that printed the core's state. Coverage cannot tell
+these cases apart from a finish after a request that fell and stayed low,
+which earlier cases already reach.
+
+A ``FLAG_ENERGY`` write held by a re-lock, with the reset every 1.5 ns over
+the end of the lock sequence, covers the core's finish without an
+acknowledge of a top register access. There the request falls in the cycle
+in which the core takes it, so the write is performed (in all 20 cases) but
+not acknowledged.
+
+Cases added for coverage
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four cases were added to close the coverage gaps that a port can show:
+
+===========================  ================  ===========================================
+Case                         Run               Branch reached
+===========================  ================  ===========================================
+Busy core after a bus reset  ``reset_ahb``     the core's finish without an acknowledge
+Back-to-back accesses        ``reset_ahb``     the slave's start with the acknowledge up
+Core reset before an access  ``reset_core``    the slave's start with the core in reset
+280 refused accepts          ``readout``       saturation of the header's accepts field
+===========================  ================  ===========================================
+
+Every check of these cases was seen to fail once, in scratch builds outside
+the repository that the sign-off command never sees:
+
+* With the core acknowledging a request that fell before it finished, and
+  the slave raising its request while the acknowledge is still up (both in
+  one scratch copy of the RTL), ``reset_ahb`` failed with 14 errors. Five
+  came from the back-to-back pairs and the read after them, where an access
+  took the acknowledge of the one before it, and nine from the busy-core cases, where the read in the first
+  cycle after the reset returned the old write's zero data::
+
+     ERROR   10723.3 ns: read of 0x0018 gave 00000009, expected 0000000f (mask ffffffff)
+     ERROR  277243.3 ns:  read of 0x7780 after the reset gave 00000000, expected 51440770
+     ERROR  299583.3 ns:  read of 0x0008 after the reset gave 00000000, expected 00000001
+
+  None of the first 67 reset cases failed on that copy, which confirms that
+  they never reach the finding's case.
+
+* A scratch copy of the bench with wrong expected values failed in each new
+  check. With every back-to-back read expected one higher, ``reset_ahb``
+  reported all eight reads of the pairs. With the held ``FLAG_ENERGY``
+  write's new value taken as one higher, it reported all 20 cases. With OKAY
+  required for the accesses after a core reset fall, ``reset_core`` reported
+  all eight. With 254 expected in the accepts field, ``readout`` reported
+  the header::
+
+     ERROR   95619.4 ns: header 007f8616 after 280 refused accepts, accepts field should be 255
 
 Mutants
 ~~~~~~~
 
 The sign-off mutant check draws 50 mutants at each level and runs every bench
-run against each. At the top level 30 of 30 mutants and 19 of 20 control
-mutants are caught, and three more are proved equivalent. The survivor is
+run against each. With the present bench the top level catches 30 of 30
+mutants and 19 of 20 control mutants, and three more are proved equivalent.
+The partition catches 29 of 30 and 17 of 20. These are the same figures and
+the same survivors as before the cases above were added. The survivor is
 ``!window_stale`` stuck at 1 in the readout's window rule. The flag marks an
 accept that has waited 504 words. An accept waits behind at most seven
 windows of at most 64 words, each read in about 131 readout cycles (two per
 word and the header), which is about 460 words, so no input sequence sets the
 flag with the present queue depth and window length, and no port shows the
-mutant. The flag stays as the guard that the specification gives for a
-longer wait. The ``phase`` run, the class and reciprocal cases of ``fit``, the
+mutant. The margin is 44 words. Frames lengthened by a lock sequence write
+fewer words in the same time, and a core or readout reset empties the queue,
+so neither lengthens the wait in words. The flag stays as the guard that the
+specification gives for a longer wait. The ``phase`` run, the class and reciprocal cases of ``fit``, the
 complement and second read of the register map, and the early transfers of
 the reset runs were added for mutants that earlier draws left alive.
 
@@ -412,10 +489,28 @@ Not checked
 -----------
 
 Scan shift and the ``shift`` mode are covered by the scan simulation, not by
-this bench. The accepts-dropped field of the header is not driven to
-saturation, and ``OFFPHASE_COUNT`` and the dropped counters are not driven to
+this bench. ``OFFPHASE_COUNT`` and the dropped counters are not driven to
 65535. A queued accept's wait is never driven to its saturation at 504,
-because eight queued windows of 64 words last only about 450 frames.
+because eight queued windows of 64 words last only about 460 frames.
+
+Three branches stay uncovered:
+
+=========================================  ===================================================
+Branch                                     Why no run reaches it
+=========================================  ===================================================
+``RO_DROPPED_ACCEPTS`` saturating          At most one accept arrives per readout cycle, so
+                                           65,535 losses take at least 65,535 cycles (817 us).
+``RO_DROPPED_WINDOWS`` saturating          At most one window fails every second readout
+                                           cycle, so 65,535 take at least 131,070 cycles
+                                           (1.63 ms).
+Reset synchronizer bypass in scan mode     Only ``scan_mode`` selects it, and the bench holds
+                                           ``scan_mode`` at 0.
+=========================================  ===================================================
+
+Both counters could be shown at ``RO_DROPPED_*``, but either run would last
+longer than all eleven runs together (1.24 ms of simulated time) and than the
+watchdog of 800 us. The header's 8-bit fields for the same counts both
+saturate in ``readout``.
 
 The reciprocal's boundary cases use tower energies up to 8000 (leading one at
 bit 12), because an exact sum above that needs more than two full-scale

@@ -1461,6 +1461,70 @@ module hcal_tpg_tb;
     ahb_call(request, response);
   endtask
 
+  // Run two transfers back to back: the second address phase waits on the bus through the first one's data phase
+  task automatic back_to_back(input request_t first, input request_t second);
+    request_t pair[2];
+    response_t response[2];
+    realtime start[2];
+    pair[0] = first;
+    pair[1] = second;
+    wait (ahb_requests.size() == 0 && ahb_done == ahb_issued);
+    @(negedge clk_ahb);
+    ahb_transfer_open = 1;
+    start[0] = $realtime;
+    ahb_hsel <= 1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= 16'(first.address);
+    ahb_hwrite <= first.write;
+    ahb_hsize <= 3'd2;
+    @(negedge clk_ahb);
+    start[1] = $realtime;
+    ahb_haddr <= 16'(second.address);
+    ahb_hwrite <= second.write;
+    ahb_hwdata <= first.write ? first.data : 32'($urandom);
+    for (int k = 0; k < 2; k++) begin
+      response[k] = '{default: 0};
+      forever begin
+        if ($isunknown({ahb_hreadyout, ahb_hresp})) begin
+          fail("AHB response unknown");
+          response[k].aborted = 1;
+          break;
+        end
+        if (ahb_hreadyout)
+          break;
+        if (ahb_hresp)
+          fail($sformatf("ERROR response at 0x%04h in a back-to-back pair", pair[k].address));
+        if (ahb_hrdata !== '0)
+          fail($sformatf("hrdata %08h during a wait state at 0x%04h", ahb_hrdata, pair[k].address));
+        response[k].waits++;
+        if (response[k].waits > 400) begin
+          fail($sformatf("AHB transfer to 0x%04h never completes", pair[k].address));
+          response[k].aborted = 1;
+          break;
+        end
+        @(negedge clk_ahb);
+      end
+      response[k].error = ahb_hresp;
+      response[k].rdata = ahb_hrdata;
+      response[k].okay = !response[k].error && !response[k].aborted;
+      if (pair[k].write)
+        finish_write(pair[k], response[k], start[k]);
+      else
+        finish_read(pair[k], response[k], start[k], decode(pair[k].address));
+      @(negedge clk_ahb);
+      ahb_hsel <= 0;
+      ahb_htrans <= 2'b00;
+      ahb_haddr <= 16'($urandom);
+      ahb_hwrite <= 0;
+      ahb_hwdata <= k == 0 && second.write ? second.data : '0;
+      if (response[k].aborted)
+        break;
+    end
+    if (second.address != 0 && response[1].okay && response[1].waits == 0)
+      fail($sformatf("back-to-back access to 0x%04h ended without a wait state", second.address));
+    ahb_transfer_open = 0;
+  endtask
+
   // Compute register addresses
   function automatic int tower_base(int tower);
     return 16'h2000 * (tower + 1);
@@ -2987,6 +3051,25 @@ module hcal_tpg_tb;
     write_register(16'h001c, 32'd2);
     wait_frames_after_lock(30);
     accept_one(1, "4 words thirty crossings after a core reset");
+
+    // Refuse 280 accepts during a long core reset, so that the next header's accepts field saturates
+    note("accepts refused during a long core reset");
+    fork
+      pulse_core_reset(4000.0);
+      begin
+        wait_ro(8);
+        issue_accepts(280, 0);
+      end
+    join
+    strobe_first_cycle();
+    wait_ahb(6);
+    write_register(16'h0020, 32'd3);
+    write_register(16'h001c, 32'd2);
+    wait_frames_after_lock(30);
+    last_header = '0;
+    accept_one(1, "4 words after 280 refused accepts");
+    if (last_header[22:15] != 8'hff)
+      fail($sformatf("header %08h after 280 refused accepts, accepts field should be 255", last_header));
     stop_strobes();
     check_dropped(-1, -1);
   endtask
@@ -3046,6 +3129,31 @@ module hcal_tpg_tb;
       wait_frames_after_lock(24);
       issue_accepts(2, 10);
       wait_readout_idle();
+    end
+
+    // Start an access up to two AHB cycles after the core reset pin falls. The core cannot answer it, so it must
+    // end with ERROR whether or not the slave saw the flag at its address phase.
+    for (int lead = 0; lead < 8; lead++) begin
+      response_t response;
+      note($sformatf("access starting %0.0f ns after the core reset falls", 47.0 - 4.0 * lead));
+      @(negedge clk_ahb);
+      fork
+        begin
+          #(3.0 + 4.0 * lead);
+          pulse_core_reset(CORE_RESET_NS);
+          strobe_first_cycle();
+        end
+        begin
+          wait_ahb(1);
+          raw_transfer(lead % 2, 16'h0018, 32'h3, 0, response);
+        end
+      join
+      if (!response.error)
+        fail($sformatf("access 0x0018 starting %0.0f ns after the core reset fell got %s", 47.0 - 4.0 * lead,
+                       response.aborted ? "no response" : "OKAY"));
+      wait_ahb(6);
+      expect_register(16'h0018, 32'h0f, '1);
+      wait_frames_after_lock(12);
     end
 
     // Read registers during a long core reset
@@ -3110,6 +3218,21 @@ module hcal_tpg_tb;
       write_coef(c, 16 + channel_sign(c), template_word(0, c, 0, 1));
     end
     swap_banks_quiet();
+
+    // Run pairs back to back, so that the second request waits for the first acknowledge to fall
+    note("back-to-back accesses");
+    back_to_back(make_request(REQUEST_WRITE_MUST, 1, 16'h0008, 32'd9), make_request(REQUEST_READ, 0, 16'h0008, '0));
+    back_to_back(make_request(REQUEST_READ, 0, 16'h0008, '0), make_request(REQUEST_READ, 0, 16'h0018, '0));
+    back_to_back(make_request(REQUEST_WRITE_MUST, 1, channel_address(4, 16'h10), 32'h1a5),
+                 make_request(REQUEST_READ, 0, channel_address(4, 16'h10), '0));
+    back_to_back(make_request(REQUEST_READ, 0, channel_address(4, 16'h10), '0),
+                 make_request(REQUEST_READ, 0, channel_address(10, 16'h14), '0));
+    back_to_back(make_request(REQUEST_READ, 0, 16'h0000, '0), make_request(REQUEST_READ, 0, 16'h0008, '0));
+    back_to_back(make_request(REQUEST_WRITE_MUST, 1, channel_address(4, 16'h10), 32'd512),
+                 make_request(REQUEST_WRITE_MUST, 1, 16'h0008, 32'd4));
+    expect_register(16'h0008, 32'd4, '1);
+    expect_register(channel_address(4, 16'h10), 32'd512, '1);
+
     start_strobes(1);
     wait_locked();
     wait_frames_after_lock(20);
@@ -3225,9 +3348,14 @@ module hcal_tpg_tb;
   localparam int NEW_CHANNEL = 2 * DEPTHS + 1;
 
   // Reset the slave at one offset during a slow write, start another access in the first cycle out of reset,
-  // and check both
-  task automatic reset_during_slow_write(bit bank_write, int step, real trigger_ns, real reset_ns,
-                                         output bit performed);
+  // and check both. Further strobe moves from relock_ns on, one every relock_gap_ns, re-lock the frame again
+  // during the write.
+  localparam int SLOW_COEF = 0;
+  localparam int SLOW_BANK = 1;
+  localparam int SLOW_FLAG = 2;
+
+  task automatic reset_during_slow_write(int slow_kind, int step, real trigger_ns, real reset_ns, int relocks,
+                                         real relock_ns, real relock_gap_ns, output bit performed);
     int w;
     int kind;
     bit old_bank;
@@ -3237,6 +3365,7 @@ module hcal_tpg_tb;
     word_t value;
     int old_address;
     logic [31:0] old_data;
+    logic [31:0] old_flag;
     int new_address;
     bit write_new;
     logic [31:0] expected;
@@ -3249,10 +3378,22 @@ module hcal_tpg_tb;
     before_old = settings.coef[OLD_CHANNEL][!bank_active][w];
     old_word = held_word(OLD_CHANNEL, w, 200 + step);
     new_word = held_word(NEW_CHANNEL, w, 200 + step);
-    old_address = bank_write ? 16'h0004 : coef_address(OLD_CHANNEL, w) + 4;
-    old_data = bank_write ? 32'h1 : old_word[63:32];
-    if (!bank_write)
-      write_register(coef_address(OLD_CHANNEL, w), old_word[31:0]);
+    old_flag = top_shadow[5];
+    case (slow_kind)
+      SLOW_BANK: begin
+        old_address = 16'h0004;
+        old_data = 32'h1;
+      end
+      SLOW_FLAG: begin
+        old_address = 16'h0014;
+        old_data = old_flag == 32'h5a5a5 ? 32'ha5a5a : 32'h5a5a5;
+      end
+      default: begin
+        old_address = coef_address(OLD_CHANNEL, w) + 4;
+        old_data = old_word[63:32];
+        write_register(coef_address(OLD_CHANNEL, w), old_word[31:0]);
+      end
+    endcase
 
     // Pick the new access: a read or write in another tower, a top read, or a read of the next word
     write_new = kind == 1;
@@ -3277,6 +3418,14 @@ module hcal_tpg_tb;
         #(AHB_PERIOD_NS - 1.0 + reset_ns);
         pulse_ahb_reset(AHB_RESET_NS);
       end
+      begin
+        #(AHB_PERIOD_NS - 1.0 + relock_ns);
+        for (int k = 0; k < relocks; k++) begin
+          if (k > 0)
+            #(relock_gap_ns);
+          move_strobe(1 + step % 2);
+        end
+      end
     join
 
     // Start the new access in the first cycle out of reset
@@ -3285,9 +3434,19 @@ module hcal_tpg_tb;
     raw_transfer(write_new, new_address, new_word[63:32], 1, new_response);
 
     // Find out whether the old write was performed, which decides the bank that the new access saw
-    if (bank_write) begin
+    if (slow_kind == SLOW_BANK) begin
       follow_bank();
       performed = bank_active != old_bank;
+    end else if (slow_kind == SLOW_FLAG) begin
+      raw_transfer(0, 16'h0014, '0, 0, old_response);
+      performed = old_response.okay && old_response.rdata == old_data;
+      if (!old_response.okay)
+        fail("FLAG_ENERGY not readable after a configuration reset");
+      else if (!performed && old_response.rdata != old_flag)
+        fail($sformatf("FLAG_ENERGY is %08h after the reset, expected %08h or %08h", old_response.rdata, old_flag,
+                       old_data));
+      top_shadow[5] = performed ? old_data : old_flag;
+      settings.flag_energy = int'(top_shadow[5][19:0]);
     end else begin
       read_word(OLD_CHANNEL, w, value, okay);
       performed = okay && value == old_word;
@@ -3371,7 +3530,8 @@ module hcal_tpg_tb;
     cases = 0;
     for (int step = 0; step < 2 * held_waits; step++) begin
       bit done;
-      reset_during_slow_write(0, step, 10.0, 1.5 * AHB_PERIOD_NS + 1.0 + 0.5 * AHB_PERIOD_NS * step, done);
+      reset_during_slow_write(SLOW_COEF, step, 10.0, 1.5 * AHB_PERIOD_NS + 1.0 + 0.5 * AHB_PERIOD_NS * step, 0, 0.0,
+                              0.0, done);
       performed += done;
       cases++;
     end
@@ -3379,11 +3539,31 @@ module hcal_tpg_tb;
     // Step it by 7 ns over the held BANK write, so that it meets every phase of the clocks but never an AHB edge
     for (int step = 0; step < 3 * bank_waits; step++) begin
       bit done;
-      reset_during_slow_write(1, step, 4.0, 1.5 * AHB_PERIOD_NS + 1.5 + 7.0 * step, done);
+      reset_during_slow_write(SLOW_BANK, step, 4.0, 1.5 * AHB_PERIOD_NS + 1.5 + 7.0 * step, 0, 0.0, 0.0, done);
       performed += done;
       cases++;
     end
     note($sformatf("old write performed in %0d of %0d reset cases", performed, cases));
+
+    // Step the reset by 1.5 ns over the end of the lock sequence that holds a FLAG_ENERGY write, so that the
+    // request falls just as the core takes it
+    performed = 0;
+    for (int step = 0; step < 20; step++) begin
+      bit done;
+      reset_during_slow_write(SLOW_FLAG, step, 4.0, 96.3 + 1.5 * step, 0, 0.0, 0.0, done);
+      performed += done;
+    end
+    note($sformatf("held FLAG_ENERGY write performed in %0d of 20 reset cases", performed));
+
+    // Re-lock twice more during the held BANK write, so that its four frames last until the access in the first
+    // cycle after the reset has raised its request
+    performed = 0;
+    for (int step = 0; step < 24; step++) begin
+      bit done;
+      reset_during_slow_write(SLOW_BANK, step, 4.0, 96.3 + 1.0 * step, 2, 60.0, 64.0, done);
+      performed += done;
+    end
+    note($sformatf("BANK write with three re-locks performed in %0d of 24 reset cases", performed));
     write_register(16'h0008, 32'd4);
   endtask
 
