@@ -287,17 +287,18 @@ proc report_corners {} {
 }
 
 # Arrival of the core tree less that of the readout tree at the registers of
-# the paths between them, at the slow corner and without derates, which
+# the paths between them, at a corner (the slow one unless named) and
+# without derates, which
 # would put a tenth of the latency between any two trees. Returns the worst
 # and the mean in ns, the count of paths, and the least and the greatest.
-proc crossing_skew {} {
+proc crossing_skew {{corner slow}} {
     global paths
     unset_timing_derate
 
     # Find each register's latency from a path that it captures
     set latency {}
     foreach clock {clk_core clk_ro} {
-        foreach end [find_timing_paths -to [all_registers -clock $clock -data_pins] -path_delay max -corner slow \
+        foreach end [find_timing_paths -to [all_registers -clock $clock -data_pins] -path_delay max -corner $corner \
                          -group_path_count 100000 -endpoint_path_count 1] {
             if {[get_name [$end target_clk]] ne $clock} continue
             set cell [file dirname [get_full_name [$end pin]]]
@@ -314,7 +315,7 @@ proc crossing_skew {} {
     foreach {from to} {clk_core clk_ro clk_ro clk_core} {
         set starts [all_registers -clock $from -clock_pins]
         set ends [all_registers -clock $to -data_pins]
-        foreach end [find_timing_paths -from $starts -to $ends -path_delay max -corner slow \
+        foreach end [find_timing_paths -from $starts -to $ends -path_delay max -corner $corner \
                          -group_path_count 10000 -endpoint_path_count 1] {
             if {[get_name [$end source_clk]] ne $from || [get_name [$end target_clk]] ne $to} continue
             set launch [list [file dirname [get_full_name [$end startpoint]]] $from]
