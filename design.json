@@ -81,7 +81,8 @@
       "+test=reset_ro +seed=7",
       "+test=reset_ahb +seed=8",
       "+test=reset_all +seed=9",
-      "+test=rawbus +seed=10"
+      "+test=rawbus +seed=10",
+      "+test=saturate +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -33,7 +33,8 @@ The bench measures the latency on the first word after the lock and then
 holds every later word to it. A latency other than the 25 cycles of the
 specification (Pipeline and latency) fails the run, but the remaining words are
 still compared at the measured latency, so that you see both faults. A
-watchdog ends a run after 800 us of simulated time.
+watchdog ends a run after 800 us of simulated time, or after 2.5 ms in
+``saturate``.
 
 The sign-off configuration lists the bench files and its runs. The bench uses
 no DPI, writes no files and reads nothing inside ``dut``.
@@ -239,6 +240,20 @@ Runs
      - ``raw_out`` equals ``raw_in`` two ``clk_ro`` cycles earlier, every bit
        rises and falls
      -
+   * - ``saturate``
+     - ``RO_OFFSET`` 511 and bursts of accepts in consecutive readout cycles
+       until ``RO_DROPPED_WINDOWS`` is at most 128 below 65535, then accepts
+       four cycles apart up to its saturation and 100 beyond. Accepts
+       refused in core resets up to the saturation of
+       ``RO_DROPPED_ACCEPTS`` and 100 beyond, 1000 accepts in consecutive
+       cycles, writes to both counters, a configuration reset, one window
+       and a readout reset
+     - The sum of both counters after each burst, each counter at 65534 one
+       drop before saturation and at 65535 after it, both held at 65535
+       through further drops, the writes, the core resets and the
+       configuration reset, both header fields at 255, both counters at 0
+       after the readout reset and counting again after it
+     -
 
 Every run also checks at every cycle that ``prim_data``, ``ro_data`` and
 ``ahb_hrdata`` are zero where the interface description says so, that
@@ -246,6 +261,32 @@ Every run also checks at every cycle that ``prim_data``, ``ro_data`` and
 cycles, that the slave is idle with OKAY between transfers and during its
 reset, and that the raw bus matches. R3 is also covered by the partition's own
 assertion on the coefficient SRAM slots, which is active in every run.
+
+Dropped counters at saturation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``saturate`` drives both 16-bit dropped counters to 65535 in one pass. With
+``RO_OFFSET`` at 511 the age of every window is at least 511, so every window
+breaks the guard ``a + W - 1 <= 503``. An accept in every readout cycle keeps
+the queue full, and each accept is then counted exactly once, either refused
+by the full queue or as a dropped window. The specification leaves free how
+fast the readout takes windows from the queue, so while both counters count,
+the bench checks only that their sum grows by the accepts of each burst.
+
+The windows set the length of the run. At most one window fails every second
+readout cycle, so 65,535 of them take at least 131,070 cycles (1.63 ms). A
+burst of 16,384 accepts drops 8,199 windows and refuses 8,185 accepts, and
+the bench sizes the last burst from the split of the one before, so that
+``RO_DROPPED_WINDOWS`` stops 64 below saturation. From there the accepts come
+four cycles apart and never meet a full queue (see Assumptions), so each
+drops exactly one window. The bursts leave ``RO_DROPPED_ACCEPTS`` at 65,359,
+and the last 176 accepts are refused during core resets, in which every
+accept is counted. In both phases you therefore know each counter's value
+exactly as it crosses 65535. The run ends after 1.695 ms of simulated time,
+which needs the longer watchdog.
+
+The specification clears the counters only with ``rst_ro_n``. The run shows
+that reads, writes, core resets and a configuration reset leave them at 65535.
 
 Where the order is free
 -----------------------
@@ -304,35 +345,39 @@ Results
 -------
 
 Run on the RTL with the IHP wrapper list, each run with its own seed, at
-8.316 ns, four runs at a time as the sign-off command starts them. The eleven
-runs take about 10 s together on a shared machine:
+8.316 ns, four runs at a time as the sign-off command starts them. The twelve
+runs take about 26 s together on a shared machine, of which ``saturate``
+takes 14 s:
 
 ==============  ========  ==============  ===============  ======
 Run             Time (s)  Words compared  Readout windows  Result
 ==============  ========  ==============  ===============  ======
-``workload``    0.53      530             9                pass
-``fit``         1.24      1666            0                pass
-``phase``       2.49      2178            0                pass
-``frame``       0.35      990             0                pass
-``bank``        0.62      1590            8                pass
-``readout``     0.63      2843            30               pass
-``reset_core``  0.35      593             23               pass
+``workload``    1.06      530             9                pass
+``fit``         1.48      1666            0                pass
+``phase``       3.19      2178            0                pass
+``frame``       0.48      990             0                pass
+``bank``        0.53      1590            8                pass
+``readout``     0.82      2843            30               pass
+``reset_core``  0.33      593             23               pass
 ``reset_ro``    0.17      513             16               pass
-``reset_ahb``   2.24      12068           6                pass
-``reset_all``   1.12      177             6                pass
-``rawbus``      0.12      222             0                pass
+``reset_ahb``   2.97      12068           6                pass
+``reset_all``   1.09      177             6                pass
+``rawbus``      0.14      222             0                pass
+``saturate``    13.86     135             1                pass
 ==============  ========  ==============  ===============  ======
 
 All runs print ``latency_cycles`` 25, and ``workload`` prints
 ``cycles_per_crossing`` 3.000. Together they cover 100% of the RTL's lines
-(636 of 636) and 98.9% of its branches (277 of 280). The three branches left
-are listed under Not checked. The eleven runs also passed in the four-state
-simulator from its unknown start, and ``fit``, ``phase`` and the four reset
-runs passed from random starts with seeds 2 and 3, before the cases of the
-next section were added. Those runs have not been repeated since. Note that
-the random start is the simulator's initial state. When the clocks run before
-any reset, the partition's SRAM slot assertion checks that random state and
-fails, so every run asserts its resets before the first clock edge.
+(636 of 636) and 99.6% of its branches (279 of 280), against 98.9% (277 of
+280) for the first eleven runs. The branch left is given under Not checked.
+The first eleven runs also passed in the four-state simulator from its
+unknown start, and ``fit``, ``phase`` and the four reset runs passed from
+random starts with seeds 2 and 3, before the cases of the next section were
+added. Those runs have not been repeated since, and ``saturate`` has been run
+only in the sign-off simulator. Note that the random start is the simulator's
+initial state. When the clocks run before any reset, the partition's SRAM slot
+assertion checks that random state and fails, so every run asserts its resets
+before the first clock edge.
 
 The bench was checked for blind spots by changing the model in three places
 (the owner rule, the flag comparison and the readout window's first word).
@@ -396,7 +441,7 @@ not acknowledged.
 Cases added for coverage
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Four cases were added to close the coverage gaps that a port can show:
+Five cases were added to close the coverage gaps that a port can show:
 
 ===========================  ================  ===========================================
 Case                         Run               Branch reached
@@ -405,6 +450,8 @@ Busy core after a bus reset  ``reset_ahb``     the core's finish without an ackn
 Back-to-back accesses        ``reset_ahb``     the slave's start with the acknowledge up
 Core reset before an access  ``reset_core``    the slave's start with the core in reset
 280 refused accepts          ``readout``       saturation of the header's accepts field
+Dropped counters at 65535    ``saturate``      saturation of ``RO_DROPPED_ACCEPTS`` and
+                                               ``RO_DROPPED_WINDOWS``
 ===========================  ================  ===========================================
 
 Every check of these cases was seen to fail once, in scratch builds outside
@@ -434,6 +481,28 @@ the repository that the sign-off command never sees:
 
      ERROR   95619.4 ns: header 007f8616 after 280 refused accepts, accepts field should be 255
 
+* The checks of ``saturate`` were seen to fail in one scratch copy of the
+  bench, in which a plusarg selects the wrong expected value, built as the
+  sign-off command builds the bench. With the sum after a burst expected one
+  higher, the run reported the first burst, stopped the bursts and reported
+  the counters far below saturation::
+
+     ERROR  226623.3 ns: RO_DROPPED_ACCEPTS 8185 + RO_DROPPED_WINDOWS 8199 after 16384 more accepts, expected 16384 in all
+
+  With every expected ``RO_DROPPED_WINDOWS`` one higher, and then every
+  expected ``RO_DROPPED_ACCEPTS``, the run reported all 12 comparisons of the
+  pair, from power-up through the saturation, the writes and both resets::
+
+     ERROR 1663883.3 ns: one window below saturation: RO_DROPPED_ACCEPTS 65359 and RO_DROPPED_WINDOWS 65534, expected 65359 and 65535
+     ERROR 1673563.3 ns: one accept below saturation: RO_DROPPED_ACCEPTS 65534 and RO_DROPPED_WINDOWS 65535, expected 65535 and 65535
+     ERROR 1693343.3 ns: readout reset: RO_DROPPED_ACCEPTS 0 and RO_DROPPED_WINDOWS 0, expected 0 and 1
+
+  With one window expected at ``RO_OFFSET`` 511, 254 in the header's
+  accepts field and ``RO_DROPPED_WINDOWS`` at most 16 below saturation after
+  the bursts, it reported each of the three. With bit 16 expected in both
+  counters it reported every read, and with the 800 us watchdog of the other
+  runs it stopped at 800 us.
+
 Mutants
 ~~~~~~~
 
@@ -441,7 +510,8 @@ The sign-off mutant check draws 50 mutants at each level and runs every bench
 run against each. With the present bench the top level catches 30 of 30
 mutants and 19 of 20 control mutants, and three more are proved equivalent.
 The partition catches 29 of 30 and 17 of 20. These are the same figures and
-the same survivors as before the cases above were added. The survivor is
+the same survivors as before the cases above were added. The mutant check
+has not been run since ``saturate`` was added. The survivor is
 ``!window_stale`` stuck at 1 in the readout's window rule. The flag marks an
 accept that has waited 504 words. An accept waits behind at most seven
 windows of at most 64 words, each read in about 131 readout cycles (two per
@@ -489,28 +559,17 @@ Not checked
 -----------
 
 Scan shift and the ``shift`` mode are covered by the scan simulation, not by
-this bench. ``OFFPHASE_COUNT`` and the dropped counters are not driven to
-65535. A queued accept's wait is never driven to its saturation at 504,
-because eight queued windows of 64 words last only about 460 frames.
+this bench. ``OFFPHASE_COUNT`` is not driven to 65535. A queued accept's wait
+is never driven to its saturation at 504, because eight queued windows of 64
+words last only about 460 frames.
 
-Three branches stay uncovered:
+One branch stays uncovered, the reset synchronizer bypass in scan mode. Only
+``scan_mode`` selects it, and the bench holds ``scan_mode`` at 0.
 
-=========================================  ===================================================
-Branch                                     Why no run reaches it
-=========================================  ===================================================
-``RO_DROPPED_ACCEPTS`` saturating          At most one accept arrives per readout cycle, so
-                                           65,535 losses take at least 65,535 cycles (817 us).
-``RO_DROPPED_WINDOWS`` saturating          At most one window fails every second readout
-                                           cycle, so 65,535 take at least 131,070 cycles
-                                           (1.63 ms).
-Reset synchronizer bypass in scan mode     Only ``scan_mode`` selects it, and the bench holds
-                                           ``scan_mode`` at 0.
-=========================================  ===================================================
-
-Both counters could be shown at ``RO_DROPPED_*``, but either run would last
-longer than all eleven runs together (1.24 ms of simulated time) and than the
-watchdog of 800 us. The header's 8-bit fields for the same counts both
-saturate in ``readout``.
+In ``saturate`` the split of the drops between the two counters during the
+bursts is not checked, because the specification leaves the readout's pace
+free. The bench checks their sum there, and each counter alone only in the
+phases that take it across 65535.
 
 The reciprocal's boundary cases use tower energies up to 8000 (leading one at
 bit 12), because an exact sum above that needs more than two full-scale

@@ -3744,9 +3744,171 @@ module hcal_tpg_tb;
     note($sformatf("raw bus: %0d cycles checked", raw_checked));
   endtask
 
+  // Read both dropped counters
+  task automatic read_dropped(output int accepts_dropped, output int windows_dropped);
+    logic [31:0] value;
+    bit okay;
+    read_register(16'h0024, value, okay);
+    if (!okay || value[31:16] != '0)
+      fail($sformatf("read of RO_DROPPED_ACCEPTS gave %08h (okay %0b)", value, okay));
+    accepts_dropped = int'(value[15:0]);
+    read_register(16'h0028, value, okay);
+    if (!okay || value[31:16] != '0)
+      fail($sformatf("read of RO_DROPPED_WINDOWS gave %08h (okay %0b)", value, okay));
+    windows_dropped = int'(value[15:0]);
+  endtask
+
+  task automatic expect_dropped(int accepts_expected, int windows_expected, string what);
+    int accepts_dropped;
+    int windows_dropped;
+    read_dropped(accepts_dropped, windows_dropped);
+    if (accepts_dropped != accepts_expected || windows_dropped != windows_expected)
+      fail($sformatf("%s: RO_DROPPED_ACCEPTS %0d and RO_DROPPED_WINDOWS %0d, expected %0d and %0d", what,
+                     accepts_dropped, windows_dropped, accepts_expected, windows_expected));
+    else
+      note($sformatf("%s: %0d accepts and %0d windows dropped", what, accepts_dropped, windows_dropped));
+  endtask
+
+  // Issue accepts and wait until the readout has dealt with all of them
+  task automatic drop_accepts(int count, int gap);
+    if (count <= 0)
+      return;
+    issue_accepts(count, gap);
+    while (l1a_gaps.size() > 0 || l1a_wait > 0)
+      @(negedge clk_ro);
+    wait_readout_idle();
+  endtask
+
+  // Issue accepts inside a core reset that outlasts them by 16 readout cycles
+  task automatic refuse_accepts(int count);
+    if (count <= 0)
+      return;
+    fork
+      pulse_core_reset(CORE_RESET_NS + (count + 16) * ro_period_ns);
+      begin
+        wait_ro(8);
+        issue_accepts(count, 0);
+      end
+    join
+    wait_core_active();
+    wait_ahb(6);
+    wait_readout_idle();
+  endtask
+
+  // Drive both dropped counters to saturation and clear them
+  task automatic test_saturate();
+    int accepts_dropped;
+    int windows_dropped;
+    int accepts_before;
+    int windows_before;
+    int chunk;
+    int received;
+    power_up(0);
+    program_both_banks();
+    start_strobes(1);
+    wait_locked();
+    wait_frames_after_lock(24);
+    stop_strobes();
+    expect_dropped(0, 0, "after power-up");
+
+    // Fill the queue in every cycle. A window of age 511 or more always fails, so every accept is counted
+    // exactly once, either refused by the full queue or as a dropped window.
+    note("accepts in every readout cycle at RO_OFFSET 511");
+    write_register(16'h001c, 32'd511);
+    received = windows_received;
+    accepts_dropped = 0;
+    windows_dropped = 0;
+    chunk = 16384;
+    while (65535 - windows_dropped > 128) begin
+      accepts_before = accepts_dropped;
+      windows_before = windows_dropped;
+      drop_accepts(chunk, 0);
+      read_dropped(accepts_dropped, windows_dropped);
+      note($sformatf("%0d more accepts: %0d accepts and %0d windows dropped", chunk, accepts_dropped,
+                     windows_dropped));
+      if (accepts_dropped < accepts_before || windows_dropped < windows_before ||
+          accepts_dropped + windows_dropped != accepts_before + windows_before + chunk) begin
+        fail($sformatf("RO_DROPPED_ACCEPTS %0d + RO_DROPPED_WINDOWS %0d after %0d more accepts, expected %0d in all",
+                       accepts_dropped, windows_dropped, chunk, accepts_before + windows_before + chunk));
+        break;
+      end
+
+      // Aim the next burst 64 windows short of saturation, at the split of the last one
+      if (windows_dropped == windows_before)
+        break;
+      chunk = int'($floor(real'(65535 - 64 - windows_dropped) * chunk / (windows_dropped - windows_before)));
+      if (chunk > 16384)
+        chunk = 16384;
+    end
+    if (windows_dropped >= 65535 || 65535 - windows_dropped > 128)
+      fail($sformatf("bench: RO_DROPPED_WINDOWS %0d after the bursts, 1 to 128 below saturation expected",
+                     windows_dropped));
+
+    // Space the last accepts four cycles apart, so that none meets a full queue
+    note("windows dropped one at a time up to saturation");
+    drop_accepts(65534 - windows_dropped, 3);
+    expect_dropped(accepts_dropped, 65534, "one window below saturation");
+    drop_accepts(1, 3);
+    expect_dropped(accepts_dropped, 65535, "windows saturated");
+    drop_accepts(100, 3);
+    expect_dropped(accepts_dropped, 65535, "100 windows after saturation");
+
+    note("accepts refused in core resets up to saturation");
+    refuse_accepts(65534 - accepts_dropped);
+    expect_dropped(65534, 65535, "one accept below saturation");
+    refuse_accepts(1);
+    expect_dropped(65535, 65535, "accepts saturated");
+    refuse_accepts(100);
+    expect_dropped(65535, 65535, "100 refused accepts after saturation");
+
+    note("both counters held at saturation");
+
+    // Write RO_OFFSET again after the core resets
+    write_register(16'h001c, 32'd511);
+    drop_accepts(1000, 0);
+    expect_dropped(65535, 65535, "1000 accepts in consecutive cycles");
+    if (windows_received != received)
+      fail($sformatf("%0d windows sent at RO_OFFSET 511", windows_received - received));
+    write_register(16'h0024, 32'h0);
+    write_register(16'h0028, 32'h0);
+    expect_dropped(65535, 65535, "writes to both counters");
+    pulse_ahb_reset(AHB_RESET_NS);
+    while (!(rst_ahb_n && ahb_sync == 3))
+      @(negedge clk_ahb);
+    wait_ahb(2);
+    expect_dropped(65535, 65535, "configuration reset");
+
+    note("header after saturation");
+    write_register(16'h001c, 32'd2);
+    start_strobes(1);
+    wait_locked();
+    wait_frames_after_lock(30);
+    last_header = '0;
+    accept_one(1, "4 words after both counters saturated");
+    if (last_header[30:15] != 16'hffff)
+      fail($sformatf("header %08h after both counters saturated, both fields should be 255", last_header));
+
+    note("readout reset clears both counters");
+    pulse_ro_reset(RO_RESET_NS);
+    while (!(rst_ro_n && ro_sync == 3))
+      @(negedge clk_ro);
+    expect_dropped(0, 0, "readout reset");
+    write_register(16'h001c, 32'd511);
+    accept_one(0, "offset 511 after the readout reset");
+    expect_dropped(0, 1, "one window after the readout reset");
+    stop_strobes();
+  endtask
+
   // Stop a run that hangs
   initial begin
-    #(800_000.0);
+    string name;
+    realtime limit;
+    limit = 800_000.0;
+
+    // Give saturate 2.5 ms, because its windows alone take at least 131,070 readout cycles (1.63 ms)
+    if ($value$plusargs("test=%s", name) && name == "saturate")
+      limit = 2_500_000.0;
+    #(limit);
     fail("watchdog: run did not finish");
     finish_run();
   end
@@ -3790,6 +3952,7 @@ module hcal_tpg_tb;
       "reset_ahb": test_reset_ahb();
       "reset_all": test_reset_all();
       "rawbus": test_rawbus();
+      "saturate": test_saturate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
