@@ -5,6 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and worked only from the statement of work and the plan. Each of them worked
 concrete cases through it. A second reading of the plan added cases R16 to
 R18, and a review of the plan for three depth channels added R19 to R22.
+A reading of the signed-off layouts added the closure findings (P1, T1,
+T2, C1, C2, A1, V1, V2) and the hand-off findings (H1 to H6).
 Rows whose fix reads "open" are known faults of the present design. The table keeps every finding that held, with the fix now in the
 specification and the test or run that covers it. Bench runs are named by
 their ``+test`` argument (see the verification plan).
@@ -193,3 +195,120 @@ their ``+test`` argument (see the verification plan).
      - low
      - The table now gives 90.
      - None needed
+   * - P1
+     - Each level was fed along every top strap in the drop analysis, so the
+       drop read 0.06% and 0.03% and the top layers carried no current in the
+       current-density check.
+     - medium
+     - The top is fed at both ends of each TopMetal2 strap at the die edge and
+       the partition where the top's TopMetal2 straps land on its TopMetal1
+       pins, from lists that ``scripts/feed_points.py`` writes. No grid change
+       was needed.
+     - Sign-off's ir check at both levels, ``feeds-check`` and ``targets``
+       (current density) in ``make signoff``; run record ``power_feed``
+   * - T1
+     - The flow extracted with one nominal model at every corner and with a
+       tenth of the LEF's via resistance, and read the top's worst path
+       0.32 ns and the partition's 0.41 ns better than sign-off.
+     - high
+     - Estimates and extraction per corner as sign-off makes them, in every
+       stage, view and hand-off file. The flow-only SRAM hold uncertainty is
+       gone, and the top repairs hold on its extracted layout instead.
+     - ``correlation`` in ``make signoff`` (50 worst setup and hold
+       endpoints of each level within 50 ps); run record ``correlation``
+   * - T2
+     - The top's worst setup path (``u_result2`` energy to
+       ``u_reciprocal.log_base``) kept 90 ps, through 24 weak gates whose wire
+       load the flow did not see.
+     - medium
+     - No RTL or floorplan change. With the correlated flow, repair sized
+       the path and it keeps +1.70 ns.
+     - Sign-off's slack check; run record ``correlation``
+   * - C1
+     - Both trees were built with stock settings: any buffer or inverter, no
+       routing rule or layers for clock nets, no slew target, and no
+       clock-path slew limit in the constraints.
+     - medium
+     - Buffers of drive 4 to 16 and no inverters, trunk nets on Metal4 and up
+       at twice the width and spacing, a clock-path limit of 0.25 ns in both
+       SDCs, and an ECO step at the top that upsizes a tree cell driving a
+       clock pin slower than 0.225 ns.
+     - ``clock-slew`` in ``make signoff`` (every clock pin at every corner and
+       mode); run record ``clock_plan``
+   * - C2
+     - The core less readout arrival at the crossing registers moved from
+       -97..-9 ps (slow) to -168..-125 ps (fast), because the readout tree
+       carried more of its delay in wire.
+     - medium
+     - The tree plan of C1, and a balance of the two trees on the extracted
+       routed layout (ECO stage ``10_eco``). The trees now track over
+       corners.
+     - ``flat-timing`` in ``make signoff``; run record ``clock_plan``
+   * - A1
+     - Layout added 50% to the top's synthesized cells and 21% to the
+       partition's, with no report of why.
+     - low
+     - ``scripts/cell_classes.tcl`` reports every added cell by class and
+       stage. Every class has a cause in the reports. Fewer hold cells are
+       added at the top's crossings now that the trees are balanced on the
+       global routes.
+     - ``cell-classes-tower`` and ``cell-classes-top`` in ``make signoff``;
+       run record ``cell_growth``
+   * - V1
+     - No test reached a core still busy with one access when the slave's
+       next request arrives (R21), so the core's finish without an
+       acknowledge was not covered.
+     - medium
+     - No RTL change. ``reset_ahb`` keeps a held ``BANK`` write in the core
+       with two more re-locks and steps the minimum-length reset by 1 ns over
+       it, and steps the reset over a held ``FLAG_ENERGY`` write.
+     - ``reset_ahb``: the core is busy when the next request comes in 11 of
+       24 cases, and every new access gets its own response. Fails on RTL
+       whose core acknowledges a withdrawn request
+   * - V2
+     - The project's own equivalence check of the routed partition against
+       its RTL ended undecided.
+     - low
+     - A chain: the routed partition against the placed one, which CI proves
+       against the RTL. The direct check stays undecided and is listed so.
+     - ``equiv-routed-tower`` in ``make signoff``, ``equiv-tower`` in CI
+   * - H1
+     - ``hcal_tpg`` had no LEF abstract, Liberty view or written SDC, and the
+       hand-off SPEF was one nominal file for every corner.
+     - high
+     - ``make views`` writes GDS, LEF, Liberty per corner, the netlist with
+       and without supply pins, SPEF per corner and SDC per mode for both
+       levels, with a manifest.
+     - ``views`` in ``make signoff``; the views page
+   * - H2
+     - The hand-off parasitics came from the flow's single-model extraction.
+     - medium
+     - Extraction per corner as sign-off makes it (T1).
+     - ``check-views``
+   * - H3
+     - Both constraint files source a helper of the sign-off installation,
+       which a chip team cannot read.
+     - medium
+     - The hand-off SDC of each level and mode is written by the timer, with
+       every delay as a number and each exception under its reason.
+     - ``check-views`` reproduces sign-off's worst slacks within 10 ps from
+       the hand-off files alone
+   * - H4
+     - ``doc/`` had no integration notes.
+     - medium
+     - The integration notes give the outline, pins, feed points, clocks,
+       resets, scan, port budgets and the views.
+     - None needed
+   * - H5
+     - The stream comparison runs the netlists without delays.
+     - low
+     - No change. It stays the bit-for-bit and latency comparison, and its
+       document says that timing is sign-off's.
+     - ``stream-compare``
+   * - H6
+     - The README said that ``make top-finish`` builds every view of each
+       level.
+     - low
+     - Each figure and claim of the README is checked against the run that
+       it names.
+     - The release run of ``make signoff``
