@@ -20,22 +20,23 @@ Hand-off parasitics
 ``make spef`` extracts each level's final database, one corner per session,
 with the same rules and options as the partition's timing views:
 
-=========================================  ===============  ======
-File                                       Level            Nets
-=========================================  ===============  ======
-``build/tpg_tower/11_finish_slow.spef``    ``tpg_tower``    27,937
-``build/tpg_tower/11_finish_typ.spef``     ``tpg_tower``    27,937
-``build/tpg_tower/11_finish_fast.spef``    ``tpg_tower``    27,937
-``build/hcal_tpg/11_finish_slow.spef``     ``hcal_tpg``     28,055
-``build/hcal_tpg/11_finish_typ.spef``      ``hcal_tpg``     28,055
-``build/hcal_tpg/11_finish_fast.spef``     ``hcal_tpg``     28,055
-=========================================  ===============  ======
+=========================================  ===============
+File                                       Level
+=========================================  ===============
+``build/tpg_tower/11_finish_slow.spef``    ``tpg_tower``
+``build/tpg_tower/11_finish_typ.spef``     ``tpg_tower``
+``build/tpg_tower/11_finish_fast.spef``    ``tpg_tower``
+``build/hcal_tpg/11_finish_slow.spef``     ``hcal_tpg``
+``build/hcal_tpg/11_finish_typ.spef``      ``hcal_tpg``
+``build/hcal_tpg/11_finish_fast.spef``     ``hcal_tpg``
+=========================================  ===============
 
-The kit's extraction rules hold a single model, so the three files of a level
-carry the same wires and are identical byte for byte. The corner in the name
-tells which Liberty corner a file is handed off with. The top's file treats
-each partition as a macro and stops at its pins. Each file takes about a
-second to write.
+Each file is extracted as sign-off extracts: OpenROAD's extractor with the
+kit's rules and the technology LEF's via resistances, and the wire
+capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one,
+with the nominal capacitance at the typical corner. The top's file treats each
+partition as a macro and stops at its pins. The hand-off views carry the same
+files (see the views page).
 
 Running the flat timing
 -----------------------
@@ -164,16 +165,14 @@ the range and worst of the skew over every register path across a boundary.
 Boundary skew has no bound of its own, because the slacks already carry it.
 The crossing skew is given as the core tree's arrival less the readout
 tree's, for the paths in both directions. The specification (Clock trees)
-bounds it at 100 ps at the slow corner, and the readout tree's spread at its
-port registers at 300 ps at every corner. The two trees scale differently
-from the slow to the fast corner, because the readout tree carries more of
-its delay in wire, so their difference moves by about 90 ps toward an
-earlier core tree at the fast corner. That figure is printed but not bound.
-The crossing paths' hold slack at the fast corner is what guards them there,
-and the slack check holds it.
+bounds it at 100 ps, and the readout tree's spread at its port registers at
+300 ps, and the sessions hold both at every corner they run. The two trees
+are built from the same cells with wide trunk wires, so that they track over
+the corners.
 
-The constraints set no clock-path slew limit, so the sessions print that no
-clock pin slew is reported.
+The constraints limit the clock-path slew to 0.25 ns, and the sessions print
+the slowest register clock pin against it. The clock-tree slew check (see
+its page) reads every pin of the trees.
 
 Results
 -------

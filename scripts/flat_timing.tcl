@@ -440,12 +440,8 @@ proc run {} {
     lassign [largest $pairs] crossing_skew low high
     puts [format "flat_timing: clk_core less clk_ro at %d crossing paths: %+.3f to %+.3f ns, worst %+.3f ns from %s to %s" \
         [llength $pairs] $low $high {*}$crossing_skew]
-    # Hold the balance at the slow corner, where the specification sets its
-    # targets. The trees scale differently with the corner, so the fast
-    # corner's figure is reported, and its hold slack guards the crossings.
-    if {$corner ne "slow"} {
-        puts "flat_timing: the crossing balance is bound at the slow corner only"
-    } elseif {abs([lindex $crossing_skew 0]) > $crossing_bound} {
+    # Hold the balance at every corner
+    if {abs([lindex $crossing_skew 0]) > $crossing_bound} {
         fault [format "clk_core and clk_ro differ by %+.3f ns at a crossing, over %.3f ns" [lindex $crossing_skew 0] $crossing_bound]
     }
 
