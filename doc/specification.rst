@@ -483,9 +483,17 @@ through TopMetal2. Its grid is TopMetal2 straps over the whole die, joined to
 the partitions' TopMetal1 by vias, with TopMetal1 and Metal1 rails in its own
 regions. The history SRAMs carry their supplies on vertical Metal4 stripes,
 which no vertical TopMetal1 strap crosses, so they get a macro grid of Metal5
-straps joined to their Metal4 pins and to TopMetal1. The block is fed over its
-TopMetal2 straps. The 3% static IR-drop budget is split 1.5% to each level,
-because the drops of the two levels add.
+straps joined to their Metal4 pins and to TopMetal1. The 3% static IR-drop
+budget is split 1.5% to each level, because the drops of the two levels add.
+
+The drop is analysed with the supply fed where a chip would feed it. The
+chip's grid meets the block at the die edge, so the top is fed at both ends
+of each TopMetal2 strap that reaches the east or west edge (76 VDD and 78 VSS
+points). Each partition is fed where the top's TopMetal2 straps land on its
+TopMetal1 pins through their vias. ``scripts/feed_points.py`` writes both
+lists from the routed top (``make feeds``), and the chip must hold the supply
+at the top's points within what is left of 3% after the block's own drop
+(see the integration notes).
 
 Clock trees
 -----------
@@ -495,11 +503,35 @@ partitions' clock pins and the top's core registers. It allows for each
 partition's own insertion delay from the partition's timing views. The
 ``clk_ro`` tree reaches the bus registers in the three channels, the readout
 and the history read port, balanced within 300 ps at every port register, and
-within 100 ps of ``clk_core`` at the registers of every path between the two.
-The 100 ps bound holds at the slow corner, as every timing target does. At
-the fast corner the difference between the two trees grows by about 90 ps,
-because the readout tree carries more of its delay in wire, and the hold
-checks of the crossing paths cover that corner.
+within 100 ps of ``clk_core`` at the registers of every path between the two,
+at every corner.
+
+Both levels build their trees from the same plan:
+
+===================  ============================================================
+Item                 Choice
+===================  ============================================================
+Cells                ``sg13g2_buf_4``, ``sg13g2_buf_8``, ``sg13g2_buf_16``, no
+                     inverters; root ``sg13g2_buf_16``
+Leaf clusters        at most 8 sinks, the cells' fanout limit
+Trunk wires          nets that reach no register, clock gate or macro: Metal4
+                     and above, twice the width and spacing on Metal4 and Metal5
+Leaf wires           default rule, any signal layer
+Skew in a tree       0.15 ns
+Clock-path slew      0.25 ns at the slow corner (``set_max_transition
+                     -clock_path``), with 0.225 ns as the aim of the top's ECO
+Core and readout     balanced at the crossing registers by ``sg13g2_buf_8``
+                     delays at the root of the earlier tree, on the placement,
+                     the global routes and the extracted routed layout
+===================  ============================================================
+
+The slew limit follows from sign-off's bound of 0.15 ns at the register clock
+pins at the typical corner, since the slow corner's edges are about 1.6 times
+as slow, and it keeps every clock pin within the libraries' densely
+characterized range (up to 0.33 ns). Buffers that match in rise and fall, and
+wide trunks that carry less of their delay in wire, make the core and readout
+trees track from the slow to the fast corner, so the 100 ps balance holds at
+both.
 
 RTL freeze
 ----------
