@@ -4,6 +4,7 @@ hcal_tpg,bench_latency_cycles,25
 hcal_tpg,cell_area_um2,396096
 hcal_tpg,core_area_um2,7.50535e+06
 hcal_tpg,die_area_um2,7.54961e+06
+hcal_tpg,die_aspect,2.00774
 hcal_tpg,excepted_endpoints,1176
 hcal_tpg,exceptions,10
 hcal_tpg,hold_slack_ns,0.066872
