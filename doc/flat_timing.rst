@@ -177,60 +177,34 @@ its page) reads every pin of the trees.
 Results
 -------
 
-``make signoff`` on a clean checkout of commit f2c251a timed the final
+``make signoff`` on a clean checkout of commit 8b09026 timed the final
 layouts on the sign-off runs' parasitics:
 
 .. code-block:: text
 
    mode   corner    setup     hold boundary boundary   failing     partition    other-side boundary  core-ro   clk_ro   time status
-                                      setup     hold setup/hold     insertion     insertion     skew     skew   spread    (s)
-   func   slow      0.090    0.274    1.140    0.374       0/0  1.970..2.157  2.011..2.167   -0.190   -0.097    0.169      5 PASS
-   func   fast      2.826    0.064    3.553    0.092       0/0  0.811..0.894  0.823..0.878   +0.063   -0.168    0.169      5 PASS
-   shift  slow      1.958    0.274    1.958    0.374       0/0  1.970..2.157  2.011..2.167   -0.190   -0.097    0.169      5 PASS
-   shift  fast      5.827    0.064    5.827    0.092       0/0  0.811..0.894  0.823..0.878   +0.063   -0.168    0.169      5 PASS
+                                      setup     hold setup/hold     insertion     insertion     skew     skew   spread    (s) 
+   func   slow      0.593    0.244    1.309    0.436       0/0  1.658..1.792  1.667..1.825   -0.139   -0.062    0.076      5 PASS
+   func   fast      3.164    0.060    3.623    0.100       0/0  0.709..0.788  0.714..0.771   +0.062   -0.042    0.097      5 PASS
+   shift  slow      1.996    0.244    1.996    0.436       0/0  1.658..1.792  1.667..1.825   -0.139   -0.062    0.076      5 PASS
+   shift  fast      5.804    0.060    5.804    0.100       0/0  0.709..0.788  0.714..0.771   +0.062   -0.042    0.097      5 PASS
 
-A session of 476,538 cells took about 5 s, and the four took 10 s two at a
-time. The worst setup path of the block is the top's own reciprocal path in
-``u_result2`` (0.090 ns), as the top's sign-off gives it, and the worst hold
-slack, 0.064 ns in ``clk_core`` at the fast corner, equals the partition's
-own sign-off figure. Across the boundaries the worst setup path runs from the core reset
-synchronizer into the clock gate enable of a partition's configuration
-request (1.140 ns), and the worst hold path from ``smp_code[49]`` into a
-partition's sample register (0.374 ns at the slow corner, 0.092 ns at the
-fast one). In ``func`` at the slow corner the path groups read:
-
-==============  =========  ========
-Path group      Setup ns   Hold ns
-==============  =========  ========
-asynchronous    1.443      1.099
-clk_ahb         6.348      0.274
-clk_core        0.090      0.313
-clk_ro          1.091      0.306
-path delay      6.134
-==============  =========  ========
-
-Each partition has 239 port registers. At the slow corner:
-
-==============================  =========  ==========  ==========
-Group                           Registers  Least ns    Greatest ns
-==============================  =========  ==========  ==========
-``u_tower0`` port registers     239        1.970       2.083
-``u_tower1`` port registers     239        1.975       2.088
-``u_tower2`` port registers     239        2.043       2.156
-``u_tower3`` port registers     239        2.044       2.157
-Registers on the other side     627        2.011       2.167
-==============================  =========  ==========  ==========
+The worst setup path of the block is the partition's own (+0.593 ns), and the
+worst hold slack, +0.060 ns at the fast corner, is within a picosecond of the
+partition's own sign-off figure. Across the boundaries the worst setup path
+keeps +1.309 ns, and the worst hold path +0.436 ns at the slow corner and
++0.100 ns at the fast one.
 
 .. code-block:: text
 
-   flat_timing: launch less capture at 884 register paths across a boundary: -0.190 to +0.177 ns, worst -0.190 ns from u_tower1/fit_amp[31]$_DFF_PN0_/CLK to u_result1.amp_capture[31]$_DFF_P_/CLK
-   flat_timing: clk_core less clk_ro at 67 crossing paths: -0.097 to -0.009 ns, worst -0.097 ns from u_history.written_count[6]$_DFFE_PP0P_/CLK to u_readout.count[6]$_DFF_P_/CLK
-   flat_timing: clk_ro at 420 port registers: 2.130 ns (u_reset_ro.u_sync.u_first/CLK) to 2.300 ns (u_raw_bus.raw_out[125]$_DFF_P_/CLK), spread 0.169 ns
+   flat_timing: clk_core less clk_ro at 67 crossing paths: -0.062 to +0.018 ns, worst -0.062 ns from u_history.written_count[2]$_DFFE_PP0P_/CLK to u_readout.count[2]$_DFF_P_/CLK
+   flat_timing: clk_core less clk_ro at 67 crossing paths: -0.042 to -0.008 ns, worst -0.042 ns from u_readout.dropped_windows[8]$_DFF_PP0_/CLK to u_config_core.dropped_windows[8]$_DFF_P_/CLK
+   flat_timing: clk_ro at 420 port registers: 1.729 ns (u_raw_bus.first_stage[165]$_DFF_P_/CLK) to 1.805 ns (u_raw_bus.first_stage[70]$_DFF_P_/CLK), spread 0.076 ns
 
-The crossing skew at the slow corner keeps 3 ps to its bound. At the fast
-corner the core tree comes 125 to 168 ps before the readout tree at the
-crossing registers, which the check reports without a bound (see Clock
-measures), and the crossing paths' hold slack there is positive.
+The first line is the slow corner and the second the fast one. The crossing
+balance keeps 38 ps to its bound at the slow corner and 58 ps at the fast
+one. On the layouts of commit f2c251a it had read -97 to -9 ps and -168 to
+-125 ps (run record ``clock_plan``).
 
 Seeing the checks fail
 ----------------------

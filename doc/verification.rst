@@ -509,9 +509,9 @@ Mutants
 The sign-off mutant check draws 50 mutants at each level and runs every bench
 run against each. With the present bench the top level catches 30 of 30
 mutants and 19 of 20 control mutants, and three more are proved equivalent.
-The partition catches 29 of 30 and 17 of 20. These are the same figures and
-the same survivors as before the cases above were added. The mutant check
-has not been run since ``saturate`` was added. The survivor is
+The partition catches 29 of 30 and 17 of 20. These are the figures of
+``make signoff`` on commit 8b09026, with all twelve runs, and the same
+survivors as before the cases above were added. The survivor is
 ``!window_stale`` stuck at 1 in the readout's window rule. The flag marks an
 accept that has waited 504 words. An accept waits behind at most seven
 windows of at most 64 words, each read in about 131 readout cycles (two per

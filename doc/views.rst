@@ -135,79 +135,42 @@ tool counts an output budget from the early arrival at its reference
 register, and in that tool the partition's shift-mode setup at the slow
 corner read 92 ps below sign-off.
 
-Results on the last signed-off layouts
---------------------------------------
+Results on the release layouts
+------------------------------
 
-The views were built from the layouts of the last sign-off and checked
-against that sign-off's reports. Slacks are in ns.
+``make signoff`` on a clean checkout of commit 8b09026 built the views from
+its final layouts and checked them against that run's sign-off reports.
+Slacks are in ns.
 
-=============  ======  ======  =====  ========  ======  ==========
-Level          Mode    Corner  Check  Sign-off  Reload  Difference
-=============  ======  ======  =====  ========  ======  ==========
-``tpg_tower``  func    slow    setup    0.4786  0.4786     -0.0000
-``tpg_tower``  func    slow    hold     0.2593  0.2577     -0.0016
-``tpg_tower``  func    fast    setup    3.1898  3.1898     +0.0001
-``tpg_tower``  func    fast    hold     0.0642  0.0642     -0.0000
-``tpg_tower``  shift   slow    setup   26.9727 26.9710     -0.0017
-``tpg_tower``  shift   slow    hold     0.2593  0.2577     -0.0016
-``tpg_tower``  shift   fast    setup   28.8738 28.8738     +0.0001
-``tpg_tower``  shift   fast    hold     0.0642  0.0642     +0.0000
-``hcal_tpg``   func    slow    setup    0.0902  0.0902     +0.0000
-``hcal_tpg``   func    slow    hold     0.2737  0.2739     +0.0002
-``hcal_tpg``   func    fast    setup    2.8260  2.8260     -0.0000
-``hcal_tpg``   func    fast    hold     0.0713  0.0700     -0.0013
-``hcal_tpg``   shift   slow    setup    2.9518  2.8537     -0.0980
-``hcal_tpg``   shift   slow    hold     0.2737  0.2739     +0.0002
-``hcal_tpg``   shift   fast    setup    6.2611  6.3353     +0.0741
-``hcal_tpg``   shift   fast    hold     0.0713  0.0700     -0.0013
-=============  ======  ======  =====  ========  ======  ==========
+==============  ======  ======  =====  ========  ========  ==========
+Level           Mode    Corner  Check  Sign-off  Reload    Difference
+==============  ======  ======  =====  ========  ========  ==========
+``tpg_tower``   func    slow    setup    0.5932    0.5932     +0.0000
+``tpg_tower``   func    slow    hold     0.2280    0.2289     +0.0010
+``tpg_tower``   func    fast    setup    3.3425    3.3383     -0.0042
+``tpg_tower``   func    fast    hold     0.0593    0.0593     -0.0000
+``tpg_tower``   shift   slow    setup   27.7438   27.7448     +0.0011
+``tpg_tower``   shift   slow    hold     0.2280    0.2289     +0.0010
+``tpg_tower``   shift   fast    setup   29.0732   29.0774     +0.0042
+``tpg_tower``   shift   fast    hold     0.0593    0.0593     +0.0000
+``hcal_tpg``    func    slow    setup    1.0112    1.0112     +0.0000
+``hcal_tpg``    func    slow    hold     0.2742    0.2742     -0.0000
+``hcal_tpg``    func    fast    setup    3.1635    3.1635     +0.0000
+``hcal_tpg``    func    fast    hold     0.0669    0.0669     -0.0000
+``hcal_tpg``    shift   slow    setup    3.0743    3.0743     +0.0000
+``hcal_tpg``    shift   slow    hold     0.2742    0.2742     -0.0000
+``hcal_tpg``    shift   fast    setup    6.3021    6.3021     +0.0000
+``hcal_tpg``    shift   fast    hold     0.0669    0.0669     -0.0000
+==============  ======  ======  =====  ========  ========  ==========
 
-Two figures fail, so ``make check-views`` fails on these layouts. Both are
-the top's shift-mode setup path from ``rst_core_n`` to the partition pin
-``u_tower3/rst_n``, and both come from the partition's model alone. That
-sign-off read the partition through its older models, which took one
-unscaled extraction at every corner. The hand-off models take each corner's
-capacitance scale, and their setup time of ``rst_n``, which drives a long
-buffer chain inside the partition, is about 99 ps longer at the slow corner
-and 75 ps shorter at the fast one. With the older models (``CHECK_TOWER_LIBS`` set to them) every figure of
-the top agrees within 1.3 ps and the target passes. The check will pass on
-the hand-off models once the top is signed off on them.
+Every figure agrees within 4.2 ps, and the target passed. The partition's
+figures differ by a few ps because one hand-off SDC serves all three corners
+and picks each port budget's reference register at every corner together,
+where sign-off picks it at each corner alone.
 
-The remaining differences, up to 1.7 ps, come from the reference registers of
-the port budgets, which sign-off chooses at each corner and the hand-off SDC
-chooses for all corners together.
-
-How the checks were seen to fail
---------------------------------
-
-Each check was run once on a bad input, kept outside the repository:
-
-==================================  =============================================  ==============================================
-Check                               Bad input                                      Result
-==================================  =============================================  ==============================================
-Reload check                        ``tpg_tower_func.sdc`` with the ``-max``       ``tpg_tower func slow setup`` read 0.2870 ns
-                                    output delay of ``scan_out[5]`` raised from    against 0.4786 ns, ``check-views: FAIL``
-                                    4.0 to 5.0 ns
-Reload check                        ``tpg_tower_fast.spef`` removed                both fast sessions of ``tpg_tower`` stopped with
-                                                                                   the file named as missing, ``check-views: FAIL``
-Exception reasons                   a copy of the top's constraints without the    ``has no comment right above it`` for
-                                    comment above ``set_false_path -hold -from     ``set_false_path -hold -from $resets``, exit 1
-                                    $resets``
-Exception reasons                   a written SDC with an added                    ``no call in the constraints matches`` for each
-                                    ``set_false_path -setup -from                  copy, exit 1
-                                    [get_ports {ro_l1a}]``
-Path check                          ``tpg_tower_func.sdc`` with the line           the line named with its number, a missing SPEF
-                                    ``source`` of the sign-off helper added, and   named too, ``manifest: FAIL``, no manifest
-                                    a missing SPEF                                 written
-Owned layers of the top abstract    the partition's database written with the      ``leaves TopMetal2 unblocked``, exit 1
-                                    top's list of owned layers
-==================================  =============================================  ==============================================
-
-What was not checked
---------------------
-
-The timing models were not compared with the flat timing of the netlists they
-stand for, beyond the top's reload check above. The netlist with supply pins
-was not run through LVS, and the GDS was not run through DRC or LVS here,
-since it is the file that sign-off checked. The LEF abstracts were only
-checked for their obstructions, and the typical corner was not reloaded.
+An earlier try on the layouts of commit f2c251a failed the top's two
+shift-mode setup figures by 98 and 74 ps. That sign-off had read the
+partition through its older single-model timing views, whose setup time at
+``rst_n`` differed from the per-corner views by that much. With the older
+views the figures agreed, and on the release layouts, signed off on the
+per-corner views, they agree.

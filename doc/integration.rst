@@ -1,0 +1,365 @@
+HCAL trigger primitive generator: integration
+=============================================
+
+``hcal_tpg`` is placed in the chip as one hard block of 3893.28 x 1939.14 um,
+with its long side east-west. Its four ``tpg_tower`` partitions, its two
+history SRAMs and its own logic are inside it and need nothing from you. You
+connect its signal pins on the west, south and east edges, feed its supply at
+the west and east ends of its TopMetal2 straps, and bring it three clocks,
+three resets and the scan controls. The functions of the ports are given in
+the interface description.
+
+Figures come from ``make signoff`` on a clean checkout of commit 8b09026,
+the build inputs of release 1.0, unless a figure names another run. The drop
+analysis of the run record ``power_feed`` was made on the layouts of commit
+f2c251a with the same grid, and the release run's own drop figures are given
+beside it.
+
+Outline and layers
+------------------
+
+The outline is a rectangle from (0, 0) to (3893.28, 1939.14) um. The block
+uses every metal layer from Metal1 to TopMetal2 over the whole outline. Its
+signals use every layer up to TopMetal2, and its supply grid runs TopMetal2
+straps over the whole die on top of TopMetal1 straps, Metal5 straps and
+Metal1 rails. No chip wire can therefore pass over the block, and the LEF
+abstract blocks each of these layers over the whole outline. The block needs
+no keep-out beyond its outline. Its pins and the ends of its TopMetal2 straps
+lie on the die edge, where you connect to them.
+
+The partitions stand from ``u_tower0`` in the south to ``u_tower3`` in the
+north, with 40 um margins to the north, south and west edges and three
+channels of 39.90 um between them. The top's own logic and the history SRAMs
+fill an east region of about 1 mm. The specification (Floorplan) derives
+these sizes.
+
+Pins
+----
+
+The block has 723 signal pins and the two supply pins ``VDD`` and ``VSS``.
+Each signal pin is a 0.20 x 0.72 um rectangle at the die edge, and pins stand
+at least 0.84 um apart. The north edge has no pins. Counts and positions below
+were read from the final DEF of the release run. Positions are pin centres.
+
+=====================  ===============================  =====  ======  ================  ==================================
+Interface              Ports                            Pins   Edge    Layer             Position (um)
+=====================  ===============================  =====  ======  ================  ==================================
+Samples                ``smp_code``, ``smp_capid``      120    west    Metal3            y 176.82 to 1768.62, 30 level
+                                                                                         with each partition's sample pins
+Frame strobe           ``smp_valid``                    1      west    Metal3            y 950.04, at the middle channel
+Raw-data bus in        ``raw_in``                       192    west    Metal3 and        y 481.74 to 507.78, 956.34 to
+                                                                       Metal5            982.38 and 1430.94 to 1456.98
+Raw-data bus out       ``raw_out``                      192    east    Metal3 and        same heights as ``raw_in``
+                                                                       Metal5
+Primitives             ``prim_data``, ``prim_valid``    65     east    Metal3            y 815.64 to 869.40
+Readout                ``ro_l1a``, ``ro_data``,         35     east    Metal3            y 994.56 to 1023.12
+                       ``ro_valid``, ``ro_first``
+Clocks, resets, scan   ``clk_*``, ``rst_*``,            28     south   Metal4            x 2870.40 to 3199.68
+                       ``scan_*``
+Configuration          ``ahb_*``                        90     south   Metal4            x 3200.64 to 3286.08
+=====================  ===============================  =====  ======  ================  ==================================
+
+By edge and layer, the west edge has 217 pins on Metal3 and 96 on Metal5, the
+east edge 196 on Metal3 and 96 on Metal5, and the south edge 118 on Metal4.
+
+The raw-data bus crosses the block in the three channels, 64 bits in each
+from bit 0 in the south. The even bit of each pair is on Metal3 and the odd
+bit on Metal5 at the same height, and ``raw_out[i]`` leaves the east edge at
+the height at which ``raw_in[i]`` enters the west edge, so the bus of the
+neighbour continues straight on.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are the block's TopMetal2 straps, 5 um wide, which run
+from the west edge to the east edge with one strap of each net every 50 um:
+
+=====  ======================  ==============================  ==========================
+Net    Straps to both edges    Centre lines (y, um)            Shorter straps, not fed
+=====  ======================  ==============================  ==========================
+VDD    38                      38.78 to 1888.78                3 (y 26, 978 and 1926)
+VSS    39                      13.78 to 1913.78                2 (y 502 and 1454)
+=====  ======================  ==============================  ==========================
+
+The shorter straps lie in the margins and channels and stop short of the die
+edge, so you cannot and need not connect them.
+
+Sign-off's drop analysis feeds the block at both ends of every strap that
+reaches the die edge, on the strap's centre line 2.5 um inside the die (x =
+2.50 and 3890.78 um). That gives 76 feed points on VDD and 78 on VSS, which
+the top's sign-off configuration lists, and each point is held at an ideal
+supply. Your grid must therefore join both ends of every one of those straps
+on TopMetal2. If it feeds fewer of them, the block's drop is higher than the
+figures below, and the analysis has to be run again with your points.
+
+The 3% static drop budget holds per rail for the block and the chip together.
+The drops of the block add up from its two levels, and the chip keeps what is
+left. Percentages are of the 1.2 V supply.
+
+=================================  ===================  ===================
+Static drop                        VDD                  VSS
+=================================  ===================  ===================
+Top level, from its feed points    0.437% (5.25 mV)     0.284% (3.41 mV)
+Partition, from its feed points    0.028% (0.33 mV)     0.025% (0.30 mV)
+Whole block                        0.465% (5.58 mV)     0.309% (3.71 mV)
+Budget                             3% (36 mV)           3% (36 mV)
+Left to the chip                   2.535% (30.4 mV)     2.691% (32.3 mV)
+=================================  ===================  ===================
+
+The block's figures come from sign-off's drop analysis on the layouts of
+commit f2c251a, with the feed points above (run record ``power_feed``). The
+partition's figures are the higher of its two patterns of feed points. The
+release run read 0.438% (5.25 mV) at the top and 0.040% (0.48 mV) in the
+partition, on the worse rail of each, 0.478% in sum. Hold your own static
+drop at every feed point to 2.5% of the supply on both rails, which keeps
+3% with either run's figures. The drops are static, at the workload's
+average power.
+
+Clocks
+------
+
+=============  ===========  ==========  ======================  ===================================
+Clock          Frequency    SDC period  Uncertainty, setup /    Relation
+                                        hold (ps)
+=============  ===========  ==========  ======================  ===================================
+``clk_core``   120.24 MHz   8.316 ns    250 / 50                master
+``clk_ro``     80.16 MHz    12.474 ns   375 / 50                same source as ``clk_core``
+``clk_ahb``    50 MHz       20.0 ns     600 / 50                asynchronous to both
+=============  ===========  ==========  ======================  ===================================
+
+In scan shift all three clocks run at 25 MHz (40 ns).
+
+``clk_core`` and ``clk_ro`` must come from one source, with their rising
+edges aligned once in every frame of 24.948 ns, which is three core cycles
+and two readout cycles. Their other closest edges are then 4.158 ns apart.
+The block times the two as synchronous, so any offset between them at its
+pins goes in full into the paths between them.
+
+Balance of the core and readout clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification (Clock trees) holds the arrival of ``clk_core`` less that of
+``clk_ro`` within 100 ps either way at the registers of every path between
+them, at every corner. That difference is the block's own, from its pins to
+those registers, plus the offset at which you deliver the two clocks to the
+pins (``clk_core`` less ``clk_ro``). The block's own difference, from the
+layout on sign-off's parasitics without derates, and what is left to you
+are:
+
+======================================  ==================  ==================
+Clock difference at the 67 crossing     Slow corner         Fast corner
+paths, ``clk_core`` less ``clk_ro``
+======================================  ==================  ==================
+Bound                                   -100 to +100 ps     -100 to +100 ps
+Block, from its pins                    -62 to +18 ps       -42 to -8 ps
+Offset at the pins left to the chip     -38 to +82 ps       -58 to +92 ps
+======================================  ==================  ==================
+
+So ``clk_core`` may reach its pin up to 38 ps before ``clk_ro`` or up to
+82 ps after it, the tighter of the two corners. Flat timing holds the block's
+own figure at both corners in every ``make signoff``.
+
+Insertion delays
+~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean arrival of each clock at the top's
+registers, from the block's clock pin. Your tree must balance the chip's
+registers that talk to the block against these delays. The table gives the
+mean in ns from sign-off's report of the release run, the same in both
+modes:
+
+=============  ====================  ======================  ====================
+Clock          Slow (1.08 V, 125 C)  Typical (1.20 V, 25 C)  Fast (1.32 V, -40 C)
+=============  ====================  ======================  ====================
+``clk_core``   1.764                 1.100                   0.730
+``clk_ro``     1.763                 1.130                   0.769
+``clk_ahb``    0.620                 0.393                   0.262
+=============  ====================  ======================  ====================
+
+The partitions' registers are not in these figures. The samples go straight
+from the pins to registers inside the partitions, which see ``clk_core`` at
+1.658 to 1.792 ns at the slow corner in flat timing, and their budget counts
+from the same mean arrival as above.
+
+Clock slew
+~~~~~~~~~~
+
+The constraints limit the slew on every clock path in the block to 0.25 ns,
+which binds at the slow corner. The block's trees were built for a
+``sg13g2_buf_4`` driving each clock pin, as every input is timed. Drive each
+clock pin at least as sharply, and check the limit with your own driver and
+wire.
+
+Resets
+------
+
+Each reset is active low and asserted asynchronously. Its release passes
+through a two-flop synchronizer in its own domain, and the domain leaves reset
+two cycles of its own clock after the pin rises, so that clock must run. The
+interface description (Resets) gives the minimum lengths, which let the other
+domains' synchronizers and the handshake see each reset:
+
+===============  ==========  =========================  ==========================================
+Reset            Domain      Minimum length             Resets
+===============  ==========  =========================  ==========================================
+``rst_core_n``   core        80 ns (4 AHB cycles)       the top's core logic and all four
+                                                        partitions
+``rst_ro_n``     readout     50 ns (4 readout cycles)   the readout
+``rst_ahb_n``    AHB         80 ns (4 AHB cycles)       the AHB slave
+===============  ==========  =========================  ==========================================
+
+No order between the three is required. Each can be asserted alone or with
+the others, and the testbench runs both cases (the verification plan,
+Runs). The
+synchronized core reset reaches the four partitions as a timed path, so all
+towers leave reset in the same core cycle. While the core is in reset, every
+AHB access except ``ID`` gets ERROR and the readout refuses accepts.
+
+Scan
+----
+
+The top has 10 chains and each partition 8. Core chain k runs from
+``scan_in[k]`` through chain k of ``u_tower0``, ``u_tower1``, ``u_tower2``
+and ``u_tower3`` and then through the top's ``clk_core`` registers to
+``scan_out[k]``. The top's ``clk_ro`` and ``clk_ahb`` registers have one chain
+each, and no chain mixes clock domains. Lengths were read from the scan shift
+test of the release run:
+
+=======  ============  ==========================================  ==============
+Chain    Clock         Registers                                   Flops
+=======  ============  ==========================================  ==============
+0 to 7   ``clk_core``  4 partition chains of 224 (225 in chain     1135, 1136 in
+                       7), then 239 of the top's (240 in chains    chain 3, 1140
+                       3 and 7)                                    in chain 7
+8        ``clk_ro``    the top's ``clk_ro`` registers              717
+9        ``clk_ahb``   the top's ``clk_ahb`` registers             90
+=======  ============  ==========================================  ==============
+
+To shift, set ``scan_mode`` and ``scan_en`` high, hold the three resets high
+and run all three clocks at 25 MHz. Each domain shifts its own chains, and the
+longest chain takes 1140 cycles (45.6 us). ``scan_mode`` holds every clock
+gate open and gives the reset pins direct control of the registers, which is
+why the resets must stay high. In functional operation hold both controls
+low.
+
+Sign-off times these two settings alone, as the modes ``func`` and
+``shift``, with ``scan_mode`` and ``scan_en`` as constants. A capture cycle in
+scan mode and a change of either control while the clocks run are not timed.
+
+Port timing
+-----------
+
+Every input was timed with a ``sg13g2_buf_4`` driving the pin and every
+output with a 10 fF load. Each budget counts from the clock edge at the mean
+arrival of its clock at the block's registers (see Insertion delays). An
+input budget is the latest time after that edge at which data may reach the
+pin. An output budget is the time that your path from the pin to its register
+may take, setup included. Every minimum delay is zero, so data launched on an
+edge may reach an input at once, and the block's outputs may change right
+after the edge.
+
+=======================  ==========================================  ============  ===========  ===========  ===========
+Interface                Ports                                       Clock         Input, func  Output,      Both, shift
+                                                                                   (ns)         func (ns)    (ns)
+=======================  ==========================================  ============  ===========  ===========  ===========
+Samples                  ``smp_code``, ``smp_capid``, ``smp_valid``  ``clk_core``  3.3                       10.0
+Primitives               ``prim_data``, ``prim_valid``               ``clk_core``               3.75         10.0
+Readout                  ``ro_l1a`` (in), ``ro_data``,               ``clk_ro``    5.0          5.0          10.0
+                         ``ro_valid``, ``ro_first`` (out)
+Raw-data bus             ``raw_in``, ``raw_out``                     ``clk_ro``    5.6          5.6          10.0
+Configuration            ``ahb_*``                                   ``clk_ahb``   10.0         10.0         10.0
+Scan chains 0 to 7       ``scan_in[7:0]``, ``scan_out[7:0]``         ``clk_core``  4.0          4.0          10.0
+Scan chain 8             ``scan_in[8]``, ``scan_out[8]``             ``clk_ro``    4.0          4.0          10.0
+Scan chain 9             ``scan_in[9]``, ``scan_out[9]``             ``clk_ahb``   4.0          4.0          10.0
+=======================  ==========================================  ============  ===========  ===========  ===========
+
+The resets have no budget, because they assert asynchronously, and
+``scan_en`` and ``scan_mode`` are constant in both modes. The slave never
+reads ``ahb_htrans[0]``, so it has no path.
+
+Views
+-----
+
+``make views`` writes the hand-off views of each level into
+``build/views/LEVEL/``, and ``build/views/MANIFEST.tsv`` lists every file with
+its size and SHA-256. The views of ``hcal_tpg`` are:
+
+=====================================  ==========================================================
+File                                   Contents
+=====================================  ==========================================================
+``hcal_tpg.gds``                       layout with the partitions and SRAMs merged in
+``hcal_tpg.lef``                       abstract with pins, supply pins and blockages from Metal1
+                                       to TopMetal2
+``hcal_tpg_slow.lib``,                 timing model of the block at each corner, with the
+``hcal_tpg_typ.lib``,                  functional and shift arcs
+``hcal_tpg_fast.lib``
+``hcal_tpg.v``                         netlist
+``hcal_tpg_pg.v``                      netlist with supply pins
+``hcal_tpg_slow.spef``,                parasitics of the top's wires at each corner, up to the
+``hcal_tpg_typ.spef``,                 partitions' pins
+``hcal_tpg_fast.spef``
+``hcal_tpg_func.sdc``,                 constraints of each mode, as the timer wrote them on the
+``hcal_tpg_shift.sdc``                 final layout
+=====================================  ==========================================================
+
+``build/views/tpg_tower/`` holds the same files of the partition, which the
+top's netlist instantiates four times. Use the views as follows:
+
+======================  ==================================================================
+Step                    Views
+======================  ==================================================================
+Placement and routing   ``hcal_tpg.lef``, and ``hcal_tpg.gds`` for the stream
+Chip timing             ``hcal_tpg_CORNER.lib``, or ``hcal_tpg.v`` with
+                        ``hcal_tpg_CORNER.spef`` and ``hcal_tpg_MODE.sdc``, the
+                        partition's ``tpg_tower_CORNER.lib`` and the kit's SRAM Liberty
+LVS                     ``hcal_tpg_pg.v`` with ``tpg_tower_pg.v`` and ``hcal_tpg.gds``
+======================  ==================================================================
+
+The timing models were written without port drivers, so their delays
+follow the input slew and output load of your design. They keep the
+functional and shift arcs, so apply your own case analysis on ``scan_mode``
+and ``scan_en``. For timing through the partitions on their own wires, read
+``tpg_tower.v`` with ``tpg_tower_CORNER.spef`` for each instance, as the
+project's flat timing does.
+
+Rebuilding the views
+--------------------
+
+Every view can be rebuilt from a clean checkout. The test command, which CI
+runs, is ``make ci``. The views of a release come from:
+
+.. code-block:: sh
+
+   make signoff
+   make views
+   make check-views
+
+``make signoff`` builds both levels from the RTL to GDS, signs them off and
+runs the project's own checks, the views and their reload included (the
+release notes give the run time). ``make views`` writes the views from the final layouts. ``make
+check-views`` reloads the netlist, parasitics and constraints of each level in
+a fresh timer session, with the partition's timing views at the top, and
+compares the worst setup and hold slack in both modes at the slow and fast
+corners with sign-off's. It fails where any of the 16 figures differs from
+sign-off's by more than 10 ps, and ends with ``check-views: PASS``.
+
+The port to IHP SG13G2 has two deliverables of its own. The memory and
+clock-cell map holds both kits' netlists to the tables of the port map
+(Memories, Clock cells), and the stream comparison runs the testbench on the
+sky130 reference and on the routed netlists (the notes on the tests, Stream
+comparison).
+Both passed in ``make signoff`` on commit 8b09026, whose summary and
+sign-off excerpts are in ``runs/``. The README (Targets and results) gives
+their figures.
+
+Limits
+------
+
+The drop figures are static and feed the block at ideal points. The chip's
+grid, the bond wires and the pads are not modelled, and the limits of current
+density are not derated for 125 C (the layout targets, Not checked). The
+balance of the two synchronous clocks is not read at the typical corner. The
+hand-off parasitics stop at the partitions' pins, so the capacitance between
+a top wire over a partition and the partition's own wires is in neither
+level's file (the flat timing notes, Limits). ``make check-views`` compares the
+netlist, parasitics and constraints with sign-off, not the Liberty models.

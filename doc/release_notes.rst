@@ -1,0 +1,105 @@
+HCAL trigger primitive generator: release notes
+===============================================
+
+Release 1.0
+-----------
+
+Release 1.0 hands ``hcal_tpg`` to chip integration: the signed-off top and
+partition, their constraints, the hand-off views of both levels, the memory
+and clock-cell map and the stream comparison with the sky130 reference. Its
+build inputs (RTL, constraints, flow, sign-off configuration and own checks)
+are those of commit 8b09026. The commits after it change documents and run
+records only.
+
+``make signoff`` on a clean checkout of commit 8b09026, with an empty build
+folder, rebuilt both levels from the RTL to GDS and passed all 21 steps in
+48 minutes on 15 cores:
+
+======================  ======================================================
+Step                    Result
+======================  ======================================================
+``tpg_tower``           SIGNOFF PASS, 30 checks, the outline goal included
+``hcal_tpg``            SIGNOFF PASS, 31 checks, the outline goals, the levels
+                        and the record included
+Flat timing             setup +0.593 ns, hold +0.060 ns across the hierarchy
+Clock-tree slew         0.220 ns at most against 0.25 ns, every pin, corner
+                        and mode
+Correlation             the flow within 17 ps of sign-off on the 50 worst
+                        setup and hold endpoints of each level
+Layout targets          57 passed
+Scan shift              8 partition chains and 10 top chains
+Four-state test         9 passed
+Memory and clock-cell   9 rows pass, no sky130 cell left
+map
+Stream comparison       12 runs equal bit for bit and edge for edge, latency 25
+Routed partition        equivalent to the placed one, 10,052 compare points
+Hand-off views          built and reloaded, sign-off's slack within 4.2 ps
+======================  ======================================================
+
+The summary and excerpts of that run are in ``runs/`` (``signoff_summary.txt``,
+``signoff_tpg_tower.txt``, ``signoff_hcal_tpg.txt``), and the README's table
+gives its figures against the targets.
+
+What the release holds
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` writes one folder per level under ``build/views/``. The views
+page describes each file.
+
+================  ============================================================
+View              Files of each level (``tpg_tower``, ``hcal_tpg``)
+================  ============================================================
+Layout            ``LEVEL.gds``, merged with the SRAMs' and, at the top, the
+                  partitions' layouts
+Abstract          ``LEVEL.lef``
+Timing models     ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+Netlists          ``LEVEL.v``, and ``LEVEL_pg.v`` with supply pins
+Parasitics        ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+Constraints       ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, written by the
+                  timer with every delay as a number
+Manifest          ``MANIFEST.tsv``: size and SHA-256 of every file, and the
+                  commit
+================  ============================================================
+
+The integration notes give the outline, pins, feed points, clocks, resets,
+scan and port budgets, and which view serves which step.
+
+Changes since the first signed-off layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The flow estimates and extracts per corner as sign-off does. The top's
+  worst setup path went from +0.090 to +1.011 ns with no RTL change (run
+  record ``correlation``).
+* The outline is frozen in the settings and in the limits.
+* The drop analysis feeds both levels at stated points (run record
+  ``power_feed``).
+* The clock trees follow a written plan, with a clock-path slew limit and a
+  check of every clock pin, and the core and readout trees now track over the
+  corners (run record ``clock_plan``).
+* The top balances its trees and repairs hold on its extracted routed layout
+  in an ECO stage. Its hold cells fell from 1,035 to 407 (run record
+  ``cell_growth``).
+* The bench reaches the case of review finding R21 and saturates the readout's
+  dropped counters, in a twelfth run.
+* The hand-off views, their reload check and the integration notes are new.
+
+Open items
+~~~~~~~~~~
+
+Nothing stands in ``signoff/pending``. The README lists the known weaknesses:
+the ideal feed points of the drop analysis, the one uncovered branch (the
+reset synchronizer's scan bypass), the surviving mutants that no port can
+show, the undecided direct equivalence of the routed partition with its RTL,
+and the unshared tie cells.
+
+Rebuilding
+~~~~~~~~~~
+
+From a clean checkout, with the tools that the README names::
+
+   make signoff
+   make views
+
+``make signoff`` writes its summary to ``build/signoff_all/summary.txt``, and
+``make views`` writes the views and their manifest. ``make ci`` is the test
+command of every landing.
