@@ -22,6 +22,9 @@ foreach library $libraries {
 foreach port $removed {
     lappend command --remove-port $port
 }
+foreach module $::env(EQUIV_BLACKBOX) {
+    lappend command --blackbox $module
+}
 exec {*}$command {*}$::env(EQUIV_FILES) >@ stdout 2>@ stderr
 puts "equiv: wrote the reference"
 

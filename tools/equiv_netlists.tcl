@@ -15,8 +15,10 @@ set folder [exec realpath $::env(EQUIV_DIR)]
 file delete -force $folder/in $folder/job.yaml $folder/report.json $folder/eqcheck.log
 file mkdir $folder/in
 
-# Find the cells without an output
-set libraries [concat $kit(slow_libs) $kit(slow_macro_libs)]
+# Find the cells without an output. The extra Liberty holds the hardened
+# partitions, which are then compared at their pins like the SRAMs.
+set extra [lmap library $::env(EQUIV_EXTRA_LIBS) { exec realpath $library }]
+set libraries [concat $kit(slow_libs) $kit(slow_macro_libs) $extra]
 set passive {}
 foreach library $libraries {
     set file [open $library]
