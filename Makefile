@@ -278,3 +278,6 @@ correlation:
 	    --table $(BUILD)/correlation/$$level.tsv || exit 1; \
 	done
 include scripts/views.mk
+include scripts/power_classes.mk
+include scripts/pinout.mk
+include scripts/unit_area.mk

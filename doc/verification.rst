@@ -555,6 +555,238 @@ At the partition level four mutants survive. None of them can change a port of
        threshold write into a window in flight, where the interface leaves the
        order free.
 
+Equivalence
+-----------
+
+Each level is taken back to its RTL by a chain of two equivalence checks. The
+placed and repaired netlist, with its scan chains stitched, is proved equal to
+the RTL in the functional mode, with ``scan_en`` held at 0 and ``scan_out``
+left out. The routed netlist is then proved equal to the placed one register
+by register, with ``scan_en`` free, so that the clock trees, the reset buffers
+and the scan chains are compared as well. Fill, decap and antenna cells are
+taken out of the routed netlist first. A check that ends without an answer
+fails its target, as a difference does. The partition's chain and the settings
+of both steps are described in Tools (Equivalence).
+
+=======================  ===========================  ===============================
+Target                   Netlists                     Results in
+=======================  ===========================  ===============================
+``equiv-tower``          placed partition and RTL     ``build/tpg_tower/equiv``
+``equiv-routed-tower``   routed and placed partition  ``build/equiv_chain/tpg_tower``
+``equiv-top``            placed top and RTL           ``build/hcal_tpg/equiv``
+``equiv-routed-top``     routed and placed top        ``build/equiv_chain/hcal_tpg``
+=======================  ===========================  ===============================
+
+In the top's checks the four ``tpg_tower`` partitions are black boxes, like
+the two history SRAMs. Their inputs are compare points, and their outputs are
+free inputs of the logic that reads them. The RTL check writes its reference
+with ``tpg_tower`` as a black box, and the netlist check reads the partition's
+slow timing view in place of its netlist. All three clocks (``clk_core``,
+``clk_ro`` and ``clk_ahb``) are listed, so neither check looks for glitches on
+clocks and resets, and the crossings between the clock domains are left to
+sign-off's crossing check. The top's flow keeps its placed netlist only in the
+database, so ``equiv-top`` first writes ``build/hcal_tpg/7_resize.v`` from
+``7_resize.odb``. Note that the RTL check reads the RTL of your checkout, so
+it must be run on a layout of the same RTL.
+
+``make signoff`` runs ``equiv-top`` and then ``equiv-routed-top`` after the
+top's layout. CI runs only ``equiv-tower``, because it reaches the top's
+placement only after that step.
+
+The top's chain was run on the released layouts of release 1.0 (``make
+signoff`` on commit 8b09026) in ``build/``, on four threads. The RTL was that
+of the release, and ``make -o`` kept make from rebuilding the synthesized
+netlist and the databases:
+
+===========================  ==============  ======  =========  ========
+Check                        Compare points  Proved  Undecided  Wall (s)
+===========================  ==============  ======  =========  ========
+placed top and RTL           1,386           1,386   0          11
+routed and placed top        14,959          14,959  0          3.6
+===========================  ==============  ======  =========  ========
+
+The RTL check compares the 325 outputs and the 992 inputs of the partitions
+and SRAMs among its points. The netlist check pairs all 2,730 registers by
+name, after taking 134,881 fill cells and antenna diodes out of the routed
+netlist. Sign-off's own RTL check of this layout leaves 132 of its 9,480
+compare points (``u_result0.result_product`` and the like) to 20,000 random
+cycles. The chain proves what those registers give at every output and
+partition pin, but not each register alone, because the RTL check does not
+pair registers.
+
+To see the checks fail, point them at an edited copy of a netlist:
+
+.. code-block:: sh
+
+   make equiv-top TOP_EQUIV_NETLIST=build/hcal_tpg/wrong/7_resize.v
+   make equiv-routed-top EQUIV_TOP_ROUTED=build/hcal_tpg/wrong/11_finish.v
+
+In a copy of the placed top, the ``sg13g2_and2_1`` that reads
+``u_result0.result_product[1]`` was turned into ``sg13g2_or2_1``. The RTL check
+found a difference at ``prim_data[11]``, named that gate first among its
+suspects and failed the target. The same change in a copy of the routed top
+failed the netlist check with three differences. Two scan inputs of
+``u_tower1`` swapped with each other failed both checks at those partition
+pins.
+
+Power by class
+--------------
+
+``make power-classes`` sums sign-off's power table of each level by cell class
+and checks the sums against the level's sign-off figures. It reads
+``power/instances.tsv`` and ``report.json`` in ``build/signoff/tpg_tower`` and
+``build/signoff/hcal_tpg`` (make variables ``POWER_CLASSES_TOWER`` and
+``POWER_CLASSES_TOP``). It prints a table for each level and one for the whole
+block, and writes them to ``build/power_classes/`` as ``tpg_tower.txt``,
+``hcal_tpg.txt`` and ``block.txt``. ``make signoff`` runs it after the cell
+classes.
+
+Each instance falls into the first class whose rule it matches:
+
+=========================  ======================================================================
+Class                      Instances
+=========================  ======================================================================
+partitions                 ``tpg_tower`` at the top
+SRAMs                      masters ``RM_IHPSG13_*``
+registers                  flip-flops and latches (``dfrbp``, ``dfrbpq``, ``sdfrbp``,
+                           ``sdfrbpq``, ``sdfbbp``, ``dlhq``, ``dlhr``, ``dlhrq``, ``dllr``,
+                           ``dllrq``)
+clock tree and gates       clock gates (``slgcp``, ``lgcp``), and cells named ``clkbuf_*``,
+                           ``clkload*``, ``clkinv*`` or ``clk_ro_delay*``
+port buffers and repair    cells named ``input*``, ``output*``, ``rst_*_buffer*``, ``fanout*``,
+                           ``max_length*``, ``load_slew*``, ``max_cap*``, ``wire*``,
+                           ``split*``, ``rebuffer*``, ``remap*``, ``clone*`` or ``hold*``,
+                           and delay cells
+tie, fill and antenna      tie, fill, decap and antenna cells, and cells named ``ANTENNA*`` or
+                           ``partition_diode_*``
+logic                      every other combinational cell of the library
+=========================  ======================================================================
+
+The name rules take the number that the flow puts after each prefix. A master
+that no rule names, such as a keeper or a pad cell, has no class and fails the
+check. Each class gives its internal, switching and leakage power and their
+total, so leakage is part of every class's total and not a class of its own.
+
+Sign-off's table of the top gives each partition zero power, while the top's
+``power_mw`` counts each partition with the power of the partition's own run.
+The check does the same and counts each of the four partitions with the
+partition's class sums. Note that the top's ``internal_power_mw``,
+``switching_power_mw`` and ``leakage_power_mw`` cover the top's own cells
+only. Every sum must equal its sign-off figure within 0.1%
+(``POWER_CLASSES_TOLERANCE``):
+
+===============================================  =================================
+Sum                                              Sign-off figure
+===============================================  =================================
+all classes of a level                           ``power_mw`` of the level
+internal, switching and leakage of a level's     ``internal_power_mw``,
+own cells                                        ``switching_power_mw``,
+                                                 ``leakage_power_mw``
+registers                                        ``sequential_power_mw``
+clock tree and gates                             ``clock_power_mw``
+SRAMs and partitions                             ``macro_power_mw``
+logic, port buffers and repair, tie, fill and    ``combinational_power_mw``
+antenna
+none                                             ``pad_power_mw``
+the top's own classes and four partitions        ``power_mw`` of the top
+===============================================  =================================
+
+The group sums are held to 0.1% of the level's ``power_mw``. The check also
+fails on a missing or empty table or report, a header other than sign-off's six
+columns, a line with another number of columns or a value that is not a finite
+number, a repeated instance, and a line whose total differs from the sum of its
+parts by more than 1e-6 of it. Sign-off's own totals differ by up to 1.2e-7. It
+fails as well when the top holds other than four partitions, or when the top's
+table gives a partition any power, because that power would then count twice.
+Each check prints a ``PASS`` or ``FAIL`` line, and the last line is
+``power_classes: PASS, 19 checks`` or the count of failed checks.
+
+On the sign-off runs of release 1.0 all 19 checks passed, each within 1 nW.
+The block's power divides as follows (mW, corner ``typ_1p20V_25C``, run
+``workload``):
+
+=========================  ========  ==================  ========  =======  =====
+Class                      Top       Four partitions     Block     Leakage  Share
+=========================  ========  ==================  ========  =======  =====
+registers                  14.0584   32.8017             46.8600   0.0068   41.1%
+clock tree and gates       5.3649    11.8146             17.1794   0.0009   15.1%
+SRAMs                      0.1087    28.2889             28.3976   0.0030   24.9%
+logic                      0.9081    12.2626             13.1707   0.0122   11.6%
+port buffers and repair    4.1050    4.2415              8.3466    0.0031   7.3%
+tie, fill and antenna      0.0002    0.0001              0.0003    0.0003   0.0%
+total                      24.5453   89.4094             113.9547  0.0263   100%
+=========================  ========  ==================  ========  =======  =====
+
+The check was seen to fail on scratch copies of the release's tables in the
+build folder, which never entered the repository. With line 1000 of the
+partition's table cut to five columns it stopped at that line::
+
+   power_classes: FAIL .../tpg_tower/power/instances.tsv:1000 has 5 columns, not 6: FILLER_102_1995 sg13g2_fill_8 0.0 0.0 0.0
+
+With the internal and total power of one partition register
+(``code[0]$_DFF_P_``) raised by 0.05 mW, six of 19 checks failed, among them::
+
+   power_classes: FAIL tpg_tower classes against power_mw: 22.402355 mW against 22.352355 mW, difference +0.050000 mW (limit 0.022352 mW)
+   power_classes: FAIL block classes against hcal_tpg power_mw: 114.154690 mW against 113.954690 mW, difference +0.200000 mW (limit 0.113955 mW)
+
+Raising that register's total alone failed the line check, and a fill cell
+renamed to ``sg13g2_sighold``, 1 mW given to ``u_tower2``, a missing table, an
+empty table, a changed header, a word in a number column and a missing report
+each failed as well.
+
+Pin-out against release 1.0
+---------------------------
+
+The next release must keep the outline and every pin of both levels.
+``make pinout-check`` compares the hand-off abstracts with release 1.0. It
+reads ``tpg_tower/tpg_tower.lef`` and ``hcal_tpg/hcal_tpg.lef`` in the views
+folder of ``make views`` (``build/views``, make variable ``PINOUT_VIEWS``),
+writes a listing of each to ``build/pinout/`` and compares it with the
+release's listing in ``signoff/pinout/``. ``make signoff`` runs it after
+``check-views``, once the views are written.
+
+``scripts/pinout.py`` writes the listing. After a comment line that names its
+source, it gives the macro's name, ``CLASS``, ``ORIGIN`` and ``SIZE``, one line
+for each pin with its ``DIRECTION``, ``USE`` and any ``SHAPE``, and one line
+for each port shape with the pin, the port's number, its ``LAYER`` statement
+and the shape as the LEF writes it. Pins are sorted by name with bus bits in
+numeric order, and each port's shapes by layer and coordinates, so the order
+in which an abstract lists them does not count. Antenna figures and
+obstructions are left out, because they may change between releases.
+
+The comparison skips comment lines and prints a unified diff of every other
+line that differs. The check fails on any difference, on a missing or empty
+LEF or reference listing, on a LEF that ends inside a block or holds other than
+one macro, and on a statement that the script does not read. In a pin it reads
+``DIRECTION``, ``USE``, ``SHAPE``, the antenna statements and ``PORT``. Both
+levels are compared in every run, and the last line is
+``pinout-check: PASS`` or ``pinout-check: FAIL`` with the levels that failed.
+
+Release 1.0 has this pin-out. Neither abstract writes an ``ORIGIN``:
+
+==============  ===================  ====  ===========
+Level           Size (um)            Pins  Port shapes
+==============  ===================  ====  ===========
+``tpg_tower``   2819.52 by 434.70    257   404
+``hcal_tpg``    3893.28 by 1939.14   725   959
+==============  ===================  ====  ===========
+
+Each count of pins holds ``VDD`` and ``VSS``. If a release changes the pin-out
+on purpose, you write its listings with ``scripts/pinout.py LEF --release N
+--output signoff/pinout/LEVEL.pins``.
+
+The check was seen to fail on a scratch copy of the partition's abstract in
+the build folder with the ``cfg_ack`` rectangle moved up by 0.2 um::
+
+   -  cfg_ack port 1 LAYER Metal3 RECT 2818.8 252.32 2819.52 252.52
+   +  cfg_ack port 1 LAYER Metal3 RECT 2818.8 252.52 2819.52 252.72
+   pinout: FAIL tpg_tower differs from signoff/pinout/tpg_tower.pins in 1 line left out and 1 line new
+   pinout-check: FAIL, tpg_tower
+
+A views folder without abstracts failed with ``no LEF at`` for both levels,
+and an abstract cut short and one with a ``MUSTJOIN`` statement failed as well.
+A copy with one ``ANTENNAGATEAREA`` doubled passed, as it should.
+
 Not checked
 -----------
 

@@ -1,4 +1,4 @@
-# Equivalence of the routed partition
+# Equivalence chains of both levels
 
 EQUIV_CHAIN_DIR := $(BUILD)/equiv_chain
 EQUIV_PLACED ?= $(TOWER)/$(TOWER_PLACED).v
@@ -15,3 +15,28 @@ EQUIV_ROUTED_HELD ?=
 equiv-routed-tower: $(EQUIV_PLACED) $(EQUIV_ROUTED) tools/equiv_netlists.tcl
 	@mkdir -p $(EQUIV_CHAIN_DIR)
 	$(call EQUIVALENCE_NETLISTS,tpg_tower,$(PLATFORM),$(EQUIV_PLACED),$(EQUIV_ROUTED),$(EQUIV_CHAIN_DIR)/tpg_tower,clk_core,$(EQUIV_ROUTED_HELD))
+
+# Equivalence of the top
+TOP_CLOCKS := clk_core clk_ro clk_ahb
+
+# The top's flow keeps its placed netlist only in the database. The port map's
+# rule writes it next to the database.
+TOP_EQUIV_NETLIST ?= $(TOP_BUILD)/7_resize.v
+TOP_EQUIV_DIR ?= $(TOP_BUILD)/equiv
+EQUIV_TOP_PLACED ?= $(TOP_EQUIV_NETLIST)
+EQUIV_TOP_ROUTED ?= $(TOP_BUILD)/11_finish.v
+EQUIV_TOP_CHAIN_DIR ?= $(EQUIV_CHAIN_DIR)
+
+.PHONY: equiv-top equiv-routed-top
+
+# Prove the placed, scan-stitched top equal to its RTL in the functional mode,
+# with the partitions as black boxes
+equiv-top: $(TOP_EQUIV_NETLIST) $(SYNTH_DIR)/hcal_tpg.v $(TOP_RTL) tools/equiv.tcl
+	$(call EQUIVALENCE,hcal_tpg,$(PLATFORM),$(TOP_RTL),$(TOP_EQUIV_NETLIST),$(SYNTH_DIR)/hcal_tpg/stages,$(TOP_EQUIV_DIR),$(TOP_CLOCKS),scan_en=0,scan_out,tpg_tower)
+
+# Prove the routed top equal to the placed one, with scan_en free. The
+# partition's timing view stands in for its netlist, so that each partition
+# is compared at its pins like the SRAMs.
+equiv-routed-top: $(EQUIV_TOP_PLACED) $(EQUIV_TOP_ROUTED) $(TOWER_LIB) tools/equiv_netlists.tcl
+	@mkdir -p $(EQUIV_TOP_CHAIN_DIR)
+	$(call EQUIVALENCE_NETLISTS,hcal_tpg,$(PLATFORM),$(EQUIV_TOP_PLACED),$(EQUIV_TOP_ROUTED),$(EQUIV_TOP_CHAIN_DIR)/hcal_tpg,$(TOP_CLOCKS),$(EQUIV_ROUTED_HELD),$(TOWER_LIB))

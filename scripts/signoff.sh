@@ -46,6 +46,14 @@ step signoff-top signoff-top SIGNOFF_JOBS=$jobs &
 ) &
 wait
 
+# Prove the placed top against its RTL, then the routed top against the
+# placed one. Both read the placed top's netlist, which the first writes, so
+# they run in turn.
+(
+  step equiv-top equiv-top NUM_CORES=4
+  step equiv-routed-top equiv-routed-top
+) &
+
 # Prove the routed partition against the placed one, and build the hand-off
 # views, beside the checks that read the sign-off runs' files: parasitics,
 # currents, slacks and timing reports
@@ -58,8 +66,10 @@ step feeds-check feeds-check
 step correlation correlation
 step cell-classes-tower cell-classes-tower
 step cell-classes-top cell-classes-top
+step power-classes power-classes
 wait
 step check-views check-views
+step pinout-check pinout-check
 
 # List every step, and take a failed own check as open where signoff/pending lists it
 failed=0
