@@ -62,11 +62,13 @@ description.
 
 In scan shift (``shift``) all three clocks run at 25 MHz and each domain shifts
 its own chains. ``scan_mode`` holds every clock gate open and gives the reset
-pins direct control of the registers; ``scan_en`` selects shift. Chains never
-mix clock domains. A partition has 8 chains. At the top, core chain k runs
-through ``u_tower0`` to ``u_tower3`` chain k and then through the top's core
-registers, and the ``clk_ro`` and ``clk_ahb`` registers get one chain each, so
-the top has 10 chains.
+pins direct control of the registers; ``scan_en`` selects shift. With
+``scan_mode`` high every register therefore loads at every edge, and the
+ports follow none of the functional timing below. Functional operation needs
+both scan controls low. Chains never mix clock domains. A partition has 8
+chains. At the top, core chain k runs through ``u_tower0`` to ``u_tower3``
+chain k and then through the top's core registers, and the ``clk_ro`` and
+``clk_ahb`` registers get one chain each, so the top has 10 chains.
 
 Frame
 -----
@@ -304,6 +306,19 @@ Throughput
    Every channel starts both iterations of one window per frame, so the block
    gives one primitive word every three core cycles.
 
+Register loading
+   A pipeline register loads only at the edge before the one that reads it,
+   so most registers load once a frame. Each group that shares a load
+   condition sits behind one clock gate, whose enable comes from the stage
+   counters of the frame start (``stage`` in the channel, ``valid_pipe`` in
+   the tower result), never from a free count of three. Registers whose value
+   is specified as zero outside their valid cycle (``fit_amp``, ``fit_time``,
+   ``prim_data``, ``cfg_rdata`` and the channels' configuration read data) are
+   clocked at the loading edge and at the clearing edge after it. The other
+   gated registers keep their last value in between, and after a reset until
+   their first load, which no output, tail recursion or pileup class reads.
+   The SRAM wrapper clocks its read register at the edge after each access.
+
 History buffer and readout
 --------------------------
 
@@ -397,7 +412,9 @@ Wrapper                         Count  IHP SG13G2                             sk
 ==============================  =====  ====================================  ============================================
 
 The IHP macros' BIST inputs are tied inactive, and ``A_DLY`` and ``B_DLY`` are
-tied to 1.
+tied to 1. ``tpg_coef_ram`` also holds the read register behind a clock gate of its
+own, which opens at the edge after each access, so it takes a ``scan_mode``
+input as every gated unit does.
 
 Size and depth channels
 -----------------------

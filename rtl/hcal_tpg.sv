@@ -272,6 +272,7 @@ module hcal_tpg
   tpg_tower_result u_result0 (
     .clk                (clk_core),
     .rst_n              (core_reset_n),
+    .scan_mode          (scan_mode),
     .fit_valid          (fit_valid[0]),
     .fit_amp            (fit_amp[0]),
     .fit_time           (fit_time[0]),
@@ -287,6 +288,7 @@ module hcal_tpg
   tpg_tower_result u_result1 (
     .clk                (clk_core),
     .rst_n              (core_reset_n),
+    .scan_mode          (scan_mode),
     .fit_valid          (fit_valid[1]),
     .fit_amp            (fit_amp[1]),
     .fit_time           (fit_time[1]),
@@ -302,6 +304,7 @@ module hcal_tpg
   tpg_tower_result u_result2 (
     .clk                (clk_core),
     .rst_n              (core_reset_n),
+    .scan_mode          (scan_mode),
     .fit_valid          (fit_valid[2]),
     .fit_amp            (fit_amp[2]),
     .fit_time           (fit_time[2]),
@@ -317,6 +320,7 @@ module hcal_tpg
   tpg_tower_result u_result3 (
     .clk                (clk_core),
     .rst_n              (core_reset_n),
+    .scan_mode          (scan_mode),
     .fit_valid          (fit_valid[3]),
     .fit_amp            (fit_amp[3]),
     .fit_time           (fit_time[3]),
@@ -333,6 +337,7 @@ module hcal_tpg
   tpg_primitive u_primitive (
     .clk                (clk_core),
     .rst_n              (core_reset_n),
+    .scan_mode          (scan_mode),
     .result_valid       (result_valid),
     .result_positive    (result_positive),
     .result_energy      (result_energy),

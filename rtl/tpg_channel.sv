@@ -5,6 +5,7 @@ module tpg_channel
 (
   input  logic                        clk_core,
   input  logic                        rst_n,
+  input  logic                        scan_mode,
 
   // sample from the west-edge register
   input  logic [CODE_W-1:0]           code,
@@ -37,7 +38,10 @@ module tpg_channel
   output logic [TIME_W-1:0]           result_time
 );
 
-  logic [10:1]                 stage;
+  logic [11:1]                 stage;
+  logic                        read_word_clk;
+  logic                        coef_clear;
+  logic                        result_clk;
   logic [3:0][SAMPLE_W-1:0]    history;
   logic                        ram_enable;
   logic                        ram_write;
@@ -62,19 +66,22 @@ module tpg_channel
     if (!rst_n) begin
       stage <= '0;
     end else begin
-      stage <= {stage[9:1], start};
+      stage <= {stage[10:1], start};
     end
   end
 
   // Calibrate the samples
   tpg_linearize u_linearize (
-    .clk_core (clk_core),
-    .code     (code),
-    .capid    (capid),
-    .pedestal (pedestal),
-    .gain     (gain),
-    .shift    (stage[2]),
-    .history  (history)
+    .clk_core  (clk_core),
+    .scan_mode (scan_mode),
+    .code      (code),
+    .capid     (capid),
+    .pedestal  (pedestal),
+    .gain      (gain),
+    .move      (start),
+    .subtract  (stage[1]),
+    .shift     (stage[2]),
+    .history   (history)
   );
 
   assign previous_charge = history[1];
@@ -83,6 +90,7 @@ module tpg_channel
   tpg_sram_schedule u_schedule (
     .clk_core        (clk_core),
     .rst_n           (rst_n),
+    .scan_mode       (scan_mode),
     .first_read      (start),
     .bank            (bank),
     .pileup_class    (pileup_class),
@@ -102,6 +110,7 @@ module tpg_channel
 
   tpg_coef_ram u_coef_ram (
     .clk        (clk_core),
+    .scan_mode  (scan_mode),
     .enable     (ram_enable),
     .write      (ram_write),
     .address    (ram_address),
@@ -112,8 +121,26 @@ module tpg_channel
   // Register the half that a configuration read asked for, here beside the
   // memory, so that the long wires to the configuration block start at a flop.
   // It is zero in every other cycle, so the tower joins the channels by OR.
-  always_ff @(posedge clk_core) begin
-    if (coef_done) begin
+  // The group is clocked only to load the word and to clear it again.
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_clear <= 1'b0;
+    end else begin
+      coef_clear <= coef_done;
+    end
+  end
+
+  tpg_clock_gate u_read_word_gate (
+    .clk         (clk_core),
+    .enable      (coef_done | coef_clear | ~rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (read_word_clk)
+  );
+
+  always_ff @(posedge read_word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_read_data <= '0;
+    end else if (coef_done) begin
       coef_read_data <= coef_high ? ram_read_data[63:32] : ram_read_data[31:0];
     end else begin
       coef_read_data <= '0;
@@ -127,9 +154,12 @@ module tpg_channel
   tpg_fit u_fit (
     .clk_core       (clk_core),
     .rst_n          (rst_n),
+    .scan_mode      (scan_mode),
     .history        (history),
     .word           (ram_read_data),
+    .first          (stage[3]),
     .second         (stage[8]),
+    .first_result   (stage[4]),
     .first_load     (stage[5]),
     .first_keep     (first_keep_next),
     .second_load    (stage[9]),
@@ -175,10 +205,18 @@ module tpg_channel
     end
   end
 
-  // Add the phase term and send the result for one cycle
+  // Add the phase term and send the result for one cycle. The result is
+  // clocked only to load it and to clear it the cycle after.
   assign time_next = TIME_W'(amplitude_time + amplitude * second_step);
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  tpg_clock_gate u_result_gate (
+    .clk         (clk_core),
+    .enable      (stage[10] | stage[11] | ~rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_amp  <= '0;
       result_time <= '0;

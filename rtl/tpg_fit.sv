@@ -5,9 +5,12 @@ module tpg_fit
 (
   input  logic                            clk_core,
   input  logic                            rst_n,
+  input  logic                            scan_mode,
   input  logic [3:0][SAMPLE_W-1:0]        history,
   input  logic [COEF_DATA_W-1:0]          word,
+  input  logic                            first,
   input  logic                            second,
+  input  logic                            first_result,
   input  logic                            first_load,
   input  logic                            first_keep,
   input  logic                            second_load,
@@ -22,6 +25,10 @@ module tpg_fit
   localparam int SUM_W = PRODUCT_W + 2;
   localparam int TAIL_W = 16;
 
+  logic                         weigh_clk;
+  logic                         finish_clk;
+  logic                         first_kept_clk;
+  logic                         second_kept_clk;
   logic signed [SAMPLE_W-1:0]   sample0;
   logic signed [SAMPLE_W-1:0]   sample1;
   logic signed [SAMPLE_W-1:0]   sample2;
@@ -56,6 +63,36 @@ module tpg_fit
   logic signed [AMP_W-1:0]      amplitude_next;
   logic signed [AMP_W:0]        time_next;
 
+  // Clock the stages only in the cycles of the two iterations. The kept
+  // amplitudes stay open in reset, so that they clear without a reset edge.
+  tpg_clock_gate u_weigh_gate (
+    .clk         (clk_core),
+    .enable      (first | second),
+    .test_enable (scan_mode),
+    .gated_clk   (weigh_clk)
+  );
+
+  tpg_clock_gate u_finish_gate (
+    .clk         (clk_core),
+    .enable      (first_result | second_load),
+    .test_enable (scan_mode),
+    .gated_clk   (finish_clk)
+  );
+
+  tpg_clock_gate u_first_kept_gate (
+    .clk         (clk_core),
+    .enable      (first_load | ~rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (first_kept_clk)
+  );
+
+  tpg_clock_gate u_second_kept_gate (
+    .clk         (clk_core),
+    .enable      (second_load | ~rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (second_kept_clk)
+  );
+
   // Select the window and the tail of the iteration
   assign sample0  = second ? history[3] : history[2];
   assign sample1  = second ? history[2] : history[1];
@@ -87,7 +124,7 @@ module tpg_fit
   assign amp_tail  = amp_tail_weight * base;
   assign time_tail = time_tail_weight * signed'({1'b0, base});
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge weigh_clk) begin
     amp_weighted   <= AMP_W'(amp_sum >>> 6);
     time_weighted  <= AMP_W'(time_sum >>> 6);
     amp_tail_term  <= TAIL_W'(amp_tail >> 8);
@@ -99,23 +136,25 @@ module tpg_fit
   assign amplitude_next = amp_weighted - signed'({2'b0, amp_tail_term});
   assign time_next      = (AMP_W + 1)'(time_weighted) - time_tail_term;
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge finish_clk) begin
     amplitude      <= amplitude_next;
     amplitude_time <= time_next;
   end
 
   // Keep the amplitudes for the next crossing's tails, clipped at zero
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge first_kept_clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_kept  <= '0;
+      first_kept <= '0;
+    end else begin
+      first_kept <= (first_keep && !amplitude[AMP_W-1]) ? TAIL_W'(amplitude) : '0;
+    end
+  end
+
+  always_ff @(posedge second_kept_clk or negedge rst_n) begin
+    if (!rst_n) begin
       second_kept <= '0;
     end else begin
-      if (first_load) begin
-        first_kept <= (first_keep && !amplitude[AMP_W-1]) ? TAIL_W'(amplitude) : '0;
-      end
-      if (second_load) begin
-        second_kept <= (second_keep && !amplitude_next[AMP_W-1]) ? TAIL_W'(amplitude_next) : '0;
-      end
+      second_kept <= (second_keep && !amplitude_next[AMP_W-1]) ? TAIL_W'(amplitude_next) : '0;
     end
   end
 

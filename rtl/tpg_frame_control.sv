@@ -9,7 +9,9 @@ module tpg_frame_control (
   output logic start,
   output logic bank,
   output logic charge_valid,
+  output logic charge_load,
   output logic window_valid,
+  output logic fit_load,
   output logic fit_valid
 );
 
@@ -52,5 +54,10 @@ module tpg_frame_control (
   // The pileup sum lags the sample history by one edge, as the validity
   // history lags it, so the second entries of both name one crossing.
   assign charge_valid = crossing_valid[1];
+
+  // Load the pileup sum once the history has shifted, and the fit results
+  // in the cycle of a result and the cycle after, which clears them
+  assign charge_load = stage[3];
+  assign fit_load    = window_delay[11] | fit_valid;
 
 endmodule

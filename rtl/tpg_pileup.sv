@@ -4,8 +4,10 @@ module tpg_pileup
   import tpg_pkg::*;
 (
   input  logic                             clk_core,
+  input  logic                             scan_mode,
   input  logic [DEPTHS-1:0][SAMPLE_W-1:0]  charge,
   input  logic                             charge_valid,
+  input  logic                             charge_load,
   input  logic [15:0]                      threshold1,
   input  logic [15:0]                      threshold2,
   input  logic [15:0]                      threshold3,
@@ -14,6 +16,7 @@ module tpg_pileup
 
   localparam int SUM_W = (DEPTHS > 4) ? SAMPLE_W + 3 : SAMPLE_W + 2;
 
+  logic                    total_clk;
   logic signed [SUM_W-1:0] total_next;
   logic signed [SUM_W-1:0] total;
   logic signed [SUM_W-1:0] masked;
@@ -26,7 +29,16 @@ module tpg_pileup
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // Load the sum the cycle after the history shifts, the only cycle in which
+  // the charge changes
+  tpg_clock_gate u_total_gate (
+    .clk         (clk_core),
+    .enable      (charge_load),
+    .test_enable (scan_mode),
+    .gated_clk   (total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
     total <= total_next;
   end
 

@@ -5,6 +5,7 @@ module tpg_primitive
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_mode,
 
   // E24 tower results
   input  logic [TOWERS-1:0]        result_valid,
@@ -27,6 +28,7 @@ module tpg_primitive
   logic [TOWERS-1:0][4:0]      time_field;
   logic [TOWERS-1:0]           flag;
   logic [TOWERS-1:0][15:0]     field;
+  logic                        word_clk;
 
   assign word_valid = &result_valid;
 
@@ -48,13 +50,28 @@ module tpg_primitive
     end
   end
 
-  // Register the word (E25)
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Register the word (E25). The word is clocked only to load it and to
+  // clear it the cycle after, and stays open in reset to clear without a
+  // reset edge.
+  tpg_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_valid | prim_valid | ~rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       prim_data <= '0;
-      prim_valid <= 1'b0;
     end else begin
       prim_data <= word_valid ? field : '0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prim_valid <= 1'b0;
+    end else begin
       prim_valid <= word_valid;
     end
   end

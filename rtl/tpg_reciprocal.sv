@@ -2,6 +2,12 @@
 
 module tpg_reciprocal (
   input  logic        clk,
+  input  logic        scan_mode,
+
+  // stage enables, E21 to E23
+  input  logic        load_log,
+  input  logic        load_index,
+  input  logic        load_reciprocal,
 
   // tower energy, E20
   input  logic [17:0] energy,
@@ -81,6 +87,31 @@ module tpg_reciprocal (
   logic [7:0]  logarithm_high;
   logic [7:0]  antilog_index;
   logic [4:0]  logarithm_shift;
+  logic        log_clk;
+  logic        index_clk;
+  logic        reciprocal_clk;
+
+  // Clock each stage only when it carries a valid window
+  tpg_clock_gate u_log_gate (
+    .clk         (clk),
+    .enable      (load_log),
+    .test_enable (scan_mode),
+    .gated_clk   (log_clk)
+  );
+
+  tpg_clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (load_index),
+    .test_enable (scan_mode),
+    .gated_clk   (index_clk)
+  );
+
+  tpg_clock_gate u_reciprocal_gate (
+    .clk         (clk),
+    .enable      (load_reciprocal),
+    .test_enable (scan_mode),
+    .gated_clk   (reciprocal_clk)
+  );
 
   // Find the leading one
   always_comb begin
@@ -96,7 +127,7 @@ module tpg_reciprocal (
   assign fraction = 17'(energy << (5'd17 - leading));
 
   // Look up the log table (E21)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge log_clk) begin
     log_base <= LOG_TABLE[fraction[16:11]];
     log_slope <= SLOPE_TABLE[fraction[16:11]];
     remainder <= fraction[10:0];
@@ -107,13 +138,13 @@ module tpg_reciprocal (
   assign interpolation = log_slope * remainder;
   assign logarithm_high = 8'((log_base + 16'(interpolation >> 11)) >> 8);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge index_clk) begin
     antilog_index <= logarithm_high;
     logarithm_shift <= index_shift;
   end
 
   // Look up the antilog (E23)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge reciprocal_clk) begin
     reciprocal <= ANTILOG_TABLE[antilog_index];
     shift <= logarithm_shift;
   end

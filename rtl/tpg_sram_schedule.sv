@@ -5,6 +5,7 @@ module tpg_sram_schedule
 (
   input  logic                    clk_core,
   input  logic                    rst_n,
+  input  logic                    scan_mode,
   input  logic                    first_read,
   input  logic                    bank,
   input  logic [1:0]              pileup_class,
@@ -29,6 +30,7 @@ module tpg_sram_schedule
   logic        grant;
   logic        config_access;
   logic        config_macro;
+  logic        address_clk;
 
   // Iteration 2 reads only for a valid window. A configuration access takes
   // any edge that neither iteration loads, which is one fixed slot of every
@@ -64,8 +66,15 @@ module tpg_sram_schedule
     end
   end
 
-  // Load the address
-  always_ff @(posedge clk_core) begin
+  // Load the address only for an access. The macro ignores it otherwise.
+  tpg_clock_gate u_address_gate (
+    .clk         (clk_core),
+    .enable      (first_read | second_read | grant),
+    .test_enable (scan_mode),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     if (first_read) begin
       ram_address <= {bank, pileup_class, nominal_phase};
     end else if (second_read) begin

@@ -43,7 +43,11 @@ module tpg_tower
   logic                                      start;
   logic                                      bank;
   logic                                      charge_valid;
+  logic                                      charge_load;
   logic                                      window_valid;
+  logic                                      fit_load;
+  logic                                      sample_clk;
+  logic                                      fit_clk;
   logic [1:0]                                pileup_class;
   logic [15:0]                               pileup_threshold1;
   logic [15:0]                               pileup_threshold2;
@@ -63,8 +67,15 @@ module tpg_tower
   logic [DEPTHS-1:0][AMP_W-1:0]              result_amp;
   logic [DEPTHS-1:0][TIME_W-1:0]             result_time;
 
-  // Capture the samples at the west edge
-  always_ff @(posedge clk_core) begin
+  // Capture the samples at the west edge, in frame-start cycles only
+  tpg_clock_gate u_sample_gate (
+    .clk         (clk_core),
+    .enable      (frame_start),
+    .test_enable (scan_mode),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     code  <= smp_code;
     capid <= smp_capid;
   end
@@ -79,15 +90,19 @@ module tpg_tower
     .start        (start),
     .bank         (bank),
     .charge_valid (charge_valid),
+    .charge_load  (charge_load),
     .window_valid (window_valid),
+    .fit_load     (fit_load),
     .fit_valid    (fit_valid)
   );
 
   // Pileup class from the tower's charge
   tpg_pileup u_pileup (
     .clk_core     (clk_core),
+    .scan_mode    (scan_mode),
     .charge       (previous_charge),
     .charge_valid (charge_valid),
+    .charge_load  (charge_load),
     .threshold1   (pileup_threshold1),
     .threshold2   (pileup_threshold2),
     .threshold3   (pileup_threshold3),
@@ -127,6 +142,7 @@ module tpg_tower
     tpg_channel u_channel (
       .clk_core        (clk_core),
       .rst_n           (rst_n),
+      .scan_mode       (scan_mode),
       .code            (code[CODE_W*depth +: CODE_W]),
       .capid           (capid[CAPID_W*depth +: CAPID_W]),
       .start           (start),
@@ -150,8 +166,16 @@ module tpg_tower
     );
   end
 
-  // Send the fit results from the east edge
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  // Send the fit results from the east edge. They are clocked only to load a
+  // result and to clear it, and stay open in reset to clear without a reset edge.
+  tpg_clock_gate u_fit_gate (
+    .clk         (clk_core),
+    .enable      (fit_load | ~rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (fit_clk)
+  );
+
+  always_ff @(posedge fit_clk or negedge rst_n) begin
     if (!rst_n) begin
       fit_amp  <= '0;
       fit_time <= '0;

@@ -55,6 +55,7 @@ module tpg_tower_config
   logic [31:0]              register_value;
   logic [31:0]              memory_word;
   logic                     memory_done;
+  logic                     answer_clk;
 
   // Capture the request at the east edge
   always_ff @(posedge clk_core or negedge rst_n) begin
@@ -245,15 +246,29 @@ module tpg_tower_config
     end
   end
 
-  // Answer the request
+  // Answer the request. The read word is clocked only to load the answer
+  // and to clear it after the acknowledge, and stays open in reset.
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       cfg_ack   <= 1'b0;
       cfg_error <= 1'b0;
-      cfg_rdata <= '0;
     end else begin
       cfg_ack   <= (request && !memory_access) || memory_done;
       cfg_error <= request && !mapped;
+    end
+  end
+
+  tpg_clock_gate u_answer_gate (
+    .clk         (clk_core),
+    .enable      (request | memory_done | cfg_ack | ~rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_rdata <= '0;
+    end else begin
       if (request && !write && !memory_access) begin
         cfg_rdata <= register_value;
       end else if (memory_done && !write) begin

@@ -5,6 +5,7 @@ module tpg_tower_result
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_mode,
 
   // fit results from the partition, loaded there at E18
   input  logic                     fit_valid,
@@ -34,14 +35,48 @@ module tpg_tower_result
   logic [9:0]               energy_field;
   logic [2:0]               positive_pipe;
   logic [2:0]               energy_high_pipe;
-  logic [9:0]               energy_pipe [3];
-  logic [TIMESUM_W-1:0]     time_pipe [3];
+  logic [2:0][9:0]          energy_pipe;
+  logic [2:0][TIMESUM_W-1:0] time_pipe;
   logic [4:0]               shift;
   logic [16:0]              reciprocal;
   logic [40:0]              product;
+  logic                     capture_clk;
+  logic                     sum_clk;
+  logic                     field_clk;
+  logic                     result_clk;
+
+  // Clock each stage only in the cycle that carries a valid window, as the
+  // valid pipe marks it. The formatter reads the results of valid windows alone.
+  tpg_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (fit_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (capture_clk)
+  );
+
+  tpg_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (valid_pipe[0]),
+    .test_enable (scan_mode),
+    .gated_clk   (sum_clk)
+  );
+
+  tpg_clock_gate u_field_gate (
+    .clk         (clk),
+    .enable      (valid_pipe[1]),
+    .test_enable (scan_mode),
+    .gated_clk   (field_clk)
+  );
+
+  tpg_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (valid_pipe[4]),
+    .test_enable (scan_mode),
+    .gated_clk   (result_clk)
+  );
 
   // Capture the fit results (E19)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge capture_clk) begin
     amp_capture <= fit_amp;
     time_capture <= fit_time;
   end
@@ -56,24 +91,28 @@ module tpg_tower_result
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     energy <= amp_sum;
     weighted_time <= time_sum;
   end
 
   // Take the reciprocal of the energy (E21 to E23)
   tpg_reciprocal u_reciprocal (
-    .clk        (clk),
-    .energy     (energy[17:0]),
-    .shift      (shift),
-    .reciprocal (reciprocal)
+    .clk             (clk),
+    .scan_mode       (scan_mode),
+    .load_log        (valid_pipe[1]),
+    .load_index      (valid_pipe[2]),
+    .load_reciprocal (valid_pipe[3]),
+    .energy          (energy[17:0]),
+    .shift           (shift),
+    .reciprocal      (reciprocal)
   );
 
   // Form the energy field and compare the flag threshold (E21)
   assign energy_positive = !energy[ENERGY_W-1] && (energy != '0);
   assign energy_field = (energy[ENERGY_W-2:15] != '0) ? 10'd1023 : energy[14:5];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge field_clk) begin
     positive_pipe[0] <= energy_positive;
     energy_high_pipe[0] <= energy_positive && (energy > flag_energy);
     energy_pipe[0] <= energy_positive ? energy_field : 10'd0;
@@ -81,8 +120,17 @@ module tpg_tower_result
   end
 
   // Carry the rest beside the reciprocal (E22, E23)
-  always_ff @(posedge clk) begin
-    for (int stage = 1; stage < 3; stage++) begin
+  for (genvar stage = 1; stage < 3; stage++) begin : g_carry
+    logic carry_clk;
+
+    tpg_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (valid_pipe[stage+1]),
+      .test_enable (scan_mode),
+      .gated_clk   (carry_clk)
+    );
+
+    always_ff @(posedge carry_clk) begin
       positive_pipe[stage] <= positive_pipe[stage-1];
       energy_high_pipe[stage] <= energy_high_pipe[stage-1];
       energy_pipe[stage] <= energy_pipe[stage-1];
@@ -93,7 +141,7 @@ module tpg_tower_result
   // Multiply the time sum by the reciprocal, dropping 16 bits of the shift (E24)
   assign product = $signed(time_pipe[2]) * $signed({1'b0, reciprocal});
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     result_positive <= positive_pipe[2];
     result_energy_high <= energy_high_pipe[2];
     result_energy <= energy_pipe[2];

@@ -2,6 +2,7 @@
 
 module tpg_coef_ram (
   input  logic        clk,
+  input  logic        scan_mode,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -10,6 +11,8 @@ module tpg_coef_ram (
 );
 
   logic [63:0] macro_data;
+  logic        accessed;
+  logic        capture_clk;
 
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -31,8 +34,20 @@ module tpg_coef_ram (
     .A_BIST_BM   (64'b0)
   );
 
-  // Capture the read data
+  // Capture the read data only at the edge after an access. The macro
+  // holds its output in between, so the register holds the same word.
   always_ff @(posedge clk) begin
+    accessed <= enable;
+  end
+
+  tpg_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (accessed),
+    .test_enable (scan_mode),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     read_data <= macro_data;
   end
 

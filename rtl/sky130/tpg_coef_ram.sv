@@ -2,6 +2,7 @@
 
 module tpg_coef_ram (
   input  logic        clk,
+  input  logic        scan_mode,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -10,6 +11,8 @@ module tpg_coef_ram (
 );
 
   logic [63:0] macro_data;
+  logic        accessed;
+  logic        capture_clk;
 
   // Two 32-bit halves on the read-write port. The macro gives its data after
   // the falling edge, so the capture at the next rising edge matches IHP.
@@ -41,8 +44,20 @@ module tpg_coef_ram (
     .dout1  ()
   );
 
-  // Capture the read data
+  // Capture the read data only at the edge after an access, the one edge at
+  // which the macro's output is a word that the channel reads.
   always_ff @(posedge clk) begin
+    accessed <= enable;
+  end
+
+  tpg_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (accessed),
+    .test_enable (scan_mode),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     read_data <= macro_data;
   end
 
