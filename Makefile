@@ -73,7 +73,7 @@ TOWER_ENV := DESIGN_NAME=tpg_tower PLATFORM=$(PLATFORM) RESULTS_DIR=$(TOWER) NUM
              SDC_FILE=constraints/tpg_tower.sdc SYNTH_NETLIST_FILES=$(SYNTH_DIR)/tpg_tower.v \
              PNR_SETTINGS=$(PNR_SETTINGS)
 TOWER_COMMON := flow/common/stage.tcl flow/common/checks.tcl flow/common/$(PLATFORM).tcl \
-                flow/common/parasitics.tcl flow/common/extract.tcl flow/common/clock.tcl \
+                flow/common/parasitics.tcl flow/common/extract.tcl flow/common/clock.tcl flow/common/repair.tcl \
                 flow/tpg_tower/config.tcl constraints/tpg_tower.sdc
 
 floorplan-tower: $(TOWER)/4_power.odb

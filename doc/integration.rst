@@ -322,6 +322,30 @@ and ``scan_en``. For timing through the partitions on their own wires, read
 ``tpg_tower.v`` with ``tpg_tower_CORNER.spef`` for each instance, as the
 project's flat timing does.
 
+Both abstracts carry antenna values on their signal pins. The router derives
+them from the routed layout when it writes the abstract, so they describe the
+level's own wires and cells behind each pin:
+
+==================================  ==========  ===========================================================
+Statement                           Pins        Meaning
+==================================  ==========  ===========================================================
+``ANTENNAPARTIALMETALAREA``,        all         area and side area of the level's own metal on the pin's
+``ANTENNAPARTIALMETALSIDEAREA``                 net, by layer
+``ANTENNAPARTIALCUTAREA``           some        area of the level's own vias on the pin's net
+``ANTENNAMODEL OXIDE1``,            inputs      gate area that the pin reaches inside the level
+``ANTENNAGATEAREA``
+``ANTENNAMAXAREACAR``,              inputs      the largest cumulative ratios of metal, side and via area to
+``ANTENNAMAXSIDEAREACAR``,                      gate area on the pin's net inside the level
+``ANTENNAMAXCUTCAR``
+``ANTENNADIFFAREA``                 outputs     diffusion area of the driver, which discharges the net
+==================================  ==========  ===========================================================
+
+For example, ``smp_code[0]`` of ``hcal_tpg`` reaches 0.1807 um2 of gate
+behind 1.629 um2 of Metal3, and ``prim_data[0]`` is driven with 0.7086 um2
+of diffusion. Your antenna check then counts the wires that you add to a pin
+together with the block's own. The top uses the partition's values in the
+same way, so its antenna repair places diodes only where a rule needs them.
+
 Rebuilding the views
 --------------------
 

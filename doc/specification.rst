@@ -613,6 +613,45 @@ wide trunks that carry less of their delay in wire, make the core and readout
 trees track from the slow to the fast corner, so the 100 ps balance holds at
 both.
 
+Hold repair, ties and antenna diodes
+------------------------------------
+
+Hold is repaired with the kit's delay cells (``sg13g2_dlygate4sd1_1`` to
+``sd3_1``), which every other step keeps out. A delay cell gives several
+times the delay of a buffer of its area, so one or two mend a path that
+took a chain of buffers. Most hold repair sits on the coefficient SRAMs'
+inputs, whose hold time at the fast corner grows as the data edge gets
+sharper.
+
+==============================  =================  ==================================================
+Stage                           Margin             Reason
+==============================  =================  ==================================================
+Partition, tree and global      0.07 ns            the estimates read the SRAM inputs up to 0.045 ns
+routes                                             better than extraction, and the flow reads within
+                                                   17 ps of sign-off
+Top, tree                       0.05 ns            as before, on the placement
+Top, global routes              0                  only misses are mended, since the estimates
+                                                   there read better than extraction
+Top, ECO on extracted wires     0.03 ns            covers the 17 ps between the flow and sign-off
+==============================  =================  ==================================================
+
+A flop without reset is mapped to ``sg13g2_dfrbpq_1`` with its ``RESET_B``
+tied high, and the SRAMs' BIST, mask and delay inputs are tied. One tie cell
+serves at most 8 pins, the library's fanout limit. Its wire is kept below
+the input capacitance that it holds, so that at most a quarter of the net
+couples to its neighbours, well below the switching threshold. At 0.17 fF/um
+that allows 200 um for eight ``RESET_B`` pins (4.7 fF each) and 13 um per
+pin along an SRAM edge (2.3 fF at the least). The router shares the ties of
+register pins after placement. It gives every macro input a tie of its own
+again at each repair, so the flow shares those after the last repair, in an
+incremental global route.
+
+The partition's abstract carries the antenna values of its pins (see the
+integration notes), and the top's antenna check reads them: it lists a net
+into a partition input with that pin's gate area. The top therefore puts
+diodes only where its antenna repair finds a rule broken on the global
+routes, and sign-off's antenna check runs on the merged GDS.
+
 RTL freeze
 ----------
 

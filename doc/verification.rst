@@ -657,8 +657,7 @@ port buffers and repair    cells named ``input*``, ``output*``, ``rst_*_buffer*`
                            ``max_length*``, ``load_slew*``, ``max_cap*``, ``wire*``,
                            ``split*``, ``rebuffer*``, ``remap*``, ``clone*`` or ``hold*``,
                            and delay cells
-tie, fill and antenna      tie, fill, decap and antenna cells, and cells named ``ANTENNA*`` or
-                           ``partition_diode_*``
+tie, fill and antenna      tie, fill, decap and antenna cells, and cells named ``ANTENNA*``
 logic                      every other combinational cell of the library
 =========================  ======================================================================
 

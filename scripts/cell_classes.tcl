@@ -46,7 +46,6 @@ set rules {
     {repeaters and timing repair}   name   remap*
     {repeaters and timing repair}   name   clone*
     {antenna diodes}                name   ANTENNA*
-    {antenna diodes}                name   partition_diode_*
     {tie cells}                     master sg13g2_tiehi
     {tie cells}                     master sg13g2_tielo
 }

@@ -35,7 +35,7 @@ RULES = [
                                         r"|rebuffer|remap|clone|hold)\d+|rst_\w+_buffer\d+"),
     ("port buffers and repair", "cell", r"sg13g2_dlygate\w+"),
     ("tie, fill and antenna", "cell", r"sg13g2_(tiehi|tielo|antennanp|fill_\d+|decap_\d+)"),
-    ("tie, fill and antenna", "name", r"ANTENNA\S*|partition_diode_\d+"),
+    ("tie, fill and antenna", "name", r"ANTENNA\S*"),
     ("logic", "cell", r"sg13g2_(a\d+oi?|o\d+ai|and\d|or\d|nand\d+b?|nor\d+b?|xor\d|xnor\d|mux\d"
                       r"|buf|inv|ebufn|einvn)_\d+"),
 ]

@@ -45,6 +45,15 @@ set kit(driver) sg13g2_buf_4
 set kit(tie_high) {sg13g2_tiehi L_HI}
 set kit(tie_low) {sg13g2_tielo L_LO}
 
+# Tie sharing. The library's fanout limit of 8 binds a tie cell too. A shared
+# tie's wire stays below the input capacitance that it holds, so at most a
+# quarter of the net couples to its neighbours, well below the switching
+# threshold. That gives 200 um for eight RESET_B pins (4.7 fF each, at
+# 0.17 fF/um) and 13 um a pin for macro inputs (2.3 fF at the least).
+set kit(tie_fanout) 8
+set kit(tie_wire) 200
+set kit(tie_macro_wire) 13
+
 # Rows and tracks
 set kit(site) CoreSite
 set kit(site_width) 0.48

@@ -3,6 +3,7 @@
 source flow/common/$::env(PLATFORM).tcl
 source flow/common/checks.tcl
 source flow/common/parasitics.tcl
+source flow/common/repair.tcl
 file mkdir $::env(RESULTS_DIR)
 set_thread_count $::env(NUM_CORES)
 

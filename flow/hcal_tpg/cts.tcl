@@ -80,7 +80,7 @@ repair_timing -setup -setup_margin $repair(setup_margin)
 
 # Repair hold with the scan controls free, so that shift paths get it too
 unset_case_analysis [get_ports {scan_mode scan_en}]
-repair_timing -hold -hold_margin $repair(hold_margin)
+repair_hold $repair(hold_margin)
 detailed_placement
 check_placement -verbose
 

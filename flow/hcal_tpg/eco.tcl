@@ -87,7 +87,7 @@ unset_case_analysis [get_ports {scan_mode scan_en}]
 stage_parasitics
 set before [lmap inst [$block getInsts] {$inst getName}]
 global_route -start_incremental
-repair_timing -hold -hold_margin $repair(eco_hold_margin)
+repair_hold $repair(eco_hold_margin)
 set added [lmap inst [$block getInsts] {
     if {[$inst getName] in $before} continue
     set inst
@@ -102,6 +102,10 @@ foreach inst $added {
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
 }
+
+# Share the ties of macro inputs, now that no repair follows
+puts "hcal_tpg: [share_macro_ties] tie cells of macro inputs shared"
+detailed_placement
 global_route -end_incremental
 detailed_route -output_drc [file join $paths(build) 10_eco_drc.rpt] -verbose 0
 set_case_analysis 0 [get_ports {scan_mode scan_en}]

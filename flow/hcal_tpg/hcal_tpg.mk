@@ -11,7 +11,7 @@ TOWER_LEF ?= build/tpg_tower/views/tpg_tower.lef
 TOWER_LIB ?= build/tpg_tower/views/tpg_tower_slow.lib
 export TOP_BUILD TOP_NETLIST TOP_SDC TOWER_LEF TOWER_LIB
 
-TOP_SETTINGS := $(TOP_FLOW)/settings.tcl flow/common/ihp-sg13g2.tcl flow/common/parasitics.tcl flow/common/extract.tcl flow/common/clock.tcl
+TOP_SETTINGS := $(TOP_FLOW)/settings.tcl flow/common/ihp-sg13g2.tcl flow/common/parasitics.tcl flow/common/extract.tcl flow/common/clock.tcl flow/common/repair.tcl
 
 # Run one stage script on the stage before it: $(call top_stage,script,stage)
 define top_stage

@@ -123,11 +123,13 @@ global_placement -routability_driven -timing_driven -keep_resize_below_overflow 
 source [file join [file dirname [info script]] scan.tcl]
 stitch_top
 
-# Give each tied pin a tie cell of its own
+# Give each tied pin a tie cell of its own, then let one tie serve the pins
+# near it
 repair_tie_fanout -separation 2.0 [get_lib_pins */[lindex $kit(tie_high) 0]/[lindex $kit(tie_high) 1]]
 repair_tie_fanout -separation 2.0 [get_lib_pins */[lindex $kit(tie_low) 0]/[lindex $kit(tie_low) 1]]
+share_ties
 
-# Move each tie to its load, as the tie repair leaves some on the far side of a macro or
+# Move each tie to its first load, as the tie repair leaves some on the far side of a macro or
 # outside the load's guide. A tie joins its load's guide, or the guide that faces its
 # macro pin, since the legalizer keeps it out of every other box. The ties of the fixed
 # bus registers are fixed in the gap beside them.
@@ -139,9 +141,12 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
-        foreach load [$net getITerms] {
+        set load [lindex [lmap pin [$net getITerms] {
+            if {[$pin getInst] eq $inst} continue
+            set pin
+        }] 0]
+        if {$load ne ""} {
             set cell [$load getInst]
-            if {$cell eq $inst} continue
             incr moved
             if {![[$cell getMaster] isBlock]} {
                 lassign [$cell getLocation] x y

@@ -8,41 +8,6 @@ set_routing_layers -signal $layers(signal) -clock $tree(trunk_layers)
 source [file join [file dirname [info script]] route_layers.tcl]
 set block [ord::get_db_block]
 
-# Put a diode beside each partition input and each gate that a partition
-# drives. The partition's abstract has no antenna values, so these nets can
-# break the rule in the GDS while the router's own check passes.
-set diode [[ord::get_db] findMaster $route(diode)]
-set diodes 0
-proc add_diode {net x y} {
-    global block diode diodes
-    set inst [odb::dbInst_create $block $diode "partition_diode_$diodes"]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $net
-    incr diodes
-}
-foreach tower [towers] {
-    foreach iterm [$tower getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
-        if {[$iterm isInputSignal]} {
-            set pin [$iterm getBBox]
-            add_diode $net [$pin xMin] [$pin yMin]
-        } elseif {[$iterm isOutputSignal]} {
-            foreach load [$net getITerms] {
-                set cell [$load getInst]
-                if {[[$cell getMaster] isBlock] || ![$load isInputSignal]} continue
-                lassign [$cell getLocation] x y
-                add_diode $net $x $y
-            }
-        }
-    }
-}
-puts "hcal_tpg: $diodes diodes at the partitions' edges"
-global_connect
-detailed_placement
-check_placement -verbose
-
 # Route globally, failing on any overflow
 global_route -congestion_report_file [file join $paths(build) 10_route_congestion.rpt] -verbose
 estimate_parasitics -global_routing
@@ -55,7 +20,7 @@ puts "hcal_tpg: $steps more steps balance the trees"
 
 # Repair hold again on the global routes, with the scan controls free as in
 # the tree stage
-repair_timing -hold -hold_margin $repair(hold_margin)
+repair_hold $repair(route_hold_margin)
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

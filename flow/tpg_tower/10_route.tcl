@@ -19,7 +19,7 @@ report_worst_slack -min -digits 3
 # Repair hold again on the global routes, which take most of the margin
 # that the tree stage left at the SRAMs' inputs
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -29,6 +29,12 @@ report_worst_slack -min -digits 3
 # Put diodes on the nets that break the antenna rules
 repair_antennas $diode_cell -ratio_margin 30
 check_placement -verbose
+
+# Share the ties of the SRAM inputs, now that no repair follows
+global_route -start_incremental
+puts "route: [share_macro_ties] tie cells shared"
+detailed_placement
+global_route -end_incremental
 
 # Route in detail
 set violations_report $::env(RESULTS_DIR)/10_route_drc.rpt

@@ -35,7 +35,7 @@ detailed_placement
 # Repair setup, then hold, at both corners
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

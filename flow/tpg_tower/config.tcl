@@ -56,10 +56,12 @@ set cts_root_buffer sg13g2_buf_16
 set cts_trunk_layers Metal4-Metal5
 set cts_trunk_rule {Metal4:Metal5 *2}
 
-# Hold is repaired to 0.1 ns of slack, which the SRAMs' inputs need at the
-# fast corner: their hold time grows as the data edge gets sharper, and the
-# estimates before routing read the edges slower than extraction does.
-set hold_margin 0.1
+# Hold is repaired to 0.07 ns of slack behind the tree and on the global
+# routes. The SRAMs' hold time grows as the data edge gets sharper, and the
+# estimates before routing read their inputs up to 0.045 ns better than
+# extraction does. The flow reads within 17 ps of sign-off on the routed
+# layout, so 0.07 ns leaves both with a few picoseconds to spare.
+set hold_margin 0.07
 
 # Detailed routing, antenna diodes and fill. The router's result depends on
 # its thread count, so the count is fixed. Decap cells break rule M1.b, so
