@@ -45,17 +45,24 @@ as scan flops with reset (``sg13g2_sdfrbp_1``), whose functional path is the
 plain flop's. Clock buffers and inverters that synthesis or the clock tree add
 are not mapped.
 
-=========================  ==============================  =========  ==============================  =====  ===================  =====
-Function                   Instance path                   Instances  sky130 cell                     Count  IHP cell             Count
-=========================  ==============================  =========  ==============================  =====  ===================  =====
-Partition register gate    ``u_tower*.u_config.*.u_gate``  104        ``sky130_fd_sc_hd__sdlclkp_1``  104    ``sg13g2_slgcp_1``   104
-Configuration core gate    ``u_config_core.u_*_gate``      7          ``sky130_fd_sc_hd__sdlclkp_1``  7      ``sg13g2_slgcp_1``   7
-AHB slave gate             ``u_ahb_slave.u_*_gate``        2          ``sky130_fd_sc_hd__sdlclkp_1``  2      ``sg13g2_slgcp_1``   2
-Reset release              ``u_reset_*.u_sync``            3          ``sky130_fd_sc_hd__dfrtp_1``    6      ``sg13g2_sdfrbp_1``  6
-Core-ready flag            ``u_*.u_core_ready``            2          ``sky130_fd_sc_hd__dfrtp_1``    4      ``sg13g2_sdfrbp_1``  4
-Configuration request      ``u_config_core.u_request``     1          ``sky130_fd_sc_hd__dfrtp_1``    2      ``sg13g2_sdfrbp_1``  2
-Configuration acknowledge  ``u_ahb_slave.u_acknowledge``   1          ``sky130_fd_sc_hd__dfrtp_1``    2      ``sg13g2_sdfrbp_1``  2
-=========================  ==============================  =========  ==============================  =====  ===================  =====
+=========================  ==========================================  =========  ==============================  =====  ===================  =====
+Function                   Instance path                               Instances  sky130 cell                     Count  IHP cell             Count
+=========================  ==========================================  =========  ==============================  =====  ===================  =====
+Partition register gate    ``u_tower*.u_config.*.u_gate``              104        ``sky130_fd_sc_hd__sdlclkp_1``  104    ``sg13g2_slgcp_1``   104
+Partition answer gate      ``u_tower*.u_config.u_answer_gate``         4          ``sky130_fd_sc_hd__sdlclkp_1``  4      ``sg13g2_slgcp_1``   4
+Sample capture gate        ``u_tower*.u_sample_gate``                  4          ``sky130_fd_sc_hd__sdlclkp_1``  4      ``sg13g2_slgcp_1``   4
+Pileup sum gate            ``u_tower*.u_pileup.u_total_gate``          4          ``sky130_fd_sc_hd__sdlclkp_1``  4      ``sg13g2_slgcp_1``   4
+Partition result gate      ``u_tower*.u_fit_gate``                     4          ``sky130_fd_sc_hd__sdlclkp_1``  4      ``sg13g2_slgcp_1``   4
+Channel stage gate         ``u_tower*.g_channel[*].u_channel.*_gate``  132        ``sky130_fd_sc_hd__sdlclkp_1``  132    ``sg13g2_slgcp_1``   132
+Tower result stage gate    ``u_result*.*_gate``                        36         ``sky130_fd_sc_hd__sdlclkp_1``  36     ``sg13g2_slgcp_1``   36
+Primitive word gate        ``u_primitive.u_word_gate``                 1          ``sky130_fd_sc_hd__sdlclkp_1``  1      ``sg13g2_slgcp_1``   1
+Configuration core gate    ``u_config_core.u_*_gate``                  7          ``sky130_fd_sc_hd__sdlclkp_1``  7      ``sg13g2_slgcp_1``   7
+AHB slave gate             ``u_ahb_slave.u_*_gate``                    2          ``sky130_fd_sc_hd__sdlclkp_1``  2      ``sg13g2_slgcp_1``   2
+Reset release              ``u_reset_*.u_sync``                        3          ``sky130_fd_sc_hd__dfrtp_1``    6      ``sg13g2_sdfrbp_1``  6
+Core-ready flag            ``u_*.u_core_ready``                        2          ``sky130_fd_sc_hd__dfrtp_1``    4      ``sg13g2_sdfrbp_1``  4
+Configuration request      ``u_config_core.u_request``                 1          ``sky130_fd_sc_hd__dfrtp_1``    2      ``sg13g2_sdfrbp_1``  2
+Configuration acknowledge  ``u_ahb_slave.u_acknowledge``               1          ``sky130_fd_sc_hd__dfrtp_1``    2      ``sg13g2_sdfrbp_1``  2
+=========================  ==========================================  =========  ==============================  =====  ===================  =====
 
 Running the check
 -----------------
