@@ -6,7 +6,10 @@ and worked only from the statement of work and the plan. Each of them worked
 concrete cases through it. A second reading of the plan added cases R16 to
 R18, and a review of the plan for three depth channels added R19 to R22.
 A reading of the signed-off layouts added the closure findings (P1, T1,
-T2, C1, C2, A1, V1, V2) and the hand-off findings (H1 to H6).
+T2, C1, C2, A1, V1, V2) and the hand-off findings (H1 to H6). A review of
+release 1.0 for cells and power added A2 to A7. The register-loading change
+of A6 was reviewed on its own by a reviewer who had no part in it and got
+only the specification and the change, which added G1.
 Rows whose fix reads "open" are known faults of the present design. The table keeps every finding that held, with the fix now in the
 specification and the test or run that covers it. Bench runs are named by
 their ``+test`` argument (see the verification plan).
@@ -312,3 +315,80 @@ their ``+test`` argument (see the verification plan).
      - Each figure and claim of the README is checked against the run that
        it names.
      - The release run of ``make signoff``
+   * - A2
+     - The kit's don't-use pattern ``sg13g2_dl*`` kept the delay cells out of
+       hold repair as well, so repair built chains of buffers: 1,302 hold
+       cells in the partition, 1,263 of them on 162 SRAM inputs. The
+       partition repaired to 0.1 ns where the flow reads within 17 ps of
+       sign-off.
+     - medium
+     - Hold repair frees ``sg13g2_dlygate4sd1_1`` to ``sd3_1`` for its own
+       steps alone, and the latches stay barred. The partition repairs to
+       0.07 ns, set from the estimate gap at the SRAM inputs and the
+       correlation (specification, Hold repair, ties and antenna diodes).
+     - ``make signoff``: sign-off hold, ``cell-classes-tower``; run record
+       ``recovery``
+   * - A3
+     - Every tied pin had a tie cell of its own: 2,860 at the top, 2,319 of
+       them on ``RESET_B`` of flops without reset, and 618 in the partition,
+       all on SRAM inputs.
+     - low
+     - One tie serves up to 8 pins within a wire bound derived from the
+       pins' capacitance. The router shares register ties after placement,
+       and the flow shares the ties of macro inputs after the last repair,
+       which would part them again.
+     - Sign-off LVS and DRC, ``cell-classes-*``; run record ``recovery``
+   * - A4
+     - The top put a diode beside every partition input and every gate that
+       a partition drives (996), on the grounds that the partition's
+       abstract had no antenna values. The abstract has them, and the top's
+       antenna check reads them.
+     - low
+     - The blanket diodes are dropped, and antenna repair places those that
+       a rule needs. The integration notes give the antenna values of both
+       abstracts.
+     - Sign-off's antenna check on the merged GDS; the kit's stricter
+       antenna deck in run record ``recovery``
+   * - A5
+     - No script gave a level's power by class, so the share of registers
+       and clock trees was not visible.
+     - low
+     - ``power-classes`` sums sign-off's per-instance power by class at both
+       levels and for the block, and agrees with each level's ``power_mw``.
+     - ``power-classes`` in ``make signoff``, seen to fail on a cut line and
+       on a changed figure
+   * - A6
+     - 1,464 of the partition's 1,793 registers had no load enable and were
+       clocked at every core edge, although each stage does work for a
+       crossing in one cycle of three. Registers and clock trees took more
+       than half of the block's 113.95 mW.
+     - medium
+     - Each pipeline register loads only at the edge before its use, behind
+       a clock gate whose enable comes from the frame-start stage counters
+       (specification, Register loading). Idle zeros stay as specified.
+     - Bench and coverage of both levels, mutants, ``stream-compare``,
+       sign-off power; run record ``recovery``
+   * - G1
+     - With ``scan_mode`` high the sample history and both kept amplitudes
+       load at every core edge, because their hold now lies only in the
+       clock gate, so in a capture cycle the ports differ from release 1.0.
+     - low
+     - The specification states that with ``scan_mode`` high every register
+       loads at every edge and the ports follow no functional timing.
+       Functional operation needs both scan controls low. Hold multiplexers
+       in the data path would cost 264 cells a partition for a mode that has
+       no functional timing.
+     - The review's simulation of both RTL versions side by side, 442,224
+       core cycles with no difference with ``scan_mode`` low (outside the
+       repository); ``scan-shift-*`` for shift
+   * - A7
+     - Sign-off's comparison of each netlist with its RTL rests in part on
+       20,000 random cycles (345 of 6,407 points of the partition, 132 of
+       9,480 of the top), the README said so for neither, and the top had
+       no proof of its own.
+     - medium
+     - ``equiv-top`` proves the placed top against its RTL with the
+       partitions as black boxes, and ``equiv-routed-top`` the routed top
+       against the placed one. The README names both chains.
+     - ``equiv-top`` and ``equiv-routed-top`` in ``make signoff``, seen to
+       fail on a changed gate and on swapped partition pins
