@@ -80,7 +80,7 @@ floorplan-tower: $(TOWER)/4_power.odb
 place-tower: $(TOWER)/$(TOWER_PLACED).odb
 
 $(TOWER)/1_floorplan.odb: $(SYNTH_DIR)/tpg_tower.v flow/common/tracks.tcl
-$(TOWER)/2_pins.odb: $(TOWER)/1_floorplan.odb
+$(TOWER)/2_pins.odb: $(TOWER)/1_floorplan.odb flow/common/pinout.tcl signoff/pinout/tpg_tower.pins
 $(TOWER)/3_scan.odb: $(TOWER)/2_pins.odb flow/common/scan.tcl
 $(TOWER)/4_power.odb: $(TOWER)/3_scan.odb
 $(TOWER)/5_stitch.odb: $(TOWER)/4_power.odb flow/common/scan.tcl

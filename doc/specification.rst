@@ -630,8 +630,9 @@ Partition, tree and global      0.07 ns            the estimates read the SRAM i
 routes                                             better than extraction, and the flow reads within
                                                    17 ps of sign-off
 Top, tree                       0.05 ns            as before, on the placement
-Top, global routes              0                  only misses are mended, since the estimates
-                                                   there read better than extraction
+Top, global routes              none               hold is left to the ECO, since the estimates
+                                                   there read some paths better and others worse
+                                                   than extraction
 Top, ECO on extracted wires     0.03 ns            covers the 17 ps between the flow and sign-off
 ==============================  =================  ==================================================
 
@@ -655,10 +656,10 @@ routes, and sign-off's antenna check runs on the merged GDS.
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit e04351c, the last commit that
-changed ``rtl/``. A later change to the RTL needs a reason from a report, a
-review finding or a failing test, and both levels are then laid out and
-signed off again. The final layouts built from the frozen RTL give these
+The RTL of both levels was frozen for release 1.0 at commit e04351c. A later
+change to the RTL needs a reason from a report, a review finding or a failing
+test, and both levels are then laid out and signed off again. Release 1.1
+changed it for register loading (design review A6). The final layouts built from the frozen RTL give these
 outlines, which join the limits:
 
 ============  ===================  ===================  ==============  ==============  ===========
@@ -673,3 +674,9 @@ The partition's macros are its three coefficient SRAMs. The top's are the
 four partitions and the two history SRAMs, and its utilization counts them
 whole. The die is 2.01:1, and the channels between the partitions are
 39.90 um wide.
+
+The pins of both levels are frozen at release 1.0. The pin stage of each
+level puts every signal pin where release 1.0's abstract has it, from the
+listing that ``scripts/pinout.py`` wrote of that abstract
+(``signoff/pinout/``), and ``make pinout-check`` compares each new abstract
+with the same listing.

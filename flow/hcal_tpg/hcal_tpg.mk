@@ -26,7 +26,7 @@ $(TOP_BUILD)/1_floorplan.odb: $(TOP_FLOW)/floorplan.tcl $(TOP_SETTINGS) flow/com
 $(TOP_BUILD)/2_macros.odb: $(TOP_FLOW)/macros.tcl $(TOP_BUILD)/1_floorplan.odb
 	$(call top_stage,macros,2_macros)
 
-$(TOP_BUILD)/3_pins.odb: $(TOP_FLOW)/pins.tcl $(TOP_BUILD)/2_macros.odb
+$(TOP_BUILD)/3_pins.odb: $(TOP_FLOW)/pins.tcl $(TOP_BUILD)/2_macros.odb flow/common/pinout.tcl signoff/pinout/hcal_tpg.pins
 	$(call top_stage,pins,3_pins)
 
 $(TOP_BUILD)/4_pdn.odb: $(TOP_FLOW)/pdn.tcl $(TOP_BUILD)/3_pins.odb

@@ -68,6 +68,11 @@ set_io_pin_constraint -pin_names [get_ports smp_valid] -region left:[lindex $mid
 
 place_pins -hor_layers [lindex $layers(pins_horizontal) 0] -ver_layers $layers(pins_vertical) -min_distance 0.84
 
+# Keep each pin where release 1.0 put it, so that chip integration can take
+# the views in place of that release's
+source [file join $root flow common pinout.tcl]
+freeze_pins [file join $root signoff pinout hcal_tpg.pins]
+
 # Count the pins on each edge
 foreach edge {west south east north} { set side($edge) 0 }
 foreach bterm [$block getBTerms] {

@@ -18,9 +18,7 @@ global_route -start_incremental
 set steps [trim_crossing 4 {estimate_parasitics -global_routing}]
 puts "hcal_tpg: $steps more steps balance the trees"
 
-# Repair hold again on the global routes, with the scan controls free as in
-# the tree stage
-repair_hold $repair(route_hold_margin)
+# Leave hold to the ECO stage, which repairs on the extracted wires
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -222,13 +222,12 @@ set repair(setup_margin) 0.2
 # Port buffers where buffer_ports puts none
 set repair(port_buffer) sg13g2_buf_2
 
-# Hold repair keeps 0.05 ns in hand behind the tree. On the global routes it
-# mends only what misses, since the estimates there read the SRAM inputs up
-# to 0.05 ns better than extraction, and the ECO stage repairs on the
-# extracted wires to 0.03 ns, which covers the 17 ps between the flow and
-# sign-off.
+# Hold repair keeps 0.05 ns in hand behind the tree. The route stage leaves
+# hold alone, because the global-route estimates read the SRAM inputs up to
+# 0.05 ns better than extraction and other paths worse, and the ECO stage
+# repairs on the extracted wires to 0.03 ns, which covers the 17 ps between
+# the flow and sign-off.
 set repair(hold_margin) 0.05
-set repair(route_hold_margin) 0.0
 set repair(eco_hold_margin) 0.03
 
 # Routing, antenna diodes and fill. The router's result depends on its thread

@@ -39,6 +39,49 @@ global_route -end_incremental
 # Route in detail
 set violations_report $::env(RESULTS_DIR)/10_route_drc.rpt
 detailed_route -output_drc $violations_report -verbose 1
+
+# Upsize each tree cell that drives a clock pin slower than the aim, on the
+# extracted wires, and route its nets again. The tree builder aims at the
+# limit at the registers alone, and a trunk across the partition can come
+# out slower.
+set block [ord::get_db_block]
+stage_parasitics
+set resized {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set index [lsearch -exact $cts_buffers $master]
+    if {$index < 0 || $index == [llength $cts_buffers] - 1} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    set slowest 0.0
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set slowest [expr {max($slowest, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$slowest > $cts_slew_aim} {
+        lappend resized $inst
+        puts [format "route: %s (%s) drives a clock slew of %.3f ns" [$inst getName] $master $slowest]
+    }
+}
+if {[llength $resized]} {
+    global_route -start_incremental
+    foreach inst $resized {
+        set master [[$inst getMaster] getName]
+        set bigger [lindex $cts_buffers [expr {[lsearch -exact $cts_buffers $master] + 1}]]
+        $inst swapMaster [[ord::get_db] findMaster $bigger]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $violations_report -verbose 1
+}
+puts "route: [llength $resized] tree cells upsized for slew"
 check_antennas
 
 # Fill the rows and join the fill cells to the supplies

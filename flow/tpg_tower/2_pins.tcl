@@ -22,4 +22,9 @@ set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:$low-$high
 set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:$low-$high
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
+# Keep each pin where release 1.0 put it, so that the top and the chip can
+# take the partition's views in place of that release's
+source flow/common/pinout.tcl
+freeze_pins signoff/pinout/tpg_tower.pins
+
 save_stage 2_pins

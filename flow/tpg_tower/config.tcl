@@ -56,6 +56,10 @@ set cts_root_buffer sg13g2_buf_16
 set cts_trunk_layers Metal4-Metal5
 set cts_trunk_rule {Metal4:Metal5 *2}
 
+# A tree cell is upsized after routing where a clock pin that it drives is
+# slower than 0.225 ns, nine tenths of the constraints' limit
+set cts_slew_aim 0.225
+
 # Hold is repaired to 0.07 ns of slack behind the tree and on the global
 # routes. The SRAMs' hold time grows as the data edge gets sharper, and the
 # estimates before routing read their inputs up to 0.045 ns better than
