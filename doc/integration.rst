@@ -9,8 +9,9 @@ the west and east ends of its TopMetal2 straps, and bring it three clocks,
 three resets and the scan controls. The functions of the ports are given in
 the interface description.
 
-Figures come from ``make signoff`` on a clean checkout of commit 8b09026,
-the build inputs of release 1.0, unless a figure names another run. The drop
+Figures come from ``make signoff`` on a clean checkout of commit 9168a7f,
+the build inputs of release 1.1, unless a figure names another run. The
+outline, pins and feed points are those of release 1.0. The drop
 analysis of the run record ``power_feed`` was made on the layouts of commit
 f2c251a with the same grid, and the release run's own drop figures are given
 beside it.
@@ -109,8 +110,8 @@ Left to the chip                   2.535% (30.4 mV)     2.691% (32.3 mV)
 The block's figures come from sign-off's drop analysis on the layouts of
 commit f2c251a, with the feed points above (run record ``power_feed``). The
 partition's figures are the higher of its two patterns of feed points. The
-release run read 0.438% (5.25 mV) at the top and 0.040% (0.48 mV) in the
-partition, on the worse rail of each, 0.478% in sum. Hold your own static
+release 1.1 run read 0.412% (4.94 mV) at the top and 0.047% (0.56 mV) in the
+partition, on the worse rail of each, 0.459% in sum. Hold your own static
 drop at every feed point to 2.5% of the supply on both rails, which keeps
 3% with either run's figures. The drops are static, at the workload's
 average power.
@@ -151,12 +152,12 @@ Clock difference at the 67 crossing     Slow corner         Fast corner
 paths, ``clk_core`` less ``clk_ro``
 ======================================  ==================  ==================
 Bound                                   -100 to +100 ps     -100 to +100 ps
-Block, from its pins                    -62 to +18 ps       -42 to -8 ps
-Offset at the pins left to the chip     -38 to +82 ps       -58 to +92 ps
+Block, from its pins                    -75 to -6 ps        -96 to -41 ps
+Offset at the pins left to the chip     -25 to +106 ps      -4 to +141 ps
 ======================================  ==================  ==================
 
-So ``clk_core`` may reach its pin up to 38 ps before ``clk_ro`` or up to
-82 ps after it, the tighter of the two corners. Flat timing holds the block's
+So ``clk_core`` may reach its pin up to 4 ps before ``clk_ro`` or up to
+106 ps after it, the tighter of the two corners. Flat timing holds the block's
 own figure at both corners in every ``make signoff``.
 
 Insertion delays
@@ -165,20 +166,20 @@ Insertion delays
 The port budgets count from the mean arrival of each clock at the top's
 registers, from the block's clock pin. Your tree must balance the chip's
 registers that talk to the block against these delays. The table gives the
-mean in ns from sign-off's report of the release run, the same in both
-modes:
+mean in ns at the port registers from sign-off's report of the release 1.1
+run, the same in both modes:
 
 =============  ====================  ======================  ====================
 Clock          Slow (1.08 V, 125 C)  Typical (1.20 V, 25 C)  Fast (1.32 V, -40 C)
 =============  ====================  ======================  ====================
-``clk_core``   1.764                 1.100                   0.730
-``clk_ro``     1.763                 1.130                   0.769
-``clk_ahb``    0.620                 0.393                   0.262
+``clk_core``   1.992                 1.246                   0.822
+``clk_ro``     2.030                 1.297                   0.893
+``clk_ahb``    0.675                 0.426                   0.282
 =============  ====================  ======================  ====================
 
 The partitions' registers are not in these figures. The samples go straight
 from the pins to registers inside the partitions, which see ``clk_core`` at
-1.658 to 1.792 ns at the slow corner in flat timing, and their budget counts
+1.979 to 2.088 ns at the slow corner in flat timing, and their budget counts
 from the same mean arrival as above.
 
 Clock slew

@@ -1,6 +1,66 @@
 HCAL trigger primitive generator: release notes
 ===============================================
 
+Release 1.1
+-----------
+
+Release 1.1 recovers the cells and power that release 1.0 spent on no
+function. What the block does, its ports, its latency of 25 core cycles, its
+outline, its pins and its supply feed points are those of release 1.0, so
+chip integration can take the 1.1 views in place of 1.0's. Its build inputs
+are those of commit 9168a7f. Release 1.0 stays buildable from its commit.
+
+``make signoff`` on a clean checkout of commit 9168a7f, with an empty build
+folder, rebuilt both levels from the RTL to GDS and passed all 25 steps in
+44 minutes on 15 cores. Both verdicts are SIGNOFF PASS.
+
+=============================  ===========  ===========  ===========
+Figure                         Release 1.0  Release 1.1  Target
+=============================  ===========  ===========  ===========
+Placed cells, block            137,909      127,962      128,000
+Placed cells, top              27,601       24,870
+Placed cells, partition        27,577       25,773
+Power, block (mW)              113.95       83.38        102.5
+Power, partition (mW)          22.35        17.37
+Cell area, top (um2)           396,096      379,952      396,096
+Cell area, partition (um2)     360,421      348,552      360,421
+Setup, top, func (ns)          +1.011       +0.238
+Setup, partition, func (ns)    +0.593       +0.621
+Hold, top (ns)                 +0.067       +0.060
+Hold, partition (ns)           +0.059       +0.054
+=============================  ===========  ===========  ===========
+
+What changed
+~~~~~~~~~~~~
+
+* Each pipeline register loads only at the edge before its use, behind a
+  clock gate (specification, Register loading). This took the block's
+  register power from 46.9 to 23.8 mW. The change was reviewed on its own
+  (design review A6 and G1).
+* Hold repair uses the kit's delay cells, and the partition repairs to
+  0.07 ns. Its hold cells fell from 1,302 to 320.
+* One tie cell serves up to eight pins, at both levels.
+* The top no longer puts a diode at every partition pin, because its antenna
+  check reads the antenna values of the partition's abstract.
+* The pins of both levels are frozen at release 1.0, and ``make signoff``
+  compares each abstract's pin-out with that release's.
+* The partition upsizes slow clock-tree cells after routing, and the top
+  repairs hold only on its extracted routed layout.
+* New checks in ``make signoff``: power by class, the pin-out against release
+  1.0, and the top's equivalence chain (placed against RTL, routed against
+  placed). The specification gives the cells and area of each RTL unit.
+
+The run record ``recovery`` gives the figures by class, before and after.
+
+Open items
+~~~~~~~~~~
+
+Nothing stands in ``signoff/pending``. The README lists the known weaknesses:
+the ideal feed points of the drop analysis, the one uncovered branch, the
+eight surviving mutants (the bench is locked in this release), the scan-mode
+capture behaviour, the glitch power that sign-off leaves out, and the
+undecided direct equivalence of the routed partition with its RTL.
+
 Release 1.0
 -----------
 

@@ -508,10 +508,12 @@ Mutants
 
 The sign-off mutant check draws 50 mutants at each level and runs every bench
 run against each. With the present bench the top level catches 30 of 30
-mutants and 19 of 20 control mutants, and three more are proved equivalent.
-The partition catches 29 of 30 and 17 of 20. These are the figures of
-``make signoff`` on commit 8b09026, with all twelve runs, and the same
-survivors as before the cases above were added. The survivor is
+mutants and 19 of 20 control mutants, and five more are proved equivalent.
+The partition catches 28 of 30 and 15 of 20, and four more are proved
+equivalent. These are the figures of release 1.1 (see the README for the
+run), both above the bars of 85% and 70%. The draw follows the RTL, so the
+register-loading change of release 1.1 drew other mutants than release 1.0,
+whose partition caught 29 of 30 and 17 of 20. The top's survivor is
 ``!window_stale`` stuck at 1 in the readout's window rule. The flag marks an
 accept that has waited 504 words. An accept waits behind at most seven
 windows of at most 64 words, each read in about 131 readout cycles (two per
@@ -524,8 +526,10 @@ specification gives for a longer wait. The ``phase`` run, the class and reciproc
 complement and second read of the register map, and the early transfers of
 the reset runs were added for mutants that earlier draws left alive.
 
-At the partition level four mutants survive. None of them can change a port of
-``hcal_tpg`` in the ``func`` mode, so no test is written for them:
+At the partition level seven mutants survive. None of them changes a port of
+``hcal_tpg`` in the ``func`` mode with the bench's stimulus. The bench is
+locked in this release, so no test was added for them, and the reasons below
+come from reading the RTL:
 
 .. list-table::
    :header-rows: 1
@@ -538,15 +542,11 @@ At the partition level four mutants survive. None of them can change a port of
        edge under reset clears it. The synchronized reset stays low over at
        least two core edges after the pin rises, and the top's valid pipeline
        is held in reset over the same edges.
-   * - ``pending`` in ``tpg_sram_schedule`` never reset
-     - Under reset the request and both read slots are low, so its next value
-       is 0 at the first core edge under reset, for the same reason.
-   * - The iteration-1 kept amplitude in ``tpg_fit`` loaded in every cycle
-     - The next frame's iteration-1 products read it right after the load of
-       a three-cycle frame, so the extra loads are overwritten before use. A
-       four-cycle frame only occurs in a lock sequence, and the window that
-       then reads another load holds an invalid crossing, so it reports nothing
-       and keeps zero.
+   * - ``pending`` and ``config_macro`` in ``tpg_sram_schedule`` never reset
+       (two mutants)
+     - Under reset the request, both read slots and ``config_access`` are
+       low, so their next value is 0 at the first core edge under reset, for
+       the same reason.
    * - The bank and class context in ``tpg_sram_schedule`` captured in every
        cycle
      - The bank changes only with a frame start and the class two cycles after
@@ -554,6 +554,21 @@ At the partition level four mutants survive. None of them can change a port of
        four-cycle frame, whose window holds an invalid crossing, or after a
        threshold write into a window in flight, where the interface leaves the
        order free.
+   * - The test enable of the iteration-1 kept-amplitude gate held at 1, and
+       ``stage[5]`` inverted as the load condition of ``first_keep`` (two
+       mutants)
+     - Both load the iteration-1 kept amplitude or its keep flag at more
+       edges than their use needs. The amplitude register that they copy
+       holds its value between the loads of the two iterations, so in a
+       three-cycle frame the extra loads copy the same value. They differ
+       only when a four-cycle frame meets a channel whose window is valid but
+       does not own its phase step, which the bench's stimulus does not
+       produce. This is a weakness of the bench, listed in the README.
+   * - ``~rst_n`` inverted in the enable of the partition's result gate
+     - The gate then stays open out of reset, so ``fit_amp`` and ``fit_time``
+       load at every edge. They copy the channels' result registers, which
+       hold zero outside their valid cycle, so the ports carry the same
+       values. Only the power differs.
 
 Equivalence
 -----------
