@@ -25,6 +25,9 @@ foreach port $removed {
 foreach module $::env(EQUIV_BLACKBOX) {
     lappend command --blackbox $module
 }
+foreach define [expr {[info exists ::env(EQUIV_DEFINES)] ? $::env(EQUIV_DEFINES) : {}}] {
+    lappend command -D $define
+}
 exec {*}$command {*}$::env(EQUIV_FILES) >@ stdout 2>@ stderr
 puts "equiv: wrote the reference"
 

@@ -33,6 +33,9 @@ set options [list -top $top]
 foreach module $::env(SYNTH_BLACKBOX) {
     lappend options -blackbox $module
 }
+foreach define [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : {}}] {
+    lappend options -define $define
+}
 read_rtl {*}$options {*}$::env(SYNTH_FILES)
 
 # Keep the clock gates and synchronizer flops that the wrappers place as

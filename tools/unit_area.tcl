@@ -212,12 +212,27 @@ if {[lindex $argv 0] ne "table"} {
     set macros [liberty_cells [concat $kit(slow_macro_libs) $::env(UNITS_EXTRA_LIBS)]]
     puts "unit_area: $top: [dict size $cells] standard cells and [dict size $macros] macros in the kit"
 
-    # Read the modules of the sources, one to a file
+    # Read the modules of the sources, one to a file, with the macros of the
+    # design files in place of their defaults
+    set defines {}
+    foreach define [expr {[info exists ::env(UNITS_DEFINES)] ? $::env(UNITS_DEFINES) : {}}] {
+        lassign [split $define =] name value
+        dict set defines $name $value
+    }
     set sources {}
     foreach path $::env(UNITS_FILES) {
         set channel [open [input_file $path source]]
         set text [read $channel]
         close $channel
+        set text_macros $defines
+        foreach {-> name value} [regexp -all -inline -line {^\s*`define\s+(\w+)\s+(\S+)\s*$} $text] {
+            if {![dict exists $text_macros $name]} {
+                dict set text_macros $name $value
+            }
+        }
+        dict for {name value} $text_macros {
+            set text [string map [list `$name $value] $text]
+        }
         foreach {-> name} [regexp -all -inline -line {^\s*module\s+(\w+)} $text] {
             dict set sources $name $text
         }
