@@ -9,17 +9,44 @@ include tools/sim.mk
 
 PLATFORM ?= ihp-sg13g2
 NUM_CORES ?= 8
+
+# Configuration: the 12-channel block, or with CONFIG=d4 the 16-channel
+# derivative, which sets four depth channels and its own cell names through
+# its design files' defines. Each has its own build folder, and sign-off
+# keeps its reports in build/signoff/NAME.
+CONFIG ?= d3
+ifeq ($(CONFIG),d4)
+TOP_NAME := hcal_tpg_d4
+TOWER_NAME := tpg_tower_d4
+TOP_DESIGN := designs/hcal_tpg_d4.json
+BUILD := build/d4
+DEFINES := TPG_DEPTHS=4 TPG_TOP_NAME=hcal_tpg_d4 TPG_TOWER_NAME=tpg_tower_d4
+FROZEN_PINS :=
+VIEW_NAMES_CHECK := yes
+else ifeq ($(CONFIG),d3)
+TOP_NAME := hcal_tpg
+TOWER_NAME := tpg_tower
+TOP_DESIGN := design.json
 BUILD := build
+DEFINES :=
+FROZEN_PINS := signoff/pinout/tpg_tower.pins signoff/pinout/hcal_tpg.pins
+VIEW_NAMES_CHECK := no
+else
+$(error CONFIG is d3 or d4, not $(CONFIG))
+endif
+TOWER_DESIGN := designs/$(TOWER_NAME).json
+REPORTS := build/signoff
+export CONFIG
 
 # Sources as the design files list them; the sky130 reference takes its own
 # kit's wrappers in place of the IHP ones
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
-TOP_RTL := $(call design_files,design.json)
-TOWER_RTL := $(call design_files,designs/tpg_tower.json)
+TOP_RTL := $(call design_files,$(TOP_DESIGN))
+TOWER_RTL := $(call design_files,$(TOWER_DESIGN))
 SKY130_RTL := $(subst rtl/ihp/,rtl/sky130/,$(TOP_RTL))
 
 SYNTH_DIR := $(BUILD)/synth
-TOWER := $(BUILD)/tpg_tower
+TOWER := $(BUILD)/$(TOWER_NAME)
 
 # Liberty views of the placed partition for the top's synthesis, once they exist
 TOWER_VIEWS ?=
@@ -33,12 +60,12 @@ TOWER_FINAL := 11_finish
 # Partition views for the top's layout
 TOWER_VIEW_DIR := $(TOWER)/views
 TOWER_VIEW_STAGE ?= $(TOWER_FINAL)
-TOWER_LEF := $(TOWER_VIEW_DIR)/tpg_tower.lef
-TOWER_LIB := $(TOWER_VIEW_DIR)/tpg_tower_slow.lib
+TOWER_LEF := $(TOWER_VIEW_DIR)/$(TOWER_NAME).lef
+TOWER_LIB := $(TOWER_VIEW_DIR)/$(TOWER_NAME)_slow.lib
 
 # Top layout, on the partition's views
-TOP_BUILD := $(BUILD)/hcal_tpg
-TOP_NETLIST := $(SYNTH_DIR)/hcal_tpg.v
+TOP_BUILD := $(BUILD)/$(TOP_NAME)
+TOP_NETLIST := $(SYNTH_DIR)/$(TOP_NAME).v
 
 # Input of the top's early sign-off: its placed and repaired DEF
 TOP_EARLY ?= $(TOP_BUILD)/7_resize.def
@@ -46,6 +73,8 @@ TOP_EARLY ?= $(TOP_BUILD)/7_resize.def
 SIGNOFF_RUN = signoff run -j $(NUM_CORES)
 KLAYOUT ?= klayout
 
+# The derivative's steps in CI
+.PHONY: ci-steps-d4 bench-quick
 .PHONY: all synth-tower synth-top synth-ref floorplan-tower place-tower groute-tower report-tower equiv-tower views-tower \
         images-tower images-groute-tower \
         early early-tower early-top check-floorplan bench bench-tower bench-top mutants mutants-tower mutants-top ci ci-steps \
@@ -54,24 +83,24 @@ KLAYOUT ?= klayout
 all: place-tower synth-top
 
 # Synthesis
-synth-tower: $(SYNTH_DIR)/tpg_tower.v
-synth-top: $(SYNTH_DIR)/hcal_tpg.v
-synth-ref: $(SYNTH_DIR)/hcal_tpg_sky130.v
+synth-tower: $(SYNTH_DIR)/$(TOWER_NAME).v
+synth-top: $(SYNTH_DIR)/$(TOP_NAME).v
+synth-ref: $(SYNTH_DIR)/$(TOP_NAME)_sky130.v
 
-$(SYNTH_DIR)/tpg_tower.v: $(TOWER_RTL) designs/tpg_tower.json constraints/tpg_tower.sdc tools/synth.tcl flow/common/ihp-sg13g2.tcl
-	$(call SYNTHESIZE,tpg_tower,ihp-sg13g2,constraints/tpg_tower.sdc,$(TOWER_RTL),,,$@)
+$(SYNTH_DIR)/$(TOWER_NAME).v: $(TOWER_RTL) $(TOWER_DESIGN) constraints/tpg_tower.sdc tools/synth.tcl flow/common/ihp-sg13g2.tcl
+	$(call SYNTHESIZE,$(TOWER_NAME),ihp-sg13g2,constraints/tpg_tower.sdc,$(TOWER_RTL),,,$@)
 
-$(SYNTH_DIR)/hcal_tpg.v: $(TOP_RTL) design.json constraints/hcal_tpg.sdc tools/synth.tcl flow/common/ihp-sg13g2.tcl $(TOWER_VIEWS)
-	$(call SYNTHESIZE,hcal_tpg,ihp-sg13g2,constraints/hcal_tpg.sdc,$(TOP_RTL),tpg_tower,$(TOWER_VIEWS),$@)
+$(SYNTH_DIR)/$(TOP_NAME).v: $(TOP_RTL) $(TOP_DESIGN) constraints/hcal_tpg.sdc tools/synth.tcl flow/common/ihp-sg13g2.tcl $(TOWER_VIEWS)
+	$(call SYNTHESIZE,$(TOP_NAME),ihp-sg13g2,constraints/hcal_tpg.sdc,$(TOP_RTL),$(TOWER_NAME),$(TOWER_VIEWS),$@)
 
-$(SYNTH_DIR)/hcal_tpg_sky130.v: $(SKY130_RTL) design.json constraints/hcal_tpg.sdc tools/synth.tcl flow/common/sky130hd.tcl
-	$(call SYNTHESIZE,hcal_tpg,sky130hd,constraints/hcal_tpg.sdc,$(SKY130_RTL),,,$@)
+$(SYNTH_DIR)/$(TOP_NAME)_sky130.v: $(SKY130_RTL) $(TOP_DESIGN) constraints/hcal_tpg.sdc tools/synth.tcl flow/common/sky130hd.tcl
+	$(call SYNTHESIZE,$(TOP_NAME),sky130hd,constraints/hcal_tpg.sdc,$(SKY130_RTL),,,$@)
 
 # Tower partition through placement and repair. Each stage starts from the
 # database of the one before and runs again when any of its inputs changes.
-TOWER_ENV := DESIGN_NAME=tpg_tower PLATFORM=$(PLATFORM) RESULTS_DIR=$(TOWER) NUM_CORES=$(NUM_CORES) \
-             SDC_FILE=constraints/tpg_tower.sdc SYNTH_NETLIST_FILES=$(SYNTH_DIR)/tpg_tower.v \
-             PNR_SETTINGS=$(PNR_SETTINGS)
+TOWER_ENV := DESIGN_NAME=$(TOWER_NAME) PLATFORM=$(PLATFORM) RESULTS_DIR=$(TOWER) NUM_CORES=$(NUM_CORES) \
+             SDC_FILE=constraints/tpg_tower.sdc SYNTH_NETLIST_FILES=$(SYNTH_DIR)/$(TOWER_NAME).v \
+             PNR_SETTINGS=$(PNR_SETTINGS) FLOW_DIR=flow/tpg_tower
 TOWER_COMMON := flow/common/stage.tcl flow/common/checks.tcl flow/common/$(PLATFORM).tcl \
                 flow/common/parasitics.tcl flow/common/extract.tcl flow/common/clock.tcl flow/common/repair.tcl \
                 flow/tpg_tower/config.tcl constraints/tpg_tower.sdc
@@ -79,8 +108,8 @@ TOWER_COMMON := flow/common/stage.tcl flow/common/checks.tcl flow/common/$(PLATF
 floorplan-tower: $(TOWER)/4_power.odb
 place-tower: $(TOWER)/$(TOWER_PLACED).odb
 
-$(TOWER)/1_floorplan.odb: $(SYNTH_DIR)/tpg_tower.v flow/common/tracks.tcl
-$(TOWER)/2_pins.odb: $(TOWER)/1_floorplan.odb flow/common/pinout.tcl signoff/pinout/tpg_tower.pins
+$(TOWER)/1_floorplan.odb: $(SYNTH_DIR)/$(TOWER_NAME).v flow/common/tracks.tcl
+$(TOWER)/2_pins.odb: $(TOWER)/1_floorplan.odb flow/common/pinout.tcl $(filter %/$(TOWER_NAME).pins,$(FROZEN_PINS))
 $(TOWER)/3_scan.odb: $(TOWER)/2_pins.odb flow/common/scan.tcl
 $(TOWER)/4_power.odb: $(TOWER)/3_scan.odb
 $(TOWER)/5_stitch.odb: $(TOWER)/4_power.odb flow/common/scan.tcl
@@ -89,7 +118,7 @@ $(TOWER)/6_place.odb: $(TOWER)/5_stitch.odb
 # Run one stage script: $(call TOWER_STAGE,stage)
 define TOWER_STAGE
 	@mkdir -p $(TOWER)/logs
-	@echo "== tpg_tower $(1)"
+	@echo "== $(TOWER_NAME) $(1)"
 	$(TOWER_ENV) $(PNR) -exit flow/tpg_tower/$(1).tcl 2>&1 | tee $(TOWER)/logs/$(1).log
 endef
 
@@ -99,7 +128,7 @@ $(TOWER)/%.odb: flow/tpg_tower/%.tcl $(TOWER_COMMON)
 # Repair after placement, then its timing in each mode
 $(TOWER)/7_resize.odb: flow/tpg_tower/7_resize.tcl $(TOWER)/6_place.odb $(TOWER_COMMON) flow/common/report_modes.tcl
 	@mkdir -p $(TOWER)/logs
-	@echo "== tpg_tower 7_resize"
+	@echo "== $(TOWER_NAME) 7_resize"
 	$(TOWER_ENV) $(PNR) -exit $< 2>&1 | tee $(TOWER)/logs/7_resize.log
 	$(call REPORT_MODES,7_resize)
 
@@ -168,53 +197,53 @@ check-floorplan: $(TOWER)/$(TOWER_PLACED).odb
 
 # Placed, scan-stitched partition against its RTL, in the functional mode
 TOWER_EQUIV_NETLIST ?= $(TOWER)/$(TOWER_PLACED).v
-equiv-tower: $(TOWER_EQUIV_NETLIST) $(SYNTH_DIR)/tpg_tower.v $(TOWER_RTL) tools/equiv.tcl
-	$(call EQUIVALENCE,tpg_tower,$(PLATFORM),$(TOWER_RTL),$(TOWER_EQUIV_NETLIST),$(SYNTH_DIR)/tpg_tower/stages,$(TOWER)/equiv,clk_core,scan_en=0,scan_out)
+equiv-tower: $(TOWER_EQUIV_NETLIST) $(SYNTH_DIR)/$(TOWER_NAME).v $(TOWER_RTL) tools/equiv.tcl
+	$(call EQUIVALENCE,$(TOWER_NAME),$(PLATFORM),$(TOWER_RTL),$(TOWER_EQUIV_NETLIST),$(SYNTH_DIR)/$(TOWER_NAME)/stages,$(TOWER)/equiv,clk_core,scan_en=0,scan_out)
 
 # Abstract and one timing view per corner, each corner in a session of its own
-TOWER_VIEW_FILES := $(TOWER_LEF) $(foreach corner,slow typ fast,$(TOWER_VIEW_DIR)/tpg_tower_$(corner).lib)
+TOWER_VIEW_FILES := $(TOWER_LEF) $(foreach corner,slow typ fast,$(TOWER_VIEW_DIR)/$(TOWER_NAME)_$(corner).lib)
 views-tower: $(TOWER_VIEW_FILES)
 
-$(TOWER_VIEW_DIR)/tpg_tower.sdc: constraints/tpg_tower.sdc
+$(TOWER_VIEW_DIR)/$(TOWER_NAME).sdc: constraints/tpg_tower.sdc
 	@mkdir -p $(TOWER_VIEW_DIR)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
 $(TOWER_LEF): $(TOWER)/$(TOWER_VIEW_STAGE).odb flow/common/abstract.tcl
 	$(TOWER_ENV) VIEW_STAGE=$(TOWER_VIEW_STAGE) $(PNR) -exit flow/common/abstract.tcl 2>&1 | tee $(TOWER)/logs/views_lef.log
 
-$(TOWER_VIEW_DIR)/tpg_tower_%.lib: $(TOWER)/$(TOWER_VIEW_STAGE).odb $(TOWER_VIEW_DIR)/tpg_tower.sdc \
+$(TOWER_VIEW_DIR)/$(TOWER_NAME)_%.lib: $(TOWER)/$(TOWER_VIEW_STAGE).odb $(TOWER_VIEW_DIR)/$(TOWER_NAME).sdc \
                                    flow/common/timing_view.tcl flow/common/$(PLATFORM).tcl
-	$(TOWER_ENV) VIEW_STAGE=$(TOWER_VIEW_STAGE) VIEW_CORNER=$* VIEW_SDC=$(TOWER_VIEW_DIR)/tpg_tower.sdc \
+	$(TOWER_ENV) VIEW_STAGE=$(TOWER_VIEW_STAGE) VIEW_CORNER=$* VIEW_SDC=$(TOWER_VIEW_DIR)/$(TOWER_NAME).sdc \
 	  $(PNR) -exit flow/common/timing_view.tcl 2>&1 | tee $(TOWER)/logs/views_$*.log
 
 # Constraints and taps before routing
 early: early-tower early-top
 
 early-tower: $(TOWER)/$(TOWER_PLACED).def
-	$(SIGNOFF_RUN) signoff/tpg_tower.toml --early $<
+	$(SIGNOFF_RUN) signoff/$(TOWER_NAME).toml --early $<
 
 early-top: $(TOP_EARLY) $(TOWER_VIEW_FILES)
-	$(SIGNOFF_RUN) signoff/hcal_tpg.toml --early $(TOP_EARLY)
+	$(SIGNOFF_RUN) signoff/$(TOP_NAME).toml --early $(TOP_EARLY)
 
 # Lock, design files, testbench and its coverage of each level. The top's
 # testbench must be there: a missing one fails.
 bench: bench-tower bench-top
 
 bench-tower:
-	$(SIGNOFF_RUN) signoff/tpg_tower.toml --only lock,design,bench,coverage
+	$(SIGNOFF_RUN) signoff/$(TOWER_NAME).toml --only lock,design,bench,coverage
 
 bench-top:
 	@test -f tb/hcal_tpg_tb.sv || { echo "bench: tb/hcal_tpg_tb.sv is missing"; exit 1; }
-	$(SIGNOFF_RUN) signoff/hcal_tpg.toml --only lock,design,bench,coverage
+	$(SIGNOFF_RUN) signoff/$(TOP_NAME).toml --only lock,design,bench,coverage
 
 # Mutants of each level; a survivor gets a better test
 mutants: mutants-tower mutants-top
 
 mutants-tower:
-	$(SIGNOFF_RUN) signoff/tpg_tower.toml --only mutants --out $(BUILD)/signoff/tpg_tower.mutants
+	$(SIGNOFF_RUN) signoff/$(TOWER_NAME).toml --only mutants --out $(BUILD)/signoff/$(TOWER_NAME).mutants
 
 mutants-top:
-	$(SIGNOFF_RUN) signoff/hcal_tpg.toml --only mutants --out $(BUILD)/signoff/hcal_tpg.mutants
+	$(SIGNOFF_RUN) signoff/$(TOP_NAME).toml --only mutants --out $(BUILD)/signoff/$(TOP_NAME).mutants
 
 # Checks of every landing, in order, stopping at the first failure
 CI_STEPS := bench-tower bench-top mutants-tower mutants-top synth-tower synth-top place-tower groute-tower views-tower equiv-tower \
@@ -222,15 +251,35 @@ CI_STEPS := bench-tower bench-top mutants-tower mutants-top synth-tower synth-to
             four-state scan-shift-tower synth-ref port-map
 CI_MAKE = $(MAKE) --no-print-directory NUM_CORES=8
 
+# Checks of the derivative in every landing: its synthesis, its placed
+# partition against the floorplan targets, and its bench. They run beside the
+# 12-channel steps on four cores of their own.
+CI_D4_STEPS := synth-tower place-tower check-floorplan bench-quick
+CI_D4_MAKE = $(MAKE) --no-print-directory CONFIG=d4 NUM_CORES=4
+
 ci:
-	@for step in $(CI_STEPS); do \
+	@mkdir -p build
+	@( for step in $(CI_D4_STEPS); do \
+	    echo "== ci d4: $$step"; \
+	    $(CI_D4_MAKE) $$step || { echo "== ci d4: $$step failed"; exit 1; }; \
+	  done ) > build/ci_d4.log 2>&1 & d4=$$!; \
+	for step in $(CI_STEPS); do \
 	  echo "== ci: $$step"; \
-	  $(CI_MAKE) $$step || { echo "== ci: $$step failed"; exit 1; }; \
-	done
+	  $(CI_MAKE) $$step || { echo "== ci: $$step failed"; wait $$d4; exit 1; }; \
+	done; \
+	wait $$d4; status=$$?; cat build/ci_d4.log; \
+	if [ $$status -ne 0 ]; then echo "== ci: derivative failed"; exit 1; fi
 	@echo "== ci: passed"
 
 ci-steps:
 	@echo $(CI_STEPS)
+
+ci-steps-d4:
+	@echo $(CI_D4_STEPS)
+
+# The bench of the top alone, without coverage
+bench-quick:
+	$(SIGNOFF_RUN) signoff/$(TOP_NAME).toml --only lock,design,bench --out $(BUILD)/signoff/$(TOP_NAME).bench
 
 # Top layout stages, where the top's flow has them
 -include flow/hcal_tpg/hcal_tpg.mk
@@ -250,18 +299,23 @@ finish-top: top-finish
 SIGNOFF_JOBS ?= $(NUM_CORES)
 .PHONY: signoff-tower signoff-top
 signoff-tower:
-	signoff run -j $(SIGNOFF_JOBS) signoff/tpg_tower.toml
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOWER_NAME).toml
 
 signoff-top:
-	signoff run -j $(SIGNOFF_JOBS) signoff/hcal_tpg.toml
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP_NAME).toml
 
 # Both levels from their sources to GDS, the sign-off command on each, and
 # the own checks, with a summary in build/signoff_all
 signoff:
 	BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) scripts/signoff.sh
 
+# The same for the 16-channel derivative
+.PHONY: signoff-d4
+signoff-d4:
+	$(MAKE) CONFIG=d4 signoff
+
 clean:
-	rm -rf $(SYNTH_DIR) $(TOWER) $(BUILD)/signoff
+	rm -rf $(SYNTH_DIR) $(TOWER) $(BUILD)/signoff $(REPORTS)/$(TOWER_NAME) $(REPORTS)/$(TOP_NAME)
 include tests/stream/stream.mk
 include scripts/flat_timing.mk
 include scripts/targets.mk
@@ -273,8 +327,8 @@ include scripts/cell_classes.mk
 .PHONY: correlation
 correlation:
 	@mkdir -p $(BUILD)/correlation
-	for level in tpg_tower hcal_tpg; do \
-	  python3 scripts/correlation.py $(BUILD)/$$level/11_finish_func_endpoints.tsv $(BUILD)/signoff/$$level/timing/func \
+	for level in $(TOWER_NAME) $(TOP_NAME); do \
+	  python3 scripts/correlation.py $(BUILD)/$$level/11_finish_func_endpoints.tsv $(REPORTS)/$$level/timing/func \
 	    --table $(BUILD)/correlation/$$level.tsv || exit 1; \
 	done
 include scripts/views.mk

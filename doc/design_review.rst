@@ -9,7 +9,11 @@ A reading of the signed-off layouts added the closure findings (P1, T1,
 T2, C1, C2, A1, V1, V2) and the hand-off findings (H1 to H6). A review of
 release 1.0 for cells and power added A2 to A7. The register-loading change
 of A6 was reviewed on its own by a reviewer who had no part in it and got
-only the specification and the change, which added G1.
+only the specification and the change, which added G1. The derivative with
+four depth channels was reviewed twice: the plan's own reading added D1 to
+D3, and a reviewer who had no part in the derived outline, given the
+statement of work and the plan alone, added D4 to D8 before it was frozen.
+A review of release 1.1 added F1 to F3.
 Rows whose fix reads "open" are known faults of the present design. The table keeps every finding that held, with the fix now in the
 specification and the test or run that covers it. Bench runs are named by
 their ``+test`` argument (see the verification plan).
@@ -392,3 +396,97 @@ their ``+test`` argument (see the verification plan).
        against the placed one. The README names both chains.
      - ``equiv-top`` and ``equiv-routed-top`` in ``make signoff``, seen to
        fail on a changed gate and on swapped partition pins
+   * - D1
+     - The plan gave two outlines for four depth channels, the first plan's
+       (partition 3.18 x 0.46 mm, die 4.17 x 2.05 mm) and the derivative's,
+       and none for the released block. The derivative's cells in the first
+       outline reach 56% utilization, so a floorplan check fed that figure
+       fails.
+     - medium
+     - The first plan is marked as superseded, the released outline is
+       named from the specification, and the derivative has its own outline
+       (specification, Derivative with four depth channels).
+     - ``targets`` of the derivative: partition utilization, channels, die
+       aspect on its final layout
+   * - D2
+     - The derivative's synthesized area did not follow from its inputs, and
+       the layout growth was measured against another basis.
+     - low
+     - One basis: the derivative's own synthesis (386,485 um2 flat) with
+       20% growth and its four SRAMs at 53%.
+     - ``make CONFIG=d4 unit-area``; the floorplan stage, which fails where
+       the netlist needs more core than the frozen outline
+   * - D3
+     - Both configurations' views named their cells ``hcal_tpg`` and
+       ``tpg_tower`` with different ports, so one integration library could
+       not hold both.
+     - medium
+     - The derivative's design files name its top ``hcal_tpg_d4`` and its
+       partition ``tpg_tower_d4`` through defines of the shared RTL.
+     - ``view-names`` in both sign-off targets, seen to fail on a copy of
+       the views with one LEF macro renamed
+   * - D4
+     - The top's cells, projected with release 1.1's growth, came within 80
+       of the limit of 26,000. The first layout placed 26,282: repair strung
+       about seven small buffers along each raw-data bus bit, whose segments
+       are 1.45 mm long in the wider die.
+     - high
+     - Each of the 576 bus segments is driven by one ``sg13g2_buf_8`` placed
+       beside its register or at the channel's west end, and repair leaves
+       the driven segments alone. Only the derivative's top does this, so the
+       12-channel layout stays as released.
+     - Sign-off's size check of ``hcal_tpg_d4``; ``cell-classes`` of the
+       derivative; sign-off's slew and capacitance checks on the bus
+   * - D5
+     - The partition's placed cells were projected from release 1.1's area
+       growth (1.19) instead of its count growth, so the margin to the limit
+       of 38,000 was misstated.
+     - medium
+     - The specification projects counts with the count growth (1.13) and
+       gives the first layout's count (34,718).
+     - Sign-off's size check of ``tpg_tower_d4``
+   * - D6
+     - The outline allows 20% growth from synthesis, while release 1.0's
+       partition grew 25.3%, so the derivative could land above 54%.
+     - medium
+     - Release 1.1's partition grew 19.4% after its register-loading change,
+       and the derivative's first layout grew 19.8%, at 52.84%. The outline
+       keeps the method, with 0.2% of core in hand.
+     - ``targets`` of the derivative: utilization within 52% to 54%
+   * - D7
+     - The derivative had no pin-out of its own, while the pin stages
+       followed release 1.0's listing, whose channel mouths do not match the
+       derivative's channels.
+     - medium
+     - The derivative places its pins by the same constraints with no listing,
+       and its release commits the listing of its final abstracts, which
+       ``pinout-check`` compares with every later build.
+     - ``pinout-check`` of the derivative
+   * - D8
+     - The plan put the growth of the drop on the partition, while the top,
+       fed only at the ends of its TopMetal2 straps, is the level whose drop
+       grows with the width, by 1.25.
+     - medium
+     - The specification states the top's growth (to about 0.51%) and the
+       partition's independence of its width.
+     - Sign-off's drop check at both levels; ``targets`` current density
+   * - F1
+     - The top's setup slack fell from +1.086 ns (layouts of 2a2252a) to
+       +0.238 ns (9168a7f). The frozen pins moved 221 top pins and 233
+       partition pins, global placement came out different, and every hop of
+       the path from ``u_result0.result_product[24]`` to
+       ``u_primitive.prim_data[15]`` got longer and more coupled. The tree
+       stage's repair then saw 0.73 ns and downsized its cells for area.
+       Moving hold repair to the ECO cost the path nothing.
+     - medium
+     - Run record ``derivative`` gives the path reports of both runs. The
+       12-channel block keeps its released layout in this release, and the
+       setup repair on extracted wires is listed for its next one.
+     - Run record ``derivative``; sign-off slack of both tops
+   * - F2
+     - ``runs/signoff.csv`` took the top's power from an earlier run than the
+       release run.
+     - low
+     - Every figure of each level is recorded from the release run itself.
+     - ``runs/signoff.csv`` and sign-off's ``record`` check
+

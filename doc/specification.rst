@@ -680,3 +680,169 @@ level puts every signal pin where release 1.0's abstract has it, from the
 listing that ``scripts/pinout.py`` wrote of that abstract
 (``signoff/pinout/``), and ``make pinout-check`` compares each new abstract
 with the same listing.
+
+Derivative with four depth channels
+-----------------------------------
+
+The derivative serves 16 channels, four towers of four depth channels, as the
+sky130 part does, with 16 coefficient SRAMs and 2 history SRAMs. It is the same
+RTL with ``DEPTHS`` = 4, which its design files set as a define
+(``TPG_DEPTHS``), while the package keeps 3 as its default. No instance
+overrides a parameter. The same defines name the derivative's top
+``hcal_tpg_d4`` and its partition ``tpg_tower_d4`` (``TPG_TOP_NAME`` and
+``TPG_TOWER_NAME``), so that one integration library can hold both
+configurations' views. Clocks, modes, resets, port budgets, layers and the
+IR-drop split are those of the 12-channel block. The top has
+``smp_code[127:0]`` and ``smp_capid[31:0]``, and each partition 40 sample
+bits, 72 amplitude bits and 88 time bits.
+
+=====================  ==========================  ==========================
+Item                   12-channel block            Derivative
+=====================  ==========================  ==========================
+Top, partition         ``hcal_tpg``,               ``hcal_tpg_d4``,
+                       ``tpg_tower``               ``tpg_tower_d4``
+Design files           ``design.json``,            ``designs/hcal_tpg_d4.json``,
+                       ``designs/tpg_tower.json``  ``designs/tpg_tower_d4.json``
+Sign-off               ``signoff/hcal_tpg.toml``,  ``signoff/hcal_tpg_d4.toml``,
+                       ``signoff/tpg_tower.toml``  ``signoff/tpg_tower_d4.toml``
+Build folder           ``build``                   ``build/d4``
+Make                   ``make ...``                ``make CONFIG=d4 ...``
+=====================  ==========================  ==========================
+
+Size
+~~~~
+
+The derivative's synthesis (IHP slow corner, registers kept) gives these
+cells, from ``make CONFIG=d4 unit-area``:
+
+=========================  =========  ========  ===========  =======
+Partition unit             Instances  Cells     Area (um2)   Share
+=========================  =========  ========  ===========  =======
+``tpg_fit``                4          16,811    185,029      47.4%
+``tpg_phase_select``       4          5,642     53,476       13.7%
+``tpg_channel``            4          2,964     44,489       11.4%
+``tpg_linearize``          4          2,945     40,358       10.3%
+``tpg_config_register``    33         600       23,431       6.0%
+``tpg_coef_ram``           4          388       13,679       3.5%
+``tpg_tower_d4``           1          249       10,172       2.6%
+``tpg_tower_config``       1          561       6,918        1.8%
+``tpg_sram_schedule``      4          254       5,544        1.4%
+``tpg_pileup``             1          336       3,924        1.0%
+``tpg_clock_gate``         81         81        2,498        0.6%
+``tpg_frame_control``      1          21        895          0.2%
+Total                                 30,852    390,410      100%
+Flat synthesis                        30,452    386,485
+=========================  =========  ========  ===========  =======
+
+=========================  =========  ========  ===========  =======
+Top unit                   Instances  Cells     Area (um2)   Share
+=========================  =========  ========  ===========  =======
+``tpg_tower_result``       4          10,490    156,958      51.0%
+``tpg_reciprocal``         4          5,902     66,241       21.5%
+``tpg_readout``            1          1,517     24,633       8.0%
+``tpg_raw_bus``            1          384       18,812       6.1%
+``tpg_primitive``          1          1,045     12,276       4.0%
+``tpg_config_core``        1          539       11,342       3.7%
+``tpg_ahb_slave``          1          212       5,219        1.7%
+``tpg_hist_ram``           2          146       3,730        1.2%
+``tpg_frame``              1          186       3,469        1.1%
+``tpg_history``            1          84        2,529        0.8%
+``tpg_clock_gate``         46         46        1,419        0.5%
+``tpg_sync``               7          14        737          0.2%
+``hcal_tpg_d4``            1          64        470          0.2%
+``tpg_reset_sync``         3          3         54           0.0%
+Total                                 20,632    307,890      100%
+Flat synthesis                        20,250    306,094
+=========================  =========  ========  ===========  =======
+
+The units that scale with the channels grow by a third, as expected, and the
+partition's flat synthesis is 1.32 times the 12-channel one (2,342 registers
+against 1,802). The top's own logic grows by 5% (2,881 registers), mainly in
+the tower sums. Release 1.1 placed 1.13 cells in the partition and 1.28 at the
+top for each synthesized cell, so the partition places about 34,400 cells and
+the top about 25,900, against limits of 38,000 and 26,000. The first layout of
+the derivative placed 34,718 and 26,282. At the top the raw-data bus took the
+difference: its segments are 1.45 mm long, against 1.30 mm in the 12-channel
+die, and repair strung about seven small buffers along each bus bit. The
+derivative's top therefore drives each of the 576 segments with one
+``sg13g2_buf_8`` beside the register or at the channel's west end (see the
+raw-data bus below). The 12-channel top keeps its released layout.
+
+Outline
+~~~~~~~
+
+The outline follows the method of release 1.x. The partition's core holds
+its synthesized cells with 20% growth for scan, the clock tree, repair and
+hold buffers, plus its four SRAMs, at 53% utilization:
+
+==================================  ===================
+Item                                Area (um2)
+==================================  ===================
+Synthesized standard cells          386,485
+Growth, 20%                         77,297
+Four coefficient SRAMs              372,722
+Core at 53%                         1,578,309
+==================================  ===================
+
+The margins, the channels and the east region keep release 1.1's figures.
+A partition die of width w and height h (the core plus 4.8 um east and west
+and 3.78 um north and south) gives a top die ``w + 1.074`` mm wide and
+``4h + 0.200`` mm high. At 2:1, ``w = 8h - 0.674`` mm, and with the core
+area above, h = 0.492 mm and w = 3.26 mm. The core is then rounded to whole
+rows and sites: 128 rows (483.84 um) by 3268.80 um, which is 0.2% over the
+need, so that a netlist a few cells larger still fits.
+
+============  ===================  ===================  ============
+Level         Die (um)             Core (um)            Aspect
+============  ===================  ===================  ============
+tpg_tower_d4  3278.40 x 491.40     3268.80 x 483.84
+hcal_tpg_d4   4352.16 x 2165.94    4344.48 x 2158.38    2.009:1
+============  ===================  ===================  ============
+
+The four coefficient SRAMs (784.5 x 118.8 um) stand in one row along the
+partition's north edge, each centred over its channel's quarter of the core
+(817.2 um), with their pins facing south. They leave 32.9 um between
+neighbours and 16.3 um to the core's east and west edges, which holds their
+5 um halos and the rows that the tap cells need. The logic band below them
+is 357 um high, and holds the 40 sample pins on the west edge and the 267
+result, configuration, frame, reset, scan and clock pins on the east edge,
+as in the 12-channel partition. The derivative's pins are placed by the same
+constraints, with no listing to follow before its first release. Its release
+commits the listing of its final abstracts under ``signoff/pinout``, and
+``pinout-check`` compares every later build with it.
+
+At the top the four partitions stand from ``u_tower0`` in the south, 40.32 um
+from the west and south edges, with channels of 39.90 um (the partition
+pitch is rounded down to the 0.42 um track grid). The east region is
+1033 um wide, with the 320 um logic column and the outer column of the
+history SRAMs, which stand at the outer edges of the two middle partitions'
+bands as in the 12-channel top. The west edge has 161 sample pins: 40 beside
+each partition's logic band, and ``smp_valid`` at the middle channel. The
+raw-data bus crosses in the three channels, 64 bits in each, with its
+register stages at about one and two thirds of the die's width (1450.7 and
+2901.4 um). Each of its three segments per bit is driven by one
+``sg13g2_buf_8``: the input segment's stands at the channel's west end, and
+each register stage's just east of its registers, in the same rows and bit
+order.
+
+Power, clocks and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grids, the feed points and the IR-drop split are built by the same
+scripts as the 12-channel block's, on the new outline: the top is fed at both
+ends of each TopMetal2 strap that reaches the east or west edge, and each
+partition where the top's TopMetal2 straps land on its TopMetal1 pins. Each
+level keeps 1.5% of the 3% budget. The top is fed only at the ends of its
+TopMetal2 straps, so its drop grows with the square of the die's width, by
+(4352.16 / 3893.28)^2 = 1.25, from release 1.1's 0.41% to about 0.51%. Each
+strap end also carries about 12% more current. The partition is fed at every
+TopMetal2 crossing of its TopMetal1 pins, so its drop does not grow with its
+width. Sign-off's drop check and the project's current-density check cover
+both levels.
+
+The clock trees follow the plan of the 12-channel block. The partition's
+tree is longer, because the partition is wider, and the top's ``clk_core``
+tree allows for the partition's insertion delay from its timing views. The
+core and readout trees are balanced at the crossing registers by delay
+buffers at the root of the earlier tree, within 100 ps, and ``clk_ro``
+within 300 ps at its port registers.

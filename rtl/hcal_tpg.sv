@@ -1,6 +1,14 @@
 // Trigger primitive generator top
 
-module hcal_tpg
+// Each configuration names its top and partition apart
+`ifndef TPG_TOP_NAME
+`define TPG_TOP_NAME hcal_tpg
+`endif
+`ifndef TPG_TOWER_NAME
+`define TPG_TOWER_NAME tpg_tower
+`endif
+
+module `TPG_TOP_NAME
   import tpg_pkg::*;
 (
   // clocks and resets
@@ -172,7 +180,7 @@ module hcal_tpg
   // at scan insertion.
   assign tower_scan[0] = scan_in[TOWER_CHAINS-1:0];
 
-  tpg_tower u_tower0 (
+  `TPG_TOWER_NAME u_tower0 (
     .clk_core     (clk_core),
     .rst_n        (core_reset_n),
     .smp_code     (smp_code[CODE_W*DEPTHS*0 +: CODE_W*DEPTHS]),
@@ -196,7 +204,7 @@ module hcal_tpg
     .scan_out     (tower_scan[1])
   );
 
-  tpg_tower u_tower1 (
+  `TPG_TOWER_NAME u_tower1 (
     .clk_core     (clk_core),
     .rst_n        (core_reset_n),
     .smp_code     (smp_code[CODE_W*DEPTHS*1 +: CODE_W*DEPTHS]),
@@ -220,7 +228,7 @@ module hcal_tpg
     .scan_out     (tower_scan[2])
   );
 
-  tpg_tower u_tower2 (
+  `TPG_TOWER_NAME u_tower2 (
     .clk_core     (clk_core),
     .rst_n        (core_reset_n),
     .smp_code     (smp_code[CODE_W*DEPTHS*2 +: CODE_W*DEPTHS]),
@@ -244,7 +252,7 @@ module hcal_tpg
     .scan_out     (tower_scan[3])
   );
 
-  tpg_tower u_tower3 (
+  `TPG_TOWER_NAME u_tower3 (
     .clk_core     (clk_core),
     .rst_n        (core_reset_n),
     .smp_code     (smp_code[CODE_W*DEPTHS*3 +: CODE_W*DEPTHS]),

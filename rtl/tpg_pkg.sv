@@ -1,9 +1,14 @@
 // Trigger primitive generator package
 
+// Depth channels per tower, 3 unless the design files set another count
+`ifndef TPG_DEPTHS
+`define TPG_DEPTHS 3
+`endif
+
 package tpg_pkg;
 
   // depth channels per tower
-  localparam int DEPTHS = 3;
+  localparam int DEPTHS = `TPG_DEPTHS;
   localparam int TOWERS = 4;
   localparam int CHANNELS = TOWERS * DEPTHS;
 

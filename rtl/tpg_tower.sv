@@ -1,6 +1,11 @@
 // Tower partition
 
-module tpg_tower
+// Each configuration names its partition apart
+`ifndef TPG_TOWER_NAME
+`define TPG_TOWER_NAME tpg_tower
+`endif
+
+module `TPG_TOWER_NAME
   import tpg_pkg::*;
 (
   input  logic                         clk_core,

@@ -3,7 +3,7 @@
 source flow/common/stage.tcl
 set stage $::env(REPORT_STAGE)
 set mode $::env(REPORT_MODE)
-source flow/$::env(DESIGN_NAME)/config.tcl
+source $::env(FLOW_DIR)/config.tcl
 load_stage $stage $mode
 set_routing_layers -signal $signal_layers
 stage_parasitics

@@ -13,7 +13,7 @@ foreach lib [concat $kit(${corner}_libs) $kit(${corner}_macro_libs)] {
     read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/$::env(VIEW_STAGE).odb
-source flow/$design/config.tcl
+source $::env(FLOW_DIR)/config.tcl
 
 # Read the constraints without port drivers, which the model would count
 # into every arc. The flow's mode leaves the scan controls free, so the

@@ -71,10 +71,12 @@ detailed_placement
 global_route -end_incremental
 detailed_route -output_drc [file join $paths(build) 10_eco_drc.rpt] -verbose 0
 
-# Balance the core and readout trees on extracted wires
+# Balance the core and readout trees on extracted wires, first at single
+# early registers, then by the delays at the roots
 stage_parasitics
 report_crossing_skew
 global_route -start_incremental
+puts "hcal_tpg: [delay_early_sinks eco_refresh] early crossing registers delayed"
 set steps [trim_crossing 4 eco_refresh]
 global_route -end_incremental
 puts "hcal_tpg: $steps steps balance the trees on the routed layout"

@@ -9,7 +9,7 @@ foreach lef $kit(macro_lefs) { read_lef $lef }
 read_lef $paths(tower_lef)
 read_libraries
 read_verilog $paths(netlist)
-link_design hcal_tpg
+link_design $top_name
 read_sdc $paths(sdc)
 
 # Derive the die from the partition view

@@ -4,12 +4,14 @@ PNR ?= openroad
 OPENROAD ?= openroad
 
 TOP_FLOW := flow/hcal_tpg
-TOP_BUILD ?= build/hcal_tpg
-TOP_NETLIST ?= build/synth/hcal_tpg.v
+TOP_NAME ?= hcal_tpg
+TOWER_NAME ?= tpg_tower
+TOP_BUILD ?= build/$(TOP_NAME)
+TOP_NETLIST ?= build/synth/$(TOP_NAME).v
 TOP_SDC ?= constraints/hcal_tpg.sdc
-TOWER_LEF ?= build/tpg_tower/views/tpg_tower.lef
-TOWER_LIB ?= build/tpg_tower/views/tpg_tower_slow.lib
-export TOP_BUILD TOP_NETLIST TOP_SDC TOWER_LEF TOWER_LIB
+TOWER_LEF ?= build/$(TOWER_NAME)/views/$(TOWER_NAME).lef
+TOWER_LIB ?= build/$(TOWER_NAME)/views/$(TOWER_NAME)_slow.lib
+export TOP_NAME TOWER_NAME TOP_BUILD TOP_NETLIST TOP_SDC TOWER_LEF TOWER_LIB
 
 TOP_SETTINGS := $(TOP_FLOW)/settings.tcl flow/common/ihp-sg13g2.tcl flow/common/parasitics.tcl flow/common/extract.tcl flow/common/clock.tcl flow/common/repair.tcl
 
@@ -26,7 +28,8 @@ $(TOP_BUILD)/1_floorplan.odb: $(TOP_FLOW)/floorplan.tcl $(TOP_SETTINGS) flow/com
 $(TOP_BUILD)/2_macros.odb: $(TOP_FLOW)/macros.tcl $(TOP_BUILD)/1_floorplan.odb
 	$(call top_stage,macros,2_macros)
 
-$(TOP_BUILD)/3_pins.odb: $(TOP_FLOW)/pins.tcl $(TOP_BUILD)/2_macros.odb flow/common/pinout.tcl signoff/pinout/hcal_tpg.pins
+$(TOP_BUILD)/3_pins.odb: $(TOP_FLOW)/pins.tcl $(TOP_BUILD)/2_macros.odb flow/common/pinout.tcl \
+                      $(filter %/$(TOP_NAME).pins,$(FROZEN_PINS))
 	$(call top_stage,pins,3_pins)
 
 $(TOP_BUILD)/4_pdn.odb: $(TOP_FLOW)/pdn.tcl $(TOP_BUILD)/3_pins.odb
@@ -78,7 +81,7 @@ KLAYOUT ?= klayout
 TOP_KIT ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_SRAM ?= RM_IHPSG13_2P_512x32_c2_bm_bist
 TOP_SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-TOWER_GDS ?= build/tpg_tower/11_finish.gds
+TOWER_GDS ?= $(TOWER)/11_finish.gds
 TOP_LEFS := $(TOP_KIT)/lef/sg13g2_tech.lef $(TOP_KIT)/lef/sg13g2_stdcell.lef \
             $(TOP_SRAM_DIR)/lef/$(TOP_SRAM).lef $(TOWER_LEF)
 TOP_GDS := $(TOP_KIT)/gds/sg13g2_stdcell.gds $(TOP_SRAM_DIR)/gds/$(TOP_SRAM).gds $(TOWER_GDS)

@@ -70,8 +70,10 @@ place_pins -hor_layers [lindex $layers(pins_horizontal) 0] -ver_layers $layers(p
 
 # Keep each pin where release 1.0 put it, so that chip integration can take
 # the views in place of that release's
-source [file join $root flow common pinout.tcl]
-freeze_pins [file join $root signoff pinout hcal_tpg.pins]
+if {$plan(frozen_pinout) ne ""} {
+    source [file join $root flow common pinout.tcl]
+    freeze_pins $plan(frozen_pinout)
+}
 
 # Count the pins on each edge
 foreach edge {west south east north} { set side($edge) 0 }

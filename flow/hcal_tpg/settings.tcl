@@ -21,14 +21,31 @@ file mkdir $paths(build)
 # The layout flow leaves the scan controls free in the constraints
 if {![info exists ::env(SIGNOFF_MODE)]} { set ::env(SIGNOFF_MODE) flow }
 
-# Masters
-set tower_master tpg_tower
+# Configuration: the 12-channel top, or the 16-channel derivative
+set top_name [setting TOP_NAME hcal_tpg]
+set tower_master [setting TOWER_NAME tpg_tower]
 set history_master RM_IHPSG13_2P_512x32_c2_bm_bist
 
-# Die, frozen with the RTL. The floorplan derives it again from the partition
-# view and the margins below, and fails where that differs.
-set plan(die_width) 3893.28
-set plan(die_height) 1939.14
+# Die of each configuration, frozen with the RTL. The floorplan derives it
+# again from the partition view and the margins below, and fails where that
+# differs. The 12-channel top keeps the pins of its first release.
+switch $top_name {
+    hcal_tpg {
+        set plan(die_width) 3893.28
+        set plan(die_height) 1939.14
+        set plan(frozen_pinout) [file join $root signoff pinout hcal_tpg.pins]
+        set plan(bus_driver) {}
+    }
+    hcal_tpg_d4 {
+        set plan(die_width) 4352.16
+        set plan(die_height) 2165.94
+        set plan(frozen_pinout) {}
+        set plan(bus_driver) sg13g2_buf_8
+    }
+    default {
+        error "settings: no die for $top_name"
+    }
+}
 
 # Floorplan margins in um. Channels between partitions may not exceed 40 um. Each
 # tower's result logic took 56,000 um2 at synthesis, which fills a 320 um column beside
@@ -50,6 +67,7 @@ set plan(sram_halo) 10.0
 
 # Gap between raw-data bus registers in a row, for their tie cells and pin access
 set plan(bus_gap) 12.0
+set plan(bus_driver_gap) 2.0
 
 # Pins and partitions share the horizontal layers' tracks
 set grid(x) $kit(site_width)
@@ -215,6 +233,13 @@ set tree(delay_cell) sg13g2_buf_8
 set tree(crossing_aim) 0.0
 set tree(crossing_tolerance) 0.02
 
+# A crossing register whose clock arrives more than 0.07 ns ahead of the
+# middle of its clock's crossing registers gets a small buffer in front of its
+# clock pin on the routed layout. A root delay moves a whole tree, and one
+# early leaf alone would keep the balance out of its 100 ps.
+set tree(sink_delay_cell) sg13g2_buf_1
+set tree(early_sink_limit) 0.07
+
 # Setup repair behind the tree keeps 0.2 ns in hand for routing, which the
 # global-route estimates read about that much worse than extraction.
 set repair(setup_margin) 0.2
@@ -336,6 +361,60 @@ proc crossing_skew {{corner slow}} {
     }
     read_sdc $paths(sdc)
     return [list $worst [expr {$count ? $sum / $count : 0.0}] $count $least $greatest]
+}
+
+# Registers at either end of the paths between the core and readout trees,
+# with the latency of their clock at the slow corner, without derates
+proc crossing_registers {} {
+    global paths
+    unset_timing_derate
+    set latency {}
+    foreach clock {clk_core clk_ro} {
+        foreach end [find_timing_paths -to [all_registers -clock $clock -data_pins] -path_delay max -corner slow \
+                         -group_path_count 100000 -endpoint_path_count 1] {
+            if {[get_name [$end target_clk]] ne $clock} continue
+            dict set latency [list [file dirname [get_full_name [$end pin]]] $clock] [expr {[$end target_clk_delay] * 1e9}]
+        }
+    }
+    set found {}
+    foreach {from to} {clk_core clk_ro clk_ro clk_core} {
+        foreach end [find_timing_paths -from [all_registers -clock $from -clock_pins] -to [all_registers -clock $to -data_pins] \
+                         -path_delay max -corner slow -group_path_count 10000 -endpoint_path_count 1] {
+            if {[get_name [$end source_clk]] ne $from || [get_name [$end target_clk]] ne $to} continue
+            foreach key [list [list [file dirname [get_full_name [$end startpoint]]] $from] \
+                             [list [file dirname [get_full_name [$end pin]]] $to]] {
+                if {[dict exists $latency $key]} { dict set found $key [dict get $latency $key] }
+            }
+        }
+    }
+    read_sdc $paths(sdc)
+    return $found
+}
+
+# Put a buffer in front of the clock pin of each crossing register that is
+# early against the middle of its clock's crossing registers. The refresh
+# command brings the wire values up to date. Returns the buffers added.
+proc delay_early_sinks {refresh} {
+    global tree
+    set registers [crossing_registers]
+    set added 0
+    foreach clock {clk_core clk_ro} {
+        set latencies [lsort -real [dict values [dict filter $registers script {key value} {expr {[lindex $key 1] eq $clock}}]]]
+        if {![llength $latencies]} continue
+        set middle [lindex $latencies [expr {[llength $latencies] / 2}]]
+        dict for {key value} $registers {
+            lassign $key cell register_clock
+            if {$register_clock ne $clock || $value >= $middle - $tree(early_sink_limit)} continue
+            set pin [get_pins [string map {[ \\[ ] \\]} $cell]/CLK]
+            insert_buffer -buffer_cell $tree(sink_delay_cell) -load_pins $pin \
+                -buffer_name ${clock}_sink_delay -net_name ${clock}_sink_delay
+            puts [format "hcal_tpg: %s clock %.3f ns against the middle %.3f ns of its crossing registers, delayed" \
+                $cell $value $middle]
+            incr added
+        }
+    }
+    if {$added} { {*}$refresh }
+    return $added
 }
 
 # Print the skew between the two trees

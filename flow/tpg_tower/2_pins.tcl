@@ -24,7 +24,9 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 # Keep each pin where release 1.0 put it, so that the top and the chip can
 # take the partition's views in place of that release's
-source flow/common/pinout.tcl
-freeze_pins signoff/pinout/tpg_tower.pins
+if {$frozen_pinout ne ""} {
+    source flow/common/pinout.tcl
+    freeze_pins $frozen_pinout
+}
 
 save_stage 2_pins

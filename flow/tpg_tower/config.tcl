@@ -1,19 +1,34 @@
 # Tower partition settings
 
-# Outline, frozen with the RTL. The core was derived from the first
-# synthesis: cells with 20% growth for scan, the tree and repair, plus the
-# SRAMs, at 53% utilization, shaped so that the top die is 2:1. The floorplan
-# fails where a netlist no longer fits it.
+# Outline of each configuration, frozen with the RTL. The core was derived
+# from the configuration's first synthesis: cells with 20% growth for scan,
+# the tree and repair, plus the SRAMs, at 53% utilization, shaped so that the
+# top die is 2:1. The floorplan fails where a netlist no longer fits it. The
+# 12-channel partition keeps the pins of its first release.
 set utilization 0.53
 set growth 1.20
 set margin_x 4.8
 set margin_y 3.78
-set core_width 2809.92
-set core_height 427.14
+switch $::env(DESIGN_NAME) {
+    tpg_tower {
+        set core_width 2809.92
+        set core_height 427.14
+        set sram_count 3
+        set frozen_pinout signoff/pinout/tpg_tower.pins
+    }
+    tpg_tower_d4 {
+        set core_width 3268.80
+        set core_height 483.84
+        set sram_count 4
+        set frozen_pinout {}
+    }
+    default {
+        error "config: no outline for $::env(DESIGN_NAME)"
+    }
+}
 
 # Coefficient SRAMs, one per depth channel, found by the channel's wrapper
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
-set sram_count 3
 set sram_channel {^g_channel\\?\[([0-9]+)\\?\]\.u_channel\.u_coef_ram\.}
 set sram_orientation R0
 set sram_halo 5.0
