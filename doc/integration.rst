@@ -316,6 +316,13 @@ Chip timing             ``hcal_tpg_CORNER.lib``, or ``hcal_tpg.v`` with
 LVS                     ``hcal_tpg_pg.v`` with ``tpg_tower_pg.v`` and ``hcal_tpg.gds``
 ======================  ==================================================================
 
+The 16-channel derivative's views are built the same way, into
+``build/d4/views/``. Every cell, macro, module and library in them carries
+the derivative's names (``hcal_tpg_d4``, ``tpg_tower_d4``, ``hcal_tpg_d4_slow``
+and so on). Apart from the kit's cells and the layout's generated vias, which
+are the same in both, no name appears in both configurations, so you can keep
+the views of both in one library.
+
 The timing models were written without port drivers, so their delays
 follow the input slew and output load of your design. They keep the
 functional and shift arcs, so apply your own case analysis on ``scan_mode``

@@ -1,8 +1,8 @@
 HCAL trigger primitive generator: port map
 ==========================================
 
-Every memory, clock gate and synchronizer of ``hcal_tpg`` sits behind a
-wrapper with one module for each kit, as the specification describes
+Every memory, clock gate and synchronizer of ``hcal_tpg`` and of its
+16-channel derivative ``hcal_tpg_d4`` sits behind a wrapper with one module for each kit, as the specification describes
 (Memories, clock gates and synchronizers). The port to IHP SG13G2 swaps the
 cells inside the wrappers and keeps the wrapper instances and their paths, so
 each of these cells in the sky130 reference netlist has its counterpart at the
@@ -11,7 +11,8 @@ port-map`` reads them and holds both netlists to them.
 
 An instance path is the path of the wrapper instance. In the IHP netlists it
 is the partition's instance name (``u_tower0`` to ``u_tower3``) followed by the
-path inside ``tpg_tower``, which gives the same path as in the flat reference.
+path inside the partition (``tpg_tower`` or ``tpg_tower_d4``), which gives the
+same path as in the flat reference.
 A ``*`` in a path stands for any run of characters.
 
 Memories
@@ -24,14 +25,27 @@ one single-port macro. A history memory holds 512 words of 32 bits on both
 kits and is written on one port and read on the other. Words and bits are
 given for one memory.
 
-==================  ==============================================  =========  =====================================  =====  ===================================  =====  =====  ====  ==========
-Function            Instance path                                   Instances  sky130 cell                            Count  IHP cell                             Count  Words  Bits  Total bits
-==================  ==============================================  =========  =====================================  =====  ===================================  =====  =====  ====  ==========
-Coefficient memory  ``u_tower*.g_channel[*].u_channel.u_coef_ram``  12         ``sky130_sram_1kbyte_1rw1r_32x256_8``  24     ``RM_IHPSG13_1P_256x64_c2_bm_bist``  12     256    64    16,384
-History memory      ``u_history_*``                                 2          ``sky130_sram_2kbyte_1rw1r_32x512_8``  2      ``RM_IHPSG13_2P_512x32_c2_bm_bist``  2      512    32    16,384
-==================  ==============================================  =========  =====================================  =====  ===================================  =====  =====  ====  ==========
+Each row counts its instances and cells per channel, per tower or per block
+(column Per). The check takes the number of towers (``TOWERS``) and of depth
+channels per tower (``DEPTHS``) from the RTL package, with the defines of the
+top's design file applied, and multiplies each row out for the configuration
+that it checks.
 
-The 14 memories hold 229,376 bits on each kit.
+==================  ==============================================  =======  =========  =====================================  =====  ===================================  =====  =====  ====  ==========
+Function            Instance path                                   Per      Instances  sky130 cell                            Count  IHP cell                             Count  Words  Bits  Total bits
+==================  ==============================================  =======  =========  =====================================  =====  ===================================  =====  =====  ====  ==========
+Coefficient memory  ``u_tower*.g_channel[*].u_channel.u_coef_ram``  channel  1          ``sky130_sram_1kbyte_1rw1r_32x256_8``  2      ``RM_IHPSG13_1P_256x64_c2_bm_bist``  1      256    64    16,384
+History memory      ``u_history_*``                                 block    2          ``sky130_sram_2kbyte_1rw1r_32x512_8``  2      ``RM_IHPSG13_2P_512x32_c2_bm_bist``  2      512    32    16,384
+==================  ==============================================  =======  =========  =====================================  =====  ===================================  =====  =====  ====  ==========
+
+The two configurations then hold these memories on each kit:
+
+=================  ======  ======  ===========  =======  ========  =======
+Top                Towers  Depths  Coefficient  History  Memories  Bits
+=================  ======  ======  ===========  =======  ========  =======
+``hcal_tpg``       4       3       12           2        14        229,376
+``hcal_tpg_d4``    4       4       16           2        18        294,912
+=================  ======  ======  ===========  =======  ========  =======
 
 Clock cells
 -----------
@@ -45,24 +59,25 @@ as scan flops with reset (``sg13g2_sdfrbp_1``), whose functional path is the
 plain flop's. Clock buffers and inverters that synthesis or the clock tree add
 are not mapped.
 
-=========================  ==========================================  =========  ==============================  =====  ===================  =====
-Function                   Instance path                               Instances  sky130 cell                     Count  IHP cell             Count
-=========================  ==========================================  =========  ==============================  =====  ===================  =====
-Partition register gate    ``u_tower*.u_config.*.u_gate``              104        ``sky130_fd_sc_hd__sdlclkp_1``  104    ``sg13g2_slgcp_1``   104
-Partition answer gate      ``u_tower*.u_config.u_answer_gate``         4          ``sky130_fd_sc_hd__sdlclkp_1``  4      ``sg13g2_slgcp_1``   4
-Sample capture gate        ``u_tower*.u_sample_gate``                  4          ``sky130_fd_sc_hd__sdlclkp_1``  4      ``sg13g2_slgcp_1``   4
-Pileup sum gate            ``u_tower*.u_pileup.u_total_gate``          4          ``sky130_fd_sc_hd__sdlclkp_1``  4      ``sg13g2_slgcp_1``   4
-Partition result gate      ``u_tower*.u_fit_gate``                     4          ``sky130_fd_sc_hd__sdlclkp_1``  4      ``sg13g2_slgcp_1``   4
-Channel stage gate         ``u_tower*.g_channel[*].u_channel.*_gate``  132        ``sky130_fd_sc_hd__sdlclkp_1``  132    ``sg13g2_slgcp_1``   132
-Tower result stage gate    ``u_result*.*_gate``                        36         ``sky130_fd_sc_hd__sdlclkp_1``  36     ``sg13g2_slgcp_1``   36
-Primitive word gate        ``u_primitive.u_word_gate``                 1          ``sky130_fd_sc_hd__sdlclkp_1``  1      ``sg13g2_slgcp_1``   1
-Configuration core gate    ``u_config_core.u_*_gate``                  7          ``sky130_fd_sc_hd__sdlclkp_1``  7      ``sg13g2_slgcp_1``   7
-AHB slave gate             ``u_ahb_slave.u_*_gate``                    2          ``sky130_fd_sc_hd__sdlclkp_1``  2      ``sg13g2_slgcp_1``   2
-Reset release              ``u_reset_*.u_sync``                        3          ``sky130_fd_sc_hd__dfrtp_1``    6      ``sg13g2_sdfrbp_1``  6
-Core-ready flag            ``u_*.u_core_ready``                        2          ``sky130_fd_sc_hd__dfrtp_1``    4      ``sg13g2_sdfrbp_1``  4
-Configuration request      ``u_config_core.u_request``                 1          ``sky130_fd_sc_hd__dfrtp_1``    2      ``sg13g2_sdfrbp_1``  2
-Configuration acknowledge  ``u_ahb_slave.u_acknowledge``               1          ``sky130_fd_sc_hd__dfrtp_1``    2      ``sg13g2_sdfrbp_1``  2
-=========================  ==========================================  =========  ==============================  =====  ===================  =====
+=========================  ===========================================  =======  =========  ==============================  =====  ===================  =====
+Function                   Instance path                                Per      Instances  sky130 cell                     Count  IHP cell             Count
+=========================  ===========================================  =======  =========  ==============================  =====  ===================  =====
+Channel register gate      ``u_tower*.u_config.g_channel[*].*.u_gate``  channel  7          ``sky130_fd_sc_hd__sdlclkp_1``  7      ``sg13g2_slgcp_1``   7
+Tower register gate        ``u_tower*.u_config.u_*.u_gate``             tower    5          ``sky130_fd_sc_hd__sdlclkp_1``  5      ``sg13g2_slgcp_1``   5
+Partition answer gate      ``u_tower*.u_config.u_answer_gate``          tower    1          ``sky130_fd_sc_hd__sdlclkp_1``  1      ``sg13g2_slgcp_1``   1
+Sample capture gate        ``u_tower*.u_sample_gate``                   tower    1          ``sky130_fd_sc_hd__sdlclkp_1``  1      ``sg13g2_slgcp_1``   1
+Pileup sum gate            ``u_tower*.u_pileup.u_total_gate``           tower    1          ``sky130_fd_sc_hd__sdlclkp_1``  1      ``sg13g2_slgcp_1``   1
+Partition result gate      ``u_tower*.u_fit_gate``                      tower    1          ``sky130_fd_sc_hd__sdlclkp_1``  1      ``sg13g2_slgcp_1``   1
+Channel stage gate         ``u_tower*.g_channel[*].u_channel.*_gate``   channel  11         ``sky130_fd_sc_hd__sdlclkp_1``  11     ``sg13g2_slgcp_1``   11
+Tower result stage gate    ``u_result*.*_gate``                         tower    9          ``sky130_fd_sc_hd__sdlclkp_1``  9      ``sg13g2_slgcp_1``   9
+Primitive word gate        ``u_primitive.u_word_gate``                  block    1          ``sky130_fd_sc_hd__sdlclkp_1``  1      ``sg13g2_slgcp_1``   1
+Configuration core gate    ``u_config_core.u_*_gate``                   block    7          ``sky130_fd_sc_hd__sdlclkp_1``  7      ``sg13g2_slgcp_1``   7
+AHB slave gate             ``u_ahb_slave.u_*_gate``                     block    2          ``sky130_fd_sc_hd__sdlclkp_1``  2      ``sg13g2_slgcp_1``   2
+Reset release              ``u_reset_*.u_sync``                         block    3          ``sky130_fd_sc_hd__dfrtp_1``    6      ``sg13g2_sdfrbp_1``  6
+Core-ready flag            ``u_*.u_core_ready``                         block    2          ``sky130_fd_sc_hd__dfrtp_1``    4      ``sg13g2_sdfrbp_1``  4
+Configuration request      ``u_config_core.u_request``                  block    1          ``sky130_fd_sc_hd__dfrtp_1``    2      ``sg13g2_sdfrbp_1``  2
+Configuration acknowledge  ``u_ahb_slave.u_acknowledge``                block    1          ``sky130_fd_sc_hd__dfrtp_1``    2      ``sg13g2_sdfrbp_1``  2
+=========================  ===========================================  =======  =========  ==============================  =====  ===================  =====
 
 Running the check
 -----------------
@@ -73,10 +88,13 @@ Run the check from the project root:
 
    make port-map
 
-It reads the flat sky130 reference, the IHP top and the IHP partition. The
-partition netlist is entered once for each of its instances in the top, so its
-cells count four times. The netlists are make variables, and by default are
-the placed and repaired layout:
+It reads the top's design file, the flat sky130 reference, the IHP top and
+the IHP partition. The partition netlist is entered once for each of its
+instances in the top, so its cells count four times. With ``CONFIG=d4`` the
+check reads the derivative's design file (``designs/hcal_tpg_d4.json``) and
+netlists, whose paths follow from ``build/d4`` and the derivative's names in
+the same way. The netlists are make variables, and by default are the placed
+and repaired layout:
 
 ======================  ==================================  ====================================
 Variable                Default                             Netlist
@@ -115,8 +133,10 @@ The check fails on any of these:
   IHP size differs from the map
 * a cell that is neither a standard cell of its kit, a known memory macro nor
   the partition
-* a netlist or the map that cannot be read, or a top without a partition
-  instance
+* a top module other than the design file's, or another number of partition
+  instances than the package's ``TOWERS``
+* a netlist, the map or the design file that cannot be read, or a top without
+  a partition instance
 
 Each row prints a ``pass`` or ``FAIL`` line as it is checked, and the last
 line is ``port map: passed`` or ``port map: FAILED`` with the number of
@@ -124,4 +144,14 @@ faults. The script exits with 0 when the check passes, 1 on a fault and 2 when
 it cannot read its inputs. A run on the placed layout takes a few seconds.
 
 When a wrapper instance is added or removed, change the row's counts here.
-The check reads the map from these two tables and from nothing else.
+The check reads the map from these two tables and the sizes from the
+package, and from nothing else.
+
+The configuration's counts were seen to fail once on a mismatched input. The
+derivative's routed netlists checked with the 12-channel design file
+(``--design design.json`` in place of the derivative's) gave 14 faults,
+among them::
+
+   FAIL IHP: the top is hcal_tpg_d4, the design file design.json gives hcal_tpg
+   FAIL Coefficient memory: 16 IHP instances, the map has 12
+   port map: FAILED, 14 faults (4.8 s)

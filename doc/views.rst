@@ -7,6 +7,11 @@ places four partitions and the two history SRAMs. Each level gets a folder of
 its own, written from its final database (``11_finish.odb``) with nothing
 taken from the sign-off installation.
 
+The 16-channel derivative is handed off the same way. Its levels are named
+``tpg_tower_d4`` and ``hcal_tpg_d4`` in every view, so that one integration
+library can hold both configurations, and ``make CONFIG=d4 views`` writes
+them from the layouts in ``build/d4`` to ``build/d4/views``.
+
 Views
 -----
 
@@ -120,8 +125,9 @@ hand-off model, and then the level's netlist, parasitics and SDC from
 ``VIEWS_DIR``. Nothing comes from the build folder or the sign-off
 installation. The session compares the worst setup and hold slack with the
 figures ``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns`` in
-sign-off's report of the level (``VIEWS_BUILD/signoff/LEVEL/report.json``,
-corners ``slow_1p08V_125C`` and ``fast_1p32V_m40C``).
+sign-off's report of the level (``build/signoff/LEVEL/report.json`` for
+either configuration, make variable ``CHECK_SIGNOFF``, corners
+``slow_1p08V_125C`` and ``fast_1p32V_m40C``).
 
 A session fails when a file or a figure is missing, or when a slack differs
 from sign-off's by more than 10 ps. The target fails when any session fails
@@ -134,6 +140,54 @@ The check runs in OpenSTA, the timer that sign-off uses. The place-and-route
 tool counts an output budget from the early arrival at its reference
 register, and in that tool the partition's shift-mode setup at the slow
 corner read 92 ps below sign-off.
+
+Names of both configurations
+----------------------------
+
+``make view-names`` checks that no two configurations define the same cell,
+module or macro in their hand-off views, so that a chip team can put the
+views of ``hcal_tpg`` and ``hcal_tpg_d4`` into one library. It reads the GDS,
+LEF, Liberty, netlist and SPEF files of every configuration and collects the
+names that each defines: every GDS cell, every LEF macro, via and site, every
+Liberty cell and library, every netlist module and the design name of every
+SPEF. Both sign-off targets run it.
+
+The kit's cells and SRAM macros are in the views of both configurations and
+are left out. Their names come from every GDS, LEF, Liberty and Verilog file
+below the flow platform's folder and the PDK's ``libs.ref`` folder (make
+variable ``VIEW_NAMES_KIT``). The GDS merge gives a second, differing copy of
+a kit cell a ``$N`` suffix, and such a copy counts as the kit's as well. The
+layout's generated vias (``VIA_via1_2_2800_440_1_7_410_410``) are named by
+their geometry, so both configurations have many of the same name. A GDS cell
+that no other view defines passes where its shapes and placements are the same
+in both configurations.
+
+The configuration that you give make reads its views from ``VIEWS_DIR``.
+The others' files come from make with their own ``CONFIG``, so their default
+folders are read, ``build/views`` and ``build/d4/views``. ``VIEWS_DIR_d3``
+and ``VIEWS_DIR_d4`` point a configuration at other views. The check fails
+where any file is missing or empty, where a file defines nothing that it can
+read, and where any name other than the kit's is defined by two
+configurations. The log is ``VIEWS_DIR/logs/view_names.log``, and its last
+line is ``view-names: PASS`` or ``view-names: FAIL``.
+
+The check was seen to fail on a scratch copy of the release views whose
+partition abstract names its macro ``tpg_tower_d4``, checked against a copy
+of the release views with every level renamed to the derivative's names. The
+scratch folders are written here as in the command:
+
+.. code-block:: sh
+
+   make view-names VIEWS_DIR_d3=BAD_COPY VIEWS_DIR_d4=RENAMED_COPY
+
+::
+
+   view-names: FAIL d3 and d4 both define tpg_tower_d4 (GDS cell, LEF macro, Liberty cell, SPEF design, Verilog module): BAD_COPY/tpg_tower/tpg_tower.lef and RENAMED_COPY/tpg_tower_d4/tpg_tower_d4.gds
+   view-names: FAIL, 1 name defined twice (8.4 s)
+
+With the release views themselves in place of the bad copy it passed. It
+also failed, as it must, while the derivative had no views yet
+(``build/d4/views/tpg_tower_d4/tpg_tower_d4.gds is missing or empty``).
 
 Results on the release layouts
 ------------------------------

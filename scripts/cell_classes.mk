@@ -12,18 +12,18 @@ CELL_CLASSES_SURPLUS ?= 0.1
 # Classify one level: $(call CELL_CLASSES,level,stage folder,stages)
 define CELL_CLASSES
 	@mkdir -p $(CELL_CLASSES_DIR)
-	CELLS_LEVEL=$(1) CELLS_DB=$(2)/11_finish.odb CELLS_NETLIST=$(BUILD)/synth/$(1).v \
-	  CELLS_STAGES="$(foreach stage,$(3),$(2)/$(stage).def)" CELLS_SIGNOFF=$(BUILD)/signoff/$(1) \
+	CELLS_LEVEL=$(1) CELLS_DB=$(2)/11_finish.odb CELLS_NETLIST=$(SYNTH_DIR)/$(1).v \
+	  CELLS_STAGES="$(foreach stage,$(3),$(2)/$(stage).def)" CELLS_SIGNOFF=$(REPORTS)/$(1) \
 	  CELLS_SURPLUS=$(CELL_CLASSES_SURPLUS) CELLS_OUT=$(CELL_CLASSES_DIR)/$(1) \
 	  $(PNR) -threads 1 -exit scripts/cell_classes.tcl
 endef
 
 .PHONY: cell-classes-tower cell-classes-top
 cell-classes-tower:
-	$(call CELL_CLASSES,tpg_tower,$(BUILD)/tpg_tower,$(CELL_CLASSES_TOWER_STAGES))
+	$(call CELL_CLASSES,$(TOWER_NAME),$(TOWER),$(CELL_CLASSES_TOWER_STAGES))
 
 cell-classes-top:
-	$(call CELL_CLASSES,hcal_tpg,$(BUILD)/hcal_tpg,$(CELL_CLASSES_TOP_STAGES))
+	$(call CELL_CLASSES,$(TOP_NAME),$(TOP_BUILD),$(CELL_CLASSES_TOP_STAGES))
 
 ifndef PNR
 include tools/tools.mk

@@ -2,6 +2,7 @@
 # Port map check
 
 import argparse
+import json
 import re
 import sys
 import time
@@ -136,9 +137,49 @@ def single_module(path, modules):
     return next(iter(modules))
 
 
+# Configuration
+
+PACKAGE = "tpg_pkg.sv"
+IGNORED_SV = re.compile(r"//[^\n]*|/\*.*?\*/", re.S)
+DEFINE = re.compile(r"^\s*`define\s+(\w+)\s+(\S+)", re.M)
+LOCALPARAM = re.compile(r"\blocalparam\s+int\s+(\w+)\s*=\s*([^;]+);")
+
+
+def package_values(design_path):
+    """Integer parameters of the package, with the design file's defines applied."""
+    try:
+        design = json.loads(Path(design_path).read_text())
+    except (OSError, ValueError) as error:
+        raise Unreadable(f"{design_path}: {error}")
+    packages = [name for name in design.get("files", []) if Path(name).name == PACKAGE]
+    if len(packages) != 1:
+        raise Unreadable(f"{design_path}: lists {len(packages)} files named {PACKAGE}")
+    try:
+        text = IGNORED_SV.sub(" ", Path(packages[0]).read_text())
+    except OSError as error:
+        raise Unreadable(f"{packages[0]}: {error.strerror}")
+
+    # Defaults of the package, overridden by the design file's defines
+    macros = dict(DEFINE.findall(text))
+    macros.update({name: str(value) for name, value in design.get("defines", {}).items()})
+
+    values = {}
+    for name, expression in LOCALPARAM.findall(text):
+        expression = re.sub(r"`(\w+)", lambda match: macros.get(match.group(1), match.group(0)), expression)
+        expression = re.sub(r"\b[A-Za-z_]\w*\b", lambda match: str(values.get(match.group(0), match.group(0))),
+                            expression)
+        if re.fullmatch(r"[\d\s*+()-]+", expression):
+            values[name] = eval(expression)
+    for name in ("TOWERS", "DEPTHS"):
+        if name not in values:
+            raise Unreadable(f"{packages[0]}: no integer {name} with the defines of {design_path}")
+    return design.get("top", "?"), values
+
+
 # Map reader
 
-COLUMNS = {"function": "function", "instance path": "pattern", "instances": "instances",
+UNITS = ("channel", "tower", "block")
+COLUMNS = {"function": "function", "instance path": "pattern", "per": "per", "instances": "instances",
            "sky130 cell": "sky130 cell", "ihp cell": "IHP cell", "words": "words",
            "bits": "bits", "total bits": "total"}
 NUMBERS = ("instances", "sky130 count", "IHP count", "words", "bits", "total")
@@ -198,6 +239,8 @@ def parse_row(number, keys, cells):
     row["kind"] = kinds.pop()
     if row["instances"] is None or row["instances"] <= 0:
         raise Unreadable(f"map line {number}: no instance count")
+    if row.get("per") not in UNITS:
+        raise Unreadable(f"map line {number}: per '{row.get('per')}' is none of {', '.join(UNITS)}")
 
     if row["kind"] == "memory":
         if None in (row.get("words"), row.get("bits"), row.get("total")):
@@ -245,6 +288,16 @@ def read_map(path):
     if not rows:
         raise Unreadable(f"{path}: no map table (a simple table whose first column is Function)")
     return rows
+
+
+def scale(rows, units):
+    """Turn each row's counts per channel, tower or block into the configuration's totals."""
+    for row in rows:
+        factor = units[row["per"]]
+        row["each"] = row["instances"]
+        row["instances"] *= factor
+        for kit in KITS:
+            row[f"{kit} count"] *= factor
 
 
 # Netlist contents
@@ -363,6 +416,8 @@ def check_row(row, wrappers, faults):
     if len(faults) == before:
         size = f", {row['words']} x {row['bits']}" if row["kind"] == "memory" else ""
         instances = f"{row['instances']} instance{'s' if row['instances'] != 1 else ''}"
+        if row["per"] != "block":
+            instances += f" ({row['each']} per {row['per']})"
         print(f"pass {name}: {instances}, {row['sky130 count']} {row['sky130 cell']} "
               f"to {row['IHP count']} {row['IHP cell']}{size}", flush=True)
     else:
@@ -374,6 +429,7 @@ def main():
     parser = argparse.ArgumentParser(description="Compare the memories and clock cells of the sky130 "
                                                  "reference and the IHP netlists with the port map.")
     parser.add_argument("--map", required=True, help="document that holds the map tables")
+    parser.add_argument("--design", required=True, help="design file of the top, whose defines set the size")
     parser.add_argument("--reference", required=True, help="flat sky130 reference netlist")
     parser.add_argument("--top", required=True, help="IHP top netlist")
     parser.add_argument("--partition", required=True, help="IHP partition netlist")
@@ -385,6 +441,17 @@ def main():
         # Read the map
         rows = read_map(arguments.map)
         print(f"port map: {len(rows)} rows in {arguments.map}", flush=True)
+
+        # Size the map for the configuration
+        design_top, values = package_values(arguments.design)
+        towers, depths = values["TOWERS"], values["DEPTHS"]
+        scale(rows, {"channel": towers * depths, "tower": towers, "block": 1})
+        memories = [row for row in rows if row["kind"] == "memory"]
+        print(f"port map: {design_top} has {towers} partitions of {depths} channels, so "
+              f"{sum(row['instances'] for row in memories)} memories holding "
+              f"{sum(row['instances'] * row['total'] for row in memories):,} bits "
+              f"({', '.join(f'''{row['instances']} as {row['function'].lower()}''' for row in memories)})",
+              flush=True)
 
         # Read the sky130 reference
         print(f"port map: reading the sky130 reference {arguments.reference}", flush=True)
@@ -414,6 +481,15 @@ def main():
         print(f"FAIL {error}", flush=True)
         print("port map: FAILED, the check could not run", flush=True)
         return 2
+
+    # Hold the netlists to the design file's top and the package
+    for kit, name in (("sky130", reference_top), ("IHP", top_name)):
+        if name != design_top:
+            faults.append(f"{kit}: the top is {name}, the design file {arguments.design} gives {design_top}")
+            print(f"FAIL {faults[-1]}", flush=True)
+    if len(partitions) != towers:
+        faults.append(f"IHP: {top_name} holds {len(partitions)} partitions, the package gives {towers}")
+        print(f"FAIL {faults[-1]}", flush=True)
 
     # Look for sky130 cells in the IHP netlists
     leaks = [(path, cell) for path, cell in ihp_cells if cell.startswith("sky130_")]

@@ -1,6 +1,7 @@
 # Layout targets of a final database
 
 set root [file normalize [file join [file dirname [info script]] ..]]
+set kind $::env(TARGETS_KIND)
 set level $::env(TARGETS_LEVEL)
 set database $::env(TARGETS_DB)
 set passed 0
@@ -22,16 +23,21 @@ proc check {ok text} {
     if {$ok} { pass $text } else { fail $text }
 }
 
-# Load the level's settings
-if {$level eq "tpg_tower"} {
+# Load the level's settings. The partition's outline is chosen by its name.
+if {$kind eq "partition"} {
+    set ::env(DESIGN_NAME) $level
     source [file join $root flow common ihp-sg13g2.tcl]
     source [file join $root flow tpg_tower config.tcl]
     set views {}
-} elseif {$level eq "hcal_tpg"} {
+} elseif {$kind eq "top"} {
     source [file join $root flow hcal_tpg settings.tcl]
+    if {$top_name ne $level} {
+        puts "check_targets: the top's settings are for $top_name, not $level"
+        exit 2
+    }
     set views [list $paths(tower_lef)]
 } else {
-    puts "check_targets: unknown level $level"
+    puts "check_targets: unknown kind of level $kind"
     exit 2
 }
 set_thread_count 4
@@ -205,7 +211,7 @@ proc write_supply_shapes {path} {
     puts "check_targets: wrote $count supply shapes to $path"
 }
 
-if {$level eq "tpg_tower"} {
+if {$kind eq "partition"} {
     check_utilization
 } else {
     check_floorplan

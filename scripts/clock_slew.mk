@@ -13,9 +13,15 @@ CLOCK_SLEW_TOP_SDC ?= constraints/hcal_tpg.sdc
 CLOCK_SLEW_TIME_LIMIT ?= 600
 
 .PHONY: clock-slew clock-slew-tower clock-slew-top
-clock-slew-tower: CLOCK_SLEW_LEVELS := tpg_tower
-clock-slew-top: CLOCK_SLEW_LEVELS := hcal_tpg
-clock-slew: CLOCK_SLEW_LEVELS := tpg_tower hcal_tpg
+clock-slew-tower: CLOCK_SLEW_LEVELS := $(TOWER_NAME)
+clock-slew-top: CLOCK_SLEW_LEVELS := $(TOP_NAME)
+clock-slew: CLOCK_SLEW_LEVELS := $(TOWER_NAME) $(TOP_NAME)
+
+# Final database of each level, and the partition's timing views that the
+# top reads, with a % for the corner
+CLOCK_SLEW_TOWER_DB ?= $(TOWER)/$(TOWER_FINAL).odb
+CLOCK_SLEW_TOP_DB ?= $(TOP_BUILD)/11_finish.odb
+CLOCK_SLEW_TOWER_VIEWS ?= $(TOWER_VIEW_DIR)/$(TOWER_NAME)_%.lib
 
 # Run one session at a time, each into its log, then write the summary. A
 # session that ends badly or leaves no passing row fails the target.
@@ -24,13 +30,17 @@ clock-slew clock-slew-tower clock-slew-top:
 	@mkdir -p $(CLOCK_SLEW_DIR)
 	@started=$$(date +%s); sessions=""; failed=""; \
 	for level in $(CLOCK_SLEW_LEVELS); do \
-	  case $$level in tpg_tower) sdc=$(CLOCK_SLEW_TOWER_SDC) ;; hcal_tpg) sdc=$(CLOCK_SLEW_TOP_SDC) ;; esac; \
+	  case $$level in \
+	    $(TOWER_NAME)) sdc=$(CLOCK_SLEW_TOWER_SDC); db=$(CLOCK_SLEW_TOWER_DB); views= ;; \
+	    $(TOP_NAME)) sdc=$(CLOCK_SLEW_TOP_SDC); db=$(CLOCK_SLEW_TOP_DB); views=$(CLOCK_SLEW_TOWER_VIEWS) ;; \
+	  esac; \
 	  for mode in $(CLOCK_SLEW_MODES); do \
 	    for corner in $(CLOCK_SLEW_CORNERS); do \
 	      session=$${level}_$${mode}_$$corner; sessions="$$sessions $$session"; \
 	      rm -f $(CLOCK_SLEW_DIR)/$$session.row; \
 	      echo "clock-slew: $$session started, log in $(CLOCK_SLEW_DIR)/$$session.log"; \
-	      CLOCK_SLEW_LEVEL=$$level CLOCK_SLEW_MODE=$$mode CLOCK_SLEW_CORNER=$$corner CLOCK_SLEW_BUILD=$(BUILD) \
+	      CLOCK_SLEW_LEVEL=$$level CLOCK_SLEW_MODE=$$mode CLOCK_SLEW_CORNER=$$corner CLOCK_SLEW_DB=$$db \
+	      CLOCK_SLEW_VIEWS=$$views CLOCK_SLEW_PARASITICS=$(REPORTS)/$$level/parasitics \
 	      CLOCK_SLEW_SDC=$$sdc CLOCK_SLEW_ROW=$(CLOCK_SLEW_DIR)/$$session.row \
 	        timeout $(CLOCK_SLEW_TIME_LIMIT) $(PNR) -threads 4 -exit scripts/clock_slew.tcl > $(CLOCK_SLEW_DIR)/$$session.log 2>&1; \
 	      status=$$?; \

@@ -6,7 +6,9 @@ set started [clock milliseconds]
 set level $::env(CLOCK_SLEW_LEVEL)
 set mode $::env(CLOCK_SLEW_MODE)
 set corner $::env(CLOCK_SLEW_CORNER)
-set build $::env(CLOCK_SLEW_BUILD)
+set database $::env(CLOCK_SLEW_DB)
+set views $::env(CLOCK_SLEW_VIEWS)
+set parasitics $::env(CLOCK_SLEW_PARASITICS)
 set session ${level}_${mode}_$corner
 set faults {}
 
@@ -128,7 +130,7 @@ proc percentile {values share} {
 
 # Measure one level in one mode at one corner
 proc run {} {
-    global kit level mode corner build session shown
+    global kit level mode corner database views parasitics session shown
 
     # Read this corner's libraries alone
     progress "$level in $mode mode at the $corner corner"
@@ -136,15 +138,17 @@ proc run {} {
     foreach lib [concat $kit(${corner}_libs) $kit(${corner}_macro_libs)] {
         read_liberty [input_file $lib]
     }
-    if {$level eq "hcal_tpg"} {
-        read_liberty [input_file $build/tpg_tower/views/tpg_tower_$corner.lib]
+    if {$views ne ""} {
+        read_liberty [input_file [string map [list % $corner] $views]]
     }
 
     # Load the final layout with sign-off's parasitics of the corner
-    read_db [input_file $build/$level/11_finish.odb]
+    read_db [input_file $database]
+    set block [ord::get_db_block]
+    if {[$block getName] ne $level} { error "$database holds [$block getName], not $level" }
     set names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
-    read_spef [input_file $build/signoff/$level/parasitics/[dict get $names $corner].spef]
-    progress "read $level/11_finish.odb and the sign-off parasitics of $corner"
+    read_spef [input_file $parasitics/[dict get $names $corner].spef]
+    progress "read $database and the sign-off parasitics of $corner"
 
     # Read the mode's constraints with propagated clocks
     set ::env(SIGNOFF_MODE) $mode

@@ -14,7 +14,7 @@ EQUIV_ROUTED_HELD ?=
 # equal to the RTL
 equiv-routed-tower: $(EQUIV_PLACED) $(EQUIV_ROUTED) tools/equiv_netlists.tcl
 	@mkdir -p $(EQUIV_CHAIN_DIR)
-	$(call EQUIVALENCE_NETLISTS,tpg_tower,$(PLATFORM),$(EQUIV_PLACED),$(EQUIV_ROUTED),$(EQUIV_CHAIN_DIR)/tpg_tower,clk_core,$(EQUIV_ROUTED_HELD))
+	$(call EQUIVALENCE_NETLISTS,$(TOWER_NAME),$(PLATFORM),$(EQUIV_PLACED),$(EQUIV_ROUTED),$(EQUIV_CHAIN_DIR)/$(TOWER_NAME),clk_core,$(EQUIV_ROUTED_HELD))
 
 # Equivalence of the top
 TOP_CLOCKS := clk_core clk_ro clk_ahb
@@ -31,12 +31,12 @@ EQUIV_TOP_CHAIN_DIR ?= $(EQUIV_CHAIN_DIR)
 
 # Prove the placed, scan-stitched top equal to its RTL in the functional mode,
 # with the partitions as black boxes
-equiv-top: $(TOP_EQUIV_NETLIST) $(SYNTH_DIR)/hcal_tpg.v $(TOP_RTL) tools/equiv.tcl
-	$(call EQUIVALENCE,hcal_tpg,$(PLATFORM),$(TOP_RTL),$(TOP_EQUIV_NETLIST),$(SYNTH_DIR)/hcal_tpg/stages,$(TOP_EQUIV_DIR),$(TOP_CLOCKS),scan_en=0,scan_out,tpg_tower)
+equiv-top: $(TOP_EQUIV_NETLIST) $(SYNTH_DIR)/$(TOP_NAME).v $(TOP_RTL) tools/equiv.tcl
+	$(call EQUIVALENCE,$(TOP_NAME),$(PLATFORM),$(TOP_RTL),$(TOP_EQUIV_NETLIST),$(SYNTH_DIR)/$(TOP_NAME)/stages,$(TOP_EQUIV_DIR),$(TOP_CLOCKS),scan_en=0,scan_out,$(TOWER_NAME))
 
 # Prove the routed top equal to the placed one, with scan_en free. The
 # partition's timing view stands in for its netlist, so that each partition
 # is compared at its pins like the SRAMs.
 equiv-routed-top: $(EQUIV_TOP_PLACED) $(EQUIV_TOP_ROUTED) $(TOWER_LIB) tools/equiv_netlists.tcl
 	@mkdir -p $(EQUIV_TOP_CHAIN_DIR)
-	$(call EQUIVALENCE_NETLISTS,hcal_tpg,$(PLATFORM),$(EQUIV_TOP_PLACED),$(EQUIV_TOP_ROUTED),$(EQUIV_TOP_CHAIN_DIR)/hcal_tpg,$(TOP_CLOCKS),$(EQUIV_ROUTED_HELD),$(TOWER_LIB))
+	$(call EQUIVALENCE_NETLISTS,$(TOP_NAME),$(PLATFORM),$(EQUIV_TOP_PLACED),$(EQUIV_TOP_ROUTED),$(EQUIV_TOP_CHAIN_DIR)/$(TOP_NAME),$(TOP_CLOCKS),$(EQUIV_ROUTED_HELD),$(TOWER_LIB))

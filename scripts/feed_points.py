@@ -309,25 +309,24 @@ def compare_instances(sets, units):
     return groups
 
 
-def render(level, feeds, units, header):
+def render(level, layer, feeds, units, header):
     lines = [f"# Feed points of {level}, written by scripts/feed_points.py (make feeds); do not edit"]
     lines += [f"# {line}" for line in header]
     lines += ["[power]"]
     for net in NETS:
         lines.append(f"sources.{net} = [")
-        lines += [f'  ["{STRAP_LAYER if level == "hcal_tpg" else PIN_LAYER}", {x / units:.3f}, {y / units:.3f}],'
-                  for x, y in feeds[net]]
+        lines += [f'  ["{layer}", {x / units:.3f}, {y / units:.3f}],' for x, y in feeds[net]]
         lines.append("]")
     return "\n".join(lines) + "\n"
 
 
 def main():
     parser = argparse.ArgumentParser(description="Supply feed points of each level for the drop analysis")
-    parser.add_argument("level", choices=["hcal_tpg", "tpg_tower"])
+    parser.add_argument("level", help="name of the top, or of the partition where --lef is given")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the top")
-    parser.add_argument("--lef", help="abstract of the partition, for tpg_tower")
-    parser.add_argument("--macro", default="tpg_tower")
-    parser.add_argument("--instance", help="take this instance's crossings for both nets, for tpg_tower")
+    parser.add_argument("--lef", help="abstract of the partition, which makes the level a partition")
+    parser.add_argument("--macro", help="the partition's master in the top, by default the level's name")
+    parser.add_argument("--instance", help="take this instance's crossings for both nets, for a partition")
     parser.add_argument("--output", required=True)
     parser.add_argument("--check", action="store_true", help="compare with the output file, and write nothing")
     args = parser.parse_args()
@@ -335,25 +334,28 @@ def main():
     try:
         print(f"feed_points: reading {args.def_file}", flush=True)
         units, die, components, via_layers, wires, vias = read_def(args.def_file)
-        if args.level == "hcal_tpg":
+        if not args.lef:
+            if args.macro or args.instance:
+                raise FeedError("--macro and --instance need the partition's abstract (--lef)")
             feeds = edge_feeds(die, wires)
             header = [f"Each end of a {STRAP_LAYER} strap at the die edge, half the strap width inside the die"]
+            layer = STRAP_LAYER
         else:
-            if not args.lef:
-                raise FeedError("tpg_tower needs --lef")
-            sets = crossing_feeds(units, components, via_layers, wires, vias, args.lef, args.macro)
+            macro = args.macro or args.level
+            sets = crossing_feeds(units, components, via_layers, wires, vias, args.lef, macro)
             compare_instances(sets, units)
             feeds, header = {}, []
             for net in NETS:
                 chosen = args.instance or min(sets, key=lambda name: (len(sets[name][net]), name))
                 if chosen not in sets:
-                    raise FeedError(f"no instance {chosen} of {args.macro} in the top")
+                    raise FeedError(f"no instance {chosen} of {macro} in the top")
                 feeds[net] = sets[chosen][net]
                 header.append(f"{net}: vias of the top's {STRAP_LAYER} straps onto the {PIN_LAYER} pins of {chosen}")
                 print(f"feed_points: {net} takes the {len(feeds[net])} crossings of {chosen}", flush=True)
             if not args.instance:
                 header.append("Points in the partition's own coordinates; each net takes the instance with the fewest crossings")
-        text = render(args.level, feeds, units, header)
+            layer = PIN_LAYER
+        text = render(args.level, layer, feeds, units, header)
     except (OSError, FeedError, ValueError, IndexError) as error:
         print(f"FAIL feed_points: {error}", flush=True)
         return 1

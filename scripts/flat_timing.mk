@@ -12,12 +12,12 @@ spef: $(SPEF_FILES)
 $(TOWER)/11_finish_%.spef: $(TOWER)/11_finish.odb flow/common/write_spef.tcl flow/common/$(PLATFORM).tcl
 	@mkdir -p $(FLAT_DIR)
 	PLATFORM=$(PLATFORM) RESULTS_DIR=$(TOWER) SPEF_STAGE=11_finish SPEF_CORNER=$* \
-	  $(PNR) -exit flow/common/write_spef.tcl 2>&1 | tee $(FLAT_DIR)/spef_tpg_tower_$*.log
+	  $(PNR) -exit flow/common/write_spef.tcl 2>&1 | tee $(FLAT_DIR)/spef_$(TOWER_NAME)_$*.log
 
 $(TOP_BUILD)/11_finish_%.spef: $(TOP_BUILD)/11_finish.odb flow/common/write_spef.tcl flow/common/$(PLATFORM).tcl
 	@mkdir -p $(FLAT_DIR)
 	PLATFORM=$(PLATFORM) RESULTS_DIR=$(TOP_BUILD) SPEF_STAGE=11_finish SPEF_CORNER=$* \
-	  $(PNR) -exit flow/common/write_spef.tcl 2>&1 | tee $(FLAT_DIR)/spef_hcal_tpg_$*.log
+	  $(PNR) -exit flow/common/write_spef.tcl 2>&1 | tee $(FLAT_DIR)/spef_$(TOP_NAME)_$*.log
 
 # Inputs of the flat sessions. A % in a parasitics file name stands for the
 # corner.
@@ -37,6 +37,7 @@ FLAT_SESSION_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_TOWER_NETLIST) $(subst %,$(1),$
 FLAT_TIME_LIMIT ?= 900
 FLAT_RUN = rm -f $(FLAT_DIR)/$${mode}_$$corner.row; \
 	FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_ROW=$(FLAT_DIR)/$${mode}_$$corner.row \
+	FLAT_TOP_NAME=$(TOP_NAME) FLAT_TOWER_NAME=$(TOWER_NAME) \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOWER_NETLIST=$(FLAT_TOWER_NETLIST) FLAT_SDC=$(FLAT_SDC) \
 	FLAT_TOP_SPEF=$(subst %,$$corner,$(FLAT_TOP_SPEF)) FLAT_TOWER_SPEF=$(subst %,$$corner,$(FLAT_TOWER_SPEF)) \
 	timeout $(FLAT_TIME_LIMIT) $(PNR) -exit scripts/flat_timing.tcl
@@ -64,7 +65,7 @@ flat-timing: $(foreach corner,$(FLAT_CORNERS),$(call FLAT_SESSION_INPUTS,$(corne
 	    echo "flat-timing: $$session ended with $$?" ) & \
 	done; \
 	wait; \
-	{ echo "Flat timing of hcal_tpg: slack, insertion, skew and spread in ns"; echo; \
+	{ echo "Flat timing of $(TOP_NAME): slack, insertion, skew and spread in ns"; echo; \
 	  printf $(FLAT_COLUMNS) mode corner setup hold boundary boundary failing partition other-side boundary core-ro clk_ro time status; \
 	  printf $(FLAT_COLUMNS) "" "" "" "" setup hold setup/hold insertion insertion skew skew spread "(s)" ""; \
 	  for session in $(FLAT_SESSIONS); do \
@@ -92,14 +93,14 @@ signoff_corner_fast := fast_1p32V_m40C
 .PHONY: flat-timing-signoff
 flat-timing-signoff:
 	@mkdir -p $(SIGNOFF_SPEF_DIR)
-	for level in tpg_tower hcal_tpg; do \
+	for level in $(TOWER_NAME) $(TOP_NAME); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    case $$corner in slow) name=$(signoff_corner_slow) ;; typ) name=$(signoff_corner_typ) ;; \
 	                     fast) name=$(signoff_corner_fast) ;; esac; \
-	    test -f $(BUILD)/signoff/$$level/parasitics/$$name.spef || \
+	    test -f $(REPORTS)/$$level/parasitics/$$name.spef || \
 	      { echo "flat-timing: no sign-off parasitics $$level $$name"; exit 1; }; \
-	    ln -sf $(abspath $(BUILD))/signoff/$$level/parasitics/$$name.spef $(SIGNOFF_SPEF_DIR)/$${level}_$$corner.spef; \
+	    ln -sf $(abspath $(REPORTS))/$$level/parasitics/$$name.spef $(SIGNOFF_SPEF_DIR)/$${level}_$$corner.spef; \
 	  done; \
 	done
-	$(MAKE) --no-print-directory flat-timing FLAT_TOP_SPEF=$(SIGNOFF_SPEF_DIR)/hcal_tpg_%.spef \
-	  FLAT_TOWER_SPEF=$(SIGNOFF_SPEF_DIR)/tpg_tower_%.spef
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_SPEF=$(SIGNOFF_SPEF_DIR)/$(TOP_NAME)_%.spef \
+	  FLAT_TOWER_SPEF=$(SIGNOFF_SPEF_DIR)/$(TOWER_NAME)_%.spef

@@ -6,6 +6,8 @@ set started [clock milliseconds]
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set session ${mode}_$corner
+set top_name $::env(FLAT_TOP_NAME)
+set tower_name $::env(FLAT_TOWER_NAME)
 set faults {}
 
 # Clock tree bounds, in ns
@@ -142,7 +144,7 @@ proc report_worst {title record through} {
 
 # Time one mode at one corner
 proc run {} {
-    global kit corner mode crossing_bound readout_bound
+    global kit corner mode crossing_bound readout_bound top_name tower_name
 
     # Read this corner's libraries alone, since several corners mix delays
     progress "$mode mode at the $corner corner"
@@ -157,7 +159,7 @@ proc run {} {
     }
     read_verilog $::env(FLAT_TOWER_NETLIST)
     read_verilog $::env(FLAT_TOP_NETLIST)
-    link_design -hier hcal_tpg
+    link_design -hier $top_name
     set masters {}
     set leaves 0
     foreach cell [get_cells -hierarchical * -filter "is_hierarchical == 0"] {
@@ -171,13 +173,13 @@ proc run {} {
     # Find the partitions, whose modules the link may rename one by one
     set towers {}
     foreach cell [get_cells -quiet -filter "is_hierarchical == 1"] {
-        if {![string match tpg_tower* [get_property $cell ref_name]]} {
-            error "[get_full_name $cell] is a module other than tpg_tower"
+        if {![string match $tower_name* [get_property $cell ref_name]]} {
+            error "[get_full_name $cell] is a module other than $tower_name"
         }
         lappend towers [get_full_name $cell]
     }
     set towers [lsort $towers]
-    if {![llength $towers]} { error "the top has no tpg_tower instance" }
+    if {![llength $towers]} { error "the top has no $tower_name instance" }
     progress "linked $leaves cells with partitions $towers"
 
     # Read the top's parasitics, then each partition's

@@ -218,6 +218,11 @@ def main():
     parser.add_argument("--against", help="listing that the pin-out must equal")
     options = parser.parse_args()
 
+    # Stop first where no listing of the release has been committed yet
+    if options.against and not os.path.exists(options.against):
+        fail(f"no released pin-out at {options.against}, so {os.path.basename(options.lef)} has nothing to be held to. "
+             f"A release commits its listings there, written from its final views by make pinout-listings.")
+
     # Read the abstract
     progress(f"reading {options.lef}")
     if not os.path.isfile(options.lef) or os.path.getsize(options.lef) == 0:

@@ -2,8 +2,8 @@
 
 BUILD ?= build
 POWER_CLASSES_DIR ?= $(BUILD)/power_classes
-POWER_CLASSES_TOWER ?= $(BUILD)/signoff/tpg_tower
-POWER_CLASSES_TOP ?= $(BUILD)/signoff/hcal_tpg
+POWER_CLASSES_TOWER ?= $(REPORTS)/$(TOWER_NAME)
+POWER_CLASSES_TOP ?= $(REPORTS)/$(TOP_NAME)
 POWER_CLASSES_TOLERANCE ?= 0.1
 
 .PHONY: power-classes

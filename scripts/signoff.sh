@@ -3,7 +3,19 @@
 
 set -uo pipefail
 
-build=${BUILD:-build}
+# Take the configuration's names and folders from the Makefile
+read -r top tower build reports top_dir tower_dir view_names < <(make -s --no-print-directory \
+  --eval='signoff-names: ; @echo $(TOP_NAME) $(TOWER_NAME) $(BUILD) $(REPORTS) $(TOP_BUILD) $(TOWER) $(VIEW_NAMES_CHECK)' \
+  signoff-names)
+if [[ -z ${view_names:-} ]]; then
+  echo "signoff: the Makefile gave no level names or folders"
+  exit 1
+fi
+if [[ -n ${BUILD:-} && $BUILD != "$build" ]]; then
+  echo "signoff: BUILD is $BUILD, but the Makefile builds in $build"
+  exit 1
+fi
+echo "signoff: $tower and $top in $build, sign-off reports in $reports"
 jobs=${NUM_CORES:-8}
 folder=$build/signoff_all
 mkdir -p "$folder"
@@ -35,12 +47,12 @@ wait
 step signoff-top signoff-top SIGNOFF_JOBS=$jobs &
 (
   step synth-ref synth-ref
-  step scan-shift-tower scan-shift-tower SCAN_TOWER_NETLIST=$build/tpg_tower/11_finish.v \
+  step scan-shift-tower scan-shift-tower SCAN_TOWER_NETLIST=$tower_dir/11_finish.v \
     SCAN_SHIFT_DIR=$build/scan_shift_final
-  step scan-shift-top scan-shift-top SCAN_TOP_NETLIST=$build/hcal_tpg/11_finish.v \
-    SCAN_TOWER_NETLIST=$build/tpg_tower/11_finish.v SCAN_SHIFT_DIR=$build/scan_shift_final
+  step scan-shift-top scan-shift-top SCAN_TOP_NETLIST=$top_dir/11_finish.v \
+    SCAN_TOWER_NETLIST=$tower_dir/11_finish.v SCAN_SHIFT_DIR=$build/scan_shift_final
   step four-state four-state
-  step port-map port-map PORT_MAP_TOP=$build/hcal_tpg/11_finish.v PORT_MAP_PARTITION=$build/tpg_tower/11_finish.v
+  step port-map port-map PORT_MAP_TOP=$top_dir/11_finish.v PORT_MAP_PARTITION=$tower_dir/11_finish.v
   step stream-compare stream-compare
   step spef spef
 ) &
@@ -55,10 +67,14 @@ wait
 ) &
 
 # Prove the routed partition against the placed one, and build the hand-off
-# views, beside the checks that read the sign-off runs' files: parasitics,
-# currents, slacks and timing reports
+# views, and in the derivative check their names against the 12-channel
+# block's, beside the checks that read the sign-off runs'
+# files: parasitics, currents, slacks and timing reports
 step equiv-routed-tower equiv-routed-tower &
-step views views &
+(
+  step views views
+  [[ $view_names == yes ]] && step view-names view-names
+) &
 step flat-timing flat-timing-signoff
 step clock-slew clock-slew
 step targets targets
@@ -98,10 +114,10 @@ cat "$folder/summary.txt"
 
 # Write the excerpts that runs/ keeps of each level's run
 source_line="from make signoff on commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown)"
-for level in tpg_tower hcal_tpg; do
+for level in "$tower" "$top"; do
   log=$folder/signoff-tower.log
-  [[ $level == hcal_tpg ]] && log=$folder/signoff-top.log
-  python3 scripts/signoff_excerpt.py --report "$build/signoff/$level/report.json" --log "$log" \
+  [[ $level == "$top" ]] && log=$folder/signoff-top.log
+  python3 scripts/signoff_excerpt.py --report "$reports/$level/report.json" --log "$log" \
     --source "$source_line" > "$folder/excerpt_$level.txt" || echo "signoff: no excerpt of $level"
 done
 echo "signoff: $passed passed, $opened open, $failed failed in $(( $(date +%s) - started )) s"

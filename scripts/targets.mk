@@ -8,12 +8,12 @@ TARGETS_TOWER_DB ?= $(TOWER)/$(TOWER_FINAL).odb
 TARGETS_TOP_DB ?= $(TOP_BUILD)/11_finish.odb
 
 # Current files of each level's sign-off run
-TARGETS_TOWER_CURRENTS ?= $(BUILD)/signoff/tpg_tower/ir
-TARGETS_TOP_CURRENTS ?= $(BUILD)/signoff/hcal_tpg/ir
+TARGETS_TOWER_CURRENTS ?= $(REPORTS)/$(TOWER_NAME)/ir
+TARGETS_TOP_CURRENTS ?= $(REPORTS)/$(TOP_NAME)/ir
 
-# Layer of each level's feed points, which must carry current
-TARGETS_FED_LAYER_tpg_tower := TopMetal1
-TARGETS_FED_LAYER_hcal_tpg := TopMetal2
+# Layer of the feed points of each kind of level, which must carry current
+TARGETS_FED_LAYER_partition := TopMetal1
+TARGETS_FED_LAYER_top := TopMetal2
 
 # Bounds the specification leaves open
 UTILIZATION_TOLERANCE ?= 1.0
@@ -23,19 +23,19 @@ ASPECT_MAX ?= 2.1
 .PHONY: targets targets-tower targets-top
 
 # Layout and current density checks of one level:
-# $(call TARGETS_CHECKS,level,database,current folder)
+# $(call TARGETS_CHECKS,partition or top,level,database,current folder)
 define TARGETS_CHECKS
-	@mkdir -p $(TARGETS_DIR)/$(1)
-	@rm -f $(TARGETS_DIR)/$(1)/supply_shapes.txt
-	@echo "== targets: $(1) layout, $(2)"
-	-@TARGETS_LEVEL=$(1) TARGETS_DB=$(2) TARGETS_SHAPES=$(TARGETS_DIR)/$(1)/supply_shapes.txt \
+	@mkdir -p $(TARGETS_DIR)/$(2)
+	@rm -f $(TARGETS_DIR)/$(2)/supply_shapes.txt
+	@echo "== targets: $(2) layout, $(3)"
+	-@TARGETS_KIND=$(1) TARGETS_LEVEL=$(2) TARGETS_DB=$(3) TARGETS_SHAPES=$(TARGETS_DIR)/$(2)/supply_shapes.txt \
 	  TARGETS_UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) \
 	  TARGETS_ASPECT_MIN=$(ASPECT_MIN) TARGETS_ASPECT_MAX=$(ASPECT_MAX) \
-	  $(PNR) -threads 4 -exit scripts/check_targets.tcl 2>&1 | tee $(TARGETS_DIR)/$(1)/layout.log
-	@echo "== targets: $(1) current density, $(3)"
-	-@python3 scripts/current_density.py --level $(1) --lef $(TARGETS_LEF) \
-	  --shapes $(TARGETS_DIR)/$(1)/supply_shapes.txt --currents $(3) --fed-layer $(TARGETS_FED_LAYER_$(1)) \
-	  2>&1 | tee $(TARGETS_DIR)/$(1)/current.log
+	  $(PNR) -threads 4 -exit scripts/check_targets.tcl 2>&1 | tee $(TARGETS_DIR)/$(2)/layout.log
+	@echo "== targets: $(2) current density, $(4)"
+	-@python3 scripts/current_density.py --level $(2) --lef $(TARGETS_LEF) \
+	  --shapes $(TARGETS_DIR)/$(2)/supply_shapes.txt --currents $(4) --fed-layer $(TARGETS_FED_LAYER_$(1)) \
+	  2>&1 | tee $(TARGETS_DIR)/$(2)/current.log
 endef
 
 # Count the target lines of the logs. A log without its closing line comes
@@ -45,7 +45,7 @@ define TARGETS_SUMMARY
 	for log in $(1); do \
 	  passed=$$((passed + $$(cat $$log 2>/dev/null | grep -c '^pass '))); \
 	  failed=$$((failed + $$(cat $$log 2>/dev/null | grep -c '^FAIL '))); \
-	  if ! grep -Eq '^[a-z_]+: [a-z_]+, [0-9]+ passed, [0-9]+ failed$$' $$log 2>/dev/null; then \
+	  if ! grep -Eq '^[a-z_]+: [a-z0-9_]+, [0-9]+ passed, [0-9]+ failed$$' $$log 2>/dev/null; then \
 	    echo "FAIL $$log: the check did not finish"; \
 	    failed=$$((failed + 1)); \
 	  fi; \
@@ -54,20 +54,20 @@ define TARGETS_SUMMARY
 	test $$failed -eq 0
 endef
 
-TARGETS_TOWER_LOGS := $(TARGETS_DIR)/tpg_tower/layout.log $(TARGETS_DIR)/tpg_tower/current.log
-TARGETS_TOP_LOGS := $(TARGETS_DIR)/hcal_tpg/layout.log $(TARGETS_DIR)/hcal_tpg/current.log
+TARGETS_TOWER_LOGS := $(TARGETS_DIR)/$(TOWER_NAME)/layout.log $(TARGETS_DIR)/$(TOWER_NAME)/current.log
+TARGETS_TOP_LOGS := $(TARGETS_DIR)/$(TOP_NAME)/layout.log $(TARGETS_DIR)/$(TOP_NAME)/current.log
 
 targets-tower:
-	$(call TARGETS_CHECKS,tpg_tower,$(TARGETS_TOWER_DB),$(TARGETS_TOWER_CURRENTS))
+	$(call TARGETS_CHECKS,partition,$(TOWER_NAME),$(TARGETS_TOWER_DB),$(TARGETS_TOWER_CURRENTS))
 	$(call TARGETS_SUMMARY,$(TARGETS_TOWER_LOGS))
 
 targets-top:
-	$(call TARGETS_CHECKS,hcal_tpg,$(TARGETS_TOP_DB),$(TARGETS_TOP_CURRENTS))
+	$(call TARGETS_CHECKS,top,$(TOP_NAME),$(TARGETS_TOP_DB),$(TARGETS_TOP_CURRENTS))
 	$(call TARGETS_SUMMARY,$(TARGETS_TOP_LOGS))
 
 targets:
-	$(call TARGETS_CHECKS,tpg_tower,$(TARGETS_TOWER_DB),$(TARGETS_TOWER_CURRENTS))
-	$(call TARGETS_CHECKS,hcal_tpg,$(TARGETS_TOP_DB),$(TARGETS_TOP_CURRENTS))
+	$(call TARGETS_CHECKS,partition,$(TOWER_NAME),$(TARGETS_TOWER_DB),$(TARGETS_TOWER_CURRENTS))
+	$(call TARGETS_CHECKS,top,$(TOP_NAME),$(TARGETS_TOP_DB),$(TARGETS_TOP_CURRENTS))
 	$(call TARGETS_SUMMARY,$(TARGETS_TOWER_LOGS) $(TARGETS_TOP_LOGS))
 
 # Feed points of the drop analysis at both levels, from the routed top and
@@ -75,18 +75,18 @@ targets:
 # feeds-check fails where a committed list differs from the layout's.
 FEEDS_TOP_DEF ?= $(TOP_BUILD)/11_finish.def
 FEEDS_TOWER_LEF ?= $(TOWER_LEF)
-FEEDS_TOP_LIST ?= signoff/hcal_tpg.feeds.toml
-FEEDS_TOWER_LIST ?= signoff/tpg_tower.feeds.toml
+FEEDS_TOP_LIST ?= signoff/$(TOP_NAME).feeds.toml
+FEEDS_TOWER_LIST ?= signoff/$(TOWER_NAME).feeds.toml
 
 .PHONY: feeds feeds-check
 
 feeds:
-	python3 scripts/feed_points.py hcal_tpg --def $(FEEDS_TOP_DEF) --output $(FEEDS_TOP_LIST)
-	python3 scripts/feed_points.py tpg_tower --def $(FEEDS_TOP_DEF) --lef $(FEEDS_TOWER_LEF) --output $(FEEDS_TOWER_LIST)
+	python3 scripts/feed_points.py $(TOP_NAME) --def $(FEEDS_TOP_DEF) --output $(FEEDS_TOP_LIST)
+	python3 scripts/feed_points.py $(TOWER_NAME) --def $(FEEDS_TOP_DEF) --lef $(FEEDS_TOWER_LEF) --output $(FEEDS_TOWER_LIST)
 
 feeds-check:
 	@status=0; \
-	python3 scripts/feed_points.py hcal_tpg --def $(FEEDS_TOP_DEF) --output $(FEEDS_TOP_LIST) --check || status=1; \
-	python3 scripts/feed_points.py tpg_tower --def $(FEEDS_TOP_DEF) --lef $(FEEDS_TOWER_LEF) \
+	python3 scripts/feed_points.py $(TOP_NAME) --def $(FEEDS_TOP_DEF) --output $(FEEDS_TOP_LIST) --check || status=1; \
+	python3 scripts/feed_points.py $(TOWER_NAME) --def $(FEEDS_TOP_DEF) --lef $(FEEDS_TOWER_LEF) \
 	  --output $(FEEDS_TOWER_LIST) --check || status=1; \
 	exit $$status

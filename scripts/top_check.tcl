@@ -9,9 +9,9 @@ set failures 0
 proc check {ok what} {
     global failures
     if {$ok} {
-        puts "hcal_tpg check: ok    $what"
+        puts "$::top_name check: ok    $what"
     } else {
-        puts "hcal_tpg check: FAIL  $what"
+        puts "$::top_name check: FAIL  $what"
         incr failures
     }
 }
@@ -176,7 +176,7 @@ set astray [llength [lmap inst $buffers { expr {[channel_of $inst] < 0 ? 1 : [co
 check [expr {$astray == 0}] "[llength $buffers] bus buffers in the channels ($astray astray)"
 
 if {$failures} {
-    puts "hcal_tpg check: $failures failed"
+    puts "$top_name check: $failures failed"
     exit 1
 }
-puts "hcal_tpg check: all passed"
+puts "$top_name check: all passed"

@@ -30,4 +30,4 @@ if {$view eq "congestion"} {
 set area [setting IMAGE_AREA ""]
 if {$area ne ""} { lappend options -area $area }
 save_image -resolution [setting IMAGE_RESOLUTION 2.5] {*}$options $image
-puts "hcal_tpg: drew $image"
+puts "$top_name: drew $image"

@@ -17,4 +17,4 @@ read_def $::env(RESULTS_DIR)/$stage.def
 
 # Draw the cells and the SRAMs without the grid
 save_image -resolution 2.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} $image
-puts "tpg_tower: drew $image"
+puts "$::env(DESIGN_NAME): drew $image"

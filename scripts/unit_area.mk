@@ -8,15 +8,15 @@ endif
 UNIT_AREA_DIR ?= $(BUILD)/unit_area
 UNIT_AREA_KIT := ihp-sg13g2
 
-unit_sources.tpg_tower := $(TOWER_RTL)
-unit_sources.hcal_tpg := $(TOP_RTL)
-unit_boxes.hcal_tpg := tpg_tower
-unit_libs.hcal_tpg := $(TOWER_VIEWS)
+unit_sources.$(TOWER_NAME) := $(TOWER_RTL)
+unit_sources.$(TOP_NAME) := $(TOP_RTL)
+unit_boxes.$(TOP_NAME) := $(TOWER_NAME)
+unit_libs.$(TOP_NAME) := $(TOWER_VIEWS)
 
 # Print both tables, failing on a row that is not six fields
 .PHONY: unit-area
-unit-area: $(UNIT_AREA_DIR)/tpg_tower.tsv $(UNIT_AREA_DIR)/hcal_tpg.tsv
-	@for level in tpg_tower hcal_tpg; do \
+unit-area: $(UNIT_AREA_DIR)/$(TOWER_NAME).tsv $(UNIT_AREA_DIR)/$(TOP_NAME).tsv
+	@for level in $(TOWER_NAME) $(TOP_NAME); do \
 	  echo; echo "$$level: synthesized standard cells by unit"; \
 	  awk -F '\t' 'NF != 6 || (FNR > 1 && $$3 !~ /^[0-9]+$$/) { print "unit-area: line " FNR " of " FILENAME " is not a row of six fields"; bad = 1; exit } \
 	    { printf "%-22s %9s %7s %11s %9s %9s\n", $$1, $$2, $$3, $$4, $$5, $$6 } \
@@ -26,24 +26,24 @@ unit-area: $(UNIT_AREA_DIR)/tpg_tower.tsv $(UNIT_AREA_DIR)/hcal_tpg.tsv
 
 # Synthesize each level with its modules kept, and flat as the real synthesis
 # does, each on at most four threads
-UNIT_AREA_NETLISTS := $(foreach level,tpg_tower hcal_tpg,$(UNIT_AREA_DIR)/$(level).v $(UNIT_AREA_DIR)/flat/$(level).v)
+UNIT_AREA_NETLISTS := $(foreach level,$(TOWER_NAME) $(TOP_NAME),$(UNIT_AREA_DIR)/$(level).v $(UNIT_AREA_DIR)/flat/$(level).v)
 $(UNIT_AREA_NETLISTS): override NUM_CORES := 4
 
-$(UNIT_AREA_DIR)/tpg_tower.v: $(TOWER_RTL) designs/tpg_tower.json constraints/tpg_tower.sdc tools/synth.tcl tools/unit_area.tcl \
+$(UNIT_AREA_DIR)/$(TOWER_NAME).v: $(TOWER_RTL) $(TOWER_DESIGN) constraints/tpg_tower.sdc tools/synth.tcl tools/unit_area.tcl \
                               flow/common/$(UNIT_AREA_KIT).tcl
-	$(call SYNTHESIZE_UNITS,tpg_tower,$(UNIT_AREA_KIT),constraints/tpg_tower.sdc,$(TOWER_RTL),,,$@)
+	$(call SYNTHESIZE_UNITS,$(TOWER_NAME),$(UNIT_AREA_KIT),constraints/tpg_tower.sdc,$(TOWER_RTL),,,$@)
 
-$(UNIT_AREA_DIR)/flat/tpg_tower.v: $(TOWER_RTL) designs/tpg_tower.json constraints/tpg_tower.sdc tools/synth.tcl \
+$(UNIT_AREA_DIR)/flat/$(TOWER_NAME).v: $(TOWER_RTL) $(TOWER_DESIGN) constraints/tpg_tower.sdc tools/synth.tcl \
                                    flow/common/$(UNIT_AREA_KIT).tcl
-	$(call SYNTHESIZE,tpg_tower,$(UNIT_AREA_KIT),constraints/tpg_tower.sdc,$(TOWER_RTL),,,$@)
+	$(call SYNTHESIZE,$(TOWER_NAME),$(UNIT_AREA_KIT),constraints/tpg_tower.sdc,$(TOWER_RTL),,,$@)
 
-$(UNIT_AREA_DIR)/hcal_tpg.v: $(TOP_RTL) design.json constraints/hcal_tpg.sdc tools/synth.tcl tools/unit_area.tcl \
+$(UNIT_AREA_DIR)/$(TOP_NAME).v: $(TOP_RTL) $(TOP_DESIGN) constraints/hcal_tpg.sdc tools/synth.tcl tools/unit_area.tcl \
                              flow/common/$(UNIT_AREA_KIT).tcl $(TOWER_VIEWS)
-	$(call SYNTHESIZE_UNITS,hcal_tpg,$(UNIT_AREA_KIT),constraints/hcal_tpg.sdc,$(TOP_RTL),tpg_tower,$(TOWER_VIEWS),$@)
+	$(call SYNTHESIZE_UNITS,$(TOP_NAME),$(UNIT_AREA_KIT),constraints/hcal_tpg.sdc,$(TOP_RTL),$(TOWER_NAME),$(TOWER_VIEWS),$@)
 
-$(UNIT_AREA_DIR)/flat/hcal_tpg.v: $(TOP_RTL) design.json constraints/hcal_tpg.sdc tools/synth.tcl flow/common/$(UNIT_AREA_KIT).tcl \
+$(UNIT_AREA_DIR)/flat/$(TOP_NAME).v: $(TOP_RTL) $(TOP_DESIGN) constraints/hcal_tpg.sdc tools/synth.tcl flow/common/$(UNIT_AREA_KIT).tcl \
                                   $(TOWER_VIEWS)
-	$(call SYNTHESIZE,hcal_tpg,$(UNIT_AREA_KIT),constraints/hcal_tpg.sdc,$(TOP_RTL),tpg_tower,$(TOWER_VIEWS),$@)
+	$(call SYNTHESIZE,$(TOP_NAME),$(UNIT_AREA_KIT),constraints/hcal_tpg.sdc,$(TOP_RTL),$(TOWER_NAME),$(TOWER_VIEWS),$@)
 
 # Sum the cells of each unit over its instances
 $(UNIT_AREA_DIR)/%.tsv: $(UNIT_AREA_DIR)/%.v $(UNIT_AREA_DIR)/flat/%.v tools/unit_area.tcl

@@ -1,7 +1,7 @@
 # Hand-off views of both levels
 
 VIEWS_BUILD ?= $(BUILD)
-VIEWS_DIR ?= $(BUILD)/views
+VIEWS_DIR ?= $(or $(VIEWS_DIR_$(CONFIG)),$(BUILD)/views)
 VIEWS_CORNERS := slow typ fast
 VIEWS_MODES := func shift
 VIEWS_WORK := $(VIEWS_DIR)/work
@@ -9,19 +9,19 @@ VIEWS_LOGS := $(VIEWS_DIR)/logs
 VIEWS_ENV := PLATFORM=$(PLATFORM) NUM_CORES=4
 VIEWS_KIT := flow/common/$(PLATFORM).tcl
 
-VIEWS_TOWER := $(VIEWS_DIR)/tpg_tower
-VIEWS_TOP := $(VIEWS_DIR)/hcal_tpg
-VIEWS_TOWER_DB := $(VIEWS_BUILD)/tpg_tower/11_finish.odb
-VIEWS_TOP_DB := $(VIEWS_BUILD)/hcal_tpg/11_finish.odb
+VIEWS_TOWER := $(VIEWS_DIR)/$(TOWER_NAME)
+VIEWS_TOP := $(VIEWS_DIR)/$(TOP_NAME)
+VIEWS_TOWER_DB := $(VIEWS_BUILD)/$(TOWER_NAME)/11_finish.odb
+VIEWS_TOP_DB := $(VIEWS_BUILD)/$(TOP_NAME)/11_finish.odb
 
 # Partition timing views, with % for the corner
-VIEWS_TOWER_LIBS := $(VIEWS_TOWER)/tpg_tower_%.lib
+VIEWS_TOWER_LIBS := $(VIEWS_TOWER)/$(TOWER_NAME)_%.lib
 
 # Files of one level: $(call level_views,folder,name)
 level_views = $(1)/$(2).gds $(1)/$(2).lef $(1)/$(2).v $(1)/$(2)_pg.v \
               $(foreach corner,$(VIEWS_CORNERS),$(1)/$(2)_$(corner).lib $(1)/$(2)_$(corner).spef) \
               $(foreach mode,$(VIEWS_MODES),$(1)/$(2)_$(mode).sdc)
-VIEWS_FILES := $(call level_views,$(VIEWS_TOWER),tpg_tower) $(call level_views,$(VIEWS_TOP),hcal_tpg)
+VIEWS_FILES := $(call level_views,$(VIEWS_TOWER),$(TOWER_NAME)) $(call level_views,$(VIEWS_TOP),$(TOP_NAME))
 
 .PHONY: views views-files manifest check-views
 views: manifest
@@ -40,85 +40,87 @@ define view_step
 endef
 
 # Layouts, as the flow streamed them with the SRAMs and partitions merged
-$(VIEWS_TOWER)/tpg_tower.gds: $(VIEWS_BUILD)/tpg_tower/11_finish.gds
-$(VIEWS_TOP)/hcal_tpg.gds: $(VIEWS_BUILD)/hcal_tpg/11_finish.gds
-$(VIEWS_TOWER)/tpg_tower.gds $(VIEWS_TOP)/hcal_tpg.gds:
+$(VIEWS_TOWER)/$(TOWER_NAME).gds: $(VIEWS_BUILD)/$(TOWER_NAME)/11_finish.gds
+$(VIEWS_TOP)/$(TOP_NAME).gds: $(VIEWS_BUILD)/$(TOP_NAME)/11_finish.gds
+$(VIEWS_TOWER)/$(TOWER_NAME).gds $(VIEWS_TOP)/$(TOP_NAME).gds:
 	@mkdir -p $(dir $@)
 	cp $< $@
 
 # Netlists, plain and with supply pins
-$(VIEWS_TOWER)/tpg_tower.v $(VIEWS_TOWER)/tpg_tower_pg.v &: $(VIEWS_TOWER_DB) scripts/write_views.tcl
-	$(call view_step,netlist,tpg_tower,$<,tpg_tower_netlist)
+$(VIEWS_TOWER)/$(TOWER_NAME).v $(VIEWS_TOWER)/$(TOWER_NAME)_pg.v &: $(VIEWS_TOWER_DB) scripts/write_views.tcl
+	$(call view_step,netlist,$(TOWER_NAME),$<,$(TOWER_NAME)_netlist)
 
-$(VIEWS_TOP)/hcal_tpg.v $(VIEWS_TOP)/hcal_tpg_pg.v &: $(VIEWS_TOP_DB) scripts/write_views.tcl
-	$(call view_step,netlist,hcal_tpg,$<,hcal_tpg_netlist)
+$(VIEWS_TOP)/$(TOP_NAME).v $(VIEWS_TOP)/$(TOP_NAME)_pg.v &: $(VIEWS_TOP_DB) scripts/write_views.tcl
+	$(call view_step,netlist,$(TOP_NAME),$<,$(TOP_NAME)_netlist)
 
 # Each corner's parasitics from one extraction. At the top the extractor
 # reads the partition's hand-off abstract.
-$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOWER)/tpg_tower_$(corner).spef) &: $(VIEWS_TOWER_DB) \
+$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOWER)/$(TOWER_NAME)_$(corner).spef) &: $(VIEWS_TOWER_DB) \
         flow/common/write_spef.tcl flow/common/parasitics.tcl flow/common/extract.tcl $(VIEWS_KIT)
 	@mkdir -p $(VIEWS_TOWER) $(VIEWS_LOGS)
-	$(VIEWS_ENV) RESULTS_DIR=$(dir $<) SPEF_STAGE=11_finish SPEF_CORNERS="$(VIEWS_CORNERS)" SPEF_STEM=$(VIEWS_TOWER)/tpg_tower \
-	  $(PNR) -exit flow/common/write_spef.tcl 2>&1 | tee $(VIEWS_LOGS)/tpg_tower_spef.log
+	$(VIEWS_ENV) RESULTS_DIR=$(dir $<) SPEF_STAGE=11_finish SPEF_CORNERS="$(VIEWS_CORNERS)" SPEF_STEM=$(VIEWS_TOWER)/$(TOWER_NAME) \
+	  $(PNR) -exit flow/common/write_spef.tcl 2>&1 | tee $(VIEWS_LOGS)/$(TOWER_NAME)_spef.log
 
-$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)/hcal_tpg_$(corner).spef) &: $(VIEWS_TOP_DB) $(VIEWS_TOWER)/tpg_tower.lef \
+$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)/$(TOP_NAME)_$(corner).spef) &: $(VIEWS_TOP_DB) $(VIEWS_TOWER)/$(TOWER_NAME).lef \
         flow/common/write_spef.tcl flow/common/parasitics.tcl flow/common/extract.tcl $(VIEWS_KIT)
 	@mkdir -p $(VIEWS_TOP) $(VIEWS_LOGS)
-	$(VIEWS_ENV) RESULTS_DIR=$(dir $<) SPEF_STAGE=11_finish SPEF_CORNERS="$(VIEWS_CORNERS)" SPEF_STEM=$(VIEWS_TOP)/hcal_tpg \
-	  SPEF_LEFS=$(VIEWS_TOWER)/tpg_tower.lef $(PNR) -exit flow/common/write_spef.tcl 2>&1 | tee $(VIEWS_LOGS)/hcal_tpg_spef.log
+	$(VIEWS_ENV) RESULTS_DIR=$(dir $<) SPEF_STAGE=11_finish SPEF_CORNERS="$(VIEWS_CORNERS)" SPEF_STEM=$(VIEWS_TOP)/$(TOP_NAME) \
+	  SPEF_LEFS=$(VIEWS_TOWER)/$(TOWER_NAME).lef $(PNR) -exit flow/common/write_spef.tcl 2>&1 | tee $(VIEWS_LOGS)/$(TOP_NAME)_spef.log
 
 # Partition abstract and timing views by the flow's own scripts. Each
 # session gets a folder of its own that links the final database, because
 # the scripts write beside it.
-$(VIEWS_WORK)/tpg_tower_%/11_finish.odb: $(VIEWS_TOWER_DB)
+$(VIEWS_WORK)/$(TOWER_NAME)_%/11_finish.odb: $(VIEWS_TOWER_DB)
 	@mkdir -p $(dir $@)
 	ln -sf $(abspath $<) $@
 
-$(VIEWS_TOWER)/tpg_tower.lef: $(VIEWS_WORK)/tpg_tower_lef/11_finish.odb flow/common/abstract.tcl
+$(VIEWS_TOWER)/$(TOWER_NAME).lef: $(VIEWS_WORK)/$(TOWER_NAME)_lef/11_finish.odb flow/common/abstract.tcl
 	@mkdir -p $(VIEWS_TOWER) $(VIEWS_LOGS)
-	$(VIEWS_ENV) DESIGN_NAME=tpg_tower RESULTS_DIR=$(dir $<) VIEW_STAGE=11_finish \
-	  $(PNR) -exit flow/common/abstract.tcl 2>&1 | tee $(VIEWS_LOGS)/tpg_tower_lef.log
-	cp $(dir $<)views/tpg_tower.lef $@
+	$(VIEWS_ENV) DESIGN_NAME=$(TOWER_NAME) RESULTS_DIR=$(dir $<) VIEW_STAGE=11_finish \
+	  $(PNR) -exit flow/common/abstract.tcl 2>&1 | tee $(VIEWS_LOGS)/$(TOWER_NAME)_lef.log
+	cp $(dir $<)views/$(TOWER_NAME).lef $@
 
 # Keep the links and view constraints between runs
-.SECONDARY: $(foreach session,lef $(VIEWS_CORNERS),$(VIEWS_WORK)/tpg_tower_$(session)/11_finish.odb) \
-            $(VIEWS_WORK)/tpg_tower_view.sdc $(VIEWS_WORK)/hcal_tpg_view.sdc
+.SECONDARY: $(foreach session,lef $(VIEWS_CORNERS),$(VIEWS_WORK)/$(TOWER_NAME)_$(session)/11_finish.odb) \
+            $(VIEWS_WORK)/$(TOWER_NAME)_view.sdc $(VIEWS_WORK)/$(TOP_NAME)_view.sdc
 
 # Constraints of the timing views, without port drivers
-$(VIEWS_WORK)/%_view.sdc: constraints/%.sdc
+$(VIEWS_WORK)/$(TOWER_NAME)_view.sdc: constraints/tpg_tower.sdc
+$(VIEWS_WORK)/$(TOP_NAME)_view.sdc: constraints/hcal_tpg.sdc
+$(VIEWS_WORK)/$(TOWER_NAME)_view.sdc $(VIEWS_WORK)/$(TOP_NAME)_view.sdc:
 	@mkdir -p $(dir $@)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
-$(VIEWS_TOWER)/tpg_tower_%.lib: $(VIEWS_WORK)/tpg_tower_%/11_finish.odb $(VIEWS_WORK)/tpg_tower_view.sdc \
+$(VIEWS_TOWER)/$(TOWER_NAME)_%.lib: $(VIEWS_WORK)/$(TOWER_NAME)_%/11_finish.odb $(VIEWS_WORK)/$(TOWER_NAME)_view.sdc \
                                 flow/common/timing_view.tcl flow/common/parasitics.tcl flow/tpg_tower/config.tcl $(VIEWS_KIT)
 	@mkdir -p $(VIEWS_TOWER) $(VIEWS_LOGS) $(dir $<)views
-	$(VIEWS_ENV) DESIGN_NAME=tpg_tower RESULTS_DIR=$(dir $<) VIEW_STAGE=11_finish VIEW_CORNER=$* \
-	  VIEW_SDC=$(VIEWS_WORK)/tpg_tower_view.sdc $(PNR) -exit flow/common/timing_view.tcl 2>&1 \
-	  | tee $(VIEWS_LOGS)/tpg_tower_$*_lib.log
-	cp $(dir $<)views/tpg_tower_$*.lib $@
+	$(VIEWS_ENV) DESIGN_NAME=$(TOWER_NAME) FLOW_DIR=flow/tpg_tower RESULTS_DIR=$(dir $<) VIEW_STAGE=11_finish VIEW_CORNER=$* \
+	  VIEW_SDC=$(VIEWS_WORK)/$(TOWER_NAME)_view.sdc $(PNR) -exit flow/common/timing_view.tcl 2>&1 \
+	  | tee $(VIEWS_LOGS)/$(TOWER_NAME)_$*_lib.log
+	cp $(dir $<)views/$(TOWER_NAME)_$*.lib $@
 
 # Top abstract, blocked on every layer from Metal1 to TopMetal2
-$(VIEWS_TOP)/hcal_tpg.lef: $(VIEWS_TOP_DB) scripts/write_views.tcl
-	$(call view_step,lef,hcal_tpg,$<,hcal_tpg_lef,VIEW_LAYERS="Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2")
+$(VIEWS_TOP)/$(TOP_NAME).lef: $(VIEWS_TOP_DB) scripts/write_views.tcl
+	$(call view_step,lef,$(TOP_NAME),$<,$(TOP_NAME)_lef,VIEW_LAYERS="Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2")
 
 # Top timing views, one corner a session, each partition read by its own view
-$(VIEWS_TOP)/hcal_tpg_%.lib: $(VIEWS_TOP_DB) $(VIEWS_TOP)/hcal_tpg_%.spef $(VIEWS_TOWER)/tpg_tower_%.lib \
-                             $(VIEWS_WORK)/hcal_tpg_view.sdc scripts/write_views.tcl $(VIEWS_KIT)
-	$(call view_step,liberty,hcal_tpg,$<,hcal_tpg_$*_lib,VIEW_CORNER=$* VIEW_BLOCK_LIBS=$(VIEWS_TOWER_LIBS) VIEW_SDC=$(VIEWS_WORK)/hcal_tpg_view.sdc)
+$(VIEWS_TOP)/$(TOP_NAME)_%.lib: $(VIEWS_TOP_DB) $(VIEWS_TOP)/$(TOP_NAME)_%.spef $(VIEWS_TOWER)/$(TOWER_NAME)_%.lib \
+                             $(VIEWS_WORK)/$(TOP_NAME)_view.sdc scripts/write_views.tcl $(VIEWS_KIT)
+	$(call view_step,liberty,$(TOP_NAME),$<,$(TOP_NAME)_$*_lib,VIEW_CORNER=$* VIEW_BLOCK_LIBS=$(VIEWS_TOWER_LIBS) VIEW_SDC=$(VIEWS_WORK)/$(TOP_NAME)_view.sdc)
 
 # Hand-off constraints of each mode, as the timer writes them on the final
 # layout, then the reason of each exception from the comments above it
-$(VIEWS_TOWER)/tpg_tower_%.sdc: $(VIEWS_TOWER_DB) constraints/tpg_tower.sdc scripts/write_views.tcl scripts/handoff_sdc.py $(VIEWS_KIT) \
-                                $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOWER)/tpg_tower_$(corner).spef)
-	$(call view_step,sdc,tpg_tower,$<,tpg_tower_$*_sdc,VIEW_MODE=$* VIEW_SDC=constraints/tpg_tower.sdc)
-	python3 scripts/handoff_sdc.py $(VIEWS_WORK)/tpg_tower/tpg_tower_$*.raw.sdc $(VIEWS_WORK)/tpg_tower/tpg_tower_$*.calls.json \
-	  $@ --title "tpg_tower constraints, mode $*"
+$(VIEWS_TOWER)/$(TOWER_NAME)_%.sdc: $(VIEWS_TOWER_DB) constraints/tpg_tower.sdc scripts/write_views.tcl scripts/handoff_sdc.py $(VIEWS_KIT) \
+                                $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOWER)/$(TOWER_NAME)_$(corner).spef)
+	$(call view_step,sdc,$(TOWER_NAME),$<,$(TOWER_NAME)_$*_sdc,VIEW_MODE=$* VIEW_SDC=constraints/tpg_tower.sdc)
+	python3 scripts/handoff_sdc.py $(VIEWS_WORK)/$(TOWER_NAME)/$(TOWER_NAME)_$*.raw.sdc $(VIEWS_WORK)/$(TOWER_NAME)/$(TOWER_NAME)_$*.calls.json \
+	  $@ --title "$(TOWER_NAME) constraints, mode $*"
 
-$(VIEWS_TOP)/hcal_tpg_%.sdc: $(VIEWS_TOP_DB) constraints/hcal_tpg.sdc scripts/write_views.tcl scripts/handoff_sdc.py $(VIEWS_KIT) \
-                             $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)/hcal_tpg_$(corner).spef $(VIEWS_TOWER)/tpg_tower_$(corner).lib)
-	$(call view_step,sdc,hcal_tpg,$<,hcal_tpg_$*_sdc,VIEW_MODE=$* VIEW_SDC=constraints/hcal_tpg.sdc VIEW_BLOCK_LIBS=$(VIEWS_TOWER_LIBS))
-	python3 scripts/handoff_sdc.py $(VIEWS_WORK)/hcal_tpg/hcal_tpg_$*.raw.sdc $(VIEWS_WORK)/hcal_tpg/hcal_tpg_$*.calls.json \
-	  $@ --title "hcal_tpg constraints, mode $*"
+$(VIEWS_TOP)/$(TOP_NAME)_%.sdc: $(VIEWS_TOP_DB) constraints/hcal_tpg.sdc scripts/write_views.tcl scripts/handoff_sdc.py $(VIEWS_KIT) \
+                             $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)/$(TOP_NAME)_$(corner).spef $(VIEWS_TOWER)/$(TOWER_NAME)_$(corner).lib)
+	$(call view_step,sdc,$(TOP_NAME),$<,$(TOP_NAME)_$*_sdc,VIEW_MODE=$* VIEW_SDC=constraints/hcal_tpg.sdc VIEW_BLOCK_LIBS=$(VIEWS_TOWER_LIBS))
+	python3 scripts/handoff_sdc.py $(VIEWS_WORK)/$(TOP_NAME)/$(TOP_NAME)_$*.raw.sdc $(VIEWS_WORK)/$(TOP_NAME)/$(TOP_NAME)_$*.calls.json \
+	  $@ --title "$(TOP_NAME) constraints, mode $*"
 
 # Reload check: each level, mode and corner in a fresh session on the
 # hand-off files alone, against sign-off's worst slacks. CHECK_TOWER_LIBS
@@ -130,14 +132,14 @@ STA ?= sta
 CHECK_TIME_LIMIT ?= 900
 CHECK_VIEWS_CORNERS := slow fast
 CHECK_TOWER_LIBS ?= $(VIEWS_TOWER_LIBS)
-CHECK_SIGNOFF ?= $(VIEWS_BUILD)/signoff
+CHECK_SIGNOFF ?= $(REPORTS)
 CHECK_ROWS ?= $(VIEWS_DIR)/check_views.tsv
 check-views: scripts/check_views.tcl
 	@mkdir -p $(VIEWS_LOGS)
 	@printf "level\tmode\tcorner\tcheck\tsignoff_ns\treload_ns\tdifference_ns\tverdict\n" > $(CHECK_ROWS)
 	@failed=0; \
-	for level in tpg_tower hcal_tpg; do \
-	  blocks=; [ $$level = hcal_tpg ] && blocks="$(CHECK_TOWER_LIBS)"; \
+	for level in $(TOWER_NAME) $(TOP_NAME); do \
+	  blocks=; [ $$level = $(TOP_NAME) ] && blocks="$(CHECK_TOWER_LIBS)"; \
 	  for mode in $(VIEWS_MODES); do \
 	    for corner in $(CHECK_VIEWS_CORNERS); do \
 	      $(VIEWS_ENV) CHECK_LEVEL=$$level CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DIR=$(VIEWS_DIR)/$$level \
@@ -154,3 +156,35 @@ check-views: scripts/check_views.tcl
 	else \
 	  echo "check-views: FAIL"; exit 1; \
 	fi
+
+# Names of the hand-off views against the other configurations', so that one
+# integration library can hold them all. The others' file lists come from make
+# called by name, which make -n leaves alone, in an environment cleared of this
+# call's overrides. VIEWS_DIR_d3 and VIEWS_DIR_d4 point a configuration at
+# other views.
+VIEW_NAMES_CONFIGS ?= d3 d4
+VIEW_NAMES_KIT ?= $(FLOW_HOME)/platforms/$(PLATFORM) $(PDK_ROOT)/$(PLATFORM)/libs.ref
+VIEW_NAMES_FILES := $(filter-out %.sdc,$(VIEWS_FILES))
+VIEW_NAMES_OTHERS := $(filter-out $(CONFIG),$(VIEW_NAMES_CONFIGS))
+
+.PHONY: view-names views-list
+views-list:
+	@echo $(VIEW_NAMES_FILES)
+
+# The other configurations' views are built first where they are missing,
+# which lays out those configurations too
+VIEW_NAMES_BUILD ?= yes
+view-names: scripts/check_view_names.py
+	@mkdir -p $(VIEWS_LOGS)
+	@if [ "$(VIEW_NAMES_BUILD)" = yes ]; then \
+	  for config in $(VIEW_NAMES_OTHERS); do \
+	    echo "view-names: views of configuration $$config"; \
+	    env -u MAKEFLAGS -u MAKELEVEL -u VIEWS_DIR -u VIEWS_BUILD $(MAKE) --no-print-directory CONFIG=$$config \
+	      NUM_CORES=$(NUM_CORES) views > $(VIEWS_LOGS)/views_$$config.log 2>&1 || \
+	      { echo "view-names: the views of $$config could not be built, see $(VIEWS_LOGS)/views_$$config.log"; exit 1; }; \
+	  done; \
+	fi
+	python3 scripts/check_view_names.py --kit $(VIEW_NAMES_KIT) --views $(CONFIG) "$(VIEW_NAMES_FILES)" \
+	  $(foreach config,$(VIEW_NAMES_OTHERS),--views $(config) \
+	    "$$(env -u MAKEFLAGS -u MAKELEVEL -u VIEWS_DIR -u VIEWS_BUILD make -s --no-print-directory CONFIG=$(config) views-list)") \
+	  2>&1 | tee $(VIEWS_LOGS)/view_names.log

@@ -1,9 +1,9 @@
 # Tests
 
 BUILD ?= build
-TOWER ?= $(BUILD)/tpg_tower
+TOWER ?= $(BUILD)/$(TOWER_NAME)
 TOWER_PLACED ?= 7_resize
-TOP_NETLIST ?= $(BUILD)/synth/hcal_tpg.v
+TOP_NETLIST ?= $(BUILD)/synth/$(TOP_NAME).v
 
 chain_count = $(shell sed -n 's/.*\<$(1) *= *\([0-9]*\);.*/\1/p' rtl/tpg_pkg.sv)
 
@@ -13,8 +13,8 @@ FOUR_STATE_REPLACE ?=
 SCAN_SHIFT_DIR ?= $(BUILD)/scan_shift
 SCAN_TOWER_NETLIST ?= $(TOWER)/$(TOWER_PLACED).v
 SCAN_TOWER_LOG ?= $(TOWER)/logs/5_stitch.log
-SCAN_TOP_NETLIST ?= $(BUILD)/hcal_tpg/11_finish.v
-SCAN_TOP_LOG ?= $(BUILD)/hcal_tpg/6_place.log
+SCAN_TOP_NETLIST ?= $(TOP_BUILD)/11_finish.v
+SCAN_TOP_LOG ?= $(TOP_BUILD)/6_place.log
 
 .PHONY: tests four-state scan-shift scan-shift-tower scan-shift-top
 
@@ -23,18 +23,18 @@ tests: four-state scan-shift
 # Top RTL from X through its resets. FOUR_STATE_REPLACE names edited copies
 # that stand in for the design files of the same name.
 four-state:
-	SIM=$(TEST_SIM) tests/four_state/run.sh $(FOUR_STATE_DIR) $(FOUR_STATE_REPLACE)
+	SIM=$(TEST_SIM) FOUR_STATE_DESIGN=$(TOP_DESIGN) tests/four_state/run.sh $(FOUR_STATE_DIR) $(FOUR_STATE_REPLACE)
 
 # Shift through every chain of each level's stitched netlist
 scan-shift: scan-shift-tower scan-shift-top
 
 scan-shift-tower: $(SCAN_TOWER_NETLIST)
-	SIM=$(TEST_SIM) tests/scan_shift/run.sh $< tpg_tower $(call chain_count,TOWER_CHAINS) \
-	  $(SCAN_SHIFT_DIR)/tpg_tower $(SCAN_TOWER_LOG)
+	SIM=$(TEST_SIM) tests/scan_shift/run.sh $< $(TOWER_NAME) $(call chain_count,TOWER_CHAINS) \
+	  $(SCAN_SHIFT_DIR)/$(TOWER_NAME) $(SCAN_TOWER_LOG)
 
 # The top's chains run through the partitions, whose netlist and stitch log
 # come too. The rule names no prerequisite, because one would start the layout
 # flows. A missing file fails the test instead.
 scan-shift-top:
-	SIM=$(TEST_SIM) tests/scan_shift/run.sh $(SCAN_TOP_NETLIST) hcal_tpg $(call chain_count,TOP_CHAINS) \
-	  $(SCAN_SHIFT_DIR)/hcal_tpg "$(SCAN_TOP_LOG)" $(SCAN_TOWER_NETLIST) "$(SCAN_TOWER_LOG)"
+	SIM=$(TEST_SIM) tests/scan_shift/run.sh $(SCAN_TOP_NETLIST) $(TOP_NAME) $(call chain_count,TOP_CHAINS) \
+	  $(SCAN_SHIFT_DIR)/$(TOP_NAME) "$(SCAN_TOP_LOG)" $(SCAN_TOWER_NETLIST) "$(SCAN_TOWER_LOG)"

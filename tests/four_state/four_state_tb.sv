@@ -1,5 +1,9 @@
 // Four-state reset check
 
+`ifndef TPG_TOP_NAME
+`define TPG_TOP_NAME hcal_tpg
+`endif
+
 module four_state_tb;
 
   timeunit 1ns;
@@ -53,7 +57,7 @@ module four_state_tb;
   // The slave is alone on its bus, so its own ready closes the loop.
   assign ahb_hready = ahb_hreadyout;
 
-  hcal_tpg dut (.*);
+  `TPG_TOP_NAME dut (.*);
 
   // Generate clk_core and clk_ro from one source, rising together every third core cycle
   initial begin

@@ -17,6 +17,7 @@ limit=${STREAM_TIMEOUT:-600}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/stream
 read -r -a bench <<< "${BENCH:-$root/rtl/tpg_pkg.sv $root/tb/tpg_model_pkg.sv $root/tb/hcal_tpg_tb.sv}"
+read -r -a defines <<< "${STREAM_DEFINES:-}"
 
 # Stop at once on a missing input or a test without its seed
 for test in "${tests[@]}"; do
@@ -61,6 +62,17 @@ for side in reference netlist; do
   unset -n files
 done
 
+# Give the testbench the design files' defines on both sides
+define_lines=
+for define in "${defines[@]}"; do
+  if [[ ! $define =~ ^[A-Za-z_][A-Za-z0-9_]*=[^[:space:]]*$ ]]; then
+    echo "stream: FAIL (define $define is not given as NAME=VALUE)"
+    exit 1
+  fi
+  define_lines+="+define+$define"$'\n'
+done
+echo "stream: testbench defines: ${defines[*]:-none}"
+
 # Run every test on both sides with the same plusargs, and keep each run's
 # exit status and time beside its log
 for test in "${tests[@]}"; do
@@ -69,7 +81,8 @@ for test in "${tests[@]}"; do
   for side in reference netlist; do
     run=$folder/$side/${name}_$seed
     rm -f "$run.f" "$run.log" "$run.status"
-    printf -- '-f %s\n+test=%s\n+seed=%s\n+stream\n' "$(realpath "$folder/$side/sources.f")" "$name" "$seed" > "$run.f"
+    printf -- '%s-f %s\n+test=%s\n+seed=%s\n+stream\n' "$define_lines" "$(realpath "$folder/$side/sources.f")" "$name" "$seed" \
+      > "$run.f"
     echo "stream: running $name with seed $seed on the $side"
     start=$EPOCHREALTIME
     timeout --kill-after=30 "$limit" "$sim" gates "$run.f" hcal_tpg_tb "$seed" "$folder/$side" > "$run.log" 2>&1
