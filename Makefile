@@ -295,14 +295,17 @@ cts-top: top-cts
 route-top: top-route
 finish-top: top-finish
 
-# Sign-off command on each routed level, into build/signoff/NAME
+# Sign-off command on each routed level, into build/signoff/NAME. A release
+# run gives SIGNOFF_RECORD=--record, so that runs/signoff.csv takes its
+# figures from that run itself.
 SIGNOFF_JOBS ?= $(NUM_CORES)
+SIGNOFF_RECORD ?=
 .PHONY: signoff-tower signoff-top
 signoff-tower:
-	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOWER_NAME).toml
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) signoff/$(TOWER_NAME).toml
 
 signoff-top:
-	signoff run -j $(SIGNOFF_JOBS) signoff/$(TOP_NAME).toml
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) signoff/$(TOP_NAME).toml
 
 # Both levels from their sources to GDS, the sign-off command on each, and
 # the own checks, with a summary in build/signoff_all
