@@ -20,7 +20,7 @@ TOP_NAME := hcal_tpg_d4
 TOWER_NAME := tpg_tower_d4
 TOP_DESIGN := designs/hcal_tpg_d4.json
 BUILD := build/d4
-DEFINES := TPG_DEPTHS=4 TPG_TOP_NAME=hcal_tpg_d4 TPG_TOWER_NAME=tpg_tower_d4
+DEFINES := TPG_DEPTHS=4 TPG_DERIVATIVE=1
 FROZEN_PINS :=
 VIEW_NAMES_CHECK := yes
 else ifeq ($(CONFIG),d3)

@@ -18,8 +18,7 @@
   "inc": [],
   "defines": {
     "TPG_DEPTHS": "4",
-    "TPG_TOP_NAME": "hcal_tpg_d4",
-    "TPG_TOWER_NAME": "tpg_tower_d4"
+    "TPG_DERIVATIVE": "1"
   },
   "clocks": [
     {
@@ -69,8 +68,7 @@
     ],
     "defines": {
       "TPG_DEPTHS": "4",
-      "TPG_TOP_NAME": "hcal_tpg_d4",
-      "TPG_TOWER_NAME": "tpg_tower_d4"
+      "TPG_DERIVATIVE": "1"
     }
   },
   "spec": "doc/specification.rst",

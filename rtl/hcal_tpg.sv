@@ -1,14 +1,11 @@
 // Trigger primitive generator top
 
-// Each configuration names its top and partition apart
-`ifndef TPG_TOP_NAME
-`define TPG_TOP_NAME hcal_tpg
+// The derivative's design files name its top and partitions apart
+`ifdef TPG_DERIVATIVE
+module hcal_tpg_d4
+`else
+module hcal_tpg
 `endif
-`ifndef TPG_TOWER_NAME
-`define TPG_TOWER_NAME tpg_tower
-`endif
-
-module `TPG_TOP_NAME
   import tpg_pkg::*;
 (
   // clocks and resets
@@ -180,7 +177,11 @@ module `TPG_TOP_NAME
   // at scan insertion.
   assign tower_scan[0] = scan_in[TOWER_CHAINS-1:0];
 
-  `TPG_TOWER_NAME u_tower0 (
+`ifdef TPG_DERIVATIVE
+  tpg_tower_d4 u_tower0 (
+`else
+  tpg_tower u_tower0 (
+`endif
     .clk_core     (clk_core),
     .rst_n        (core_reset_n),
     .smp_code     (smp_code[CODE_W*DEPTHS*0 +: CODE_W*DEPTHS]),
@@ -204,7 +205,11 @@ module `TPG_TOP_NAME
     .scan_out     (tower_scan[1])
   );
 
-  `TPG_TOWER_NAME u_tower1 (
+`ifdef TPG_DERIVATIVE
+  tpg_tower_d4 u_tower1 (
+`else
+  tpg_tower u_tower1 (
+`endif
     .clk_core     (clk_core),
     .rst_n        (core_reset_n),
     .smp_code     (smp_code[CODE_W*DEPTHS*1 +: CODE_W*DEPTHS]),
@@ -228,7 +233,11 @@ module `TPG_TOP_NAME
     .scan_out     (tower_scan[2])
   );
 
-  `TPG_TOWER_NAME u_tower2 (
+`ifdef TPG_DERIVATIVE
+  tpg_tower_d4 u_tower2 (
+`else
+  tpg_tower u_tower2 (
+`endif
     .clk_core     (clk_core),
     .rst_n        (core_reset_n),
     .smp_code     (smp_code[CODE_W*DEPTHS*2 +: CODE_W*DEPTHS]),
@@ -252,7 +261,11 @@ module `TPG_TOP_NAME
     .scan_out     (tower_scan[3])
   );
 
-  `TPG_TOWER_NAME u_tower3 (
+`ifdef TPG_DERIVATIVE
+  tpg_tower_d4 u_tower3 (
+`else
+  tpg_tower u_tower3 (
+`endif
     .clk_core     (clk_core),
     .rst_n        (core_reset_n),
     .smp_code     (smp_code[CODE_W*DEPTHS*3 +: CODE_W*DEPTHS]),

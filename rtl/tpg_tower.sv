@@ -1,11 +1,11 @@
 // Tower partition
 
-// Each configuration names its partition apart
-`ifndef TPG_TOWER_NAME
-`define TPG_TOWER_NAME tpg_tower
+// The derivative's design files name its partition apart
+`ifdef TPG_DERIVATIVE
+module tpg_tower_d4
+`else
+module tpg_tower
 `endif
-
-module `TPG_TOWER_NAME
   import tpg_pkg::*;
 (
   input  logic                         clk_core,

@@ -43,7 +43,11 @@ module hcal_tpg_tb;
 
   assign ahb_hready = ahb_hreadyout;
 
+`ifdef TPG_DERIVATIVE
+  hcal_tpg_d4 dut (
+`else
   hcal_tpg dut (
+`endif
     .clk_core      (clk_core),
     .clk_ro        (clk_ro),
     .clk_ahb       (clk_ahb),
@@ -136,6 +140,11 @@ module hcal_tpg_tb;
 
   always @(posedge clk_core)
     core_edge <= core_edge + 1;
+
+  realtime core_edge_time = 0;
+
+  always @(posedge clk_core)
+    core_edge_time = $realtime;
 
   always @(posedge clk_ro)
     ro_edge <= ro_edge + 1;
@@ -2674,12 +2683,37 @@ module hcal_tpg_tb;
     strobe_phase = (strobe_phase + cycles) % 3;
   endtask
 
+  // Wait for a falling bus edge that lies place_ns to place_ns + 5 ns after a strobe edge of the present phase. The
+  // bus clock drifts against the frame, so without this the preceding traffic decides which core edge a request
+  // reaches, and that traffic grows with the channel count.
+  task automatic align_bus_to_frame(real place_ns);
+    real place;
+    forever begin
+      @(negedge clk_ahb);
+      place = real'((core_edge - strobe_phase) % 3) * period_ns + ($realtime - core_edge_time);
+      if (place >= place_ns && place < place_ns + 5.0)
+        return;
+    end
+  endtask
+
   // Write a register and move the strobe delay_ns after the address phase, so that the lock sequence holds the
   // core's access
   task automatic write_held(int address, logic [31:0] data, int cycles, real delay_ns, output int waits);
-    response_t response;
     @(negedge clk_ahb);
     #(1.0);
+    held_transfer(address, data, cycles, delay_ns, waits);
+  endtask
+
+  // Do the same from a set place in the frame
+  task automatic write_held_at(int address, logic [31:0] data, int cycles, real place_ns, real delay_ns,
+                               output int waits);
+    align_bus_to_frame(place_ns);
+    #(1.0);
+    held_transfer(address, data, cycles, delay_ns, waits);
+  endtask
+
+  task automatic held_transfer(int address, logic [31:0] data, int cycles, real delay_ns, output int waits);
+    response_t response;
     fork
       ahb_call(make_request(REQUEST_WRITE_MUST, 1, address, data), response);
       begin
@@ -2695,6 +2729,12 @@ module hcal_tpg_tb;
     ahb_call(make_request(REQUEST_WRITE_MUST, 1, address, data), response);
     waits = response.waits;
   endtask
+
+  // Bus start points after a strobe edge for the held writes. Requests started 13 to 25 ns after the edge reach
+  // the core in the first or second cycle of the lock sequence. Those started 0 to 11 ns after it, with the strobe
+  // moved 15 ns later, reach the core with the triggering strobe.
+  localparam real HELD_PLACE_NS = 14.0;
+  localparam real EARLY_PLACE_NS = 2.0;
 
   // Run frame lock, re-lock and empty slots
   task automatic test_frame();
@@ -2787,22 +2827,30 @@ module hcal_tpg_tb;
       write_coef(c, 16, template_word(1, c, 0, 0));
       write_coef(c, 16 + channel_sign(c), template_word(1, c, 0, 1));
     end
+    align_bus_to_frame(HELD_PLACE_NS);
+    #(1.0);
     write_plain(coef_address(0, 16) + 4, template_word(1, 0, 0, 0)[63:32], plain_waits);
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 7; i++) begin
       int channel;
       int relocks;
       int waits;
       word_t word;
-      channel = 2 * i + i % 2;
+      channel = i < 6 ? (2 * i + i % 2) * (CHANNELS - 1) / 11 : CHANNELS / 2 - 1;
       word = template_word(2, channel, 0, 0);
       relocks = tracker.relock_events;
       write_register(coef_address(channel, 16), word[31:0]);
-      write_held(coef_address(channel, 16) + 4, word[63:32], 2, 3.0 * i, waits);
+
+      // The seventh request reaches the core with the triggering strobe, before the sequence runs, so the core may
+      // take it at once and the partition then waits for a free slot in the lengthened frames
+      if (i < 6)
+        write_held_at(coef_address(channel, 16) + 4, word[63:32], 2, HELD_PLACE_NS, 3.0 * i, waits);
+      else
+        write_held_at(coef_address(channel, 16) + 4, word[63:32], 2, EARLY_PLACE_NS, 15.0, waits);
       phase = (phase + 2) % 3;
       wait_core(3 * 4);
       if (tracker.relock_events != relocks + 1)
         fail($sformatf("bench: strobe move %0d gave %0d re-locks", i, tracker.relock_events - relocks));
-      if (waits <= plain_waits)
+      if (i < 6 && waits <= plain_waits)
         fail($sformatf("bench: coefficient write %0d took %0d wait states, no more than unheld (%0d)", i, waits,
                        plain_waits));
       note($sformatf("channel %0d word written in %0d wait states, %0d unheld", channel, waits, plain_waits));

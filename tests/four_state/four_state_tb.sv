@@ -1,9 +1,5 @@
 // Four-state reset check
 
-`ifndef TPG_TOP_NAME
-`define TPG_TOP_NAME hcal_tpg
-`endif
-
 module four_state_tb;
 
   timeunit 1ns;
@@ -57,7 +53,11 @@ module four_state_tb;
   // The slave is alone on its bus, so its own ready closes the loop.
   assign ahb_hready = ahb_hreadyout;
 
-  `TPG_TOP_NAME dut (.*);
+`ifdef TPG_DERIVATIVE
+  hcal_tpg_d4 dut (.*);
+`else
+  hcal_tpg dut (.*);
+`endif
 
   // Generate clk_core and clk_ro from one source, rising together every third core cycle
   initial begin
