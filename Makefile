@@ -248,7 +248,7 @@ mutants-top:
 # Checks of every landing, in order, stopping at the first failure
 CI_STEPS := bench-tower bench-top mutants-tower mutants-top synth-tower synth-top place-tower groute-tower views-tower equiv-tower \
             early-tower top-place top-check early-top check-floorplan \
-            four-state scan-shift-tower synth-ref port-map
+            four-state scan-shift-tower synth-ref port-map frame-proof
 CI_MAKE = $(MAKE) --no-print-directory NUM_CORES=8
 
 # Checks of the derivative in every landing: its synthesis, its placed

@@ -13,7 +13,8 @@ only the specification and the change, which added G1. The derivative with
 four depth channels was reviewed twice: the plan's own reading added D1 to
 D3, and a reviewer who had no part in the derived outline, given the
 statement of work and the plan alone, added D4 to D8 before it was frozen.
-A review of release 1.1 added F1 to F3.
+A review of release 1.1 added F1 to F3, and the derivative's first bench
+run added B1.
 Rows whose fix reads "open" are known faults of the present design. The table keeps every finding that held, with the fix now in the
 specification and the test or run that covers it. Bench runs are named by
 their ``+test`` argument (see the verification plan).
@@ -490,3 +491,29 @@ their ``+test`` argument (see the verification plan).
      - Every figure of each level is recorded from the release run itself.
      - ``runs/signoff.csv`` and sign-off's ``record`` check
 
+   * - F3
+     - The two partition mutants that differ only when a four-cycle frame
+       meets a valid channel that does not own its phase step (the
+       iteration-1 kept-amplitude gate's test enable held at 1, and
+       ``stage[5]`` inverted as the load condition of ``first_keep``) had no
+       run that shows them.
+     - low
+     - No run can show them: the crossing of a four-cycle frame is never
+       valid, so no valid window meets one. A proof on ``tpg_frame`` gives
+       this for every input sequence, and it fails when the claim is changed
+       to three-cycle frames. The survivors keep their reasons in the
+       verification plan, in both configurations.
+     - ``frame-proof`` in CI; the mutant checks of both configurations
+   * - B1
+     - At 16 channels the ``frame`` run failed: a held coefficient write took
+       no more wait states than an unheld one. The bench started its held
+       writes from any bus edge, and the setup traffic had moved the bus
+       clock so that the request reached the core in the triggering strobe's
+       own cycle, before the lock sequence ran. The RTL is the same for any
+       ``DEPTHS`` there.
+     - low
+     - The held writes and the unheld write that sets the bound start 14 to
+       19 ns after a strobe edge, and go to every tower and the last channel
+       for any ``DEPTHS``. A seventh write keeps the failing case, with
+       read-back and window checks and no wait-state bound.
+     - ``frame`` in both configurations

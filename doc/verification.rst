@@ -10,11 +10,31 @@ coefficient word. The bench compares each primitive word with the model at the
 cycle that the latency gives, each readout beat with the words that it saw on
 ``prim_data``, and each AHB response with the register map.
 
+The same bench checks both configurations of the block, the released
+12-channel ``hcal_tpg`` and the 16-channel derivative ``hcal_tpg_d4``. It takes
+``DEPTHS`` from ``tpg_pkg``, whose value the design files set through the
+``TPG_DEPTHS`` define (3 unless set), and it instantiates ``hcal_tpg_d4``
+where the ``TPG_DERIVATIVE`` define is set, else ``hcal_tpg``. Its channel loops, register addresses, sample buses and
+per-channel cases are all sized from ``DEPTHS``, and both configurations run the
+same twelve runs with the same seeds.
+
 Running the bench
 -----------------
 
 The bench is built once and run once for each ``+test`` argument, from the
-project root. ``+seed=N`` selects the random stream and ``+period_ns=P`` the
+project root. The sign-off command builds and runs it for each configuration:
+
+.. code-block:: sh
+
+   signoff run -j 4 signoff/hcal_tpg.toml --only lock,design,bench --out build/bench_d3
+   signoff run -j 4 signoff/hcal_tpg_d4.toml --only lock,design,bench --out build/bench_d4
+
+The runs are listed in the design files (``design.json`` and
+``designs/hcal_tpg_d4.json``, and those of the partitions, which run the same
+bench without ``saturate``). The two top lists must stay equal, and so must
+the two partition lists.
+
+``+seed=N`` selects the random stream and ``+period_ns=P`` the
 ``clk_core`` period (8.316 ns by default). The sign-off command adds
 ``+period_ns`` itself. Every run ends with ``BENCH PASS`` or
 ``BENCH FAIL: N errors`` on its last line, and prints its figures before it:
@@ -146,14 +166,17 @@ Runs
      - A single spurious strobe, lost strobes, strobes moved by one and two
        cycles, runs broken by a locked strobe and by a third phase, gaps
        inside a run, ``RELOCK_COUNT`` 0, 3, 4 and 15, a configuration write
-       during the re-lock. Then six moves by two cycles with ``RELOCK_COUNT``
-       1, each with ``COEF_LO`` written and the ``COEF_HI`` write issued so
-       that the lock sequence holds it, and a swap to the bank that holds the
-       written words
+       during the re-lock. Then seven moves by two cycles with
+       ``RELOCK_COUNT`` 1, each with ``COEF_LO`` written and the ``COEF_HI``
+       write issued from a set place in the frame. In six of them the lock
+       sequence holds the write, and in the seventh the request reaches the
+       core with the triggering strobe. Last, a swap to the bank that holds
+       the written words
      - Every word, ``OFFPHASE_COUNT``, ``STATUS``, and that the configuration
        write completes. Each held write takes more wait states than an
-       unheld one and reads back in full, and the windows on the new bank
-       use the written words. The partition's slot assertion stays quiet
+       unheld one from the same place, every write reads back in full, and
+       the windows on the new bank use the written words. The partition's
+       slot assertion stays quiet
      - R6, R18, R19
    * - ``bank``
      - Six bank swaps under traffic at random offsets, writes into the old
@@ -345,31 +368,62 @@ Results
 -------
 
 Run on the RTL with the IHP wrapper list, each run with its own seed, at
-8.316 ns, four runs at a time as the sign-off command starts them. The twelve
-runs take about 26 s together on a shared machine, of which ``saturate``
-takes 14 s:
+8.316 ns, four runs at a time as the sign-off command starts them. The times
+are the simulator's processor seconds of each run on a shared machine, under
+a load of 8 to 12 from other jobs:
 
-==============  ========  ==============  ===============  ======
-Run             Time (s)  Words compared  Readout windows  Result
-==============  ========  ==============  ===============  ======
-``workload``    1.06      530             9                pass
-``fit``         1.48      1666            0                pass
-``phase``       3.19      2178            0                pass
-``frame``       0.48      990             0                pass
-``bank``        0.53      1590            8                pass
-``readout``     0.82      2843            30               pass
-``reset_core``  0.33      593             23               pass
-``reset_ro``    0.17      513             16               pass
-``reset_ahb``   2.97      12068           6                pass
-``reset_all``   1.09      177             6                pass
-``rawbus``      0.14      222             0                pass
-``saturate``    13.86     135             1                pass
-==============  ========  ==============  ===============  ======
+==============  ==========  ==========  ==============  ==============  ===============  ======
+Run             Time, 12    Time, 16    Words compared  Words compared  Readout windows  Result
+                channels    channels    (12 channels)   (16 channels)   (both)
+==============  ==========  ==========  ==============  ==============  ===============  ======
+``workload``    1.24        1.97        530             530             9                pass
+``fit``         2.08        2.92        1666            1666            0                pass
+``phase``       3.52        6.25        2178            2926            0                pass
+``frame``       0.84        0.79        1051            1183            0                pass
+``bank``        0.77        1.46        1590            1837            8                pass
+``readout``     1.51        2.02        2843            2843            30               pass
+``reset_core``  0.64        0.81        593             593             23               pass
+``reset_ro``    0.33        0.55        513             513             16               pass
+``reset_ahb``   4.51        4.52        12068           12193           6                pass
+``reset_all``   1.58        2.41        177             177             6                pass
+``rawbus``      0.33        0.38        222             222             0                pass
+``saturate``    16.94       22.09       135             135             1                pass
+==============  ==========  ==========  ==============  ==============  ===============  ======
+
+The runs came from the two commands under Running the bench.
 
 All runs print ``latency_cycles`` 25, and ``workload`` prints
-``cycles_per_crossing`` 3.000. Together they cover 100% of the RTL's lines
-(636 of 636) and 99.6% of its branches (279 of 280), against 98.9% (277 of
-280) for the first eleven runs. The branch left is given under Not checked.
+``cycles_per_crossing`` 3.000 in both configurations. The ``workload`` run
+drives exactly what it drove in release 1.1, and its log on the 12-channel
+block matches that of the released bench line for line. Sign-off summed the
+runs to 34 s for the 12-channel block and to 46 s for the derivative, against
+its guide of 40 s. Under a load of about 3, the derivative's runs took 38.6 s
+one after another, before the frame change of this release, which adds
+about 0.1 s. The derivative simulates about a third slower per run,
+and ``saturate`` alone takes 17 to 22 s in it, so its total depends on the
+machine's load.
+
+Coverage was measured with the sign-off command in both configurations and at
+both levels:
+
+.. code-block:: sh
+
+   signoff run -j 4 signoff/hcal_tpg.toml --only lock,design,bench,coverage --out build/verify/cov_d3
+   signoff run -j 4 signoff/tpg_tower.toml --only lock,design,bench,coverage --out build/verify/cov_tower_d3
+   signoff run -j 4 signoff/hcal_tpg_d4.toml --only lock,design,bench,coverage --out build/verify/cov_d4
+   signoff run -j 4 signoff/tpg_tower_d4.toml --only lock,design,bench,coverage --out build/verify/cov_tower_d4
+
+=================  ==================  ==================
+Level              Lines               Branches
+=================  ==================  ==================
+``hcal_tpg``       100% (651 of 651)   99.6% (282 of 283)
+``tpg_tower``      100% (208 of 208)   100% (96 of 96)
+``hcal_tpg_d4``    100% (651 of 651)   99.6% (282 of 283)
+``tpg_tower_d4``   100% (208 of 208)   100% (96 of 96)
+=================  ==================  ==================
+
+The branch left at both tops is given under Not checked. Release 1.1's count
+at the top was 636 lines and 280 branches.
 The first eleven runs also passed in the four-state simulator from its
 unknown start, and ``fit``, ``phase`` and the four reset runs passed from
 random starts with seeds 2 and 3, before the cases of the next section were
@@ -404,11 +458,42 @@ their accepts::
 On the present RTL the run passes. Three windows are dropped, and the
 seventh window of the long case is sent after a wait of 384 words.
 
-In the R19 case each of the six held coefficient writes took 11 wait states,
-against 8 for an unheld one, so the lock sequence held every one of them. The
-run passes, the words read back, the windows on the written bank match the
-model and the partition's slot assertion stays quiet. No RTL with the old
-configuration slot was at hand, so this case has not been seen to fail.
+In the R19 case the lock sequence holds a write only if its request reaches
+the core after the cycle in which the triggering strobe is registered. The
+core takes a request that arrives in that cycle itself, before the sequence
+runs, because the interface leaves the exact cycle to the synchronizers. The
+bench started each held write from an arbitrary bus edge, and the bus clock
+drifts against the frame, so the preceding traffic decided which core edge
+each request met. With 16 channels the setup writes before the case moved the
+bus clock's phase, and the sixth request reached the core with the
+triggering strobe. The derivative's ``frame`` run then failed::
+
+   ERROR   42395.0 ns: bench: coefficient write 5 took 8 wait states, no more than unheld (8)
+
+The RTL behaves the same for any ``DEPTHS`` here, and its partition took that
+access in the first free slot of the lengthened frames without a meeting, so
+this was the bench's timing and not a fault. The bench now starts every held
+write, and the unheld write that sets the bound, from a bus edge 14 to 19 ns
+after a strobe edge of the present phase. The requests then reach the core in
+the first or second cycle of the sequence in both configurations. The bound is
+the unheld write's wait measured in the run, so it needs no figure for
+``DEPTHS``. The six held writes go to every tower and reach the last channel
+for any ``DEPTHS``, where the old list reached tower 3 only with three depth
+channels. A seventh write, started 2 to 7 ns after a strobe edge, keeps the
+case of the failing run: its request reaches the core with the triggering
+strobe, so the partition must find a free slot inside the lengthened frames.
+It has no wait-state bound, because either outcome is allowed, and it must
+read back and give the right windows.
+
+Both configurations pass. The six held writes took 11 or 12 wait states,
+against 8 for the unheld write from the same place, and the seventh took 8.
+The words read back, the windows on the written bank match the model and the
+partition's slot assertion stays quiet. With every held write started 0 to
+7 ns after a strobe edge, a scratch copy of the bench failed the check in
+both configurations (three writes in the 12-channel block took 8 wait
+states, against 9 unheld), which shows that the check sees an unheld write.
+No RTL with the old configuration slot was at hand, so the case has not been
+seen to fail on the RTL.
 
 In the R21 cases the held tower write took 11 wait states (9 unheld) and the
 held ``BANK`` write 15. Of the first 67 resets, 51 left the slow write
@@ -507,29 +592,60 @@ Mutants
 ~~~~~~~
 
 The sign-off mutant check draws 50 mutants at each level and runs every bench
-run against each. With the present bench the top level catches 30 of 30
-mutants and 19 of 20 control mutants, and five more are proved equivalent.
-The partition catches 28 of 30 and 15 of 20, and four more are proved
-equivalent. These are the figures of release 1.1 (see the README for the
-run), both above the bars of 85% and 70%. The draw follows the RTL, so the
-register-loading change of release 1.1 drew other mutants than release 1.0,
-whose partition caught 29 of 30 and 17 of 20. The top's survivor is
-``!window_stale`` stuck at 1 in the readout's window rule. The flag marks an
-accept that has waited 504 words. An accept waits behind at most seven
-windows of at most 64 words, each read in about 131 readout cycles (two per
-word and the header), which is about 460 words, so no input sequence sets the
-flag with the present queue depth and window length, and no port shows the
-mutant. The margin is 44 words. Frames lengthened by a lock sequence write
-fewer words in the same time, and a core or readout reset empties the queue,
-so neither lengthens the wait in words. The flag stays as the guard that the
-specification gives for a longer wait. The ``phase`` run, the class and reciprocal cases of ``fit``, the
-complement and second read of the register map, and the early transfers of
-the reset runs were added for mutants that earlier draws left alive.
+run against each. Both configurations draw from the same RTL, and the
+derivative's partition adds the mutants of its fourth channel to the draw.
+With the present bench the four checks give:
 
-At the partition level seven mutants survive. None of them changes a port of
-``hcal_tpg`` in the ``func`` mode with the bench's stimulus. The bench is
-locked in this release, so no test was added for them, and the reasons below
-come from reading the RTL:
+==============================  ============  ===============  ==========  =======================
+Level                           All (of 30)   Control (of 20)  Equivalent  Survivors
+==============================  ============  ===============  ==========  =======================
+``hcal_tpg``                    30            19               5           1
+``tpg_tower``                   28            15               4           7
+``hcal_tpg_d4``                 30            19               5           1
+``tpg_tower_d4``                28            15               5           7
+==============================  ============  ===============  ==========  =======================
+
+Every level is above the bars of 85% and 70%. The 12-channel figures equal
+those of release 1.1. A mutant that sign-off set aside by its RAM rule is not
+counted (one at each level but the derivative's top). The runs were:
+
+.. code-block:: sh
+
+   signoff run -j 4 signoff/hcal_tpg.toml --only mutants --out build/verify/mut_top_d3
+   signoff run -j 4 signoff/tpg_tower.toml --only mutants --out build/verify/mut_tower_d3
+   signoff run -j 4 signoff/hcal_tpg_d4.toml --only mutants --out build/verify/mut_top_d4
+   signoff run -j 4 signoff/tpg_tower_d4.toml --only mutants --out build/verify/mut_tower_d4
+
+The figures above were first taken on a copy of the RTL in which the module
+names were written out, while the RTL still named its modules through macros.
+The sign-off command finds a module by the text of its declaration, so on
+that RTL the mutant check built the unmutated module in place of the mutated
+one (the 12-channel partition's check caught 0 of 30), and the 12-channel
+top's design check stopped with ``macro tpg_tower has no behavioural model``.
+The RTL now writes every declaration out, chosen by ``TPG_DERIVATIVE``, and
+the release runs of both configurations repeat these checks on it (see the
+README for their figures).
+
+The ``phase`` run, the class and reciprocal cases of ``fit``, the complement
+and second read of the register map, and the early transfers of the reset
+runs were added for mutants that earlier draws left alive.
+
+No port of the block can show any of the survivors below, so each keeps a
+written reason instead of a test. The partition's mutants are driven through
+the top's frame logic, which is what limits them. Two facts of that logic
+carry most of the reasons:
+
+* The crossing of a four-cycle frame is never valid. A frame is lengthened
+  only in a cycle in which the lock sequence has run for at least one cycle
+  already, and that cycle directly follows the one in which the frame's slot
+  strobe is judged, so the running sequence ignores that strobe. A proof by
+  induction on ``tpg_frame`` with SymbiYosys (depth 24, ``make frame-proof``,
+  in CI) confirms this for every input sequence from reset.
+  The same proof found a four-cycle frame within 11 cycles when asked to, and
+  a valid crossing in a three-cycle frame once the claim was changed to
+  those.
+* A window is valid only if its three crossings are valid, so no valid window
+  has a four-cycle frame as its own or its previous frame.
 
 .. list-table::
    :header-rows: 1
@@ -537,38 +653,84 @@ come from reading the RTL:
 
    * - Mutant
      - Why no port shows it
-   * - ``fit_valid`` in ``tpg_frame_control`` never reset
-     - Its next value comes from a register that is reset, so the first core
-       edge under reset clears it. The synchronized reset stays low over at
-       least two core edges after the pin rises, and the top's valid pipeline
-       is held in reset over the same edges.
+   * - ``!window_stale`` stuck at 1 in the readout's window rule (top, both
+       configurations)
+     - The flag decides a window only after a wait of 512 words or more. Below
+       that the age without modulo is at least 504 when the flag is set, and
+       the guard ``a + W - 1 <= 503`` drops the window in any case. Let P be
+       the last window sent ahead of the accept, in place p (1 to 7) of the
+       queue behind the window in progress, with W words. P passed the guard,
+       so it waited at most ``504 - W - RO_OFFSET`` words, and each later
+       accept reached the queue at least one readout cycle after it. Reading
+       P takes ``2W + 1`` readout cycles (W + 0.5 words), and each dropped
+       window after it two cycles. The accept's wait is then at most
+       ``507.5 - RO_OFFSET - p/2`` words, and for p below 7 the windows ahead
+       of P, at most 64.5 words each, hold it lower (453 words at p = 6). The
+       longest wait is therefore 504 words, with p = 7, ``RO_OFFSET`` 0 and a
+       seventh window of 52 words, and a wait of 512 stays out of reach by
+       more than the one word that sampling the write pointer can add. Frames
+       lengthened by a lock sequence write fewer words in the same time, and
+       a core or readout reset empties the queue. The earlier estimate of
+       about 460 words counted seven 64-word windows, of which the seventh
+       fails the guard itself.
+   * - ``fit_valid`` in ``tpg_frame_control`` never reset (both partitions)
+     - Its next value comes from ``window_delay[11]``, which is reset, so the
+       first core edge under reset clears it. The synchronized reset falls
+       with the pin and stays low for at least two core edges after the pin
+       rises, and the top's capture of the partition's results is held in
+       reset by the same signal until then.
    * - ``pending`` and ``config_macro`` in ``tpg_sram_schedule`` never reset
-       (two mutants)
+       (two mutants, both partitions)
      - Under reset the request, both read slots and ``config_access`` are
-       low, so their next value is 0 at the first core edge under reset, for
-       the same reason.
+       low, so both take 0 at the first core edge under reset. The SRAM
+       enable and write, ``config_access`` and ``coef_done`` that they feed
+       are reset, so the macro is idle and no acknowledge leaves meanwhile.
    * - The bank and class context in ``tpg_sram_schedule`` captured in every
-       cycle
-     - The bank changes only with a frame start and the class two cycles after
-       one, so the value one cycle later is the same. It differs only after a
-       four-cycle frame, whose window holds an invalid crossing, or after a
-       threshold write into a window in flight, where the interface leaves the
-       order free.
-   * - The test enable of the iteration-1 kept-amplitude gate held at 1, and
-       ``stage[5]`` inverted as the load condition of ``first_keep`` (two
-       mutants)
-     - Both load the iteration-1 kept amplitude or its keep flag at more
-       edges than their use needs. The amplitude register that they copy
-       holds its value between the loads of the two iterations, so in a
-       three-cycle frame the extra loads copy the same value. They differ
-       only when a four-cycle frame meets a channel whose window is valid but
-       does not own its phase step, which the bench's stimulus does not
-       produce. This is a weakness of the bench, listed in the README.
-   * - ``~rst_n`` inverted in the enable of the partition's result gate
+       cycle (12-channel partition)
+     - The bank changes only in the cycle of a frame start, in which the
+       context is loaded anyway. The pileup class changes at the fifth edge
+       after a frame start, which is in the second cycle of the next frame
+       after a three-cycle frame and in its first cycle after a four-cycle
+       one. Only then does the iteration-2 address take the next window's
+       class, and that window has the four-cycle frame as its previous frame,
+       so it is invalid and makes no iteration-2 read. A threshold write can
+       also change the class in that cycle, but the interface leaves free
+       which stages of a window in flight use the new threshold.
+   * - The test enable of the iteration-1 kept-amplitude gate held at 1 (both
+       partitions)
+     - ``first_kept`` then loads at every edge, but the iteration-1 fit of
+       the next window reads it only in that window's third cycle. After a
+       three-cycle frame the last load before that read is the specified
+       one. After a four-cycle frame it is one edge later, with the same
+       validity flag, which is 0 because the window holds the four-cycle
+       frame's crossing, so both values are zero.
+   * - ``stage[5]`` inverted as the load condition of ``first_keep`` and
+       ``first_step`` (both partitions)
+     - Both then load at every other edge, and iteration 2 copies them one
+       edge later than specified, with the phase-select result of the
+       following cycle. That result changes only when iteration 2 of the
+       previous window loads the amplitude register in that cycle, which
+       happens only after a four-cycle previous frame. The window is then
+       invalid, so the keep flag is 0 either way, and the phase step is used
+       only with a kept amplitude. An ``AMP_FLOOR`` or ``NOMINAL_PHASE`` write
+       in that cycle is again an order that the interface leaves free.
+   * - ``accessed`` in ``tpg_coef_ram`` stuck at 1 (16-channel partition)
+     - The read register then captures the macro's output at every edge.
+       The macro changes its output only at a read, and the register
+       captures at the edge after every access, so the extra captures load
+       the word that it already holds.
+   * - ``~rst_n`` inverted in the enable of the partition's result gate (both
+       partitions)
      - The gate then stays open out of reset, so ``fit_amp`` and ``fit_time``
        load at every edge. They copy the channels' result registers, which
-       hold zero outside their valid cycle, so the ports carry the same
-       values. Only the power differs.
+       are zero except in the cycle after a valid window's load, and the
+       unmutated gate opens at exactly that edge and the next. The ports
+       carry the same values, and only the power differs.
+
+The earlier reason for the two kept-amplitude mutants said that they show
+when a four-cycle frame meets a valid window whose channel does not own its
+phase step, and listed this as a weakness of the bench. The proof above shows
+that this never happens, so no bench can show them.
 
 Equivalence
 -----------
@@ -789,6 +951,21 @@ Each count of pins holds ``VDD`` and ``VSS``. If a release changes the pin-out
 on purpose, you write its listings with ``scripts/pinout.py LEF --release N
 --output signoff/pinout/LEVEL.pins``.
 
+The 16-channel derivative has no released pin-out yet, so ``make CONFIG=d4
+pinout-check`` fails on both levels with ``no released pin-out at
+signoff/pinout/tpg_tower_d4.pins`` (and ``hcal_tpg_d4.pins``). At its release
+you write both listings from its final views and commit them to
+``signoff/pinout/``:
+
+.. code-block:: sh
+
+   make CONFIG=d4 pinout-listings PINOUT_RELEASE=N PINOUT_LISTINGS=signoff/pinout
+
+Without ``PINOUT_LISTINGS`` the listings go to ``build/d4/pinout/release/``.
+On the derivative's first layouts the partition's abstract was 3278.4 by
+491.4 um with 307 pins and 478 port shapes, and the top's 4352.16 by 2165.94 um
+with 765 pins and 1025 port shapes.
+
 The check was seen to fail on a scratch copy of the partition's abstract in
 the build folder with the ``cfg_ack`` rectangle moved up by 0.2 um::
 
@@ -801,13 +978,59 @@ A views folder without abstracts failed with ``no LEF at`` for both levels,
 and an abstract cut short and one with a ``MUSTJOIN`` statement failed as well.
 A copy with one ``ANTENNAGATEAREA`` doubled passed, as it should.
 
+Own checks of the derivative
+----------------------------
+
+The 16-channel derivative (``CONFIG=d4``) runs the same own checks as the
+released block, on its own design file, netlists and views. The four-state
+test takes the RTL and its defines from ``designs/hcal_tpg_d4.json``, the
+scan shift tests expect 8 chains in ``tpg_tower_d4`` and 10 in
+``hcal_tpg_d4``, and the stream comparison gives the testbench the defines of
+the design file's bench on both sides. The memory and clock-cell map sizes
+its rows from the package with the design file's defines (the port map,
+Memories), so it expects 18 memories where the block has 14.
+
+These ran on the derivative's first routed layouts, with the sky130 reference
+from ``make CONFIG=d4 synth-ref`` (2 min 38 s on four threads):
+
+====================================  ========================================  ========
+Target                                Result                                    Time (s)
+====================================  ========================================  ========
+``four-state``                        9 passed, 0 failed                        1.0
+``scan-shift-tower``                  8 chains of 292 or 293 flops pass         1.9
+``scan-shift-top``, routed partition  10 chains of 90 to 1432 flops pass        7.4
+``port-map``, routed netlists         17 rows pass, 18 memories                 3.9
+``stream-compare``                    12 tests, every stream equal, latency 25  173
+``views``, into a scratch folder      24 files and the manifest                 95
+``view-names``, against release 1.1   passed                                    9.2
+====================================  ========================================  ========
+
+Each check was seen to fail on a bad input kept in a scratch folder. The
+four-state test failed on the AHB slave copy without the reset of ``state``
+and ``ahb_hreadyout`` (82 faults on ``ahb_hreadyout``). The top's scan shift
+test stopped when given the 12-channel partition netlist, which
+``hcal_tpg_d4`` does not instantiate. The map failed with the 12-channel
+design file (the port map, Running the check). The stream comparison failed
+when the defines were left out (``STREAM_DEFINES=``), because the testbench
+then looks for ``hcal_tpg`` in the derivative's netlists. The view name
+check failed as the notes on the hand-off views describe (Names of both
+configurations). ``check-views`` needs the derivative's sign-off reports and
+was not run.
+
 Not checked
 -----------
 
 Scan shift and the ``shift`` mode are covered by the scan simulation, not by
 this bench. ``OFFPHASE_COUNT`` is not driven to 65535. A queued accept's wait
-is never driven to its saturation at 504, because eight queued windows of 64
-words last only about 460 frames.
+is never driven to its saturation at 504. It can reach 504 words only with
+seven windows sent ahead of it and the seventh exactly 52 words long (see
+Mutants), and the outcome is then the same as the guard's.
+
+The 12-channel top's sign-off configuration stops in its design, bench and
+coverage checks on the RTL as committed, and the mutant checks of all four
+configurations build the unmutated module, because the module names come from
+macros (see Mutants). The figures of this plan for those checks come from a
+copy of the RTL with the names written out.
 
 One branch stays uncovered, the reset synchronizer bypass in scan mode. Only
 ``scan_mode`` selects it, and the bench holds ``scan_mode`` at 0.

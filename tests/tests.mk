@@ -38,3 +38,12 @@ scan-shift-tower: $(SCAN_TOWER_NETLIST)
 scan-shift-top:
 	SIM=$(TEST_SIM) tests/scan_shift/run.sh $(SCAN_TOP_NETLIST) $(TOP_NAME) $(call chain_count,TOP_CHAINS) \
 	  $(SCAN_SHIFT_DIR)/$(TOP_NAME) "$(SCAN_TOP_LOG)" $(SCAN_TOWER_NETLIST) "$(SCAN_TOWER_LOG)"
+
+# Proof that the crossing of a four-cycle frame is never valid, which the
+# reasons of two surviving partition mutants rest on
+FORMAL_DIR ?= $(BUILD)/formal
+.PHONY: frame-proof
+frame-proof: tests/formal/frame_lemma.sby tests/formal/frame_lemma.sv rtl/tpg_frame.sv
+	@mkdir -p $(FORMAL_DIR)
+	cd tests/formal && sby -f -d $(abspath $(FORMAL_DIR))/frame_lemma frame_lemma.sby
+	@grep -q 'DONE (PASS' $(FORMAL_DIR)/frame_lemma/logfile.txt
