@@ -23,6 +23,7 @@ BUILD := build/d4
 DEFINES := TPG_DEPTHS=4 TPG_DERIVATIVE=1
 FROZEN_PINS :=
 VIEW_NAMES_CHECK := yes
+TOP_FINISH_FROM := 10_antenna
 else ifeq ($(CONFIG),d3)
 TOP_NAME := hcal_tpg
 TOWER_NAME := tpg_tower
@@ -31,6 +32,7 @@ BUILD := build
 DEFINES :=
 FROZEN_PINS := signoff/pinout/tpg_tower.pins signoff/pinout/hcal_tpg.pins
 VIEW_NAMES_CHECK := no
+TOP_FINISH_FROM := 10_eco
 else
 $(error CONFIG is d3 or d4, not $(CONFIG))
 endif

@@ -31,6 +31,7 @@ set rules {
     {clock tree}                    name   clkload*
     {clock tree}                    name   clkinv*
     {clock tree}                    name   clk_ro_delay*
+    {clock tree}                    name   clk_*_sink_delay*
     {hold repair}                   name   hold*
     {hold repair}                   master sg13g2_dlygate*
     {port buffers}                  name   input*
@@ -45,6 +46,7 @@ set rules {
     {repeaters and timing repair}   name   rebuffer*
     {repeaters and timing repair}   name   remap*
     {repeaters and timing repair}   name   clone*
+    {repeaters and timing repair}   name   raw_bus_driver*
     {antenna diodes}                name   ANTENNA*
     {tie cells}                     master sg13g2_tiehi
     {tie cells}                     master sg13g2_tielo

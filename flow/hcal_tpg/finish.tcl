@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join $root flow common checks.tcl]
-load_tree_stage 10_eco
+load_tree_stage [setting TOP_FINISH_FROM 10_eco]
 set_routing_layers -signal $layers(signal)
 
 # Check the finished top

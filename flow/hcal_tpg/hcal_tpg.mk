@@ -11,7 +11,8 @@ TOP_NETLIST ?= build/synth/$(TOP_NAME).v
 TOP_SDC ?= constraints/hcal_tpg.sdc
 TOWER_LEF ?= build/$(TOWER_NAME)/views/$(TOWER_NAME).lef
 TOWER_LIB ?= build/$(TOWER_NAME)/views/$(TOWER_NAME)_slow.lib
-export TOP_NAME TOWER_NAME TOP_BUILD TOP_NETLIST TOP_SDC TOWER_LEF TOWER_LIB
+TOP_FINISH_FROM ?= 10_eco
+export TOP_NAME TOWER_NAME TOP_BUILD TOP_NETLIST TOP_SDC TOWER_LEF TOWER_LIB TOP_FINISH_FROM
 
 TOP_SETTINGS := $(TOP_FLOW)/settings.tcl flow/common/ihp-sg13g2.tcl flow/common/parasitics.tcl flow/common/extract.tcl flow/common/clock.tcl flow/common/repair.tcl
 
@@ -69,8 +70,19 @@ $(TOP_BUILD)/10_route.odb: $(TOP_FLOW)/route.tcl $(TOP_FLOW)/route_layers.tcl $(
 $(TOP_BUILD)/10_eco.odb: $(TOP_FLOW)/eco.tcl $(TOP_BUILD)/10_route.odb
 	$(call top_stage,eco,10_eco)
 
+# Antenna diodes where OpenROAD's checker, which sign-off runs, finds a rule
+# broken after the ECO, then the same check again, which must pass. The
+# derivative's top finishes from this stage, the 12-channel top from the ECO.
+ANTENNA_CHECK = ANTENNA_DEF=$(TOP_BUILD)/$(1).def ANTENNA_REPORT=$(TOP_BUILD)/$(1)_antenna.rpt \
+	ANTENNA_PINS=$(TOP_BUILD)/$(2) $(3) $(OPENROAD) -no_init -exit $(TOP_FLOW)/antenna_check.tcl 2>&1 \
+	| tee $(TOP_BUILD)/$(1)_antenna.log
+$(TOP_BUILD)/10_antenna.odb: $(TOP_FLOW)/antenna.tcl $(TOP_FLOW)/antenna_check.tcl $(TOP_BUILD)/10_eco.odb
+	$(call ANTENNA_CHECK,10_eco,10_antenna_pins.txt,)
+	$(call top_stage,antenna,10_antenna)
+	$(call ANTENNA_CHECK,10_antenna,10_antenna_left.txt,ANTENNA_FAIL=1)
+
 # Final database and netlist, then their timing in each mode
-$(TOP_BUILD)/11_finish.odb: $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/report.tcl $(TOP_BUILD)/10_eco.odb
+$(TOP_BUILD)/11_finish.odb: $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/report.tcl $(TOP_BUILD)/$(TOP_FINISH_FROM).odb
 	$(call top_stage,finish,11_finish)
 	$(call top_report,11_finish)
 $(TOP_BUILD)/11_finish.v: $(TOP_BUILD)/11_finish.odb ;
