@@ -143,3 +143,10 @@ The walk was also seen to stop in a session that added an output port to a
 clock net of the partition in memory, with the message that the clock leaves
 the level at that port. A clock that reaches no pin beyond its source was
 not produced on a real layout, so that fault has not been seen.
+
+The derivative's layouts are checked the same way (``make CONFIG=d4
+clock-slew``), each session given the level's database, views and parasitics
+by the make file, and a database of another block fails the session: given
+the top's database as the partition's, it stopped with ``holds hcal_tpg, not
+tpg_tower``. The derivative's release run read 0.218 ns at most in the
+partition and 0.214 ns at the top.

@@ -430,7 +430,7 @@ their ``+test`` argument (see the verification plan).
      - The top's cells, projected with release 1.1's growth, came within 80
        of the limit of 26,000. The first layout placed 26,282: repair strung
        about seven small buffers along each raw-data bus bit, whose segments
-       are 1.45 mm long in the wider die.
+       are 1.45 mm long in the wider die. The release layout places 25,025.
      - high
      - Each of the 576 bus segments is driven by one ``sg13g2_buf_8`` placed
        beside its register or at the channel's west end, and repair leaves
@@ -468,8 +468,10 @@ their ``+test`` argument (see the verification plan).
        fed only at the ends of its TopMetal2 straps, is the level whose drop
        grows with the width, by 1.25.
      - medium
-     - The specification states the top's growth (to about 0.51%) and the
-       partition's independence of its width.
+     - The specification states the growth that the straps alone would give
+       (to about 0.51%) and the partition's independence of its width.
+       Sign-off read 0.39% at the derivative's top, whose worst point lies in
+       a channel's bus register rows, as in the 12-channel top.
      - Sign-off's drop check at both levels; ``targets`` current density
    * - F1
      - The top's setup slack fell from +1.086 ns (layouts of 2a2252a) to
@@ -480,9 +482,11 @@ their ``+test`` argument (see the verification plan).
        stage's repair then saw 0.73 ns and downsized its cells for area.
        Moving hold repair to the ECO cost the path nothing.
      - medium
-     - Run record ``derivative`` gives the path reports of both runs. The
-       12-channel block keeps its released layout in this release, and the
-       setup repair on extracted wires is listed for its next one.
+     - Run record ``derivative`` gives the path reports of both runs. In the
+       derivative the same path has +1.451 ns at sign-off's slow corner, and
+       every ``prim_data`` register +1.108 ns or more. The 12-channel block
+       keeps its released layout in this release, and a setup repair on the
+       extracted wires is listed for its next one.
      - Run record ``derivative``; sign-off slack of both tops
    * - F2
      - ``runs/signoff.csv`` took the top's power from an earlier run than the

@@ -258,6 +258,17 @@ With ``FLAT_TIME_LIMIT=1`` every session was stopped, every row read
 ``no-result`` and the target failed. A parasitics file that does not exist
 stops make before any session starts.
 
+Derivative
+----------
+
+``make CONFIG=d4 flat-timing-signoff`` reads the derivative's routed netlists
+and sign-off's parasitics with the level names ``hcal_tpg_d4`` and
+``tpg_tower_d4``. Its release run passed at both corners in both modes:
+setup +0.341 ns, hold +0.037 ns, core to readout +75 ps (slow) and -78 ps
+(fast), ``clk_ro`` spread 253 ps. Given the partition name ``tpg_tower_d4``
+with the 12-channel netlists, a session stopped with ``u_tower0 is a module
+other than tpg_tower_d4`` and wrote a failing row.
+
 Limits
 ------
 

@@ -384,6 +384,85 @@ Both passed in ``make signoff`` on commit 8b09026, whose summary and
 sign-off excerpts are in ``runs/``. The README (Targets and results) gives
 their figures.
 
+Derivative with four depth channels
+-----------------------------------
+
+``hcal_tpg_d4`` serves 16 channels, four towers of four depth channels, with
+four ``tpg_tower_d4`` partitions of four coefficient SRAMs each and the same
+two history SRAMs. Its function, clocks, resets, scan controls, port budgets
+and layers are those of ``hcal_tpg``, and everything above holds for it
+except the figures of this section. Its views carry the names
+``hcal_tpg_d4`` and ``tpg_tower_d4``, so that one library can hold both
+configurations: no cell, module or macro is defined by both (``make
+signoff-d4`` checks this with ``view-names``). ``make CONFIG=d4 views``
+writes its views to ``build/d4/views``.
+
+Figures come from ``make signoff-d4`` on a clean checkout of the commit that
+the README names.
+
+Outline
+   A rectangle from (0, 0) to (4352.16, 2165.94) um, 2.009:1, with the long
+   side east-west. The partitions are 3278.40 x 491.40 um, stacked from the
+   south 40.32 um from the west and south edges, with channels of 39.90 um.
+
+Pins
+   The block has 765 signal pins, 0.20 x 0.72 um as in ``hcal_tpg``.
+
+   =====  ================================================  ==================
+   Edge   Ports                                             Pins by layer
+   =====  ================================================  ==================
+   west   ``smp_code[127:0]``, ``smp_capid[31:0]``,         257 Metal3,
+          ``smp_valid``, ``raw_in[191:0]``                  96 Metal5
+   east   ``prim_data``, ``prim_valid``, ``ro_*``,          196 Metal3,
+          ``raw_out[191:0]``                                96 Metal5
+   south  ``clk_*``, ``rst_*``, ``scan_*``, ``ahb_*``       118 Metal4
+   =====  ================================================  ==================
+
+   The sample pins stand beside each partition's logic band, 40 for each
+   partition, and ``smp_valid`` at the middle channel. The raw-data bus
+   enters and leaves at the mouths of the three channels, 64 bits in each,
+   in the order of ``hcal_tpg``. The derivative's pins follow its own
+   listing in ``signoff/pinout``, not those of ``hcal_tpg``, and
+   ``pinout-check`` compares each new abstract with that listing.
+
+Supply
+   The block is fed at both ends of each TopMetal2 strap that reaches the
+   east or west edge, 2.5 um inside the die: 86 points on ``VDD`` and 86 on
+   ``VSS`` (``signoff/hcal_tpg_d4.feeds.toml``). Each partition is fed where
+   the top's TopMetal2 straps land on its TopMetal1 pins. Sign-off read a
+   static drop of 0.39% at the top and 0.04% in the partition on the worse
+   rail, 0.43% in sum, which leaves 2.57% of the 3% budget to the chip. The
+   top's straps are 12% longer than in ``hcal_tpg``, so hold your own drop at
+   the feed points to 2.5% of the supply on both rails as above.
+
+Insertion delays
+   The mean arrival at the top's port registers, in ns, from sign-off's
+   report, the same in both modes:
+
+   =============  ====================  ======================  ====================
+   Clock          Slow (1.08 V, 125 C)  Typical (1.20 V, 25 C)  Fast (1.32 V, -40 C)
+   =============  ====================  ======================  ====================
+   ``clk_core``   2.325                 1.454                   0.966
+   ``clk_ro``     2.285                 1.471                   1.014
+   ``clk_ahb``    0.610                 0.385                   0.256
+   =============  ====================  ======================  ====================
+
+   The partitions' registers see ``clk_core`` at 2.189 to 2.312 ns at the
+   slow corner in flat timing. The core and readout trees are balanced within
+   100 ps at the registers between them, and the same rules of balance and
+   slew apply to your clocks at the pins.
+
+Antenna values
+   Both abstracts carry antenna values on their signal pins, derived as for
+   ``hcal_tpg`` (Views). The top's flow puts an antenna diode where OpenROAD's
+   checker, which sign-off runs, finds a rule broken after the ECO stage, so
+   a wire that you lay to a pin must meet the rules with the pin's gate area.
+
+Power
+   Sign-off's power at the workload and typical corner is 106.25 mW for the
+   block, of which the four partitions take 4 x 22.73 mW and the top's own
+   cells and SRAMs the rest.
+
 Limits
 ------
 

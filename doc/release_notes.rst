@@ -1,6 +1,60 @@
 HCAL trigger primitive generator: release notes
 ===============================================
 
+Release 1.2
+-----------
+
+Release 1.2 adds the 16-channel derivative ``hcal_tpg_d4``, which serves four
+towers of four depth channels with 18 SRAMs, as the sky130 part does. It is
+the same RTL with ``DEPTHS`` = 4, set with its own module names by the
+derivative's design files, and its own outline, derived from its synthesis
+and reviewed before it was frozen. The 12-channel block stays as released:
+its synthesized netlists and final DEFs are byte for byte those of release
+1.1, and its GDS holds the same cells and shapes.
+
+``make signoff`` on a clean checkout of commit 8dea57d passed all 25 steps
+in 41 minutes, and ``make signoff-d4`` on a clean checkout of commit
+8dea57d all 26 in 63, side by side on 15 cores. All four verdicts are
+SIGNOFF PASS.
+
+=============================  ===========  ===========
+Figure                         12-channel   Derivative
+=============================  ===========  ===========
+Placed cells, top              24,870       25,025
+Placed cells, partition        25,773       34,718
+Power, block (mW)              83.38        106.25
+Power, partition (mW)          17.37        22.73
+Setup, top, func (ns)          +0.238       +0.924 ns
+Setup, partition, func (ns)    +0.621       +0.340 ns
+Hold, top (ns)                 +0.060       +0.063 ns
+Hold, partition (ns)           +0.054       +0.066 ns
+Die (um)                       3893.28 x    4352.16 x
+                               1939.14      2165.94
+=============================  ===========  ===========
+
+What changed
+~~~~~~~~~~~~
+
+* ``DEPTHS`` and the module names come from the design files' defines, with
+  the released values as defaults. ``make CONFIG=d4`` builds the derivative
+  in ``build/d4``, and ``make signoff-d4`` signs it off.
+* The derivative's top drives each raw-data bus segment with one strong
+  buffer (review finding D4), delays single early crossing registers on its
+  routed layout, and repairs antennas with OpenROAD's checker after its ECO.
+* The testbench runs in both configurations. Its ``frame`` run starts its
+  held writes at a set place in the frame (review finding B1).
+* ``view-names`` checks that the two configurations' views define no common
+  cell, ``frame-proof`` proves the fact that two mutant survivors rest on,
+  and the sign-off runs can record their own figures
+  (``SIGNOFF_RECORD=--record``, review finding F2).
+* The derivative's pin-out is committed, and later builds are compared with
+  it.
+
+Left for the next release of the 12-channel block: a setup repair on the
+extracted wires of its top, which would give back the margin lost with the
+frozen pins (review finding F1), and the antenna stage with OpenROAD's
+checker. Both would move its layout.
+
 Release 1.1
 -----------
 

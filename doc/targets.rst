@@ -410,6 +410,21 @@ vias:
    FAIL feed_points: no TopMetal2 strap of VDD reaches the die edge
    FAIL feed_points: u_tower0: no TopMetal2 strap of VDD crosses a TopMetal1 pin through a via (592 crossings without one)
 
+Derivative
+----------
+
+``make CONFIG=d4 targets`` runs the same checks on the derivative's final
+layouts, with its partition named ``tpg_tower_d4`` and its top
+``hcal_tpg_d4``. The script takes the level's kind (partition or top) apart
+from its name, so the fed layers and bounds follow the kind. In its release
+run (``runs/signoff_summary_d4.txt``) every target passed: partition 52.84%,
+die 4352.16 x 2165.94 um (2.009), channels 39.90 um, current density at most
+0.23 of the limit. The new argument checks were seen to fail on bad inputs:
+the top's kind with the 12-channel settings stopped with ``the top's settings
+are for hcal_tpg, not hcal_tpg_d4``, an unknown kind with ``unknown kind of
+level``, and a partition name that the database does not hold with ``holds no
+tpg_tower_d4 block``.
+
 Not checked
 -----------
 
