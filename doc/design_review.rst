@@ -14,7 +14,11 @@ four depth channels was reviewed twice: the plan's own reading added D1 to
 D3, and a reviewer who had no part in the derived outline, given the
 statement of work and the plan alone, added D4 to D8 before it was frozen.
 A review of release 1.1 added F1 to F3, and the derivative's first bench
-run added B1.
+run added B1. The review of release 1.2 added J1 to J4 (named H1 to H4 in
+that review, renamed here because H1 to H6 are the hand-off findings). The
+plan for spare cells was given, with the statement of work and the
+specification alone, to a reviewer who had no part in it before the layouts
+were made, which added S1 to S6.
 Rows whose fix reads "open" are known faults of the present design. The table keeps every finding that held, with the fix now in the
 specification and the test or run that covers it. Bench runs are named by
 their ``+test`` argument (see the verification plan).
@@ -521,3 +525,67 @@ their ``+test`` argument (see the verification plan).
        for any ``DEPTHS``. A seventh write keeps the failing case, with
        read-back and window checks and no wait-state bound.
      - ``frame`` in both configurations
+   * - S1
+     - In the 12-channel partition, a cell in the rows beside the SRAM row at
+       the west edge, at (0.72, 425.25) um, is 247.4 um from the nearest
+       cluster centre of the 8 by 3 grid, against a planned bound of 250 um,
+       and a cluster's 16 cells spread over about 56 um of row. The stated
+       reason for 8 columns was also wrong, since 33 clusters would still fit
+       under 54%.
+     - high
+     - The 12-channel partition takes 9 columns, about 300 um apart as in
+       the derivative, which is 27 clusters and 1.64% of its area. The
+       reason given for 8 columns came from release 1.0's utilization
+       (53.4%), while release 1.2's partition stands at 52.3% and reaches
+       52.8% with the spares. The bound is 270 um in both partitions, with
+       the corner strips named as the farthest cells (about 235 um).
+     - ``spares`` on both partitions' final layouts
+   * - S2
+     - At both tops the input buffers in the west margin of ``u_tower0``
+       were 579 um (12-channel) and 660 um (derivative) from the nearest
+       cluster, in channel 0, against a bound of 500 um.
+     - high
+     - One cluster stands in the west margin beside each partition, at the
+       mean height of its sample pins. Each top has 28 clusters, 6,960 um2
+       (1.83% and 1.73%), and keeps 682 and 527 cells under its ceiling by
+       the plan.
+     - ``spares`` on both tops' final layouts
+   * - S3
+     - The plan did not say whether CI's placed partition holds the spares,
+       nor what happens when a later change moves them.
+     - high
+     - The spare stage runs before the repair after placement, so CI's
+       placed partition holds them, and ``spares-placed`` compares it with
+       the committed listing. A spare that moves fails on purpose, because
+       the next metal-only ECO starts from the released base layers. The
+       specification says so.
+     - ``spares-placed`` in CI
+   * - S4
+     - A spare flop held in reset by a tie-low cell, with only tie-low cells
+       in its cluster, could not become a working register without new
+       wires to a reset net and a clock leaf, and every leaf may already
+       hold the fanout limit of 8 sinks.
+     - medium
+     - The specification states how a used spare flop takes its reset (the
+       level's reset net) and clock (a leaf buffer with fewer than 8 sinks),
+       where a constant 1 comes from, and that the ECO's own sign-off checks
+       the tree again.
+     - The metal-only ECO's sign-off
+   * - S5
+     - The distance metric, the cells that count as logic and the meaning of
+       a clock net were not defined. Measured as Manhattan distance, the
+       derivative's corner strip is 328 um from a cluster.
+     - medium
+     - Distances are straight lines between cell centres. Logic cells are all
+       standard cells but fill, decap, antenna diodes, ties and spares. A
+       clock net is a net of the clock trees (``USE CLOCK`` in the DEF).
+     - ``spares``
+   * - S6
+     - The floorplan check's scan target counted every scan flop on no chain
+       as a fault, so the spare flops would fail it.
+     - low
+     - The floorplan check counts spare flops apart and fails if one is on a
+       chain. The scan shift simulation traces the chains from their ports,
+       which reach no spare.
+     - ``check-floorplan`` in CI; ``scan-shift-tower`` and
+       ``scan-shift-top``

@@ -866,3 +866,148 @@ tree allows for the partition's insertion delay from its timing views. The
 core and readout trees are balanced at the crossing registers by delay
 buffers at the root of the earlier tree, within 100 ps, and ``clk_ro``
 within 300 ps at its port registers.
+
+Spare cells
+-----------
+
+From release 1.3 every level carries spare cells in its base layers, so that a
+late logic fix can be made in metal and vias alone. Such a metal-only ECO
+starts from a released layout rebuilt from its commit, cuts the ties of the
+spares that it needs and wires them into the changed logic on the routing
+layers. Sign-off's frozen comparison then holds the cells, their places and
+the fill equal to the released layout.
+
+Clusters
+~~~~~~~~
+
+The spares stand in clusters, each holding one cell of every kind below. The
+kinds follow the fixes that an ECO of this design is likely to need: an
+inverted or rewired control, a gated enable or an extra enable term, a
+changed compare or select, one more register stage, a buffer on a lengthened
+net, and a hold or slew fix on a changed net. The partition's clusters take
+the strengths that its logic uses most. The top's nets are longer and its
+cell ceiling is closer, so it takes fewer clusters of stronger cells.
+
+==================  ===========================  ===========================  ======
+Kind                Partition cell               Top cell                     Inputs
+==================  ===========================  ===========================  ======
+``inv_small``       ``sg13g2_inv_1``             ``sg13g2_inv_2``             1
+``inv_large``       ``sg13g2_inv_4``             ``sg13g2_inv_8``             1
+``buf_small``       ``sg13g2_buf_1``             ``sg13g2_buf_2``             1
+``buf_large``       ``sg13g2_buf_4``             ``sg13g2_buf_8``             1
+``nand2``           ``sg13g2_nand2_1``           ``sg13g2_nand2_2``           2
+``nor2``            ``sg13g2_nor2_1``            ``sg13g2_nor2_2``            2
+``aoi21``           ``sg13g2_a21oi_1``           ``sg13g2_a21oi_2``           3
+``oai21``           ``sg13g2_o21ai_1``           ``sg13g2_o21ai_1``           3
+``mux2``            ``sg13g2_mux2_1``            ``sg13g2_mux2_2``            3
+``xnor2``           ``sg13g2_xnor2_1``           ``sg13g2_xnor2_1``           2
+``delay``           ``sg13g2_dlygate4sd3_1``     ``sg13g2_dlygate4sd3_1``     1
+``flop``            ``sg13g2_sdfrbpq_1``         ``sg13g2_sdfrbpq_2``         5
+==================  ===========================  ===========================  ======
+
+The flop is the scan flop with reset that the design's registers are mapped
+to, so that an added register stage can join a scan chain in the same ECO.
+A cluster's 25 inputs are tied low to four ``sg13g2_tielo`` cells of its own,
+each serving at most 8 pins (the library's fanout limit). An ECO then only
+cuts a branch of a tie net and adds metal. Every spare output is left open.
+The flop's clock and reset pins are tied low too, so it holds 0, is on no
+clock net and shows no unknown value in simulation. No spare is stitched
+into a scan chain.
+
+A spare flop that an ECO puts to use takes its reset from the level's reset
+net and its clock from a leaf buffer of the tree that drives fewer than 8
+sinks, since a full leaf is at the fanout limit. The ECO's own sign-off then
+checks the skew, slew and balance of that tree again. A constant 1 comes from
+a spare inverter on its cluster's tie, or from one of the design's own
+``sg13g2_tiehi`` cells.
+
+A cluster holds 183.3 um2 of spares and 29.0 um2 of ties in the partition,
+and 219.5 um2 and 29.0 um2 at the top.
+
+Placement
+~~~~~~~~~
+
+The clusters stand on a regular grid over each level's standard-cell area,
+and their cells are placed on the free sites nearest the centre of their grid
+cell.
+
+Partition
+   The grid covers the logic band below the SRAM row, in 3 rows, with
+   columns about 300 um apart: 9 in the 12-channel partition (312.2 um by
+   100.3 um) and 11 in the derivative's (297.2 um by 119.0 um). The
+   farthest logic cells stand in the rows beside the SRAM row at the west
+   and east edges, about 235 um from the nearest cluster.
+
+Top
+   The grid covers the east region, from the partitions' east halo to the
+   core's east edge, in 3 columns and 4 rows (about 340 um by 483 um in the
+   12-channel top and 340 um by 540 um in the derivative). Each of the three
+   channels holds four more clusters, at one eighth, three eighths, five
+   eighths and seven eighths of the partition's width, placed in the
+   channel's rows wherever they have room beside the raw-data bus registers
+   and drivers. The west margin holds one cluster beside each partition, at
+   the mean height of the sample pins that it serves, for the input buffers
+   there. That makes 28 clusters at each top.
+
+Distances are taken between cell centres, as straight lines. A logic cell is
+every standard cell other than fill, decap, antenna diodes, tie cells and the
+spares. The largest distance from a logic cell to the nearest spare of each
+kind must stay within 270 um in both partitions and within 500 um at both
+tops.
+
+Budget
+~~~~~~
+
+The spares and their ties take between 1% and 2% of each level's
+standard-cell area, counted without fill and without the spares. The
+partitions stay within the 52% to 54% utilization band, and every level keeps
+at least 200 cells under its cell ceiling. The figures below are planned on
+release 1.2's final layouts.
+
+============  ========  ==========  ==========  ==========  ======  ===========  ===========
+Level         Clusters  Cells with  Area (um2)  Standard    Share   Cells, of    Utilization
+                        ties                    cells (um2)         ceiling
+============  ========  ==========  ==========  ==========  ======  ===========  ===========
+tpg_tower     27        432         5,732       348,552     1.64%   26,205 of    52.8%
+                                                                    38,000
+hcal_tpg      28        448         6,960       379,952     1.83%   25,318 of
+                                                                    26,000
+tpg_tower_d4  33        528         7,005       462,933     1.51%   35,246 of    53.3%
+                                                                    38,000
+hcal_tpg_d4   28        448         6,960       403,189     1.73%   25,473 of
+                                                                    26,000
+============  ========  ==========  ==========  ==========  ======  ===========  ===========
+
+Flow and listing
+~~~~~~~~~~~~~~~~
+
+The stage ``6_spares`` of each level adds the clusters after global
+placement, on a legalized placement, and names every cell by its kind and
+grid place (``spare_nand2_3_1``, with ties ``spare_tie0_3_1`` to
+``spare_tie3_3_1``). Spares and ties are fixed in place (``FIRM``), so that
+no later legalization moves them. The combinational spares, the ties and the
+tie nets are marked not to be touched, so that repair, the clock tree and the
+ECO neither resize, buffer nor remove them. The flops are left unmarked,
+because a marked flop stops the clock-tree builder, and no repair touches a
+flop without a clock or a load.
+
+The stage writes the level's listing (instance, kind, master, place,
+orientation and the tie net of each input) to the build folder, and the
+release's listing is committed in ``signoff/spares``. The own check
+``spares`` compares a layout with the committed listing. It fails unless
+every listed cell is in the layout with its master, place and orientation,
+every spare input is on a tie net driven by a listed tie cell, every spare
+output is open, no spare or tie is on a clock net (a net of the clock trees,
+``USE CLOCK`` in the DEF) or on a net that reaches the design's logic, the
+level's spare area lies between 1% and 2% of its standard-cell area, and the
+largest distance above is within its bound. It runs on both levels' final
+layouts in ``make signoff`` and ``make signoff-d4``, and in CI on the placed
+partition, which the flow builds through ``6_spares`` to the repair after
+placement. A spare that moves between builds fails the comparison on
+purpose, because the next metal-only ECO starts from the released base
+layers.
+
+The floorplan check counts the spare flops apart from the design's scan
+flops, and fails where one of them is found on a chain. The scan shift
+simulation traces every chain from its ports, so the spares, which no chain
+reaches, are outside it.
