@@ -32,7 +32,7 @@ BUILD := build
 DEFINES :=
 FROZEN_PINS := signoff/pinout/tpg_tower.pins signoff/pinout/hcal_tpg.pins
 VIEW_NAMES_CHECK := no
-TOP_FINISH_FROM := 10_eco
+TOP_FINISH_FROM := 10_antenna
 else
 $(error CONFIG is d3 or d4, not $(CONFIG))
 endif
@@ -116,6 +116,7 @@ $(TOWER)/3_scan.odb: $(TOWER)/2_pins.odb flow/common/scan.tcl
 $(TOWER)/4_power.odb: $(TOWER)/3_scan.odb
 $(TOWER)/5_stitch.odb: $(TOWER)/4_power.odb flow/common/scan.tcl
 $(TOWER)/6_place.odb: $(TOWER)/5_stitch.odb
+$(TOWER)/6_spares.odb: $(TOWER)/6_place.odb flow/common/spares.tcl
 
 # Run one stage script: $(call TOWER_STAGE,stage)
 define TOWER_STAGE
@@ -128,7 +129,7 @@ $(TOWER)/%.odb: flow/tpg_tower/%.tcl $(TOWER_COMMON)
 	$(call TOWER_STAGE,$*)
 
 # Repair after placement, then its timing in each mode
-$(TOWER)/7_resize.odb: flow/tpg_tower/7_resize.tcl $(TOWER)/6_place.odb $(TOWER_COMMON) flow/common/report_modes.tcl
+$(TOWER)/7_resize.odb: flow/tpg_tower/7_resize.tcl $(TOWER)/6_spares.odb $(TOWER_COMMON) flow/common/report_modes.tcl
 	@mkdir -p $(TOWER)/logs
 	@echo "== $(TOWER_NAME) 7_resize"
 	$(TOWER_ENV) $(PNR) -exit $< 2>&1 | tee $(TOWER)/logs/7_resize.log
@@ -151,9 +152,13 @@ $(TOWER)/9_cts.odb: flow/tpg_tower/9_cts.tcl $(TOWER)/7_resize.odb $(TOWER_COMMO
 route-tower: $(TOWER)/10_route.odb
 $(TOWER)/10_route.odb: $(TOWER)/9_cts.odb $(PNR_SETTINGS)
 
+# Setup and hold repair on the extracted wires, and the routes that it
+# touched, which fails on any router violation
+$(TOWER)/10_eco.odb: $(TOWER)/10_route.odb $(PNR_SETTINGS)
+
 # Final database, netlist, GDS and views
 finish-tower: $(TOWER)/11_finish.gds views-tower
-$(TOWER)/11_finish.odb: flow/tpg_tower/11_finish.tcl $(TOWER)/10_route.odb $(TOWER_COMMON) flow/common/report_modes.tcl
+$(TOWER)/11_finish.odb: flow/tpg_tower/11_finish.tcl $(TOWER)/10_eco.odb $(TOWER_COMMON) flow/common/report_modes.tcl
 	$(call TOWER_STAGE,11_finish)
 	$(call REPORT_MODES,11_finish)
 
@@ -249,14 +254,14 @@ mutants-top:
 
 # Checks of every landing, in order, stopping at the first failure
 CI_STEPS := bench-tower bench-top mutants-tower mutants-top synth-tower synth-top place-tower groute-tower views-tower equiv-tower \
-            early-tower top-place top-check early-top check-floorplan \
+            early-tower top-place top-check early-top check-floorplan spares-placed \
             four-state scan-shift-tower synth-ref port-map frame-proof
 CI_MAKE = $(MAKE) --no-print-directory NUM_CORES=8
 
 # Checks of the derivative in every landing: its synthesis, its placed
 # partition against the floorplan targets, and its bench. They run beside the
 # 12-channel steps on four cores of their own.
-CI_D4_STEPS := synth-tower place-tower check-floorplan bench-quick
+CI_D4_STEPS := synth-tower place-tower check-floorplan spares-placed bench-quick
 CI_D4_MAKE = $(MAKE) --no-print-directory CONFIG=d4 NUM_CORES=4
 
 ci:
@@ -340,3 +345,6 @@ include scripts/views.mk
 include scripts/power_classes.mk
 include scripts/pinout.mk
 include scripts/unit_area.mk
+include scripts/spares.mk
+include scripts/spares_image.mk
+include scripts/reset_tree.mk

@@ -2,9 +2,10 @@
 
 BUILD ?= build
 CELL_CLASSES_DIR ?= $(BUILD)/cell_classes
-CELL_CLASSES_TOWER_STAGES = 1_floorplan 2_pins 3_scan 4_power 5_stitch 6_place 7_resize 9_cts 10_route 11_finish
-CELL_CLASSES_TOP_STAGES = 1_floorplan 2_macros 3_pins 4_pdn 5_raw_bus 6_place 7_resize 9_cts 10_route 10_eco \
-                          $(filter-out 10_eco,$(TOP_FINISH_FROM)) 11_finish
+CELL_CLASSES_TOWER_STAGES = 1_floorplan 2_pins 3_scan 4_power 5_stitch 6_place 6_spares 7_resize 9_cts 10_route 10_eco \
+                            11_finish
+CELL_CLASSES_TOP_STAGES = 1_floorplan 2_macros 3_pins 4_pdn 5_raw_bus 6_place 6_spares 7_resize 9_cts 10_route 10_eco \
+                          10_antenna 11_finish
 
 # Hold cells whose endpoints keep more hold slack than this at sign-off, in
 # ns, count as bought beyond need

@@ -25,8 +25,10 @@ proc plain {name} {
 }
 
 # Class added cells by name, then by master. The first matching rule gives
-# the class, so the hold and clock rules come before the general buffer names.
+# the class, so the spare rule comes before the delay and tie masters, and
+# the hold and clock rules before the general buffer names.
 set rules {
+    spare                           name   spare_*
     {clock tree}                    name   clkbuf_*
     {clock tree}                    name   clkload*
     {clock tree}                    name   clkinv*
@@ -52,7 +54,7 @@ set rules {
     {tie cells}                     master sg13g2_tielo
 }
 set class_order {{clock tree} {repeaters and timing repair} {hold repair} {port buffers} {antenna diodes}
-    {tie cells}}
+    {tie cells} spare}
 
 proc classify {name master} {
     foreach {class field pattern} $::rules {

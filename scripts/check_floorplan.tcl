@@ -195,8 +195,13 @@ if {$walls} {
 set scan_masters [dict values $kit(scan_map)]
 set plain 0
 set scanned {}
+set spare_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+        if {$master in $scan_masters} { dict set spare_flops [$inst getName] 1 }
+        continue
+    }
     if {[dict exists $kit(scan_map) $master]} {
         incr plain
     } elseif {$master in $scan_masters} {
@@ -220,6 +225,11 @@ for {set chain 0} {[$block findBTerm "scan_out\[$chain\]"] ne "NULL"} {incr chai
             }
         }
         if {$driver eq ""} break
+
+        if {[dict exists $spare_flops [$driver getName]]} {
+            fault "spare flop [$driver getName] is on chain $chain"
+            break
+        }
 
         # Pass through buffers that repair put on the chain
         if {![dict exists $scanned [$driver getName]]} {
@@ -259,6 +269,7 @@ set loose [llength [lsearch -all [dict values $scanned] 0]]
 if {$loose} {
     fault "$loose scan flops are on no chain"
 }
+pass "[dict size $spare_flops] spare flops stand outside the chains"
 
 if {$faults} {
     puts "check_floorplan: $faults faults"

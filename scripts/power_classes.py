@@ -12,23 +12,30 @@ HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w
 COLUMNS = ["internal", "switching", "leakage", "total"]
 FIGURES = {"internal": "internal_power_mw", "switching": "switching_power_mw", "leakage": "leakage_power_mw"}
 
-# Sign-off's power groups and the classes that make up each
+# Sign-off's power groups and the classes that make up each. The spare
+# class falls into two groups, since sign-off counts a flop with its clock
+# tied low as sequential.
 GROUPS = {
-    "sequential_power_mw": ["registers"],
+    "sequential_power_mw": ["registers", "spare flops"],
     "clock_power_mw": ["clock tree and gates"],
     "macro_power_mw": ["SRAMs", "partitions"],
-    "combinational_power_mw": ["logic", "port buffers and repair", "tie, fill and antenna"],
+    "combinational_power_mw": ["logic", "port buffers and repair", "tie, fill and antenna", "other spares"],
     "pad_power_mw": [],
 }
+PART_GROUP = {part: group for group, parts in GROUPS.items() for part in parts}
 
 CLASS_ORDER = ["registers", "clock tree and gates", "SRAMs", "partitions", "logic",
-               "port buffers and repair", "tie, fill and antenna"]
+               "port buffers and repair", "tie, fill and antenna", "spare"]
+
+REGISTER = r"sg13g2_(s?dfrbpq?|sdfbbp|dlhr?q?|dllrq?)_\d+"
 
 # Rules as (class, field, pattern), first match wins. Name rules follow the
-# flow's names for the cells that it adds.
+# flow's names for the cells that it adds, and spares and their ties go
+# before the rules by cell.
 RULES = [
+    ("spare", "name", r"spare_\S+"),
     ("SRAMs", "cell", r"RM_IHPSG13_\w+"),
-    ("registers", "cell", r"sg13g2_(s?dfrbpq?|sdfbbp|dlhr?q?|dllrq?)_\d+"),
+    ("registers", "cell", REGISTER),
     ("clock tree and gates", "cell", r"sg13g2_s?lgcp_\d+"),
     ("clock tree and gates", "name", r"clkbuf_\S+|clkload\d+|clkinv\S*|clk_ro_delay\S*"),
     ("port buffers and repair", "name", r"(input|output|fanout|max_length|load_slew|max_cap|wire|split"
@@ -40,6 +47,7 @@ RULES = [
                       r"|buf|inv|ebufn|einvn)_\d+"),
 ]
 RULES = [(label, field, re.compile(pattern)) for label, field, pattern in RULES]
+REGISTER = re.compile(REGISTER)
 
 
 def progress(text):
@@ -60,6 +68,12 @@ def classify(name, cell, partition):
     return None
 
 
+def group_of(label, cell):
+    if label == "spare":
+        return PART_GROUP["spare flops" if REGISTER.fullmatch(cell) else "other spares"]
+    return PART_GROUP[label]
+
+
 def read_report(folder):
     path = os.path.join(folder, "report.json")
     if not os.path.isfile(path) or os.path.getsize(path) == 0:
@@ -78,11 +92,12 @@ def read_report(folder):
 
 
 def read_table(path, partition):
-    """Sum one power table by class, in mW"""
+    """Sum one power table by class and by sign-off's group, in mW"""
     progress(f"reading {path}")
     if not os.path.isfile(path) or os.path.getsize(path) == 0:
         fail(f"{path} is missing or empty")
     sums = {}
+    groups = dict.fromkeys(GROUPS, 0.0)
     unclassed = []
     partitions = []
     names = set()
@@ -123,6 +138,7 @@ def read_table(path, partition):
             entry[0] += 1
             for index, value in enumerate(values):
                 entry[index + 1] += value * 1e3
+            groups[group_of(label, cell)] += total * 1e3
     if not names:
         fail(f"{path} holds no instance")
     if unclassed:
@@ -130,7 +146,7 @@ def read_table(path, partition):
             progress(f"no class for {item}")
         fail(f"{len(unclassed)} {'instance' if len(unclassed) == 1 else 'instances'} of {path} fall into no class")
     progress(f"{len(names)} instances in {len(sums)} classes")
-    return sums, partitions
+    return sums, groups, partitions
 
 
 def column_sums(sums):
@@ -165,15 +181,15 @@ def compare(label, value, reference, tolerance, faults, floor=0.0):
     return line
 
 
-def group_checks(level, sums, figures, tolerance, faults):
+def group_checks(level, groups, figures, tolerance, faults):
     """Check the classes against sign-off's power groups, within the
     tolerance of the level's whole power"""
     checks = []
     floor = figures["power_mw"] * tolerance / 100
     for group, labels in GROUPS.items():
-        value = sum(sums[label][4] for label in labels if label in sums)
         name = " + ".join(labels) if labels else "no pad cells"
-        checks.append(compare(f"{level} {name} against {group}", value, figures[group], tolerance, faults, floor))
+        checks.append(compare(f"{level} {name} against {group}", groups[group], figures[group], tolerance, faults,
+                              floor))
     return checks
 
 
@@ -181,9 +197,9 @@ def level_table(level, sums, figures, total_text, notes, own=None):
     rows = []
     total = column_sums(sums)[3]
     for label in CLASS_ORDER:
-        if label not in sums:
+        if label not in sums and label != "spare":
             continue
-        count, internal, switching, leakage, power = sums[label]
+        count, internal, switching, leakage, power = sums.get(label, [0, 0.0, 0.0, 0.0, 0.0])
         rows.append([label, count, mw(internal), mw(switching), mw(leakage), mw(power),
                      f"{100 * power / total:.1f}%" if total else "-"])
     count = sum(entry[0] for entry in sums.values())
@@ -214,19 +230,20 @@ def main():
     # Partition level
     partition, partition_figures, partition_text, partition_notes = read_report(options.partition)
     progress(f"partition {partition}: sign-off power {partition_figures['power_mw']:.4f} mW")
-    partition_sums, _ = read_table(os.path.join(options.partition, "power", "instances.tsv"), None)
+    partition_sums, partition_groups, _ = read_table(os.path.join(options.partition, "power", "instances.tsv"),
+                                                     None)
     partition_columns = column_sums(partition_sums)
     partition_checks = [compare(f"{partition} classes against power_mw", partition_columns[3],
                                 partition_figures["power_mw"], options.tolerance, faults)]
     for index, column in enumerate(COLUMNS[:3]):
         partition_checks.append(compare(f"{partition} {column} against {FIGURES[column]}", partition_columns[index],
                                         partition_figures[FIGURES[column]], options.tolerance, faults))
-    partition_checks += group_checks(partition, partition_sums, partition_figures, options.tolerance, faults)
+    partition_checks += group_checks(partition, partition_groups, partition_figures, options.tolerance, faults)
 
     # Top level, whose table holds its own cells only
     top, top_figures, top_text, top_notes = read_report(options.top)
     progress(f"top {top}: sign-off power {top_figures['power_mw']:.4f} mW")
-    top_sums, partitions = read_table(os.path.join(options.top, "power", "instances.tsv"), partition)
+    top_sums, top_groups, partitions = read_table(os.path.join(options.top, "power", "instances.tsv"), partition)
     own = {label: entry for label, entry in top_sums.items() if label != "partitions"}
     own_columns = column_sums(own)
     top_checks = []
@@ -245,9 +262,10 @@ def main():
             faults.append(f"FAIL {top} table gives {name} a power of {values[3]:.6g} W, where 0 was expected")
             top_checks.append(faults[-1])
     top_sums["partitions"] = [count, *[count * value for value in partition_columns]]
+    top_groups[PART_GROUP["partitions"]] += count * partition_columns[3]
     top_checks.append(compare(f"{top} classes with {count} x {partition} against power_mw",
                               column_sums(top_sums)[3], top_figures["power_mw"], options.tolerance, faults))
-    top_checks += group_checks(top, top_sums, top_figures, options.tolerance, faults)
+    top_checks += group_checks(top, top_groups, top_figures, options.tolerance, faults)
 
     # Block: the top's own classes and every partition's classes
     empty = [0, 0.0, 0.0, 0.0, 0.0]

@@ -83,6 +83,8 @@ step correlation correlation
 step cell-classes-tower cell-classes-tower
 step cell-classes-top cell-classes-top
 step power-classes power-classes
+step spares spares
+step reset-tree reset-tree
 wait
 step check-views check-views
 step pinout-check pinout-check

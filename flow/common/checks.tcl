@@ -33,6 +33,28 @@ proc read_sdc_strict {file} {
 # Fail on endpoints, ports or registers that no constraint reaches. A level
 # whose ports are bounded by set_max_delay alone names the checks that apply.
 proc check_constrained {{checks {}}} {
+    if {![llength $checks]} {
+        set checks {-no_input_delay -no_output_delay -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}
+    }
+
+    # Spare flops have their clock pins tied, so they stand outside the
+    # unclocked-register check, and every other register must have a clock
+    set spares [llength [get_cells -quiet spare_flop_*]]
+    if {$spares && "-no_clock" in $checks} {
+        set checks [lsearch -all -inline -not -exact $checks -no_clock]
+        set unclocked 0
+        foreach pin [all_registers -clock_pins] {
+            if {[llength [get_property $pin clocks]]} continue
+            set name [get_full_name $pin]
+            if {[string match spare_flop_*/CLK $name]} continue
+            puts "check: register clock pin $name has no clock"
+            incr unclocked
+        }
+        if {$unclocked} {
+            error "check: $unclocked register clock pins have no clock"
+        }
+        puts "check: every register has a clock, but for $spares spare flops"
+    }
     if {![check_setup -verbose {*}$checks]} {
         error "check: some endpoints, ports or registers are unconstrained"
     }

@@ -88,3 +88,53 @@ proc share_macro_ties {} {
     }
     return $removed
 }
+
+# Place, size and orientation of every cell, to find what an ECO changed
+proc eco_snapshot {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
+}
+
+# Repair setup on the extracted wires with sizes and buffers alone. The
+# cells marked not to be touched, the spares among them, stay as they are.
+proc eco_setup_repair {margin {options {}}} {
+    if {[info exists ::eco_setup_options]} {
+        lappend options {*}$::eco_setup_options
+    }
+    repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal {*}$options
+}
+
+# Legalize the cells that an edit added, resized or moved, with every other
+# cell locked where it stands, and take the wires off their nets so that the
+# router lays them anew. Returns the changed cells.
+proc eco_legalize {before} {
+    set block [ord::get_db_block]
+    set changed {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+    }
+    return $changed
+}

@@ -82,28 +82,21 @@ global_route -end_incremental
 puts "hcal_tpg: $steps steps balance the trees on the routed layout"
 report_crossing_skew
 
-# Repair hold on the extracted wires with a small margin. The global-route
-# estimates read the history SRAMs' inputs up to 0.05 ns better than
-# extraction, so those ends come out of routing with little slack.
-unset_case_analysis [get_ports {scan_mode scan_en}]
+# Repair setup on the extracted wires with sizes and buffers, in the
+# functional mode, whose paths into the reset pins are those of use
 stage_parasitics
-set before [lmap inst [$block getInsts] {$inst getName}]
+report_corners
+set before [eco_snapshot]
 global_route -start_incremental
+eco_setup_repair $repair(eco_setup_margin) $repair(eco_setup_options)
+
+# Repair hold on the extracted wires with a small margin, in both modes. The
+# global-route estimates read the history SRAMs' inputs up to 0.05 ns better
+# than extraction, so those ends come out of routing with little slack.
+unset_case_analysis [get_ports {scan_mode scan_en}]
 repair_hold $repair(eco_hold_margin)
-set added [lmap inst [$block getInsts] {
-    if {[$inst getName] in $before} continue
-    set inst
-}]
-puts "hcal_tpg: hold repair on the extracted wires added [llength $added] cells"
-detailed_placement
-foreach inst $added {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-}
+set changed [eco_legalize $before]
+puts "hcal_tpg: setup and hold repair on the extracted wires changed [llength $changed] cells"
 
 # Share the ties of macro inputs, now that no repair follows
 puts "hcal_tpg: [share_macro_ties] tie cells of macro inputs shared"

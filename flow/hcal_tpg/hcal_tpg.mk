@@ -42,8 +42,12 @@ $(TOP_BUILD)/5_raw_bus.odb: $(TOP_FLOW)/raw_bus.tcl $(TOP_BUILD)/4_pdn.odb
 $(TOP_BUILD)/6_place.odb: $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan.tcl $(TOP_BUILD)/5_raw_bus.odb
 	$(call top_stage,place,6_place)
 
+# Spare cells on the legal placement
+$(TOP_BUILD)/6_spares.odb: $(TOP_FLOW)/spares.tcl flow/common/spares.tcl $(TOP_FLOW)/settings.tcl $(TOP_BUILD)/6_place.odb
+	$(call top_stage,spares,6_spares)
+
 # Repair, then timing in each mode
-$(TOP_BUILD)/7_resize.odb: $(TOP_FLOW)/resize.tcl $(TOP_FLOW)/report.tcl flow/common/checks.tcl $(TOP_BUILD)/6_place.odb
+$(TOP_BUILD)/7_resize.odb: $(TOP_FLOW)/resize.tcl $(TOP_FLOW)/report.tcl flow/common/checks.tcl $(TOP_BUILD)/6_spares.odb
 	$(call top_stage,resize,7_resize)
 	$(call top_report,7_resize)
 

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join $root flow common checks.tcl]
-load_stage 6_place
+load_stage 6_spares
 set block [ord::get_db_block]
 set_routing_layers -signal $layers(signal)
 estimate_parasitics -placement

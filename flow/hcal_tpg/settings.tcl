@@ -69,6 +69,27 @@ set plan(sram_halo) 10.0
 set plan(bus_gap) 12.0
 set plan(bus_driver_gap) 2.0
 
+# Spare cells, in clusters of stronger cells than the partition's, on a grid
+# over the east region, at four places along each channel and one in the
+# west margin beside each partition's sample pins
+set plan(spare_columns) 3
+set plan(spare_rows) 4
+set plan(spare_per_channel) 4
+set plan(spare_kinds) {
+    inv_small sg13g2_inv_2
+    inv_large sg13g2_inv_8
+    buf_small sg13g2_buf_2
+    buf_large sg13g2_buf_8
+    nand2 sg13g2_nand2_2
+    nor2 sg13g2_nor2_2
+    aoi21 sg13g2_a21oi_2
+    oai21 sg13g2_o21ai_1
+    mux2 sg13g2_mux2_2
+    xnor2 sg13g2_xnor2_1
+    delay sg13g2_dlygate4sd3_1
+    flop sg13g2_sdfrbpq_2
+}
+
 # Pins and partitions share the horizontal layers' tracks
 set grid(x) $kit(site_width)
 set grid(y) 0.42
@@ -254,6 +275,17 @@ set repair(port_buffer) sg13g2_buf_2
 # the flow and sign-off.
 set repair(hold_margin) 0.05
 set repair(eco_hold_margin) 0.03
+
+# The ECO repairs setup on the extracted wires, by sizes and buffers, up to
+# 1.1 ns of slack. The 12-channel top had 1.09 ns before its pins were frozen
+# to another outline, and the extracted wires read up to 0.5 ns worse than the
+# estimates that the tree stage sized them on.
+set repair(eco_setup_margin) 1.1
+
+# The top's ECO sizes cells alone. On the 12-channel top, buffering took
+# 2,424 cells to raise the worst slack from 0.87 to 1.14 ns, more than the
+# 700 that its cell ceiling leaves beside the spares.
+set repair(eco_setup_options) {-skip_buffering}
 
 # Routing, antenna diodes and fill. The router's result depends on its thread
 # count, so the count is fixed. Decap cells break rule M1.b, so the rows get

@@ -2,7 +2,7 @@
 
 source flow/common/stage.tcl
 source flow/tpg_tower/config.tcl
-load_stage 10_route
+load_stage 10_eco
 set_routing_layers -signal $signal_layers
 
 # Check the finished partition

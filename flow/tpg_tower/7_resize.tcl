@@ -2,7 +2,7 @@
 
 source flow/common/stage.tcl
 source flow/tpg_tower/config.tcl
-load_stage 6_place
+load_stage 6_spares
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 

@@ -15,12 +15,14 @@ switch $::env(DESIGN_NAME) {
         set core_height 427.14
         set sram_count 3
         set frozen_pinout signoff/pinout/tpg_tower.pins
+        set spare_columns 9
     }
     tpg_tower_d4 {
         set core_width 3268.80
         set core_height 483.84
         set sram_count 4
         set frozen_pinout {}
+        set spare_columns 11
     }
     default {
         error "config: no outline for $::env(DESIGN_NAME)"
@@ -33,6 +35,24 @@ set sram_channel {^g_channel\\?\[([0-9]+)\\?\]\.u_channel\.u_coef_ram\.}
 set sram_orientation R0
 set sram_halo 5.0
 set sram_keepout 7.56
+
+# Spare cells, in clusters on a grid of about 300 um by 100 to 120 um over
+# the logic band
+set spare_rows 3
+set spare_kinds {
+    inv_small sg13g2_inv_1
+    inv_large sg13g2_inv_4
+    buf_small sg13g2_buf_1
+    buf_large sg13g2_buf_4
+    nand2 sg13g2_nand2_1
+    nor2 sg13g2_nor2_1
+    aoi21 sg13g2_a21oi_1
+    oai21 sg13g2_o21ai_1
+    mux2 sg13g2_mux2_1
+    xnor2 sg13g2_xnor2_1
+    delay sg13g2_dlygate4sd3_1
+    flop sg13g2_sdfrbpq_1
+}
 
 # Pins
 set west_pins {smp_*}
@@ -82,6 +102,13 @@ set cts_slew_aim 0.225
 # layout, so 0.07 ns leaves both with a few picoseconds to spare.
 set hold_margin 0.07
 
+# ECO on the extracted wires. Setup is repaired by sizes and buffers up to
+# 0.6 ns of slack, which covers the slow configuration read-back paths that
+# the tree stage sized for area on estimated wires. Hold is held at 0.03 ns,
+# which covers the 17 ps between the flow and sign-off once both extract.
+set eco_setup_margin 0.6
+set eco_hold_margin 0.03
+
 # Detailed routing, antenna diodes and fill. The router's result depends on
 # its thread count, so the count is fixed. Decap cells break rule M1.b, so
 # the rows get plain fill cells alone.
@@ -91,7 +118,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Stages that stand behind the clock tree, and the routed stage that the
 # views are written from
-set tree_stages {9_cts 10_route 11_finish}
+set tree_stages {9_cts 10_route 10_eco 11_finish}
 set final_stage 11_finish
 
 # Scan
