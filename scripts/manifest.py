@@ -8,7 +8,11 @@ import re
 import subprocess
 import sys
 
-TEXT_SUFFIXES = (".sdc", ".lib", ".lef", ".spef", ".v")
+TEXT_SUFFIXES = (".sdc", ".lib", ".lef", ".spef", ".v", ".def")
+
+# How a rebuild is held to each file: byte for byte, except the GDS, whose
+# writer stamps the date of the run into it
+COMPARISON = {".gds": "same cells and shapes (the GDS writer stamps dates)"}
 MACHINE_PATHS = re.compile(rb"/(opt|var|work|root)\b")
 
 
@@ -73,9 +77,10 @@ def main():
     with open(options.output, "w") as out:
         out.write(f"# commit\t{commit}\n")
         out.write(f"# tree\t{state}\n")
-        out.write("file\tbytes\tsha256\n")
+        out.write("file\tbytes\tsha256\trebuild_compared_by\n")
         for name, size, sha in rows:
-            out.write(f"{name}\t{size}\t{sha}\n")
+            comparison = COMPARISON.get(os.path.splitext(name)[1], "bytes")
+            out.write(f"{name}\t{size}\t{sha}\t{comparison}\n")
     print(f"manifest: {len(rows)} files of commit {commit[:12]}, tree {state.split()[0]}, in {options.output}")
     return 0
 

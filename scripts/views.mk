@@ -18,7 +18,7 @@ VIEWS_TOP_DB := $(VIEWS_BUILD)/$(TOP_NAME)/11_finish.odb
 VIEWS_TOWER_LIBS := $(VIEWS_TOWER)/$(TOWER_NAME)_%.lib
 
 # Files of one level: $(call level_views,folder,name)
-level_views = $(1)/$(2).gds $(1)/$(2).lef $(1)/$(2).v $(1)/$(2)_pg.v \
+level_views = $(1)/$(2).def $(1)/$(2).gds $(1)/$(2).lef $(1)/$(2).v $(1)/$(2)_pg.v \
               $(foreach corner,$(VIEWS_CORNERS),$(1)/$(2)_$(corner).lib $(1)/$(2)_$(corner).spef) \
               $(foreach mode,$(VIEWS_MODES),$(1)/$(2)_$(mode).sdc)
 VIEWS_FILES := $(call level_views,$(VIEWS_TOWER),$(TOWER_NAME)) $(call level_views,$(VIEWS_TOP),$(TOP_NAME))
@@ -39,10 +39,13 @@ define view_step
 	  $(PNR) -exit scripts/write_views.tcl 2>&1 | tee $(VIEWS_LOGS)/$(4).log
 endef
 
-# Layouts, as the flow streamed them with the SRAMs and partitions merged
+# Layouts, as the flow streamed them with the SRAMs and partitions merged,
+# and the final DEFs, which a metal-only ECO starts from
 $(VIEWS_TOWER)/$(TOWER_NAME).gds: $(VIEWS_BUILD)/$(TOWER_NAME)/11_finish.gds
 $(VIEWS_TOP)/$(TOP_NAME).gds: $(VIEWS_BUILD)/$(TOP_NAME)/11_finish.gds
-$(VIEWS_TOWER)/$(TOWER_NAME).gds $(VIEWS_TOP)/$(TOP_NAME).gds:
+$(VIEWS_TOWER)/$(TOWER_NAME).def: $(VIEWS_BUILD)/$(TOWER_NAME)/11_finish.def
+$(VIEWS_TOP)/$(TOP_NAME).def: $(VIEWS_BUILD)/$(TOP_NAME)/11_finish.def
+$(VIEWS_TOWER)/$(TOWER_NAME).gds $(VIEWS_TOP)/$(TOP_NAME).gds $(VIEWS_TOWER)/$(TOWER_NAME).def $(VIEWS_TOP)/$(TOP_NAME).def:
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -164,7 +167,7 @@ check-views: scripts/check_views.tcl
 # other views.
 VIEW_NAMES_CONFIGS ?= d3 d4
 VIEW_NAMES_KIT ?= $(FLOW_HOME)/platforms/$(PLATFORM) $(PDK_ROOT)/$(PLATFORM)/libs.ref
-VIEW_NAMES_FILES := $(filter-out %.sdc,$(VIEWS_FILES))
+VIEW_NAMES_FILES := $(filter-out %.sdc %.def,$(VIEWS_FILES))
 VIEW_NAMES_OTHERS := $(filter-out $(CONFIG),$(VIEW_NAMES_CONFIGS))
 
 .PHONY: view-names views-list
