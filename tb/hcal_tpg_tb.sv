@@ -1013,6 +1013,7 @@ module hcal_tpg_tb;
   logic [31:0] top_shadow[12];
   bit bank_active = 0;
   bit ahb_transfer_open = 0;
+  int ahb_transfers = 0;
 
   function automatic void reset_core_registers();
     top_shadow[1] = 0;
@@ -1058,6 +1059,7 @@ module hcal_tpg_tb;
     if (!start_now)
       @(negedge clk_ahb);
     ahb_transfer_open = 1;
+    ahb_transfers++;
     ahb_hsel <= 1;
     ahb_htrans <= 2'b10;
     ahb_haddr <= 16'(address);
@@ -1402,7 +1404,10 @@ module hcal_tpg_tb;
     ticket = ahb_issued;
     ahb_issued++;
     ahb_requests.push_back(request);
-    wait (ahb_done > ticket);
+    // Wake on each change of ahb_done rather than wait on the comparison, because the simulator inlines this
+    // task at every call and would evaluate each call's comparison as a trigger of its own in every time step.
+    while (ahb_done <= ticket)
+      @(ahb_done);
     response = ahb_responses[ticket];
     ahb_responses.delete(ticket);
   endtask
@@ -1492,6 +1497,7 @@ module hcal_tpg_tb;
     ahb_hwrite <= second.write;
     ahb_hwdata <= first.write ? first.data : 32'($urandom);
     for (int k = 0; k < 2; k++) begin
+      ahb_transfers++;
       response[k] = '{default: 0};
       forever begin
         if ($isunknown({ahb_hreadyout, ahb_hresp})) begin
@@ -3966,8 +3972,8 @@ module hcal_tpg_tb;
       $display("FIGURE latency_cycles %0d", latency);
     else
       fail("no primitive word seen, latency not measured");
-    note($sformatf("%0d windows checked, %0d words compared, %0d readout windows", windows_checked, words_checked,
-                   windows_received));
+    note($sformatf("%0d windows checked, %0d words compared, %0d readout windows, %0d AHB transfers", windows_checked,
+                   words_checked, windows_received, ahb_transfers));
     if (errors == 0)
       $display("BENCH PASS");
     else
