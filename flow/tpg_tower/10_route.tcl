@@ -43,45 +43,86 @@ detailed_route -output_drc $violations_report -verbose 1
 # Upsize each tree cell that drives a clock pin slower than the aim, on the
 # extracted wires, and route its nets again. The tree builder aims at the
 # limit at the registers alone, and a trunk across the partition can come
-# out slower.
+# out slower. A cell of the largest size that drives a single tree cell gets
+# a repeater of its own size at the middle of the net instead, which halves
+# the wire and delays the whole tree below it alike.
 set block [ord::get_db_block]
-stage_parasitics
-set resized {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    set index [lsearch -exact $cts_buffers $master]
-    if {$index < 0 || $index == [llength $cts_buffers] - 1} continue
-    set output [[$inst findITerm X] getNet]
-    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
-    set slowest 0.0
-    foreach iterm [$output getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set slowest [expr {max($slowest, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    }
-    if {$slowest > $cts_slew_aim} {
-        lappend resized $inst
-        puts [format "route: %s (%s) drives a clock slew of %.3f ns" [$inst getName] $master $slowest]
-    }
-}
-if {[llength $resized]} {
-    global_route -start_incremental
-    foreach inst $resized {
+set largest [lindex $cts_buffers end]
+set upsized 0
+set count 0
+
+# Check again after each change, since a larger cell loads the net ahead of it
+for {set round 0} {$round < 3} {incr round} {
+    stage_parasitics
+    set resized {}
+    set split {}
+    foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        set bigger [lindex $cts_buffers [expr {[lsearch -exact $cts_buffers $master] + 1}]]
-        $inst swapMaster [[ord::get_db] findMaster $bigger]
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        if {$master ni $cts_buffers} continue
+        set output [[$inst findITerm X] getNet]
+        if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+        set slowest 0.0
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lappend loads $iterm
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set slowest [expr {max($slowest, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+        if {$slowest <= $cts_slew_aim} continue
+        puts [format "route: %s (%s) drives a clock slew of %.3f ns" [$inst getName] $master $slowest]
+        if {$master ne $largest} {
+            lappend resized $inst
+        } elseif {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] eq [[ord::get_db] findMaster $largest]} {
+            lappend split [list $inst [lindex $loads 0]]
+        } else {
+            puts "route: [$inst getName] is of the largest size and drives [llength $loads] pins, so it stays"
         }
     }
-    detailed_placement
-    global_route -end_incremental
-    detailed_route -output_drc $violations_report -verbose 1
+    if {[llength $resized] || [llength $split]} {
+        global_route -start_incremental
+        foreach inst $resized {
+            set master [[$inst getMaster] getName]
+            set bigger [lindex $cts_buffers [expr {[lsearch -exact $cts_buffers $master] + 1}]]
+            $inst swapMaster [[ord::get_db] findMaster $bigger]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                set wire [$net getWire]
+                if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            }
+        }
+
+        # Put the repeater halfway between the driver and its load, on the net's rule
+        foreach pair $split {
+            lassign $pair driver load
+            set net [[$driver findITerm X] getNet]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            lassign [$driver getLocation] x0 y0
+            lassign [[$load getInst] getLocation] x1 y1
+            set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $largest] clkbuf_trunk_$count]
+            $repeater setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+            $repeater setPlacementStatus PLACED
+            set branch [odb::dbNet_create $block clknet_trunk_$count]
+            $branch setSigType CLOCK
+            $load disconnect
+            $load connect $branch
+            [$repeater findITerm A] connect $net
+            [$repeater findITerm X] connect $branch
+            if {[$net getNonDefaultRule] ne "NULL"} { $branch setNonDefaultRule [$net getNonDefaultRule] }
+            puts "route: [$driver getName] drives [[$load getInst] getName] through the repeater [$repeater getName]"
+            incr count
+        }
+        global_connect
+        detailed_placement
+        global_route -end_incremental
+        detailed_route -output_drc $violations_report -verbose 1
+    }
+    if {![llength $resized] && ![llength $split]} break
+    incr upsized [llength $resized]
 }
-puts "route: [llength $resized] tree cells upsized for slew"
+puts "route: $upsized tree cells upsized and $count trunk nets split by a repeater for slew"
 check_antennas
 
 # Fill the rows and join the fill cells to the supplies
