@@ -486,12 +486,15 @@ their ``+test`` argument (see the verification plan).
        stage's repair then saw 0.73 ns and downsized its cells for area.
        Moving hold repair to the ECO cost the path nothing.
      - medium
-     - Run record ``derivative`` gives the path reports of both runs. In the
-       derivative the same path has +1.451 ns at sign-off's slow corner, and
-       every ``prim_data`` register +1.108 ns or more. The 12-channel block
-       keeps its released layout in this release, and a setup repair on the
-       extracted wires is listed for its next one.
-     - Run record ``derivative``; sign-off slack of both tops
+     - Run record ``derivative`` gives the path reports of both runs. From
+       release 1.3 the ECO stage of every level repairs setup on the
+       extracted wires, the top's by sizes alone (up to 1.1 ns of slack) and
+       the partition's by sizes and buffers (up to 0.6 ns). The path itself
+       came out of the new placement with more than 1 ns, and the top's worst
+       setup path is now inside a tower's time product (run record
+       ``spares``).
+     - Run records ``derivative`` and ``spares``; sign-off slack of both
+       tops
    * - F2
      - ``runs/signoff.csv`` took the top's power from an earlier run than the
        release run.
@@ -589,3 +592,48 @@ their ``+test`` argument (see the verification plan).
        which reach no spare.
      - ``check-floorplan`` in CI; ``scan-shift-tower`` and
        ``scan-shift-top``
+   * - J1
+     - The derivative partition's worst setup path, +0.340 ns at sign-off's
+       slow corner, was the configuration read-back from
+       ``u_config.u_request.value[37]`` to ``u_config.cfg_rdata[7]``, through
+       an ``sg13g2_nand3_1`` at 1.15 ns of slew, an ``sg13g2_nor3_1`` at
+       1.22 ns and an ``sg13g2_buf_1`` driving 155 fF. Nothing resized them
+       on the extracted wires.
+     - medium
+     - The partition's ECO stage repairs setup on the extracted wires by
+       sizes and buffers up to 0.6 ns of slack, with hold repaired after it
+       to 0.03 ns. The path's report after the repair is in the run record
+       ``spares``.
+     - Run record ``spares``; sign-off slack of ``tpg_tower_d4``
+   * - J2
+     - The partition's ``rst_n`` reaches its registers through repair
+       buffers, not a planned tree, with about 3.1 ns from the port to the
+       farthest reset pin and no stated spread.
+     - low
+     - The specification (Clocks, resets and modes) says why the repair's
+       buffering is acceptable: the release is timed at both corners, with
+       recovery and removal slack at every reset pin, so every register
+       leaves reset in the same cycle. It gives the delay and spread at the
+       slow and fast corners, which ``reset-tree`` measures on the final
+       layout.
+     - ``reset-tree`` in ``make signoff`` and ``make signoff-d4``; sign-off's
+       recovery and removal checks
+   * - J3
+     - The flat-timing page, the views page and the integration notes still
+       gave release 1.0's figures from commit 8b09026, while the README and
+       ``runs/`` gave release 1.2's.
+     - low
+     - Each page gives the figures of the release 1.3 runs of both
+       configurations with their commit, or points to the committed
+       excerpts.
+     - The release runs of 1.3
+   * - J4
+     - The derivative's bench runs took 41 to 46 s together, above the 40 s
+       of sign-off's bench rules.
+     - low
+     - The testbench's bus task waited on a comparison that the simulator
+       re-evaluated for every inlined call in every time step. It now waits
+       on each change of the completion count. The runs check the same
+       (same logs, word and transfer counts, mutant and coverage results)
+       and take 17 s in the derivative (tests, Testbench run times).
+     - ``bench`` of both configurations

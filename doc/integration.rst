@@ -247,6 +247,38 @@ Sign-off times these two settings alone, as the modes ``func`` and
 ``shift``, with ``scan_mode`` and ``scan_en`` as constants. A capture cycle in
 scan mode and a change of either control while the clocks run are not timed.
 
+Spare cells
+-----------
+
+From release 1.3 the base layers of every level hold spare cells, so that a
+late logic fix can be made in metal and vias alone. They stand in clusters,
+each with one cell of twelve kinds and four ``sg13g2_tielo`` cells that hold
+their inputs low:
+
+=============  =========  ==========================================================
+Level          Clusters   Where
+=============  =========  ==========================================================
+``tpg_tower``  27         a 9 by 3 grid over the logic band below the SRAM row
+``hcal_tpg``   28         a 3 by 4 grid over the east region, four along each
+                          channel, and one in the west margin beside each partition
+=============  =========  ==========================================================
+
+The derivative's partition has 33 clusters (11 by 3) and its top 28, placed
+the same way. A partition's cluster holds ``sg13g2_inv_1``, ``inv_4``,
+``buf_1``, ``buf_4``, ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``,
+``mux2_1``, ``xnor2_1``, ``dlygate4sd3_1`` and the design's scan flop
+``sdfrbpq_1``. The top's clusters take stronger cells (``inv_2``, ``inv_8``,
+``buf_2``, ``buf_8``, ``nand2_2``, ``nor2_2``, ``a21oi_2``, ``mux2_2`` and
+``sdfrbpq_2``, the others as in the partition). Every spare is named
+``spare_KIND_CLUSTER`` and fixed in place, its outputs are open, and its
+clock and reset pins, where it has them, are tied low. The spares are in the
+netlists and the GDS of the views and draw leakage alone. They stand in no
+scan chain and on no clock net. ``signoff/spares`` lists every spare and tie
+of each level with its place and tie nets, and the specification (Spare cells) gives
+their plan. A metal-only ECO starts from the released DEF of the views
+(``tpg_tower.def``, ``hcal_tpg.def``), whose checksum the views' manifest
+holds.
+
 Port timing
 -----------
 

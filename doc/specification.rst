@@ -60,6 +60,29 @@ leave reset in the same core cycle. A partition never synchronizes a reset
 itself. Reset behaviour and minimum lengths are given in the interface
 description.
 
+Inside a partition, ``rst_n`` reaches its reset pins through the buffers that
+repair puts on a net of that fan-out, not through a planned tree. That is
+acceptable because the release is timed like any path of ``clk_core``, with
+recovery and removal checks at every reset pin at both corners, so every
+register leaves reset in the same cycle however the delays spread, and
+nothing in the design needs the pins to see the edge together. ``make
+reset-tree`` measures the distribution on the final layout (release 1.3,
+flow extraction, functional mode):
+
+==================  ======  ==========  ================  ===========  =====================
+Partition           Corner  Reset pins  Port to pin (ns)  Spread (ns)  Least slack (ns)
+==================  ======  ==========  ================  ===========  =====================
+``tpg_tower``       slow    974         0.35 to 3.50      3.15         1.19 (recovery)
+``tpg_tower``       fast    974         0.13 to 1.27      1.14         0.18 (removal)
+``tpg_tower_d4``    slow    1244        0.37 to 3.14      2.77         1.47 (recovery)
+``tpg_tower_d4``    fast    1244        0.13 to 1.16      1.03         0.20 (removal)
+==================  ======  ==========  ================  ===========  =====================
+
+The slow rows give the late delays and recovery, the fast rows the early
+delays and removal. The longest chains hold 14 cells (12 channels) and 18
+(derivative). A balanced tree would narrow the spread, but no check needs
+that, and the recovery slack already covers the longest chain.
+
 In scan shift (``shift``) all three clocks run at 25 MHz and each domain shifts
 its own chains. ``scan_mode`` holds every clock gate open and gives the reset
 pins direct control of the registers; ``scan_en`` selects shift. With
