@@ -78,9 +78,14 @@ report_crossing_skew
 global_route -start_incremental
 puts "hcal_tpg: [delay_early_sinks eco_refresh] early crossing registers delayed"
 set steps [trim_crossing 4 eco_refresh]
-global_route -end_incremental
 puts "hcal_tpg: $steps steps balance the trees on the routed layout"
-report_crossing_skew
+puts "hcal_tpg: [delay_skewed_sinks $tree(crossing_limit) eco_refresh] crossing registers delayed for the skew at both corners"
+global_route -end_incremental
+foreach corner {slow fast} {
+    lassign [crossing_skew $corner] - - count least greatest
+    puts [format "hcal_tpg: clk_core less clk_ro at %d crossing paths at the %s corner: %+.3f to %+.3f ns" \
+        $count $corner $least $greatest]
+}
 
 # Repair setup on the extracted wires with sizes and buffers, in the
 # functional mode, whose paths into the reset pins are those of use

@@ -261,6 +261,13 @@ set tree(crossing_tolerance) 0.02
 set tree(sink_delay_cell) sg13g2_buf_1
 set tree(early_sink_limit) 0.07
 
+# The root delays balance the middle of the crossing skew at the slow corner
+# in steps of about 0.095 ns, and the trees drift apart by a few tens of ps
+# towards the fast corner. After them, the early register of every crossing
+# path whose skew lies beyond 0.085 ns at either corner gets a small buffer
+# in front of its clock pin, which leaves 15 ps to the 100 ps bound.
+set tree(crossing_limit) 0.085
+
 # Setup repair behind the tree keeps 0.2 ns in hand for routing, which the
 # global-route estimates read about that much worse than extraction.
 set repair(setup_margin) 0.2
@@ -447,6 +454,64 @@ proc delay_early_sinks {refresh} {
     }
     if {$added} { {*}$refresh }
     return $added
+}
+
+# Skew of every path between the two trees at one corner, as a list of
+# {skew clk_core register, clk_ro register}
+proc crossing_paths {corner} {
+    global paths
+    unset_timing_derate
+    set latency {}
+    foreach clock {clk_core clk_ro} {
+        foreach end [find_timing_paths -to [all_registers -clock $clock -data_pins] -path_delay max -corner $corner \
+                         -group_path_count 100000 -endpoint_path_count 1] {
+            if {[get_name [$end target_clk]] ne $clock} continue
+            dict set latency [list [file dirname [get_full_name [$end pin]]] $clock] [expr {[$end target_clk_delay] * 1e9}]
+        }
+    }
+    set found {}
+    foreach {from to} {clk_core clk_ro clk_ro clk_core} {
+        foreach end [find_timing_paths -from [all_registers -clock $from -clock_pins] -to [all_registers -clock $to -data_pins] \
+                         -path_delay max -corner $corner -group_path_count 10000 -endpoint_path_count 1] {
+            if {[get_name [$end source_clk]] ne $from || [get_name [$end target_clk]] ne $to} continue
+            set launch [list [file dirname [get_full_name [$end startpoint]]] $from]
+            set capture [list [file dirname [get_full_name [$end pin]]] $to]
+            if {![dict exists $latency $launch] || ![dict exists $latency $capture]} continue
+            if {$from eq "clk_core"} {
+                lassign [list $launch $capture] core ro
+            } else {
+                lassign [list $capture $launch] core ro
+            }
+            lappend found [list [expr {[dict get $latency $core] - [dict get $latency $ro]}] [lindex $core 0] [lindex $ro 0]]
+        }
+    }
+    read_sdc $paths(sdc)
+    return $found
+}
+
+# Put a buffer in front of the clock pin of the register that is early on
+# each crossing path whose skew lies beyond the limit at the slow or the fast
+# corner: the clk_core register where clk_core is early, the clk_ro register
+# where clk_ro is. Returns the buffers added.
+proc delay_skewed_sinks {limit refresh} {
+    global tree
+    set chosen {}
+    foreach corner {slow fast} {
+        foreach path [crossing_paths $corner] {
+            lassign $path skew core ro
+            if {$skew < -$limit} { dict set chosen [list $core clk_core] $skew }
+            if {$skew > $limit} { dict set chosen [list $ro clk_ro] $skew }
+        }
+    }
+    dict for {key skew} $chosen {
+        lassign $key cell clock
+        set pin [get_pins [string map {[ \\[ ] \\]} $cell]/CLK]
+        insert_buffer -buffer_cell $tree(sink_delay_cell) -load_pins $pin \
+            -buffer_name ${clock}_sink_delay -net_name ${clock}_sink_delay
+        puts [format "hcal_tpg: %s on a crossing path with a skew of %+.3f ns, delayed" $cell $skew]
+    }
+    if {[dict size $chosen]} { {*}$refresh }
+    return [dict size $chosen]
 }
 
 # Print the skew between the two trees

@@ -45,7 +45,8 @@ detailed_route -output_drc $violations_report -verbose 1
 # limit at the registers alone, and a trunk across the partition can come
 # out slower. A cell of the largest size that drives a single tree cell gets
 # a repeater of its own size at the middle of the net instead, which halves
-# the wire and delays the whole tree below it alike.
+# the wire and delays the whole tree below it alike. A clock gate, which has
+# one size, gets a repeater of the middle size in the same way.
 set block [ord::get_db_block]
 set largest [lindex $cts_buffers end]
 set upsized 0
@@ -58,8 +59,8 @@ for {set round 0} {$round < 3} {incr round} {
     set split {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {$master ni $cts_buffers} continue
-        set output [[$inst findITerm X] getNet]
+        if {$master ni $cts_buffers && $master ne $kit(clock_gate)} continue
+        set output [[$inst findITerm [expr {$master eq $kit(clock_gate) ? "GCLK" : "X"}]] getNet]
         if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
         set slowest 0.0
         set loads {}
@@ -71,12 +72,15 @@ for {set round 0} {$round < 3} {incr round} {
         }
         if {$slowest <= $cts_slew_aim} continue
         puts [format "route: %s (%s) drives a clock slew of %.3f ns" [$inst getName] $master $slowest]
-        if {$master ne $largest} {
+        set single [expr {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] getName] in $cts_buffers}]
+        if {$master eq $kit(clock_gate) && $single} {
+            lappend split [list $inst [lindex $loads 0] [lindex $cts_buffers 1] GCLK]
+        } elseif {$master ne $largest && $master ne $kit(clock_gate)} {
             lappend resized $inst
-        } elseif {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] eq [[ord::get_db] findMaster $largest]} {
-            lappend split [list $inst [lindex $loads 0]]
+        } elseif {$master eq $largest && $single} {
+            lappend split [list $inst [lindex $loads 0] $largest X]
         } else {
-            puts "route: [$inst getName] is of the largest size and drives [llength $loads] pins, so it stays"
+            puts "route: [$inst getName] can grow no larger and drives [llength $loads] pins, so it stays"
         }
     }
     if {[llength $resized] || [llength $split]} {
@@ -95,13 +99,13 @@ for {set round 0} {$round < 3} {incr round} {
 
         # Put the repeater halfway between the driver and its load, on the net's rule
         foreach pair $split {
-            lassign $pair driver load
-            set net [[$driver findITerm X] getNet]
+            lassign $pair driver load repeater_master output
+            set net [[$driver findITerm $output] getNet]
             set wire [$net getWire]
             if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
             lassign [$driver getLocation] x0 y0
             lassign [[$load getInst] getLocation] x1 y1
-            set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $largest] clkbuf_trunk_$count]
+            set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $repeater_master] clkbuf_trunk_$count]
             $repeater setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
             $repeater setPlacementStatus PLACED
             set branch [odb::dbNet_create $block clknet_trunk_$count]
