@@ -117,7 +117,7 @@ Parasitics              a net that joins two or more pins or ports is missing fr
                         level's file, or a driver with loads has no parasitics, or parasitics
                         for only part of its net
 Clock crossing          ``clk_core`` and ``clk_ro`` differ by more than 100 ps at the registers
-                        of a path between them, at the slow corner
+                        of a path between them, at any corner
 Readout tree            ``clk_ro`` arrives over a spread of more than 300 ps at its port registers
 Clock slew              a register clock pin is slower than a ``set_max_transition
                         -clock_path`` limit of the constraints
@@ -166,7 +166,7 @@ Boundary skew has no bound of its own, because the slacks already carry it.
 The crossing skew is given as the core tree's arrival less the readout
 tree's, for the paths in both directions. The specification (Clock trees)
 bounds it at 100 ps, and the readout tree's spread at its port registers at
-300 ps, and the sessions hold both at every corner they run. The two trees
+300 ps, and the sessions check both at every corner they run. The two trees
 are built from the same cells with wide trunk wires, so that they track over
 the corners.
 
@@ -177,34 +177,66 @@ its page) reads every pin of the trees.
 Results
 -------
 
-``make signoff`` on a clean checkout of commit 8b09026 timed the final
-layouts on the sign-off runs' parasitics:
+The release 1.3 runs timed the final layouts on the sign-off runs'
+parasitics. ``make signoff`` on a clean checkout of commit c51ab43 gave the
+12-channel block:
 
 .. code-block:: text
 
    mode   corner    setup     hold boundary boundary   failing     partition    other-side boundary  core-ro   clk_ro   time status
                                       setup     hold setup/hold     insertion     insertion     skew     skew   spread    (s) 
-   func   slow      0.593    0.244    1.309    0.436       0/0  1.658..1.792  1.667..1.825   -0.139   -0.062    0.076      5 PASS
-   func   fast      3.164    0.060    3.623    0.100       0/0  0.709..0.788  0.714..0.771   +0.062   -0.042    0.097      5 PASS
-   shift  slow      1.996    0.244    1.996    0.436       0/0  1.658..1.792  1.667..1.825   -0.139   -0.062    0.076      5 PASS
-   shift  fast      5.804    0.060    5.804    0.100       0/0  0.709..0.788  0.714..0.771   +0.062   -0.042    0.097      5 PASS
-
-The worst setup path of the block is the partition's own (+0.593 ns), and the
-worst hold slack, +0.060 ns at the fast corner, is within a picosecond of the
-partition's own sign-off figure. Across the boundaries the worst setup path
-keeps +1.309 ns, and the worst hold path +0.436 ns at the slow corner and
-+0.100 ns at the fast one.
+   func   slow      0.625    0.198    1.241    0.490       0/0  2.248..2.426  2.286..2.480   -0.190   +0.074    0.156      5 PASS
+   func   fast      3.016    0.062    3.563    0.116       0/0  0.978..1.064  0.970..1.037   -0.083   -0.083    0.094      6 PASS
+   shift  slow      2.055    0.198    2.055    0.490       0/0  2.248..2.426  2.286..2.480   -0.190   +0.074    0.156      6 PASS
+   shift  fast      5.875    0.063    5.875    0.116       0/0  0.978..1.064  0.970..1.037   -0.083   -0.083    0.094      7 PASS
 
 .. code-block:: text
 
-   flat_timing: clk_core less clk_ro at 67 crossing paths: -0.062 to +0.018 ns, worst -0.062 ns from u_history.written_count[2]$_DFFE_PP0P_/CLK to u_readout.count[2]$_DFF_P_/CLK
-   flat_timing: clk_core less clk_ro at 67 crossing paths: -0.042 to -0.008 ns, worst -0.042 ns from u_readout.dropped_windows[8]$_DFF_PP0_/CLK to u_config_core.dropped_windows[8]$_DFF_P_/CLK
-   flat_timing: clk_ro at 420 port registers: 1.729 ns (u_raw_bus.first_stage[165]$_DFF_P_/CLK) to 1.805 ns (u_raw_bus.first_stage[70]$_DFF_P_/CLK), spread 0.076 ns
+   flat_timing: clk_core less clk_ro at 67 crossing paths: -0.068 to +0.074 ns, worst +0.074 ns from u_history.written_count[7]$_DFFE_PP0P_/CLK to u_readout.count[7]$_DFF_P_/CLK
+   flat_timing: clk_core less clk_ro at 67 crossing paths: -0.083 to -0.040 ns, worst -0.083 ns from u_readout.dropped_accepts[4]$_DFF_PP0_/CLK to u_config_core.dropped_accepts[4]$_DFF_P_/CLK
+   flat_timing: clk_ro at 420 port registers: 2.447 ns (u_readout.ro_data[4]$_DFF_PP0_/CLK) to 2.603 ns (u_raw_bus.first_stage[128]$_DFF_P_/CLK), spread 0.156 ns
+   flat_timing: clk_ro at 420 port registers: 1.069 ns (u_readout.ro_valid$_DFF_PP0_/CLK) to 1.163 ns (u_raw_bus.first_stage[123]$_DFF_P_/CLK), spread 0.094 ns
 
-The first line is the slow corner and the second the fast one. The crossing
-balance keeps 38 ps to its bound at the slow corner and 58 ps at the fast
-one. On the layouts of commit f2c251a it had read -97 to -9 ps and -168 to
--125 ps (run record ``clock_plan``).
+``make signoff-d4`` on a clean checkout of the same commit gave the
+derivative:
+
+.. code-block:: text
+
+   mode   corner    setup     hold boundary boundary   failing     partition    other-side boundary  core-ro   clk_ro   time status
+                                      setup     hold setup/hold     insertion     insertion     skew     skew   spread    (s) 
+   func   slow      0.684    0.213    1.445    0.608       0/0  2.089..2.183  1.991..2.180   +0.161   +0.083    0.145      5 PASS
+   func   fast      3.180    0.015    3.502    0.156       0/0  0.920..0.979  0.820..0.978   +0.137   -0.046    0.116      6 PASS
+   shift  slow      2.232    0.213    2.232    0.608       0/0  2.089..2.183  1.991..2.180   +0.161   +0.083    0.145      6 PASS
+   shift  fast      5.900    0.015    5.900    0.156       0/0  0.920..0.979  0.820..0.978   +0.137   -0.046    0.116      6 PASS
+
+.. code-block:: text
+
+   flat_timing: clk_core less clk_ro at 67 crossing paths: -0.019 to +0.083 ns, worst +0.083 ns from u_history.written_count[1]$_DFFE_PP0P_/CLK to u_readout.count[1]$_DFF_P_/CLK
+   flat_timing: clk_core less clk_ro at 67 crossing paths: -0.046 to +0.017 ns, worst -0.046 ns from u_readout.dropped_accepts[6]$_DFF_PP0_/CLK to u_config_core.dropped_accepts[6]$_DFF_P_/CLK
+   flat_timing: clk_ro at 420 port registers: 1.948 ns (u_raw_bus.first_stage[163]$_DFF_P_/CLK) to 2.093 ns (u_raw_bus.raw_out[129]$_DFF_P_/CLK), spread 0.145 ns
+   flat_timing: clk_ro at 420 port registers: 0.835 ns (u_raw_bus.raw_out[160]$_DFF_P_/CLK) to 0.951 ns (u_raw_bus.raw_out[0]$_DFF_P_/CLK), spread 0.116 ns
+
+In each group of lines the slow corner comes first. Every session passed in
+both configurations, and no path fails. The worst setup path is the
+partition's own in both (+0.625 ns and +0.684 ns), and the worst hold slack
+is at the fast corner (+0.062 ns and +0.015 ns). Across the boundaries the
+worst setup path keeps +1.241 ns in the 12-channel block and +1.445 ns in the
+derivative. The worst hold path across a boundary keeps +0.490 ns and
++0.608 ns at the slow corner and +0.116 ns and +0.156 ns at the fast one.
+
+The top's ECO stage delays the early register of every crossing path whose
+skew lies beyond 85 ps at the slow or fast corner, 30 registers in the
+12-channel top and 4 in the derivative's. The 12-channel block then keeps
+26 ps to its 100 ps bound at the slow corner and 17 ps at the fast one, and
+the derivative keeps 17 ps and 54 ps. On commit 8a97680 the 12-channel block
+had read -116 ps at the fast corner, 16 ps over the bound. The readout tree's
+spread stays within 156 ps in both configurations, against its bound of
+300 ps.
+
+The balance has moved with each layout. On the layouts of commit f2c251a it
+read -97 to -9 ps at the slow corner and -168 to -125 ps at the fast one (run
+record ``clock_plan``), and release 1.0 (commit 8b09026) held it within 62 ps
+at both.
 
 Seeing the checks fail
 ----------------------
@@ -263,9 +295,7 @@ Derivative
 
 ``make CONFIG=d4 flat-timing-signoff`` reads the derivative's routed netlists
 and sign-off's parasitics with the level names ``hcal_tpg_d4`` and
-``tpg_tower_d4``. Its release run passed at both corners in both modes:
-setup +0.341 ns, hold +0.037 ns, core to readout +75 ps (slow) and -78 ps
-(fast), ``clk_ro`` spread 253 ps. Given the partition name ``tpg_tower_d4``
+``tpg_tower_d4``. Its release 1.3 figures are given under Results. Given the partition name ``tpg_tower_d4``
 with the 12-channel netlists, a session stopped with ``u_tower0 is a module
 other than tpg_tower_d4`` and wrote a failing row.
 

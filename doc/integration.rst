@@ -9,9 +9,10 @@ the west and east ends of its TopMetal2 straps, and bring it three clocks,
 three resets and the scan controls. The functions of the ports are given in
 the interface description.
 
-Figures come from ``make signoff`` on a clean checkout of commit 9168a7f,
-the build inputs of release 1.1, unless a figure names another run. The
-outline, pins and feed points are those of release 1.0. The drop
+Figures come from ``make signoff`` on a clean checkout of commit c51ab43,
+the release 1.3 run, unless a figure names another run. The outline, pins
+and feed points are those of release 1.0, and the run's pin-out check found
+its pins equal to the committed listing. The drop
 analysis of the run record ``power_feed`` was made on the layouts of commit
 f2c251a with the same grid, and the release run's own drop figures are given
 beside it.
@@ -110,10 +111,10 @@ Left to the chip                   2.535% (30.4 mV)     2.691% (32.3 mV)
 The block's figures come from sign-off's drop analysis on the layouts of
 commit f2c251a, with the feed points above (run record ``power_feed``). The
 partition's figures are the higher of its two patterns of feed points. The
-release 1.1 run read 0.412% (4.94 mV) at the top and 0.047% (0.56 mV) in the
-partition, on the worse rail of each, 0.459% in sum. Hold your own static
-drop at every feed point to 2.5% of the supply on both rails, which keeps
-3% with either run's figures. The drops are static, at the workload's
+release 1.3 run read 0.422% (5.06 mV) at the top and 0.027% (0.33 mV) in the
+partition, on the worse rail of each (``VDD`` at both levels), 0.449% in
+sum. Hold your own static drop at every feed point to 2.5% of the supply on
+both rails, which keeps 3% with either run's figures. The drops are static, at the workload's
 average power.
 
 Clocks
@@ -152,13 +153,15 @@ Clock difference at the 67 crossing     Slow corner         Fast corner
 paths, ``clk_core`` less ``clk_ro``
 ======================================  ==================  ==================
 Bound                                   -100 to +100 ps     -100 to +100 ps
-Block, from its pins                    -75 to -6 ps        -96 to -41 ps
-Offset at the pins left to the chip     -25 to +106 ps      -4 to +141 ps
+Block, from its pins                    -68 to +74 ps       -83 to -40 ps
+Offset at the pins left to the chip     -32 to +26 ps       -17 to +140 ps
 ======================================  ==================  ==================
 
-So ``clk_core`` may reach its pin up to 4 ps before ``clk_ro`` or up to
-106 ps after it, the tighter of the two corners. Flat timing holds the block's
-own figure at both corners in every ``make signoff``.
+The block's figures are the flat timing of the release 1.3 run, which
+passed at both corners. So ``clk_core`` may reach its pin up to 17 ps before
+``clk_ro`` or up to 26 ps after it, the tighter of the two corners. Flat
+timing checks the block's own figure at both corners in every ``make
+signoff``.
 
 Insertion delays
 ~~~~~~~~~~~~~~~~
@@ -166,20 +169,20 @@ Insertion delays
 The port budgets count from the mean arrival of each clock at the top's
 registers, from the block's clock pin. Your tree must balance the chip's
 registers that talk to the block against these delays. The table gives the
-mean in ns at the port registers from sign-off's report of the release 1.1
+mean in ns at the port registers from sign-off's report of the release 1.3
 run, the same in both modes:
 
 =============  ====================  ======================  ====================
 Clock          Slow (1.08 V, 125 C)  Typical (1.20 V, 25 C)  Fast (1.32 V, -40 C)
 =============  ====================  ======================  ====================
-``clk_core``   1.992                 1.246                   0.822
-``clk_ro``     2.030                 1.297                   0.893
-``clk_ahb``    0.675                 0.426                   0.282
+``clk_core``   2.447                 1.528                   1.006
+``clk_ro``     2.508                 1.601                   1.100
+``clk_ahb``    0.684                 0.431                   0.285
 =============  ====================  ======================  ====================
 
 The partitions' registers are not in these figures. The samples go straight
 from the pins to registers inside the partitions, which see ``clk_core`` at
-1.979 to 2.088 ns at the slow corner in flat timing, and their budget counts
+2.248 to 2.426 ns at the slow corner in flat timing, and their budget counts
 from the same mean arrival as above.
 
 Clock slew
@@ -189,7 +192,9 @@ The constraints limit the slew on every clock path in the block to 0.25 ns,
 which binds at the slow corner. The block's trees were built for a
 ``sg13g2_buf_4`` driving each clock pin, as every input is timed. Drive each
 clock pin at least as sharply, and check the limit with your own driver and
-wire.
+wire. In the release 1.3 run the clock-tree slew check read at most 0.234 ns
+at the top (``clkbuf_3_0_0_clk_ro/A``) and 0.199 ns in the partition, both at
+the slow corner.
 
 Resets
 ------
@@ -224,21 +229,21 @@ The top has 10 chains and each partition 8. Core chain k runs from
 and ``u_tower3`` and then through the top's ``clk_core`` registers to
 ``scan_out[k]``. The top's ``clk_ro`` and ``clk_ahb`` registers have one chain
 each, and no chain mixes clock domains. Lengths were read from the scan shift
-test of the release run:
+test of the release 1.3 run:
 
 =======  ============  ==========================================  ==============
 Chain    Clock         Registers                                   Flops
 =======  ============  ==========================================  ==============
-0 to 7   ``clk_core``  4 partition chains of 224 (225 in chain     1135, 1136 in
-                       7), then 239 of the top's (240 in chains    chain 3, 1140
-                       3 and 7)                                    in chain 7
+0 to 7   ``clk_core``  4 partition chains of 225 (226 in chains    1139, 1144 in
+                       3 and 7), then 239 of the top's (240 in     chains 3 and 7
+                       chains 3 and 7)
 8        ``clk_ro``    the top's ``clk_ro`` registers              717
 9        ``clk_ahb``   the top's ``clk_ahb`` registers             90
 =======  ============  ==========================================  ==============
 
 To shift, set ``scan_mode`` and ``scan_en`` high, hold the three resets high
 and run all three clocks at 25 MHz. Each domain shifts its own chains, and the
-longest chain takes 1140 cycles (45.6 us). ``scan_mode`` holds every clock
+longest chain takes 1144 cycles (45.76 us). ``scan_mode`` holds every clock
 gate open and gives the reset pins direct control of the registers, which is
 why the resets must stay high. In functional operation hold both controls
 low.
@@ -320,6 +325,7 @@ its size and SHA-256. The views of ``hcal_tpg`` are:
 =====================================  ==========================================================
 File                                   Contents
 =====================================  ==========================================================
+``hcal_tpg.def``                       final layout, the base of a metal-only ECO
 ``hcal_tpg.gds``                       layout with the partitions and SRAMs merged in
 ``hcal_tpg.lef``                       abstract with pins, supply pins and blockages from Metal1
                                        to TopMetal2
@@ -412,9 +418,12 @@ clock-cell map holds both kits' netlists to the tables of the port map
 (Memories, Clock cells), and the stream comparison runs the testbench on the
 sky130 reference and on the routed netlists (the notes on the tests, Stream
 comparison).
-Both passed in ``make signoff`` on commit 8b09026, whose summary and
-sign-off excerpts are in ``runs/``. The README (Targets and results) gives
-their figures.
+Both passed in the release 1.3 runs, ``make signoff`` and ``make
+signoff-d4`` on commit c51ab43. The port map passed all 17 rows
+and the stream comparison matched every stream of its 12 tests in each
+configuration. The summaries of both runs are in ``runs/``
+(``signoff_summary.txt`` and ``signoff_summary_d4.txt``), and the README
+(Targets and results) gives their figures.
 
 Derivative with four depth channels
 -----------------------------------
@@ -429,8 +438,8 @@ configurations: no cell, module or macro is defined by both (``make
 signoff-d4`` checks this with ``view-names``). ``make CONFIG=d4 views``
 writes its views to ``build/d4/views``.
 
-Figures come from ``make signoff-d4`` on a clean checkout of the commit that
-the README names.
+Figures come from ``make signoff-d4`` on a clean checkout of commit c51ab43,
+the derivative's release 1.3 run.
 
 Outline
    A rectangle from (0, 0) to (4352.16, 2165.94) um, 2.009:1, with the long
@@ -438,7 +447,8 @@ Outline
    south 40.32 um from the west and south edges, with channels of 39.90 um.
 
 Pins
-   The block has 765 signal pins, 0.20 x 0.72 um as in ``hcal_tpg``.
+   The block has 763 signal pins and the two supply pins, 0.20 x 0.72 um as
+   in ``hcal_tpg``.
 
    =====  ================================================  ==================
    Edge   Ports                                             Pins by layer
@@ -462,8 +472,9 @@ Supply
    east or west edge, 2.5 um inside the die: 86 points on ``VDD`` and 86 on
    ``VSS`` (``signoff/hcal_tpg_d4.feeds.toml``). Each partition is fed where
    the top's TopMetal2 straps land on its TopMetal1 pins. Sign-off read a
-   static drop of 0.39% at the top and 0.04% in the partition on the worse
-   rail, 0.43% in sum, which leaves 2.57% of the 3% budget to the chip. The
+   static drop of 0.365% (4.38 mV, ``VSS``) at the top and 0.039%
+   (0.47 mV, ``VSS``) in the partition on the worse rail, 0.404% in sum,
+   which leaves 2.596% of the 3% budget to the chip. The
    top's straps are 12% longer than in ``hcal_tpg``, so hold your own drop at
    the feed points to 2.5% of the supply on both rails as above.
 
@@ -474,15 +485,29 @@ Insertion delays
    =============  ====================  ======================  ====================
    Clock          Slow (1.08 V, 125 C)  Typical (1.20 V, 25 C)  Fast (1.32 V, -40 C)
    =============  ====================  ======================  ====================
-   ``clk_core``   2.325                 1.454                   0.966
-   ``clk_ro``     2.285                 1.471                   1.014
-   ``clk_ahb``    0.610                 0.385                   0.256
+   ``clk_core``   2.049                 1.289                   0.856
+   ``clk_ro``     2.004                 1.283                   0.875
+   ``clk_ahb``    0.693                 0.437                   0.290
    =============  ====================  ======================  ====================
 
-   The partitions' registers see ``clk_core`` at 2.189 to 2.312 ns at the
-   slow corner in flat timing. The core and readout trees are balanced within
-   100 ps at the registers between them, and the same rules of balance and
-   slew apply to your clocks at the pins.
+   The partitions' registers see ``clk_core`` at 2.089 to 2.183 ns at the
+   slow corner in flat timing. At the 67 crossing paths ``clk_core`` less
+   ``clk_ro`` reads -19 to +83 ps at the slow corner and -46 to +17 ps at the
+   fast one, which leaves an offset at the pins of -54 to +17 ps to the chip.
+   The same rules of balance and slew apply to your clocks at the pins.
+
+Clock slew
+   The clock-tree slew check passed at both levels. The partition read at
+   most 0.226 ns (``clkbuf_2_0__f_clk_core/A``), and the top 0.249 ns
+   (``clkbuf_leaf_78_clk_ro/A``), both at the slow corner. The top's figure
+   lies 1 ps below the 0.250 ns limit, so your driver and wire at ``clk_ro``
+   must be at least as sharp as the ``sg13g2_buf_4`` that the block was
+   timed with.
+
+Scan
+   The partitions' chains hold 292 or 293 flops, and the top's core chains
+   1427 to 1432 (259 or 260 of the top's own). Chain 8 holds 717 and chain 9
+   90, as in ``hcal_tpg``. The longest chain takes 1432 cycles (57.28 us).
 
 Antenna values
    Both abstracts carry antenna values on their signal pins, derived as for
@@ -491,8 +516,8 @@ Antenna values
    a wire that you lay to a pin must meet the rules with the pin's gate area.
 
 Power
-   Sign-off's power at the workload and typical corner is 106.25 mW for the
-   block, of which the four partitions take 4 x 22.73 mW and the top's own
+   Sign-off's power at the workload and typical corner is 105.39 mW for the
+   block, of which the four partitions take 4 x 22.67 mW and the top's own
    cells and SRAMs the rest.
 
 Limits

@@ -1,6 +1,63 @@
 HCAL trigger primitive generator: release notes
 ===============================================
 
+Release 1.3
+-----------
+
+Release 1.3 puts spare cells into the base layers of all four levels, so
+that a late logic fix can be made in metal and vias alone, and gives the
+12-channel top back most of the setup margin that it lost at release 1.1.
+The RTL, the constraints, the outlines, the frozen pins and the synthesized
+netlists of all four levels are those of release 1.2.
+
+``make signoff`` and ``make signoff-d4``, each on a clean checkout of commit
+c51ab43 with an empty build folder, passed all 27 and 28 steps in
+40 and 68 minutes, side by side on 15 cores. All four verdicts are
+SIGNOFF PASS.
+
+=============================  ===========  ===========
+Figure                         12-channel   Derivative
+=============================  ===========  ===========
+Placed cells, top              25,316       25,628
+Placed cells, partition        26,255       35,021
+Spare cells, top               448          448
+Spare cells, partition         432          528
+Power, block (mW)              83.65        105.39
+Power, partition (mW)          17.42        22.67
+Setup, top, func (ns)          +0.942       +1.038
+Setup, partition, func (ns)    +0.626       +0.684
+Hold, top (ns)                 +0.066       +0.056
+Hold, partition (ns)           +0.074       +0.095
+=============================  ===========  ===========
+
+What changed
+~~~~~~~~~~~~
+
+* Stage ``6_spares`` of every level adds clusters of twelve spare kinds with
+  their tie cells after global placement (specification, Spare cells),
+  writes the level's listing, and ``spares`` holds every later layout to the
+  committed listing in ``signoff/spares``. Cell and power classes count the
+  spares apart. The plan was reviewed before the layouts (S1 to S6).
+* The ECO stage of every level repairs setup on the extracted wires, the
+  partition by sizes and buffers and the top by sizes alone, then hold, and
+  legalizes only the changed cells. The partition has an ECO stage of its
+  own (``10_eco``), and both tops run OpenROAD's antenna check after the ECO.
+* The partition's route stage checks the clock slew again after each
+  upsizing and splits a long single-load trunk, from the largest tree cell
+  or from a clock gate, by a repeater. The top's ECO delays the early
+  register of each crossing path whose skew lies beyond 85 ps at the slow or
+  fast corner.
+* The views include the final DEFs, and the manifest says how a rebuild is
+  compared with each file. ``reset-tree`` reports the partition's reset
+  distribution (review finding J2).
+* The testbench's bus task waits on each change of its completion count,
+  which brought the derivative's runs from 41 to 46 s to about 14 s with the
+  same checks (J4).
+
+The 12-channel top's setup slack rose from +0.238 to +0.942 ns. Its worst
+path is now logic inside a tower's time product, 0.14 ns short of release
+1.0's first layouts (F1, run record ``spares``).
+
 Release 1.2
 -----------
 

@@ -74,8 +74,8 @@ Partition           Corner  Reset pins  Port to pin (ns)  Spread (ns)  Least sla
 ==================  ======  ==========  ================  ===========  =====================
 ``tpg_tower``       slow    974         0.35 to 3.50      3.15         1.19 (recovery)
 ``tpg_tower``       fast    974         0.13 to 1.27      1.14         0.18 (removal)
-``tpg_tower_d4``    slow    1244        0.37 to 3.14      2.77         1.47 (recovery)
-``tpg_tower_d4``    fast    1244        0.13 to 1.16      1.03         0.20 (removal)
+``tpg_tower_d4``    slow    1244        0.37 to 3.14      2.77         1.51 (recovery)
+``tpg_tower_d4``    fast    1244        0.13 to 1.16      1.03         0.16 (removal)
 ==================  ======  ==========  ================  ===========  =====================
 
 The slow rows give the late delays and recovery, the fast rows the early
@@ -628,7 +628,14 @@ Clock-path slew      0.25 ns at the slow corner (``set_max_transition
                      -clock_path``), with 0.225 ns as the aim of the top's ECO
 Core and readout     balanced at the crossing registers by ``sg13g2_buf_8``
                      delays at the root of the earlier tree, on the placement,
-                     the global routes and the extracted routed layout
+                     the global routes and the extracted routed layout; then,
+                     on the routed layout, an ``sg13g2_buf_1`` in front of the
+                     early register of every crossing path whose skew lies
+                     beyond 85 ps at the slow or the fast corner
+Slow trunks          on the routed partition, a tree cell that drives a clock
+                     pin slower than the aim is upsized; the largest cell or a
+                     clock gate that drives a single tree cell gets a
+                     repeater at the middle of the net
 ===================  ============================================================
 
 The slew limit follows from sign-off's bound of 0.15 ns at the register clock
@@ -987,19 +994,14 @@ partitions stay within the 52% to 54% utilization band, and every level keeps
 at least 200 cells under its cell ceiling. The figures below are planned on
 release 1.2's final layouts.
 
-============  ========  ==========  ==========  ==========  ======  ===========  ===========
-Level         Clusters  Cells with  Area (um2)  Standard    Share   Cells, of    Utilization
-                        ties                    cells (um2)         ceiling
-============  ========  ==========  ==========  ==========  ======  ===========  ===========
-tpg_tower     27        432         5,732       348,552     1.64%   26,205 of    52.8%
-                                                                    38,000
-hcal_tpg      28        448         6,960       379,952     1.83%   25,318 of
-                                                                    26,000
-tpg_tower_d4  33        528         7,005       462,933     1.51%   35,246 of    53.3%
-                                                                    38,000
-hcal_tpg_d4   28        448         6,960       403,189     1.73%   25,473 of
-                                                                    26,000
-============  ========  ==========  ==========  ==========  ======  ===========  ===========
+============  ========  ===============  ==========  ====================  =====  =================  ===========
+Level         Clusters  Cells with ties  Area (um2)  Standard cells (um2)  Share  Cells, of ceiling  Utilization
+============  ========  ===============  ==========  ====================  =====  =================  ===========
+tpg_tower     27        432              5,732       348,552               1.64%  26,205 of 38,000   52.8%
+hcal_tpg      28        448              6,960       379,952               1.83%  25,318 of 26,000
+tpg_tower_d4  33        528              7,005       462,933               1.51%  35,246 of 38,000   53.3%
+hcal_tpg_d4   28        448              6,960       403,189               1.73%  25,473 of 26,000
+============  ========  ===============  ==========  ====================  =====  =================  ===========
 
 Flow and listing
 ~~~~~~~~~~~~~~~~

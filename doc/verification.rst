@@ -369,39 +369,38 @@ Results
 
 Run on the RTL with the IHP wrapper list, each run with its own seed, at
 8.316 ns, four runs at a time as the sign-off command starts them. The times
-are the simulator's processor seconds of each run on a shared machine, under
-a load of 8 to 12 from other jobs:
+are the simulator's processor seconds of each run in the bench check of the
+release 1.3 sign-off runs on commit c51ab43, ``make signoff`` for 12 channels
+and ``make signoff-d4`` for 16 channels:
 
 ==============  ==========  ==========  ==============  ==============  ===============  ======
 Run             Time, 12    Time, 16    Words compared  Words compared  Readout windows  Result
                 channels    channels    (12 channels)   (16 channels)   (both)
 ==============  ==========  ==========  ==============  ==============  ===============  ======
-``workload``    1.24        1.97        530             530             9                pass
-``fit``         2.08        2.92        1666            1666            0                pass
-``phase``       3.52        6.25        2178            2926            0                pass
-``frame``       0.84        0.79        1051            1183            0                pass
-``bank``        0.77        1.46        1590            1837            8                pass
-``readout``     1.51        2.02        2843            2843            30               pass
-``reset_core``  0.64        0.81        593             593             23               pass
-``reset_ro``    0.33        0.55        513             513             16               pass
-``reset_ahb``   4.51        4.52        12068           12193           6                pass
-``reset_all``   1.58        2.41        177             177             6                pass
-``rawbus``      0.33        0.38        222             222             0                pass
-``saturate``    16.94       22.09       135             135             1                pass
+``workload``    0.24        0.66        530             530             9                pass
+``fit``         0.51        0.72        1666            1666            0                pass
+``phase``       1.54        2.63        2178            2926            0                pass
+``frame``       0.16        0.20        1051            1183            0                pass
+``bank``        0.20        0.53        1590            1837            8                pass
+``readout``     0.32        0.43        2843            2843            30               pass
+``reset_core``  0.13        0.36        593             593             23               pass
+``reset_ro``    0.08        0.14        513             513             16               pass
+``reset_ahb``   1.22        1.36        12068           12193           6                pass
+``reset_all``   0.35        0.64        177             177             6                pass
+``rawbus``      0.07        0.08        222             222             0                pass
+``saturate``    5.14        6.20        135             135             1                pass
 ==============  ==========  ==========  ==============  ==============  ===============  ======
-
-The runs came from the two commands under Running the bench.
 
 All runs print ``latency_cycles`` 25, and ``workload`` prints
 ``cycles_per_crossing`` 3.000 in both configurations. The ``workload`` run
 drives exactly what it drove in release 1.1, and its log on the 12-channel
 block matches that of the released bench line for line. Sign-off summed the
-runs to 34 s for the 12-channel block and to 46 s for the derivative, against
-its guide of 40 s. Under a load of about 3, the derivative's runs took 38.6 s
-one after another, before the frame change of this release, which adds
-about 0.1 s. The derivative simulates about a third slower per run,
-and ``saturate`` alone takes 17 to 22 s in it, so its total depends on the
-machine's load.
+runs (``rtl_simulation_s``) to 9.9 s for the 12-channel block and to 13.9 s
+for the derivative, against its guide of 40 s. The release 1.2 sign-off runs
+had summed them to 37.8 s and 40.9 s. The change of the testbench's AHB wait (the notes on the
+tests, Testbench run times) brought the derivative under 40 s, and every run
+still compares the same number of words. The derivative simulates about two
+fifths slower in sum, and ``saturate`` alone takes 5.1 s and 6.2 s.
 
 Coverage was measured with the sign-off command in both configurations and at
 both levels:
@@ -823,6 +822,7 @@ Each instance falls into the first class whose rule it matches:
 =========================  ======================================================================
 Class                      Instances
 =========================  ======================================================================
+spare                      cells named ``spare_*``, the spare cells and their ties
 partitions                 ``tpg_tower`` at the top
 SRAMs                      masters ``RM_IHPSG13_*``
 registers                  flip-flops and latches (``dfrbp``, ``dfrbpq``, ``sdfrbp``,
@@ -837,6 +837,12 @@ port buffers and repair    cells named ``input*``, ``output*``, ``rst_*_buffer*`
 tie, fill and antenna      tie, fill, decap and antenna cells, and cells named ``ANTENNA*``
 logic                      every other combinational cell of the library
 =========================  ======================================================================
+
+The spare rule comes first, so a spare flop or tie is not counted as a
+register or a tie. The spare class is split between two sign-off groups,
+because sign-off counts a flop with its clock tied low as sequential. Its
+flops (the register masters) sum into ``sequential_power_mw``, and its other
+cells and ties into ``combinational_power_mw``.
 
 The name rules take the number that the flow puts after each prefix. A master
 that no rule names, such as a keeper or a pad cell, has no class and fails the
@@ -858,11 +864,11 @@ all classes of a level                           ``power_mw`` of the level
 internal, switching and leakage of a level's     ``internal_power_mw``,
 own cells                                        ``switching_power_mw``,
                                                  ``leakage_power_mw``
-registers                                        ``sequential_power_mw``
+registers and spare flops                        ``sequential_power_mw``
 clock tree and gates                             ``clock_power_mw``
 SRAMs and partitions                             ``macro_power_mw``
 logic, port buffers and repair, tie, fill and    ``combinational_power_mw``
-antenna
+antenna, and the other spares and their ties
 none                                             ``pad_power_mw``
 the top's own classes and four partitions        ``power_mw`` of the top
 ===============================================  =================================
@@ -877,23 +883,46 @@ table gives a partition any power, because that power would then count twice.
 Each check prints a ``PASS`` or ``FAIL`` line, and the last line is
 ``power_classes: PASS, 19 checks`` or the count of failed checks.
 
-On the sign-off runs of release 1.0 all 19 checks passed, each within 1 nW.
-The block's power divides as follows (mW, corner ``typ_1p20V_25C``, run
-``workload``):
+In the release 1.3 runs (``make signoff`` and ``make signoff-d4`` on commit
+c51ab43) all 19 checks passed in each configuration. All but two agree
+within 1 nW. The top's clock tree and gates group reads 56.3 uW below
+sign-off's ``clock_power_mw`` in the 12-channel block (5.2 uW in the
+derivative), and the combinational group as much above. That power is the
+delay buffers that the top's ECO puts on crossing registers' clock pins (30
+``clk_core_sink_delay*`` and 4 ``clk_ro_sink_delay*``). No class rule names
+them, so they count as logic, while sign-off counts them as clock power. The
+12-channel difference is 0.067% of ``power_mw``, within the 0.1% tolerance.
+The spares draw leakage alone, 0.0001 mW at each level in
+the class tables:
+
+================  ======  ==============  =====================================
+Level             Cells   Spare power     Of which spare flops
+================  ======  ==============  =====================================
+``tpg_tower``     432     0.074 uW        27 flops, 0.020 uW
+``hcal_tpg``      448     0.107 uW        28 flops, 0.022 uW
+``tpg_tower_d4``  528     0.090 uW        33 flops, 0.024 uW
+``hcal_tpg_d4``   448     0.107 uW        28 flops, 0.022 uW
+================  ======  ==============  =====================================
+
+The power in uW is the sum of the spares' lines in sign-off's power table,
+which the class tables round to 0.0001 mW. The 12-channel block's power
+divides as follows (mW, corner ``typ_1p20V_25C``, run ``workload``, commit
+c51ab43):
 
 =========================  ========  ==================  ========  =======  =====
 Class                      Top       Four partitions     Block     Leakage  Share
 =========================  ========  ==================  ========  =======  =====
-registers                  14.0584   32.8017             46.8600   0.0068   41.1%
-clock tree and gates       5.3649    11.8146             17.1794   0.0009   15.1%
-SRAMs                      0.1087    28.2889             28.3976   0.0030   24.9%
-logic                      0.9081    12.2626             13.1707   0.0122   11.6%
-port buffers and repair    4.1050    4.2415              8.3466    0.0031   7.3%
-tie, fill and antenna      0.0002    0.0001              0.0003    0.0003   0.0%
-total                      24.5453   89.4094             113.9547  0.0263   100%
+registers                  6.0360    17.6813             23.7173   0.0068   28.4%
+clock tree and gates       3.2275    10.5715             13.7990   0.0015   16.5%
+SRAMs                      0.1087    28.2498             28.3585   0.0030   33.9%
+logic                      0.5300    9.6957              10.2257   0.0119   12.2%
+port buffers and repair    4.0574    3.4913              7.5487    0.0026   9.0%
+tie, fill and antenna      0.0000    0.0000              0.0001    0.0001   0.0%
+spare                      0.0001    0.0003              0.0004    0.0004   0.0%
+total                      13.9598   69.6898             83.6496   0.0263   100%
 =========================  ========  ==================  ========  =======  =====
 
-The check was seen to fail on scratch copies of the release's tables in the
+The check was seen to fail on scratch copies of release 1.0's tables in the
 build folder, which never entered the repository. With line 1000 of the
 partition's table cut to five columns it stopped at that line::
 

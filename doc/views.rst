@@ -21,6 +21,7 @@ Each level's folder holds these files, where ``LEVEL`` is ``tpg_tower`` or
 ===========================  ==========================================================================
 File                         Contents
 ===========================  ==========================================================================
+``LEVEL.def``                final layout, the base of a metal-only ECO
 ``LEVEL.gds``                layout, with the SRAMs' and, at the top, the partitions' layouts merged in
 ``LEVEL.lef``                abstract with signal and supply pins, blocked on every layer the level owns
 ``LEVEL_CORNER.lib``         timing model at the slow, typical and fast corner
@@ -30,7 +31,8 @@ File                         Contents
 ``LEVEL_MODE.sdc``           constraints of the functional (``func``) and scan-shift (``shift``) mode
 ===========================  ==========================================================================
 
-The GDS is the one that the flow streams from the final DEF. The partition's
+The DEF is the final database's own, and the GDS is the one that the flow
+streams from it. The partition's
 abstract blocks Metal1 to TopMetal1 over its whole outline, so the top routes
 over it on TopMetal2 alone. The top's abstract blocks Metal1 to TopMetal2, and
 writing it fails when one of them is left open.
@@ -107,9 +109,12 @@ session runs on four threads. On the last signed-off layouts the whole set
 took about a minute.
 
 ``make manifest``, which ``make views`` runs last, writes
-``VIEWS_DIR/MANIFEST.tsv``. It lists every hand-off file with its size and
-SHA-256, under the commit that built it and a note of whether the working
-tree differed from that commit. Before it lists anything, it fails where a
+``VIEWS_DIR/MANIFEST.tsv``. It lists every hand-off file with its size, its
+SHA-256 and the way a rebuild is compared with it, under the commit that
+built it and a note of whether the working tree differed from that commit.
+A rebuilt file must equal the listed one byte for byte, except the GDS,
+whose writer stamps the date into it. A rebuilt GDS must hold the same cells
+and shapes. Before it lists anything, it fails where a
 file is missing or empty, or where an SDC, Liberty, LEF, SPEF or netlist
 names a folder of the build machine (an absolute path that begins with
 ``opt``, ``var``, ``work`` or ``root``). The GDS is not scanned.
@@ -192,39 +197,64 @@ also failed, as it must, while the derivative had no views yet
 Results on the release layouts
 ------------------------------
 
-``make signoff`` on a clean checkout of commit 8b09026 built the views from
-its final layouts and checked them against that run's sign-off reports.
-Slacks are in ns.
+The release 1.3 runs built the views from their final layouts and checked
+them against their own sign-off reports: ``make signoff`` for the
+12-channel block and ``make signoff-d4`` for the derivative, each on a clean
+checkout of commit c51ab43. Slacks are in ns.
 
-==============  ======  ======  =====  ========  ========  ==========
-Level           Mode    Corner  Check  Sign-off  Reload    Difference
-==============  ======  ======  =====  ========  ========  ==========
-``tpg_tower``   func    slow    setup    0.5932    0.5932     +0.0000
-``tpg_tower``   func    slow    hold     0.2280    0.2289     +0.0010
-``tpg_tower``   func    fast    setup    3.3425    3.3383     -0.0042
-``tpg_tower``   func    fast    hold     0.0593    0.0593     -0.0000
-``tpg_tower``   shift   slow    setup   27.7438   27.7448     +0.0011
-``tpg_tower``   shift   slow    hold     0.2280    0.2289     +0.0010
-``tpg_tower``   shift   fast    setup   29.0732   29.0774     +0.0042
-``tpg_tower``   shift   fast    hold     0.0593    0.0593     +0.0000
-``hcal_tpg``    func    slow    setup    1.0112    1.0112     +0.0000
-``hcal_tpg``    func    slow    hold     0.2742    0.2742     -0.0000
-``hcal_tpg``    func    fast    setup    3.1635    3.1635     +0.0000
-``hcal_tpg``    func    fast    hold     0.0669    0.0669     -0.0000
-``hcal_tpg``    shift   slow    setup    3.0743    3.0743     +0.0000
-``hcal_tpg``    shift   slow    hold     0.2742    0.2742     -0.0000
-``hcal_tpg``    shift   fast    setup    6.3021    6.3021     +0.0000
-``hcal_tpg``    shift   fast    hold     0.0669    0.0669     -0.0000
-==============  ======  ======  =====  ========  ========  ==========
+================  ======  ======  =====  ========  ========  ==========
+Level             Mode    Corner  Check  Sign-off  Reload    Difference
+================  ======  ======  =====  ========  ========  ==========
+``tpg_tower``     func    slow    setup    0.6257    0.6257     -0.0000
+``tpg_tower``     func    slow    hold     0.1978    0.1978     +0.0000
+``tpg_tower``     func    fast    setup    3.4412    3.4404     -0.0008
+``tpg_tower``     func    fast    hold     0.0735    0.0735     -0.0000
+``tpg_tower``     shift   slow    setup   28.6210   28.6203     -0.0007
+``tpg_tower``     shift   slow    hold     0.1978    0.1978     -0.0000
+``tpg_tower``     shift   fast    setup   29.3316   29.3308     -0.0008
+``tpg_tower``     shift   fast    hold     0.0735    0.0735     -0.0000
+``hcal_tpg``      func    slow    setup    0.9421    0.9421     +0.0000
+``hcal_tpg``      func    slow    hold     0.2268    0.2266     -0.0002
+``hcal_tpg``      func    fast    setup    3.0154    3.0154     -0.0000
+``hcal_tpg``      func    fast    hold     0.0664    0.0664     +0.0000
+``hcal_tpg``      shift   slow    setup    2.4537    2.4537     +0.0000
+``hcal_tpg``      shift   slow    hold     0.2268    0.2266     -0.0002
+``hcal_tpg``      shift   fast    setup    6.1058    6.1058     -0.0000
+``hcal_tpg``      shift   fast    hold     0.0664    0.0664     +0.0000
+``tpg_tower_d4``  func    slow    setup    0.6838    0.6838     +0.0000
+``tpg_tower_d4``  func    slow    hold     0.2428    0.2433     +0.0005
+``tpg_tower_d4``  func    fast    setup    3.1883    3.1875     -0.0008
+``tpg_tower_d4``  func    fast    hold     0.0949    0.0949     -0.0000
+``tpg_tower_d4``  shift   slow    setup   27.2740   27.2745     +0.0005
+``tpg_tower_d4``  shift   slow    hold     0.2428    0.2433     +0.0005
+``tpg_tower_d4``  shift   fast    setup   28.8723   28.8715     -0.0008
+``tpg_tower_d4``  shift   fast    hold     0.0950    0.0950     -0.0000
+``hcal_tpg_d4``   func    slow    setup    1.0381    1.0381     +0.0000
+``hcal_tpg_d4``   func    slow    hold     0.2130    0.2168     +0.0037
+``hcal_tpg_d4``   func    fast    setup    3.1801    3.1801     +0.0000
+``hcal_tpg_d4``   func    fast    hold     0.0557    0.0557     -0.0000
+``hcal_tpg_d4``   shift   slow    setup    3.1668    3.1668     -0.0000
+``hcal_tpg_d4``   shift   slow    hold     0.2130    0.2168     +0.0037
+``hcal_tpg_d4``   shift   fast    setup    6.3831    6.3831     +0.0000
+``hcal_tpg_d4``   shift   fast    hold     0.0557    0.0557     -0.0000
+================  ======  ======  =====  ========  ========  ==========
 
-Every figure agrees within 4.2 ps, and the target passed. The partition's
-figures differ by a few ps because one hand-off SDC serves all three corners
-and picks each port budget's reference register at every corner together,
-where sign-off picks it at each corner alone.
+All 32 figures agree within 3.7 ps, and both targets passed. The largest
+difference is the derivative top's slow-corner hold slack, 3.7 ps above
+sign-off's in both modes. The 12-channel figures agree within 0.8 ps. The
+partitions' figures differ by a few ps because one hand-off SDC serves all
+three corners and picks each port budget's reference register at every
+corner together, where sign-off picks it at each corner alone.
+
+The final DEFs of all four levels from the two release runs were compared
+with ``cmp`` against those of an earlier build in another folder, made from
+the same build inputs. Each of the four is byte for byte equal to it, so
+the layouts rebuild to the same bytes. Each manifest notes one changed path
+in its working tree, the sign-off record ``runs/signoff.csv``, which the
+sign-off run had rewritten before the views were listed.
 
 An earlier try on the layouts of commit f2c251a failed the top's two
 shift-mode setup figures by 98 and 74 ps. That sign-off had read the
 partition through its older single-model timing views, whose setup time at
-``rst_n`` differed from the per-corner views by that much. With the older
-views the figures agreed, and on the release layouts, signed off on the
-per-corner views, they agree.
+``rst_n`` differed from the per-corner views by that much. Since release 1.0
+every sign-off reads the per-corner views, and the figures agree.

@@ -66,6 +66,13 @@ Run                        Level     Stage          WNS      TNS        Hold    
 `derivative`_ (release)    top       11_finish      +0.924   0          +0.063   0         0     403,183     76.2%        0a91a4c
 `derivative`_              tower     11_finish      +0.340   0          +0.066   0         0     462,933     52.8%        8dea57d
 `derivative`_              top       11_finish      +0.924   0          +0.063   0         0     403,189     76.2%        8dea57d
+`spares`_ (first)          tower     11_finish      +0.626   0          +0.074   0         0     354,780     52.8%        6757af4
+`spares`_ (second)         top       11_finish      +0.944   0          +0.066   0         0     386,897     74%          8a97680
+`spares`_ (second)         tower d4  11_finish      +0.684   0          +0.055   0         0     468,090     53.16%       c2a3e34
+`spares`_                  tower     11_finish      +0.626   0          +0.074   0         0     354,808     52.85%       c51ab43
+`spares`_                  top       11_finish      +0.942   0          +0.066   0         0     387,255     74%          c51ab43
+`spares`_                  tower d4  11_finish      +0.684   0          +0.095   0         0     468,380     53.18%       c51ab43
+`spares`_                  top d4    11_finish      +1.038   0          +0.056   0         0     411,553     76%          c51ab43
 =========================  ========  =============  =======  =========  =======  ========  ====  ==========  ===========  ================
 
 The overflow of ``tower_resize`` comes from a global route of the placed
@@ -101,6 +108,7 @@ runs.
 .. _cell_growth: cell_growth.rst
 .. _recovery: recovery.rst
 .. _derivative: derivative.rst
+.. _spares: spares.rst
 
 Sign-off
 --------
@@ -108,19 +116,23 @@ Sign-off
 ``signoff_tpg_tower.txt`` and ``signoff_hcal_tpg.txt`` are short excerpts of
 the whole sign-off run of each routed level of the 12-channel block, from
 ``make signoff SIGNOFF_RECORD=--record`` on a clean checkout of commit
-8dea57d, both ending in SIGNOFF PASS. ``signoff_summary.txt`` holds that
+c51ab43, both ending in SIGNOFF PASS. ``signoff_summary.txt`` holds that
 run's summary of every step, with the flat timing and clock-tree slew tables,
 and ``views_manifest.tsv`` is the manifest of its hand-off views, written by
-``scripts/manifest.py``. The files ending in ``_d4`` are the same for the
-derivative, from ``make signoff-d4 SIGNOFF_RECORD=--record`` on a clean
-checkout of the same commit. ``signoff.csv`` holds the main figures of all
-four levels, which the ``record`` check of later runs compares with. Each
-level's rows were written by ``signoff run --record`` in that level's release
-run, and were taken from the two clones into one file. The pictures
+``scripts/manifest.py``, with the final DEFs' checksums. The files ending in
+``_d4`` are the same for the derivative, from ``make signoff-d4
+SIGNOFF_RECORD=--record`` on a clean checkout of the same commit. The
+manifests' tree line reads modified because ``--record`` had written
+``runs/signoff.csv`` in the clone. ``signoff.csv`` holds the main figures of
+all four levels, which the ``record`` check of later runs compares with.
+Each level's rows were written by ``signoff run --record`` in that level's
+release run, and were taken from the two clones into one file. The pictures
 ``hcal_tpg_11_finish.png`` and ``hcal_tpg_d4_11_finish.png`` come from
 ``make top-images-routed`` on the release layouts of each configuration,
-reduced to 32 colours with pngquant (the 12-channel layout is that of release
-1.1). Earlier releases' excerpts stand in their commits.
+reduced to 32 colours with pngquant, and ``tpg_tower_7_resize_spares.png``
+and ``tpg_tower_d4_7_resize_spares.png`` from ``make images-spares`` on the
+placed partitions of the same runs, with every spare cluster framed in red.
+Earlier releases' excerpts stand in their commits.
 
 The run record ``power_feed`` is no layout run. It ran sign-off's drop
 analysis alone on the layouts of f2c251a with the new feed points, and the
