@@ -18,6 +18,7 @@ TIES_PER_CLUSTER = 4
 TIE_FANOUT = 8
 
 HEADER = ["instance", "kind", "cluster", "master", "x", "y", "orient", "inputs"]
+RECORD_HEADER = ["instance", "kind", "master", "pins"]
 GENERATOR = re.compile(r"#\s*Spare cells of (\S+),")
 PLACE = re.compile(r"-?\d+\.\d\d")
 FILL = re.compile(r"sg13g2_(fill|decap)_\w+")
@@ -316,6 +317,95 @@ def check_listing(entries, macros, path, faults):
     return kind_master, clusters
 
 
+# Read the ECO's record of used spares
+
+def read_record(path, entries, faults):
+    progress(f"reading {path}")
+    record = {}
+    header = False
+    rows = 0
+    for number, line in enumerate(read_text(path, "record").splitlines(), 1):
+        where = f"{path}:{number}"
+        fields = line.lstrip("#").strip().split("\t")
+        if not header:
+            if fields == RECORD_HEADER:
+                header = True
+            elif line.strip() and not line.startswith("#"):
+                faults.add(f"{where} comes before the header line '{' '.join(RECORD_HEADER)}'")
+                return None, rows
+            continue
+        if line.startswith("#") or not line.strip():
+            continue
+        rows += 1
+        fields = line.split("\t")
+        if len(fields) != len(RECORD_HEADER):
+            faults.add(f"{where} has {len(fields)} fields, not {len(RECORD_HEADER)}: {line.strip()[:120]}")
+            continue
+        name, kind, master, items = fields
+        bad = []
+        pins = {}
+        for item in items.split(","):
+            pin, equal, net = item.partition("=")
+            if not pin or not equal or not net or pin in pins:
+                bad.append(f"pin {item!r}")
+            pins[pin] = plain(net)
+        entry = entries.get(name)
+        if name in record:
+            bad.append("recorded twice")
+        if kind not in KINDS:
+            bad.append(f"kind {kind!r}, which is no spare kind")
+        if entry is None:
+            bad.append("not in the listing")
+        elif (entry["kind"], entry["master"]) != (kind, master):
+            bad.append(f"a {kind} on {master}, the listing gives a {entry['kind']} on {entry['master']}")
+        if bad:
+            faults.add(f"{where} {name}: {', '.join(bad)}")
+            continue
+        record[name] = {"kind": kind, "master": master, "pins": pins, "line": number}
+    if not header:
+        faults.add(f"{path} has no header line '{' '.join(RECORD_HEADER)}'")
+        return None, rows
+    return record, rows
+
+
+def check_record(record, macros, layout, path, faults):
+    """Every pin of each used spare on the recorded net, and each output with a load"""
+    pin_net = layout["pin_net"]
+    net_pins = layout["net_pins"]
+    components = layout["components"]
+    for name, used in sorted(record.items()):
+        master = macros.get(used["master"])
+        where = f"{path}:{used['line']} {name}"
+        if master is None or name not in components:
+            continue
+        if set(used["pins"]) != master["signals"]:
+            faults.add(f"{where}: records the pins {','.join(sorted(used['pins']))}, {used['master']} has "
+                       f"{','.join(sorted(master['signals']))}")
+        for pin, recorded in sorted(used["pins"].items()):
+            net = pin_net.get((name, pin))
+            if net != recorded:
+                faults.add(f"{name}/{pin} is on {net or 'no net'}, the record gives {recorded}")
+        for pin in master["outputs"]:
+            net = pin_net.get((name, pin))
+            if net is None:
+                continue
+            loads = []
+            drivers = []
+            for other, other_pin in net_pins[net]:
+                if (other, other_pin) == (name, pin):
+                    continue
+                other_master = macros.get(components[other][0]) if other in components else None
+                if other_master is not None and other_pin in other_master["outputs"]:
+                    drivers.append(f"{other}/{other_pin}")
+                else:
+                    loads.append(f"{other}/{other_pin}" if other != "PIN" else f"port {other_pin}")
+            if not loads:
+                faults.add(f"{name}/{pin} drives no load on {net}")
+            if drivers:
+                faults.add(f"{name}/{pin} shares {net} with the drivers {' '.join(drivers[:3])}")
+            progress(f"{name} ({used['kind']}) drives {len(loads)} loads on {net}")
+
+
 # Check the layout against the listing
 
 def check_cells(entries, layout, path, faults):
@@ -342,7 +432,7 @@ def check_cells(entries, layout, path, faults):
             faults.add(f"{name} ({components[name][0]}) is in the layout but not in the listing")
 
 
-def check_nets(entries, macros, layout, faults):
+def check_nets(entries, macros, layout, faults, used=frozenset()):
     components = layout["components"]
     net_pins = layout["net_pins"]
     pin_net = layout["pin_net"]
@@ -353,7 +443,7 @@ def check_nets(entries, macros, layout, faults):
 
     # Check that every input sits on a tie net of its cluster
     for name, entry in entries.items():
-        if entry["kind"] == TIE or name not in components:
+        if entry["kind"] == TIE or name not in components or name in used:
             continue
         for pin, listed in sorted(entry["inputs"].items()):
             net = pin_net.get((name, pin))
@@ -373,17 +463,25 @@ def check_nets(entries, macros, layout, faults):
                 faults.add(f"{name}/{pin} is on {net}, driven by {found}, not by one tie of cluster "
                            f"{entry['cluster']}")
 
+    # A tie may be left without load where the ECO took every spare on it
+    listed_loads = defaultdict(set)
+    for name, entry in entries.items():
+        for net in entry["inputs"].values():
+            listed_loads[net].add(name)
+
     # Check open outputs and the fanout of ties
     for name, entry in entries.items():
         master = master_of(name)
-        if master is None:
+        if master is None or name in used:
             continue
         for pin in master["outputs"]:
             net = pin_net.get((name, pin))
             others = [f"{other}/{other_pin}" for other, other_pin in net_pins.get(net, []) if
                       (other, other_pin) != (name, pin)]
             if entry["kind"] == TIE:
-                if not others:
+                if not others and used and listed_loads.get(net) and listed_loads[net] <= used:
+                    progress(f"{name}/{pin} holds no spare input, the ECO used {' '.join(sorted(listed_loads[net]))}")
+                elif not others:
                     faults.add(f"{name}/{pin} holds no spare input")
                 elif len(others) > TIE_FANOUT:
                     faults.add(f"{name}/{pin} holds {len(others)} pins on {net}, more than {TIE_FANOUT}")
@@ -392,7 +490,7 @@ def check_nets(entries, macros, layout, faults):
 
     # Keep the nets of spares and ties among them, off clocks and scan chains
     nets = set()
-    for name in spares:
+    for name in spares - used:
         master = master_of(name)
         if master is None:
             continue
@@ -526,7 +624,18 @@ def run(options, faults, lines):
         faults.add(f"{options.listing} lists the spares of {level}, the layout holds {design}")
     kind_master, clusters = check_listing(entries, macros, options.listing, faults)
     check_cells(entries, layout, options.layout, faults)
-    nets = check_nets(entries, macros, layout, faults)
+    record = {}
+    if options.eco_record:
+        record, rows = read_record(options.eco_record, entries, faults)
+        if record is None:
+            record = {}
+        elif rows:
+            check_record(record, macros, layout, options.eco_record, faults)
+            progress(f"{len(record)} spares used by the ECO in {options.eco_record}")
+        else:
+            progress(f"{options.eco_record} records no used spare, which is valid: the ECO used none at {design}")
+            lines.append(f"The ECO used no spare cell ({options.eco_record} has no rows).")
+    nets = check_nets(entries, macros, layout, faults, frozenset(record))
     progress(f"{len(entries)} listed cells in {len(clusters)} clusters, {nets} nets of spares")
 
     # Compare the spare area with the standard cells
@@ -555,7 +664,16 @@ def run(options, faults, lines):
         rows.append([kind, kind_master.get(kind, "-"), count, f"{distance:.1f}", f"{name} ({x:.1f}, {y:.1f})"])
     ties = sum(1 for entry in entries.values() if entry["kind"] == TIE)
     rows.append([TIE, TIE_CELL, ties, "-", "-"])
-    lines += ["", *format_table(rows, ["Kind", "Master", "Cells", "Farthest (um)", "Logic cell farthest away"])]
+    header = ["Kind", "Master", "Cells", "Farthest (um)", "Logic cell farthest away"]
+
+    # Count the spares left of each kind after the ECO
+    if options.eco_record:
+        header[3:3] = ["Used", "Left"]
+        for row in rows:
+            used = sum(1 for entry in record.values() if entry["kind"] == row[0])
+            row[3:3] = [used, row[2] - used]
+        progress("spares left: " + ", ".join(f"{row[0]} {row[4]}" for row in rows if row[0] != TIE))
+    lines += ["", *format_table(rows, header)]
 
     figures = [
         ["Clusters", len(clusters)],
@@ -582,6 +700,7 @@ def main():
     parser.add_argument("--budget", type=float, nargs=2, default=[0.01, 0.02], metavar=("LOW", "HIGH"),
                         help="share of the standard-cell area that the spares and ties must take")
     parser.add_argument("--out", required=True, help="file of the table")
+    parser.add_argument("--eco-record", help="ECO's record of the spares it used, with every pin's net after the ECO")
     options = parser.parse_args()
 
     faults = Faults()

@@ -9,18 +9,36 @@ import subprocess
 import sys
 
 TEXT_SUFFIXES = (".sdc", ".lib", ".lef", ".spef", ".v", ".def")
+HEADER = ["file", "bytes", "sha256", "rebuild_compared_by"]
 
 # How a rebuild is held to each file: byte for byte, except the GDS, whose
-# writer stamps the date of the run into it
-COMPARISON = {".gds": "same cells and shapes (the GDS writer stamps dates)"}
+# writer stamps the date of the run into it, and the parasitics, whose header
+# carries the date of the extraction. The SHA-256 of a parasitics file is
+# taken over every line but its *DATE line.
+BYTES = "bytes"
+GDS = "same cells and shapes (the GDS writer stamps dates)"
+SPEF = "bytes but the *DATE line (the extractor stamps the date)"
+BASE_DEF = "base of the metal-only ECO, bytes"
+COMPARISON = {".gds": GDS, ".spef": SPEF}
+SAME_SHA = {BYTES, SPEF, BASE_DEF}
+SAME_SIZE = {BYTES, BASE_DEF}
 MACHINE_PATHS = re.compile(rb"/(opt|var|work|root)\b")
+DATE_LINE = re.compile(rb"^\*DATE\b")
 
 
-def digest(path):
+def digest(path, skip_date=False):
     sha = hashlib.sha256()
     with open(path, "rb") as file:
-        for block in iter(lambda: file.read(1 << 20), b""):
-            sha.update(block)
+        if not skip_date:
+            for block in iter(lambda: file.read(1 << 20), b""):
+                sha.update(block)
+            return sha.hexdigest()
+        dated = False
+        for line in file:
+            if not dated and DATE_LINE.match(line):
+                dated = True
+                continue
+            sha.update(line)
     return sha.hexdigest()
 
 
@@ -41,16 +59,102 @@ def git(*words):
     return result.stdout
 
 
+def read_manifest(path):
+    rows = {}
+    header = None
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            line = line.rstrip("\n")
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split("\t")
+            if header is None:
+                if fields != HEADER:
+                    raise ValueError(f"{path}:{number} is not the header '{' '.join(HEADER)}'")
+                header = fields
+                continue
+            if len(fields) != len(HEADER) or fields[0] in rows:
+                raise ValueError(f"{path}:{number} does not parse or repeats a file: {line[:120]}")
+            rows[fields[0]] = dict(zip(HEADER, fields))
+    if header is None:
+        raise ValueError(f"{path} has no header")
+    if not rows:
+        raise ValueError(f"{path} lists no file")
+    return rows
+
+
+def compare(first, second):
+    """Compare two manifests row by row, each by its rule"""
+    try:
+        rows = [read_manifest(first), read_manifest(second)]
+    except (OSError, ValueError) as error:
+        print(f"manifest: FAIL cannot read a manifest: {error}", file=sys.stderr)
+        return 1
+    print(f"manifest: comparing {first} with {second}")
+    differ = []
+    equal = 0
+    skipped = 0
+    for name in list(rows[0]) + [name for name in rows[1] if name not in rows[0]]:
+        row, other = rows[0].get(name), rows[1].get(name)
+        if row is None or other is None:
+            verdict = f"only in {first if other is None else second}"
+        elif row["rebuild_compared_by"] != other["rebuild_compared_by"]:
+            verdict = f"compared by '{row['rebuild_compared_by']}' in one, '{other['rebuild_compared_by']}' " \
+                      f"in the other"
+        elif row["rebuild_compared_by"] == GDS:
+            print(f"manifest: {name}: not compared here, a GDS is held to its cells and shapes")
+            skipped += 1
+            continue
+        elif row["rebuild_compared_by"] not in SAME_SHA:
+            verdict = f"the rule '{row['rebuild_compared_by']}' is not known"
+        elif row["sha256"] != other["sha256"]:
+            verdict = f"SHA-256 {row['sha256'][:16]} against {other['sha256'][:16]}"
+        elif row["rebuild_compared_by"] in SAME_SIZE and row["bytes"] != other["bytes"]:
+            verdict = f"{row['bytes']} bytes against {other['bytes']}"
+        else:
+            print(f"manifest: {name}: same, by {row['rebuild_compared_by']}")
+            equal += 1
+            continue
+        print(f"manifest: {name}: DIFFERS, {verdict}")
+        differ.append(name)
+    summary = f"{equal} files the same, {skipped} GDS not compared, {len(differ)} differ"
+    if differ:
+        print(f"manifest: FAIL, {summary}", file=sys.stderr)
+        return 1
+    print(f"manifest: PASS, {summary}")
+    return 0
+
+
 def main():
-    parser = argparse.ArgumentParser(description="List the hand-off files with sizes and SHA-256")
-    parser.add_argument("--root", required=True, help="folder that the listed names are relative to")
-    parser.add_argument("--output", required=True)
-    parser.add_argument("files", nargs="+")
+    parser = argparse.ArgumentParser(description="List the hand-off files with sizes and SHA-256, or compare two lists")
+    parser.add_argument("--root", help="folder that the listed names are relative to")
+    parser.add_argument("--output")
+    parser.add_argument("--base-def", action="append", default=[], metavar="LEVEL=PATH",
+                        help="final DEF that a level's metal-only ECO started from, once a level")
+    parser.add_argument("--compare", nargs=2, metavar=("A", "B"), help="compare two manifests, each row by its rule")
+    parser.add_argument("files", nargs="*")
     options = parser.parse_args()
+    if options.compare:
+        if options.files or options.root or options.output or options.base_def:
+            parser.error("--compare takes two manifests and nothing else")
+        return compare(*options.compare)
+    if not options.root or not options.output or not options.files:
+        parser.error("give --root, --output and the files")
+
+    # Name the base DEF of each ECO level
+    listed = []
+    for path in options.files:
+        name = os.path.relpath(path, options.root)
+        listed.append((path, name, COMPARISON.get(os.path.splitext(name)[1], BYTES)))
+    for item in options.base_def:
+        level, equal, path = item.partition("=")
+        if not level or not equal or not path:
+            parser.error(f"--base-def {item} is not LEVEL=PATH")
+        listed.append((path, f"{level}/{level}.base.def", BASE_DEF))
 
     # Check every file before listing any
     faults = []
-    for path in options.files:
+    for path, name, _ in listed:
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             faults.append(f"{path} is missing or empty")
             continue
@@ -58,6 +162,8 @@ def main():
             print(f"manifest: scanning {path}")
             for number, line in machine_paths(path):
                 faults.append(f"{path}:{number} names a machine path: {line}")
+    names = [name for _, name, _ in listed]
+    faults += [f"{name} is listed twice" for name in sorted(set(names)) if names.count(name) > 1]
     if faults:
         for fault in faults:
             print(f"manifest: {fault}", file=sys.stderr)
@@ -70,17 +176,15 @@ def main():
     state = "clean" if not changes else f"modified ({len(changes)} paths differ from the commit or are untracked)"
 
     rows = []
-    for path in options.files:
-        name = os.path.relpath(path, options.root)
-        rows.append((name, os.path.getsize(path), digest(path)))
+    for path, name, comparison in listed:
+        rows.append((name, os.path.getsize(path), digest(path, comparison == SPEF), comparison))
 
     with open(options.output, "w") as out:
         out.write(f"# commit\t{commit}\n")
         out.write(f"# tree\t{state}\n")
-        out.write("file\tbytes\tsha256\trebuild_compared_by\n")
-        for name, size, sha in rows:
-            comparison = COMPARISON.get(os.path.splitext(name)[1], "bytes")
-            out.write(f"{name}\t{size}\t{sha}\t{comparison}\n")
+        out.write("\t".join(HEADER) + "\n")
+        for row in rows:
+            out.write("\t".join(str(field) for field in row) + "\n")
     print(f"manifest: {len(rows)} files of commit {commit[:12]}, tree {state.split()[0]}, in {options.output}")
     return 0
 

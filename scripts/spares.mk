@@ -44,3 +44,17 @@ spares-listing:
 	@mkdir -p $(SPARES_LISTINGS)
 	cp $(TOWER)/spares.tsv $(SPARES_LISTINGS)/$(TOWER_NAME).tsv
 	cp $(TOP_BUILD)/spares.tsv $(SPARES_LISTINGS)/$(TOP_NAME).tsv
+
+# Spares after the metal-only ECO, with the ECO's record of the spares it used
+SPARES_ECO_STAGE ?= 12_metal_eco
+
+.PHONY: spares-eco
+spares-eco:
+	@mkdir -p $(SPARES_DIR)
+	@failed=""; \
+	$(call SPARES_CHECK,$(TOWER)/$(SPARES_ECO_STAGE).def,$(SPARES_LISTINGS)/$(TOWER_NAME).tsv,$(SPARES_TOWER_LEFS),$(SPARES_TOWER_BOUND),$(SPARES_DIR)/$(TOWER_NAME)_eco.txt) \
+	  --eco-record $(TOWER)/$(SPARES_ECO_STAGE)_spares.tsv || failed="$$failed $(TOWER_NAME)"; \
+	$(call SPARES_CHECK,$(TOP_BUILD)/$(SPARES_ECO_STAGE).def,$(SPARES_LISTINGS)/$(TOP_NAME).tsv,$(SPARES_TOP_LEFS),$(SPARES_TOP_BOUND),$(SPARES_DIR)/$(TOP_NAME)_eco.txt) \
+	  --eco-record $(TOP_BUILD)/$(SPARES_ECO_STAGE)_spares.tsv || failed="$$failed $(TOP_NAME)"; \
+	if [ -n "$$failed" ]; then echo "spares-eco: FAIL on$$failed"; exit 1; fi; \
+	echo "spares-eco: PASS on $(TOWER_NAME) and $(TOP_NAME)"
