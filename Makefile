@@ -40,6 +40,30 @@ TOWER_DESIGN := designs/$(TOWER_NAME).json
 REPORTS := build/signoff
 export CONFIG
 
+# Layout that sign-off and the own checks judge. Release 1.4 is the
+# metal-only ECO on release 1.3's rebuilt layout, with its own sign-off
+# configuration per level; ECO=0 judges release 1.3's layout as it was
+# released.
+ECO ?= 1
+ifeq ($(ECO),1)
+FINAL := 12_metal_eco
+SIGNOFF_SUFFIX := _eco
+else ifeq ($(ECO),0)
+FINAL := 11_finish
+SIGNOFF_SUFFIX :=
+else
+$(error ECO is 1 or 0, not $(ECO))
+endif
+TOWER_SIGNOFF := $(TOWER_NAME)$(SIGNOFF_SUFFIX)
+TOP_SIGNOFF := $(TOP_NAME)$(SIGNOFF_SUFFIX)
+
+# The ECO's configurations and the four-state test read the patched copy of
+# the RTL. Sign-off also takes the sky130 reference from it.
+SIGNOFF_DESIGNS := $(if $(filter 1,$(ECO)),eco-rtl)
+ifeq ($(ECO),1)
+FOUR_STATE_DESIGN ?= $(BUILD)/eco/designs/$(TOP_NAME).json
+endif
+
 # Sources as the design files list them; the sky130 reference takes its own
 # kit's wrappers in place of the IHP ones
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -236,26 +260,28 @@ early-top: $(TOP_EARLY) $(TOWER_VIEW_FILES)
 # testbench must be there: a missing one fails.
 bench: bench-tower bench-top
 
-bench-tower:
-	$(SIGNOFF_RUN) signoff/$(TOWER_NAME).toml --only lock,design,bench,coverage
+bench-tower: $(SIGNOFF_DESIGNS)
+	$(SIGNOFF_RUN) signoff/$(TOWER_SIGNOFF).toml --only lock,design,bench,coverage
 
-bench-top:
+bench-top: $(SIGNOFF_DESIGNS)
 	@test -f tb/hcal_tpg_tb.sv || { echo "bench: tb/hcal_tpg_tb.sv is missing"; exit 1; }
-	$(SIGNOFF_RUN) signoff/$(TOP_NAME).toml --only lock,design,bench,coverage
+	$(SIGNOFF_RUN) signoff/$(TOP_SIGNOFF).toml --only lock,design,bench,coverage
 
 # Mutants of each level; a survivor gets a better test
 mutants: mutants-tower mutants-top
 
-mutants-tower:
-	$(SIGNOFF_RUN) signoff/$(TOWER_NAME).toml --only mutants --out $(BUILD)/signoff/$(TOWER_NAME).mutants
+mutants-tower: $(SIGNOFF_DESIGNS)
+	$(SIGNOFF_RUN) signoff/$(TOWER_SIGNOFF).toml --only mutants --out $(BUILD)/signoff/$(TOWER_SIGNOFF).mutants
 
-mutants-top:
-	$(SIGNOFF_RUN) signoff/$(TOP_NAME).toml --only mutants --out $(BUILD)/signoff/$(TOP_NAME).mutants
+mutants-top: $(SIGNOFF_DESIGNS)
+	$(SIGNOFF_RUN) signoff/$(TOP_SIGNOFF).toml --only mutants --out $(BUILD)/signoff/$(TOP_SIGNOFF).mutants
 
 # Checks of every landing, in order, stopping at the first failure
 CI_STEPS := bench-tower bench-top mutants-tower mutants-top synth-tower synth-top place-tower groute-tower views-tower equiv-tower \
             early-tower top-place top-check early-top check-floorplan spares-placed \
-            four-state scan-shift-tower synth-ref port-map frame-proof
+            four-state scan-shift-tower synth-ref port-map frame-proof \
+            eco-base-tower eco-tower-db equiv-capture-chain-tower equiv-eco-base-tower scan-capture-tower \
+            scan-enable-arrival-tower
 CI_MAKE = $(MAKE) --no-print-directory NUM_CORES=8
 
 # Checks of the derivative in every landing: its synthesis, its placed
@@ -285,8 +311,8 @@ ci-steps-d4:
 	@echo $(CI_D4_STEPS)
 
 # The bench of the top alone, without coverage
-bench-quick:
-	$(SIGNOFF_RUN) signoff/$(TOP_NAME).toml --only lock,design,bench --out $(BUILD)/signoff/$(TOP_NAME).bench
+bench-quick: $(SIGNOFF_DESIGNS)
+	$(SIGNOFF_RUN) signoff/$(TOP_SIGNOFF).toml --only lock,design,bench --out $(BUILD)/signoff/$(TOP_SIGNOFF).bench
 
 # Top layout stages, where the top's flow has them
 -include flow/hcal_tpg/hcal_tpg.mk
@@ -309,10 +335,10 @@ SIGNOFF_JOBS ?= $(NUM_CORES)
 SIGNOFF_RECORD ?=
 .PHONY: signoff-tower signoff-top
 signoff-tower:
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) signoff/$(TOWER_NAME).toml
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) signoff/$(TOWER_SIGNOFF).toml
 
 signoff-top:
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) signoff/$(TOP_NAME).toml
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) signoff/$(TOP_SIGNOFF).toml
 
 # Both levels from their sources to GDS, the sign-off command on each, and
 # the own checks, with a summary in build/signoff_all
@@ -325,7 +351,8 @@ signoff-d4:
 	$(MAKE) CONFIG=d4 signoff
 
 clean:
-	rm -rf $(SYNTH_DIR) $(TOWER) $(BUILD)/signoff $(REPORTS)/$(TOWER_NAME) $(REPORTS)/$(TOP_NAME)
+	rm -rf $(SYNTH_DIR) $(TOWER) $(BUILD)/signoff $(REPORTS)/$(TOWER_NAME) $(REPORTS)/$(TOP_NAME) \
+	  $(REPORTS)/$(TOWER_NAME)_eco $(REPORTS)/$(TOP_NAME)_eco
 include tests/stream/stream.mk
 include scripts/flat_timing.mk
 include scripts/targets.mk
@@ -338,7 +365,7 @@ include scripts/cell_classes.mk
 correlation:
 	@mkdir -p $(BUILD)/correlation
 	for level in $(TOWER_NAME) $(TOP_NAME); do \
-	  python3 scripts/correlation.py $(BUILD)/$$level/11_finish_func_endpoints.tsv $(REPORTS)/$$level/timing/func \
+	  python3 scripts/correlation.py $(BUILD)/$$level/$(FINAL)_func_endpoints.tsv $(REPORTS)/$${level}$(SIGNOFF_SUFFIX)/timing/func \
 	    --table $(BUILD)/correlation/$$level.tsv || exit 1; \
 	done
 include scripts/views.mk
@@ -348,3 +375,11 @@ include scripts/unit_area.mk
 include scripts/spares.mk
 include scripts/spares_image.mk
 include scripts/reset_tree.mk
+
+# Metal-only ECO of release 1.4 on release 1.3's rebuilt layouts
+include flow/metal_eco.mk
+-include scripts/eco_rtl.mk
+-include scripts/eco_base.mk
+-include scripts/eco_checks.mk
+-include scripts/scan_enable_arrival.mk
+include scripts/eco_nets.mk

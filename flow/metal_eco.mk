@@ -1,6 +1,8 @@
 # Metal-only ECO on release 1.3's rebuilt layouts
 
-.PHONY: eco-tower eco-top eco-layout
+.PHONY: eco-tower eco-top eco-layout eco-base-tower eco-tower-db
+eco-base-tower: $(TOWER)/11_finish.base_ok
+eco-tower-db: $(TOWER)/12_metal_eco.odb
 eco-tower: $(TOWER)/12_metal_eco.gds
 eco-top: $(TOP_BUILD)/12_metal_eco.gds
 eco-layout: eco-tower eco-top

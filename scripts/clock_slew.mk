@@ -19,9 +19,9 @@ clock-slew: CLOCK_SLEW_LEVELS := $(TOWER_NAME) $(TOP_NAME)
 
 # Final database of each level, and the partition's timing views that the
 # top reads, with a % for the corner
-CLOCK_SLEW_TOWER_DB ?= $(TOWER)/$(TOWER_FINAL).odb
-CLOCK_SLEW_TOP_DB ?= $(TOP_BUILD)/11_finish.odb
-CLOCK_SLEW_TOWER_VIEWS ?= $(TOWER_VIEW_DIR)/$(TOWER_NAME)_%.lib
+CLOCK_SLEW_TOWER_DB ?= $(TOWER)/$(FINAL).odb
+CLOCK_SLEW_TOP_DB ?= $(TOP_BUILD)/$(FINAL).odb
+CLOCK_SLEW_TOWER_VIEWS ?= $(VIEWS_TOWER)/$(TOWER_NAME)_%.lib
 
 # Run one session at a time, each into its log, then write the summary. A
 # session that ends badly or leaves no passing row fails the target.
@@ -40,7 +40,7 @@ clock-slew clock-slew-tower clock-slew-top:
 	      rm -f $(CLOCK_SLEW_DIR)/$$session.row; \
 	      echo "clock-slew: $$session started, log in $(CLOCK_SLEW_DIR)/$$session.log"; \
 	      CLOCK_SLEW_LEVEL=$$level CLOCK_SLEW_MODE=$$mode CLOCK_SLEW_CORNER=$$corner CLOCK_SLEW_DB=$$db \
-	      CLOCK_SLEW_VIEWS=$$views CLOCK_SLEW_PARASITICS=$(REPORTS)/$$level/parasitics \
+	      CLOCK_SLEW_VIEWS=$$views CLOCK_SLEW_PARASITICS=$(REPORTS)/$${level}$(SIGNOFF_SUFFIX)/parasitics \
 	      CLOCK_SLEW_SDC=$$sdc CLOCK_SLEW_ROW=$(CLOCK_SLEW_DIR)/$$session.row \
 	        timeout $(CLOCK_SLEW_TIME_LIMIT) $(PNR) -threads 4 -exit scripts/clock_slew.tcl > $(CLOCK_SLEW_DIR)/$$session.log 2>&1; \
 	      status=$$?; \

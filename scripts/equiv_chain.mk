@@ -2,7 +2,7 @@
 
 EQUIV_CHAIN_DIR := $(BUILD)/equiv_chain
 EQUIV_PLACED ?= $(TOWER)/$(TOWER_PLACED).v
-EQUIV_ROUTED ?= $(TOWER)/$(TOWER_FINAL).v
+EQUIV_ROUTED ?= $(TOWER)/$(FINAL).v
 
 # Leave scan_en free, so that the scan chains are compared as well. Held at 0
 # it hides a swapped chain link.
@@ -24,7 +24,7 @@ TOP_CLOCKS := clk_core clk_ro clk_ahb
 TOP_EQUIV_NETLIST ?= $(TOP_BUILD)/7_resize.v
 TOP_EQUIV_DIR ?= $(TOP_BUILD)/equiv
 EQUIV_TOP_PLACED ?= $(TOP_EQUIV_NETLIST)
-EQUIV_TOP_ROUTED ?= $(TOP_BUILD)/11_finish.v
+EQUIV_TOP_ROUTED ?= $(TOP_BUILD)/$(FINAL).v
 EQUIV_TOP_CHAIN_DIR ?= $(EQUIV_CHAIN_DIR)
 
 .PHONY: equiv-top equiv-routed-top

@@ -4,29 +4,29 @@ FLAT_DIR := $(BUILD)/flat
 SPEF_CORNERS := slow typ fast
 
 # Hand-off parasitics of each level's final layout, one corner a session
-SPEF_FILES := $(foreach corner,$(SPEF_CORNERS),$(TOWER)/11_finish_$(corner).spef $(TOP_BUILD)/11_finish_$(corner).spef)
+SPEF_FILES := $(foreach corner,$(SPEF_CORNERS),$(TOWER)/$(FINAL)_$(corner).spef $(TOP_BUILD)/$(FINAL)_$(corner).spef)
 
 .PHONY: spef
 spef: $(SPEF_FILES)
 
-$(TOWER)/11_finish_%.spef: $(TOWER)/11_finish.odb flow/common/write_spef.tcl flow/common/$(PLATFORM).tcl
+$(TOWER)/$(FINAL)_%.spef: $(TOWER)/$(FINAL).odb flow/common/write_spef.tcl flow/common/$(PLATFORM).tcl
 	@mkdir -p $(FLAT_DIR)
-	PLATFORM=$(PLATFORM) RESULTS_DIR=$(TOWER) SPEF_STAGE=11_finish SPEF_CORNER=$* \
+	PLATFORM=$(PLATFORM) RESULTS_DIR=$(TOWER) SPEF_STAGE=$(FINAL) SPEF_CORNER=$* \
 	  $(PNR) -exit flow/common/write_spef.tcl 2>&1 | tee $(FLAT_DIR)/spef_$(TOWER_NAME)_$*.log
 
-$(TOP_BUILD)/11_finish_%.spef: $(TOP_BUILD)/11_finish.odb flow/common/write_spef.tcl flow/common/$(PLATFORM).tcl
+$(TOP_BUILD)/$(FINAL)_%.spef: $(TOP_BUILD)/$(FINAL).odb flow/common/write_spef.tcl flow/common/$(PLATFORM).tcl
 	@mkdir -p $(FLAT_DIR)
-	PLATFORM=$(PLATFORM) RESULTS_DIR=$(TOP_BUILD) SPEF_STAGE=11_finish SPEF_CORNER=$* \
+	PLATFORM=$(PLATFORM) RESULTS_DIR=$(TOP_BUILD) SPEF_STAGE=$(FINAL) SPEF_CORNER=$* \
 	  $(PNR) -exit flow/common/write_spef.tcl 2>&1 | tee $(FLAT_DIR)/spef_$(TOP_NAME)_$*.log
 
 # Inputs of the flat sessions. A % in a parasitics file name stands for the
 # corner.
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
-FLAT_TOP_NETLIST ?= $(TOP_BUILD)/11_finish.v
-FLAT_TOWER_NETLIST ?= $(TOWER)/11_finish.v
-FLAT_TOP_SPEF ?= $(TOP_BUILD)/11_finish_%.spef
-FLAT_TOWER_SPEF ?= $(TOWER)/11_finish_%.spef
+FLAT_TOP_NETLIST ?= $(TOP_BUILD)/$(FINAL).v
+FLAT_TOWER_NETLIST ?= $(TOWER)/$(FINAL).v
+FLAT_TOP_SPEF ?= $(TOP_BUILD)/$(FINAL)_%.spef
+FLAT_TOWER_SPEF ?= $(TOWER)/$(FINAL)_%.spef
 FLAT_SDC ?= constraints/hcal_tpg.sdc
 FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 FLAT_SESSION_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_TOWER_NETLIST) $(subst %,$(1),$(FLAT_TOP_SPEF) $(FLAT_TOWER_SPEF)) \
@@ -97,9 +97,9 @@ flat-timing-signoff:
 	  for corner in $(FLAT_CORNERS); do \
 	    case $$corner in slow) name=$(signoff_corner_slow) ;; typ) name=$(signoff_corner_typ) ;; \
 	                     fast) name=$(signoff_corner_fast) ;; esac; \
-	    test -f $(REPORTS)/$$level/parasitics/$$name.spef || \
+	    test -f $(REPORTS)/$${level}$(SIGNOFF_SUFFIX)/parasitics/$$name.spef || \
 	      { echo "flat-timing: no sign-off parasitics $$level $$name"; exit 1; }; \
-	    ln -sf $(abspath $(REPORTS))/$$level/parasitics/$$name.spef $(SIGNOFF_SPEF_DIR)/$${level}_$$corner.spef; \
+	    ln -sf $(abspath $(REPORTS))/$${level}$(SIGNOFF_SUFFIX)/parasitics/$$name.spef $(SIGNOFF_SPEF_DIR)/$${level}_$$corner.spef; \
 	  done; \
 	done
 	$(MAKE) --no-print-directory flat-timing FLAT_TOP_SPEF=$(SIGNOFF_SPEF_DIR)/$(TOP_NAME)_%.spef \

@@ -4,10 +4,10 @@
 set -uo pipefail
 
 # Take the configuration's names and folders from the Makefile
-read -r top tower build reports top_dir tower_dir view_names < <(make -s --no-print-directory \
-  --eval='signoff-names: ; @echo $(TOP_NAME) $(TOWER_NAME) $(BUILD) $(REPORTS) $(TOP_BUILD) $(TOWER) $(VIEW_NAMES_CHECK)' \
-  signoff-names)
-if [[ -z ${view_names:-} ]]; then
+read -r top tower build reports top_dir tower_dir view_names eco final top_signoff tower_signoff < <(make -s \
+  --no-print-directory --eval='signoff-names: ; @echo $(TOP_NAME) $(TOWER_NAME) $(BUILD) $(REPORTS) $(TOP_BUILD) $(TOWER) \
+  $(VIEW_NAMES_CHECK) $(ECO) $(FINAL) $(TOP_SIGNOFF) $(TOWER_SIGNOFF)' signoff-names)
+if [[ -z ${tower_signoff:-} ]]; then
   echo "signoff: the Makefile gave no level names or folders"
   exit 1
 fi
@@ -15,7 +15,7 @@ if [[ -n ${BUILD:-} && $BUILD != "$build" ]]; then
   echo "signoff: BUILD is $BUILD, but the Makefile builds in $build"
   exit 1
 fi
-echo "signoff: $tower and $top in $build, sign-off reports in $reports"
+echo "signoff: $tower_signoff and $top_signoff on stage $final in $build, sign-off reports in $reports"
 jobs=${NUM_CORES:-8}
 folder=$build/signoff_all
 mkdir -p "$folder"
@@ -34,28 +34,70 @@ step() {
   echo "signoff: $name ended with status $status after $(( $(date +%s) - begin )) s"
 }
 
-# Lay out the partition to GDS and its views
+# The sky130 reference of the port checks, from the RTL that the layout holds
+reference=$build/synth/${top}_sky130.v
+[[ $eco == 1 ]] && reference=$build/eco/synth/${top}_sky130.v
+
+# Synthesize the patched RTL of the ECO, which its sign-off and the port
+# checks read, beside the layouts
+if [[ $eco == 1 ]]; then
+  step eco-synth eco-synth-tower eco-synth-top eco-synth-ref NUM_CORES=4 &
+  synth=$!
+else
+  step synth-ref synth-ref &
+  synth=$!
+fi
+
+# Lay out the partition to GDS and its views. The ECO starts only from a
+# rebuilt layout that equals release 1.3's.
 rm -f "$folder"/*.status
 step layout-tower finish-tower NUM_CORES=$jobs
+if [[ $eco == 1 ]]; then
+  step base-tower "$tower_dir/11_finish.base_ok"
+  step eco-tower eco-tower NUM_CORES=$jobs
+  step views-tower handoff-views-tower
+fi
+wait $synth
 
 # Sign off the partition while the top is laid out
 step signoff-tower signoff-tower SIGNOFF_JOBS=6 &
-step layout-top top-finish NUM_CORES=$jobs &
+(
+  step layout-top top-finish NUM_CORES=$jobs
+  if [[ $eco == 1 ]]; then
+    step base-top "$top_dir/11_finish.base_ok"
+    step eco-top eco-top NUM_CORES=$jobs
+  fi
+) &
 wait
 
 # Sign off the top beside the own checks that need no sign-off output
 step signoff-top signoff-top SIGNOFF_JOBS=$jobs &
 (
-  step synth-ref synth-ref
-  step scan-shift-tower scan-shift-tower SCAN_TOWER_NETLIST=$tower_dir/11_finish.v \
+  step scan-shift-tower scan-shift-tower SCAN_TOWER_NETLIST=$tower_dir/$final.v \
     SCAN_SHIFT_DIR=$build/scan_shift_final
-  step scan-shift-top scan-shift-top SCAN_TOP_NETLIST=$top_dir/11_finish.v \
-    SCAN_TOWER_NETLIST=$tower_dir/11_finish.v SCAN_SHIFT_DIR=$build/scan_shift_final
+  step scan-shift-top scan-shift-top SCAN_TOP_NETLIST=$top_dir/$final.v \
+    SCAN_TOWER_NETLIST=$tower_dir/$final.v SCAN_SHIFT_DIR=$build/scan_shift_final
   step four-state four-state
-  step port-map port-map PORT_MAP_TOP=$top_dir/11_finish.v PORT_MAP_PARTITION=$tower_dir/11_finish.v
-  step stream-compare stream-compare
+  step port-map port-map PORT_MAP_TOP=$top_dir/$final.v PORT_MAP_PARTITION=$tower_dir/$final.v \
+    PORT_MAP_REF=$reference
+  step stream-compare stream-compare STREAM_REFERENCE=$reference
   step spef spef
+  if [[ $eco == 1 ]]; then
+    step scan-capture-tower scan-capture-tower
+    step scan-capture-top scan-capture-top
+    step masks eco-masks
+    step eco-nets eco-nets
+    step spares-eco spares-eco
+  fi
 ) &
+if [[ $eco == 1 ]]; then
+  (
+    step equiv-capture-tower equiv-capture-chain-tower
+    step equiv-eco-base-tower equiv-eco-base-tower
+    step equiv-capture-top equiv-capture-top
+    step equiv-eco-base-top equiv-eco-base-top
+  ) &
+fi
 wait
 
 # Prove the placed top against its RTL, then the routed top against the
@@ -83,8 +125,9 @@ step correlation correlation
 step cell-classes-tower cell-classes-tower
 step cell-classes-top cell-classes-top
 step power-classes power-classes
-step spares spares
+[[ $eco == 1 ]] || step spares spares
 step reset-tree reset-tree
+[[ $eco == 1 ]] && step scan-enable-arrival scan-enable-arrival
 wait
 step check-views check-views
 step pinout-check pinout-check
@@ -116,9 +159,9 @@ cat "$folder/summary.txt"
 
 # Write the excerpts that runs/ keeps of each level's run
 source_line="from make signoff on commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown)"
-for level in "$tower" "$top"; do
+for level in "$tower_signoff" "$top_signoff"; do
   log=$folder/signoff-tower.log
-  [[ $level == "$top" ]] && log=$folder/signoff-top.log
+  [[ $level == "$top_signoff" ]] && log=$folder/signoff-top.log
   python3 scripts/signoff_excerpt.py --report "$reports/$level/report.json" --log "$log" \
     --source "$source_line" > "$folder/excerpt_$level.txt" || echo "signoff: no excerpt of $level"
 done

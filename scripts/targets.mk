@@ -4,12 +4,12 @@ TARGETS_DIR := $(BUILD)/targets
 TARGETS_LEF := $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef
 
 # Final databases, or edited DEF copies of them
-TARGETS_TOWER_DB ?= $(TOWER)/$(TOWER_FINAL).odb
-TARGETS_TOP_DB ?= $(TOP_BUILD)/11_finish.odb
+TARGETS_TOWER_DB ?= $(TOWER)/$(FINAL).odb
+TARGETS_TOP_DB ?= $(TOP_BUILD)/$(FINAL).odb
 
 # Current files of each level's sign-off run
-TARGETS_TOWER_CURRENTS ?= $(REPORTS)/$(TOWER_NAME)/ir
-TARGETS_TOP_CURRENTS ?= $(REPORTS)/$(TOP_NAME)/ir
+TARGETS_TOWER_CURRENTS ?= $(REPORTS)/$(TOWER_SIGNOFF)/ir
+TARGETS_TOP_CURRENTS ?= $(REPORTS)/$(TOP_SIGNOFF)/ir
 
 # Layer of the feed points of each kind of level, which must carry current
 TARGETS_FED_LAYER_partition := TopMetal1
@@ -73,7 +73,7 @@ targets:
 # Feed points of the drop analysis at both levels, from the routed top and
 # the partition's abstract. feeds writes the lists under signoff/, and
 # feeds-check fails where a committed list differs from the layout's.
-FEEDS_TOP_DEF ?= $(TOP_BUILD)/11_finish.def
+FEEDS_TOP_DEF ?= $(TOP_BUILD)/$(FINAL).def
 FEEDS_TOWER_LEF ?= $(TOWER_LEF)
 FEEDS_TOP_LIST ?= signoff/$(TOP_NAME).feeds.toml
 FEEDS_TOWER_LIST ?= signoff/$(TOWER_NAME).feeds.toml

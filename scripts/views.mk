@@ -11,8 +11,8 @@ VIEWS_KIT := flow/common/$(PLATFORM).tcl
 
 VIEWS_TOWER := $(VIEWS_DIR)/$(TOWER_NAME)
 VIEWS_TOP := $(VIEWS_DIR)/$(TOP_NAME)
-VIEWS_TOWER_DB := $(VIEWS_BUILD)/$(TOWER_NAME)/11_finish.odb
-VIEWS_TOP_DB := $(VIEWS_BUILD)/$(TOP_NAME)/11_finish.odb
+VIEWS_TOWER_DB := $(VIEWS_BUILD)/$(TOWER_NAME)/$(FINAL).odb
+VIEWS_TOP_DB := $(VIEWS_BUILD)/$(TOP_NAME)/$(FINAL).odb
 
 # Partition timing views, with % for the corner
 VIEWS_TOWER_LIBS := $(VIEWS_TOWER)/$(TOWER_NAME)_%.lib
@@ -23,13 +23,19 @@ level_views = $(1)/$(2).def $(1)/$(2).gds $(1)/$(2).lef $(1)/$(2).v $(1)/$(2)_pg
               $(foreach mode,$(VIEWS_MODES),$(1)/$(2)_$(mode).sdc)
 VIEWS_FILES := $(call level_views,$(VIEWS_TOWER),$(TOWER_NAME)) $(call level_views,$(VIEWS_TOP),$(TOP_NAME))
 
-.PHONY: views views-files manifest check-views
+.PHONY: views views-files handoff-views-tower manifest check-views
 views: manifest
+
+# The partition's abstract and timing views, which the top's sign-off reads
+handoff-views-tower: $(VIEWS_TOWER)/$(TOWER_NAME).lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOWER)/$(TOWER_NAME)_$(corner).lib)
 
 views-files: $(VIEWS_FILES)
 
+# A metal-only ECO's manifest also gives the checksums of its base DEFs
+VIEWS_BASE_DEFS := $(if $(filter 12_metal_eco,$(FINAL)),\
+  --base-def $(TOWER_NAME)=$(VIEWS_BUILD)/$(TOWER_NAME)/11_finish.def --base-def $(TOP_NAME)=$(VIEWS_BUILD)/$(TOP_NAME)/11_finish.def)
 manifest: views-files scripts/manifest.py
-	@python3 scripts/manifest.py --root $(VIEWS_DIR) --output $(VIEWS_DIR)/MANIFEST.tsv $(VIEWS_FILES)
+	@python3 scripts/manifest.py --root $(VIEWS_DIR) --output $(VIEWS_DIR)/MANIFEST.tsv $(VIEWS_BASE_DEFS) $(VIEWS_FILES)
 
 # Run one step of the views script: $(call view_step,step,level,database,log,variables)
 define view_step
@@ -41,10 +47,10 @@ endef
 
 # Layouts, as the flow streamed them with the SRAMs and partitions merged,
 # and the final DEFs, which a metal-only ECO starts from
-$(VIEWS_TOWER)/$(TOWER_NAME).gds: $(VIEWS_BUILD)/$(TOWER_NAME)/11_finish.gds
-$(VIEWS_TOP)/$(TOP_NAME).gds: $(VIEWS_BUILD)/$(TOP_NAME)/11_finish.gds
-$(VIEWS_TOWER)/$(TOWER_NAME).def: $(VIEWS_BUILD)/$(TOWER_NAME)/11_finish.def
-$(VIEWS_TOP)/$(TOP_NAME).def: $(VIEWS_BUILD)/$(TOP_NAME)/11_finish.def
+$(VIEWS_TOWER)/$(TOWER_NAME).gds: $(VIEWS_BUILD)/$(TOWER_NAME)/$(FINAL).gds
+$(VIEWS_TOP)/$(TOP_NAME).gds: $(VIEWS_BUILD)/$(TOP_NAME)/$(FINAL).gds
+$(VIEWS_TOWER)/$(TOWER_NAME).def: $(VIEWS_BUILD)/$(TOWER_NAME)/$(FINAL).def
+$(VIEWS_TOP)/$(TOP_NAME).def: $(VIEWS_BUILD)/$(TOP_NAME)/$(FINAL).def
 $(VIEWS_TOWER)/$(TOWER_NAME).gds $(VIEWS_TOP)/$(TOP_NAME).gds $(VIEWS_TOWER)/$(TOWER_NAME).def $(VIEWS_TOP)/$(TOP_NAME).def:
 	@mkdir -p $(dir $@)
 	cp $< $@
@@ -61,13 +67,13 @@ $(VIEWS_TOP)/$(TOP_NAME).v $(VIEWS_TOP)/$(TOP_NAME)_pg.v &: $(VIEWS_TOP_DB) scri
 $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOWER)/$(TOWER_NAME)_$(corner).spef) &: $(VIEWS_TOWER_DB) \
         flow/common/write_spef.tcl flow/common/parasitics.tcl flow/common/extract.tcl $(VIEWS_KIT)
 	@mkdir -p $(VIEWS_TOWER) $(VIEWS_LOGS)
-	$(VIEWS_ENV) RESULTS_DIR=$(dir $<) SPEF_STAGE=11_finish SPEF_CORNERS="$(VIEWS_CORNERS)" SPEF_STEM=$(VIEWS_TOWER)/$(TOWER_NAME) \
+	$(VIEWS_ENV) RESULTS_DIR=$(dir $<) SPEF_STAGE=$(FINAL) SPEF_CORNERS="$(VIEWS_CORNERS)" SPEF_STEM=$(VIEWS_TOWER)/$(TOWER_NAME) \
 	  $(PNR) -exit flow/common/write_spef.tcl 2>&1 | tee $(VIEWS_LOGS)/$(TOWER_NAME)_spef.log
 
 $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)/$(TOP_NAME)_$(corner).spef) &: $(VIEWS_TOP_DB) $(VIEWS_TOWER)/$(TOWER_NAME).lef \
         flow/common/write_spef.tcl flow/common/parasitics.tcl flow/common/extract.tcl $(VIEWS_KIT)
 	@mkdir -p $(VIEWS_TOP) $(VIEWS_LOGS)
-	$(VIEWS_ENV) RESULTS_DIR=$(dir $<) SPEF_STAGE=11_finish SPEF_CORNERS="$(VIEWS_CORNERS)" SPEF_STEM=$(VIEWS_TOP)/$(TOP_NAME) \
+	$(VIEWS_ENV) RESULTS_DIR=$(dir $<) SPEF_STAGE=$(FINAL) SPEF_CORNERS="$(VIEWS_CORNERS)" SPEF_STEM=$(VIEWS_TOP)/$(TOP_NAME) \
 	  SPEF_LEFS=$(VIEWS_TOWER)/$(TOWER_NAME).lef $(PNR) -exit flow/common/write_spef.tcl 2>&1 | tee $(VIEWS_LOGS)/$(TOP_NAME)_spef.log
 
 # Partition abstract and timing views by the flow's own scripts. Each
@@ -146,7 +152,7 @@ check-views: scripts/check_views.tcl
 	  for mode in $(VIEWS_MODES); do \
 	    for corner in $(CHECK_VIEWS_CORNERS); do \
 	      $(VIEWS_ENV) CHECK_LEVEL=$$level CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DIR=$(VIEWS_DIR)/$$level \
-	        CHECK_BLOCK_LIBS="$$blocks" CHECK_REPORT=$(CHECK_SIGNOFF)/$$level/report.json CHECK_ROW=$(CHECK_ROWS) \
+	        CHECK_BLOCK_LIBS="$$blocks" CHECK_REPORT=$(CHECK_SIGNOFF)/$${level}$(SIGNOFF_SUFFIX)/report.json CHECK_ROW=$(CHECK_ROWS) \
 	        timeout $(CHECK_TIME_LIMIT) $(STA) -no_init -no_splash -threads 4 -exit scripts/check_views.tcl > $(VIEWS_LOGS)/check_$${level}_$${mode}_$$corner.log 2>&1 \
 	        || failed=1; \
 	      grep '^check_views: ' $(VIEWS_LOGS)/check_$${level}_$${mode}_$$corner.log \

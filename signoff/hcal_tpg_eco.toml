@@ -33,6 +33,7 @@ name = "tpg_tower"
 lef = "build/views/tpg_tower/tpg_tower.lef"
 lib = { slow = "build/views/tpg_tower/tpg_tower_slow.lib", typical = "build/views/tpg_tower/tpg_tower_typ.lib", fast = "build/views/tpg_tower/tpg_tower_fast.lib" }
 gds = "build/tpg_tower/12_metal_eco.gds"
+report = "build/signoff/tpg_tower_eco/report.json"
 
 # Scan chains are stitched in the layout
 [[inserted]]

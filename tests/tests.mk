@@ -8,12 +8,13 @@ TOP_NETLIST ?= $(BUILD)/synth/$(TOP_NAME).v
 chain_count = $(shell sed -n 's/.*\<$(1) *= *\([0-9]*\);.*/\1/p' rtl/tpg_pkg.sv)
 
 FOUR_STATE_DIR ?= $(BUILD)/four_state/run
+FOUR_STATE_DESIGN ?= $(TOP_DESIGN)
 FOUR_STATE_REPLACE ?=
 
 SCAN_SHIFT_DIR ?= $(BUILD)/scan_shift
 SCAN_TOWER_NETLIST ?= $(TOWER)/$(TOWER_PLACED).v
 SCAN_TOWER_LOG ?= $(TOWER)/logs/5_stitch.log
-SCAN_TOP_NETLIST ?= $(TOP_BUILD)/11_finish.v
+SCAN_TOP_NETLIST ?= $(TOP_BUILD)/$(FINAL).v
 SCAN_TOP_LOG ?= $(TOP_BUILD)/6_place.log
 
 .PHONY: tests four-state scan-shift scan-shift-tower scan-shift-top
@@ -22,8 +23,8 @@ tests: four-state scan-shift
 
 # Top RTL from X through its resets. FOUR_STATE_REPLACE names edited copies
 # that stand in for the design files of the same name.
-four-state:
-	SIM=$(TEST_SIM) FOUR_STATE_DESIGN=$(TOP_DESIGN) tests/four_state/run.sh $(FOUR_STATE_DIR) $(FOUR_STATE_REPLACE)
+four-state: $(SIGNOFF_DESIGNS)
+	SIM=$(TEST_SIM) FOUR_STATE_DESIGN=$(FOUR_STATE_DESIGN) tests/four_state/run.sh $(FOUR_STATE_DIR) $(FOUR_STATE_REPLACE)
 
 # Shift through every chain of each level's stitched netlist
 scan-shift: scan-shift-tower scan-shift-top

@@ -78,6 +78,7 @@ eco_write_spares [file join $paths(build) 12_metal_eco_spares.tsv] {}
 # the only lever: twice the trunk rule's width on Metal4 and Metal5.
 set slew_aim [expr {0.250 - 0.010}]
 set widened {}
+set widened_rows {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
     set slowest 0.0
@@ -88,9 +89,16 @@ foreach net [$block getNets] {
     }
     if {$slowest > $slew_aim} {
         lappend widened $net
+        lappend widened_rows [list [$net getName] [format %.3f $slowest]]
         puts [format "eco: clock net %s reads %.3f ns of slew, over the aim of %.3f ns" [$net getName] $slowest $slew_aim]
     }
 }
+set out [open [file join $paths(build) 12_metal_eco_widened.tsv] w]
+puts $out "# net\tslow_slew_ns_before"
+foreach row $widened_rows {
+    puts $out [join $row "\t"]
+}
+close $out
 if {[llength $widened]} {
     set trunk [$block findNonDefaultRule clock_trunk]
     set rule [odb::dbTechNonDefaultRule_create $block clock_wide]

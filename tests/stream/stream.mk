@@ -3,7 +3,7 @@
 BUILD ?= build
 STREAM_DIR ?= $(BUILD)/stream/run
 STREAM_REFERENCE ?= $(BUILD)/synth/$(TOP_NAME)_sky130.v
-STREAM_NETLIST ?= $(TOP_BUILD)/11_finish.v $(TOWER)/11_finish.v
+STREAM_NETLIST ?= $(TOP_BUILD)/$(FINAL).v $(TOWER)/$(FINAL).v
 STREAM_TIMEOUT ?= 600
 
 # Every test of the testbench, with the seed that the design files give it,
