@@ -224,6 +224,42 @@ worst setup path keeps +1.241 ns in the 12-channel block and +1.445 ns in the
 derivative. The worst hold path across a boundary keeps +0.490 ns and
 +0.608 ns at the slow corner and +0.116 ns and +0.156 ns at the fast one.
 
+Each session log also prints the worst setup and hold path of every path group
+in full, with the clock paths at both ends. A session stops where a printed
+path does not carry its group's name and slack, as every session did while the
+group ``path delay`` was passed to the report as two words. The derivative's
+worst hold path, at the fast corner in both modes, lies in the top alone. It
+runs from ``u_result0.time_capture[27]$_DFF_P_`` through one output buffer to
+the port ``scan_out[1]`` and touches no partition, so the partition's views,
+clock tree and parasitics play no part. The top's sign-off reads this path at
++0.169 ns, 154 ps better than flat timing. The top's worst hold of +0.056 ns
+and the partition's +0.095 ns belong to other paths. Both runs see the launch
+clock at 0.817 ns and a data delay of 0.216 ns, and only the required time
+moves. The port's output delay counts from the ``clk_core`` register nearest
+the mean arrival. The top's sign-off sees the partitions as macros and
+averages its own 2,074 registers (0.856 ns). Flat timing adds the partitions'
+9,384 registers (0.955 ns on average), so the reference pin moves into
+``u_tower3`` and the requirement rises by 121 ps. The other 33 ps lie between
+the two timers. Sign-off takes the reference pin's early arrival, and the flat
+sessions take its late arrival less the pessimism of the shared clock path.
+The 12-channel block's worst flat hold, +0.062 ns, is also a port path of its
+top (``ro_data[24]``, +0.110 ns in the top's sign-off). ``clk_ro`` has no
+register in the partitions, so there the 48 ps come from the timers alone. The
+figures below are from release 1.3 (commit c51ab43, ``CONFIG=d4``) at the fast
+corner in ``func`` mode. The first row is sign-off's timer run again on the
+top's final layout and parasitics, which gave the +0.169 ns of its report. The
+middle row is a flat session with the output delay of ``scan_out[1]`` set
+against the top's reference pin.
+
+=========================  ========================================================================  ============  ============  ========  ======
+Run                        Reference pin                                                             Reference     Pessimism     Required  Slack
+                                                                                                     arrival (ns)  removed (ns)  (ns)      (ns)
+=========================  ========================================================================  ============  ============  ========  ======
+Top's sign-off             ``u_result1.time_capture[81]$_DFF_P_/CLK``                                0.813         0.000         0.863     +0.169
+Flat, top's reference pin  ``u_result1.time_capture[81]$_DFF_P_/CLK``                                0.899         0.052         0.897     +0.136
+Flat, as run               ``u_tower3/g_channel[2].u_channel.u_fit.amplitude_time[16]$_DFF_P_/CLK``  0.984         0.017         1.018     +0.015
+=========================  ========================================================================  ============  ============  ========  ======
+
 The top's ECO stage delays the early register of every crossing path whose
 skew lies beyond 85 ps at the slow or fast corner, 30 registers in the
 12-channel top and 4 in the derivative's. The 12-channel block then keeps

@@ -168,8 +168,10 @@ The release runs on c51ab43 passed every step: 27 of 27 in 40 minutes and
 28 of 28 in 68, side by side, with SIGNOFF PASS at all four levels. The
 12-channel block's crossing skew read -0.068 to +0.074 ns at the slow corner
 and -0.083 to -0.040 ns at the fast one, the derivative's -0.019 to
-+0.083 ns and -0.046 to +0.017 ns. The derivative partition's worst clock
-slew is 0.249 ns, 1 ps under the limit, at the slow corner.
++0.083 ns and -0.046 to +0.017 ns. The derivative's worst clock slew is
+0.249 ns at its top (``clkbuf_leaf_78_clk_ro/A``), 1 ps under the limit, and
+0.226 ns in its partition (``clkbuf_2_0__f_clk_core/A``), both at the slow
+corner.
 
 Not checked
 -----------

@@ -290,6 +290,26 @@ proc run {} {
     }
     puts ""
 
+    # Print the worst path of each group in full
+    foreach group [lsort [dict keys $groups]] {
+        foreach side {max min} check {setup hold} {
+            if {![dict exists $groups $group $side]} continue
+            set slack [dict get $groups $group $side]
+            with_output_to_variable text {
+                report_checks -path_delay $side -path_group [list $group] -group_path_count 1 -endpoint_path_count 1 \
+                    -format full_clock_expanded -fields {fanout slew} -digits 3
+            }
+            set printed [regexp -all -inline -line {^\s*-?\d+\.\d+\s+slack \((?:MET|VIOLATED)\)} $text]
+            set printed_groups [regexp -all -inline -line {^Path Group: .*$} $text]
+            if {[llength $printed] != 1 || $printed_groups ne [list "Path Group: $group"]
+                || abs([lindex $printed 0 0] - $slack) > 0.0015} {
+                error [format "no %s path of group %s printed with its slack of %.3f ns" $check $group $slack]
+            }
+            puts [format "flat_timing: worst %s path of group %s, slack %.3f ns" $check $group $slack]
+            puts $text
+        }
+    }
+
     # Count failing endpoints
     set failing {}
     foreach side {max min} {
