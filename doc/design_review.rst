@@ -18,7 +18,11 @@ run added B1. The review of release 1.2 added J1 to J4 (named H1 to H4 in
 that review, renamed here because H1 to H6 are the hand-off findings). The
 plan for spare cells was given, with the statement of work and the
 specification alone, to a reviewer who had no part in it before the layouts
-were made, which added S1 to S6.
+were made, which added S1 to S6. The review of the plan for the metal-only
+ECO of release 1.4 added E1 to E4. A review of release 1.3 added K1 to K5.
+The ECO's text in the specification, the interface description and the
+integration notes was given, with the statement of work alone, to a reviewer,
+which added L1 to L9.
 Rows whose fix reads "open" are known faults of the present design. The table keeps every finding that held, with the fix now in the
 specification and the test or run that covers it. Bench runs are named by
 their ``+test`` argument (see the verification plan).
@@ -382,14 +386,17 @@ their ``+test`` argument (see the verification plan).
        load at every core edge, because their hold now lies only in the
        clock gate, so in a capture cycle the ports differ from release 1.0.
      - low
-     - The specification states that with ``scan_mode`` high every register
-       loads at every edge and the ports follow no functional timing.
-       Functional operation needs both scan controls low. Hold multiplexers
-       in the data path would cost 264 cells a partition for a mode that has
-       no functional timing.
-     - The review's simulation of both RTL versions side by side, 442,224
-       core cycles with no difference with ``scan_mode`` low (outside the
-       repository); ``scan-shift-*`` for shift
+     - Release 1.4 takes every clock gate's test enable from ``scan_en`` in
+       a metal-only ECO on release 1.3's layouts, so in capture a register
+       whose gate's enable is low holds its value (specification, Scan
+       controls and Metal-only ECO of release 1.4). Release 1.3 keeps the
+       behaviour of the finding, and its specification states it. Hold
+       multiplexers in the data path would have cost 264 cells a partition.
+     - ``equiv-capture-tower`` and ``equiv-capture-top``,
+       ``equiv-eco-base-tower`` and ``equiv-eco-base-top``, and the capture
+       cycle of ``scan-capture-tower`` and ``scan-capture-top``. Both capture
+       checks are shown failing on release 1.3's netlists in the run record
+       ``eco``
    * - A7
      - Sign-off's comparison of each netlist with its RTL rests in part on
        20,000 random cycles (345 of 6,407 points of the partition, 132 of
@@ -637,3 +644,212 @@ their ``+test`` argument (see the verification plan).
        (same logs, word and transfer counts, mutant and coverage results)
        and take 17 s in the derivative (tests, Testbench run times).
      - ``bench`` of both configurations
+   * - E1
+     - The plan edited the frozen RTL and rebuilt the base from an older
+       commit. With the test enables on ``scan_en`` in the checkout's RTL,
+       ``make signoff`` would synthesize and lay out a new design, the ECO
+       script would find nothing to change, and the frozen comparison would
+       hold the build against itself, so the masks already made were never
+       compared.
+     - high
+     - Release 1.3's RTL and scripts stay, and make rebuilds its final
+       databases. ``make eco-base-check`` stops the ECO unless every rebuilt
+       final DEF has the checksum of release 1.3's manifest. The RTL change
+       is a patch in ``eco/`` applied to a copy, and each level's ECO has its
+       own sign-off configuration (``tpg_tower_eco``, ``hcal_tpg_eco``,
+       ``tpg_tower_d4_eco``, ``hcal_tpg_d4_eco``), whose frozen comparison
+       starts from the rebuilt base.
+     - The ECO sign-off of all four levels. ``eco-base-check`` and its
+       failure on a changed base, run record ``eco``
+   * - E2
+     - No planned check told a test enable on ``scan_mode`` from one on
+       ``scan_en``. Functional equivalence holds both scan controls low and
+       the shift simulation holds both high, so a gate that the ECO's query
+       missed (in a channel that only the derivative has, for example) passed
+       every check, and its registers would load in capture.
+     - medium
+     - Capture equivalence against the patched RTL, equivalence of each ECO
+       netlist with its base, and a capture cycle in the scan simulation
+       (specification, Checks of the change).
+     - ``equiv-capture-*``, ``equiv-eco-base-*`` and ``scan-capture-*`` in
+       ``make signoff`` of both configurations (see G1)
+   * - E3
+     - The plan moved the test-enable pins one by one and left the old tree
+       without loads. A partition's ``scan_mode`` feeds only test-enable pins
+       through a tree already built to the fanout limit of 8, so the moves
+       would take about one spare buffer for every eight pins, out of the two
+       buffers of each cluster, and long new routes, and leave the old
+       buffers driving nothing.
+     - medium
+     - The partition's tree is cut from the ``scan_mode`` pin's net at its
+       root and joined to ``scan_en`` with no spare. At a top only buffers
+       that drive nothing but test-enable pins are cut, and test-enable pins
+       on mixed nets are moved on their own (specification, Partitions and
+       Tops).
+     - The ECO run's list of cut and joined nets and of the spares used,
+       run record ``eco``. ``spares-eco`` counts the spares left
+   * - E4
+     - The plan still said that ``scan_mode`` holds the clock gates open, so
+       a test procedure written from it would predict open gates in capture.
+     - low
+     - The specification (Scan controls) and the interface description give
+       the scan controls by release.
+     - The text, read against the capture test (``scan-capture-*``)
+   * - K1
+     - The run record ``spares`` gave 0.249 ns as the derivative partition's
+       worst clock slew. The clock-slew summary gives 0.249 ns at the
+       derivative's top (``clkbuf_leaf_78_clk_ro/A``, slow corner) and
+       0.226 ns in its partition.
+     - low
+     - The record is corrected.
+     - ``clock-slew`` of release 1.3's ``make signoff-d4``
+   * - K2
+     - The derivative top's ``clk_ro`` net into ``clkbuf_leaf_78_clk_ro``
+       read 0.249 ns at the slow corner, 1 ps under the clock-slew limit of
+       0.25 ns. The partition's route stage splits a long single-load trunk,
+       and the tops' route stages do not.
+     - medium
+     - The ECO of each top gives every clock net that reads more than
+       0.240 ns at the slow corner a rule of twice the trunk's width on
+       Metal4 and Metal5 and routes it again. Only
+       ``clknet_8_20__f_clk_ro`` of the derivative's top qualifies. The
+       tops' trunk split is listed for the next release that opens the base
+       layers.
+     - ``clock-slew`` and ``flat-timing`` on the ECO layouts in ``make
+       signoff-d4``. The net's slew and arrival and the crossing skew are in
+       run record ``eco``
+   * - K3
+     - The derivative's flat hold at the fast corner is +0.015 ns (group
+       ``clk_core``), while its top alone reads +0.056 ns, its partition
+       +0.095 ns and its worst boundary path +0.156 ns. The flat-timing log
+       did not print that path.
+     - low
+     - The flat-timing script prints the worst path of each group, and the
+       flat timing notes (Results) say which path it is and why.
+     - ``flat-timing`` on the ECO layouts
+   * - K4
+     - The views manifests said that the SPEF files rebuild to the same
+       bytes, but each SPEF carries a ``*DATE`` line.
+     - low
+     - The manifest takes a SPEF's checksum over every line but ``*DATE``,
+       its ``rebuild_compared_by`` column says so, and ``manifest.py
+       --compare`` compares two manifests by each row's rule.
+     - ``make views`` on the ECO layouts and a comparison of two builds,
+       run record ``eco``
+   * - K5
+     - The tops' ECO stages pad hold heavily, with 236 hold buffers for 14
+       endpoints in the 12-channel top and 372 for 50 endpoints in the
+       derivative's.
+     - medium
+     - The run record ``eco`` names those endpoints, their hold slack before
+       repair at each corner and mode, and the cause. The fix at the cause
+       waits for the next release that opens the base layers, and is listed
+       there.
+     - Run record ``eco``
+   * - L1
+     - Capture is untimed and the three clocks took their capture edge
+       together. The AHB slave's ``held_address``, ``held_write`` and
+       ``held_wdata`` (``clk_ahb``, behind ``u_address_gate`` and
+       ``u_data_gate``) feed ``u_config_core.access_*`` (``clk_core``,
+       behind ``u_access_gate``) directly, 47 bits. Hold between the two
+       clocks is a false path in both modes, and at the fast corner
+       ``clk_ahb`` arrives at about 0.285 ns and ``clk_core`` at about
+       1.006 ns, so with both gates open ``access_*`` takes the new held
+       value.
+     - medium
+     - A capture cycle pulses ``clk_ahb`` apart from ``clk_core`` and
+       ``clk_ro``, one capture cycle for each asynchronous domain, and
+       ``clk_core`` and ``clk_ro`` may capture together. The specification,
+       the interface description and the integration notes require it, and
+       the specification says that the capture simulation pulses all clocks
+       together at zero delay.
+     - None. The capture simulation checks the gating logic and cannot see
+       the race
+   * - L2
+     - After the ECO nothing reads the partition's ``scan_mode`` input, and
+       sign-off's structure check fails an unread input.
+     - medium
+     - Both partition ECO configurations allow it (``unread_input``,
+       ``scan_mode``) with the reason that the clock gates take their test
+       enable from ``scan_en`` since release 1.4 and the pin stays for the
+       frozen pin-out. The specification's targets and the integration notes
+       name it.
+     - Sign-off of ``tpg_tower_eco`` and ``tpg_tower_d4_eco``
+   * - L3
+     - The bound on the fall of ``scan_en`` left out terms and named no
+       reference clock.
+     - low
+     - The bound is written in full, with the 10 ns shift budget counted
+       from the mean arrival of ``clk_core`` and the clock arrival taken at
+       the pin's own cell. The text says which terms the check's margin
+       leaves out, and that they are far below its worst margin.
+     - ``scan-enable-arrival`` on the ECO layouts of all four levels, run
+       record ``eco``
+   * - L4
+     - Only the fall of ``scan_en`` was bounded. Its rise before the first
+       shift edge after capture is now just as critical, because a gate
+       whose enable is low stays closed until the rise reaches ``SCE``.
+     - low
+     - Both edges must meet the bound, and the check takes the latest
+       arrival of either edge at each pin.
+     - ``scan-enable-arrival``
+   * - L5
+     - The specification put the partition's new connection beside the
+       input buffer of the ``scan_en`` pin, but the partition's ``scan_en``
+       and ``scan_mode`` pins are 220 um apart on the east edge. The added
+       wire and the root buffer's input (``sg13g2_buf_4``, ``sg13g2_buf_8``
+       in the derivative) now load the partition's ``scan_en`` pin.
+     - low
+     - The specification gives the added wire. The partition's hand-off
+       views, written from its ECO layout, carry the new pin capacitance
+       into the top's ECO and sign-off.
+     - ``views`` and the tops' ECO sign-off. The wire lengths are in run
+       record ``eco``
+   * - L6
+     - The move rule allowed the top's ``scan_en`` port net as a target. In
+       the 12-channel top two gates were joined to it directly, which
+       changed the block's ``scan_en`` pin capacitance and antenna gate
+       area.
+     - low
+     - The port's own net is no longer a target, so the tops' pins keep
+       their load (specification, Tops).
+     - The ECO run's list of moved inputs and their nets, run record
+       ``eco``
+   * - L7
+     - After the ECO, 9 buffers of the 12-channel top (``load_slew58107``,
+       ``58108``, ``58109``, ``58111``, ``58114``, ``58116``, ``58119``,
+       ``58121``, ``58124``) and 8 of the derivative's drive nothing but
+       partitions' ``scan_mode`` pins, which have no load inside.
+     - low
+     - None in metal. The buffers keep driving the partitions' pins, so
+       that those inputs never float and the frozen pin-out stays, and the
+       run record ``eco`` lists them. Cutting them is listed for the next
+       release that opens the base layers. The target of no cell without a
+       load is stated for the level's own netlist.
+     - The ECO stage's check for tree buffers without a load, run record
+       ``eco``
+   * - L8
+     - The specification said that the clock trees stay as released, which
+       nothing checked. The frozen ``clock_tree`` comparison covers cells,
+       places and sinks but not wires, and in the derivative's top the
+       router re-jogged ``clknet_leaf_6__01028_`` (a
+       ``u_result3.time_capture`` leaf) beside the intended
+       ``clknet_8_20__f_clk_ro``, and a few raw-bus nets.
+     - low
+     - The specification says that the trees' cells, places and sinks stay
+       and that the router may re-route a neighbouring wire, clock wires
+       included. The run record ``eco`` lists every re-routed net by class.
+     - The frozen ``clock_tree`` comparison, ``clock-slew`` and
+       ``flat-timing`` on the ECO layouts
+   * - L9
+     - Both memories' enables come from chain registers and their clocks are
+       not gated, so scan shift and capture write the coefficient and history
+       SRAMs at random. A test engineer would run functional tests after scan
+       on corrupted coefficients.
+     - low
+     - The specification (Scan controls), the interface description and the
+       integration notes state that scan corrupts the SRAM contents in both
+       releases and that the coefficients must be loaded again after scan.
+       Gating the macro enables with ``scan_mode`` is listed for a later RTL
+       release.
+     - None needed

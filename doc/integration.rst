@@ -243,14 +243,36 @@ Chain    Clock         Registers                                   Flops
 
 To shift, set ``scan_mode`` and ``scan_en`` high, hold the three resets high
 and run all three clocks at 25 MHz. Each domain shifts its own chains, and the
-longest chain takes 1144 cycles (45.76 us). ``scan_mode`` holds every clock
-gate open and gives the reset pins direct control of the registers, which is
-why the resets must stay high. In functional operation hold both controls
-low.
+longest chain takes 1144 cycles (45.76 us). ``scan_mode`` gives the reset
+pins direct control of the registers, which is why the resets must stay high.
+To capture, lower ``scan_en`` for one edge of each clock with ``scan_mode``
+still high. Pulse ``clk_ahb`` in a capture cycle of its own, apart from
+``clk_core`` and ``clk_ro``, because hold between ``clk_ahb`` and
+``clk_core`` is not timed and the configuration core would take the AHB
+slave's new held address and data. ``clk_core`` and ``clk_ro`` may capture
+together. In functional operation hold both controls low.
 
-Sign-off times these two settings alone, as the modes ``func`` and
-``shift``, with ``scan_mode`` and ``scan_en`` as constants. A capture cycle in
-scan mode and a change of either control while the clocks run are not timed.
+Scan writes random words into the coefficient and history SRAMs in both
+releases, because their enables come from scan registers and their clocks
+are not gated. After scan, reset the block and load the coefficients again.
+The readout sends no history word written before the core reset.
+
+In release 1.3 ``scan_mode`` also holds every clock gate open, so every
+register loads at the capture edge. From release 1.4 the clock gates take
+their test enable from ``scan_en``, so in capture they follow their
+functional enables and a register whose gate stays closed holds its value.
+The interface description (Scan controls) gives both cases.
+
+Sign-off times shift and functional operation alone, as the modes ``func``
+and ``shift``, with ``scan_mode`` and ``scan_en`` as constants. A capture
+cycle in scan mode and a change of either control while the clocks run are
+not timed by sign-off. From release 1.4 both edges of ``scan_en`` around a
+capture edge also reach the clock gates. The fall closes the gates whose
+enables are low, and the rise opens them again for the first shift edge
+after the capture. Drive both edges to the pin within the 10 ns shift budget
+of the scan chains, counted from the mean arrival of ``clk_core`` as every
+input budget is (Port timing). The specification (Clocks, resets and modes)
+gives the bound behind that budget and its margin on the ECO layouts.
 
 Spare cells
 -----------
@@ -284,6 +306,58 @@ their plan. A metal-only ECO starts from the released DEF of the views
 (``tpg_tower.def``, ``hcal_tpg.def``), whose checksum the views' manifest
 holds.
 
+Metal-only ECO of release 1.4
+-----------------------------
+
+Release 1.4 rewires the clock gates' test enables in metal and vias on the
+layouts of release 1.3. The outline, the pins, the supply straps, the feed
+points, the cells and their places are those of release 1.3, so your
+floorplan, your grid and your pin connections stay as they are. You see
+three differences in both configurations.
+
+Capture
+   In a capture cycle the clock gates follow their enables, and both edges
+   of ``scan_en`` around the capture edge reach them (see Scan above). Shift
+   and functional operation behave as in release 1.3.
+
+Partition pin ``scan_mode``
+   Inside the block, the ``scan_mode`` pin of each partition has no load.
+   The top still drives the four pins through the buffers of release 1.3, so
+   that they never float, and the netlists keep the connection. A lint or
+   LVS run that reads the partitions' netlists sees an input of the
+   partition that reaches no gate. That is intended. Sign-off's structure
+   check, which fails an unread input, allows this one by name in both
+   partition ECO configurations, because the clock gates take their test
+   enable from ``scan_en`` since release 1.4 and the pin stays for the
+   frozen pin-out. The block's own ``scan_mode`` pin still drives the reset
+   bypass and needs no change, and the block's ``scan_en`` pin keeps its
+   load.
+
+Mask list
+   Only metal and via layers from Metal1 up may change, and no layer below
+   Metal1. A wafer whose base layers were made for release 1.3 can therefore
+   take release 1.4 with new masks for the listed layers alone. The ECO's
+   mask check compares each level's GDS with release 1.3's layer by layer
+   and writes the list:
+
+   ================  ==============================  ============================
+   Level             Layers that differ              Source
+   ================  ==============================  ============================
+   ``tpg_tower``                                     measured on the ECO layouts
+   ``hcal_tpg``                                      measured on the ECO layouts
+   ``tpg_tower_d4``                                  measured on the ECO layouts
+   ``hcal_tpg_d4``                                   measured on the ECO layouts
+   ================  ==============================  ============================
+
+In the derivative's top the ECO also routes the ``clk_ro`` net into
+``clkbuf_leaf_78_clk_ro`` again at twice the trunk's width on Metal4 and
+Metal5, which gives the slew there the margin under the limit that release
+1.3 lacked (the specification, Metal-only ECO of release 1.4). The section
+on the derivative below gives release 1.3's figure. The figures of the ECO's
+run, its timing, drop and slew included, are kept in the run record ``eco``.
+Until they are recorded, the figures of these notes are those of release
+1.3.
+
 Port timing
 -----------
 
@@ -312,8 +386,9 @@ Scan chain 9             ``scan_in[9]``, ``scan_out[9]``             ``clk_ahb``
 =======================  ==========================================  ============  ===========  ===========  ===========
 
 The resets have no budget, because they assert asynchronously, and
-``scan_en`` and ``scan_mode`` are constant in both modes. The slave never
-reads ``ahb_htrans[0]``, so it has no path.
+``scan_en`` and ``scan_mode`` are constant in both modes (see Scan for the
+edges of ``scan_en`` around a capture edge). The slave never reads
+``ahb_htrans[0]``, so it has no path.
 
 Views
 -----

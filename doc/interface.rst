@@ -35,8 +35,8 @@ Port                   Dir    Bits  Clock       Edge    Meaning
 ``ahb_*``              both   90    clk_ahb     south   AHB-Lite slave (``hsel``, ``haddr[15:0]``,
                                                         ``htrans``, ``hwrite``, ``hsize``, ``hwdata``,
                                                         ``hready``, ``hreadyout``, ``hresp``, ``hrdata``)
-``scan_en``            in     1                 south   scan shift enable, 0 in ``func``
-``scan_mode``          in     1                 south   scan mode, 0 in ``func``
+``scan_en``            in     1                 south   scan shift enable, 0 in ``func`` (see Scan controls)
+``scan_mode``          in     1                 south   scan mode, 0 in ``func`` (see Scan controls)
 ``scan_in``            in     10                south   chains 0-7 core, 8 readout, 9 configuration
 ``scan_out``           out    10                south   chain outputs
 =====================  =====  ====  ==========  ======  ====================================================
@@ -69,7 +69,7 @@ Port                   Dir    Bits  Meaning
 ``fit_amp``            out    54    amp of channel d in bits 18d+17:18d
 ``fit_time``           out    66    time of channel d in bits 22d+21:22d
 ``scan_en``            in     1     scan shift enable
-``scan_mode``          in     1     scan mode
+``scan_mode``          in     1     scan mode, no load inside from release 1.4
 ``scan_in``            in     8     chain inputs
 ``scan_out``           out    8     chain outputs
 =====================  =====  ====  =========================================================
@@ -141,7 +141,8 @@ Here d runs from 0 to ``DEPTHS`` - 1 and w = {class[1:0], phase[4:0]} from 0
 to 127. A write to ``COEF_LO`` loads the channel's staging register. A write
 to ``COEF_HI`` writes ``{wdata, staging}`` into word w of the shadow bank, the
 one that is not active. A read of either half reads word w of the shadow bank
-and returns that half. The SRAM contents survive every reset.
+and returns that half. The SRAM contents survive every reset, but not scan
+(see Scan controls).
 
 Where requests meet
 -------------------
@@ -235,6 +236,44 @@ While the core-in-reset flag is set:
 After each reset, the first cycle in which its domain is out of reset accepts
 a transfer: an ``ro_l1a`` or an AHB access in that cycle is taken, and the
 first ``smp_valid`` in it locks the frame.
+
+Scan controls
+-------------
+
+You shift with ``scan_mode`` and ``scan_en`` high and capture with
+``scan_mode`` high and ``scan_en`` low, running all three clocks at 25 MHz.
+Pulse ``clk_ahb`` in a capture cycle of its own, apart from ``clk_core`` and
+``clk_ro``, which may capture together. Hold both controls low in functional
+operation. While ``scan_mode`` is high, the registers' reset pins follow the
+``rst_*`` ports directly, so hold the three resets high through shift and
+capture. In shift and in functional operation both releases behave alike. In
+a capture cycle they differ, because release 1.4 takes the clock gates' test
+enable from ``scan_en`` and release 1.3 from ``scan_mode``:
+
+=======  ======================  ============================================================
+Release  Clock gates in capture  Registers at the capture edge
+=======  ======================  ============================================================
+1.3      open                    every register loads, so the captured state follows none of
+                                 the functional register loading
+1.4      follow their enables    a register behind a gate whose enable is low holds its value,
+                                 and the others take their next state, as in functional
+                                 operation
+=======  ======================  ============================================================
+
+From release 1.4 both edges of ``scan_en`` reach the clock gates, so the
+fall must arrive before the capture edge and the rise before the first shift
+edge after it. The specification (Clocks, resets and modes) gives the roles
+of both controls, the reason for the separate ``clk_ahb`` capture and the
+bound on both edges of ``scan_en``.
+
+Scan writes random words into the coefficient and history SRAMs in both
+releases, because their enables come from scan registers and their clocks
+are not gated. After scan, reset the block and load the coefficients again.
+
+From release 1.4 the ``scan_mode`` pin of ``tpg_tower`` (and of
+``tpg_tower_d4``) has no load inside the partition. The pin keeps its shape
+and place, and the top still drives it, so the partition's ports are
+unchanged.
 
 AHB-Lite transfers
 ------------------

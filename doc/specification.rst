@@ -83,15 +83,108 @@ delays and removal. The longest chains hold 14 cells (12 channels) and 18
 (derivative). A balanced tree would narrow the spread, but no check needs
 that, and the recovery slack already covers the longest chain.
 
-In scan shift (``shift``) all three clocks run at 25 MHz and each domain shifts
-its own chains. ``scan_mode`` holds every clock gate open and gives the reset
-pins direct control of the registers; ``scan_en`` selects shift. With
-``scan_mode`` high every register therefore loads at every edge, and the
-ports follow none of the functional timing below. Functional operation needs
-both scan controls low. Chains never mix clock domains. A partition has 8
-chains. At the top, core chain k runs through ``u_tower0`` to ``u_tower3``
+In scan shift (``shift``) all three clocks run at 25 MHz (40 ns) and each
+domain shifts its own chains. Chains never mix clock domains. A partition has
+8 chains. At the top, core chain k runs through ``u_tower0`` to ``u_tower3``
 chain k and then through the top's core registers, and the ``clk_ro`` and
 ``clk_ahb`` registers get one chain each, so the top has 10 chains.
+
+Scan controls
+~~~~~~~~~~~~~
+
+Two ports control scan. ``scan_en`` selects the chain input of every scan
+flop (pin ``SCE`` of ``sg13g2_sdfrbpq_*``). ``scan_mode`` switches the output
+multiplexer of each reset synchronizer (``tpg_reset_sync``) at the top, so
+that the registers' reset pins follow the ``rst_*`` ports directly. The test
+enable of a clock gate (pin ``SCE`` of ``sg13g2_slgcp_1`` in
+``tpg_clock_gate``) opens the gate whatever its functional enable. Release
+1.3 takes every test enable from ``scan_mode``, and release 1.4 takes it from
+``scan_en``. The reset bypass stays on ``scan_mode`` in both releases.
+
+===============  =======  ==========================================  ==========================================
+Control          Release  Shift (``scan_mode`` 1, ``scan_en`` 1)      Capture (``scan_mode`` 1, ``scan_en`` 0)
+===============  =======  ==========================================  ==========================================
+``scan_en``      1.3      scan flops take their chain input           scan flops take their functional input
+``scan_en``      1.4      scan flops take their chain input, clock    scan flops take their functional input,
+                          gates open                                  clock gates follow their enables
+``scan_mode``    1.3      reset bypass, clock gates open              reset bypass, clock gates open
+``scan_mode``    1.4      reset bypass                                reset bypass
+===============  =======  ==========================================  ==========================================
+
+Functional operation needs both controls low, and shift needs both high, so
+neither of these two states changes between the releases. Only a capture
+cycle differs. In release 1.3 every register loads at the capture edge, and
+the captured state follows none of the functional register loading (design
+review, G1). From release 1.4 a register behind a gate whose enable is low
+holds its value in capture, and the other registers take their next state as
+they would in functional operation. The resets must be held high through
+shift and capture, because the bypass hands the reset pins to the ports.
+
+A capture cycle pulses ``clk_ahb`` apart from ``clk_core`` and ``clk_ro``,
+so that each asynchronous domain has a capture cycle of its own.
+``clk_core`` and ``clk_ro`` are timed together and may capture at the same
+edge. The AHB slave's ``held_address``, ``held_write`` and ``held_wdata``
+(``clk_ahb``, behind ``u_address_gate`` and ``u_data_gate``) feed
+``u_config_core.access_*`` (``clk_core``, behind ``u_access_gate``)
+directly, 47 bits in all. Hold between the two clocks is a false path in both
+modes, and at the fast corner ``clk_ahb`` reaches its registers at about
+0.285 ns and ``clk_core`` at about 1.006 ns. If both clocks pulse at one capture
+edge while both gates are open, ``access_*`` therefore loads the new held
+value in place of the old one.
+
+Scan also writes the SRAMs, in both releases. The enables of the coefficient
+and history SRAMs come from registers on the chains, and the macros' clocks
+are not gated, so every shift and capture edge can write a random word to a
+random address. The SRAM contents are therefore lost in scan. After scan,
+reset the block and load the coefficients again. The history needs nothing,
+because the readout sends no word written before the core reset (History
+buffer and readout). Gating the macro enables with ``scan_mode`` is listed
+for a later RTL release.
+
+Release 1.4 moves the test enables in metal alone on release 1.3's layouts
+(see Metal-only ECO of release 1.4).
+
+Edges of scan_en around a capture edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off times ``func`` and ``shift`` with both controls as constants, so it
+times no edge of ``scan_en``. In a capture, ``scan_en`` falls before the
+capture edge and rises again before the first shift edge after it. From
+release 1.4 both edges also reach the clock gates. The fall closes the gates
+whose enables are low, and such a gate stays closed until the rise reaches
+its ``SCE``. Both edges must therefore meet one bound at every scan-enable pin
+(``SCE`` of the scan flops) and every test-enable pin (``SCE`` of the clock
+gates). At the slow corner the bound reads
+
+   reference arrival + 10 ns + port-to-pin delay + setup + setup uncertainty
+   <= 40 ns + clock arrival at the pin's own cell
+
+The reference arrival is the mean arrival of ``clk_core`` at the top's
+registers, from which the 10 ns shift budget counts as every input budget
+does. The port-to-pin delay is the later of the two edges. The clock arrival
+is taken at the pin's own cell because a gate closes at its own ``CLK`` pin,
+which lies upstream of the registers that it gates.
+
+``make scan-enable-arrival`` measures the bound on the ECO layouts of all four
+levels. It launches ``scan_en`` at 0 ns, takes the latest arrival of either
+edge at each pin and reports the margin as 40 ns - 10 ns - delay - setup. At a
+top it follows ``scan_en`` through each partition's pin to the pins inside the
+partition. The margin leaves out two terms. The reference arrival exceeds the
+earliest clock arrival at a gate or flop by less than 2.5 ns at the slow
+corner, and the largest setup uncertainty is 0.6 ns (``clk_ahb``). Together
+they come to less than 3.1 ns, far below the worst margin of about 21.8 ns, which a trial run read on the
+ECO layouts and the release run is to confirm. The run record ``eco`` keeps
+the figures.
+
+=============  ===========  ============  ==========  ===========  ============================
+Level          Worst pin    Port to pin   Setup (ns)  Margin (ns)  Source
+                            (ns)
+=============  ===========  ============  ==========  ===========  ============================
+tpg_tower                                                          measured on the ECO layouts
+hcal_tpg                                                           measured on the ECO layouts
+tpg_tower_d4                                                       measured on the ECO layouts
+hcal_tpg_d4                                                        measured on the ECO layouts
+=============  ===========  ============  ==========  ===========  ============================
 
 Frame
 -----
@@ -436,8 +529,8 @@ Wrapper                         Count  IHP SG13G2                             sk
 
 The IHP macros' BIST inputs are tied inactive, and ``A_DLY`` and ``B_DLY`` are
 tied to 1. ``tpg_coef_ram`` also holds the read register behind a clock gate of its
-own, which opens at the edge after each access, so it takes a ``scan_mode``
-input as every gated unit does.
+own, which opens at the edge after each access, so it takes the clock gates'
+test enable as every gated unit does.
 
 Size and depth channels
 -----------------------
@@ -692,8 +785,10 @@ RTL freeze
 The RTL of both levels was frozen for release 1.0 at commit e04351c. A later
 change to the RTL needs a reason from a report, a review finding or a failing
 test, and both levels are then laid out and signed off again. Release 1.1
-changed it for register loading (design review A6). The final layouts built from the frozen RTL give these
-outlines, which join the limits:
+changed it for register loading (design review A6). Release 1.4 keeps it
+and applies its own change as a patch to a copy, on release 1.3's layouts
+changed in metal alone (Metal-only ECO of release 1.4). The final layouts
+built from the frozen RTL give these outlines, which join the limits:
 
 ============  ===================  ===================  ==============  ==============  ===========
 Level         Die (um)             Core (um)            Standard cells  Macros (um2)    Utilization
@@ -1036,3 +1131,203 @@ The floorplan check counts the spare flops apart from the design's scan
 flops, and fails where one of them is found on a chain. The scan shift
 simulation traces every chain from its ports, so the spares, which no chain
 reaches, are outside it.
+
+Metal-only ECO of release 1.4
+-----------------------------
+
+Release 1.4 moves the test enable of every clock gate from ``scan_mode`` to
+``scan_en`` (see Clocks, resets and modes). The change is made in metal and
+vias on release 1.3's layouts of all four levels, so the cells, their places
+and the fill stay as released. The clock trees keep their cells, places and
+sinks. Where the router lays the changed nets anew it may also re-route a
+neighbouring wire, a clock wire included, and the run record ``eco`` lists
+every re-routed net by class.
+
+Base and reference
+~~~~~~~~~~~~~~~~~~
+
+Release 1.3's RTL, constraints and flow scripts are not changed. ``make``
+rebuilds release 1.3's final database of each level (stage ``11_finish``),
+and stops unless every rebuilt final DEF has the SHA-256 that the committed
+views manifest gives for it (``make eco-base-check``). The RTL change is a
+patch in ``eco/`` (``eco/test_enable.patch``), which make applies to a copy of
+the RTL in the build folder (``eco/rtl``). That copy is the reference of the ECO's
+equivalence checks and simulations, and the sky130 reference of the stream
+comparison is synthesized from it.
+
+The ECO script reads the rebuilt ``11_finish`` database of a level, finds
+the nets and pins below by query, and writes stage ``12_metal_eco`` (the
+database, DEF, netlist and GDS). The partition goes first, and the top's ECO
+and sign-off read the partition's views written from its ECO layout. Each
+level is signed off under its own configuration (``tpg_tower_eco``,
+``hcal_tpg_eco``, ``tpg_tower_d4_eco`` and ``hcal_tpg_d4_eco``), with the
+locked limits of the released level.
+
+Partitions
+~~~~~~~~~~
+
+In a partition ``scan_mode`` feeds nothing but test-enable pins, through a
+tree of buffers and inverters that repair built to the library's fanout,
+slew and capacitance limits. The root of that tree is the input buffer of
+the ``scan_mode`` pin. The ECO moves the input of that buffer from the
+``scan_mode`` net to the ``scan_en`` net. The tree below the root keeps its
+cells and wires, and no spare is needed. Two nets change (``scan_mode`` and
+``scan_en``). The ``scan_mode`` pin keeps its shape and place, and from
+release 1.4 it has no load inside the partition.
+
+The two pins stand 220 um apart on the east edge, so the ``scan_en`` net
+gains about 214 um of wire in ``tpg_tower`` and 240 um in ``tpg_tower_d4``
+(read on a trial run of the ECO, with the release run's figures in the run
+record ``eco``), and the root buffer's input now loads the partition's
+``scan_en`` pin as well. The partition's hand-off views are written from its ECO layout, so the
+top's ECO and sign-off see the new pin capacitance.
+
+=================  ================  ==================  ============
+Partition          Root buffer       Test-enable pins    Nets changed
+=================  ================  ==================  ============
+``tpg_tower``      ``sg13g2_buf_4``  63                  2
+``tpg_tower_d4``   ``sg13g2_buf_8``  81                  2
+=================  ================  ==================  ============
+
+Tops
+~~~~
+
+At a top ``scan_mode`` keeps the reset bypass. Its tree drives the select
+pins of the reset synchronizers' multiplexers (``sg13g2_mux2``), two
+``sg13g2_o21ai`` gates of the reset logic, the four partitions' ``scan_mode``
+pins and the top's 46 clock gates (36 in the tower result units with their
+reciprocal units, 7 in the configuration core, 2 in the AHB slave and 1 in
+the primitive formatter). The ECO cuts this tree only at a buffer that
+drives nothing but test-enable pins, and moves the input of that buffer to a
+net of the ``scan_en`` tree. A test-enable pin on a net with other loads is
+moved on its own. Each moved input joins the nearest net of the ``scan_en``
+tree whose driver stays within the fanout limit of 8 with it. The
+``scan_en`` port's own net is never a target, so the block's ``scan_en`` pin
+keeps its load and antenna gate area. A spare buffer of release 1.3 is used
+only where no such net is near. The tree is cut at the highest buffer that
+drives only test-enable pins, and a net with other loads gives up only its
+test-enable pins, so every buffer of the ``scan_mode`` tree keeps a load in
+the top's own netlist.
+
+Some of those loads are partitions' ``scan_mode`` pins, which have no load
+inside from release 1.4. After the ECO, 9 buffers of ``hcal_tpg``
+(``load_slew58107``, ``58108``, ``58109``, ``58111``, ``58114``, ``58116``,
+``58119``, ``58121`` and ``58124``) and 8 of ``hcal_tpg_d4`` drive nothing
+but those pins. They keep driving them, so that the partitions' inputs never
+float and the frozen pin-out stays, and the run record ``eco`` lists them.
+Removing them needs the base layers, so it is listed for the next release
+that opens them.
+
+The counts below come from release 1.3's final netlists. The nets and wire
+that change come from the ECO's run.
+
+=================  ===============  ================  ============  ============  ===========  ============================
+Top                Buffers rewired  Pins behind them  Pins rewired  Nets changed  Added wire   Source of the last two
+                                                      one by one                  (um)
+=================  ===============  ================  ============  ============  ===========  ============================
+``hcal_tpg``       5                30                16                                       measured on the ECO layouts
+``hcal_tpg_d4``    5                26                20                                       measured on the ECO layouts
+=================  ===============  ================  ============  ============  ===========  ============================
+
+The ECO of a top also widens every clock net whose slew at the slow corner
+reads more than 0.240 ns, 10 ps under the clock-slew limit of 0.25 ns. The
+tree's cells are frozen, so the net takes a rule of twice the trunk's width
+on Metal4 and Metal5 and is routed again. Only the derivative's
+``clknet_8_20__f_clk_ro`` qualifies, whose input at
+``clkbuf_leaf_78_clk_ro`` read 0.249 ns in release 1.3. The partition's
+route stage splits a long single-load trunk with a repeater, and the tops'
+route stages do not. That split needs a new cell, so it is listed for the
+next release that opens the base layers. The balance of the core and readout
+clocks at the crossing registers must stay within 100 ps at both corners
+(see Clock trees).
+
+Spares used
+~~~~~~~~~~~
+
+A partition may use at most one spare buffer, and its ECO needs none. A top
+uses a spare buffer only where no net of the ``scan_en`` tree is near a moved
+input. Every spare used is recorded in the run record ``eco`` with its
+instance, kind and nets.
+
+=================  =====================  ===============  ==========  ============================
+Level              Spares allowed         Kind, instance   Nets        Source
+=================  =====================  ===============  ==========  ============================
+``tpg_tower``      one buffer                                          measured on the ECO layouts
+``hcal_tpg``       buffers where needed                                measured on the ECO layouts
+``tpg_tower_d4``   one buffer                                          measured on the ECO layouts
+``hcal_tpg_d4``    buffers where needed                                measured on the ECO layouts
+=================  =====================  ===============  ==========  ============================
+
+Targets
+~~~~~~~
+
+The ECO must meet these targets at every level, besides the released
+level's locked limits:
+
+==================================  ================================================  ====================================
+Target                              Required                                          Check
+==================================  ================================================  ====================================
+Cells                               none added, removed, moved or resized             sign-off's frozen comparison
+                                                                                      (``placement``, ``base_layers``)
+Fill, pins and outline              as in the rebuilt base                            frozen comparison (``base_layers``,
+                                                                                      ``pins``, ``pin_order``, ``outline``)
+Clock trees                         cells, places and sinks as in the rebuilt base,   frozen comparison (``clock_tree``),
+                                    wires judged anew                                 ``clock-slew``, ``flat-timing``
+Re-routed nets                      every one listed by class                         ECO run, run record ``eco``
+New connections                     metal and vias alone                              mask check
+Cells without a load                none in the level's own netlist, where a          ECO run, run record ``eco``
+                                    partition pin counts as a load
+Unread inputs                       the partition's ``scan_mode`` alone, allowed by   sign-off's structure check
+                                    name in both partition ECO configurations
+Spares                              at most one buffer per partition, every spare     ECO run, run record ``eco``
+                                    used at a top recorded with instance, kind and
+                                    nets
+Masks                               no change below Metal1                            mask check
+Sign-off                            pass under the level's ECO configuration          ``signoff``
+Equivalence and capture cycle       as in Checks of the change below                  equivalence checks, scan simulation
+Edges of ``scan_en``                both within the bound (Clocks, resets and         ``make scan-enable-arrival``
+                                    modes)
+Clock slew, derivative's top        0.240 ns at most on ``clk_ro`` into               ``clock-slew``
+                                    ``clkbuf_leaf_78_clk_ro``
+==================================  ================================================  ====================================
+
+Sign-off's structure check fails an input that nothing reads. Both
+partition ECO configurations (``tpg_tower_eco`` and ``tpg_tower_d4_eco``)
+therefore allow ``scan_mode`` as an unread input, with the reason that the
+clock gates take their test enable from ``scan_en`` since release 1.4 and the
+pin stays for the frozen pin-out.
+
+The frozen comparison of each ECO configuration starts from the level's
+rebuilt ``11_finish`` DEF.
+
+Checks of the change
+~~~~~~~~~~~~~~~~~~~~
+
+Three checks cover the change:
+
+* The equivalence of each ECO netlist with the patched RTL in capture, with
+  ``scan_mode`` high and ``scan_en`` low.
+* The equivalence of each ECO netlist with its base netlist in functional
+  operation, with both controls low.
+* A capture cycle in the scan simulation. The chains are shifted in, one
+  capture edge follows with ``scan_mode`` high and ``scan_en`` low, and the
+  chains are shifted out. A register behind a gate whose enable is low must
+  hold its value, and every other register must take its next state. The
+  simulation pulses all three clocks together at zero delay, so it checks
+  the gating logic, not the race between ``clk_ahb`` and ``clk_core`` that
+  the capture rule avoids (Clocks, resets and modes).
+
+The first and the third tell the two wirings apart. Release 1.3's netlists
+must fail both, because their gates stay open in capture. The second holds
+the functional logic to the released layout.
+
+Masks
+~~~~~
+
+The ECO may change only the metal layers from Metal1 to TopMetal2 and the
+via layers between them. No layer below Metal1 may change (the wells, active
+area, gate poly, implants and contacts). The mask check compares the ECO GDS
+of each level with its base GDS layer by layer and writes the list of layers
+that differ, which is the mask list of the hand-off. It fails on any
+difference in a layer below Metal1. The lists are measured on the ECO
+layouts and kept in the run record ``eco``.
