@@ -383,3 +383,4 @@ include flow/metal_eco.mk
 -include scripts/eco_checks.mk
 -include scripts/scan_enable_arrival.mk
 include scripts/eco_nets.mk
+-include scripts/eco_image.mk
