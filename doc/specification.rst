@@ -1203,8 +1203,9 @@ net of the ``scan_en`` tree. A test-enable pin on a net with other loads is
 moved on its own. Each moved input joins the nearest net of the ``scan_en``
 tree whose driver stays within the fanout limit of 8 with it. The
 ``scan_en`` port's own net is never a target, so the block's ``scan_en`` pin
-keeps its load and antenna gate area. A spare buffer of release 1.3 is used
-only where no such net is near. The tree is cut at the highest buffer that
+keeps its load and antenna gate area. The script stops where no such net
+lies within 150 um of a moved input, so that a spare buffer of release 1.3
+can be wired there instead. No input of release 1.4 needed one. The tree is cut at the highest buffer that
 drives only test-enable pins, and a net with other loads gives up only its
 test-enable pins, so every buffer of the ``scan_mode`` tree keeps a load in
 the top's own netlist.
@@ -1245,9 +1246,10 @@ Spares used
 ~~~~~~~~~~~
 
 A partition may use at most one spare buffer, and its ECO needs none. A top
-uses a spare buffer only where no net of the ``scan_en`` tree is near a moved
-input. Every spare used is recorded in the run record ``eco`` with its
-instance, kind and nets.
+would use a spare buffer where no net of the ``scan_en`` tree lies within
+150 um of a moved input, and none does. Every spare used is recorded with its
+instance, kind and nets in the ECO's record (``12_metal_eco_spares.tsv``),
+which ``make spares-eco`` checks against the layout.
 
 =================  =====================  ===============  ==========  ============================
 Level              Spares allowed         Kind, instance   Nets        Source
