@@ -1,6 +1,14 @@
 # Equivalence chains of both levels
 
 EQUIV_CHAIN_DIR := $(BUILD)/equiv_chain
+
+# The metal-only ECO moved the clock gates' test enables to scan_en, so its
+# routed netlists are compared with copies of the placed ones whose test
+# enables are on scan_en too
+ifeq ($(FINAL),12_metal_eco)
+EQUIV_PLACED ?= $(EQUIV_CHAIN_DIR)/$(TOWER_NAME)_placed_scan_en.v
+EQUIV_TOP_PLACED ?= $(EQUIV_CHAIN_DIR)/$(TOP_NAME)_placed_scan_en.v
+endif
 EQUIV_PLACED ?= $(TOWER)/$(TOWER_PLACED).v
 EQUIV_ROUTED ?= $(TOWER)/$(FINAL).v
 
@@ -40,3 +48,12 @@ equiv-top: $(TOP_EQUIV_NETLIST) $(SYNTH_DIR)/$(TOP_NAME).v $(TOP_RTL) tools/equi
 equiv-routed-top: $(EQUIV_TOP_PLACED) $(EQUIV_TOP_ROUTED) $(TOWER_LIB) tools/equiv_netlists.tcl
 	@mkdir -p $(EQUIV_TOP_CHAIN_DIR)
 	$(call EQUIVALENCE_NETLISTS,$(TOP_NAME),$(PLATFORM),$(EQUIV_TOP_PLACED),$(EQUIV_TOP_ROUTED),$(EQUIV_TOP_CHAIN_DIR)/$(TOP_NAME),$(TOP_CLOCKS),$(EQUIV_ROUTED_HELD),$(TOWER_LIB))
+
+# Placed netlists with every clock gate's test enable on scan_en
+$(EQUIV_CHAIN_DIR)/$(TOWER_NAME)_placed_scan_en.v: $(TOWER)/$(TOWER_PLACED).v tests/scan_shift/test_enable_copy.py
+	@mkdir -p $(dir $@)
+	python3 tests/scan_shift/test_enable_copy.py $< $@
+
+$(EQUIV_CHAIN_DIR)/$(TOP_NAME)_placed_scan_en.v: $(TOP_EQUIV_NETLIST) tests/scan_shift/test_enable_copy.py
+	@mkdir -p $(dir $@)
+	python3 tests/scan_shift/test_enable_copy.py $< $@
