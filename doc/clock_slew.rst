@@ -59,12 +59,17 @@ corner alone, since delays mix when several corners are loaded:
 Input                  File
 =====================  ==========================================================================
 Cell and SRAM Liberty  the kit's files of the corner (the SRAMs' fast view is at -55 C)
-Partition views        ``build/tpg_tower/views/tpg_tower_CORNER.lib``, at the top only
-Layout                 ``build/LEVEL/11_finish.odb``
-Parasitics             ``build/signoff/LEVEL/parasitics/CORNER.spef``, as sign-off extracted them
+Partition views        ``build/views/tpg_tower/tpg_tower_CORNER.lib``, at the top only
+Layout                 ``build/LEVEL/12_metal_eco.odb``
+Parasitics             ``build/signoff/NAME/parasitics/CORNER.spef``, as sign-off extracted them
                        (``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``)
 Constraints            the level's SDC, in the session's mode, with the clock tree marked as built
 =====================  ==========================================================================
+
+``NAME`` is the level's sign-off configuration, ``tpg_tower_eco`` or
+``hcal_tpg_eco`` for the layouts of release 1.4. With ``ECO=0`` the sessions
+read release 1.3's layouts (``11_finish.odb``) and the sign-off runs named
+after the levels alone.
 
 At the top the partitions are macros, and their clock pins are the ends of
 the top's ``clk_core`` tree. The partition's own tree is checked in the
@@ -119,9 +124,9 @@ Timer           a clock is not propagated, a pin has no slew, or a report line i
 How the check was seen to fail
 ------------------------------
 
-Each case was run on the present signed-off layouts of both levels, with
-copies of the constraints and of the build folder kept outside the
-repository:
+Each case was run on earlier signed-off layouts of both levels, before
+release 1.0, with copies of the constraints and of the build folder kept
+outside the repository:
 
 * With ``set_max_transition -clock_path 0.15 [all_clocks]`` added to both
   SDC files, below the worst slow-corner slews of 0.174 ns in the partition
@@ -148,5 +153,31 @@ The derivative's layouts are checked the same way (``make CONFIG=d4
 clock-slew``), each session given the level's database, views and parasitics
 by the make file, and a database of another block fails the session: given
 the top's database as the partition's, it stopped with ``holds hcal_tpg, not
-tpg_tower``. The derivative's release run read 0.218 ns at most in the
-partition and 0.214 ns at the top.
+tpg_tower``.
+
+Results
+-------
+
+The release 1.4 runs checked the ECO layouts of all four levels: ``make
+signoff`` and ``make signoff-d4``, each on a clean checkout of commit
+64390cf. Every session passed, and no pin is over its limit.
+The slowest pin of each level lies at the slow corner and is the same in both
+modes:
+
+================  =====  ===========  ===============================  ==========
+Level             Pins   Worst (ns)   Worst pin                        p99 (ns)
+================  =====  ===========  ===============================  ==========
+``tpg_tower``     2682   0.199        ``clkbuf_0__00293_/A``           0.160
+``hcal_tpg``      4006   0.234        ``clkbuf_3_0_0_clk_ro/A``        0.148
+``tpg_tower_d4``  3405   0.226        ``clkbuf_2_0__f_clk_core/A``     0.153
+``hcal_tpg_d4``   4190   0.222        ``clkbuf_leaf_6_clk_ahb/A``      0.145
+================  =====  ===========  ===============================  ==========
+
+Release 1.3 (commit c51ab43) gave the same figures at every level but the
+derivative's top, whose worst pin was ``clkbuf_leaf_78_clk_ro/A`` at
+0.249 ns, 1 ps under the limit (review K2). The ECO routed the ``clk_ro``
+net into that buffer again at twice the trunk's width on Metal4 and Metal5,
+and the pin is no longer among the ten slowest of the session, which end at
+0.183 ns. The slowest ``clk_ro`` pin of that top is now
+``clkbuf_leaf_87_clk_ro/A`` at 0.215 ns. The new worst pin is one of the seven
+leaf buffers of ``clk_ahb``, which read 0.222 ns in both releases.

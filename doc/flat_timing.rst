@@ -18,18 +18,20 @@ Hand-off parasitics
 -------------------
 
 ``make spef`` extracts each level's final database, one corner per session,
-with the same rules and options as the partition's timing views:
+with the same rules and options as the partition's timing views. From release
+1.4 the final database is the metal-only ECO's (stage ``12_metal_eco``), and
+``ECO=0`` selects release 1.3's ``11_finish`` in every name below:
 
-=========================================  ===============
-File                                       Level
-=========================================  ===============
-``build/tpg_tower/11_finish_slow.spef``    ``tpg_tower``
-``build/tpg_tower/11_finish_typ.spef``     ``tpg_tower``
-``build/tpg_tower/11_finish_fast.spef``    ``tpg_tower``
-``build/hcal_tpg/11_finish_slow.spef``     ``hcal_tpg``
-``build/hcal_tpg/11_finish_typ.spef``      ``hcal_tpg``
-``build/hcal_tpg/11_finish_fast.spef``     ``hcal_tpg``
-=========================================  ===============
+============================================  ===============
+File                                          Level
+============================================  ===============
+``build/tpg_tower/12_metal_eco_slow.spef``    ``tpg_tower``
+``build/tpg_tower/12_metal_eco_typ.spef``     ``tpg_tower``
+``build/tpg_tower/12_metal_eco_fast.spef``    ``tpg_tower``
+``build/hcal_tpg/12_metal_eco_slow.spef``     ``hcal_tpg``
+``build/hcal_tpg/12_metal_eco_typ.spef``      ``hcal_tpg``
+``build/hcal_tpg/12_metal_eco_fast.spef``     ``hcal_tpg``
+============================================  ===============
 
 Each file is extracted as sign-off extracts: OpenROAD's extractor with the
 kit's rules and the technology LEF's via resistances, and the wire
@@ -61,30 +63,31 @@ the layouts as they stand, mark both databases as old:
 
 .. code-block:: sh
 
-   make flat-timing -o build/tpg_tower/11_finish.odb -o build/hcal_tpg/11_finish.odb
+   make flat-timing -o build/tpg_tower/12_metal_eco.odb -o build/hcal_tpg/12_metal_eco.odb
 
-``make signoff`` runs ``make flat-timing-signoff`` instead, once both
-levels are signed off. It times the same sessions on the parasitics that the
-sign-off runs extracted (``build/signoff/NAME/parasitics``), which carry each
-corner's wire capacitance, so the slacks agree with sign-off's. On the same
-layout the flow's own extraction read the top's worst setup path 0.32 ns
-better (see the run record ``top_readout``).
+``make signoff`` runs ``make flat-timing-signoff`` instead, once both levels
+are signed off. It times the same sessions on the parasitics that the sign-off
+runs extracted (``build/signoff/NAME/parasitics``, where ``NAME`` is the
+level's sign-off configuration, ``tpg_tower_eco`` and ``hcal_tpg_eco`` from
+release 1.4), which carry each corner's wire capacitance, so the slacks agree
+with sign-off's. On the same layout the flow's own extraction read the top's
+worst setup path 0.32 ns better (see the run record ``top_readout``).
 
 These variables select the inputs. A ``%`` in a parasitics file name stands
 for the corner.
 
-======================  ======================================  ===================================
-Variable                Default                                 Contents
-======================  ======================================  ===================================
-``FLAT_TOP_NETLIST``    ``build/hcal_tpg/11_finish.v``          top netlist
-``FLAT_TOWER_NETLIST``  ``build/tpg_tower/11_finish.v``         partition netlist
-``FLAT_TOP_SPEF``       ``build/hcal_tpg/11_finish_%.spef``     top parasitics
-``FLAT_TOWER_SPEF``     ``build/tpg_tower/11_finish_%.spef``    partition parasitics
-``FLAT_SDC``            ``constraints/hcal_tpg.sdc``            top constraints
-``FLAT_MODES``          ``func shift``                          modes
-``FLAT_CORNERS``        ``slow fast``                           corners
-``FLAT_TIME_LIMIT``     ``900``                                 seconds before a session is stopped
-======================  ======================================  ===================================
+======================  =========================================  ===================================
+Variable                Default                                    Contents
+======================  =========================================  ===================================
+``FLAT_TOP_NETLIST``    ``build/hcal_tpg/12_metal_eco.v``          top netlist
+``FLAT_TOWER_NETLIST``  ``build/tpg_tower/12_metal_eco.v``         partition netlist
+``FLAT_TOP_SPEF``       ``build/hcal_tpg/12_metal_eco_%.spef``     top parasitics
+``FLAT_TOWER_SPEF``     ``build/tpg_tower/12_metal_eco_%.spef``    partition parasitics
+``FLAT_SDC``            ``constraints/hcal_tpg.sdc``               top constraints
+``FLAT_MODES``          ``func shift``                             modes
+``FLAT_CORNERS``        ``slow fast``                              corners
+``FLAT_TIME_LIMIT``     ``900``                                    seconds before a session is stopped
+======================  =========================================  ===================================
 
 What a session does
 -------------------
@@ -177,22 +180,23 @@ its page) reads every pin of the trees.
 Results
 -------
 
-The release 1.3 runs timed the final layouts on the sign-off runs'
-parasitics. ``make signoff`` on a clean checkout of commit c51ab43 gave the
-12-channel block:
+The release 1.4 runs timed the ECO layouts on the parasitics of the ECO
+levels' sign-off runs (``tpg_tower_eco`` and ``hcal_tpg_eco``, and
+``tpg_tower_d4_eco`` and ``hcal_tpg_d4_eco``). ``make signoff`` on a clean
+checkout of commit 64390cf gave the 12-channel block:
 
 .. code-block:: text
 
    mode   corner    setup     hold boundary boundary   failing     partition    other-side boundary  core-ro   clk_ro   time status
                                       setup     hold setup/hold     insertion     insertion     skew     skew   spread    (s) 
-   func   slow      0.625    0.198    1.241    0.490       0/0  2.248..2.426  2.286..2.480   -0.190   +0.074    0.156      5 PASS
-   func   fast      3.016    0.062    3.563    0.116       0/0  0.978..1.064  0.970..1.037   -0.083   -0.083    0.094      6 PASS
-   shift  slow      2.055    0.198    2.055    0.490       0/0  2.248..2.426  2.286..2.480   -0.190   +0.074    0.156      6 PASS
-   shift  fast      5.875    0.063    5.875    0.116       0/0  0.978..1.064  0.970..1.037   -0.083   -0.083    0.094      7 PASS
+   func   slow      0.625    0.198    1.243    0.490       0/0  2.248..2.426  2.286..2.480   -0.190   +0.074    0.156      5 PASS
+   func   fast      3.016    0.044    3.563    0.116       0/0  0.978..1.064  0.970..1.037   -0.083   -0.083    0.094      5 PASS
+   shift  slow      2.056    0.198    2.056    0.490       0/0  2.248..2.426  2.286..2.480   -0.190   +0.074    0.156      5 PASS
+   shift  fast      5.875    0.044    5.875    0.116       0/0  0.978..1.064  0.970..1.037   -0.083   -0.083    0.094      4 PASS
 
 .. code-block:: text
 
-   flat_timing: clk_core less clk_ro at 67 crossing paths: -0.068 to +0.074 ns, worst +0.074 ns from u_history.written_count[7]$_DFFE_PP0P_/CLK to u_readout.count[7]$_DFF_P_/CLK
+   flat_timing: clk_core less clk_ro at 67 crossing paths: -0.069 to +0.074 ns, worst +0.074 ns from u_history.written_count[7]$_DFFE_PP0P_/CLK to u_readout.count[7]$_DFF_P_/CLK
    flat_timing: clk_core less clk_ro at 67 crossing paths: -0.083 to -0.040 ns, worst -0.083 ns from u_readout.dropped_accepts[4]$_DFF_PP0_/CLK to u_config_core.dropped_accepts[4]$_DFF_P_/CLK
    flat_timing: clk_ro at 420 port registers: 2.447 ns (u_readout.ro_data[4]$_DFF_PP0_/CLK) to 2.603 ns (u_raw_bus.first_stage[128]$_DFF_P_/CLK), spread 0.156 ns
    flat_timing: clk_ro at 420 port registers: 1.069 ns (u_readout.ro_valid$_DFF_PP0_/CLK) to 1.163 ns (u_raw_bus.first_stage[123]$_DFF_P_/CLK), spread 0.094 ns
@@ -204,52 +208,69 @@ derivative:
 
    mode   corner    setup     hold boundary boundary   failing     partition    other-side boundary  core-ro   clk_ro   time status
                                       setup     hold setup/hold     insertion     insertion     skew     skew   spread    (s) 
-   func   slow      0.684    0.213    1.445    0.608       0/0  2.089..2.183  1.991..2.180   +0.161   +0.083    0.145      5 PASS
-   func   fast      3.180    0.015    3.502    0.156       0/0  0.920..0.979  0.820..0.978   +0.137   -0.046    0.116      6 PASS
-   shift  slow      2.232    0.213    2.232    0.608       0/0  2.089..2.183  1.991..2.180   +0.161   +0.083    0.145      6 PASS
-   shift  fast      5.900    0.015    5.900    0.156       0/0  0.920..0.979  0.820..0.978   +0.137   -0.046    0.116      6 PASS
+   func   slow      0.684    0.212    1.445    0.608       0/0  2.089..2.183  1.991..2.180   +0.161   +0.083    0.145      7 PASS
+   func   fast      3.180    0.015    3.502    0.156       0/0  0.920..0.979  0.820..0.977   +0.137   -0.046    0.099      7 PASS
+   shift  slow      2.233    0.212    2.233    0.609       0/0  2.089..2.183  1.991..2.180   +0.161   +0.083    0.145      6 PASS
+   shift  fast      5.900    0.015    5.900    0.156       0/0  0.920..0.979  0.820..0.977   +0.137   -0.046    0.099      6 PASS
 
 .. code-block:: text
 
    flat_timing: clk_core less clk_ro at 67 crossing paths: -0.019 to +0.083 ns, worst +0.083 ns from u_history.written_count[1]$_DFFE_PP0P_/CLK to u_readout.count[1]$_DFF_P_/CLK
    flat_timing: clk_core less clk_ro at 67 crossing paths: -0.046 to +0.017 ns, worst -0.046 ns from u_readout.dropped_accepts[6]$_DFF_PP0_/CLK to u_config_core.dropped_accepts[6]$_DFF_P_/CLK
    flat_timing: clk_ro at 420 port registers: 1.948 ns (u_raw_bus.first_stage[163]$_DFF_P_/CLK) to 2.093 ns (u_raw_bus.raw_out[129]$_DFF_P_/CLK), spread 0.145 ns
-   flat_timing: clk_ro at 420 port registers: 0.835 ns (u_raw_bus.raw_out[160]$_DFF_P_/CLK) to 0.951 ns (u_raw_bus.raw_out[0]$_DFF_P_/CLK), spread 0.116 ns
+   flat_timing: clk_ro at 420 port registers: 0.835 ns (u_raw_bus.raw_out[160]$_DFF_P_/CLK) to 0.934 ns (u_raw_bus.first_stage[70]$_DFF_P_/CLK), spread 0.099 ns
 
 In each group of lines the slow corner comes first. Every session passed in
 both configurations, and no path fails. The worst setup path is the
 partition's own in both (+0.625 ns and +0.684 ns), and the worst hold slack
-is at the fast corner (+0.062 ns and +0.015 ns). Across the boundaries the
-worst setup path keeps +1.241 ns in the 12-channel block and +1.445 ns in the
+is at the fast corner (+0.044 ns and +0.015 ns). Across the boundaries the
+worst setup path keeps +1.243 ns in the 12-channel block and +1.445 ns in the
 derivative. The worst hold path across a boundary keeps +0.490 ns and
 +0.608 ns at the slow corner and +0.116 ns and +0.156 ns at the fast one.
+
+Release 1.3 (commit c51ab43) gave every figure of these tables within 2 ps,
+except two:
+
+==========================================  ==================  ===========  ===========
+Figure                                      Configuration       Release 1.3  Release 1.4
+==========================================  ==================  ===========  ===========
+Hold slack, fast corner (``func``,          12 channels         +0.062,      +0.044,
+``shift``)                                                      +0.063 ns    +0.044 ns
+``clk_ro`` spread at its port registers,    16 channels         0.116 ns     0.099 ns
+fast corner
+==========================================  ==================  ===========  ===========
+
+The derivative's readout tree is tighter because its top's ECO routed the
+``clk_ro`` net into ``clkbuf_leaf_78_clk_ro`` again at twice the trunk's
+width (review K2). That leaf clocks ``u_raw_bus.raw_out[0]``, the latest port
+register of release 1.3 at the fast corner (0.951 ns). The 12-channel hold
+is explained below.
 
 Each session log also prints the worst setup and hold path of every path group
 in full, with the clock paths at both ends. A session stops where a printed
 path does not carry its group's name and slack, as every session did while the
-group ``path delay`` was passed to the report as two words. The derivative's
-worst hold path, at the fast corner in both modes, lies in the top alone. It
-runs from ``u_result0.time_capture[27]$_DFF_P_`` through one output buffer to
-the port ``scan_out[1]`` and touches no partition, so the partition's views,
-clock tree and parasitics play no part. The top's sign-off reads this path at
-+0.169 ns, 154 ps better than flat timing. The top's worst hold of +0.056 ns
-and the partition's +0.095 ns belong to other paths. Both runs see the launch
-clock at 0.817 ns and a data delay of 0.216 ns, and only the required time
-moves. The port's output delay counts from the ``clk_core`` register nearest
-the mean arrival. The top's sign-off sees the partitions as macros and
-averages its own 2,074 registers (0.856 ns). Flat timing adds the partitions'
-9,384 registers (0.955 ns on average), so the reference pin moves into
-``u_tower3`` and the requirement rises by 121 ps. The other 33 ps lie between
-the two timers. Sign-off takes the reference pin's early arrival, and the flat
-sessions take its late arrival less the pessimism of the shared clock path.
-The 12-channel block's worst flat hold, +0.062 ns, is also a port path of its
-top (``ro_data[24]``, +0.110 ns in the top's sign-off). ``clk_ro`` has no
-register in the partitions, so there the 48 ps come from the timers alone. The
-figures below are from release 1.3 (commit c51ab43, ``CONFIG=d4``) at the fast
-corner in ``func`` mode. The first row is sign-off's timer run again on the
-top's final layout and parasitics, which gave the +0.169 ns of its report. The
-middle row is a flat session with the output delay of ``scan_out[1]`` set
-against the top's reference pin.
+group ``path delay`` was passed to the report as two words.
+
+The derivative's worst hold path (review K3), at the fast corner in both
+modes, lies in the top alone. It runs from
+``u_result0.time_capture[27]$_DFF_P_`` through one output buffer to the port
+``scan_out[1]`` and touches no partition, so the partition's views, clock
+tree and parasitics play no part. In release 1.3 the top's sign-off read this
+path at +0.169 ns, 154 ps better than flat timing. The top's worst hold of
++0.056 ns and the partition's +0.095 ns belong to other paths. Both runs see
+the launch clock at 0.817 ns and a data delay of 0.216 ns, and only the
+required time moves. The port's output delay counts from the ``clk_core``
+register nearest the mean arrival. The top's sign-off sees the partitions as
+macros and averages its own 2,074 registers (0.856 ns). Flat timing adds the
+partitions' 9,384 registers (0.955 ns on average), so the reference pin moves
+into ``u_tower3`` and the requirement rises by 121 ps. The other 33 ps lie
+between the two timers. Sign-off takes the reference pin's early arrival, and
+the flat sessions take its late arrival less the pessimism of the shared
+clock path. The figures below are from release 1.3 (commit c51ab43,
+``CONFIG=d4``) at the fast corner in ``func`` mode. The first row is
+sign-off's timer run again on the top's final layout and parasitics, which
+gave the +0.169 ns of its report. The middle row is a flat session with the
+output delay of ``scan_out[1]`` set against the top's reference pin.
 
 =========================  ========================================================================  ============  ============  ========  ======
 Run                        Reference pin                                                             Reference     Pessimism     Required  Slack
@@ -260,14 +281,48 @@ Flat, top's reference pin  ``u_result1.time_capture[81]$_DFF_P_/CLK``           
 Flat, as run               ``u_tower3/g_channel[2].u_channel.u_fit.amplitude_time[16]$_DFF_P_/CLK``  0.984         0.017         1.018     +0.015
 =========================  ========================================================================  ============  ============  ========  ======
 
+The release 1.4 run reads the same path at +0.170 ns in the top's sign-off
+and +0.015 ns flat, and the top's and partition's worst holds stay at
++0.056 ns and +0.095 ns. Its flat session takes
+``u_tower2/g_channel[1].u_channel.second_step[3]$_DFFE_PN0P_/CLK`` as the
+reference pin, with the same late arrival (0.984 ns) and pessimism
+(0.017 ns), so the required time and slack are unchanged.
+
+The 12-channel block's worst flat hold is also a port path of its top. In
+release 1.3 it was ``ro_data[24]`` at +0.062 ns, +0.110 ns in the top's
+sign-off. ``clk_ro`` has no register in the partitions, so those 48 ps come
+from the timers alone, and the path reads the same in release 1.4. The
+release 1.4 worst is ``scan_out[3]`` at +0.044 ns, launched from
+``u_result0.weighted_time[10]$_DFF_P_`` through one output buffer, which the
+top's sign-off reads at +0.153 ns in both releases. The output budgets of the
+``scan_out`` ports count from the register nearest the mean ``clk_core``
+arrival, and the flat session takes that mean over the partitions' registers
+too. At the fast corner the ECO moved the mean by 0.01 ps, from 1.0331360 ns
+to 1.0331248 ns, which made another register the nearest. Both reference
+pins see the clock at 1.085 ns. The new one in ``u_tower3`` shares only the
+top's first two clock buffers with the launch register, where the old one in
+the top shared its first eight, so the session removes 49 ps less pessimism
+and the required time rises by as much. The figures are from the flat
+session's reading of each release's layouts and sign-off parasitics at the
+fast corner in ``func`` mode, with the path to ``scan_out[3]`` reported at four
+decimals:
+
+=======================  ===========================================================  ============  ============  ========  =======
+Release                  Reference pin                                                Reference     Pessimism     Required  Slack
+                                                                                      arrival (ns)  removed (ns)  (ns)      (ns)
+=======================  ===========================================================  ============  ============  ========  =======
+1.3 (commit c51ab43)     ``u_config_core.access_wdata[0]$_DFF_P_/CLK``                1.0848        0.0686        1.0662    +0.0926
+1.4 (commit 64390cf)     ``u_tower3/u_config.u_request.value[33]$_DFF_PN0_/CLK``      1.0848        0.0198        1.1150    +0.0437
+=======================  ===========================================================  ============  ============  ========  =======
+
 The top's ECO stage delays the early register of every crossing path whose
 skew lies beyond 85 ps at the slow or fast corner, 30 registers in the
 12-channel top and 4 in the derivative's. The 12-channel block then keeps
 26 ps to its 100 ps bound at the slow corner and 17 ps at the fast one, and
-the derivative keeps 17 ps and 54 ps. On commit 8a97680 the 12-channel block
-had read -116 ps at the fast corner, 16 ps over the bound. The readout tree's
-spread stays within 156 ps in both configurations, against its bound of
-300 ps.
+the derivative keeps 17 ps and 54 ps, in both releases. On commit 8a97680 the
+12-channel block had read -116 ps at the fast corner, 16 ps over the bound.
+The readout tree's spread stays within 156 ps in both configurations, against
+its bound of 300 ps.
 
 The balance has moved with each layout. On the layouts of commit f2c251a it
 read -97 to -9 ps at the slow corner and -168 to -125 ps at the fast one (run
@@ -331,9 +386,10 @@ Derivative
 
 ``make CONFIG=d4 flat-timing-signoff`` reads the derivative's routed netlists
 and sign-off's parasitics with the level names ``hcal_tpg_d4`` and
-``tpg_tower_d4``. Its release 1.3 figures are given under Results. Given the partition name ``tpg_tower_d4``
-with the 12-channel netlists, a session stopped with ``u_tower0 is a module
-other than tpg_tower_d4`` and wrote a failing row.
+``tpg_tower_d4``. Its release 1.4 figures are given under Results. Given the
+partition name ``tpg_tower_d4`` with the 12-channel netlists, a session
+stopped with ``u_tower0 is a module other than tpg_tower_d4`` and wrote a
+failing row.
 
 Limits
 ------

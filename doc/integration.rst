@@ -9,13 +9,14 @@ the west and east ends of its TopMetal2 straps, and bring it three clocks,
 three resets and the scan controls. The functions of the ports are given in
 the interface description.
 
-Figures come from ``make signoff`` on a clean checkout of commit c51ab43,
-the release 1.3 run, unless a figure names another run. The outline, pins
-and feed points are those of release 1.0, and the run's pin-out check found
-its pins equal to the committed listing. The drop
-analysis of the run record ``power_feed`` was made on the layouts of commit
-f2c251a with the same grid, and the release run's own drop figures are given
-beside it.
+Figures come from ``make signoff`` on a clean checkout of commit 64390cf,
+the release 1.4 run, unless a figure names another run. That run rebuilds
+release 1.3's layouts, makes the metal-only ECO on them and signs off the
+ECO (see Metal-only ECO of release 1.4). The outline, pins and feed points
+are those of release 1.0, and the run's pin-out check found its pins equal to
+the committed listing. The drop analysis of the run record ``power_feed`` was
+made on the layouts of commit f2c251a with the same grid, and the release
+run's own drop figures are given beside it.
 
 Outline and layers
 ------------------
@@ -111,11 +112,11 @@ Left to the chip                   2.535% (30.4 mV)     2.691% (32.3 mV)
 The block's figures come from sign-off's drop analysis on the layouts of
 commit f2c251a, with the feed points above (run record ``power_feed``). The
 partition's figures are the higher of its two patterns of feed points. The
-release 1.3 run read 0.422% (5.06 mV) at the top and 0.027% (0.33 mV) in the
+release 1.4 run read 0.422% (5.06 mV) at the top and 0.027% (0.33 mV) in the
 partition, on the worse rail of each (``VDD`` at both levels), 0.449% in
-sum. Hold your own static drop at every feed point to 2.5% of the supply on
-both rails, which keeps 3% with either run's figures. The drops are static, at the workload's
-average power.
+sum, the same as release 1.3. Hold your own static drop at every feed point
+to 2.5% of the supply on both rails, which keeps 3% with either run's
+figures. The drops are static, at the workload's average power.
 
 Clocks
 ------
@@ -153,13 +154,15 @@ Clock difference at the 67 crossing     Slow corner         Fast corner
 paths, ``clk_core`` less ``clk_ro``
 ======================================  ==================  ==================
 Bound                                   -100 to +100 ps     -100 to +100 ps
-Block, from its pins                    -68 to +74 ps       -83 to -40 ps
-Offset at the pins left to the chip     -32 to +26 ps       -17 to +140 ps
+Block, from its pins                    -69 to +74 ps       -83 to -40 ps
+Offset at the pins left to the chip     -31 to +26 ps       -17 to +140 ps
 ======================================  ==================  ==================
 
-The block's figures are the flat timing of the release 1.3 run, which
+The block's figures are the flat timing of the release 1.4 run, which
 passed at both corners. So ``clk_core`` may reach its pin up to 17 ps before
-``clk_ro`` or up to 26 ps after it, the tighter of the two corners. Flat
+``clk_ro`` or up to 26 ps after it, the tighter of the two corners. Release
+1.3 read -68 ps at the slow corner, which left -32 ps there, and the same
+tighter limits. Flat
 timing checks the block's own figure at both corners in every ``make
 signoff``.
 
@@ -169,8 +172,8 @@ Insertion delays
 The port budgets count from the mean arrival of each clock at the top's
 registers, from the block's clock pin. Your tree must balance the chip's
 registers that talk to the block against these delays. The table gives the
-mean in ns at the port registers from sign-off's report of the release 1.3
-run, the same in both modes:
+mean in ns at the port registers from sign-off's report of the release 1.4
+run, the same in both modes and the same as in release 1.3:
 
 =============  ====================  ======================  ====================
 Clock          Slow (1.08 V, 125 C)  Typical (1.20 V, 25 C)  Fast (1.32 V, -40 C)
@@ -192,9 +195,9 @@ The constraints limit the slew on every clock path in the block to 0.25 ns,
 which binds at the slow corner. The block's trees were built for a
 ``sg13g2_buf_4`` driving each clock pin, as every input is timed. Drive each
 clock pin at least as sharply, and check the limit with your own driver and
-wire. In the release 1.3 run the clock-tree slew check read at most 0.234 ns
-at the top (``clkbuf_3_0_0_clk_ro/A``) and 0.199 ns in the partition, both at
-the slow corner.
+wire. In the release 1.4 run, as in release 1.3, the clock-tree slew check
+read at most 0.234 ns at the top (``clkbuf_3_0_0_clk_ro/A``) and 0.199 ns in
+the partition, both at the slow corner.
 
 Resets
 ------
@@ -229,7 +232,7 @@ The top has 10 chains and each partition 8. Core chain k runs from
 and ``u_tower3`` and then through the top's ``clk_core`` registers to
 ``scan_out[k]``. The top's ``clk_ro`` and ``clk_ahb`` registers have one chain
 each, and no chain mixes clock domains. Lengths were read from the scan shift
-test of the release 1.3 run:
+test of the release 1.4 run, and are those of release 1.3:
 
 =======  ============  ==========================================  ==============
 Chain    Clock         Registers                                   Flops
@@ -340,23 +343,50 @@ Mask list
    mask check compares each level's GDS with release 1.3's layer by layer
    and writes the list:
 
-   ================  ==============================  ============================
-   Level             Layers that differ              Source
-   ================  ==============================  ============================
-   ``tpg_tower``                                     measured on the ECO layouts
-   ``hcal_tpg``                                      measured on the ECO layouts
-   ``tpg_tower_d4``                                  measured on the ECO layouts
-   ``hcal_tpg_d4``                                   measured on the ECO layouts
-   ================  ==============================  ============================
+   ================  ==============================================================
+   Level             Layers that differ
+   ================  ==============================================================
+   ``tpg_tower``     Metal2, Via2, Metal3, Via3, Metal4
+   ``hcal_tpg``      Metal2, Via1, Via2, Metal3, Via3, Metal4, Via4, Metal5,
+                     TopVia1, TopMetal1
+   ``tpg_tower_d4``  Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+   ``hcal_tpg_d4``   Metal2, Via1, Via2, Metal3, Via3, Metal4, Via4, Metal5,
+                     TopVia1, TopMetal1, TopVia2, TopMetal2
+   ================  ==============================================================
+
+   Metal1 and every layer below it are the same as in release 1.3 at all
+   four levels. The lists come from the mask check of the release 1.4 runs,
+   which compared 34 layers of each partition and 40 of each top.
 
 In the derivative's top the ECO also routes the ``clk_ro`` net into
 ``clkbuf_leaf_78_clk_ro`` again at twice the trunk's width on Metal4 and
 Metal5, which gives the slew there the margin under the limit that release
-1.3 lacked (the specification, Metal-only ECO of release 1.4). The section
-on the derivative below gives release 1.3's figure. The figures of the ECO's
-run, its timing, drop and slew included, are kept in the run record ``eco``.
-Until they are recorded, the figures of these notes are those of release
-1.3.
+1.3 lacked (the specification, Metal-only ECO of release 1.4). The worst
+clock slew of that top fell from 0.249 ns to 0.222 ns.
+
+The figures of these notes are those of the release 1.4 runs. The ECO
+leaves the outline, pins, feed points and scan chains as they were. Timing,
+drop, clock slew, insertion delays and power were measured again on the ECO
+layouts, and these figures moved against release 1.3:
+
+================================  ================  ===========  ===========
+Figure                            Level             Release 1.3  Release 1.4
+================================  ================  ===========  ===========
+Worst clock slew, slow corner     ``hcal_tpg_d4``   0.249 ns     0.222 ns
+``clk_ro`` mean arrival, slow /   ``hcal_tpg_d4``   2.004 /      2.003 /
+typical / fast corner                               1.283 /      1.282 /
+                                                    0.875 ns     0.874 ns
+Crossing skew, slow corner,       ``hcal_tpg``      -68 ps       -69 ps
+least
+Power at the workload             ``hcal_tpg_d4``   105.39 mW    105.38 mW
+================================  ================  ===========  ===========
+
+Every other figure of these notes, the drops included, is the same in both
+releases at the precision given. The worst setup and hold slack of each level,
+over every corner and mode, moved by at most 2 ps at sign-off. In flat timing
+the 12-channel block's worst hold fell from +0.062 ns to +0.044 ns at the fast
+corner, on a scan output whose budget counts from another reference register
+(the flat timing notes, Results).
 
 Port timing
 -----------
@@ -395,12 +425,14 @@ Views
 
 ``make views`` writes the hand-off views of each level into
 ``build/views/LEVEL/``, and ``build/views/MANIFEST.tsv`` lists every file with
-its size and SHA-256. The views of ``hcal_tpg`` are:
+its size and SHA-256. From release 1.4 the views come from the ECO layouts,
+and the manifest also gives the checksum of each level's release 1.3 DEF,
+from which the ECO started. The views of ``hcal_tpg`` are:
 
 =====================================  ==========================================================
 File                                   Contents
 =====================================  ==========================================================
-``hcal_tpg.def``                       final layout, the base of a metal-only ECO
+``hcal_tpg.def``                       final layout, the base of a later metal-only ECO
 ``hcal_tpg.gds``                       layout with the partitions and SRAMs merged in
 ``hcal_tpg.lef``                       abstract with pins, supply pins and blockages from Metal1
                                        to TopMetal2
@@ -493,12 +525,11 @@ clock-cell map holds both kits' netlists to the tables of the port map
 (Memories, Clock cells), and the stream comparison runs the testbench on the
 sky130 reference and on the routed netlists (the notes on the tests, Stream
 comparison).
-Both passed in the release 1.3 runs, ``make signoff`` and ``make
-signoff-d4`` on commit c51ab43. The port map passed all 17 rows
-and the stream comparison matched every stream of its 12 tests in each
-configuration. The summaries of both runs are in ``runs/``
-(``signoff_summary.txt`` and ``signoff_summary_d4.txt``), and the README
-(Targets and results) gives their figures.
+Both passed in the release 1.4 runs, ``make signoff`` and ``make
+signoff-d4`` on commit 64390cf. The port map passed all 17 rows and
+the stream comparison matched every stream of its 12 tests in each
+configuration, with the patched RTL as the sky130 reference. The README
+(Targets and results) gives the figures of both runs.
 
 Derivative with four depth channels
 -----------------------------------
@@ -513,8 +544,8 @@ configurations: no cell, module or macro is defined by both (``make
 signoff-d4`` checks this with ``view-names``). ``make CONFIG=d4 views``
 writes its views to ``build/d4/views``.
 
-Figures come from ``make signoff-d4`` on a clean checkout of commit c51ab43,
-the derivative's release 1.3 run.
+Figures come from ``make signoff-d4`` on a clean checkout of commit 64390cf,
+the derivative's release 1.4 run.
 
 Outline
    A rectangle from (0, 0) to (4352.16, 2165.94) um, 2.009:1, with the long
@@ -548,8 +579,8 @@ Supply
    ``VSS`` (``signoff/hcal_tpg_d4.feeds.toml``). Each partition is fed where
    the top's TopMetal2 straps land on its TopMetal1 pins. Sign-off read a
    static drop of 0.365% (4.38 mV, ``VSS``) at the top and 0.039%
-   (0.47 mV, ``VSS``) in the partition on the worse rail, 0.404% in sum,
-   which leaves 2.596% of the 3% budget to the chip. The
+   (0.47 mV, ``VSS``) in the partition on the worse rail, 0.404% in sum, as
+   in release 1.3, which leaves 2.596% of the 3% budget to the chip. The
    top's straps are 12% longer than in ``hcal_tpg``, so hold your own drop at
    the feed points to 2.5% of the supply on both rails as above.
 
@@ -561,7 +592,7 @@ Insertion delays
    Clock          Slow (1.08 V, 125 C)  Typical (1.20 V, 25 C)  Fast (1.32 V, -40 C)
    =============  ====================  ======================  ====================
    ``clk_core``   2.049                 1.289                   0.856
-   ``clk_ro``     2.004                 1.283                   0.875
+   ``clk_ro``     2.003                 1.282                   0.874
    ``clk_ahb``    0.693                 0.437                   0.290
    =============  ====================  ======================  ====================
 
@@ -573,11 +604,13 @@ Insertion delays
 
 Clock slew
    The clock-tree slew check passed at both levels. The partition read at
-   most 0.226 ns (``clkbuf_2_0__f_clk_core/A``), and the top 0.249 ns
-   (``clkbuf_leaf_78_clk_ro/A``), both at the slow corner. The top's figure
-   lies 1 ps below the 0.250 ns limit, so your driver and wire at ``clk_ro``
-   must be at least as sharp as the ``sg13g2_buf_4`` that the block was
-   timed with.
+   most 0.226 ns (``clkbuf_2_0__f_clk_core/A``), and the top 0.222 ns
+   (``clkbuf_leaf_6_clk_ahb/A``), both at the slow corner. In release 1.3
+   the top read 0.249 ns at ``clkbuf_leaf_78_clk_ro/A``, 1 ps below the
+   0.250 ns limit, and the ECO's wider route of that net took it out of the
+   ten slowest pins. The slowest ``clk_ro`` pin now reads 0.215 ns
+   (``clkbuf_leaf_87_clk_ro/A``). Drive each clock pin at least as sharply
+   as the ``sg13g2_buf_4`` that the block was timed with.
 
 Scan
    The partitions' chains hold 292 or 293 flops, and the top's core chains
@@ -591,9 +624,9 @@ Antenna values
    a wire that you lay to a pin must meet the rules with the pin's gate area.
 
 Power
-   Sign-off's power at the workload and typical corner is 105.39 mW for the
-   block, of which the four partitions take 4 x 22.67 mW and the top's own
-   cells and SRAMs the rest.
+   Sign-off's power at the workload and typical corner is 105.38 mW for the
+   block (105.39 mW in release 1.3), of which the four partitions take
+   4 x 22.67 mW and the top's own cells and SRAMs the rest.
 
 Limits
 ------

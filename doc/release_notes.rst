@@ -1,6 +1,88 @@
 HCAL trigger primitive generator: release notes
 ===============================================
 
+Release 1.4
+-----------
+
+Release 1.4 is the first metal-only ECO. Every clock gate takes its test
+enable from ``scan_en`` instead of ``scan_mode`` (review finding G1), so the
+gates are open while shifting and follow their functional enables in a
+capture cycle. The change is made on release 1.3's layouts of all four
+levels in metal and vias alone: no cell is added, removed, moved or resized,
+and the fill, the pins and the outlines are release 1.3's. Functional
+operation and scan shift are unchanged.
+
+``make signoff`` and ``make signoff-d4``, each on a clean checkout of commit
+64390cf with an empty build folder, passed all 41 and 42 steps in
+47 and 70 minutes, side by side on 15 cores. They rebuilt release 1.3's
+layouts, found every final DEF equal to release 1.3's, ran the ECO and
+signed off the four ECO levels. All four verdicts are SIGNOFF PASS.
+
+=================================  ===========  ===========
+Figure                             12-channel   Derivative
+=================================  ===========  ===========
+Cells added, removed, moved,       0            0
+resized (every level)
+Inputs moved, partition            1            1
+Inputs moved, top                  21           25
+Nets rewired, partition / top      2 / 24       2 / 27
+Spares used                        0            0
+Layers changed, partition / top    5 / 10       7 / 12
+Layers changed below Metal1        0            0
+Power, block (mW)                  83.65        105.38
+Setup, top, func (ns)              +0.942       +1.036
+Setup, partition, func (ns)        +0.626       +0.684
+Hold, top (ns)                     +0.067       +0.056
+Hold, partition (ns)               +0.074       +0.095
+Worst clock slew, top (ns)         0.234        0.222
+=================================  ===========  ===========
+
+Timing moved by 2 ps at most at any level (run record ``eco``).
+
+What changed
+~~~~~~~~~~~~
+
+* ``eco/test_enable.patch`` moves the test enables in a copy of the RTL,
+  which is the reference of the ECO's equivalence checks and simulations and
+  of the sky130 reference. Release 1.3's RTL, constraints and flow scripts
+  are unchanged.
+* Stage ``12_metal_eco`` of each level runs on the rebuilt ``11_finish``
+  database. In a partition it moves the ``scan_mode`` tree at its root onto
+  ``scan_en``. At a top it moves the five buffers that drive only
+  test-enable pins, and the test-enable pins on mixed nets, onto nearby nets
+  of the ``scan_en`` tree. No spare was needed. The derivative's top also
+  routes ``clknet_8_20__f_clk_ro`` again at twice the trunk's width, which
+  takes the top's worst clock slew from 0.249 to 0.222 ns (K2).
+* Each ECO level has its own sign-off configuration (``tpg_tower_eco``,
+  ``hcal_tpg_eco``, ``tpg_tower_d4_eco``, ``hcal_tpg_d4_eco``) with the
+  level's locked limits and a ``[frozen]`` comparison against the rebuilt
+  base.
+* New own checks: the base against release 1.3's checksums, the capture
+  equivalence with the patched RTL, the equivalence with the base netlist,
+  the capture cycle in the scan simulation, the mask list, the spares used,
+  the nets changed and the arrival of ``scan_en``'s edges. The views
+  manifest gives the base's and the ECO's DEF checksums, and compares SPEF
+  files without their date line (K4).
+* Flat timing prints the worst path of every group (K3). The run record
+  ``eco`` names the ends that the tops' hold repair padded and their cause
+  (K5).
+
+What a chip team sees differently
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* In a capture cycle (``scan_mode`` high, ``scan_en`` low) a register
+  behind a clock gate whose enable is low holds its value. Capture
+  ``clk_ahb`` in a cycle apart from ``clk_core`` and ``clk_ro``.
+* The partitions' ``scan_mode`` pin has no load inside. The top still
+  drives it.
+* The masks that change are metal and via layers alone (the integration
+  notes list them per level). The base masks are release 1.3's.
+
+Still open
+~~~~~~~~~~
+
+The weaknesses that the README lists under open.
+
 Release 1.3
 -----------
 

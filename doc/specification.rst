@@ -172,19 +172,23 @@ top it follows ``scan_en`` through each partition's pin to the pins inside the
 partition. The margin leaves out two terms. The reference arrival exceeds the
 earliest clock arrival at a gate or flop by less than 2.5 ns at the slow
 corner, and the largest setup uncertainty is 0.6 ns (``clk_ahb``). Together
-they come to less than 3.1 ns, far below the worst margin of about 21.8 ns, which a trial run read on the
-ECO layouts and the release run is to confirm. The run record ``eco`` keeps
-the figures.
+they come to less than 3.1 ns, far below the worst margin of 21.84 ns that
+the release runs of 64390cf read on the ECO layouts (run record ``eco``).
 
-=============  ===========  ============  ==========  ===========  ============================
-Level          Worst pin    Port to pin   Setup (ns)  Margin (ns)  Source
-                            (ns)
-=============  ===========  ============  ==========  ===========  ============================
-tpg_tower                                                          measured on the ECO layouts
-hcal_tpg                                                           measured on the ECO layouts
-tpg_tower_d4                                                       measured on the ECO layouts
-hcal_tpg_d4                                                        measured on the ECO layouts
-=============  ===========  ============  ==========  ===========  ============================
+=============  ================================================  ============  ==========  ===========
+Level          Worst pin                                         Port to pin   Setup (ns)  Margin (ns)
+                                                                 (ns)
+=============  ================================================  ============  ==========  ===========
+tpg_tower      ``g_channel[2].u_channel.u_schedule.              2.183         0.374       27.443
+               ram_address[4]`` (scan flop)
+hcal_tpg       ``u_raw_bus.first_stage[148]`` (scan flop)        7.714         0.414       21.873
+tpg_tower_d4   ``u_config.g_channel[1].u_staging.value[2]``      2.028         0.357       27.614
+               (scan flop)
+hcal_tpg_d4    ``u_raw_bus.first_stage[159]`` (scan flop)        7.749         0.413       21.838
+=============  ================================================  ============  ==========  ===========
+
+The worst test-enable pins read 28.068 and 27.798 ns of margin in the
+partitions and 25.553 and 25.950 ns among the tops' own clock gates.
 
 Frame
 -----
@@ -1176,11 +1180,12 @@ cells and wires, and no spare is needed. Two nets change (``scan_mode`` and
 release 1.4 it has no load inside the partition.
 
 The two pins stand 220 um apart on the east edge, so the ``scan_en`` net
-gains about 214 um of wire in ``tpg_tower`` and 240 um in ``tpg_tower_d4``
-(read on a trial run of the ECO, with the release run's figures in the run
-record ``eco``), and the root buffer's input now loads the partition's
-``scan_en`` pin as well. The partition's hand-off views are written from its ECO layout, so the
-top's ECO and sign-off see the new pin capacitance.
+gains 218 um of routed wire in ``tpg_tower`` and 246 um in
+``tpg_tower_d4``, while the ``scan_mode`` net loses its 21 um of wire, and the root
+buffer's input now loads the partition's ``scan_en`` pin as well. In the slow
+timing view the pin's capacitance rises from 10.2 to 51.6 fF. The
+partition's hand-off views are written from its ECO layout, so the top's
+sign-off sees the new pin capacitance.
 
 =================  ================  ==================  ============
 Partition          Root buffer       Test-enable pins    Nets changed
@@ -1219,23 +1224,31 @@ float and the frozen pin-out stays, and the run record ``eco`` lists them.
 Removing them needs the base layers, so it is listed for the next release
 that opens them.
 
-The counts below come from release 1.3's final netlists. The nets and wire
-that change come from the ECO's run.
+The counts below come from release 1.3's final netlists, and the nets and
+wire that change from the release runs of 64390cf.
 
-=================  ===============  ================  ============  ============  ===========  ============================
-Top                Buffers rewired  Pins behind them  Pins rewired  Nets changed  Added wire   Source of the last two
+=================  ===============  ================  ============  ============  ===========
+Top                Buffers rewired  Pins behind them  Pins rewired  Nets changed  Added wire
                                                       one by one                  (um)
-=================  ===============  ================  ============  ============  ===========  ============================
-``hcal_tpg``       5                30                16                                       measured on the ECO layouts
-``hcal_tpg_d4``    5                26                20                                       measured on the ECO layouts
-=================  ===============  ================  ============  ============  ===========  ============================
+=================  ===============  ================  ============  ============  ===========
+``hcal_tpg``       5                30                16            24            -655.5
+``hcal_tpg_d4``    5                26                20            27, and 1     -1,383.0
+                                                                    widened
+=================  ===============  ================  ============  ============  ===========
+
+The moved inputs join nets nearer than the ones they leave, so the tops'
+rewired nets lose wire. Every moved input found a net within 73 um. The
+router laid seven neighbouring nets of the derivative's top again (run
+record ``eco``).
 
 The ECO of a top also widens every clock net whose slew at the slow corner
 reads more than 0.240 ns, 10 ps under the clock-slew limit of 0.25 ns. The
 tree's cells are frozen, so the net takes a rule of twice the trunk's width
 on Metal4 and Metal5 and is routed again. Only the derivative's
 ``clknet_8_20__f_clk_ro`` qualifies, whose input at
-``clkbuf_leaf_78_clk_ro`` read 0.249 ns in release 1.3. The partition's
+``clkbuf_leaf_78_clk_ro`` read 0.249 ns in release 1.3. Routed again, it
+crosses the channel on TopMetal2, reads 0.132 ns there, and the top's worst
+clock slew becomes 0.222 ns. The partition's
 route stage splits a long single-load trunk with a repeater, and the tops'
 route stages do not. That split needs a new cell, so it is listed for the
 next release that opens the base layers. The balance of the core and readout
@@ -1251,14 +1264,16 @@ would use a spare buffer where no net of the ``scan_en`` tree lies within
 instance, kind and nets in the ECO's record (``12_metal_eco_spares.tsv``),
 which ``make spares-eco`` checks against the layout.
 
-=================  =====================  ===============  ==========  ============================
-Level              Spares allowed         Kind, instance   Nets        Source
-=================  =====================  ===============  ==========  ============================
-``tpg_tower``      one buffer                                          measured on the ECO layouts
-``hcal_tpg``       buffers where needed                                measured on the ECO layouts
-``tpg_tower_d4``   one buffer                                          measured on the ECO layouts
-``hcal_tpg_d4``    buffers where needed                                measured on the ECO layouts
-=================  =====================  ===============  ==========  ============================
+=================  =====================  ==========  ======================
+Level              Spares allowed         Used        Left of each kind
+=================  =====================  ==========  ======================
+``tpg_tower``      one buffer             none        27
+``hcal_tpg``       buffers where needed   none        28
+``tpg_tower_d4``   one buffer             none        33
+``hcal_tpg_d4``    buffers where needed   none        28
+=================  =====================  ==========  ======================
+
+The figures come from ``make spares-eco`` in the release runs of 64390cf.
 
 Targets
 ~~~~~~~
@@ -1331,5 +1346,18 @@ via layers between them. No layer below Metal1 may change (the wells, active
 area, gate poly, implants and contacts). The mask check compares the ECO GDS
 of each level with its base GDS layer by layer and writes the list of layers
 that differ, which is the mask list of the hand-off. It fails on any
-difference in a layer below Metal1. The lists are measured on the ECO
-layouts and kept in the run record ``eco``.
+difference in a layer below Metal1. In the release runs of 64390cf no layer
+below Metal1 changed, and Metal1 itself changed nowhere:
+
+=================  ==========================================================================
+Level              Layers that differ
+=================  ==========================================================================
+``tpg_tower``      Metal2, Via2, Metal3, Via3, Metal4
+``hcal_tpg``       Metal2, Via1, Via2, Metal3, Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1
+``tpg_tower_d4``   Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+``hcal_tpg_d4``    Metal2, Via1, Via2, Metal3, Via3, Metal4, Via4, Metal5, TopVia1,
+                   TopMetal1, TopVia2, TopMetal2
+=================  ==========================================================================
+
+A top's list includes its partitions' changes, because the top's GDS holds
+the partitions.

@@ -30,21 +30,24 @@ current file. Logs and the extracted supply shapes are written to
 
 The inputs are make variables:
 
-==========================  ====================================  ===========================================
-Variable                    Default                               Meaning
-==========================  ====================================  ===========================================
-``TARGETS_TOWER_DB``        ``build/tpg_tower/11_finish.odb``     final partition, or an edited DEF copy
-``TARGETS_TOP_DB``          ``build/hcal_tpg/11_finish.odb``      final top, or an edited DEF copy
-``TARGETS_TOWER_CURRENTS``  ``build/signoff/tpg_tower/ir``        folder with ``VDD.current.csv`` and
-                                                                  ``VSS.current.csv`` of the partition
-``TARGETS_TOP_CURRENTS``    ``build/signoff/hcal_tpg/ir``         the same for the top
-``UTILIZATION_TOLERANCE``   ``1.0``                               points of utilization either side of 53%
-``ASPECT_MIN``              ``1.9``                               lowest width over height of the die
-``ASPECT_MAX``              ``2.1``                               highest width over height of the die
-==========================  ====================================  ===========================================
+==========================  =======================================  ===========================================
+Variable                    Default                                  Meaning
+==========================  =======================================  ===========================================
+``TARGETS_TOWER_DB``        ``build/tpg_tower/12_metal_eco.odb``     final partition, or an edited DEF copy
+``TARGETS_TOP_DB``          ``build/hcal_tpg/12_metal_eco.odb``      final top, or an edited DEF copy
+``TARGETS_TOWER_CURRENTS``  ``build/signoff/tpg_tower_eco/ir``       folder with ``VDD.current.csv`` and
+                                                                     ``VSS.current.csv`` of the partition
+``TARGETS_TOP_CURRENTS``    ``build/signoff/hcal_tpg_eco/ir``        the same for the top
+``UTILIZATION_TOLERANCE``   ``1.0``                                  points of utilization either side of 53%
+``ASPECT_MIN``              ``1.9``                                  lowest width over height of the die
+``ASPECT_MAX``              ``2.1``                                  highest width over height of the die
+==========================  =======================================  ===========================================
 
-The defaults point at the folders that a plain ``signoff run`` of each level
-writes, and ``make signoff`` runs the checks once both levels are signed off.
+The defaults point at the ECO layouts of release 1.4 and at the folders that
+a plain ``signoff run`` of each ECO level writes, and ``make signoff`` runs the
+checks once both levels are signed off. With ``ECO=0`` they point at release
+1.3's layouts (``11_finish.odb``) and its sign-off runs
+(``build/signoff/tpg_tower/ir`` and ``build/signoff/hcal_tpg/ir``).
 
 Both levels together take under half a minute on four threads. Most of it is the
 current density check of the top, which matches 220,000 segments of each net
@@ -225,7 +228,7 @@ make variables:
 ====================  ========================================  ==========================
 Variable              Default                                   Meaning
 ====================  ========================================  ==========================
-``FEEDS_TOP_DEF``     ``build/hcal_tpg/11_finish.def``          routed top
+``FEEDS_TOP_DEF``     ``build/hcal_tpg/12_metal_eco.def``       routed top
 ``FEEDS_TOWER_LEF``   ``build/tpg_tower/views/tpg_tower.lef``   abstract of the partition
 ``FEEDS_TOP_LIST``    ``signoff/hcal_tpg.feeds.toml``           feed list of the top
 ``FEEDS_TOWER_LIST``  ``signoff/tpg_tower.feeds.toml``          feed list of the partition
@@ -234,16 +237,18 @@ Variable              Default                                   Meaning
 Results
 -------
 
-These figures come from ``make signoff`` on a clean checkout of commit
-f2c251a, which ran ``make targets`` on the final databases of both levels and
-the current files of their sign-off runs. It ended with
-``targets: 53 passed, 0 failed``.
+These figures come from the release 1.4 run of the 12-channel block, ``make
+signoff`` on a clean checkout of commit 64390cf. It ran ``make targets`` on
+the ECO layouts of both levels and on the current files of the ECO levels'
+sign-off runs (``tpg_tower_eco`` and ``hcal_tpg_eco``), which analyse the
+drop with the feed points above. It ended with ``targets: 57 passed, 0
+failed``. Release 1.3 (commit c51ab43) gave the same figure on every line.
 
 ============================  ====================================  ==================
 Target                        Measured                              Bound
 ============================  ====================================  ==================
-Partition utilization         53.42% (641,113 of 1,200,229 um2,     52% to 54%
-                              50,866 fill cells left out)
+Partition utilization         52.85% (634,349 of 1,200,229 um2,     52% to 54%
+                              51,340 fill cells left out)
 Die                           3893.28 x 1939.14 um, aspect 2.008    1.9 to 2.1
 Partition order               ``u_tower0`` to ``u_tower3``          south to north
 Channels                      39.90 um, all three                   at most 40 um
@@ -251,17 +256,14 @@ South, north, west margins    40.32 um each                         40 um, below
                                                                     grid step more
 ============================  ====================================  ==================
 
-The current figures come from sign-off's drop analysis with the feed points
-above, run alone (``signoff run --only ir``) on the same final layouts, and
-from ``make targets`` on its current files, which ended with
-``targets: 57 passed, 0 failed``. The drop at each level was:
+The drop at each level was:
 
 =========  ==================  ==================  ==========
 Level      VDD                 VSS                 Bound
 =========  ==================  ==================  ==========
-tpg_tower  0.028% (0.33 mV)    0.025% (0.30 mV)    1.5%
-hcal_tpg   0.437% (5.25 mV)    0.284% (3.41 mV)    1.5%
-Sum        0.465%              0.309%              3%
+tpg_tower  0.027% (0.33 mV)    0.021% (0.25 mV)    1.5%
+hcal_tpg   0.422% (5.06 mV)    0.287% (3.44 mV)    1.5%
+Sum        0.449%              0.308%              3%
 =========  ==================  ==================  ==========
 
 The worst current density ratios, as a share of each layer's limit, were:
@@ -269,29 +271,28 @@ The worst current density ratios, as a share of each layer's limit, were:
 ==========  ===============  ===============  ===============  ===============
 Layer       tpg_tower VDD    tpg_tower VSS    hcal_tpg VDD     hcal_tpg VSS
 ==========  ===============  ===============  ===============  ===============
-Metal1      0.090            0.085            0.387            0.130
-Via1        0.008            0.007            0.043            0.009
-Via2        0.008            0.007            0.043            0.009
-Via3        0.008            0.007            0.043            0.009
-Metal4      0.003            0.003            0.022            0.040
-Via4        0.008            0.007            0.043            0.009
-Metal5      0.003            0.002            0.028            0.033
-TopVia1     0.008            0.007            0.030            0.020
-TopMetal1   0.001            0.001            0.043            0.043
-TopVia2                                       0.035            0.036
-TopMetal2                                     0.034            0.035
+Metal1      0.091            0.064            0.371            0.197
+Via1        0.006            0.007            0.041            0.010
+Via2        0.006            0.007            0.041            0.010
+Via3        0.006            0.007            0.041            0.010
+Metal4      0.003            0.003            0.015            0.027
+Via4        0.006            0.007            0.041            0.010
+Metal5      0.003            0.002            0.019            0.021
+TopVia1     0.006            0.007            0.029            0.014
+TopMetal1   0.001            0.001            0.031            0.031
+TopVia2                                       0.031            0.026
+TopMetal2                                     0.024            0.025
 ==========  ===============  ===============  ===============  ===============
 
-Every segment was found on a shape (152,168 and 149,269 in the partition,
-224,713 and 220,124 in the top). In the partition the worst Metal1 segments
-lie in the pin fingers of cells (0.26 um wide), as before the feed points,
-because its TopMetal1 pins are fed every 50 um and carry at most 0.041 mA.
-In the top the worst segment is a VDD rail in the west margin beside the
-channel between ``u_tower1`` and ``u_tower2``, at (24.60, 982.80) um. It
-carries 0.170 mA on 0.44 um, because the rails of the margins and channels run
-parallel to the TopMetal2 straps and take a share of the current near the
-feed points. The top's TopMetal2 straps carry up to 2.79 mA next to a feed
-point (VSS at (13.84, 1213.78) um).
+Every segment was found on a shape (149,009 and 146,575 in the partition,
+224,227 and 218,722 in the top). In the partition the worst Metal1 segments
+lie in the pin fingers of cells (0.26 um wide), because its TopMetal1 pins are
+fed every 50 um and carry at most 0.034 mA. In the top the worst segment is
+a VDD rail in the west margin beside the channel between ``u_tower1`` and
+``u_tower2``, at (24.00, 982.80) um. It carries 0.163 mA on 0.44 um, because
+the rails of the margins and channels run parallel to the TopMetal2 straps
+and take a share of the current near the feed points. The top's TopMetal2
+straps carry up to 2.02 mA next to a feed point (VSS at (13.84, 1213.78) um).
 
 Failures on bad inputs
 ----------------------
@@ -380,7 +381,7 @@ current density check then finds no shapes:
 
 The runs above were made before the feed layer check, on current files of an
 analysis that fed each level over its pins. Those files now fail that check
-too. The partition's current files of the sign-off run named in the results,
+too. The partition's current files of the sign-off run of commit f2c251a,
 which were written before the feed lists existed, fail it as follows:
 
 .. code-block:: text
@@ -416,14 +417,16 @@ Derivative
 ``make CONFIG=d4 targets`` runs the same checks on the derivative's final
 layouts, with its partition named ``tpg_tower_d4`` and its top
 ``hcal_tpg_d4``. The script takes the level's kind (partition or top) apart
-from its name, so the fed layers and bounds follow the kind. In its release
-run (``runs/signoff_summary_d4.txt``) every target passed: partition 52.84%,
-die 4352.16 x 2165.94 um (2.009), channels 39.90 um, current density at most
-0.23 of the limit. The new argument checks were seen to fail on bad inputs:
-the top's kind with the 12-channel settings stopped with ``the top's settings
-are for hcal_tpg, not hcal_tpg_d4``, an unknown kind with ``unknown kind of
-level``, and a partition name that the database does not hold with ``holds no
-tpg_tower_d4 block``.
+from its name, so the fed layers and bounds follow the kind. Its release 1.4
+run (``make signoff-d4`` on commit 64390cf) ended with ``targets: 57 passed, 0
+failed`` on the ECO layouts: partition 53.18% (841,102 of 1,581,576 um2), die
+4352.16 x 2165.94 um (2.009), channels and margins as in ``hcal_tpg``, and
+current density at most 0.214 of the limit (a VDD rail of the top's west
+margin). Release 1.3 gave the same figures. The new argument checks were seen
+to fail on bad inputs: the top's kind with the 12-channel settings stopped
+with ``the top's settings are for hcal_tpg, not hcal_tpg_d4``, an unknown kind
+with ``unknown kind of level``, and a partition name that the database does
+not hold with ``holds no tpg_tower_d4 block``.
 
 Not checked
 -----------

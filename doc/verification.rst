@@ -367,40 +367,45 @@ The bench rests on these readings where the documents are not explicit:
 Results
 -------
 
-Run on the RTL with the IHP wrapper list, each run with its own seed, at
-8.316 ns, four runs at a time as the sign-off command starts them. The times
-are the simulator's processor seconds of each run in the bench check of the
-release 1.3 sign-off runs on commit c51ab43, ``make signoff`` for 12 channels
-and ``make signoff-d4`` for 16 channels:
+Run on the patched RTL of release 1.4 with the IHP wrapper list, each run
+with its own seed, at 8.316 ns, four runs at a time as the sign-off command
+starts them. The times are the simulator's processor seconds of each run in
+the bench check of the release 1.4 sign-off runs of the tops' ECO
+configurations on commit 64390cf, ``hcal_tpg_eco`` in ``make signoff`` for
+12 channels and ``hcal_tpg_d4_eco`` in ``make signoff-d4`` for 16
+channels:
 
 ==============  ==========  ==========  ==============  ==============  ===============  ======
 Run             Time, 12    Time, 16    Words compared  Words compared  Readout windows  Result
                 channels    channels    (12 channels)   (16 channels)   (both)
 ==============  ==========  ==========  ==============  ==============  ===============  ======
-``workload``    0.24        0.66        530             530             9                pass
-``fit``         0.51        0.72        1666            1666            0                pass
-``phase``       1.54        2.63        2178            2926            0                pass
-``frame``       0.16        0.20        1051            1183            0                pass
-``bank``        0.20        0.53        1590            1837            8                pass
-``readout``     0.32        0.43        2843            2843            30               pass
-``reset_core``  0.13        0.36        593             593             23               pass
-``reset_ro``    0.08        0.14        513             513             16               pass
-``reset_ahb``   1.22        1.36        12068           12193           6                pass
-``reset_all``   0.35        0.64        177             177             6                pass
-``rawbus``      0.07        0.08        222             222             0                pass
-``saturate``    5.14        6.20        135             135             1                pass
+``workload``    0.25        0.66        530             530             9                pass
+``fit``         0.60        0.86        1666            1666            0                pass
+``phase``       1.76        3.35        2178            2926            0                pass
+``frame``       0.14        0.27        1051            1183            0                pass
+``bank``        0.25        0.46        1590            1837            8                pass
+``readout``     0.31        0.47        2843            2843            30               pass
+``reset_core``  0.25        0.25        593             593             23               pass
+``reset_ro``    0.09        0.23        513             513             16               pass
+``reset_ahb``   1.49        2.55        12068           12193           6                pass
+``reset_all``   0.37        0.97        177             177             6                pass
+``rawbus``      0.06        0.10        222             222             0                pass
+``saturate``    5.44        7.16        135             135             1                pass
 ==============  ==========  ==========  ==============  ==============  ===============  ======
 
 All runs print ``latency_cycles`` 25, and ``workload`` prints
 ``cycles_per_crossing`` 3.000 in both configurations. The ``workload`` run
 drives exactly what it drove in release 1.1, and its log on the 12-channel
 block matches that of the released bench line for line. Sign-off summed the
-runs (``rtl_simulation_s``) to 9.9 s for the 12-channel block and to 13.9 s
-for the derivative, against its guide of 40 s. The release 1.2 sign-off runs
-had summed them to 37.8 s and 40.9 s. The change of the testbench's AHB wait (the notes on the
-tests, Testbench run times) brought the derivative under 40 s, and every run
-still compares the same number of words. The derivative simulates about two
-fifths slower in sum, and ``saturate`` alone takes 5.1 s and 6.2 s.
+runs (``rtl_simulation_s``) to 11.0 s for the 12-channel block and to 17.3 s
+for the derivative, against its guide of 40 s. Processor seconds grow with
+the machine's load, and each release run shared the machine with another
+run. On the released RTL of release 1.3 the same runs compared the same words
+and windows in 9.9 s and 13.9 s, and the release 1.2 sign-off runs had summed
+them to 37.8 s and 40.9 s. The change of the testbench's AHB wait (the notes
+on the tests, Testbench run times) brought the derivative under 40 s, and
+every run still compares the same number of words. ``saturate`` alone takes
+5.4 s and 7.2 s.
 
 Coverage was measured with the sign-off command in both configurations and at
 both levels:
@@ -421,6 +426,8 @@ Level              Lines               Branches
 ``tpg_tower_d4``   100% (208 of 208)   100% (96 of 96)
 =================  ==================  ==================
 
+The sign-off runs of the four ECO levels in the release 1.4 runs measured
+the same figures on the patched RTL (see Checks of the release 1.4 ECO).
 The branch left at both tops is given under Not checked. Release 1.1's count
 at the top was 636 lines and 280 branches.
 The first eleven runs also passed in the four-state simulator from its
@@ -605,8 +612,10 @@ Level                           All (of 30)   Control (of 20)  Equivalent  Survi
 ==============================  ============  ===============  ==========  =======================
 
 Every level is above the bars of 85% and 70%. The 12-channel figures equal
-those of release 1.1. A mutant that sign-off set aside by its RAM rule is not
-counted (one at each level but the derivative's top). The runs were:
+those of release 1.1, and the ECO levels of release 1.4 gave the same figures
+on the patched RTL (see Checks of the release 1.4 ECO). A mutant that
+sign-off set aside by its RAM rule is not counted (one at each level but the
+derivative's top). The runs were:
 
 .. code-block:: sh
 
@@ -769,6 +778,22 @@ it must be run on a layout of the same RTL.
 top's layout. CI runs only ``equiv-tower``, because it reaches the top's
 placement only after that step.
 
+From release 1.4 the routed netlist is the ECO's (``12_metal_eco.v``), whose
+clock gates take their test enable from ``scan_en``, while the placed
+netlist's gates still take ``scan_mode``. From commit 64390cf the second step
+therefore compares the ECO netlist with a copy of the placed netlist in which
+every test enable is on ``scan_en``
+(``build/equiv_chain/LEVEL_placed_scan_en.v``, written by
+``tests/scan_shift/test_enable_copy.py``). The first step is unchanged. In
+the release runs on that commit both routed steps passed, with 10,343
+points and 1,892 registers in the partition and 15,210 points and 2,795
+registers at the top of the 12-channel block, and 13,449 points and 2,456
+registers and 16,050 points and 2,955 registers in the derivative. Earlier
+runs of the same layouts on commit d9242e0, whose chain compared the ECO
+netlist with the placed netlist itself, failed both routed steps with the
+input of every clock gate among the differing points (63 and 81 in the
+partitions, 46 at each top).
+
 The top's chain was run on the released layouts of release 1.0 (``make
 signoff`` on commit 8b09026) in ``build/``, on four threads. The RTL was that
 of the release, and ``make -o`` kept make from rebuilding the synthesized
@@ -804,6 +829,78 @@ suspects and failed the target. The same change in a copy of the routed top
 failed the netlist check with three differences. Two scan inputs of
 ``u_tower1`` swapped with each other failed both checks at those partition
 pins.
+
+Checks of the release 1.4 ECO
+-----------------------------
+
+Release 1.4 moves the test enable of every clock gate from ``scan_mode`` to
+``scan_en`` in metal alone. The bench and the functional equivalence checks
+hold both scan controls low, and the scan shift test holds both high, so none
+of them sees which control drives a test enable. Three checks look at
+capture, with ``scan_mode`` high and ``scan_en`` low, where a gate that still
+follows ``scan_mode`` stays open. The notes on the tests (Test enables of the
+clock gates) give their inputs, variables and failures.
+
+==========================  =============================  ==========================================================
+Check                       Targets                        Passes when
+==========================  =============================  ==========================================================
+Equivalence in capture      ``equiv-capture-chain-tower``  the ECO netlist equals the patched RTL with ``scan_mode``
+                            ``equiv-capture-top``          high and ``scan_en`` low. The partition is proved through
+                                                           a copy of its placed netlist with every test enable on
+                                                           ``scan_en``, because the direct proof of the routed
+                                                           partition does not end
+Equivalence with the base   ``equiv-eco-base-tower``       the ECO netlist equals release 1.3's final netlist
+                            ``equiv-eco-base-top``         register by register with both controls low
+Capture cycle               ``scan-capture-tower``         after a scan load and one capture edge with ``scan_en``
+                            ``scan-capture-top``           low, every flop behind a closed gate shows its loaded bit
+                                                           and every other flop its next state
+==========================  =============================  ==========================================================
+
+The first and the third tell the two wirings apart. Both fail on release
+1.3's netlists, whose gates stay open in capture. The second holds the
+functional logic to the released layout. ``make signoff`` runs all six
+targets on the ECO netlists, the partition's capture proof under the step
+name ``equiv-capture-tower``. The release 1.4 runs gave:
+
+=============================  ===================================  ===================================
+Target                         12 channels                          16 channels
+=============================  ===================================  ===================================
+``equiv-capture-chain-tower``  pass, 1,190 points against the RTL,  pass, 1,566 points against the RTL,
+                               10,343 against the copy              13,449 against the copy
+``equiv-capture-top``          pass, 1,497 points                   pass, 1,537 points
+``equiv-eco-base-tower``       pass, 10,343 points, 1,892           pass, 13,449 points, 2,456
+                               registers                            registers
+``equiv-eco-base-top``         pass, 15,210 points, 2,795           pass, 16,050 points, 2,955
+                               registers                            registers
+``scan-capture-tower``         pass, 1,802 flops, 910 behind a      pass, 2,342 flops, 1,304 behind a
+                               closed gate                          closed gate
+``scan-capture-top``           pass, 9,929 flops, 4,328 behind a    pass, 12,249 flops, 5,311 behind a
+                               closed gate                          closed gate
+=============================  ===================================  ===================================
+
+The sign-off configurations of the ECO levels (``tpg_tower_eco``,
+``hcal_tpg_eco``, ``tpg_tower_d4_eco`` and ``hcal_tpg_d4_eco``) run the
+bench, coverage and mutants on the patched RTL. ``make eco-rtl`` applies the
+patch of ``eco/`` to a copy of the RTL in ``build/eco/rtl`` (``build/d4/eco/rtl``
+for the derivative), and the ECO's design files list that copy. Every figure
+of these checks equals release 1.3's on the released RTL at all four levels:
+
+==========================  ====================================================================
+Check                       Release 1.4 and release 1.3
+==========================  ====================================================================
+Bench                       every run passes, ``latency_cycles`` 25 in every run,
+                            ``cycles_per_crossing`` 3.000, and each run compares the words and
+                            windows of the table under Results
+Coverage                    the table under Results
+Mutants                     the table under Mutants, with the same mutants drawn, the same
+                            verdicts and the same survivors
+==========================  ====================================================================
+
+Only two things differ. The run that first catches a mutant changed for
+some of them, and the patch adds two lines to ``tpg_tower.sv``, so the
+survivor ``~rst_n`` in the enable of the partition's result gate stands at
+line 180 of the patched copy, not 178. The times of the runs are given under
+Results.
 
 Power by class
 --------------
@@ -883,9 +980,10 @@ table gives a partition any power, because that power would then count twice.
 Each check prints a ``PASS`` or ``FAIL`` line, and the last line is
 ``power_classes: PASS, 19 checks`` or the count of failed checks.
 
-In the release 1.3 runs (``make signoff`` and ``make signoff-d4`` on commit
-c51ab43) all 19 checks passed in each configuration. All but two agree
-within 1 nW. The top's clock tree and gates group reads 56.3 uW below
+In the release 1.4 runs on commit 64390cf, which summed the ECO levels'
+sign-off tables, all 19 checks passed in each configuration, as they did in
+release 1.3. All but two agree within 1 nW. The top's clock tree and gates
+group reads 56.3 uW below
 sign-off's ``clock_power_mw`` in the 12-channel block (5.2 uW in the
 derivative), and the combinational group as much above. That power is the
 delay buffers that the top's ECO puts on crossing registers' clock pins (30
@@ -905,21 +1003,22 @@ Level             Cells   Spare power     Of which spare flops
 ================  ======  ==============  =====================================
 
 The power in uW is the sum of the spares' lines in sign-off's power table,
-which the class tables round to 0.0001 mW. The 12-channel block's power
-divides as follows (mW, corner ``typ_1p20V_25C``, run ``workload``, commit
-c51ab43):
+which the class tables round to 0.0001 mW, and is the same in both
+releases. The 12-channel block's power divides as follows (mW, corner
+``typ_1p20V_25C``, run ``workload``, release 1.4, commit 64390cf). Release
+1.3 differed by at most 0.3 uW in any cell of the table:
 
 =========================  ========  ==================  ========  =======  =====
 Class                      Top       Four partitions     Block     Leakage  Share
 =========================  ========  ==================  ========  =======  =====
-registers                  6.0360    17.6813             23.7173   0.0068   28.4%
-clock tree and gates       3.2275    10.5715             13.7990   0.0015   16.5%
+registers                  6.0359    17.6813             23.7173   0.0068   28.4%
+clock tree and gates       3.2273    10.5715             13.7987   0.0015   16.5%
 SRAMs                      0.1087    28.2498             28.3585   0.0030   33.9%
 logic                      0.5300    9.6957              10.2257   0.0119   12.2%
-port buffers and repair    4.0574    3.4913              7.5487    0.0026   9.0%
+port buffers and repair    4.0574    3.4913              7.5486    0.0026   9.0%
 tie, fill and antenna      0.0000    0.0000              0.0001    0.0001   0.0%
 spare                      0.0001    0.0003              0.0004    0.0004   0.0%
-total                      13.9598   69.6898             83.6496   0.0263   100%
+total                      13.9595   69.6899             83.6493   0.0263   100%
 =========================  ========  ==================  ========  =======  =====
 
 The check was seen to fail on scratch copies of release 1.0's tables in the

@@ -4,8 +4,11 @@ HCAL trigger primitive generator: hand-off views
 Chip integration receives both levels of the design as views of their final
 routed layouts: the partition ``tpg_tower`` and the top ``hcal_tpg``, which
 places four partitions and the two history SRAMs. Each level gets a folder of
-its own, written from its final database (``11_finish.odb``) with nothing
-taken from the sign-off installation.
+its own, written from its final database with nothing taken from the sign-off
+installation. From release 1.4 the final database is that of the metal-only
+ECO (``12_metal_eco.odb``), which rewires the clock gates' test enables on
+release 1.3's layout. ``ECO=0`` writes the views of release 1.3's layout
+(``11_finish.odb``) instead.
 
 The 16-channel derivative is handed off the same way. Its levels are named
 ``tpg_tower_d4`` and ``hcal_tpg_d4`` in every view, so that one integration
@@ -21,7 +24,7 @@ Each level's folder holds these files, where ``LEVEL`` is ``tpg_tower`` or
 ===========================  ==========================================================================
 File                         Contents
 ===========================  ==========================================================================
-``LEVEL.def``                final layout, the base of a metal-only ECO
+``LEVEL.def``                final layout, the base of a later metal-only ECO
 ``LEVEL.gds``                layout, with the SRAMs' and, at the top, the partitions' layouts merged in
 ``LEVEL.lef``                abstract with signal and supply pins, blocked on every layer the level owns
 ``LEVEL_CORNER.lib``         timing model at the slow, typical and fast corner
@@ -32,10 +35,11 @@ File                         Contents
 ===========================  ==========================================================================
 
 The DEF is the final database's own, and the GDS is the one that the flow
-streams from it. The partition's
-abstract blocks Metal1 to TopMetal1 over its whole outline, so the top routes
-over it on TopMetal2 alone. The top's abstract blocks Metal1 to TopMetal2, and
-writing it fails when one of them is left open.
+streams from it. The DEF of release 1.3's layout, from which the ECO started,
+is not a view, but the manifest gives its size and checksum (see Building).
+The partition's abstract blocks Metal1 to TopMetal1 over its whole outline, so
+the top routes over it on TopMetal2 alone. The top's abstract blocks Metal1 to
+TopMetal2, and writing it fails when one of them is left open.
 
 Each timing model is written in a session that reads only its own corner's
 libraries, because with several corners loaded every model would get the slow
@@ -53,8 +57,8 @@ rules and the via resistances of the technology LEF. The three corner files
 differ only in their capacitance unit, which carries sign-off's scale (1.12 at
 the slow corner, 1.00 at the typical and 0.88 at the fast). The top's
 extraction reads the partition's hand-off abstract and stops at its pins. On
-the last signed-off layouts every file of both levels matched sign-off's own
-parasitics line for line, apart from the date and the program in the header.
+the ECO layouts of release 1.4 every file of all four levels matched
+sign-off's own parasitics line for line, apart from the ``*DATE`` line.
 Sign-off writes the typical corner's unit as ``1 PF`` where these files have
 ``1.00 PF``.
 
@@ -112,12 +116,42 @@ took about a minute.
 ``VIEWS_DIR/MANIFEST.tsv``. It lists every hand-off file with its size, its
 SHA-256 and the way a rebuild is compared with it, under the commit that
 built it and a note of whether the working tree differed from that commit.
-A rebuilt file must equal the listed one byte for byte, except the GDS,
-whose writer stamps the date into it. A rebuilt GDS must hold the same cells
-and shapes. Before it lists anything, it fails where a
-file is missing or empty, or where an SDC, Liberty, LEF, SPEF or netlist
-names a folder of the build machine (an absolute path that begins with
-``opt``, ``var``, ``work`` or ``root``). The GDS is not scanned.
+The last column gives the rule of each row:
+
+================================  ============================================================  ==========================================
+Rows                              Rule                                                          A rebuild passes when
+================================  ============================================================  ==========================================
+DEF, LEF, Liberty, netlists, SDC  ``bytes``                                                     it has the same size and SHA-256
+SPEF                              ``bytes but the *DATE line (the extractor stamps the date)``  its SHA-256 over every line but ``*DATE``
+                                                                                                is the same
+GDS                               ``same cells and shapes (the GDS writer stamps dates)``       it holds the same cells and shapes
+``LEVEL/LEVEL.base.def``          ``base of the metal-only ECO, bytes``                         the rebuilt ``11_finish.def`` has the same
+                                                                                                size and SHA-256
+================================  ============================================================  ==========================================
+
+The SPEF rule follows review finding K4. Each parasitics file carries the
+date of its extraction, so a checksum over the whole file never matched a
+rebuild. The base rows appear when the views come from the ECO layouts. They
+hold release 1.3's final DEF of each level, which the ECO's build checks
+before it starts (``make eco-base-check``), so one manifest gives both the
+base and the ECO. Before it lists anything, the manifest fails where a file
+is missing or empty, or where an SDC, Liberty, LEF, SPEF or netlist names a
+folder of the build machine (an absolute path that begins with ``opt``,
+``var``, ``work`` or ``root``). The GDS is not scanned.
+
+Compare two manifests, for example those of two builds of the same commit,
+with:
+
+.. code-block:: sh
+
+   python3 scripts/manifest.py --compare A.tsv B.tsv
+
+It pairs the rows by file name and holds each pair to its rule. A file
+listed in only one manifest, or under another rule in each, differs. The GDS
+rows are named and skipped, because cells and shapes are not in the
+manifest. The last line is ``manifest: PASS`` or ``manifest: FAIL`` with the
+counts of files that are the same, skipped and different, and the command
+fails on any difference or on a manifest that does not parse.
 
 Reload check
 ------------
@@ -130,9 +164,10 @@ hand-off model, and then the level's netlist, parasitics and SDC from
 ``VIEWS_DIR``. Nothing comes from the build folder or the sign-off
 installation. The session compares the worst setup and hold slack with the
 figures ``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns`` in
-sign-off's report of the level (``build/signoff/LEVEL/report.json`` for
-either configuration, make variable ``CHECK_SIGNOFF``, corners
-``slow_1p08V_125C`` and ``fast_1p32V_m40C``).
+sign-off's report of the level (``build/signoff/NAME/report.json``, where
+``NAME`` is the level's sign-off configuration, such as ``hcal_tpg_eco``, make
+variable ``CHECK_SIGNOFF`` for the folder, corners ``slow_1p08V_125C`` and
+``fast_1p32V_m40C``).
 
 A session fails when a file or a figure is missing, or when a slack differs
 from sign-off's by more than 10 ps. The target fails when any session fails
@@ -197,10 +232,11 @@ also failed, as it must, while the derivative had no views yet
 Results on the release layouts
 ------------------------------
 
-The release 1.3 runs built the views from their final layouts and checked
-them against their own sign-off reports: ``make signoff`` for the
-12-channel block and ``make signoff-d4`` for the derivative, each on a clean
-checkout of commit c51ab43. Slacks are in ns.
+The release 1.4 runs built the views from the ECO layouts and checked them
+against the sign-off reports of the ECO levels (``tpg_tower_eco``,
+``hcal_tpg_eco``, ``tpg_tower_d4_eco`` and ``hcal_tpg_d4_eco``): ``make
+signoff`` for the 12-channel block and ``make signoff-d4`` for the
+derivative, each on a clean checkout of commit 64390cf. Slacks are in ns.
 
 ================  ======  ======  =====  ========  ========  ==========
 Level             Mode    Corner  Check  Sign-off  Reload    Difference
@@ -209,18 +245,18 @@ Level             Mode    Corner  Check  Sign-off  Reload    Difference
 ``tpg_tower``     func    slow    hold     0.1978    0.1978     +0.0000
 ``tpg_tower``     func    fast    setup    3.4412    3.4404     -0.0008
 ``tpg_tower``     func    fast    hold     0.0735    0.0735     -0.0000
-``tpg_tower``     shift   slow    setup   28.6210   28.6203     -0.0007
+``tpg_tower``     shift   slow    setup   28.6207   28.6201     -0.0007
 ``tpg_tower``     shift   slow    hold     0.1978    0.1978     -0.0000
-``tpg_tower``     shift   fast    setup   29.3316   29.3308     -0.0008
+``tpg_tower``     shift   fast    setup   29.3315   29.3307     -0.0008
 ``tpg_tower``     shift   fast    hold     0.0735    0.0735     -0.0000
-``hcal_tpg``      func    slow    setup    0.9421    0.9421     +0.0000
-``hcal_tpg``      func    slow    hold     0.2268    0.2266     -0.0002
-``hcal_tpg``      func    fast    setup    3.0154    3.0154     -0.0000
-``hcal_tpg``      func    fast    hold     0.0664    0.0664     +0.0000
-``hcal_tpg``      shift   slow    setup    2.4537    2.4537     +0.0000
-``hcal_tpg``      shift   slow    hold     0.2268    0.2266     -0.0002
-``hcal_tpg``      shift   fast    setup    6.1058    6.1058     -0.0000
-``hcal_tpg``      shift   fast    hold     0.0664    0.0664     +0.0000
+``hcal_tpg``      func    slow    setup    0.9421    0.9421     -0.0000
+``hcal_tpg``      func    slow    hold     0.2271    0.2270     -0.0001
+``hcal_tpg``      func    fast    setup    3.0154    3.0154     +0.0000
+``hcal_tpg``      func    fast    hold     0.0665    0.0665     -0.0000
+``hcal_tpg``      shift   slow    setup    2.4538    2.4538     -0.0000
+``hcal_tpg``      shift   slow    hold     0.2271    0.2270     -0.0001
+``hcal_tpg``      shift   fast    setup    6.1058    6.1058     +0.0000
+``hcal_tpg``      shift   fast    hold     0.0665    0.0665     -0.0000
 ``tpg_tower_d4``  func    slow    setup    0.6838    0.6838     +0.0000
 ``tpg_tower_d4``  func    slow    hold     0.2428    0.2433     +0.0005
 ``tpg_tower_d4``  func    fast    setup    3.1883    3.1875     -0.0008
@@ -229,29 +265,44 @@ Level             Mode    Corner  Check  Sign-off  Reload    Difference
 ``tpg_tower_d4``  shift   slow    hold     0.2428    0.2433     +0.0005
 ``tpg_tower_d4``  shift   fast    setup   28.8723   28.8715     -0.0008
 ``tpg_tower_d4``  shift   fast    hold     0.0950    0.0950     -0.0000
-``hcal_tpg_d4``   func    slow    setup    1.0381    1.0381     +0.0000
-``hcal_tpg_d4``   func    slow    hold     0.2130    0.2168     +0.0037
-``hcal_tpg_d4``   func    fast    setup    3.1801    3.1801     +0.0000
-``hcal_tpg_d4``   func    fast    hold     0.0557    0.0557     -0.0000
-``hcal_tpg_d4``   shift   slow    setup    3.1668    3.1668     -0.0000
-``hcal_tpg_d4``   shift   slow    hold     0.2130    0.2168     +0.0037
-``hcal_tpg_d4``   shift   fast    setup    6.3831    6.3831     +0.0000
-``hcal_tpg_d4``   shift   fast    hold     0.0557    0.0557     -0.0000
+``hcal_tpg_d4``   func    slow    setup    1.0365    1.0365     +0.0000
+``hcal_tpg_d4``   func    slow    hold     0.2119    0.2167     +0.0047
+``hcal_tpg_d4``   func    fast    setup    3.1800    3.1800     -0.0000
+``hcal_tpg_d4``   func    fast    hold     0.0556    0.0556     -0.0000
+``hcal_tpg_d4``   shift   slow    setup    3.1674    3.1674     -0.0000
+``hcal_tpg_d4``   shift   slow    hold     0.2119    0.2167     +0.0047
+``hcal_tpg_d4``   shift   fast    setup    6.3833    6.3833     -0.0000
+``hcal_tpg_d4``   shift   fast    hold     0.0556    0.0556     -0.0000
 ================  ======  ======  =====  ========  ========  ==========
 
-All 32 figures agree within 3.7 ps, and both targets passed. The largest
-difference is the derivative top's slow-corner hold slack, 3.7 ps above
-sign-off's in both modes. The 12-channel figures agree within 0.8 ps. The
-partitions' figures differ by a few ps because one hand-off SDC serves all
-three corners and picks each port budget's reference register at every
-corner together, where sign-off picks it at each corner alone.
+All 32 figures agree within 4.7 ps, and both targets passed. The largest
+difference is the derivative top's slow-corner hold slack, 4.7 ps above
+sign-off's in both modes (3.7 ps in release 1.3). The 12-channel figures
+agree within 0.8 ps, as they did in release 1.3. The partitions' figures
+differ by a few ps because one hand-off SDC serves all three corners and
+picks each port budget's reference register at every corner together, where
+sign-off picks it at each corner alone.
 
-The final DEFs of all four levels from the two release runs were compared
-with ``cmp`` against those of an earlier build in another folder, made from
-the same build inputs. Each of the four is byte for byte equal to it, so
-the layouts rebuild to the same bytes. Each manifest notes one changed path
-in its working tree, the sign-off record ``runs/signoff.csv``, which the
-sign-off run had rewritten before the views were listed.
+The derivative's release run also builds the 12-channel views where they are
+missing, for its name check, so it built them a second time from the same
+commit in its own build folder. ``python3 scripts/manifest.py --compare``
+held that manifest to the 12-channel run's:
+
+.. code-block:: text
+
+   manifest: tpg_tower/tpg_tower.base.def: same, by base of the metal-only ECO, bytes
+   manifest: hcal_tpg/hcal_tpg.base.def: same, by base of the metal-only ECO, bytes
+   manifest: PASS, 26 files the same, 2 GDS not compared, 0 differ
+
+Every DEF, abstract, netlist, timing model and SDC rebuilt to the same bytes,
+every SPEF to the same bytes but its ``*DATE`` line, and both base DEFs to
+the checksums of release 1.3's views. The two GDS files were not compared.
+The base DEFs of the derivative's manifest also equal its release 1.3 DEFs.
+The same comparison passed for both configurations between these manifests
+and those of earlier runs of the same layouts on commit d9242e0, whose build
+inputs differ only in the equivalence-chain script. Each manifest notes one
+changed path in its working tree, the sign-off record ``runs/signoff.csv``,
+which the sign-off run had rewritten before the views were listed.
 
 An earlier try on the layouts of commit f2c251a failed the top's two
 shift-mode setup figures by 98 and 74 ps. That sign-off had read the
