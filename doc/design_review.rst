@@ -392,7 +392,9 @@ their ``+test`` argument (see the verification plan).
        controls and Metal-only ECO of release 1.4). Release 1.3 keeps the
        behaviour of the finding, and its specification states it. Hold
        multiplexers in the data path would have cost 264 cells a partition.
-     - ``equiv-capture-tower`` and ``equiv-capture-top``,
+     - ``equiv-capture-chain-tower`` (the partition through its placed
+       netlist, since the direct proof ends undecided) and
+       ``equiv-capture-top``,
        ``equiv-eco-base-tower`` and ``equiv-eco-base-top``, and the capture
        cycle of ``scan-capture-tower`` and ``scan-capture-top``. Both capture
        checks are shown failing on release 1.3's netlists in the run record
