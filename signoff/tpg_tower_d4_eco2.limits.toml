@@ -1,0 +1,28 @@
+# Tower partition of the 16-channel derivative (four depth channels) after the second metal-only ECO (release 1.5) on release 1.3's base layers: the same limits from the statement of work
+kind = "block"
+kit = "ihp-sg13g2"
+
+# Twice the planned 19,000 cells of one partition, planned with four depth channels
+cells = 38000
+
+# Core clock, functional and scan shift
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 8.3167
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+# Half of the 3% static drop per rail; the top takes the other half
+[limits]
+ir_drop_pct = 1.5
+
+# Partition signals on Metal1 to Metal5, grid up to TopMetal1
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
