@@ -27,15 +27,16 @@ net_path = os.path.abspath(net_list)
 moves_path = os.path.abspath(moves)
 image_path = os.path.abspath(output)
 image_width = int(settings.get("image_width", 2400))
+spares_path = os.path.abspath(settings["spares"]) if settings.get("spares") else None
 if not lef_paths:
     fail("no LEF given")
-for path in [def_path, net_path, moves_path] + lef_paths:
+for path in [def_path, net_path, moves_path] + lef_paths + ([spares_path] if spares_path else []):
     if not os.path.isfile(path):
         fail(f"missing {path}")
 stage = os.path.splitext(os.path.basename(def_path))[0]
 
 # Read the changed nets
-kinds = ("rewired", "widened", "neighbour")
+kinds = ("rewired", "added", "widened", "neighbour")
 listed = {}
 with open(net_path) as table:
     for number, line in enumerate(table, 1):
@@ -61,6 +62,19 @@ with open(moves_path) as table:
             fail(f"cannot read line {number} of {moves_path}: {line.strip()}")
         moved.append((instance, pin, fields[1], fields[2]))
 print(f"eco image: {len(moved)} moved pins in {moves_path}")
+
+# Read the spares that the ECO used, where it gives them
+used = []
+if spares_path:
+    with open(spares_path) as table:
+        for number, line in enumerate(table, 1):
+            if line.startswith("#") or line.startswith("instance\t") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 7:
+                fail(f"cannot read line {number} of {spares_path}: {line.strip()}")
+            used.append(fields[0])
+    print(f"eco image: {len(used)} spares used in {spares_path}")
 
 
 def read_route(text):
@@ -191,7 +205,8 @@ print(f"eco image: {design}, {len(rows)} rows, {len(components)} components, {co
 missing = sorted(name for name in listed if name not in routes)
 if missing:
     fail(f"{len(missing)} listed nets not in {def_path}: {' '.join(missing[:10])}")
-missing = sorted({instance for instance, _, _, _ in moved if instance not in components})
+missing = sorted({instance for instance, _, _, _ in moved if instance not in components}
+                 | {instance for instance in used if instance not in components})
 if missing:
     fail(f"{len(missing)} moved instances not in {def_path}: {' '.join(missing[:10])}")
 for name, (kind, eco_um) in sorted(listed.items()):
@@ -346,7 +361,8 @@ else:
     print("eco image: the changed nets span most of the die, so no zoomed panel is drawn")
 
 top = layout.create_cell(design)
-names = ("die", "rows", "cells", "macros", "zoom", "neighbour", "widened", "rewired", "markers", "labels", "text")
+names = ("die", "rows", "cells", "macros", "zoom", "spares", "neighbour", "widened", "added", "rewired", "markers",
+         "labels", "text")
 layers = {name: layout.layer(number, 0) for number, name in enumerate(names, 1)}
 
 
@@ -400,6 +416,16 @@ for transform, window, zoomed in panels:
             if label_height < 12 / scale or label_y < inside.bottom + 10 / scale:
                 break
             write(label, inside.left + 10 / scale, label_y, label_height, "labels")
+    spare_half = round(16 * pixel)
+    for instance in used:
+        master, x, y, orient = components[instance]
+        width, height = (round(size * units) for size in sizes[master])
+        box = (placed(master, x, y, orient) * pya.Box(0, 0, width, height)).enlarged(spare_half, spare_half)
+        if window.contains(box.center()):
+            top.shapes(layers["spares"]).insert(transform * (box & window))
+            if pin_labels and zoomed > 1:
+                spare_box = transform * box
+                write(instance, spare_box.right + 8 / scale, spare_box.top + 4 / scale, 20 / scale, "text")
     wire = round(5 * pixel)
     for name, (kind, eco_um) in listed.items():
         segments, vias, patches = routes[name]
@@ -417,7 +443,7 @@ for transform, window, zoomed in panels:
             continue
         box = transform * pya.Box(marker.x - half, marker.y - half, marker.x + half, marker.y + half)
         top.shapes(layers["markers"]).insert(box)
-        if pin_labels and zoomed > 1:
+        if pin_labels and zoomed > 1 and instance not in used:
             label = f"{instance}/{pin}, {from_net} to {to_net}".replace("\\", "")
             label_x = box.right + 8 / scale
             if marker.x > window.center().x:
@@ -431,20 +457,37 @@ if len(panels) > 1:
           f"y = {zoom.bottom / units:.0f} to {zoom.top / units:.0f} um", die.left, frame_top + text_height // 2,
           text_height, "text")
 
-# Write the legend above the die
-line_y = die.top + gap
+# Write the legend above the die, in rows that fit its width, with the
+# title above them. Kinds with no net are left out.
+swatch = round(0.7 * text_height)
+items = []
+for kind in kinds:
+    if counts[kind] == 0:
+        continue
+    nets = "net" if counts[kind] == 1 else "nets"
+    items.append((kind, 2 * swatch, f"{kind}: {counts[kind]} {nets}, {wire_um[kind]:.0f} um"))
+items.append(("markers", swatch, f"moved pins: {len(moved)}"))
+if used:
+    items.append(("spares", swatch, f"spares used: {len(used)}"))
+rows = [[]]
+width = 0
+for item in items:
+    needed = item[1] + swatch // 2 + text_width(item[2], text_height) + text_height
+    if rows[-1] and width + needed > die.width():
+        rows.append([])
+        width = 0
+    rows[-1].append(item)
+    width += needed
+line_y = die.top + gap + round(1.5 * text_height) * (len(rows) - 1)
 write(f"{design}, {stage}: nets changed by the ECO (die {die.width() / units:.1f} x {die.height() / units:.1f} um)",
       die.left, line_y + round(1.8 * text_height), round(1.2 * text_height), "text")
-x = die.left
-swatch = round(0.7 * text_height)
-for kind in kinds:
-    top.shapes(layers[kind]).insert(pya.Box(x, line_y, x + 2 * swatch, line_y + swatch))
-    x += 2 * swatch + swatch // 2
-    nets = "net" if counts[kind] == 1 else "nets"
-    x += write(f"{kind}: {counts[kind]} {nets}, {wire_um[kind]:.0f} um", x, line_y, text_height, "text") + text_height
-top.shapes(layers["markers"]).insert(pya.Box(x, line_y, x + swatch, line_y + swatch))
-x += swatch + swatch // 2
-write(f"moved pins: {len(moved)}", x, line_y, text_height, "text")
+for row_index, row in enumerate(rows):
+    y = line_y - round(1.5 * text_height) * row_index
+    x = die.left
+    for layer, swatch_width, text in row:
+        top.shapes(layers[layer]).insert(pya.Box(x, y, x + swatch_width, y + swatch))
+        x += swatch_width + swatch // 2
+        x += write(text, x, y, text_height, "text") + text_height
 
 # Set up the view, with four drawing threads at most
 view = pya.LayoutView()
@@ -462,6 +505,7 @@ styles = [("die", "#000000", "#ffffff", 1, 2), ("rows", "#eceef1", "#eceef1", 0,
           ("cells", "#b8bec8", "#d8dce2", 0, 1),
           ("macros", "#4a5560", "#ffffff", 1, 2), ("zoom", "#0060c0", "#ffffff", 1, 2),
           ("neighbour", "#e08000", "#e08000", 0, 1), ("widened", "#2060d0", "#2060d0", 0, 1),
+          ("spares", "#008040", "#40c080", 0, 2), ("added", "#8020c0", "#8020c0", 0, 1),
           ("rewired", "#d01010", "#d01010", 0, 1), ("markers", "#000000", "#ffffff", 1, 3),
           ("labels", "#4a5560", "#4a5560", 0, 0), ("text", "#000000", "#000000", 0, 0)]
 for name, frame_color, fill_color, pattern, line_width in styles:

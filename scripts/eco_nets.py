@@ -90,19 +90,26 @@ def main():
     print(f"eco-nets: {args.level}: reading {args.base} and {args.eco}")
     base = read_nets(args.base)
     eco = read_nets(args.eco)
-    if set(base) != set(eco):
-        print(f"eco-nets: {args.level}: FAIL, the net names differ "
-              f"({len(set(base) - set(eco))} only in the base, {len(set(eco) - set(base))} only in the ECO)")
-        return 1
+    touched = (read_column(args.moves, 1) | read_column(args.moves, 2)) - {"-"}
 
-    touched = read_column(args.moves, 1) | read_column(args.moves, 2)
+    # A net may be new only where the ECO's moves name it, as the output of a spare
+    added_nets = set(eco) - set(base)
+    if set(base) - set(eco) or added_nets - read_column(args.moves, 2):
+        print(f"eco-nets: {args.level}: FAIL, the net names differ "
+              f"({len(set(base) - set(eco))} only in the base, {len(added_nets)} only in the ECO, "
+              f"{len(added_nets - read_column(args.moves, 2))} of them not in the moves)")
+        return 1
+    for name in added_nets:
+        base[name] = ("", eco[name][1], 0.0)
     widened = read_column(args.widened, 0) if args.widened else set()
     rows = []
     counts = {}
     for name in sorted(base):
         if base[name][0] == eco[name][0]:
             continue
-        if name in widened:
+        if name in added_nets:
+            kind = "added"
+        elif name in widened:
             kind = "widened"
         elif name in touched:
             kind = "rewired"

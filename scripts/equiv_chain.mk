@@ -9,6 +9,13 @@ ifeq ($(FINAL),12_metal_eco)
 EQUIV_PLACED ?= $(EQUIV_CHAIN_DIR)/$(TOWER_NAME)_placed_scan_en.v
 EQUIV_TOP_PLACED ?= $(EQUIV_CHAIN_DIR)/$(TOP_NAME)_placed_scan_en.v
 endif
+
+# The second ECO also holds the SRAM write enables low in scan, so its copies
+# get a mux in front of each of them as well
+ifeq ($(FINAL),13_metal_eco2)
+EQUIV_PLACED ?= $(EQUIV_CHAIN_DIR)/$(TOWER_NAME)_placed_eco2.v
+EQUIV_TOP_PLACED ?= $(EQUIV_CHAIN_DIR)/$(TOP_NAME)_placed_eco2.v
+endif
 EQUIV_PLACED ?= $(TOWER)/$(TOWER_PLACED).v
 EQUIV_ROUTED ?= $(TOWER)/$(FINAL).v
 
@@ -57,3 +64,8 @@ $(EQUIV_CHAIN_DIR)/$(TOWER_NAME)_placed_scan_en.v: $(TOWER)/$(TOWER_PLACED).v te
 $(EQUIV_CHAIN_DIR)/$(TOP_NAME)_placed_scan_en.v: $(TOP_EQUIV_NETLIST) tests/scan_shift/test_enable_copy.py
 	@mkdir -p $(dir $@)
 	python3 tests/scan_shift/test_enable_copy.py $< $@
+
+# Placed netlists as both ECOs leave them: test enables on scan_en and the
+# SRAM write enables held low in scan
+$(EQUIV_CHAIN_DIR)/%_placed_eco2.v: $(EQUIV_CHAIN_DIR)/%_placed_scan_en.v scripts/sram_hold_copy.py
+	python3 scripts/sram_hold_copy.py $< $@
