@@ -19,10 +19,17 @@ TIE_FANOUT = 8
 
 HEADER = ["instance", "kind", "cluster", "master", "x", "y", "orient", "inputs"]
 RECORD_HEADER = ["instance", "kind", "master", "pins"]
+RECORD2_HEADER = ["instance", "kind", "cluster", "master", "distance_um", "drives", "pins"]
 GENERATOR = re.compile(r"#\s*Spare cells of (\S+),")
+USED_ROW = re.compile(r"#\s*used by (\S+)\t(.*)")
 PLACE = re.compile(r"-?\d+\.\d\d")
 FILL = re.compile(r"sg13g2_(fill|decap)_\w+")
+TIE_MASTER = re.compile(r"sg13g2_tie\w*")
 STATUSES = {"FIRM", "FIXED"}
+
+# Largest difference in um between a recorded distance and the one measured
+# here, from the centres of the pins' shapes as the database averages them
+DISTANCE_TOLERANCE = 0.5
 
 # Map the database's orientation names, which the listing may give, to DEF's
 ORIENTS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
@@ -61,12 +68,55 @@ def plain(name):
 
 # Read the cell views
 
-def read_lefs(paths, faults):
+def rect_of(words):
+    """Corners of a RECT statement, without its mask"""
+    values = [word for word in words[1:] if word != ";"]
+    if values[:1] == ["MASK"]:
+        values = values[2:]
+    try:
+        x1, y1, x2, y2 = (float(value) for value in values[-4:])
+    except ValueError:
+        return None
+    return min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)
+
+
+TECH_BLOCKS = {"LAYER", "VIA", "VIARULE", "SITE", "NONDEFAULTRULE"}
+
+
+def read_tech(words, block, tech):
+    """Routing widths and via shapes of a technology LEF, a statement at a
+    time. The kit's LEF spells the VIA keyword 'Via', which readers take."""
+    if block is None:
+        kind = words[0].upper()
+        if kind in TECH_BLOCKS and len(words) >= 2:
+            block = {"kind": kind, "name": words[1], "layer": None}
+            if kind == "VIA":
+                tech["vias"][words[1]] = defaultdict(list)
+        return block
+    if words == ["END", block["name"]]:
+        return None
+    if block["kind"] == "LAYER" and len(words) == 3 and words[0] == "WIDTH" and words[2] == ";":
+        try:
+            tech["widths"].setdefault(block["name"], float(words[1]))
+        except ValueError:
+            pass
+    elif block["kind"] == "VIA" and words[0] == "LAYER" and len(words) >= 2:
+        block["layer"] = words[1]
+    elif block["kind"] == "VIA" and words[0] == "RECT" and block["layer"]:
+        box = rect_of(words)
+        if box:
+            tech["vias"][block["name"]][block["layer"]].append(box)
+    return block
+
+
+def read_lefs(paths, faults, tech=None):
     macros = {}
+    tech = {"widths": {}, "vias": {}} if tech is None else tech
     for path in paths:
         progress(f"reading {path}")
         macro = None
         pin = None
+        block = None
         definitions = False
         for number, line in enumerate(read_text(path, "LEF").splitlines(), 1):
             words = line.split("#", 1)[0].replace(";", " ; ").split()
@@ -78,20 +128,35 @@ def read_lefs(paths, faults):
                 definitions = words != ["END", "PROPERTYDEFINITIONS"]
                 continue
             if macro is None:
-                if words[0] == "MACRO":
+                if words[0] == "MACRO" and block is None:
                     if len(words) != 2:
                         faults.add(f"{path}:{number} does not parse: {line.strip()}")
                         continue
-                    macro = {"name": words[1], "class": None, "size": None, "pins": {}}
+                    macro = {"name": words[1], "class": None, "size": None, "origin": (0.0, 0.0), "pins": {}}
+                else:
+                    block = read_tech(words, block, tech)
                 continue
             if pin is not None:
                 if words[0] in ("DIRECTION", "USE") and len(words) >= 2:
                     pin[words[0]] = words[1]
+                elif words[0] == "LAYER" and len(words) >= 2:
+                    pin["layer"] = words[1]
+                elif words[0] == "RECT":
+                    box = rect_of(words)
+                    if box is None:
+                        faults.add(f"{path}:{number} does not parse: {line.strip()}")
+                    else:
+                        pin["shapes"].append((pin["layer"], *box))
                 elif words == ["END", pin["name"]]:
                     pin = None
                 continue
             if words[0] == "CLASS" and len(words) >= 2:
                 macro["class"] = words[1]
+            elif words[0] == "ORIGIN" and len(words) >= 3:
+                try:
+                    macro["origin"] = (float(words[1]), float(words[2]))
+                except ValueError:
+                    faults.add(f"{path}:{number} does not parse: {line.strip()}")
             elif words[0] == "SIZE":
                 try:
                     if words[2] != "BY":
@@ -100,7 +165,7 @@ def read_lefs(paths, faults):
                 except (ValueError, IndexError):
                     faults.add(f"{path}:{number} does not parse: {line.strip()}")
             elif words[0] == "PIN" and len(words) >= 2:
-                pin = {"name": words[1], "DIRECTION": None, "USE": "SIGNAL"}
+                pin = {"name": words[1], "DIRECTION": None, "USE": "SIGNAL", "layer": None, "shapes": []}
                 macro["pins"][words[1]] = pin
             elif words == ["END", macro["name"]]:
                 name = macro["name"]
@@ -163,10 +228,12 @@ def read_components(statements, path, faults):
 
 
 def read_nets(statements, path, faults):
-    """Pins of every net, the net on every pin, and the use of every net"""
+    """Pins of every net, the net on every pin, the use of every net, and the
+    rest of each net's statement, which holds its wiring"""
     net_pins = {}
     pin_net = {}
     net_use = {}
+    net_rest = {}
     for statement in statements:
         head = statement
         rest = ""
@@ -198,9 +265,52 @@ def read_nets(statements, path, faults):
             pin_net[pin] = name
             index = close + 1
         net_pins[name] = pins
+        net_rest[name] = rest
         use = USE.search(rest)
         net_use[name] = use.group(1) if use else "SIGNAL"
-    return net_pins, pin_net, net_use
+    return net_pins, pin_net, net_use, net_rest
+
+
+def read_vias(statements, path, faults):
+    """Metal rectangles of the DEF's own vias by layer, in DEF units"""
+    vias = {}
+    for statement in statements or []:
+        parts = [part.replace("(", " ( ").replace(")", " ) ").split() for part in statement.split("+")]
+        if len(parts[0]) != 2 or parts[0][0] != "-":
+            faults.add(f"{path}: a via does not parse: {' '.join(statement.split())[:120]}")
+            continue
+        name = parts[0][1]
+        fields = {part[0]: part[1:] for part in parts[1:] if part}
+        shapes = defaultdict(list)
+        try:
+            for part in parts[1:]:
+                if part[:1] == ["RECT"]:
+                    values = [word for word in part[1:] if word not in ("(", ")")]
+                    if values[:1] == ["MASK"]:
+                        values = values[2:]
+                    x1, y1, x2, y2 = (int(value) for value in values[1:5])
+                    shapes[values[0]].append((min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+            if "VIARULE" in fields:
+                cut_x, cut_y = (int(value) for value in fields["CUTSIZE"])
+                bottom, _, top = fields["LAYERS"]
+                space_x, space_y = (int(value) for value in fields["CUTSPACING"])
+                enclosure = [int(value) for value in fields["ENCLOSURE"]]
+                rows, columns = (int(value) for value in fields.get("ROWCOL", ["1", "1"]))
+                origin = [int(value) for value in fields.get("ORIGIN", ["0", "0"])]
+                offset = [int(value) for value in fields.get("OFFSET", ["0", "0", "0", "0"])]
+                width = columns * cut_x + (columns - 1) * space_x
+                height = rows * cut_y + (rows - 1) * space_y
+                for layer, (grow_x, grow_y), (shift_x, shift_y) in ((bottom, enclosure[0:2], offset[0:2]),
+                                                                   (top, enclosure[2:4], offset[2:4])):
+                    x = origin[0] + shift_x
+                    y = origin[1] + shift_y
+                    shapes[layer].append((x - width // 2 - grow_x, y - height // 2 - grow_y,
+                                          x + width - width // 2 + grow_x, y + height - height // 2 + grow_y))
+        except (KeyError, ValueError, IndexError):
+            faults.add(f"{path}: the via {name} does not parse: {' '.join(statement.split())[:120]}")
+            continue
+        vias[name] = shapes
+    return vias
 
 
 def read_def(path, faults):
@@ -211,18 +321,61 @@ def read_def(path, faults):
     if not design or not units:
         raise CannotRun(f"{path} has no DESIGN or no UNITS line")
     components = read_components(section(text, "COMPONENTS", path), path, faults)
-    net_pins, pin_net, net_use = read_nets(section(text, "NETS", path), path, faults)
+    net_pins, pin_net, net_use, net_rest = read_nets(section(text, "NETS", path), path, faults)
+    vias = read_vias(section(text, "VIAS", path, required=False), path, faults)
     chains = section(text, "SCANCHAINS", path, required=False)
     scan_names = {plain(word) for statement in chains or [] for word in statement.split()}
     progress(f"{design.group(1)}: {len(components)} components, {len(net_pins)} nets"
              f"{f', {len(chains)} scan chains' if chains is not None else ''}")
     return {"design": design.group(1), "units": int(units.group(1)), "components": components,
-            "net_pins": net_pins, "pin_net": pin_net, "net_use": net_use, "scan_names": scan_names}
+            "net_pins": net_pins, "pin_net": pin_net, "net_use": net_use, "scan_names": scan_names,
+            "net_rest": net_rest, "vias": vias}
 
 
 # Read the listing
 
+def read_row(fields, where, entries, faults):
+    """One row of a listing, or None where it does not parse"""
+    text = "\t".join(fields)
+    if len(fields) != len(HEADER):
+        faults.add(f"{where} has {len(fields)} fields, not {len(HEADER)}: {text.strip()[:120]}")
+        return None
+    name, kind, cluster, master, x, y, orient, inputs = fields
+    bad = []
+    if kind not in KINDS and kind != TIE:
+        bad.append(f"kind {kind!r}")
+    if not cluster:
+        bad.append("no cluster")
+    if kind == TIE and not re.fullmatch(rf"spare_tie\d+_{re.escape(cluster)}", name):
+        bad.append(f"name {name!r} for a tie of cluster {cluster}")
+    if kind in KINDS and name != f"spare_{kind}_{cluster}":
+        bad.append(f"name {name!r} for a {kind} of cluster {cluster}")
+    if not PLACE.fullmatch(x) or not PLACE.fullmatch(y):
+        bad.append(f"place {x} {y}")
+    if orient not in ORIENTS and orient not in DEF_ORIENTS:
+        bad.append(f"orientation {orient!r}")
+    pins = {}
+    if kind == TIE:
+        if inputs != "-":
+            bad.append(f"inputs {inputs!r} on a tie")
+    else:
+        for item in inputs.split(","):
+            pin, equal, net = item.partition("=")
+            if not pin or not equal or not net or pin in pins:
+                bad.append(f"input {item!r}")
+            pins[pin] = net
+    if name in entries:
+        bad.append("listed twice")
+    if bad:
+        faults.add(f"{where} {name}: {', '.join(bad)}")
+        return None
+    return {"kind": kind, "cluster": cluster, "master": master, "x": float(x), "y": float(y),
+            "orient": ORIENTS.get(orient, orient), "inputs": pins, "text": text}
+
+
 def read_listing(path, faults):
+    """Level, spares and ties of a listing, and the spares that an ECO used,
+    which a listing written after the ECO keeps as '# used by STAGE' rows"""
     progress(f"reading {path}")
     lines = read_text(path, "listing").splitlines()
     match = GENERATOR.match(lines[0]) if lines else None
@@ -230,53 +383,30 @@ def read_listing(path, faults):
         faults.add(f"{path}:1 does not name the level and generator: {lines[0] if lines else 'empty file'}")
     level = match.group(1).rstrip(",") if match else None
     entries = {}
+    retired = {}
     header = False
     for number, line in enumerate(lines, 1):
         where = f"{path}:{number}"
+        used = USED_ROW.match(line)
+        if used:
+            entry = read_row(used.group(2).split("\t"), where, {**entries, **retired}, faults)
+            if entry is not None:
+                retired[entry["text"].split("\t")[0]] = {**entry, "line": number, "stage": used.group(1)}
+            continue
         if line.startswith("#"):
             header = header or line[1:].strip().split("\t") == HEADER
             continue
-        fields = line.split("\t")
         if not header:
             faults.add(f"{where} comes before the header line '# {' '.join(HEADER)}'")
             header = True
-        if len(fields) != len(HEADER):
-            faults.add(f"{where} has {len(fields)} fields, not {len(HEADER)}: {line.strip()[:120]}")
-            continue
-        name, kind, cluster, master, x, y, orient, inputs = fields
-        bad = []
-        if kind not in KINDS and kind != TIE:
-            bad.append(f"kind {kind!r}")
-        if not cluster:
-            bad.append("no cluster")
-        if kind == TIE and not re.fullmatch(rf"spare_tie\d+_{re.escape(cluster)}", name):
-            bad.append(f"name {name!r} for a tie of cluster {cluster}")
-        if kind in KINDS and name != f"spare_{kind}_{cluster}":
-            bad.append(f"name {name!r} for a {kind} of cluster {cluster}")
-        if not PLACE.fullmatch(x) or not PLACE.fullmatch(y):
-            bad.append(f"place {x} {y}")
-        if orient not in ORIENTS and orient not in DEF_ORIENTS:
-            bad.append(f"orientation {orient!r}")
-        pins = {}
-        if kind == TIE:
-            if inputs != "-":
-                bad.append(f"inputs {inputs!r} on a tie")
-        else:
-            for item in inputs.split(","):
-                pin, equal, net = item.partition("=")
-                if not pin or not equal or not net or pin in pins:
-                    bad.append(f"input {item!r}")
-                pins[pin] = net
-        if name in entries:
-            bad.append("listed twice")
-        if bad:
-            faults.add(f"{where} {name}: {', '.join(bad)}")
-            continue
-        entries[name] = {"kind": kind, "cluster": cluster, "master": master, "x": float(x), "y": float(y),
-                         "orient": ORIENTS.get(orient, orient), "inputs": pins, "line": number}
+        entry = read_row(line.split("\t"), where, {**entries, **retired}, faults)
+        if entry is not None:
+            entries[entry["text"].split("\t")[0]] = {**entry, "line": number}
     if not entries:
         faults.add(f"{path} lists no spare cell")
-    return level, entries
+    if retired:
+        progress(f"{path} keeps {len(retired)} spares that an ECO used")
+    return level, entries, retired
 
 
 def check_listing(entries, macros, path, faults):
@@ -320,31 +450,36 @@ def check_listing(entries, macros, path, faults):
 # Read the ECO's record of used spares
 
 def read_record(path, entries, faults):
+    """Used spares of an ECO's record, in either ECO's form: release 1.4's
+    gives each spare's pins, release 1.5's also its cluster, the pins that it
+    drives and the distance to the farthest of them"""
     progress(f"reading {path}")
     record = {}
-    header = False
+    columns = None
     rows = 0
     for number, line in enumerate(read_text(path, "record").splitlines(), 1):
         where = f"{path}:{number}"
         fields = line.lstrip("#").strip().split("\t")
-        if not header:
-            if fields == RECORD_HEADER:
-                header = True
+        if columns is None:
+            if fields in (RECORD_HEADER, RECORD2_HEADER):
+                columns = fields
             elif line.strip() and not line.startswith("#"):
-                faults.add(f"{where} comes before the header line '{' '.join(RECORD_HEADER)}'")
+                faults.add(f"{where} comes before the header line '{' '.join(RECORD2_HEADER)}' or "
+                           f"'{' '.join(RECORD_HEADER)}'")
                 return None, rows
             continue
         if line.startswith("#") or not line.strip():
             continue
         rows += 1
         fields = line.split("\t")
-        if len(fields) != len(RECORD_HEADER):
-            faults.add(f"{where} has {len(fields)} fields, not {len(RECORD_HEADER)}: {line.strip()[:120]}")
+        if len(fields) != len(columns):
+            faults.add(f"{where} has {len(fields)} fields, not {len(columns)}: {line.strip()[:120]}")
             continue
-        name, kind, master, items = fields
+        row = dict(zip(columns, fields))
+        name, kind, master = row["instance"], row["kind"], row["master"]
         bad = []
         pins = {}
-        for item in items.split(","):
+        for item in row["pins"].split(","):
             pin, equal, net = item.partition("=")
             if not pin or not equal or not net or pin in pins:
                 bad.append(f"pin {item!r}")
@@ -358,21 +493,174 @@ def read_record(path, entries, faults):
             bad.append("not in the listing")
         elif (entry["kind"], entry["master"]) != (kind, master):
             bad.append(f"a {kind} on {master}, the listing gives a {entry['kind']} on {entry['master']}")
+        used = {"kind": kind, "master": master, "pins": pins, "line": number}
+        if columns == RECORD2_HEADER:
+            if entry is not None and row["cluster"] != entry["cluster"]:
+                bad.append(f"cluster {row['cluster']}, the listing gives {entry['cluster']}")
+            try:
+                used["distance"] = float(row["distance_um"])
+                if not used["distance"] >= 0:
+                    raise ValueError
+            except ValueError:
+                bad.append(f"distance {row['distance_um']!r}")
+            used["drives"] = []
+            for item in row["drives"].split(","):
+                instance, slash, pin = item.rpartition("/")
+                if not instance or not slash or not pin:
+                    bad.append(f"drives {item!r}, not INSTANCE/PIN")
+                used["drives"].append((plain(instance), pin))
         if bad:
             faults.add(f"{where} {name}: {', '.join(bad)}")
             continue
-        record[name] = {"kind": kind, "master": master, "pins": pins, "line": number}
-    if not header:
-        faults.add(f"{path} has no header line '{' '.join(RECORD_HEADER)}'")
+        record[name] = used
+    if columns is None:
+        faults.add(f"{path} has no header line '{' '.join(RECORD2_HEADER)}' or '{' '.join(RECORD_HEADER)}'")
         return None, rows
     return record, rows
 
 
-def check_record(record, macros, layout, path, faults):
-    """Every pin of each used spare on the recorded net, and each output with a load"""
+# Place the shapes of a master's pin as an instance has it
+
+def orient_point(orient, x, y, width, height):
+    return {"N": (x, y), "S": (width - x, height - y), "FN": (width - x, y), "FS": (x, height - y),
+            "W": (height - y, x), "E": (y, width - x), "FW": (y, x), "FE": (height - y, width - x)}[orient]
+
+
+def pin_boxes(name, pin, macros, layout):
+    """Shapes of one pin of an instance as (layer, box) in DEF units"""
+    units = layout["units"]
+    master_name, _, x, y, orient = layout["components"][name]
+    master = macros[master_name]
+    width, height = (size * units for size in master["size"])
+    origin_x, origin_y = master["origin"]
+    boxes = []
+    for layer, *corners in master["pins"][pin]["shapes"]:
+        x1, y1, x2, y2 = ((value + origin) * units for value, origin in
+                          zip(corners, (origin_x, origin_y, origin_x, origin_y)))
+        first = orient_point(orient, x1, y1, width, height)
+        second = orient_point(orient, x2, y2, width, height)
+        boxes.append((layer, (x + min(first[0], second[0]), y + min(first[1], second[1]),
+                              x + max(first[0], second[0]), y + max(first[1], second[1]))))
+    return boxes
+
+
+def pin_centre(name, pin, macros, layout):
+    """Mean of the centres of a pin's shapes in um, as the database takes a
+    pin's place"""
+    boxes = pin_boxes(name, pin, macros, layout)
+    if not boxes:
+        return None
+    units = layout["units"]
+    x = sum(box[0] + box[2] for _, box in boxes) / (2 * len(boxes))
+    y = sum(box[1] + box[3] for _, box in boxes) / (2 * len(boxes))
+    return x / units, y / units
+
+
+# Wiring of a net, as the DEF routes it
+
+ROUTE_STATEMENTS = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
+
+
+def wiring(net, layers, tech, layout, faults):
+    """Rectangles of a net's wires and vias on the given layers, in DEF units"""
+    units = layout["units"]
+    words = layout["net_rest"].get(net, "").replace("(", " ( ").replace(")", " ) ").split()
+    shapes = []
+    layer = None
+    last = None
+    extension = None
+    routing = False
+    index = 0
+
+    def point_at(start):
+        close = words.index(")", start)
+        values = words[start + 1:close]
+        x = last[0] if values[0] == "*" else int(values[0])
+        y = last[1] if values[1] == "*" else int(values[1])
+        return (x, y), (int(values[2]) if len(values) > 2 else None), close + 1
+
+    try:
+        while index < len(words):
+            word = words[index]
+            if word == "+":
+                routing = index + 1 < len(words) and words[index + 1] in ROUTE_STATEMENTS
+                if routing:
+                    layer, last = words[index + 2], None
+                    index += 3
+                else:
+                    index += 1
+                continue
+            if not routing:
+                index += 1
+                continue
+            if word == "NEW":
+                layer, last = words[index + 1], None
+                index += 2
+            elif word == "(":
+                point, point_extension, index = point_at(index)
+                if last is not None and layer in layers and point != last:
+                    if layer not in tech["widths"]:
+                        raise CannotRun(f"the LEFs give no width of {layer}, which net {net} is routed on")
+                    half = round(tech["widths"][layer] * units / 2)
+                    start = half if extension is None else extension
+                    end = half if point_extension is None else point_extension
+                    if point[1] == last[1]:
+                        low, high = sorted([(last[0], start), (point[0], end)])
+                        shapes.append((layer, (low[0] - low[1], point[1] - half, high[0] + high[1], point[1] + half)))
+                    else:
+                        low, high = sorted([(last[1], start), (point[1], end)])
+                        shapes.append((layer, (point[0] - half, low[0] - low[1], point[0] + half, high[0] + high[1])))
+                last, extension = point, point_extension
+            elif word == "RECT":
+                close = words.index(")", index)
+                dx1, dy1, dx2, dy2 = (int(value) for value in words[index + 2:close])
+                if layer in layers:
+                    shapes.append((layer, (last[0] + min(dx1, dx2), last[1] + min(dy1, dy2),
+                                           last[0] + max(dx1, dx2), last[1] + max(dy1, dy2))))
+                index = close + 1
+            elif word in ("MASK", "STYLE", "TAPERRULE"):
+                index += 2
+            elif word == "TAPER":
+                index += 1
+            elif word == "VIRTUAL":
+                last, extension, index = point_at(index + 1)
+            else:
+                if word in layout["vias"]:
+                    via = layout["vias"][word]
+                elif word in tech["vias"]:
+                    via = {name: [tuple(round(value * units) for value in box) for box in boxes]
+                           for name, boxes in tech["vias"][word].items()}
+                else:
+                    faults.add(f"net {net} places the via {word}, which neither the DEF nor the LEFs define")
+                    index += 1
+                    continue
+                for via_layer, boxes in via.items():
+                    if via_layer in layers:
+                        shapes += [(via_layer, (last[0] + box[0], last[1] + box[1], last[0] + box[2],
+                                                last[1] + box[3])) for box in boxes]
+                index += 1
+    except (ValueError, IndexError, KeyError, TypeError) as error:
+        faults.add(f"the wiring of net {net} does not parse near word {index} ({error!r})")
+    return shapes
+
+
+def touching(first, second):
+    return first[0] <= second[2] and second[0] <= first[2] and first[1] <= second[3] and second[1] <= first[3]
+
+
+def check_record(record, entries, macros, tech, layout, path, faults):
+    """Every pin of each used spare on the recorded net, each output with a
+    load, and every input off its tie where the record cuts it"""
     pin_net = layout["pin_net"]
     net_pins = layout["net_pins"]
     components = layout["components"]
+    units = layout["units"]
+
+    def tie_of(net):
+        return [other for other, other_pin in net_pins.get(net, []) if other in components and
+                TIE_MASTER.fullmatch(components[other][0]) and
+                other_pin in macros.get(components[other][0], {}).get("outputs", [])]
+
     for name, used in sorted(record.items()):
         master = macros.get(used["master"])
         where = f"{path}:{used['line']} {name}"
@@ -383,12 +671,18 @@ def check_record(record, macros, layout, path, faults):
                        f"{','.join(sorted(master['signals']))}")
         for pin, recorded in sorted(used["pins"].items()):
             net = pin_net.get((name, pin))
+            if recorded == "-" and net is None:
+                if pin in master["inputs"]:
+                    faults.add(f"{name}/{pin} is left open")
+                continue
             if net != recorded:
                 faults.add(f"{name}/{pin} is on {net or 'no net'}, the record gives {recorded}")
+        output_nets = {}
         for pin in master["outputs"]:
             net = pin_net.get((name, pin))
             if net is None:
                 continue
+            output_nets[net] = pin
             loads = []
             drivers = []
             for other, other_pin in net_pins[net]:
@@ -404,6 +698,61 @@ def check_record(record, macros, layout, path, faults):
             if drivers:
                 faults.add(f"{name}/{pin} shares {net} with the drivers {' '.join(drivers[:3])}")
             progress(f"{name} ({used['kind']}) drives {len(loads)} loads on {net}")
+        if not output_nets:
+            faults.add(f"{name}/{','.join(master['outputs'])} is on no net, so it drives nothing")
+
+        # Check the pins that the record says the spare drives, and how far
+        # the farthest lies
+        distances = []
+        for load, load_pin in used.get("drives", []):
+            load_net = pin_net.get((load, load_pin))
+            if load_net is None or load_net not in output_nets:
+                faults.add(f"{where}: drives {load}/{load_pin}, which is on {load_net or 'no net'}, not on the "
+                           f"output net {' '.join(output_nets) or '(none)'}")
+                continue
+            if load not in components or load_pin not in macros.get(components[load][0], {}).get("pins", {}):
+                faults.add(f"{where}: drives {load}/{load_pin}, whose master is in none of the LEFs")
+                continue
+            output = output_nets[load_net]
+            start = pin_centre(name, output, macros, layout)
+            end = pin_centre(load, load_pin, macros, layout)
+            if start is None or end is None:
+                faults.add(f"{where}: the LEFs give no shape of {name}/{output} or {load}/{load_pin}, so the "
+                           f"distance can't be measured")
+                continue
+            distances.append((abs(start[0] - end[0]) + abs(start[1] - end[1]), f"{load}/{load_pin}"))
+        if len(distances) == len(used.get("drives", [])) and distances:
+            distance, farthest = max(distances)
+            if abs(distance - used["distance"]) > DISTANCE_TOLERANCE:
+                faults.add(f"{where}: records {used['distance']:.2f} um to the farthest pin it drives, "
+                           f"{farthest} lies {distance:.2f} um away")
+            reach = f"{farthest}" if len(distances) == 1 else f"{len(distances)} pins, the farthest {farthest},"
+            progress(f"{name} drives {reach} at {distance:.2f} um (recorded {used['distance']:.2f} um)")
+
+        # Check that each input the record cuts has left its tie, in the
+        # netlist and in the wiring
+        entry = entries[name]
+        for pin in master["inputs"]:
+            listed = entry["inputs"].get(pin)
+            net = pin_net.get((name, pin))
+            if used["pins"].get(pin) == listed:
+                progress(f"{name}/{pin} stays on its tie net {listed}, as the record gives")
+                continue
+            progress(f"{name}/{pin} leaves its tie net {listed} for {net or 'no net'}")
+            ties = tie_of(net)
+            if ties:
+                faults.add(f"{name}/{pin} is on {net}, which the tie {ties[0]} drives, but the record takes it "
+                           f"off its tie")
+            if net != listed and (name, pin) in net_pins.get(listed, []):
+                faults.add(f"{name}/{pin} is still a pin of its tie net {listed}")
+            boxes = pin_boxes(name, pin, macros, layout)
+            layers = {layer for layer, _ in boxes}
+            for layer, wire in wiring(listed, layers, tech, layout, faults):
+                reached = [box for box_layer, box in boxes if box_layer == layer and touching(box, wire)]
+                if reached:
+                    faults.add(f"the wiring of {listed} still reaches {name}/{pin} on {layer} at "
+                               f"({wire[0] / units:.3f}, {wire[1] / units:.3f})")
+                    break
 
 
 # Check the layout against the listing
@@ -613,33 +962,72 @@ def format_table(rows, header):
     return lines
 
 
+def eco_listing(level, listing, entries, retired, record, stage):
+    """Text of the listing after an ECO: the spares and ties left, then every
+    used spare as a '# used by STAGE' row with its row of the base listing"""
+    lines = [f"# Spare cells of {level}, written by scripts/check_spares.py from {listing} and the spares that "
+             f"stage {stage} used",
+             "# " + "\t".join(HEADER)]
+    lines += [entry["text"] for name, entry in entries.items() if name not in record]
+    lines += [f"# used by {entry['stage']}\t{entry['text']}" for entry in retired.values()]
+    lines += [f"# used by {stage}\t{entries[name]['text']}" for name in sorted(record, key=lambda name:
+                                                                               entries[name]["line"])]
+    return "\n".join(lines) + "\n"
+
+
+def keep_listing(options, text, faults):
+    """Write the listing after the ECO where it is missing or asked for, or
+    hold the committed one to the text that this layout gives"""
+    path = Path(options.eco_listing)
+    if options.write_listing or not path.exists():
+        if faults:
+            progress(f"{path} is not written, because the layout fails")
+            return
+        path.parent.mkdir(parents=True, exist_ok=True)
+        path.write_text(text)
+        progress(f"wrote {path}; commit it with the layout")
+        return
+    committed = read_text(path, "listing").splitlines()
+    expected = text.splitlines()
+    if committed != expected:
+        number = next((number for number, (line, other) in enumerate(zip(committed, expected), 1) if line != other),
+                      min(len(committed), len(expected)) + 1)
+        given = expected[number - 1][:100] if number <= len(expected) else "(end of file)"
+        faults.add(f"{path}:{number} differs from the listing that this layout and record give, which has "
+                   f"'{given}' there")
+        return
+    progress(f"{path} is the listing that this layout and record give")
+
+
 def run(options, faults, lines):
     started = time.time()
-    macros = read_lefs(options.lef, faults)
-    level, entries = read_listing(options.listing, faults)
+    tech = {"widths": {}, "vias": {}}
+    macros = read_lefs(options.lef, faults, tech)
+    level, entries, retired = read_listing(options.listing, faults)
+    placed = {**entries, **retired}
     layout = read_def(options.layout, faults)
     design = layout["design"]
     lines[0] = f"{design}: {lines[0]}"
     if level is not None and level != design:
         faults.add(f"{options.listing} lists the spares of {level}, the layout holds {design}")
-    kind_master, clusters = check_listing(entries, macros, options.listing, faults)
-    check_cells(entries, layout, options.layout, faults)
+    kind_master, clusters = check_listing(placed, macros, options.listing, faults)
+    check_cells(placed, layout, options.layout, faults)
     record = {}
     if options.eco_record:
         record, rows = read_record(options.eco_record, entries, faults)
         if record is None:
             record = {}
         elif rows:
-            check_record(record, macros, layout, options.eco_record, faults)
+            check_record(record, entries, macros, tech, layout, options.eco_record, faults)
             progress(f"{len(record)} spares used by the ECO in {options.eco_record}")
         else:
             progress(f"{options.eco_record} records no used spare, which is valid: the ECO used none at {design}")
             lines.append(f"The ECO used no spare cell ({options.eco_record} has no rows).")
-    nets = check_nets(entries, macros, layout, faults, frozenset(record))
+    nets = check_nets(placed, macros, layout, faults, frozenset(record) | frozenset(retired))
     progress(f"{len(entries)} listed cells in {len(clusters)} clusters, {nets} nets of spares")
 
     # Compare the spare area with the standard cells
-    spare_area, spare_cells, cell_area, cells, macro_count, logic, sites = measure(entries, macros, layout, faults)
+    spare_area, spare_cells, cell_area, cells, macro_count, logic, sites = measure(placed, macros, layout, faults)
     share = spare_area / cell_area if cell_area else math.inf
     low, high = options.budget
     if not low <= share <= high:
@@ -666,11 +1054,11 @@ def run(options, faults, lines):
     rows.append([TIE, TIE_CELL, ties, "-", "-"])
     header = ["Kind", "Master", "Cells", "Farthest (um)", "Logic cell farthest away"]
 
-    # Count the spares left of each kind after the ECO
-    if options.eco_record:
+    # Count the spares left of each kind after the ECOs
+    if options.eco_record or retired:
         header[3:3] = ["Used", "Left"]
         for row in rows:
-            used = sum(1 for entry in record.values() if entry["kind"] == row[0])
+            used = sum(1 for entry in [*record.values(), *retired.values()] if entry["kind"] == row[0])
             row[3:3] = [used, row[2] - used]
         progress("spares left: " + ", ".join(f"{row[0]} {row[4]}" for row in rows if row[0] != TIE))
     lines += ["", *format_table(rows, header)]
@@ -687,6 +1075,11 @@ def run(options, faults, lines):
         ["Macros and partitions", macro_count],
     ]
     lines += ["", *format_table(figures, ["Figure", "Value"])]
+
+    # Keep the listing of the layout after the ECO
+    if options.eco_listing:
+        keep_listing(options, eco_listing(design, options.listing, entries, retired, record, options.eco_stage),
+                     faults)
     progress(f"checked in {time.time() - started:.1f} s")
 
 
@@ -701,7 +1094,16 @@ def main():
                         help="share of the standard-cell area that the spares and ties must take")
     parser.add_argument("--out", required=True, help="file of the table")
     parser.add_argument("--eco-record", help="ECO's record of the spares it used, with every pin's net after the ECO")
+    parser.add_argument("--eco-listing", help="listing of the layout after the ECO: checked where it exists, "
+                                              "written where it is missing")
+    parser.add_argument("--eco-stage", help="stage of the ECO, which the listing after it names")
+    parser.add_argument("--write-listing", action="store_true", help="write the listing after the ECO over the "
+                                                                     "committed one")
     options = parser.parse_args()
+    if options.eco_listing and not (options.eco_record and options.eco_stage):
+        parser.error("--eco-listing takes --eco-record and --eco-stage")
+    if options.write_listing and not options.eco_listing:
+        parser.error("--write-listing takes --eco-listing")
 
     faults = Faults()
     lines = [f"spare cells of {options.layout} against {options.listing}"]

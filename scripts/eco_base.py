@@ -50,6 +50,7 @@ def main():
     parser.add_argument("--manifest", required=True, help="views manifest of the release")
     parser.add_argument("--level", required=True, help="name of the level")
     parser.add_argument("--stamp", help="file to write when the DEF is the release's")
+    parser.add_argument("--row", help="manifest row to hold the DEF to, in place of the level's base row or its own")
     parser.add_argument("def_file", help="rebuilt final DEF")
     options = parser.parse_args()
 
@@ -65,7 +66,7 @@ def main():
 
     # Take the ECO's own base row where the manifest has one
     level = options.level
-    names = [f"{level}/{level}.base.def", f"{level}/{level}.def"]
+    names = [options.row] if options.row else [f"{level}/{level}.base.def", f"{level}/{level}.def"]
     name = next((name for name in names if name in rows), None)
     if name is None:
         progress(f"FAIL {options.manifest} has no row {' or '.join(names)}")

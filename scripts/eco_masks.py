@@ -64,7 +64,7 @@ def settings():
         given.setdefault("tile", "100")
         return argparse.Namespace(**given)
     parser = argparse.ArgumentParser(description="Compare an ECO layout with its base layer by layer")
-    parser.add_argument("--base", required=True, help="GDS of the base layout")
+    parser.add_argument("--base", required=True, help="GDS of the base layout, or several separated by spaces")
     parser.add_argument("--eco", required=True, help="GDS of the ECO layout")
     parser.add_argument("--layers", required=True, help="layer properties of the kit (.lyp)")
     parser.add_argument("--output", required=True, help="mask list to write")
@@ -165,14 +165,13 @@ def read_texts(layout, top, layers, key):
     return texts
 
 
-def run(options, lines):
+def run(options, lines, base_path, names, read):
     started = time.time()
     threads = int(options.threads)
-    if not 1 <= threads <= 4:
-        raise CannotRun(f"threads is {threads}, give 1 to 4")
-    names = read_layer_names(options.layers)
-    base = read_gds(options.base)
-    eco = read_gds(options.eco)
+    base = read_gds(base_path)
+    if "eco" not in read:
+        read["eco"] = read_gds(options.eco)
+    eco = read["eco"]
     if base[1].name != eco[1].name:
         raise CannotRun(f"the base's top cell is {base[1].name}, the ECO's {eco[1].name}")
     keys = sorted(set(base[2]) | set(eco[2]))
@@ -228,19 +227,48 @@ def run(options, lines):
     return rows, faults
 
 
+def layers_differ(count):
+    return f"{count} {'layer differs' if count == 1 else 'layers differ'}"
+
+
 def main():
     lines = []
     faults = []
-    rows = []
+    counts = []
     options = None
     try:
         options = settings()
-        lines.append(f"Mask list of {options.level}: {options.eco} against {options.base}")
-        rows, faults = run(options, lines)
+        bases = options.base.split()
+        lines.append(f"Mask list of {options.level}: {options.eco} against {bases[0] if bases else '(none)'}")
+        if not bases:
+            raise CannotRun("no base GDS given")
+        threads = int(options.threads)
+        if not 1 <= threads <= 4:
+            raise CannotRun(f"threads is {threads}, give 1 to 4")
+        names = read_layer_names(options.layers)
+
+        # Compare the ECO with each base in turn, reading it once, and name
+        # the base in the faults where there are several
+        read = {}
+        for number, base in enumerate(bases):
+            if number:
+                lines += ["", f"Mask list of {options.level}: {options.eco} against {base}"]
+            try:
+                rows, base_faults = run(options, lines, base, names, read)
+            except CannotRun as error:
+                if len(bases) == 1 or "eco" not in read:
+                    raise
+                rows, base_faults = [], [str(error)]
+            counts.append((base, len(rows)))
+            faults += [f"against {base}: {fault}" if len(bases) > 1 else fault for fault in base_faults]
     except CannotRun as error:
         faults.append(str(error))
     result = "PASS" if not faults else f"FAIL, {len(faults)} {'fault' if len(faults) == 1 else 'faults'}"
-    lines += ["", f"Result: {result}, {len(rows)} {'layer differs' if len(rows) == 1 else 'layers differ'}"]
+    if len(counts) > 1:
+        differ = ", ".join(f"{layers_differ(count)} against {base}" for base, count in counts)
+    else:
+        differ = layers_differ(counts[0][1] if counts else 0)
+    lines += ["", f"Result: {result}, {differ}"]
     lines += faults
     print("\n".join(lines), flush=True)
     output = options.output if options else globals().get("output")

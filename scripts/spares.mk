@@ -58,3 +58,29 @@ spares-eco:
 	  --eco-record $(TOP_BUILD)/$(SPARES_ECO_STAGE)_spares.tsv || failed="$$failed $(TOP_NAME)"; \
 	if [ -n "$$failed" ]; then echo "spares-eco: FAIL on$$failed"; exit 1; fi; \
 	echo "spares-eco: PASS on $(TOWER_NAME) and $(TOP_NAME)"
+
+# Spares after the second metal-only ECO. Release 1.4 used no spare, so the
+# layout is held to release 1.3's listing and the ECO's record, and then to
+# the listing after the ECO, which the first check writes where it is missing.
+SPARES_ECO2_STAGE ?= 13_metal_eco2
+SPARES_ECO2_LISTINGS ?= $(SPARES_LISTINGS)
+SPARES_ECO2_WRITE ?=
+
+# Check one level: $(call SPARES_ECO2_CHECK,level folder,level,LEFs,bound)
+SPARES_ECO2_CHECK = $(call SPARES_CHECK,$(1)/$(SPARES_ECO2_STAGE).def,$(SPARES_LISTINGS)/$(2).tsv,$(3),$(4),$(SPARES_DIR)/$(2)_eco2.txt) \
+	--eco-record $(1)/$(SPARES_ECO2_STAGE)_spares.tsv --eco-stage $(SPARES_ECO2_STAGE) \
+	--eco-listing $(SPARES_ECO2_LISTINGS)/$(2)_eco2.tsv $(SPARES_ECO2_WRITE) && \
+	$(call SPARES_CHECK,$(1)/$(SPARES_ECO2_STAGE).def,$(SPARES_ECO2_LISTINGS)/$(2)_eco2.tsv,$(3),$(4),$(SPARES_DIR)/$(2)_eco2_listing.txt)
+
+.PHONY: spares-eco2 spares-listing-eco2
+spares-eco2:
+	@mkdir -p $(SPARES_DIR)
+	@failed=""; \
+	$(call SPARES_ECO2_CHECK,$(TOWER),$(TOWER_NAME),$(SPARES_TOWER_LEFS),$(SPARES_TOWER_BOUND)) || failed="$$failed $(TOWER_NAME)"; \
+	$(call SPARES_ECO2_CHECK,$(TOP_BUILD),$(TOP_NAME),$(SPARES_TOP_LEFS),$(SPARES_TOP_BOUND)) || failed="$$failed $(TOP_NAME)"; \
+	if [ -n "$$failed" ]; then echo "spares-eco2: FAIL on$$failed"; exit 1; fi; \
+	echo "spares-eco2: PASS on $(TOWER_NAME) and $(TOP_NAME)"
+
+# Write both listings after the second ECO again, over the committed ones
+spares-listing-eco2:
+	@$(MAKE) --no-print-directory spares-eco2 SPARES_ECO2_WRITE=--write-listing
