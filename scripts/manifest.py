@@ -14,14 +14,20 @@ HEADER = ["file", "bytes", "sha256", "rebuild_compared_by"]
 # How a rebuild is held to each file: byte for byte, except the GDS, whose
 # writer stamps the date of the run into it, and the parasitics, whose header
 # carries the date of the extraction. The SHA-256 of a parasitics file is
-# taken over every line but its *DATE line.
+# taken over every line but its *DATE line, and that of a GDS over its cells'
+# instances and shapes, layer by layer, as the layout reader gives them.
 BYTES = "bytes"
-GDS = "same cells and shapes (the GDS writer stamps dates)"
+GDS = "cells and shapes: SHA-256 over each cell's instances and shapes by layer (the GDS writer stamps dates)"
 SPEF = "bytes but the *DATE line (the extractor stamps the date)"
 BASE_DEF = "base of the metal-only ECO, bytes"
+ECO_DEF = "base of the second metal-only ECO, bytes"
 COMPARISON = {".gds": GDS, ".spef": SPEF}
-SAME_SHA = {BYTES, SPEF, BASE_DEF}
-SAME_SIZE = {BYTES, BASE_DEF}
+SAME_SHA = {BYTES, SPEF, BASE_DEF, ECO_DEF, GDS}
+SAME_SIZE = {BYTES, BASE_DEF, ECO_DEF}
+
+# Rule of the GDS rows up to release 1.4, whose SHA-256 is the file's own and
+# so differs with every write
+GDS_FILE_ONLY = "same cells and shapes (the GDS writer stamps dates)"
 MACHINE_PATHS = re.compile(rb"/(opt|var|work|root)\b")
 DATE_LINE = re.compile(rb"^\*DATE\b")
 
@@ -39,6 +45,44 @@ def digest(path, skip_date=False):
                 dated = True
                 continue
             sha.update(line)
+    return sha.hexdigest()
+
+
+def gds_digest(path, cells=None):
+    """SHA-256 over every cell of a GDS by name: its instances, and its shapes
+    on each layer in sorted order, with their properties. Where cells is a
+    list, it takes one row for each cell and layer, to find a difference."""
+    try:
+        import klayout.db as db
+    except ImportError:
+        raise ValueError(f"{sys.executable} has no klayout module, which reads the GDS {path}")
+    layout = db.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        raise ValueError(f"cannot read {path}: {error}")
+    layers = sorted((layout.get_info(index).layer, layout.get_info(index).datatype, index)
+                    for index in layout.layer_indexes())
+    sha = hashlib.sha256(f"dbu {layout.dbu:.9g}\n".encode())
+    for cell in sorted(layout.each_cell(), key=lambda cell: cell.name):
+        parts = []
+        instances = []
+        for instance in cell.each_inst():
+            array = f" {instance.a} {instance.b} {instance.na} {instance.nb}" if instance.is_regular_array() else ""
+            properties = sorted(map(str, layout.properties_hash(instance.prop_id).items())) if instance.prop_id else []
+            instances.append(f"{instance.cell.name} {instance.cplx_trans}{array} {properties}")
+        if instances:
+            parts.append(("instances", len(instances), sorted(instances)))
+        for layer, datatype, index in layers:
+            shapes = cell.shapes(index)
+            if not shapes.is_empty():
+                texts = sorted(shape.to_s() for shape in shapes.each())
+                parts.append((f"{layer}/{datatype}", len(texts), texts))
+        for what, count, texts in parts:
+            part = hashlib.sha256("\n".join(texts).encode()).hexdigest()
+            sha.update(f"{cell.name} {what} {count} {part}\n".encode())
+            if cells is not None:
+                cells.append((cell.name, what, count, part))
     return sha.hexdigest()
 
 
@@ -83,8 +127,11 @@ def read_manifest(path):
     return rows
 
 
-def compare(first, second):
-    """Compare two manifests row by row, each by its rule"""
+def compare(first, second, require_gds=False):
+    """Compare two manifests row by row, each by its rule. A GDS row of a
+    manifest before release 1.5 holds the file's own SHA-256, which no rebuild
+    matches, so that row can't be compared: it is named, and fails only where
+    every GDS must be compared."""
     try:
         rows = [read_manifest(first), read_manifest(second)]
     except (OSError, ValueError) as error:
@@ -93,18 +140,22 @@ def compare(first, second):
     print(f"manifest: comparing {first} with {second}")
     differ = []
     equal = 0
-    skipped = 0
+    unmatched = []
     for name in list(rows[0]) + [name for name in rows[1] if name not in rows[0]]:
         row, other = rows[0].get(name), rows[1].get(name)
+        rules = {row["rebuild_compared_by"], other["rebuild_compared_by"]} if row and other else set()
         if row is None or other is None:
             verdict = f"only in {first if other is None else second}"
+        elif GDS_FILE_ONLY in rules and rules <= {GDS, GDS_FILE_ONLY}:
+            older = " and ".join(path for path, side in ((first, row), (second, other))
+                                 if side["rebuild_compared_by"] == GDS_FILE_ONLY)
+            print(f"manifest: {name}: NOT COMPARED, {older} gives the GDS file's own SHA-256 and no digest of "
+                  f"its cells and shapes")
+            unmatched.append(name)
+            continue
         elif row["rebuild_compared_by"] != other["rebuild_compared_by"]:
             verdict = f"compared by '{row['rebuild_compared_by']}' in one, '{other['rebuild_compared_by']}' " \
                       f"in the other"
-        elif row["rebuild_compared_by"] == GDS:
-            print(f"manifest: {name}: not compared here, a GDS is held to its cells and shapes")
-            skipped += 1
-            continue
         elif row["rebuild_compared_by"] not in SAME_SHA:
             verdict = f"the rule '{row['rebuild_compared_by']}' is not known"
         elif row["sha256"] != other["sha256"]:
@@ -117,8 +168,10 @@ def compare(first, second):
             continue
         print(f"manifest: {name}: DIFFERS, {verdict}")
         differ.append(name)
-    summary = f"{equal} files the same, {skipped} GDS not compared, {len(differ)} differ"
-    if differ:
+    summary = f"{equal} files the same, {len(differ)} differ"
+    if unmatched:
+        summary += f", {len(unmatched)} GDS not compared, for want of a digest of cells and shapes"
+    if differ or (unmatched and require_gds):
         print(f"manifest: FAIL, {summary}", file=sys.stderr)
         return 1
     print(f"manifest: PASS, {summary}")
@@ -131,13 +184,31 @@ def main():
     parser.add_argument("--output")
     parser.add_argument("--base-def", action="append", default=[], metavar="LEVEL=PATH",
                         help="final DEF that a level's metal-only ECO started from, once a level")
+    parser.add_argument("--eco-def", action="append", default=[], metavar="LEVEL=PATH",
+                        help="DEF of the first metal-only ECO, which the second started from, once a level")
     parser.add_argument("--compare", nargs=2, metavar=("A", "B"), help="compare two manifests, each row by its rule")
+    parser.add_argument("--gds", action="store_true",
+                        help="with --compare, fail where a GDS row has no digest of cells and shapes to compare")
+    parser.add_argument("--cells", metavar="GDS", help="list the digest of each cell and layer of a GDS")
     parser.add_argument("files", nargs="*")
     options = parser.parse_args()
+    if options.cells:
+        cells = []
+        try:
+            total = gds_digest(options.cells, cells)
+        except ValueError as error:
+            print(f"manifest: FAIL {error}", file=sys.stderr)
+            return 1
+        for row in cells:
+            print("\t".join(str(field) for field in row))
+        print(f"manifest: {options.cells}: {len(cells)} cell layers, digest {total}")
+        return 0
     if options.compare:
-        if options.files or options.root or options.output or options.base_def:
+        if options.files or options.root or options.output or options.base_def or options.eco_def:
             parser.error("--compare takes two manifests and nothing else")
-        return compare(*options.compare)
+        return compare(*options.compare, require_gds=options.gds)
+    if options.gds:
+        parser.error("--gds goes with --compare")
     if not options.root or not options.output or not options.files:
         parser.error("give --root, --output and the files")
 
@@ -151,6 +222,11 @@ def main():
         if not level or not equal or not path:
             parser.error(f"--base-def {item} is not LEVEL=PATH")
         listed.append((path, f"{level}/{level}.base.def", BASE_DEF))
+    for item in options.eco_def:
+        level, equal, path = item.partition("=")
+        if not level or not equal or not path:
+            parser.error(f"--eco-def {item} is not LEVEL=PATH")
+        listed.append((path, f"{level}/{level}.eco.def", ECO_DEF))
 
     # Check every file before listing any
     faults = []
@@ -177,7 +253,16 @@ def main():
 
     rows = []
     for path, name, comparison in listed:
-        rows.append((name, os.path.getsize(path), digest(path, comparison == SPEF), comparison))
+        if comparison == GDS:
+            print(f"manifest: reading the cells and shapes of {path}")
+            try:
+                sha = gds_digest(path)
+            except ValueError as error:
+                print(f"manifest: FAIL {error}", file=sys.stderr)
+                return 1
+        else:
+            sha = digest(path, comparison == SPEF)
+        rows.append((name, os.path.getsize(path), sha, comparison))
 
     with open(options.output, "w") as out:
         out.write(f"# commit\t{commit}\n")

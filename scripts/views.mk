@@ -1,7 +1,20 @@
 # Hand-off views of both levels
 
 VIEWS_BUILD ?= $(BUILD)
-VIEWS_DIR ?= $(or $(VIEWS_DIR_$(CONFIG)),$(BUILD)/views)
+
+# Folder and final stage of each release's views: release 1.3 (ECO=0), the
+# first metal-only ECO (ECO=1) and the second (ECO=2)
+VIEWS_RELEASE_0 := views_base 11_finish
+VIEWS_RELEASE_1 := views_eco 12_metal_eco
+VIEWS_RELEASE_2 := views_eco2 13_metal_eco2
+VIEWS_RELEASE := $(VIEWS_RELEASE_$(ECO))
+ifeq ($(VIEWS_RELEASE),)
+$(error views: ECO is 0, 1 or 2, not '$(ECO)')
+endif
+ifneq ($(FINAL),$(word 2,$(VIEWS_RELEASE)))
+$(error views: ECO=$(ECO) hands off stage $(word 2,$(VIEWS_RELEASE)), but FINAL is '$(FINAL)')
+endif
+VIEWS_DIR ?= $(or $(VIEWS_DIR_$(CONFIG)),$(BUILD)/$(firstword $(VIEWS_RELEASE)))
 VIEWS_CORNERS := slow typ fast
 VIEWS_MODES := func shift
 VIEWS_WORK := $(VIEWS_DIR)/work
@@ -23,6 +36,15 @@ level_views = $(1)/$(2).def $(1)/$(2).gds $(1)/$(2).lef $(1)/$(2).v $(1)/$(2)_pg
               $(foreach mode,$(VIEWS_MODES),$(1)/$(2)_$(mode).sdc)
 VIEWS_FILES := $(call level_views,$(VIEWS_TOWER),$(TOWER_NAME)) $(call level_views,$(VIEWS_TOP),$(TOP_NAME))
 
+# Stamp named by the stage and build folder that the views come from. Every
+# view depends on it, so views that another stage or build left in the folder
+# are all written again, and the stamp of this source is the only one there.
+VIEWS_SOURCE := $(VIEWS_DIR)/source/$(FINAL)$(subst /,_,$(abspath $(VIEWS_BUILD)))
+$(VIEWS_SOURCE):
+	@rm -rf $(VIEWS_DIR)/source
+	@mkdir -p $(dir $@)
+	echo "$(FINAL) $(abspath $(VIEWS_BUILD))" > $@
+
 .PHONY: views views-files handoff-views-tower manifest check-views
 views: manifest
 
@@ -31,11 +53,17 @@ handoff-views-tower: $(VIEWS_TOWER)/$(TOWER_NAME).lef $(foreach corner,$(VIEWS_C
 
 views-files: $(VIEWS_FILES)
 
-# A metal-only ECO's manifest also gives the checksums of its base DEFs
-VIEWS_BASE_DEFS := $(if $(filter 12_metal_eco,$(FINAL)),\
+# A metal-only ECO's manifest also gives the checksums of release 1.3's
+# DEFs, on which both ECOs were made, and the second ECO's those of release
+# 1.4's DEFs, its own base. The GDS rows need the layout reader's Python module.
+VIEWS_BASE_DEFS := $(if $(filter 12_metal_eco 13_metal_eco2,$(FINAL)),\
   --base-def $(TOWER_NAME)=$(VIEWS_BUILD)/$(TOWER_NAME)/11_finish.def --base-def $(TOP_NAME)=$(VIEWS_BUILD)/$(TOP_NAME)/11_finish.def)
+VIEWS_ECO_DEFS := $(if $(filter 13_metal_eco2,$(FINAL)),\
+  --eco-def $(TOWER_NAME)=$(VIEWS_BUILD)/$(TOWER_NAME)/12_metal_eco.def --eco-def $(TOP_NAME)=$(VIEWS_BUILD)/$(TOP_NAME)/12_metal_eco.def)
+MANIFEST_PYTHON ?= $(or $(PYTHON_EXE),python3)
 manifest: views-files scripts/manifest.py
-	@python3 scripts/manifest.py --root $(VIEWS_DIR) --output $(VIEWS_DIR)/MANIFEST.tsv $(VIEWS_BASE_DEFS) $(VIEWS_FILES)
+	@$(MANIFEST_PYTHON) scripts/manifest.py --root $(VIEWS_DIR) --output $(VIEWS_DIR)/MANIFEST.tsv $(VIEWS_BASE_DEFS) \
+	  $(VIEWS_ECO_DEFS) $(VIEWS_FILES)
 
 # Run one step of the views script: $(call view_step,step,level,database,log,variables)
 define view_step
@@ -47,51 +75,55 @@ endef
 
 # Layouts, as the flow streamed them with the SRAMs and partitions merged,
 # and the final DEFs, which a metal-only ECO starts from
-$(VIEWS_TOWER)/$(TOWER_NAME).gds: $(VIEWS_BUILD)/$(TOWER_NAME)/$(FINAL).gds
-$(VIEWS_TOP)/$(TOP_NAME).gds: $(VIEWS_BUILD)/$(TOP_NAME)/$(FINAL).gds
-$(VIEWS_TOWER)/$(TOWER_NAME).def: $(VIEWS_BUILD)/$(TOWER_NAME)/$(FINAL).def
-$(VIEWS_TOP)/$(TOP_NAME).def: $(VIEWS_BUILD)/$(TOP_NAME)/$(FINAL).def
+$(VIEWS_TOWER)/$(TOWER_NAME).gds: $(VIEWS_BUILD)/$(TOWER_NAME)/$(FINAL).gds $(VIEWS_SOURCE)
+$(VIEWS_TOP)/$(TOP_NAME).gds: $(VIEWS_BUILD)/$(TOP_NAME)/$(FINAL).gds $(VIEWS_SOURCE)
+$(VIEWS_TOWER)/$(TOWER_NAME).def: $(VIEWS_BUILD)/$(TOWER_NAME)/$(FINAL).def $(VIEWS_SOURCE)
+$(VIEWS_TOP)/$(TOP_NAME).def: $(VIEWS_BUILD)/$(TOP_NAME)/$(FINAL).def $(VIEWS_SOURCE)
 $(VIEWS_TOWER)/$(TOWER_NAME).gds $(VIEWS_TOP)/$(TOP_NAME).gds $(VIEWS_TOWER)/$(TOWER_NAME).def $(VIEWS_TOP)/$(TOP_NAME).def:
 	@mkdir -p $(dir $@)
 	cp $< $@
 
 # Netlists, plain and with supply pins
-$(VIEWS_TOWER)/$(TOWER_NAME).v $(VIEWS_TOWER)/$(TOWER_NAME)_pg.v &: $(VIEWS_TOWER_DB) scripts/write_views.tcl
+$(VIEWS_TOWER)/$(TOWER_NAME).v $(VIEWS_TOWER)/$(TOWER_NAME)_pg.v &: $(VIEWS_TOWER_DB) scripts/write_views.tcl $(VIEWS_SOURCE)
 	$(call view_step,netlist,$(TOWER_NAME),$<,$(TOWER_NAME)_netlist)
 
-$(VIEWS_TOP)/$(TOP_NAME).v $(VIEWS_TOP)/$(TOP_NAME)_pg.v &: $(VIEWS_TOP_DB) scripts/write_views.tcl
+$(VIEWS_TOP)/$(TOP_NAME).v $(VIEWS_TOP)/$(TOP_NAME)_pg.v &: $(VIEWS_TOP_DB) scripts/write_views.tcl $(VIEWS_SOURCE)
 	$(call view_step,netlist,$(TOP_NAME),$<,$(TOP_NAME)_netlist)
 
 # Each corner's parasitics from one extraction. At the top the extractor
 # reads the partition's hand-off abstract.
 $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOWER)/$(TOWER_NAME)_$(corner).spef) &: $(VIEWS_TOWER_DB) \
-        flow/common/write_spef.tcl flow/common/parasitics.tcl flow/common/extract.tcl $(VIEWS_KIT)
+        flow/common/write_spef.tcl flow/common/parasitics.tcl flow/common/extract.tcl $(VIEWS_KIT) $(VIEWS_SOURCE)
 	@mkdir -p $(VIEWS_TOWER) $(VIEWS_LOGS)
 	$(VIEWS_ENV) RESULTS_DIR=$(dir $<) SPEF_STAGE=$(FINAL) SPEF_CORNERS="$(VIEWS_CORNERS)" SPEF_STEM=$(VIEWS_TOWER)/$(TOWER_NAME) \
 	  $(PNR) -exit flow/common/write_spef.tcl 2>&1 | tee $(VIEWS_LOGS)/$(TOWER_NAME)_spef.log
 
 $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)/$(TOP_NAME)_$(corner).spef) &: $(VIEWS_TOP_DB) $(VIEWS_TOWER)/$(TOWER_NAME).lef \
-        flow/common/write_spef.tcl flow/common/parasitics.tcl flow/common/extract.tcl $(VIEWS_KIT)
+        flow/common/write_spef.tcl flow/common/parasitics.tcl flow/common/extract.tcl $(VIEWS_KIT) $(VIEWS_SOURCE)
 	@mkdir -p $(VIEWS_TOP) $(VIEWS_LOGS)
 	$(VIEWS_ENV) RESULTS_DIR=$(dir $<) SPEF_STAGE=$(FINAL) SPEF_CORNERS="$(VIEWS_CORNERS)" SPEF_STEM=$(VIEWS_TOP)/$(TOP_NAME) \
 	  SPEF_LEFS=$(VIEWS_TOWER)/$(TOWER_NAME).lef $(PNR) -exit flow/common/write_spef.tcl 2>&1 | tee $(VIEWS_LOGS)/$(TOP_NAME)_spef.log
 
 # Partition abstract and timing views by the flow's own scripts. Each
 # session gets a folder of its own that links the final database, because
-# the scripts write beside it.
-$(VIEWS_WORK)/$(TOWER_NAME)_%/11_finish.odb: $(VIEWS_TOWER_DB)
-	@mkdir -p $(dir $@)
-	ln -sf $(abspath $<) $@
+# the scripts write beside it. The link is made again before each session:
+# make takes a link's time from the database it points to, so a link to
+# another stage's database would look up to date.
+tower_session = $(VIEWS_WORK)/$(TOWER_NAME)_$(1)
+define link_tower_db
+	@mkdir -p $(call tower_session,$(1))/views
+	ln -sf $(abspath $(VIEWS_TOWER_DB)) $(call tower_session,$(1))/11_finish.odb
+endef
 
-$(VIEWS_TOWER)/$(TOWER_NAME).lef: $(VIEWS_WORK)/$(TOWER_NAME)_lef/11_finish.odb flow/common/abstract.tcl
+$(VIEWS_TOWER)/$(TOWER_NAME).lef: $(VIEWS_TOWER_DB) flow/common/abstract.tcl $(VIEWS_SOURCE)
 	@mkdir -p $(VIEWS_TOWER) $(VIEWS_LOGS)
-	$(VIEWS_ENV) DESIGN_NAME=$(TOWER_NAME) RESULTS_DIR=$(dir $<) VIEW_STAGE=11_finish \
+	$(call link_tower_db,lef)
+	$(VIEWS_ENV) DESIGN_NAME=$(TOWER_NAME) RESULTS_DIR=$(call tower_session,lef)/ VIEW_STAGE=11_finish \
 	  $(PNR) -exit flow/common/abstract.tcl 2>&1 | tee $(VIEWS_LOGS)/$(TOWER_NAME)_lef.log
-	cp $(dir $<)views/$(TOWER_NAME).lef $@
+	cp $(call tower_session,lef)/views/$(TOWER_NAME).lef $@
 
-# Keep the links and view constraints between runs
-.SECONDARY: $(foreach session,lef $(VIEWS_CORNERS),$(VIEWS_WORK)/$(TOWER_NAME)_$(session)/11_finish.odb) \
-            $(VIEWS_WORK)/$(TOWER_NAME)_view.sdc $(VIEWS_WORK)/$(TOP_NAME)_view.sdc
+# Keep the view constraints between runs
+.SECONDARY: $(VIEWS_WORK)/$(TOWER_NAME)_view.sdc $(VIEWS_WORK)/$(TOP_NAME)_view.sdc
 
 # Constraints of the timing views, without port drivers
 $(VIEWS_WORK)/$(TOWER_NAME)_view.sdc: constraints/tpg_tower.sdc
@@ -100,33 +132,35 @@ $(VIEWS_WORK)/$(TOWER_NAME)_view.sdc $(VIEWS_WORK)/$(TOP_NAME)_view.sdc:
 	@mkdir -p $(dir $@)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
-$(VIEWS_TOWER)/$(TOWER_NAME)_%.lib: $(VIEWS_WORK)/$(TOWER_NAME)_%/11_finish.odb $(VIEWS_WORK)/$(TOWER_NAME)_view.sdc \
-                                flow/common/timing_view.tcl flow/common/parasitics.tcl flow/tpg_tower/config.tcl $(VIEWS_KIT)
-	@mkdir -p $(VIEWS_TOWER) $(VIEWS_LOGS) $(dir $<)views
-	$(VIEWS_ENV) DESIGN_NAME=$(TOWER_NAME) FLOW_DIR=flow/tpg_tower RESULTS_DIR=$(dir $<) VIEW_STAGE=11_finish VIEW_CORNER=$* \
-	  VIEW_SDC=$(VIEWS_WORK)/$(TOWER_NAME)_view.sdc $(PNR) -exit flow/common/timing_view.tcl 2>&1 \
+$(VIEWS_TOWER)/$(TOWER_NAME)_%.lib: $(VIEWS_TOWER_DB) $(VIEWS_WORK)/$(TOWER_NAME)_view.sdc flow/common/timing_view.tcl \
+                                flow/common/parasitics.tcl flow/tpg_tower/config.tcl $(VIEWS_KIT) $(VIEWS_SOURCE)
+	@mkdir -p $(VIEWS_TOWER) $(VIEWS_LOGS)
+	$(call link_tower_db,$*)
+	$(VIEWS_ENV) DESIGN_NAME=$(TOWER_NAME) FLOW_DIR=flow/tpg_tower RESULTS_DIR=$(call tower_session,$*)/ VIEW_STAGE=11_finish \
+	  VIEW_CORNER=$* VIEW_SDC=$(VIEWS_WORK)/$(TOWER_NAME)_view.sdc $(PNR) -exit flow/common/timing_view.tcl 2>&1 \
 	  | tee $(VIEWS_LOGS)/$(TOWER_NAME)_$*_lib.log
-	cp $(dir $<)views/$(TOWER_NAME)_$*.lib $@
+	cp $(call tower_session,$*)/views/$(TOWER_NAME)_$*.lib $@
 
 # Top abstract, blocked on every layer from Metal1 to TopMetal2
-$(VIEWS_TOP)/$(TOP_NAME).lef: $(VIEWS_TOP_DB) scripts/write_views.tcl
+$(VIEWS_TOP)/$(TOP_NAME).lef: $(VIEWS_TOP_DB) scripts/write_views.tcl $(VIEWS_SOURCE)
 	$(call view_step,lef,$(TOP_NAME),$<,$(TOP_NAME)_lef,VIEW_LAYERS="Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2")
 
 # Top timing views, one corner a session, each partition read by its own view
 $(VIEWS_TOP)/$(TOP_NAME)_%.lib: $(VIEWS_TOP_DB) $(VIEWS_TOP)/$(TOP_NAME)_%.spef $(VIEWS_TOWER)/$(TOWER_NAME)_%.lib \
-                             $(VIEWS_WORK)/$(TOP_NAME)_view.sdc scripts/write_views.tcl $(VIEWS_KIT)
+                             $(VIEWS_WORK)/$(TOP_NAME)_view.sdc scripts/write_views.tcl $(VIEWS_KIT) $(VIEWS_SOURCE)
 	$(call view_step,liberty,$(TOP_NAME),$<,$(TOP_NAME)_$*_lib,VIEW_CORNER=$* VIEW_BLOCK_LIBS=$(VIEWS_TOWER_LIBS) VIEW_SDC=$(VIEWS_WORK)/$(TOP_NAME)_view.sdc)
 
 # Hand-off constraints of each mode, as the timer writes them on the final
 # layout, then the reason of each exception from the comments above it
 $(VIEWS_TOWER)/$(TOWER_NAME)_%.sdc: $(VIEWS_TOWER_DB) constraints/tpg_tower.sdc scripts/write_views.tcl scripts/handoff_sdc.py $(VIEWS_KIT) \
-                                $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOWER)/$(TOWER_NAME)_$(corner).spef)
+                                $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOWER)/$(TOWER_NAME)_$(corner).spef) $(VIEWS_SOURCE)
 	$(call view_step,sdc,$(TOWER_NAME),$<,$(TOWER_NAME)_$*_sdc,VIEW_MODE=$* VIEW_SDC=constraints/tpg_tower.sdc)
 	python3 scripts/handoff_sdc.py $(VIEWS_WORK)/$(TOWER_NAME)/$(TOWER_NAME)_$*.raw.sdc $(VIEWS_WORK)/$(TOWER_NAME)/$(TOWER_NAME)_$*.calls.json \
 	  $@ --title "$(TOWER_NAME) constraints, mode $*"
 
 $(VIEWS_TOP)/$(TOP_NAME)_%.sdc: $(VIEWS_TOP_DB) constraints/hcal_tpg.sdc scripts/write_views.tcl scripts/handoff_sdc.py $(VIEWS_KIT) \
-                             $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)/$(TOP_NAME)_$(corner).spef $(VIEWS_TOWER)/$(TOWER_NAME)_$(corner).lib)
+                             $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)/$(TOP_NAME)_$(corner).spef $(VIEWS_TOWER)/$(TOWER_NAME)_$(corner).lib) \
+                             $(VIEWS_SOURCE)
 	$(call view_step,sdc,$(TOP_NAME),$<,$(TOP_NAME)_$*_sdc,VIEW_MODE=$* VIEW_SDC=constraints/hcal_tpg.sdc VIEW_BLOCK_LIBS=$(VIEWS_TOWER_LIBS))
 	python3 scripts/handoff_sdc.py $(VIEWS_WORK)/$(TOP_NAME)/$(TOP_NAME)_$*.raw.sdc $(VIEWS_WORK)/$(TOP_NAME)/$(TOP_NAME)_$*.calls.json \
 	  $@ --title "$(TOP_NAME) constraints, mode $*"
@@ -144,6 +178,10 @@ CHECK_TOWER_LIBS ?= $(VIEWS_TOWER_LIBS)
 CHECK_SIGNOFF ?= $(REPORTS)
 CHECK_ROWS ?= $(VIEWS_DIR)/check_views.tsv
 check-views: scripts/check_views.tcl
+	@if [ ! -f $(VIEWS_SOURCE) ]; then \
+	  echo "check-views: FAIL, $(VIEWS_DIR) holds no views of stage $(FINAL) in $(VIEWS_BUILD); run make views first"; \
+	  exit 1; \
+	fi
 	@mkdir -p $(VIEWS_LOGS)
 	@printf "level\tmode\tcorner\tcheck\tsignoff_ns\treload_ns\tdifference_ns\tverdict\n" > $(CHECK_ROWS)
 	@failed=0; \
@@ -189,11 +227,12 @@ view-names: scripts/check_view_names.py
 	  for config in $(VIEW_NAMES_OTHERS); do \
 	    echo "view-names: views of configuration $$config"; \
 	    env -u MAKEFLAGS -u MAKELEVEL -u VIEWS_DIR -u VIEWS_BUILD $(MAKE) --no-print-directory CONFIG=$$config \
-	      NUM_CORES=$(NUM_CORES) views > $(VIEWS_LOGS)/views_$$config.log 2>&1 || \
+	      ECO=$(ECO) NUM_CORES=$(NUM_CORES) views > $(VIEWS_LOGS)/views_$$config.log 2>&1 || \
 	      { echo "view-names: the views of $$config could not be built, see $(VIEWS_LOGS)/views_$$config.log"; exit 1; }; \
 	  done; \
 	fi
 	python3 scripts/check_view_names.py --kit $(VIEW_NAMES_KIT) --views $(CONFIG) "$(VIEW_NAMES_FILES)" \
 	  $(foreach config,$(VIEW_NAMES_OTHERS),--views $(config) \
-	    "$$(env -u MAKEFLAGS -u MAKELEVEL -u VIEWS_DIR -u VIEWS_BUILD make -s --no-print-directory CONFIG=$(config) views-list)") \
+	    "$$(env -u MAKEFLAGS -u MAKELEVEL -u VIEWS_DIR -u VIEWS_BUILD make -s --no-print-directory CONFIG=$(config) ECO=$(ECO) \
+	      views-list)") \
 	  2>&1 | tee $(VIEWS_LOGS)/view_names.log

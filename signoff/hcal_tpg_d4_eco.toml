@@ -30,8 +30,8 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # Hardened partition; its hand-off views come from its layout after the ECO
 [[macro]]
 name = "tpg_tower_d4"
-lef = "build/d4/views/tpg_tower_d4/tpg_tower_d4.lef"
-lib = { slow = "build/d4/views/tpg_tower_d4/tpg_tower_d4_slow.lib", typical = "build/d4/views/tpg_tower_d4/tpg_tower_d4_typ.lib", fast = "build/d4/views/tpg_tower_d4/tpg_tower_d4_fast.lib" }
+lef = "build/d4/views_eco/tpg_tower_d4/tpg_tower_d4.lef"
+lib = { slow = "build/d4/views_eco/tpg_tower_d4/tpg_tower_d4_slow.lib", typical = "build/d4/views_eco/tpg_tower_d4/tpg_tower_d4_typ.lib", fast = "build/d4/views_eco/tpg_tower_d4/tpg_tower_d4_fast.lib" }
 gds = "build/d4/tpg_tower_d4/12_metal_eco.gds"
 report = "build/signoff/tpg_tower_d4_eco/report.json"
 

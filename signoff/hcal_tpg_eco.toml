@@ -30,8 +30,8 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # Hardened partition; its hand-off views come from its layout after the ECO
 [[macro]]
 name = "tpg_tower"
-lef = "build/views/tpg_tower/tpg_tower.lef"
-lib = { slow = "build/views/tpg_tower/tpg_tower_slow.lib", typical = "build/views/tpg_tower/tpg_tower_typ.lib", fast = "build/views/tpg_tower/tpg_tower_fast.lib" }
+lef = "build/views_eco/tpg_tower/tpg_tower.lef"
+lib = { slow = "build/views_eco/tpg_tower/tpg_tower_slow.lib", typical = "build/views_eco/tpg_tower/tpg_tower_typ.lib", fast = "build/views_eco/tpg_tower/tpg_tower_fast.lib" }
 gds = "build/tpg_tower/12_metal_eco.gds"
 report = "build/signoff/tpg_tower_eco/report.json"
 
