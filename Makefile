@@ -40,28 +40,34 @@ TOWER_DESIGN := designs/$(TOWER_NAME).json
 REPORTS := build/signoff
 export CONFIG
 
-# Layout that sign-off and the own checks judge. Release 1.4 is the
-# metal-only ECO on release 1.3's rebuilt layout, with its own sign-off
-# configuration per level; ECO=0 judges release 1.3's layout as it was
-# released.
-ECO ?= 1
-ifeq ($(ECO),1)
+# Layout that sign-off and the own checks judge. Release 1.5 is the second
+# metal-only ECO on release 1.4's rebuilt layout, and release 1.4 the first
+# on release 1.3's, each with its own sign-off configuration per level.
+# ECO=1 judges release 1.4's layout and ECO=0 release 1.3's, as released.
+ECO ?= 2
+ifeq ($(ECO),2)
+FINAL := 13_metal_eco2
+SIGNOFF_SUFFIX := _eco2
+else ifeq ($(ECO),1)
 FINAL := 12_metal_eco
 SIGNOFF_SUFFIX := _eco
 else ifeq ($(ECO),0)
 FINAL := 11_finish
 SIGNOFF_SUFFIX :=
 else
-$(error ECO is 1 or 0, not $(ECO))
+$(error ECO is 2, 1 or 0, not $(ECO))
 endif
 TOWER_SIGNOFF := $(TOWER_NAME)$(SIGNOFF_SUFFIX)
 TOP_SIGNOFF := $(TOP_NAME)$(SIGNOFF_SUFFIX)
 
-# The ECO's configurations and the four-state test read the patched copy of
+# An ECO's configurations and the four-state test read its patched copy of
 # the RTL. Sign-off also takes the sky130 reference from it.
-SIGNOFF_DESIGNS := $(if $(filter 1,$(ECO)),eco-rtl)
+SIGNOFF_DESIGNS := $(if $(filter 1,$(ECO)),eco-rtl)$(if $(filter 2,$(ECO)),eco2-rtl)
 ifeq ($(ECO),1)
 FOUR_STATE_DESIGN ?= $(BUILD)/eco/designs/$(TOP_NAME).json
+endif
+ifeq ($(ECO),2)
+FOUR_STATE_DESIGN ?= $(BUILD)/eco2/designs/$(TOP_NAME).json
 endif
 
 # Sources as the design files list them; the sky130 reference takes its own
@@ -280,8 +286,8 @@ mutants-top: $(SIGNOFF_DESIGNS)
 CI_STEPS := bench-tower bench-top mutants-tower mutants-top synth-tower synth-top place-tower groute-tower views-tower equiv-tower \
             early-tower top-place top-check early-top check-floorplan spares-placed \
             four-state scan-shift-tower synth-ref port-map frame-proof \
-            eco-base-tower eco-tower-db equiv-capture-chain-tower equiv-eco-base-tower scan-capture-tower \
-            scan-enable-arrival-tower
+            eco-base-tower eco-tower-db eco2-base-tower eco2-tower-db equiv2-capture-tower equiv2-eco-base-tower \
+            scan-capture-tower retention-tower scan-exit-resets-tower scan-enable-arrival-tower
 CI_MAKE = $(MAKE) --no-print-directory NUM_CORES=8
 
 # Checks of the derivative in every landing: its synthesis, its placed
@@ -352,7 +358,7 @@ signoff-d4:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(TOWER) $(BUILD)/signoff $(REPORTS)/$(TOWER_NAME) $(REPORTS)/$(TOP_NAME) \
-	  $(REPORTS)/$(TOWER_NAME)_eco $(REPORTS)/$(TOP_NAME)_eco
+	  $(REPORTS)/$(TOWER_NAME)_eco $(REPORTS)/$(TOP_NAME)_eco $(REPORTS)/$(TOWER_NAME)_eco2 $(REPORTS)/$(TOP_NAME)_eco2
 include tests/stream/stream.mk
 include scripts/flat_timing.mk
 include scripts/targets.mk
@@ -384,3 +390,11 @@ include flow/metal_eco.mk
 -include scripts/scan_enable_arrival.mk
 include scripts/eco_nets.mk
 -include scripts/eco_image.mk
+
+# Second metal-only ECO of release 1.5 on release 1.4's rebuilt layouts
+include flow/metal_eco2.mk
+-include scripts/eco2_rtl.mk
+-include scripts/eco2_base.mk
+-include scripts/eco2_checks.mk
+-include scripts/scan_exit_resets.mk
+-include tests/retention/retention.mk

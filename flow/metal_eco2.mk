@@ -1,6 +1,7 @@
 # Second metal-only ECO on release 1.4's rebuilt layouts
 
-.PHONY: eco2-tower eco2-top eco2-layout eco2-tower-db
+.PHONY: eco2-tower eco2-top eco2-layout eco2-tower-db eco2-base-tower
+eco2-base-tower: $(TOWER)/12_metal_eco.base_ok
 eco2-tower-db: $(TOWER)/13_metal_eco2.odb
 eco2-tower: $(TOWER)/13_metal_eco2.gds
 eco2-top: $(TOP_BUILD)/13_metal_eco2.gds

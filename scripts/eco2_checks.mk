@@ -28,21 +28,26 @@ $(ECO2_PLACED_TOWER): $(TOWER)/$(TOWER_PLACED).v tests/scan_shift/test_enable_co
 	python3 tests/scan_shift/test_enable_copy.py $< $(basename $@)_scan_en.v
 	python3 scripts/sram_hold_copy.py $(basename $@)_scan_en.v $@
 
-# Proof chain of the partition: $(call EQUIV2_TOWER,held inputs,folder)
+# Proof chain of the partition: $(call EQUIV2_TOWER,held inputs,folder).
+# The search is guided by the stages of release 1.4's synthesis, whose
+# netlist matches the placed partition. Those of the twice-patched RTL's
+# synthesis, which came out 166 cells larger, left it undecided after 15
+# minutes. The stages only guide: the reference is built from the
+# twice-patched RTL.
 define EQUIV2_TOWER
 	$(call need_eco2_rtl,$(ECO2_TOWER_RTL))
 	$(call need_files,$(ECO2_TOWER_NETLIST))
 	@mkdir -p $(2)
-	$(call EQUIVALENCE,$(TOWER_NAME),$(PLATFORM),$(ECO2_TOWER_RTL),$(ECO2_PLACED_TOWER),$(ECO2_SYNTH_DIR)/$(TOWER_NAME)/stages,$(2)/$(TOWER_NAME)_rtl,clk_core,$(1),scan_out)
+	$(call EQUIVALENCE,$(TOWER_NAME),$(PLATFORM),$(ECO2_TOWER_RTL),$(ECO2_PLACED_TOWER),$(ECO_SYNTH_DIR)/$(TOWER_NAME)/stages,$(2)/$(TOWER_NAME)_rtl,clk_core,$(1),scan_out)
 	$(call EQUIVALENCE_NETLISTS,$(TOWER_NAME),$(PLATFORM),$(ECO2_PLACED_TOWER),$(ECO2_TOWER_NETLIST),$(2)/$(TOWER_NAME)_routed,clk_core,$(1))
 endef
 
 equiv2-capture-tower equiv2-function-tower equiv2-capture-top equiv2-function-top: override NUM_CORES := $(ECO2_CHECKS_THREADS)
 
-equiv2-capture-tower: $(ECO2_SYNTH_DIR)/$(TOWER_NAME).v $(ECO2_PLACED_TOWER) tools/equiv.tcl tools/equiv_netlists.tcl
+equiv2-capture-tower: $(ECO2_RTL_STAMP) $(ECO_SYNTH_DIR)/$(TOWER_NAME).v $(ECO2_PLACED_TOWER) tools/equiv.tcl tools/equiv_netlists.tcl
 	$(call EQUIV2_TOWER,$(CAPTURE_HELD),$(ECO2_CHECKS_DIR)/capture)
 
-equiv2-function-tower: $(ECO2_SYNTH_DIR)/$(TOWER_NAME).v $(ECO2_PLACED_TOWER) tools/equiv.tcl tools/equiv_netlists.tcl
+equiv2-function-tower: $(ECO2_RTL_STAMP) $(ECO_SYNTH_DIR)/$(TOWER_NAME).v $(ECO2_PLACED_TOWER) tools/equiv.tcl tools/equiv_netlists.tcl
 	$(call EQUIV2_TOWER,$(FUNCTION_HELD),$(ECO2_CHECKS_DIR)/function)
 
 # The top's proofs against the RTL, with the partitions as black boxes
@@ -60,11 +65,13 @@ equiv2-function-top: $(ECO2_SYNTH_DIR)/$(TOP_NAME).v tools/equiv.tcl
 	$(call EQUIV2_TOP,$(FUNCTION_HELD),$(ECO2_CHECKS_DIR)/function)
 
 # Prove each ECO netlist equal to release 1.4's in the functional mode,
-# register by register; the top reads the partition's timing view
+# register by register; the top reads the partition's timing view. Nothing
+# in release 1.4's partition reads scan_mode, which the checker refuses to
+# hold in the reference, so the partition's ECO netlist is the reference.
 equiv2-eco-base-tower: tools/equiv_netlists.tcl
 	$(call need_files,$(ECO2_BASE_TOWER_NETLIST) $(ECO2_TOWER_NETLIST))
 	@mkdir -p $(ECO2_CHECKS_DIR)/eco_base
-	$(call EQUIVALENCE_NETLISTS,$(TOWER_NAME),$(PLATFORM),$(ECO2_BASE_TOWER_NETLIST),$(ECO2_TOWER_NETLIST),$(ECO2_CHECKS_DIR)/eco_base/$(TOWER_NAME),clk_core,$(FUNCTION_HELD))
+	$(call EQUIVALENCE_NETLISTS,$(TOWER_NAME),$(PLATFORM),$(ECO2_TOWER_NETLIST),$(ECO2_BASE_TOWER_NETLIST),$(ECO2_CHECKS_DIR)/eco_base/$(TOWER_NAME),clk_core,$(FUNCTION_HELD))
 
 equiv2-eco-base-top: tools/equiv_netlists.tcl
 	$(call need_files,$(ECO2_BASE_TOP_NETLIST) $(ECO2_TOP_NETLIST) $(ECO2_CHECKS_TOWER_LIB))

@@ -1,8 +1,10 @@
 # Checks of the clock gates' test enable
 
-ECO_CHECKS_DIR ?= $(BUILD)/eco_checks
-ECO_TOWER_NETLIST ?= $(TOWER)/12_metal_eco.v
-ECO_TOP_NETLIST ?= $(TOP_BUILD)/12_metal_eco.v
+# The scan capture test reads the layout of the release that make judges;
+# the capture proofs below hold for release 1.4's alone
+ECO_CHECKS_DIR ?= $(BUILD)/$(if $(filter 2,$(ECO)),eco2_checks,eco_checks)
+ECO_TOWER_NETLIST ?= $(TOWER)/$(if $(filter 2,$(ECO)),13_metal_eco2,12_metal_eco).v
+ECO_TOP_NETLIST ?= $(TOP_BUILD)/$(if $(filter 2,$(ECO)),13_metal_eco2,12_metal_eco).v
 BASE_TOWER_NETLIST ?= $(TOWER)/11_finish.v
 BASE_TOP_NETLIST ?= $(TOP_BUILD)/11_finish.v
 ECO_CHECKS_THREADS ?= 4

@@ -37,10 +37,14 @@ step() {
 # The sky130 reference of the port checks, from the RTL that the layout holds
 reference=$build/synth/${top}_sky130.v
 [[ $eco == 1 ]] && reference=$build/eco/synth/${top}_sky130.v
+[[ $eco == 2 ]] && reference=$build/eco2/synth/${top}_sky130.v
 
 # Synthesize the patched RTL of the ECO, which its sign-off and the port
 # checks read, beside the layouts
-if [[ $eco == 1 ]]; then
+if [[ $eco == 2 ]]; then
+  step eco2-synth eco2-synth-tower eco2-synth-top eco2-synth-ref eco-synth-tower NUM_CORES=4 &
+  synth=$!
+elif [[ $eco == 1 ]]; then
   step eco-synth eco-synth-tower eco-synth-top eco-synth-ref NUM_CORES=4 &
   synth=$!
 else
@@ -48,24 +52,33 @@ else
   synth=$!
 fi
 
-# Lay out the partition to GDS and its views. The ECO starts only from a
-# rebuilt layout that equals release 1.3's.
+# Lay out the partition to GDS and its views. Each ECO starts only from a
+# rebuilt layout that equals its release's: release 1.3's for the first,
+# release 1.4's for the second.
 rm -f "$folder"/*.status
 step layout-tower finish-tower NUM_CORES=$jobs
-if [[ $eco == 1 ]]; then
+if [[ $eco -ge 1 ]]; then
   step base-tower "$tower_dir/11_finish.base_ok"
   step eco-tower eco-tower NUM_CORES=$jobs
-  step views-tower handoff-views-tower
 fi
+if [[ $eco == 2 ]]; then
+  step base2-tower "$tower_dir/12_metal_eco.base_ok"
+  step eco2-tower eco2-tower NUM_CORES=$jobs
+fi
+[[ $eco -ge 1 ]] && step views-tower handoff-views-tower
 wait $synth
 
 # Sign off the partition while the top is laid out
 step signoff-tower signoff-tower SIGNOFF_JOBS=6 &
 (
   step layout-top top-finish NUM_CORES=$jobs
-  if [[ $eco == 1 ]]; then
+  if [[ $eco -ge 1 ]]; then
     step base-top "$top_dir/11_finish.base_ok"
     step eco-top eco-top NUM_CORES=$jobs
+  fi
+  if [[ $eco == 2 ]]; then
+    step base2-top "$top_dir/12_metal_eco.base_ok"
+    step eco2-top eco2-top NUM_CORES=$jobs
   fi
 ) &
 wait
@@ -89,6 +102,16 @@ step signoff-top signoff-top SIGNOFF_JOBS=$jobs &
     step eco-nets eco-nets
     step spares-eco spares-eco
   fi
+  if [[ $eco == 2 ]]; then
+    step scan-capture-tower scan-capture-tower
+    step scan-capture-top scan-capture-top
+    step retention-tower retention-tower
+    step retention-top retention-top
+    step scan-exit-resets scan-exit-resets
+    step masks eco2-masks
+    step eco-nets eco2-nets
+    step spares-eco spares-eco2
+  fi
 ) &
 if [[ $eco == 1 ]]; then
   (
@@ -96,6 +119,18 @@ if [[ $eco == 1 ]]; then
     step equiv-eco-base-tower equiv-eco-base-tower
     step equiv-capture-top equiv-capture-top
     step equiv-eco-base-top equiv-eco-base-top
+  ) &
+fi
+if [[ $eco == 2 ]]; then
+  (
+    step equiv-capture-tower equiv2-capture-tower
+    step equiv-function-tower equiv2-function-tower
+    step equiv-eco-base-tower equiv2-eco-base-tower
+  ) &
+  (
+    step equiv-capture-top equiv2-capture-top
+    step equiv-function-top equiv2-function-top
+    step equiv-eco-base-top equiv2-eco-base-top
   ) &
 fi
 wait
@@ -125,9 +160,9 @@ step correlation correlation
 step cell-classes-tower cell-classes-tower
 step cell-classes-top cell-classes-top
 step power-classes power-classes
-[[ $eco == 1 ]] || step spares spares
+[[ $eco == 0 ]] && step spares spares
 step reset-tree reset-tree
-[[ $eco == 1 ]] && step scan-enable-arrival scan-enable-arrival
+[[ $eco -ge 1 ]] && step scan-enable-arrival scan-enable-arrival
 wait
 step check-views check-views
 step pinout-check pinout-check

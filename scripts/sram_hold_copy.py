@@ -38,19 +38,24 @@ def main():
             return 1
         gated = f"sram_write_hold_copy_{len(added)}"
         statements[index] = statement[:match.start()] + f".A_WEN({gated})" + statement[match.end():]
-        added.append(f"\n  wire {gated};\n  sg13g2_mux2_1 {gated}_mux (.A0({match.group(1)}), .A1(1'b0), "
-                     f".S(scan_mode), .X({gated}))")
+        added.append((gated, f"\n  sg13g2_mux2_1 {gated}_mux (.A0({match.group(1)}), .A1(1'b0), "
+                            f".S(scan_mode), .X({gated}))"))
     if not added:
         print(f"sram_hold_copy: {arguments.netlist} holds no SRAM")
         return 1
 
-    # Declare the new nets and muxes at the end of the module
+    # Declare the new nets after the module's header, ahead of their first
+    # use, and put the muxes at the end of the module
+    if not statements[0].lstrip().startswith("module") and "\nmodule" not in statements[0]:
+        print(f"sram_hold_copy: {arguments.netlist} does not begin with a module header")
+        return 1
+    statements[0] += ";" + ";".join(f"\n  wire {gated}" for gated, _ in added)
     copy = ";".join(statements)
     end = copy.rfind("endmodule")
     if end < 0:
         print(f"sram_hold_copy: {arguments.netlist} has no endmodule")
         return 1
-    copy = copy[:end] + ";".join(added) + ";\n" + copy[end:]
+    copy = copy[:end] + ";".join(mux for _, mux in added) + ";\n" + copy[end:]
     Path(arguments.copy).parent.mkdir(parents=True, exist_ok=True)
     Path(arguments.copy).write_text(copy)
     print(f"sram_hold_copy: {arguments.copy} holds the write enables of {len(added)} SRAMs low in scan")
