@@ -22,7 +22,8 @@ were made, which added S1 to S6. The review of the plan for the metal-only
 ECO of release 1.4 added E1 to E4. A review of release 1.3 added K1 to K5.
 The ECO's text in the specification, the interface description and the
 integration notes was given, with the statement of work alone, to a reviewer,
-which added L1 to L9.
+which added L1 to L9. A review of release 1.4 added M1 to M3, and the review
+of the plan for release 1.5's second metal-only ECO added N1 to N4.
 Rows whose fix reads "open" are known faults of the present design. The table keeps every finding that held, with the fix now in the
 specification and the test or run that covers it. Bench runs are named by
 their ``+test`` argument (see the verification plan).
@@ -849,9 +850,101 @@ their ``+test`` argument (see the verification plan).
        SRAMs at random. A test engineer would run functional tests after scan
        on corrupted coefficients.
      - low
-     - The specification (Scan controls), the interface description and the
-       integration notes state that scan corrupts the SRAM contents in both
-       releases and that the coefficients must be loaded again after scan.
-       Gating the macro enables with ``scan_mode`` is listed for a later RTL
-       release.
-     - None needed
+     - Release 1.5's second metal-only ECO holds the write enable of every
+       SRAM low at the macro while ``scan_mode`` is high (specification,
+       Second metal-only ECO of release 1.5). The specification, the
+       interface description and the integration notes give the SRAM
+       contents through scan by release. Releases 1.3 and 1.4 need every
+       coefficient loaded again after scan, and release 1.5 keeps them.
+     - The capture and functional equivalences of release 1.5
+       (``equiv2-capture-*``, ``equiv2-function-*``), and the retention
+       simulation of every level (``retention-tower``, ``retention-top``),
+       which fails on release 1.4's netlists
+   * - N1
+     - Leaving scan could write the SRAMs before a reset cleared their
+       enables. When ``scan_mode`` falls, the enables and the configuration
+       handshake still hold the last pattern's random bits, and a clock edge
+       before the reset writes a random word.
+     - high
+     - The specification (Exit from a scan test) and the interface
+       description give the exit order: clocks stopped, resets asserted
+       while ``scan_mode`` is high, so that the reset bypass clears every
+       register at once, then both controls lowered, the resets held for
+       their minimum lengths and released, and the clocks started last. The
+       AHB slave's acknowledge synchronizer has no reset by design, and the
+       specification says why it cannot start a write.
+     - ``scan-exit-resets``, which traces every register that can start an
+       SRAM write to a reset port with ``scan_mode`` high, and the retention
+       simulation, which runs the exit with random contents in every chain
+       register
+   * - N2
+     - The plan chose the gated pin macro by macro. One wrapper of each
+       kind serves every macro, so the RTL gates every macro the same way,
+       and a choice made macro by macro could not match it.
+     - medium
+     - The same pin, ``A_WEN``, is gated the same way on every coefficient
+       and history SRAM, in the patch and in the layout (specification,
+       Second metal-only ECO of release 1.5).
+     - ``equiv2-capture-tower`` and ``equiv2-capture-top``, which compare
+       every macro at its pins with the twice-patched RTL
+   * - N3
+     - The retained words are not the coefficients in use after a scan test.
+       The configuration registers and the live bank's select are chain
+       registers, so the exit leaves bank 0 live and every calibration at
+       its reset value, whatever was in use before.
+     - low
+     - The specification (Restore after a scan test), the interface
+       description and the integration notes give the restore: the
+       configuration written again and the live bank selected by a swap,
+       with no coefficient loaded.
+     - The top's retention simulation, which restores the block that way,
+       with bank 1 live again, and checks the primitive stream after scan
+       against the reference model
+   * - N4
+     - Nothing at the top told a partition of release 1.4 from one of release
+       1.5. Both have the same pins and names, so nothing failed where the
+       top's sign-off read the older partition's views, GDS or report.
+     - low
+     - The tops' ``_eco2`` configurations read the partitions' hand-off
+       views from release 1.5's own views folder, and their GDS and sign-off
+       reports from the second ECO alone (specification, Stage and
+       sign-off). Each release's views have a folder of their own (M2).
+     - Sign-off of ``hcal_tpg_eco2`` and ``hcal_tpg_d4_eco2``, and the top's
+       retention simulation, which runs on the top's netlist with the
+       partition netlist of the second ECO
+   * - M1
+     - The README had grown to about 21,700 characters, with CI's steps, the
+       history of earlier sign-off runs and long caveats mixed into the
+       release's own description.
+     - low
+     - The README keeps the block, the targets, a short closed and open
+       list and the commands. CI's steps, the whole sign-off's steps and the
+       checks' limits moved to the verification plan, which now also names
+       both equivalence chains of A7, the history and the open items of
+       release 1.4 to the release notes, and the views' rules to the views
+       page.
+     - The text
+   * - M2
+     - Every release wrote its hand-off views into one folder, so a sign-off
+       of one release could check views that another release's stage had
+       left there. Release 1.3's sign-off with ``ECO=0`` on a copy of the
+       release 1.4 build checked the ECO's views, which were newer than the
+       base databases, and built none of release 1.3's.
+     - low
+     - Each release's sign-off builds and checks its own views in a folder
+       of its own (``views_base``, ``views_eco``, ``views_eco2``), named by
+       a stamp of the stage and build folder, with every view rule on its
+       own stage's database. ``check-views`` fails on a folder that holds no
+       views of the stage.
+     - ``views`` and ``check-views`` in ``make signoff`` with each ``ECO``
+       value
+   * - M3
+     - The manifests held each GDS's file checksum, which no rebuild matches
+       because the writer stamps dates, so ``--compare`` skipped every GDS.
+     - low
+     - A GDS row holds a SHA-256 over each cell's instances and shapes by
+       layer, so ``--compare`` compares cells and shapes. ``--gds`` fails
+       where an older manifest gives no such digest, and ``--cells`` lists
+       the digest of each cell and layer.
+     - ``manifest.py --compare``, seen to pass on a rewritten but equal GDS
+       and to fail on one Metal2 shape moved by 5 nm (views page)

@@ -255,10 +255,20 @@ still high. Pulse ``clk_ahb`` in a capture cycle of its own, apart from
 slave's new held address and data. ``clk_core`` and ``clk_ro`` may capture
 together. In functional operation hold both controls low.
 
-Scan writes random words into the coefficient and history SRAMs in both
-releases, because their enables come from scan registers and their clocks
-are not gated. After scan, reset the block and load the coefficients again.
-The readout sends no history word written before the core reset.
+The SRAMs' enables come from scan registers and their clocks are not gated.
+What a scan test leaves in them depends on the release:
+
+=======  ==========================================  ==========================================
+Release  SRAMs in shift and capture                  After the test
+=======  ==========================================  ==========================================
+1.3      written at random                           load every coefficient of both banks again
+1.4      written at random                           load every coefficient of both banks again
+1.5      every write held off at the macro while     every word kept, so write the configuration
+         ``scan_mode`` is high, reads live           again and select the live bank by a swap
+=======  ==========================================  ==========================================
+
+The history needs nothing in any release, because the readout sends no
+history word written before the core reset.
 
 In release 1.3 ``scan_mode`` also holds every clock gate open, so every
 register loads at the capture edge. From release 1.4 the clock gates take
@@ -276,6 +286,39 @@ after the capture. Drive both edges to the pin within the 10 ns shift budget
 of the scan chains, counted from the mean arrival of ``clk_core`` as every
 input budget is (Port timing). The specification (Clocks, resets and modes)
 gives the bound behind that budget and its margin on the ECO layouts.
+
+After a scan test
+~~~~~~~~~~~~~~~~~
+
+Leaving scan with the clocks running could let a chain register left by the
+last pattern start an SRAM write before a reset clears it. End every scan
+test in the order that the interface description gives (Scan controls,
+Leaving a scan test):
+
+#. Stop the three clocks after the last shift.
+#. Assert ``rst_core_n``, ``rst_ro_n`` and ``rst_ahb_n`` while ``scan_mode``
+   is still high, so that the reset bypass clears every register at once.
+#. Lower ``scan_mode`` and ``scan_en``, with the clocks stopped.
+#. Hold the resets for at least 80 ns (``rst_core_n``, ``rst_ahb_n``) and
+   50 ns (``rst_ro_n``), and release them. The partitions' ``rst_n``
+   follows ``rst_core_n`` through the top's synchronizer.
+#. Start the clocks.
+
+Only the SRAM words outlast the exit. The configuration registers and the
+select of the live coefficient bank are chain registers, so they come back
+at their reset values, with bank 0 live. With release 1.5 your test program
+must therefore:
+
+* read ``BANK`` before the scan test, to know which bank was live,
+* write the top's and the towers' configuration registers again after the
+  exit, as after power-up, and
+* write 1 to ``BANK`` where bank 1 was live, which swaps it back in.
+
+It must not load any coefficient, because both banks keep their words. With
+releases 1.3 and 1.4 it must load every coefficient of both banks again and
+then select the bank that it wants. A tester that cannot stop the clocks
+before ``scan_mode`` falls does not meet the exit order, and the SRAM words
+are then not assured.
 
 Spare cells
 -----------
@@ -302,8 +345,9 @@ the same way. A partition's cluster holds ``sg13g2_inv_1``, ``inv_4``,
 ``sdfrbpq_2``, the others as in the partition). Every spare is named
 ``spare_KIND_CLUSTER`` and fixed in place, its outputs are open, and its
 clock and reset pins, where it has them, are tied low. The spares are in the
-netlists and the GDS of the views and draw leakage alone. They stand in no
-scan chain and on no clock net. ``signoff/spares`` lists every spare and tie
+netlists and the GDS of the views, and those still unused draw leakage alone.
+Release 1.5 wires some of them in (see Second metal-only ECO of release 1.5).
+They stand in no scan chain and on no clock net. ``signoff/spares`` lists every spare and tie
 of each level with its place and tie nets, and the specification (Spare cells) gives
 their plan. A metal-only ECO starts from the released DEF of the views
 (``tpg_tower.def``, ``hcal_tpg.def``), whose checksum the views' manifest
@@ -423,11 +467,23 @@ edges of ``scan_en`` around a capture edge). The slave never reads
 Views
 -----
 
-``make views`` writes the hand-off views of each level into
-``build/views/LEVEL/``, and ``build/views/MANIFEST.tsv`` lists every file with
-its size and SHA-256. From release 1.4 the views come from the ECO layouts,
-and the manifest also gives the checksum of each level's release 1.3 DEF,
-from which the ECO started. The views of ``hcal_tpg`` are:
+``make views`` writes the hand-off views of each level of the release that
+``ECO`` selects into a folder of that release, and the folder's
+``MANIFEST.tsv`` lists every file with its size and SHA-256:
+
+=======  ==============  ========================  ===============================
+Release  Make variable   Final stage               Views of the 12-channel block
+=======  ==============  ========================  ===============================
+1.5      ``ECO=2``,      ``13_metal_eco2``         ``build/views_eco2/LEVEL/``
+         the default
+1.4      ``ECO=1``       ``12_metal_eco``          ``build/views_eco/LEVEL/``
+1.3      ``ECO=0``       ``11_finish``             ``build/views_base/LEVEL/``
+=======  ==============  ========================  ===============================
+
+The derivative's views go to the same folders under ``build/d4/``. The manifest
+of release 1.4 also gives the checksum of each level's release 1.3 DEF, from
+which its ECO started, and that of release 1.5 the checksums of both earlier
+releases' DEFs (the views page, Building). The views of ``hcal_tpg`` are:
 
 =====================================  ==========================================================
 File                                   Contents
@@ -448,8 +504,8 @@ File                                   Contents
 ``hcal_tpg_shift.sdc``                 final layout
 =====================================  ==========================================================
 
-``build/views/tpg_tower/`` holds the same files of the partition, which the
-top's netlist instantiates four times. Use the views as follows:
+The release's ``tpg_tower/`` folder holds the same files of the partition,
+which the top's netlist instantiates four times. Use the views as follows:
 
 ======================  ==================================================================
 Step                    Views
@@ -461,9 +517,9 @@ Chip timing             ``hcal_tpg_CORNER.lib``, or ``hcal_tpg.v`` with
 LVS                     ``hcal_tpg_pg.v`` with ``tpg_tower_pg.v`` and ``hcal_tpg.gds``
 ======================  ==================================================================
 
-The 16-channel derivative's views are built the same way, into
-``build/d4/views/``. Every cell, macro, module and library in them carries
-the derivative's names (``hcal_tpg_d4``, ``tpg_tower_d4``, ``hcal_tpg_d4_slow``
+The 16-channel derivative's views are built the same way, into the
+release's folder under ``build/d4/``. Every cell, macro, module and library in
+them carries the derivative's names (``hcal_tpg_d4``, ``tpg_tower_d4``, ``hcal_tpg_d4_slow``
 and so on). Apart from the kit's cells and the layout's generated vias, which
 are the same in both, no name appears in both configurations, so you can keep
 the views of both in one library.
@@ -542,7 +598,8 @@ except the figures of this section. Its views carry the names
 ``hcal_tpg_d4`` and ``tpg_tower_d4``, so that one library can hold both
 configurations: no cell, module or macro is defined by both (``make
 signoff-d4`` checks this with ``view-names``). ``make CONFIG=d4 views``
-writes its views to ``build/d4/views``.
+writes its views to ``build/d4/views_eco2`` (``views_eco`` and
+``views_base`` with ``ECO=1`` and ``ECO=0``).
 
 Figures come from ``make signoff-d4`` on a clean checkout of commit 64390cf,
 the derivative's release 1.4 run.
@@ -627,6 +684,43 @@ Power
    Sign-off's power at the workload and typical corner is 105.38 mW for the
    block (105.39 mW in release 1.3), of which the four partitions take
    4 x 22.67 mW and the top's own cells and SRAMs the rest.
+
+Second metal-only ECO of release 1.5
+------------------------------------
+
+Release 1.5 holds the write enable of every coefficient SRAM and of every
+history SRAM's write port low at the macro while ``scan_mode`` is high. It is
+made in metal and vias on the layouts of release 1.4, with release 1.3's
+cells, places and fill, and uses spare cells of release 1.3's base layers.
+The outline, the pins, the supply straps, the feed points and the scan
+chains stay as they were, so your floorplan, grid and pin connections stay as
+they are. You see these differences in both configurations.
+
+SRAM contents through scan
+   A scan test that ends as described under Scan (After a scan test) leaves
+   every SRAM word as it was. Reads stay live in scan, and functional
+   operation is that of release 1.4.
+
+Restore after scan
+   You write the configuration again and select the live bank by a swap,
+   and you load no coefficient (see Scan).
+
+Partition pin ``scan_mode``
+   Inside the block, the ``scan_mode`` pin of each partition drives the
+   input of one ``sg13g2_buf_4`` again, the first of a chain of spare
+   buffers that carries ``scan_mode`` to the coefficient SRAMs. A lint or
+   LVS run no longer finds an unread partition input, and the partitions'
+   sign-off configurations allow none. The block's own ``scan_mode`` pin keeps its
+   single load.
+
+Mask list
+   Only metal and via layers from Metal1 up may change, and no layer below
+   Metal1, against release 1.4 and against release 1.3. A wafer whose base
+   layers were made for release 1.3 or 1.4 can therefore take release 1.5
+   with new masks for the listed layers alone. The ECO's mask check compares
+   each level's GDS layer by layer with both earlier releases and writes
+   one list against each. The lists of all four levels, with the other
+   figures of the release runs, are in the run record ``eco2``.
 
 Limits
 ------

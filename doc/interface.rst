@@ -51,7 +51,8 @@ Partition ports
 Port                   Dir    Bits  Meaning
 =====================  =====  ====  =========================================================
 ``clk_core``           in     1     core clock
-``rst_n``              in     1     core reset, active low, already synchronous to ``clk_core``
+``rst_n``              in     1     core reset, active low, already synchronous to ``clk_core``,
+                                    low for at least 80 ns (see Resets)
 ``smp_code``           in     24    the tower's codes, straight from the top's pins
 ``smp_capid``          in     6     the tower's capacitor IDs
 ``frame_start``        in     1     a frame's crossing is on ``smp_*`` this cycle
@@ -69,7 +70,8 @@ Port                   Dir    Bits  Meaning
 ``fit_amp``            out    54    amp of channel d in bits 18d+17:18d
 ``fit_time``           out    66    time of channel d in bits 22d+21:22d
 ``scan_en``            in     1     scan shift enable
-``scan_mode``          in     1     scan mode, no load inside from release 1.4
+``scan_mode``          in     1     scan mode, holds the SRAM writes off from release 1.5 and
+                                    has no load inside in release 1.4 (see Scan controls)
 ``scan_in``            in     8     chain inputs
 ``scan_out``           out    8     chain outputs
 =====================  =====  ====  =========================================================
@@ -141,8 +143,9 @@ Here d runs from 0 to ``DEPTHS`` - 1 and w = {class[1:0], phase[4:0]} from 0
 to 127. A write to ``COEF_LO`` loads the channel's staging register. A write
 to ``COEF_HI`` writes ``{wdata, staging}`` into word w of the shadow bank, the
 one that is not active. A read of either half reads word w of the shadow bank
-and returns that half. The SRAM contents survive every reset, but not scan
-(see Scan controls).
+and returns that half. The SRAM contents survive every reset. Releases 1.3
+and 1.4 overwrite them in scan, and from release 1.5 they survive a scan test
+as well (see Scan controls).
 
 Where requests meet
 -------------------
@@ -223,6 +226,14 @@ Reset            Minimum length  What it does
                                  then gets its own response.
 ===============  ==============  ==========================================================
 
+The partition's ``rst_n`` must be low for at least 80 ns, the minimum length
+of ``rst_core_n``, and must rise synchronously to ``clk_core``. In the block
+it is the top's synchronized core reset, which falls with ``rst_core_n`` and
+rises two core cycles after ``rst_core_n`` rises, so it is always at least as
+long as the pulse on ``rst_core_n``. While ``scan_mode`` is high it follows
+``rst_core_n`` directly, through the reset bypass. A partition driven by any
+other top needs the same pulse.
+
 While the core-in-reset flag is set:
 
 * every AHB access but ``ID`` gets ERROR, and an access that is waiting for
@@ -246,34 +257,104 @@ Pulse ``clk_ahb`` in a capture cycle of its own, apart from ``clk_core`` and
 ``clk_ro``, which may capture together. Hold both controls low in functional
 operation. While ``scan_mode`` is high, the registers' reset pins follow the
 ``rst_*`` ports directly, so hold the three resets high through shift and
-capture. In shift and in functional operation both releases behave alike. In
-a capture cycle they differ, because release 1.4 takes the clock gates' test
-enable from ``scan_en`` and release 1.3 from ``scan_mode``:
+capture, until the exit below.
 
-=======  ======================  ============================================================
-Release  Clock gates in capture  Registers at the capture edge
-=======  ======================  ============================================================
-1.3      open                    every register loads, so the captured state follows none of
-                                 the functional register loading
-1.4      follow their enables    a register behind a gate whose enable is low holds its value,
-                                 and the others take their next state, as in functional
-                                 operation
-=======  ======================  ============================================================
+What each control does depends on the release:
 
-From release 1.4 both edges of ``scan_en`` reach the clock gates, so the
-fall must arrive before the capture edge and the rise before the first shift
-edge after it. The specification (Clocks, resets and modes) gives the roles
-of both controls, the reason for the separate ``clk_ahb`` capture and the
-bound on both edges of ``scan_en``.
+=======  =============  ==============================  ===================================  ========================
+Release  Control        Shift                           Capture                              SRAM writes
+=======  =============  ==============================  ===================================  ========================
+1.3      ``scan_en``    chain input of every scan flop  functional input of every scan flop  not affected
+1.3      ``scan_mode``  reset bypass, every clock gate  reset bypass, every clock gate       not held, so scan writes
+                        open                            open, so every register loads        the SRAMs at random
+1.4      ``scan_en``    chain input, every clock gate   functional input, clock gates        not affected
+                        open                            follow their enables
+1.4      ``scan_mode``  reset bypass                    reset bypass                         not held, so scan writes
+                                                                                             the SRAMs at random
+1.5      ``scan_en``    as in release 1.4               as in release 1.4                    not affected
+1.5      ``scan_mode``  reset bypass, SRAM writes       reset bypass, SRAM writes            held off at every macro,
+                        held off                        held off                             reads stay live
+=======  =============  ==============================  ===================================  ========================
 
-Scan writes random words into the coefficient and history SRAMs in both
-releases, because their enables come from scan registers and their clocks
-are not gated. After scan, reset the block and load the coefficients again.
+In shift and in functional operation the registers behave alike in every
+release. In a capture cycle of release 1.3 every register loads, so the
+captured state follows none of the functional register loading. From release
+1.4 a register behind a gate whose enable is low holds its value, and the
+others take their next state, as in functional operation. Both edges of
+``scan_en`` then reach the clock gates, so the fall must arrive before the
+capture edge and the rise before the first shift edge after it. The
+specification (Clocks, resets and modes) gives the roles of both controls,
+the reason for the separate ``clk_ahb`` capture and the bound on both edges
+of ``scan_en``.
 
-From release 1.4 the ``scan_mode`` pin of ``tpg_tower`` (and of
-``tpg_tower_d4``) has no load inside the partition. The pin keeps its shape
-and place, and the top still drives it, so the partition's ports are
-unchanged.
+The enables of the coefficient and history SRAMs come from scan registers
+and the macros' clocks are not gated. In releases 1.3 and 1.4 scan therefore
+writes random words into both, and after a scan test you must load every
+coefficient again. From release 1.5 every SRAM's write enable is held low at
+the macro while ``scan_mode`` is high, so the words survive a scan test that
+ends as below.
+
+Leaving a scan test
+~~~~~~~~~~~~~~~~~~~
+
+End every scan test in this order, so that no chain register left by the
+last pattern can start an SRAM write before a reset has cleared it:
+
+#. Stop ``clk_core``, ``clk_ro`` and ``clk_ahb`` after the last shift.
+#. With ``scan_mode`` still high, pull ``rst_core_n``, ``rst_ro_n`` and
+   ``rst_ahb_n`` low. The reset bypass clears every register with a reset at
+   once, the partitions' included.
+#. Lower ``scan_mode`` and ``scan_en``, with the clocks still stopped.
+#. Hold each reset low for at least its minimum length, counted from the
+   edge of step 2, and then release it:
+
+   ===============  ==============
+   Reset            Minimum length
+   ===============  ==============
+   ``rst_core_n``   80 ns
+   ``rst_ro_n``     50 ns
+   ``rst_ahb_n``    80 ns
+   ===============  ==============
+
+   The partitions' ``rst_n`` follows ``rst_core_n`` through the top's
+   synchronizer, so it stays low until two core cycles after ``clk_core``
+   starts again.
+#. Start the three clocks. Each domain leaves reset two cycles of its own
+   clock later.
+
+Every register that can start an SRAM write is cleared in step 2. The two
+flops of the AHB slave's acknowledge synchronizer have no reset, so that
+after a bus reset the slave still sees an acknowledge that the core holds.
+They can only hold the slave waiting, and the slave, which ``rst_ahb_n``
+sets idle with its request low, starts nothing without a new bus transfer.
+
+Restoring the block
+~~~~~~~~~~~~~~~~~~~
+
+The exit resets every register that has a reset, and only the SRAM words
+outlast it. The configuration registers and the select of the live
+coefficient bank are chain registers, so after the exit they hold their reset
+values (see Register map) and bank 0 is live. Read ``BANK`` before the scan test, so that
+you know which bank was live. From release 1.5, after the exit:
+
+#. Write the top registers (``RELOCK_COUNT``, ``FLAG_ENERGY``,
+   ``FLAG_TIME``, ``RO_OFFSET``, ``RO_WINDOW``) and the tower registers
+   (``PILEUP_T*``, ``AMP_FLOOR``, ``PEDESTAL``, ``GAIN``,
+   ``NOMINAL_PHASE``) again, as for a power-up.
+#. If bank 1 was live before the test, write 1 to ``BANK``. The swap makes
+   bank 1 live again, and the write completes once the swap has taken effect.
+
+Load no coefficient. Both banks hold their words as before the test. The
+history needs nothing, because the readout sends no word written before the
+core reset. In releases 1.3 and 1.4 write the configuration registers as in
+step 1, load every coefficient of both banks again, and then select the bank
+that you want.
+
+The ``scan_mode`` pin of ``tpg_tower`` (and of ``tpg_tower_d4``) has no load
+inside the partition in release 1.4. The pin kept its shape and place, and
+the top still drives it, so the partition's ports are unchanged. From release
+1.5 the pin drives the input of one buffer inside, which repeats
+``scan_mode`` to the gates of the coefficient SRAMs' write enables.
 
 AHB-Lite transfers
 ------------------

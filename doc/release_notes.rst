@@ -78,10 +78,116 @@ What a chip team sees differently
 * The masks that change are metal and via layers alone (the integration
   notes list them per level). The base masks are release 1.3's.
 
+Runs
+~~~~
+
+The README's targets table of release 1.4 gives the figures of these two
+runs, on the ECO's layouts. Its locked limits hold the derivative at 38,000
+placed cells per partition and 26,000 at the top, twice the requirements'
+estimates, which were made for four depth channels. The drop analysis feeds
+the top at both ends of each TopMetal2 strap at the die edge and each
+partition where the top's straps land on its TopMetal1 pins (the
+specification, Power). The specification's section on size gives the cells of
+each RTL unit in both configurations, and the run records ``cell_growth``,
+``recovery`` and ``derivative`` give the cells that layout adds.
+
+CI ran on a clean clone of commit bf7c204, whose checks are those of
+64390cf, with empty home and build folders. It passed all 32 steps in 20
+minutes: 27 of the 12-channel block, ending with the partition's ECO (its base
+against release 1.3's checksum, the ECO layout, the capture equivalence
+through the placed partition, the equivalence with the base, the capture
+cycle and the edges of ``scan_en``), and 5 of the derivative beside them on
+four cores of their own. The CI steps then left to the sign-off targets the
+routed tops, the whole sign-off of every level, and every own check on the
+tops' ECO layouts.
+
+``make signoff ECO=0``, run on a copy of the 12-channel release build of
+64390cf, passed all 27 steps of release 1.3 with SIGNOFF PASS for
+``tpg_tower`` and ``hcal_tpg``, whose figures equalled release 1.3's record.
+That copy already held the ECO's hand-off views, which are newer than the base
+databases, so its view steps checked those and did not build release 1.3's
+(review finding M2). The derivative's ``ECO=0`` run was not repeated.
+
+What release 1.4 closed
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 closed the review of the ECO's plan (E1 to E4), the findings of
+the review of release 1.3 (K1 to K5), the review of the ECO's specification
+text (L1 to L9) and G1, which the ECO fixes. With it the ECO's patch, the
+bench with coverage and mutants on the patched RTL, the metal-only ECO on the
+rebuilt base of every level with its own sign-off configuration and frozen
+comparison, the whole sign-off of all four ECO levels and the ECO's own checks
+were in place, beside the RTL, constraints, flows, spare cells, flat timing,
+clock-tree slew, power and cells by class, reset distribution, scan shift,
+four-state test, memory and clock-cell map, stream comparison, layout
+targets, equivalence chains, hand-off views with their reload check, manifest
+and pin-out check, the view name check and the integration notes of release
+1.3. The clock-tree slew of the derivative's top kept 28 ps under the limit.
+Nothing stood in ``signoff/pending`` or ``tb/pending``.
+
 Still open
 ~~~~~~~~~~
 
-The weaknesses that the README lists under open.
+These weaknesses stood open at release 1.4:
+
+* The 12-channel top's setup slack was +0.942 ns, 0.14 ns under the
+  +1.086 ns of release 1.0's first layouts (review finding F1). Its worst
+  path is 6.2 ns of logic inside a tower's time product, which sizing cannot
+  shorten, and buffering the top's paths took more cells than its ceiling
+  leaves (run record ``spares``).
+* The derivative's flat hold was +0.015 ns at the fast corner, on a path of
+  the top alone to ``scan_out[1]``, and its top kept 372 cells under the
+  ceiling of 26,000. Flat timing reads port hold paths 48 ps (12-channel) and
+  154 ps (derivative) stricter than each level's sign-off, because the output
+  budgets count from the register nearest the mean clock arrival over both
+  levels (flat-timing page). The same rule moved the 12-channel block's flat
+  hold from +0.062 to +0.044 ns with the ECO, because a shift of 0.01 ps in
+  the mean arrival picked a reference register that shares less of the clock
+  tree with the launch register, with no path faster or slower (run record
+  ``eco``).
+* The ECO needed no spare cell, so wiring a spare in, with its ties cut, was
+  still untried on a real layout. The ``spares-eco`` check was seen to pass
+  and fail on a scratch layout only. Release 1.5 is the first to use spares.
+* Items that need the base layers and wait for the next release that opens
+  them: the tops' hold repair pads 177 and 283 ends beyond need (236 and 372
+  buffers, review K5, run record ``eco``), the tops' route stages do not
+  split a long single-load trunk (K2), the history SRAMs and the raw bus's
+  first stage are clocked after their sources (K5), 9 and 8 buffers of the
+  tops drive nothing but the partitions' unloaded ``scan_mode`` pins (L7),
+  and the SRAMs' enables are not gated in scan (L9, which release 1.5 closes
+  in metal).
+* Scan writes the coefficient and history SRAMs at random in releases 1.3
+  and 1.4, so the coefficients must be loaded again after scan (L9). A
+  capture cycle must pulse ``clk_ahb`` apart from ``clk_core`` and
+  ``clk_ro`` (L1). No simulation covers that race, since the capture cycle
+  runs at zero delay.
+* The partitions' ``scan_en`` pin carries 51.6 fF (10.2 fF in release 1.3),
+  and the tops drive it with a slew of up to 0.605 ns, under the view's limit
+  of 2.50 ns. Sign-off holds ``scan_en`` constant, so only the project's
+  ``scan-enable-arrival`` check reads that slew.
+* The power-by-class check counts the ECO's crossing delay buffers
+  (``clk_*_sink_delay*``) as logic, where sign-off counts them as clock
+  power. Its sums stay within tolerance (0.067% of the 12-channel top's power
+  against 0.1%).
+* The drop analysis holds each feed point at an ideal supply. The chip's
+  grid, bond wires and pads are not modelled, and the integration notes give
+  the drop that the chip must hold at the feed points.
+* The reset synchronizer's scan bypass is the one branch that the bench does
+  not cover, because only ``scan_mode`` reaches it. The R19 case has not been
+  seen to fail on the RTL, because no faulty RTL was at hand.
+* In each configuration one top mutant (``!window_stale`` stuck at 1) and
+  seven partition mutants survive on the patched RTL, as on release 1.3's.
+  No input sequence at the ports can show any of them, and the verification
+  plan gives the reason for each. Two of the reasons rest on the proof
+  ``frame-proof`` (the crossing of a four-cycle frame is never valid).
+* Sign-off's power comes from an activity run without cell delays, so glitch
+  power is left out.
+* The stream comparison runs the cells without delays, so it checks function
+  and latency, not timing. The project's own equivalence check of the routed
+  partition directly against its RTL ends undecided, in functional mode and
+  in capture, so the chains through the placed netlist stand in for both.
+* The macro inputs' tie cells are shared by the flow's own script, since the
+  router parts them again at each repair (run record ``recovery``).
 
 Release 1.3
 -----------

@@ -98,27 +98,31 @@ multiplexer of each reset synchronizer (``tpg_reset_sync``) at the top, so
 that the registers' reset pins follow the ``rst_*`` ports directly. The test
 enable of a clock gate (pin ``SCE`` of ``sg13g2_slgcp_1`` in
 ``tpg_clock_gate``) opens the gate whatever its functional enable. Release
-1.3 takes every test enable from ``scan_mode``, and release 1.4 takes it from
-``scan_en``. The reset bypass stays on ``scan_mode`` in both releases.
+1.3 takes every test enable from ``scan_mode``, and releases 1.4 and 1.5 take
+it from ``scan_en``. The reset bypass stays on ``scan_mode`` in every
+release. From release 1.5 ``scan_mode`` also holds the write enable of every
+SRAM low at the macro (see SRAM contents in scan below).
 
-===============  =======  ==========================================  ==========================================
-Control          Release  Shift (``scan_mode`` 1, ``scan_en`` 1)      Capture (``scan_mode`` 1, ``scan_en`` 0)
-===============  =======  ==========================================  ==========================================
-``scan_en``      1.3      scan flops take their chain input           scan flops take their functional input
-``scan_en``      1.4      scan flops take their chain input, clock    scan flops take their functional input,
-                          gates open                                  clock gates follow their enables
-``scan_mode``    1.3      reset bypass, clock gates open              reset bypass, clock gates open
-``scan_mode``    1.4      reset bypass                                reset bypass
-===============  =======  ==========================================  ==========================================
+===============  ========  ==========================================  ==========================================
+Control          Release   Shift (``scan_mode`` 1, ``scan_en`` 1)      Capture (``scan_mode`` 1, ``scan_en`` 0)
+===============  ========  ==========================================  ==========================================
+``scan_en``      1.3       scan flops take their chain input           scan flops take their functional input
+``scan_en``      1.4, 1.5  scan flops take their chain input, clock    scan flops take their functional input,
+                           gates open                                  clock gates follow their enables
+``scan_mode``    1.3       reset bypass, clock gates open              reset bypass, clock gates open
+``scan_mode``    1.4       reset bypass                                reset bypass
+``scan_mode``    1.5       reset bypass, SRAM writes held off          reset bypass, SRAM writes held off
+===============  ========  ==========================================  ==========================================
 
 Functional operation needs both controls low, and shift needs both high, so
-neither of these two states changes between the releases. Only a capture
-cycle differs. In release 1.3 every register loads at the capture edge, and
-the captured state follows none of the functional register loading (design
-review, G1). From release 1.4 a register behind a gate whose enable is low
-holds its value in capture, and the other registers take their next state as
-they would in functional operation. The resets must be held high through
-shift and capture, because the bypass hands the reset pins to the ports.
+neither of these two states changes the registers' behaviour between the
+releases. Only a capture cycle differs. In release 1.3 every register loads
+at the capture edge, and the captured state follows none of the functional
+register loading (design review, G1). From release 1.4 a register behind a
+gate whose enable is low holds its value in capture, and the other registers
+take their next state as they would in functional operation. The resets must
+be held high through shift and capture, because the bypass hands the reset
+pins to the ports.
 
 A capture cycle pulses ``clk_ahb`` apart from ``clk_core`` and ``clk_ro``,
 so that each asynchronous domain has a capture cycle of its own.
@@ -132,17 +136,83 @@ modes, and at the fast corner ``clk_ahb`` reaches its registers at about
 edge while both gates are open, ``access_*`` therefore loads the new held
 value in place of the old one.
 
-Scan also writes the SRAMs, in both releases. The enables of the coefficient
-and history SRAMs come from registers on the chains, and the macros' clocks
-are not gated, so every shift and capture edge can write a random word to a
-random address. The SRAM contents are therefore lost in scan. After scan,
-reset the block and load the coefficients again. The history needs nothing,
-because the readout sends no word written before the core reset (History
-buffer and readout). Gating the macro enables with ``scan_mode`` is listed
-for a later RTL release.
-
 Release 1.4 moves the test enables in metal alone on release 1.3's layouts
-(see Metal-only ECO of release 1.4).
+(see Metal-only ECO of release 1.4), and release 1.5 gates the SRAM write
+enables in metal alone on release 1.4's (see Second metal-only ECO of
+release 1.5).
+
+SRAM contents in scan
+~~~~~~~~~~~~~~~~~~~~~
+
+The enables of the coefficient and history SRAMs come from registers on the
+chains, and the macros' clocks are not gated. In releases 1.3 and 1.4 every
+shift and capture edge can therefore write a random word to a random address,
+and the SRAM contents are lost in scan. From release 1.5 each SRAM wrapper
+holds the macro's write enable low while ``scan_mode`` is high (pin
+``A_WEN`` of every coefficient SRAM and of every history SRAM's write port).
+Reads stay live, and every other macro pin is driven as in release 1.4.
+
+=======  ==============================================  ==============================================
+Release  SRAM writes in shift and capture                What a scan test leaves
+=======  ==============================================  ==============================================
+1.3      random words at random addresses                no SRAM word that can be trusted
+1.4      random words at random addresses                no SRAM word that can be trusted
+1.5      none, ``A_WEN`` is low at every macro while     every SRAM word as it was before the test
+         ``scan_mode`` is high
+=======  ==============================================  ==============================================
+
+In releases 1.3 and 1.4 every coefficient must be loaded again after a scan
+test. The history needs nothing in any release, because the readout sends no
+word written before the core reset (History buffer and readout).
+
+Exit from a scan test
+~~~~~~~~~~~~~~~~~~~~~
+
+When the last pattern has been shifted, the chain registers hold random bits,
+and some of them drive the SRAMs' enables and the configuration handshake.
+If ``scan_mode`` fell while those bits stood and a clock ran, the next edge
+could write an SRAM before any reset had cleared them (design review, N1). A
+scan test therefore ends in this order:
+
+#. The three clocks stop after the last shift.
+#. ``rst_core_n``, ``rst_ro_n`` and ``rst_ahb_n`` are asserted while
+   ``scan_mode`` is still high. The reset bypass gives the reset pins direct
+   control, so every register with a reset is cleared at once, those of the
+   partitions included.
+#. ``scan_mode`` and ``scan_en`` are lowered, with the clocks still stopped.
+#. Each reset is held for its minimum length (interface description,
+   Resets) and released.
+#. The clocks start.
+
+When ``scan_mode`` falls, each reset pin goes back to its synchronizer,
+whose flops the asserted port has already cleared, so the pins stay low. Each
+domain then leaves reset two cycles of its own clock after the clocks start,
+and the partitions' ``rst_n`` follows the core reset.
+
+Every register that can start an SRAM write has a reset that this order
+asserts, and ``make scan-exit-resets`` traces them in the netlists (the
+verification plan, Checks of the release 1.5 ECO). Two flops are outside
+that rule by design, the AHB slave's acknowledge synchronizer
+(``u_ahb_slave.u_acknowledge``). It has no reset, so that after a bus reset
+the slave still sees an acknowledge that the core holds. Its flops can only
+hold the slave in ``START``. ``rst_ahb_n`` sets the slave to ``READY`` with
+its request low, and the slave leaves ``READY`` only for a new bus transfer,
+so these flops cannot start a write. The ``core_ready`` synchronizers of the
+readout and of the slave have no reset either. They are not traced, because
+the readout only reads the history and the slave starts nothing without a
+bus transfer.
+
+Restore after a scan test
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the SRAM words outlast a scan test. The configuration registers and the
+select of the live coefficient bank are chain registers, so the exit resets
+them, with bank 0 live, whichever bank was live before (design review, N3).
+From release 1.5 the block is restored by writing the configuration
+registers again and, where bank 1 was live before the test, by a bank swap
+(a write of 1 to ``BANK``), which makes it live again. No coefficient is
+loaded again, and the other bank keeps its words as well. In releases 1.3 and
+1.4 every coefficient must be loaded again.
 
 Edges of scan_en around a capture edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -535,6 +605,9 @@ The IHP macros' BIST inputs are tied inactive, and ``A_DLY`` and ``B_DLY`` are
 tied to 1. ``tpg_coef_ram`` also holds the read register behind a clock gate of its
 own, which opens at the edge after each access, so it takes the clock gates'
 test enable as every gated unit does.
+From release 1.5 both SRAM wrappers also take ``scan_mode`` and hold the
+macro's write enable low while it is high (see Second metal-only ECO of
+release 1.5).
 
 Size and depth channels
 -----------------------
@@ -1176,8 +1249,9 @@ slew and capacitance limits. The root of that tree is the input buffer of
 the ``scan_mode`` pin. The ECO moves the input of that buffer from the
 ``scan_mode`` net to the ``scan_en`` net. The tree below the root keeps its
 cells and wires, and no spare is needed. Two nets change (``scan_mode`` and
-``scan_en``). The ``scan_mode`` pin keeps its shape and place, and from
-release 1.4 it has no load inside the partition.
+``scan_en``). The ``scan_mode`` pin keeps its shape and place, and in
+release 1.4 it has no load inside the partition. Release 1.5 reads it again
+(see Second metal-only ECO of release 1.5).
 
 The two pins stand 220 um apart on the east edge, so the ``scan_en`` net
 gains 218 um of routed wire in ``tpg_tower`` and 246 um in
@@ -1361,3 +1435,300 @@ Level              Layers that differ
 
 A top's list includes its partitions' changes, because the top's GDS holds
 the partitions.
+
+Second metal-only ECO of release 1.5
+------------------------------------
+
+Release 1.5 holds the write enable of every SRAM low at the macro while
+``scan_mode`` is high, so that a scan test leaves the SRAM words as they were
+(see Clocks, resets and modes, and design review L9). The change is made in
+metal and vias on release 1.4's layouts of all four levels. The cells, their
+places and the fill stay those of release 1.3, on which both ECOs are made,
+and the change puts release 1.3's spare cells to use for the first time.
+With ``scan_mode`` low the function is release 1.4's.
+
+Base and reference
+~~~~~~~~~~~~~~~~~~
+
+The RTL, the first patch and the layout scripts of releases 1.3 and 1.4 are
+not changed. ``make`` rebuilds release 1.3's ``11_finish`` and holds it to
+release 1.3's manifest as before (stamp ``11_finish.base_ok``), runs release
+1.4's stage ``12_metal_eco`` on it, and stops unless every rebuilt
+``12_metal_eco.def`` has the size and SHA-256 that release 1.4's views
+manifest gives for the level's DEF (``make eco2-base-check``, stamp
+``12_metal_eco.base_ok``). The new stage depends on that stamp, so it never
+starts from another layout.
+
+The RTL change is a second patch, ``eco/sram_write_hold.patch``. Make applies
+``eco/test_enable.patch`` and then the second patch to a fresh copy of the
+RTL in the build folder (``eco2/rtl``). It stops where a hunk of either patch
+does not apply exactly, and where a macro write enable still takes the bare
+write. The twice-patched copy is the reference of the second ECO's
+equivalence checks and simulations, the bench, coverage and mutants of its
+sign-off configurations run on it, and the sky130 reference of the port
+checks is synthesized from it.
+
+==========================  ======  =============================  ==========================================
+Wrapper and port            Kit     Release 1.4                    Release 1.5
+==========================  ======  =============================  ==========================================
+``tpg_coef_ram``            IHP     ``A_WEN`` = ``write``          ``A_WEN`` = ``write & ~scan_mode``
+``tpg_hist_ram``, port A    IHP     ``A_WEN`` = ``write_enable``   ``A_WEN`` = ``write_enable & ~scan_mode``
+``tpg_coef_ram``            sky130  ``web0`` = ``~write``          ``web0`` = ``~(write & ~scan_mode)``
+``tpg_hist_ram``, port 0    sky130  ``web0`` = 0                   ``web0`` = ``scan_mode``
+==========================  ======  =============================  ==========================================
+
+The coefficient macro keeps ``A_MEN`` on the access enable and ``A_REN`` on
+the inverted write, so a write cycle in scan mode neither writes nor reads,
+and a read cycle reads as before. The history macro keeps ``A_MEN`` on its
+write enable and its read port as they were. The sky130 history macro's port
+0 reads instead of writing in scan mode. ``scan_mode`` reaches the wrappers
+through ``tpg_channel``, ``tpg_tower`` and ``hcal_tpg``, so the partition's
+``scan_mode`` pin is read again.
+
+Every macro is gated at the same pin in the same way, because one wrapper of
+each kind serves every instance. A gate chosen macro by macro from what the
+layout offers could not match that wrapper, and the capture equivalence,
+which compares each macro at its pins, would fail it (design review, N2).
+
+Stage and sign-off
+~~~~~~~~~~~~~~~~~~
+
+The ECO script reads the rebuilt ``12_metal_eco`` database of a level, finds
+the SRAMs' write-enable pins and the free spares by query, and writes stage
+``13_metal_eco2`` (the database, DEF, netlist and GDS). The partition goes
+first. The top's ECO and sign-off read the partition's hand-off views from
+release 1.5's own views folder (``views_eco2``), and its GDS and sign-off
+report from its second ECO, so no view of an earlier release reaches the top
+(design review, N4). Each level is signed off under its own configuration
+(``tpg_tower_eco2``, ``hcal_tpg_eco2``, ``tpg_tower_d4_eco2`` and
+``hcal_tpg_d4_eco2``), with the locked limits of the released level. Its
+frozen comparison starts from release 1.3's rebuilt ``11_finish`` DEF, the
+base layers of both ECOs. Release 1.4's allowance for an unread
+``scan_mode`` is gone from the partitions' configurations.
+
+Partitions
+~~~~~~~~~~
+
+Each coefficient SRAM's ``A_WEN`` pin is cut from its net and driven by a
+spare ``sg13g2_mux2_1``. Its ``S`` takes ``scan_mode``, ``A0`` the functional
+write-enable net, and ``A1`` stays on its cluster's tie-low cell, so the
+output follows the write enable while ``scan_mode`` is low and is 0 while it
+is high. For each pin the script takes the nearest free mux, by Manhattan
+distance from its output to the pin, whose estimated setup slack at the pin
+stays above the partition's ECO setup margin of 0.6 ns, in the functional
+mode at the slow corner. In both partitions the nearest mux was taken for
+every pin.
+
+``scan_mode`` runs from the partition's pin on the east edge to the select
+pins, nearest first, through a chain of spare ``sg13g2_buf_4`` repeaters. The
+first repeater is the one nearest the pin, so that the top sees a small pin
+load. Whenever the next select pin lies more than 1000 um from the current
+repeater, another repeater is taken from the cluster of the last select pin
+reached. A single buffer gave 1.9 ns of slew at the farthest select pin of
+the 2.2 mm run on estimated wires, against the library's limit of 2.507 ns.
+The script therefore fails where a select pin's slew exceeds half of that
+limit (1.254 ns), on estimated wires before routing and on extracted wires
+after it. The repeated nets (``scan_mode_sram_N``) are held to Metal3 and
+Metal4, so that the router can bridge an antenna in metal.
+
+=================  =========================  ===================================================  ============
+Partition          Repeater                   Loads                                                Farthest
+                                                                                                   load (um)
+=================  =========================  ===================================================  ============
+``tpg_tower``      ``spare_buf_large_8_2``    ``spare_mux2_7_2/S``, ``spare_buf_large_7_2/A``      327.62
+``tpg_tower``      ``spare_buf_large_7_2``    ``spare_mux2_4_2/S``, ``spare_buf_large_4_2/A``      940.17
+``tpg_tower``      ``spare_buf_large_4_2``    ``spare_mux2_1_2/S``                                 941.12
+``tpg_tower_d4``   ``spare_buf_large_10_2``   ``spare_mux2_9_2/S``, ``spare_buf_large_9_2/A``      309.79
+``tpg_tower_d4``   ``spare_buf_large_9_2``    ``spare_mux2_6_2/S``, ``spare_buf_large_6_2/A``      898.95
+``tpg_tower_d4``   ``spare_buf_large_6_2``    ``spare_mux2_4_2/S``, ``spare_buf_large_4_2/A``      606.02
+``tpg_tower_d4``   ``spare_buf_large_4_2``    ``spare_mux2_1_2/S``                                 893.60
+=================  =========================  ===================================================  ============
+
+The first repeater's input lies 183.3 um (``tpg_tower``) and 205.0 um
+(``tpg_tower_d4``) from the ``scan_mode`` pin's net. The partition's
+``scan_mode`` pin thus drives one ``sg13g2_buf_4`` input again.
+
+Tops
+~~~~
+
+Each history SRAM's ``A_WEN`` pin is cut and driven by a spare
+``sg13g2_mux2_2``, chosen as in the partition against the top's ECO setup
+margin of 1.1 ns. Its select joins the nearest net of the top's
+``scan_mode`` buffer tree that carries the port's polarity and whose driver
+has fewer than 8 loads. The port's own net is never a target, so the block's
+``scan_mode`` pin keeps its single load.
+
+===============  ===================  ==================  ============  ===================  =============
+Top              Spare                SRAM                Select net    Driver of the net    Distance (um)
+===============  ===================  ==================  ============  ===================  =============
+``hcal_tpg``     ``spare_mux2_e2_1``  ``u_history_high``  ``net58107``  ``load_slew58107``,  665.25
+                                                                        ``sg13g2_buf_4``
+``hcal_tpg``     ``spare_mux2_e2_2``  ``u_history_low``   ``net58107``  the same             404.09
+``hcal_tpg_d4``  ``spare_mux2_e2_1``  ``u_history_high``  ``net38201``  ``load_slew38201``,  603.04
+                                                                        ``sg13g2_buf_2``
+``hcal_tpg_d4``  ``spare_mux2_e2_2``  ``u_history_low``   ``net38201``  the same             514.08
+===============  ===================  ==================  ============  ===================  =============
+
+``load_slew58107`` is one of the buffers that release 1.4 left driving
+nothing but the partitions' ``scan_mode`` pins (design review, L7). From
+release 1.5 those pins have a load again, the partition's first repeater,
+and that buffer drives two select pins as well.
+
+Routing and records
+~~~~~~~~~~~~~~~~~~~
+
+At every level only the touched nets are unrouted, and the router lays them
+again incrementally. It cures antennas by bridging in metal, because no diode
+may be added. The development runs of the stage left no antenna violation
+and no router violation at any of the four levels. The script compares the
+cell census (name, master, place and orientation of every cell) before and
+after the change and fails on any difference. It cuts every tie branch of a
+used spare, and fails where a tie cell is left without a load. It writes
+three records beside each level's stage:
+
+===============================  ===================================================================
+Record                           Rows
+===============================  ===================================================================
+``13_metal_eco2_pins.tsv``       each gated pin with its spare, distance, and setup and hold slack
+                                 before and after
+``13_metal_eco2_spares.tsv``     each used spare with its kind, cluster, master, distance, the pins
+                                 it drives and the nets on all its pins
+``13_metal_eco2_moves.tsv``      each pin moved, with the net it left, the net it joined and the
+                                 distance
+===============================  ===================================================================
+
+Results of the development runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from the stage's records and logs in the development
+build of both configurations, on the flow's extraction in the functional
+mode, with setup at the slow corner and hold at the fast corner. Slacks are
+in ns, and the gated pin is ``A_WEN`` of each SRAM. The coefficient SRAM of
+channel d is ``g_channel[d].u_channel.u_coef_ram.u_macro``, and the history
+SRAMs are ``u_history_high.u_macro`` and ``u_history_low.u_macro``.
+
+================  ==================  ===================  =============  ============  ===========  ===========  ==========
+Level             SRAM                Spare                Distance (um)  Setup before  Setup after  Hold before  Hold after
+================  ==================  ===================  =============  ============  ===========  ===========  ==========
+``tpg_tower``     channel 0           ``spare_mux2_1_2``   69.73          6.566         6.212        0.090        0.197
+``tpg_tower``     channel 1           ``spare_mux2_4_2``   64.93          6.751         6.428        0.074        0.168
+``tpg_tower``     channel 2           ``spare_mux2_7_2``   65.41          6.004         5.630        0.263        0.380
+``tpg_tower_d4``  channel 0           ``spare_mux2_1_2``   106.16         6.112         5.641        0.265        0.414
+``tpg_tower_d4``  channel 1           ``spare_mux2_4_2``   187.40         6.140         5.516        0.227        0.428
+``tpg_tower_d4``  channel 2           ``spare_mux2_6_2``   172.78         6.210         5.580        0.204        0.404
+``tpg_tower_d4``  channel 3           ``spare_mux2_9_2``   97.90          6.310         5.851        0.195        0.337
+``hcal_tpg``      ``u_history_high``  ``spare_mux2_e2_1``  181.38         6.307         6.020        0.126        0.231
+``hcal_tpg``      ``u_history_low``   ``spare_mux2_e2_2``  184.85         6.765         6.343        0.085        0.218
+``hcal_tpg_d4``   ``u_history_high``  ``spare_mux2_e2_1``  190.92         6.417         6.132        0.133        0.224
+``hcal_tpg_d4``   ``u_history_low``   ``spare_mux2_e2_2``  190.45         6.788         6.412        0.069        0.171
+================  ==================  ===================  =============  ============  ===========  ===========  ==========
+
+Setup at the gated pins fell by 0.285 to 0.630 ns and stays above 5.5 ns,
+and hold rose by 0.091 to 0.201 ns. In the flow's own report of the
+12-channel partition the worst hold, which was at an SRAM write-enable pin,
+moved from +0.074 to +0.082 ns.
+
+================  ===========================  ======================  =================================
+Level             Spares used                  Left of each kind used  Worst select slew, extracted (ns)
+================  ===========================  ======================  =================================
+``tpg_tower``     3 ``mux2``, 3 ``buf_large``  24 and 24               0.490
+``hcal_tpg``      2 ``mux2``                   26                      0.487
+``tpg_tower_d4``  4 ``mux2``, 4 ``buf_large``  29 and 29               0.332
+``hcal_tpg_d4``   2 ``mux2``                   26                      0.565
+================  ===========================  ======================  =================================
+
+``make eco2-nets`` compares each level's DEF with release 1.4's and counts
+the nets that changed:
+
+=================  ================  =====  =======  ==========  ===========
+Level              Nets changed      Added  Rewired  Neighbours  Added wire
+                                                     re-routed   (um)
+=================  ================  =====  =======  ==========  ===========
+``tpg_tower``      19 of 26,220      6      11       2           +2,806.4
+``hcal_tpg``       9 of 26,144       2      7        0           +1,786.0
+``tpg_tower_d4``   24 of 34,989      8      14       2           +4,078.2
+``hcal_tpg_d4``    9 of 26,674       2      7        0           +1,752.8
+=================  ================  =====  =======  ==========  ===========
+
+The added nets are the gated write enables (``sram_write_hold_N``) and, in
+the partitions, the repeated ``scan_mode`` runs.
+
+Targets
+~~~~~~~
+
+The ECO must meet these targets at every level, besides the released
+level's locked limits:
+
+==================================  ================================================  ====================================
+Target                              Required                                          Check
+==================================  ================================================  ====================================
+Base                                the rebuilt ``12_metal_eco`` DEF equal to         ``eco2-base-check``
+                                    release 1.4's
+Cells                               none added, removed, moved or resized against     sign-off's frozen comparison
+                                    release 1.3's base                                (``placement``, ``base_layers``),
+                                                                                      the stage's cell census
+Fill, pins and outline              as in release 1.3's rebuilt base                  frozen comparison (``base_layers``,
+                                                                                      ``pins``, ``pin_order``, ``outline``)
+Clock trees                         cells, places and sinks as in the base, wires     frozen comparison (``clock_tree``),
+                                    judged anew                                       ``clock-slew``, ``flat-timing``
+Gated pins                          ``A_WEN`` of every coefficient and history SRAM,  capture and functional equivalences
+                                    gated the same way on every macro
+Setup at a gated pin                estimated slack above 0.6 ns (partition) and      ECO run
+                                    1.1 ns (top) for the spare chosen
+Slew at a select pin                at most 1.254 ns, half of the library's limit,    ECO run
+                                    estimated and extracted
+Antennas and router                 no violation, antennas cured in metal             ECO run, sign-off
+Spares                              every spare used recorded, its cut inputs off     ECO run, ``spares-eco2``
+                                    their ties, no tie left without a load
+New connections                     metal and vias alone                              mask check
+Masks                               no change below Metal1 against release 1.4 or     ``eco2-masks``
+                                    release 1.3
+Unread inputs                       none in the partitions, and at the tops           sign-off's structure check
+                                    ``ahb_htrans[0]`` alone, as in every release
+SRAM words through a scan test      every word kept, and at the top the restored      ``retention-tower``,
+                                    stream equal to the model                         ``retention-top``
+Resets at scan exit                 every register that can start an SRAM write       ``scan-exit-resets``
+                                    cleared by a reset port with ``scan_mode`` high
+Sign-off                            pass under the level's ``_eco2`` configuration    ``signoff``
+Equivalence                         as in Checks of the change below                  equivalence checks
+==================================  ================================================  ====================================
+
+Checks of the change
+~~~~~~~~~~~~~~~~~~~~
+
+Four kinds of check cover the change. The verification plan (Checks of the
+release 1.5 ECO) gives their inputs, results and limits.
+
+* The equivalence of each ECO netlist with the twice-patched RTL, in capture
+  (``scan_mode`` high, ``scan_en`` low) and in functional operation (both
+  low). The partition is proved through a copy of its placed netlist with
+  the test enables on ``scan_en`` and a mux in front of every ``A_WEN``,
+  because the direct proof of a routed partition does not end.
+* The equivalence of each ECO netlist with release 1.4's in functional
+  operation, register by register.
+* The retention simulation of every level. It writes every SRAM word through
+  the functional path, runs random patterns through every chain with
+  capture cycles, leaves scan by the exit order of Clocks, resets and modes,
+  and compares every word. At a top it restores the block as that section
+  gives and compares the primitive stream with the reference model.
+* The trace of every register that can start an SRAM write to a reset port
+  that clears it with ``scan_mode`` high (``scan-exit-resets``).
+
+The capture equivalence and the retention simulation tell the gated wiring
+from the ungated one, and the retention simulation fails on release 1.4's
+netlists at every level. The functional checks hold the rest of the logic to
+release 1.4's. Release 1.4's own checks stay: the capture cycle
+of the scan simulation, now on the ``13_metal_eco2`` netlists, the edges of
+``scan_en`` and the scan shift of every chain.
+
+Masks
+~~~~~
+
+As in release 1.4 the ECO may change only the metal layers from Metal1 to
+TopMetal2 and the via layers between them. The mask check compares every
+layer of each level's ``13_metal_eco2`` GDS with release 1.4's
+(``12_metal_eco``) and with release 1.3's (``11_finish``) and fails where a
+layer below Metal1 differs from either. Its lists of the layers that differ
+are the mask lists of the hand-off, against each earlier release. A top's
+lists include its partitions' changes, because the top's GDS holds the
+partitions.

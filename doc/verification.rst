@@ -612,8 +612,9 @@ Level                           All (of 30)   Control (of 20)  Equivalent  Survi
 ==============================  ============  ===============  ==========  =======================
 
 Every level is above the bars of 85% and 70%. The 12-channel figures equal
-those of release 1.1, and the ECO levels of release 1.4 gave the same figures
-on the patched RTL (see Checks of the release 1.4 ECO). A mutant that
+those of release 1.1, the ECO levels of release 1.4 gave the same figures
+on the patched RTL (see Checks of the release 1.4 ECO), and those of release
+1.5 on the twice-patched RTL (see Checks of the release 1.5 ECO). A mutant that
 sign-off set aside by its RAM rule is not counted (one at each level but the
 derivative's top). The runs were:
 
@@ -753,6 +754,12 @@ taken out of the routed netlist first. A check that ends without an answer
 fails its target, as a difference does. The partition's chain and the settings
 of both steps are described in Tools (Equivalence).
 
+Sign-off's own comparison of each netlist with its RTL is not a full proof,
+because it rests in part on random cycles, as its notes say. These chains
+prove each level in two steps instead: the placed netlist against the RTL
+(``equiv-tower`` in CI, ``equiv-top`` in the sign-off targets) and the
+routed netlist against the placed one.
+
 =======================  ===========================  ===============================
 Target                   Netlists                     Results in
 =======================  ===========================  ===============================
@@ -793,6 +800,14 @@ runs of the same layouts on commit d9242e0, whose chain compared the ECO
 netlist with the placed netlist itself, failed both routed steps with the
 input of every clock gate among the differing points (63 and 81 in the
 partitions, 46 at each top).
+
+From release 1.5 the routed netlist is the second ECO's
+(``13_metal_eco2.v``), which also holds every SRAM's write enable low in
+scan. The second step compares it with a copy of the placed netlist that has
+both changes, every test enable on ``scan_en`` and a mux in front of every
+``A_WEN`` (``build/equiv_chain/LEVEL_placed_eco2.v``, written by
+``scripts/sram_hold_copy.py`` from the copy above). The first step is
+unchanged.
 
 The top's chain was run on the released layouts of release 1.0 (``make
 signoff`` on commit 8b09026) in ``build/``, on four threads. The RTL was that
@@ -858,8 +873,8 @@ Capture cycle               ``scan-capture-tower``         after a scan load and
 
 The first and the third tell the two wirings apart. Both fail on release
 1.3's netlists, whose gates stay open in capture. The second holds the
-functional logic to the released layout. ``make signoff`` runs all six
-targets on the ECO netlists, the partition's capture proof under the step
+functional logic to the released layout. ``make signoff ECO=1`` runs all
+six targets on the ECO netlists, the partition's capture proof under the step
 name ``equiv-capture-tower``. The release 1.4 runs gave:
 
 =============================  ===================================  ===================================
@@ -901,6 +916,233 @@ some of them, and the patch adds two lines to ``tpg_tower.sv``, so the
 survivor ``~rst_n`` in the enable of the partition's result gate stands at
 line 180 of the patched copy, not 178. The times of the runs are given under
 Results.
+
+Checks of the release 1.5 ECO
+-----------------------------
+
+Release 1.5 holds the write enable of every SRAM low at the macro while
+``scan_mode`` is high. The bench, the functional equivalence checks and the
+stream comparison hold ``scan_mode`` low, and the scan shift and capture
+tests neither write nor read the SRAMs, so none of them sees the hold. The
+checks below do. ``make signoff`` runs all of them with ``ECO=2``, the
+default, and CI runs the partition's (see Continuous integration).
+
+===================================  =================================  ==========================================================
+Check                                Targets                            Passes when
+===================================  =================================  ==========================================================
+Base of the second ECO               ``eco2-base-check``                every rebuilt ``12_metal_eco.def`` has the size and
+                                     (``eco2-base-tower`` in CI)        SHA-256 of release 1.4's manifest row, which writes the
+                                                                        stamp ``12_metal_eco.base_ok`` that the new stage needs
+Equivalence with the twice-patched   ``equiv2-capture-tower``,          a copy of release 1.3's placed partition, with every test
+RTL, partition                       ``equiv2-function-tower``          enable on ``scan_en`` and a mux in front of every
+                                                                        ``A_WEN``, equals the twice-patched RTL, and the ECO
+                                                                        netlist equals that copy register by register, both with
+                                                                        ``scan_mode`` 1 and ``scan_en`` 0 (capture) or both 0
+                                                                        (functional)
+Equivalence with the twice-patched   ``equiv2-capture-top``,            the top's ECO netlist equals the twice-patched RTL with the
+RTL, top                             ``equiv2-function-top``            same controls held, the partitions as black boxes
+Equivalence with release 1.4         ``equiv2-eco-base-tower``,         the ECO netlist equals release 1.4's register by register
+                                     ``equiv2-eco-base-top``            with both controls low
+Retention through scan               ``retention-tower``,               every SRAM word survives random scan patterns and the
+                                     ``retention-top``                  exit, and at the top the restored block's primitive stream
+                                                                        matches the reference model
+Resets at scan exit                  ``scan-exit-resets``               every register that can start an SRAM write is cleared by
+                                     (``-tower`` and ``-top``)          a reset port through buffers, inverters and the reset
+                                                                        bypass with ``scan_mode`` high
+Spares used                          ``spares-eco2``                    the used spares match the ECO's record, and the others the
+                                                                        committed listing
+Masks                                ``eco2-masks``                     no layer below Metal1 differs from release 1.4's or
+                                                                        release 1.3's GDS
+Nets changed                         ``eco2-nets``                      a report of the nets changed against release 1.4's DEF, by
+                                                                        class, with the wire added
+===================================  =================================  ==========================================================
+
+Release 1.4's checks stay. The capture cycle (``scan-capture-*``) now runs
+on the ``13_metal_eco2`` netlists, and the edges of ``scan_en``
+(``scan-enable-arrival``) and the scan shift of every chain are checked as
+before. The sign-off configurations of release 1.5 (``tpg_tower_eco2``,
+``hcal_tpg_eco2``, ``tpg_tower_d4_eco2`` and ``hcal_tpg_d4_eco2``) run the
+bench, coverage and mutants on the twice-patched RTL.
+
+Equivalence chain
+~~~~~~~~~~~~~~~~~
+
+The direct proof of a routed partition against its RTL does not end, so the
+partition's proofs go through release 1.3's placed partition, as release
+1.4's did. ``tests/scan_shift/test_enable_copy.py`` puts every test enable of
+a copy on ``scan_en``, and ``scripts/sram_hold_copy.py`` puts in front of
+every ``A_WEN`` a mux that selects 0 while ``scan_mode`` is high. The copy is
+proved equal to the twice-patched RTL, and the ECO netlist equal to the copy.
+Both links must pass, so an error in the copy can only fail the target. In
+capture ``scan_en`` is low and ``scan_mode`` high, so a gate that is missing
+or selects on ``scan_en`` differs from the RTL there. The functional proof
+holds the rest of the logic to the RTL with both controls low.
+
+The checker's search is guided by the stages of a synthesis. The partition's
+proofs take the stages of release 1.4's synthesis, whose netlist matches the
+placed partition that the copy comes from. With the stages of the
+twice-patched RTL's own synthesis, which came out 166 cells larger, the first
+link was still undecided after 15 minutes and was stopped. With release
+1.4's it ends in seconds. The stages only guide the search, and the
+reference is always built from the twice-patched RTL. The top's proofs
+compare its ECO netlist with the RTL directly, with the stages of the
+twice-patched synthesis.
+
+``equiv2-eco-base-tower`` takes the ECO netlist as its reference and release
+1.4's netlist as the one under test. Nothing in release 1.4's partition reads
+``scan_mode``, and the checker refuses to hold an input that its reference
+does not read. The top's comparison reads the partition's timing view, so
+each partition is compared at its pins.
+
+In the development build of the 12-channel block all six proofs passed: the
+partition's capture and functional chains in 13 s and 12 s, the top's in 17 s
+and 19 s, and each comparison with release 1.4 in about 3 s. The routed
+chains of ``make signoff`` (``equiv-routed-*``, see Equivalence) compare the
+second ECO's netlists with copies of the placed netlists made by the same two
+scripts (``build/equiv_chain/LEVEL_placed_eco2.v``).
+
+These proofs have not yet been shown failing on a bad netlist of release
+1.5. The retention simulation, which fails on release 1.4's netlists at every
+level, is what shows a missing gate on the netlist so far.
+
+Retention simulation
+~~~~~~~~~~~~~~~~~~~~
+
+The notes on the tests (SRAM retention through scan) give the bench. It
+loads every SRAM word through the functional path. The partition writes all
+256 words of each coefficient SRAM through ``cfg_*``, in both banks. The top
+writes every coefficient word through AHB (6,236 transfers, 8,308 in the
+derivative) with a bank swap, so that bank 1 is live, and fills the history
+with at least 528 windows while the stream is checked against the reference
+model. Eight patterns of random chain data are then shifted for the longest
+chain, each followed by 4 capture cycles, in which the top pulses
+``clk_ahb`` in a cycle of its own. A 64-bit flush through every chain shows
+that the scan reached every flop. The exit follows the order of the
+specification (Exit from a scan test), with the resets held 80 ns (core),
+50 ns (readout) and 80 ns (AHB), and every word is compared 20 core cycles
+after the release. At the top the same configuration is written again, a
+``BANK`` swap makes bank 1 live again, no coefficient is loaded, and at
+least 64 windows must match the model (70 are compared). The reference model
+is the bench's own package, ``tpg_model_pkg``.
+
+==================  ====================================================  ===========================
+Level               Release 1.4's netlists                                Release 1.5's netlists
+==================  ====================================================  ===========================
+``tpg_tower``       fails: 211, 206 and 194 of 256 words changed          12 passed
+``tpg_tower_d4``    fails: 215, 218, 215 and 176 of 256 words changed     13 passed
+``hcal_tpg``        fails: 512 of 512 words in both history halves,       28 passed
+                    11 coefficient SRAMs lost all 256 words and one 255,
+                    all 70 windows after scan differ from the model
+``hcal_tpg_d4``     fails: 512 of 512 words in both history halves,       32 passed
+                    15 coefficient SRAMs lost all 256 words and one 255,
+                    all 70 windows after scan differ from the model
+==================  ====================================================  ===========================
+
+A partition takes 2 to 3 s and a top 26 to 45 s. Besides release 1.4's
+netlists, the test was seen to fail on copies whose added muxes select on
+``scan_en`` in place of ``scan_mode``. The partition lost 8 to 12 words, and
+the top 16 words in each history half, with 47 of 70 windows wrong after
+scan.
+It also failed on a netlist with no SRAM, a chain count of 0, a missing
+netlist, a time-out of 5 s and a define that the simulator refused.
+
+The cells switch without their timing, so the test checks the logic of the
+hold and not the arrival of ``scan_mode`` at the macros. The reads of the
+SRAMs in scan, ``A_MEN`` and ``A_REN`` are not checked. The history words are
+compared with their own state before scan, not with the model, and the
+readout is not exercised. A gate that selects on ``scan_en`` can write only
+in the capture cycles, so the test catches it through its 32 capture edges,
+and that catch was seen at three seeds.
+
+Resets at scan exit
+~~~~~~~~~~~~~~~~~~~
+
+``scripts/scan_exit_resets.py`` reads a level's netlist with the slow
+Liberty of the cells and both SRAMs. It traces each macro's ``A_WEN`` and
+``A_MEN`` back through logic to the registers that drive them, and adds the
+registers that can start a write without reaching a macro pin through logic
+alone:
+
+=============  ==========================================================================
+Level          Registers added by name
+=============  ==========================================================================
+partition      ``u_config.request``, ``u_config.u_request.value[*]``,
+               ``g_channel[*].u_channel.u_schedule.pending``
+top            ``u_ahb_slave.state[*]``, ``u_ahb_slave.request``, the request
+               synchronizer ``u_config_core.u_request.u_*``, ``u_config_core.state[*]``,
+               ``u_config_core.cfg_req[*]``, ``u_config_core.acknowledge``, the
+               acknowledge synchronizer ``u_ahb_slave.u_acknowledge.u_*``,
+               ``u_history.frame_pipe[*]``
+=============  ==========================================================================
+
+With ``scan_mode`` held at 1 it then traces each register's reset pin through
+buffers, inverters and the reset bypass multiplexers to a reset port. It
+fails where a register has no reset, where its reset comes from another net,
+and where the reset sets the register instead of clearing it.
+
+=================  ==================================================================  ======================
+Level              Registers traced                                                    Reset ports
+=================  ==================================================================  ======================
+``tpg_tower``      56, of which 6 at the macros' pins                                  ``rst_n``
+``tpg_tower_d4``   59, of which 8 at the macros' pins                                  ``rst_n``
+``hcal_tpg``,      39, of which 1 at the macros' pins, and the 4 partitions'           ``rst_ahb_n``,
+``hcal_tpg_d4``    ``rst_n`` pins                                                      ``rst_core_n``
+=================  ==================================================================  ======================
+
+The figures are the same on the netlists of releases 1.4 and 1.5, because
+the second ECO changes no register and no reset. At the tops the two flops
+of the AHB slave's acknowledge synchronizer (``u_ahb_slave.u_acknowledge.u_first``
+and ``u_second``) are listed apart, with their reason. They have no reset by
+design, so that after a bus reset the slave still sees an acknowledge that
+the core holds. They only hold the slave in ``START``, and the slave, which
+``rst_ahb_n`` sets to ``READY`` with its request low, leaves ``READY`` only for
+a new bus transfer, so they cannot start a write. Any other register without
+a reset still fails. The retention simulation runs the exit with random
+contents in these flops too. The ``core_ready`` synchronizers of the readout
+and of the slave have no reset either and are outside the traced set.
+
+The check was seen to fail on a netlist with ``ram_write``'s reset tied to a
+tie-high net, with ``u_config.request``'s reset moved to ``scan_en``, with an
+inverter added in a reset path, with a register renamed as one that resets
+to 1, on a line that does not parse, and with the top's patterns given to
+the partition.
+
+Spares, masks and base
+~~~~~~~~~~~~~~~~~~~~~~
+
+``spares-eco2`` checks the spares that the ECO used against its record
+(``13_metal_eco2_spares.tsv``). Each must keep the master, place and
+orientation of the base listing, have its pins on exactly the recorded nets
+and its output loaded, and each cut input must be off its tie and clear of
+the tie's wiring. The recorded distance must hold within 0.5 um. The other
+spares are checked as before. The generated listings
+``signoff/spares/NAME_eco2.tsv`` keep the used spares as rows marked
+``# used by 13_metal_eco2``. The check was seen to fail on nine bad inputs:
+a wrong ``A1`` net, tie wiring left on a cut pin, an input left on its tie, a
+used buffer missing from the record, a wrong distance, a driven pin not on the
+output net, an edited listing, a listing without the used rows and a missing
+record.
+
+``eco2-masks`` compares every GDS layer of ``13_metal_eco2`` with release
+1.4's (``12_metal_eco``) and release 1.3's (``11_finish``) in one run and
+fails where a layer below Metal1 differs. It was seen to fail on a GDS with
+one Activ box added. Its lists come from the release runs.
+
+``eco2-base-check`` was seen to fail on a DEF with one character changed
+(``sg13g2_mux2_1`` to ``sg13g2_mux2_2``), which left no stamp, so the second
+ECO could not start.
+
+Mutants
+~~~~~~~
+
+The mutant checks of release 1.5 draw from the twice-patched RTL. They
+caught 28 of 30 at ``tpg_tower_eco2`` (15 of 20 control mutants) and 30 of 30
+at ``hcal_tpg_eco2`` (19 of 20), and the same in the derivative. The
+survivors are release 1.4's (see Mutants). The draws included mutants of the
+new text, ``macro_write`` stuck at 1 and ``scan_mode`` stuck at 1 in
+``~scan_mode``, and the bench killed both. No bench run raises ``scan_mode``,
+so a mutant that holds the gate's ``scan_mode`` at 0 would survive if it were
+drawn. The retention simulation is what catches that fault, on the netlist.
 
 Power by class
 --------------
@@ -1145,6 +1387,131 @@ check failed as the notes on the hand-off views describe (Names of both
 configurations). ``check-views`` needs the derivative's sign-off reports and
 was not run.
 
+Whole sign-off
+--------------
+
+``make signoff`` (``scripts/signoff.sh``) signs off both levels of a
+configuration, and ``make signoff-d4`` the derivative's. ``ECO`` selects the
+release that they judge:
+
+===========  =======  ========================  =======================================================
+``ECO``      Release  Stage and configurations  Layout steps before sign-off
+===========  =======  ========================  =======================================================
+2 (default)  1.5      ``13_metal_eco2``,        release 1.3's layouts rebuilt and held to release 1.3's
+                      ``LEVEL_eco2``            manifest, release 1.4's ECO run on them and held to
+                                                release 1.4's manifest, then the second ECO
+1            1.4      ``12_metal_eco``,         release 1.3's layouts rebuilt and held to its manifest,
+                      ``LEVEL_eco``             then the first ECO
+0            1.3      ``11_finish``, ``LEVEL``  release 1.3's layouts rebuilt
+===========  =======  ========================  =======================================================
+
+The manifests are the committed ``runs/views_manifest.tsv`` and
+``runs/views_manifest_d4.tsv`` of release 1.4. Their ``LEVEL.base.def`` rows
+hold release 1.3's final DEFs and their ``LEVEL.def`` rows release 1.4's. A
+difference stops the build before an ECO starts. With ``ECO`` 1 or 2 the
+patched RTL of the release is synthesized beside the layouts, and the
+release's sign-off configurations, the four-state test and the port checks
+read it.
+
+The partition is laid out first. With ``ECO`` 1 or 2 its hand-off abstract
+and timing views are then written into the release's views folder, which
+the top's sign-off reads, and release 1.3's top reads the flow's own
+partition views. The partition is signed off while the top is laid out, and
+the top is signed off beside the own checks that need no sign-off output. Every step
+writes its log and status to ``build/signoff_all`` (``build/d4/signoff_all``
+for the derivative). The own checks are:
+
+=====================================  ==============================================================
+Group                                  Steps
+=====================================  ==============================================================
+Every release                          scan shift of both levels, four-state reset test, memory and
+                                       clock-cell map, stream comparison with the sky130 reference
+                                       of the release's RTL, parasitics, the placed and routed
+                                       equivalence chains of both levels, hand-off views and, in the
+                                       derivative, their names, flat timing, clock-tree slew, layout
+                                       targets, feed lists, correlation with sign-off, cell and power
+                                       classes, reset distribution, reload check of the views and
+                                       pin-out check
+Release 1.5 (``ECO=2``)                capture cycle, retention and resets at scan exit of both
+                                       levels, the masks against both earlier releases, the nets
+                                       changed, the spares used, the capture, functional and base
+                                       equivalences of both levels (see Checks of the release 1.5
+                                       ECO) and the edges of ``scan_en``
+Release 1.4 (``ECO=1``)                capture cycle, masks, nets changed, spares used, the capture
+                                       and base equivalences (see Checks of the release 1.4 ECO)
+                                       and the edges of ``scan_en``
+Release 1.3 (``ECO=0``)                spares against the committed listing
+=====================================  ==============================================================
+
+``make signoff-d4`` also builds the 12-channel views where they are missing,
+for its name check. The script prints a summary of every step with its
+result and time, writes it to ``build/signoff_all/summary.txt``, and ends
+with the sign-off verdicts. It fails if any step fails, unless
+``signoff/pending`` lists that step as open. ``SIGNOFF_RECORD=--record``
+makes the sign-off runs write their figures to ``runs/signoff.csv``.
+
+Each release's sign-off reports stay in folders of their own
+(``build/signoff/LEVEL``, ``LEVEL_eco`` and ``LEVEL_eco2``), and so do its
+views (``views_base``, ``views_eco`` and ``views_eco2`` in the build folder,
+see the notes on the hand-off views). The summary folder is shared and holds
+the last run's.
+
+Continuous integration
+----------------------
+
+``.ci/run`` is the test command of every landing. It checks that the
+sign-off command, OpenROAD, Verilator and the four team tools are installed,
+and then runs every step of ``make ci-steps`` in turn for the 12-channel
+block, and every step of ``make ci-steps-d4`` for the derivative beside them
+on four cores of its own. Every step runs, so that one failure does not hide
+the others, and the run ends with the counts of passed and failed steps. It
+fails on any failed step, and when the derivative's steps did not all run.
+``make ci`` runs the same steps but stops at the first failure. Both run on
+the default ``ECO=2``, so the bench, coverage and mutants run on the
+twice-patched RTL.
+
+The 12-channel block has 31 steps and the derivative 5. The 12-channel
+block's steps, in order:
+
+===========================================  ===============================================================
+Steps                                        What they check
+===========================================  ===============================================================
+``bench-tower``, ``bench-top``               the testbench with coverage at both levels, on the
+                                             twice-patched RTL
+``mutants-tower``, ``mutants-top``           the mutant check of both levels
+``synth-tower``, ``synth-top``               synthesis of release 1.3's RTL, as the layouts need it
+``place-tower``, ``groute-tower``,           the partition's placement and global route, its abstract
+``views-tower``                              and timing views
+``equiv-tower``                              the placed partition against its RTL
+``early-tower``, ``top-place``,              the partition's early sign-off, the top's placement and its
+``top-check``, ``early-top``                 check, and the top's early sign-off
+``check-floorplan``, ``spares-placed``       the floorplan targets, and the placed partition's spares
+                                             against the committed listing
+``four-state``, ``scan-shift-tower``         the four-state reset test, the scan shift of the placed
+                                             partition
+``synth-ref``, ``port-map``                  the sky130 reference synthesis and the memory and clock-cell
+                                             map
+``frame-proof``                              the four-cycle frame proof
+``eco-base-tower``, ``eco-tower-db``         the partition rebuilt to ``11_finish`` and held to release
+                                             1.3's checksum, and release 1.4's ECO on it
+``eco2-base-tower``, ``eco2-tower-db``       release 1.4's partition held to its checksum, and the second
+                                             ECO on it
+``equiv2-capture-tower``,                    the second ECO's capture proof and its comparison with
+``equiv2-eco-base-tower``                    release 1.4's netlist
+``scan-capture-tower``, ``retention-tower``  the capture cycle and the retention simulation of the
+                                             partition
+``scan-exit-resets-tower``                   the resets of the partition's SRAM write starters
+``scan-enable-arrival-tower``                the edges of ``scan_en`` in the partition
+===========================================  ===============================================================
+
+The derivative's steps are its synthesis (``synth-tower``), its partition's
+placement (``place-tower``) with the floorplan check, its spares against
+the committed listing and its bench without coverage (``bench-quick``). CI
+leaves to the sign-off targets the routed tops, the whole sign-off of every
+level, the partition's functional proof of the second ECO, and every own
+check on the tops' ECO layouts, all of the derivative's included but those
+above. The release notes give the CI runs of each release.
+
 Not checked
 -----------
 
@@ -1154,14 +1521,38 @@ is never driven to its saturation at 504. It can reach 504 words only with
 seven windows sent ahead of it and the seventh exactly 52 words long (see
 Mutants), and the outcome is then the same as the guard's.
 
-The 12-channel top's sign-off configuration stops in its design, bench and
-coverage checks on the RTL as committed, and the mutant checks of all four
-configurations build the unmutated module, because the module names come from
-macros (see Mutants). The figures of this plan for those checks come from a
+While the RTL named its modules through macros, the 12-channel top's
+sign-off configuration stopped in its design, bench and coverage checks, and
+the mutant checks of all four configurations built the unmutated module (see
+Mutants). The figures of this plan for those checks were first taken on a
 copy of the RTL with the names written out.
 
 One branch stays uncovered, the reset synchronizer bypass in scan mode. Only
-``scan_mode`` selects it, and the bench holds ``scan_mode`` at 0.
+``scan_mode`` selects it, and the bench holds ``scan_mode`` at 0. The scan
+tests and the retention simulation drive it on the netlists, where coverage
+is not counted. The case of review finding R19 has not been seen to fail on
+the RTL, because no faulty RTL was at hand.
+
+Scan is checked without timing. Sign-off times ``func`` and ``shift`` with
+both scan controls constant, so only the project's own checks read their
+edges and slews. ``scan-enable-arrival`` reads the edges of ``scan_en``. The
+partitions' ``scan_en`` pin carries 51.6 fF from release 1.4 (10.2 fF in
+release 1.3), and the tops drive it with a slew of up to 0.605 ns, under the
+view's limit of 2.50 ns. The second ECO's script reads the slew of
+``scan_mode`` at the gated SRAMs' select pins. No simulation runs a capture
+cycle or the scan exit with cell delays, so the race between ``clk_ahb``
+and ``clk_core`` that the separate capture of ``clk_ahb`` avoids (review
+finding L1), and the fall of ``scan_mode`` against the clocks, are unchecked.
+The exit stops the clocks before ``scan_mode`` falls, so that no edge meets
+it.
+
+The stream comparison runs the cells without delays, so it checks function
+and latency, not timing. The project's own equivalence check of the routed
+partition directly against its RTL ends undecided, in functional mode and in
+capture, so the chains through the placed netlist stand in for both (Tools,
+Equivalence). Sign-off's power comes from an activity run without cell
+delays, so glitch power is left out. The drop analysis holds each feed point
+at an ideal supply (the integration notes, Limits).
 
 In ``saturate`` the split of the drops between the two counters during the
 bursts is not checked, because the specification leaves the readout's pace

@@ -5,15 +5,27 @@ Chip integration receives both levels of the design as views of their final
 routed layouts: the partition ``tpg_tower`` and the top ``hcal_tpg``, which
 places four partitions and the two history SRAMs. Each level gets a folder of
 its own, written from its final database with nothing taken from the sign-off
-installation. From release 1.4 the final database is that of the metal-only
-ECO (``12_metal_eco.odb``), which rewires the clock gates' test enables on
-release 1.3's layout. ``ECO=0`` writes the views of release 1.3's layout
-(``11_finish.odb``) instead.
+installation. The make variable ``ECO`` selects the release, and each
+release's views go to a folder of their own:
+
+=======  ===============  ============================  ====================  =======================
+Release  ``ECO``          Final database                Views                 Derivative's views
+=======  ===============  ============================  ====================  =======================
+1.5      2, the default   ``13_metal_eco2.odb``, the    ``build/views_eco2``  ``build/d4/views_eco2``
+                          second metal-only ECO
+1.4      1                ``12_metal_eco.odb``, the     ``build/views_eco``   ``build/d4/views_eco``
+                          first metal-only ECO
+1.3      0                ``11_finish.odb``             ``build/views_base``  ``build/d4/views_base``
+=======  ===============  ============================  ====================  =======================
+
+Release 1.4 rewires the clock gates' test enables on release 1.3's layout,
+and release 1.5 gates the SRAMs' write enables on release 1.4's. Make stops
+on any other value of ``ECO``.
 
 The 16-channel derivative is handed off the same way. Its levels are named
 ``tpg_tower_d4`` and ``hcal_tpg_d4`` in every view, so that one integration
 library can hold both configurations, and ``make CONFIG=d4 views`` writes
-them from the layouts in ``build/d4`` to ``build/d4/views``.
+them from the layouts in ``build/d4``.
 
 Views
 -----
@@ -35,8 +47,9 @@ File                         Contents
 ===========================  ==========================================================================
 
 The DEF is the final database's own, and the GDS is the one that the flow
-streams from it. The DEF of release 1.3's layout, from which the ECO started,
-is not a view, but the manifest gives its size and checksum (see Building).
+streams from it. The DEFs from which the ECOs started, release 1.3's and, for
+release 1.5, release 1.4's, are not views, but the manifest gives their sizes
+and checksums (see Building).
 The partition's abstract blocks Metal1 to TopMetal1 over its whole outline, so
 the top routes over it on TopMetal2 alone. The top's abstract blocks Metal1 to
 TopMetal2, and writing it fails when one of them is left open.
@@ -100,17 +113,32 @@ Build the views, the manifest and the path check with:
 
    make views
 
-===================  ==================  ===========================================
-Variable             Default             Contents
-===================  ==================  ===========================================
-``VIEWS_BUILD``      ``build``           build folder that holds both final layouts
-``VIEWS_DIR``        ``build/views``     output, one folder per level
-===================  ==================  ===========================================
+===================  ==========================  ===========================================
+Variable             Default                     Contents
+===================  ==========================  ===========================================
+``VIEWS_BUILD``      ``build``                   build folder that holds both final layouts
+``VIEWS_DIR``        the release's folder above  output, one folder per level
+``MANIFEST_PYTHON``  ``PYTHON_EXE``, else        Python with KLayout's module, which reads
+                     ``python3``                 the GDS for its digest
+===================  ==========================  ===========================================
 
 Make writes each view once its inputs change, and keeps its logs in
 ``VIEWS_DIR/logs`` and its scratch files in ``VIEWS_DIR/work``. Every tool
 session runs on four threads. On the last signed-off layouts the whole set
 took about a minute.
+
+Every view rule depends on its own release's final database, and on a stamp
+in ``VIEWS_DIR/source`` named after that stage and the build folder. Views
+that another stage or build folder left in ``VIEWS_DIR`` are therefore all
+written again, and the folder holds the stamp of one source alone. ``make
+check-views`` fails where the folder holds no views of the stage that
+``ECO`` selects (``holds no views of stage ...; run make views first``), so a
+sign-off of one release never checks another's views (review finding M2).
+The tops' sign-off configurations read the partition's abstract and timing
+views from their release's folder: ``hcal_tpg_eco`` from ``build/views_eco``
+and ``hcal_tpg_eco2`` from ``build/views_eco2`` (the derivative's from the
+same folders under ``build/d4``). Release 1.3's top configuration still reads
+the flow's own partition views in ``build/tpg_tower/views``.
 
 ``make manifest``, which ``make views`` runs last, writes
 ``VIEWS_DIR/MANIFEST.tsv``. It lists every hand-off file with its size, its
@@ -118,26 +146,52 @@ SHA-256 and the way a rebuild is compared with it, under the commit that
 built it and a note of whether the working tree differed from that commit.
 The last column gives the rule of each row:
 
-================================  ============================================================  ==========================================
-Rows                              Rule                                                          A rebuild passes when
-================================  ============================================================  ==========================================
-DEF, LEF, Liberty, netlists, SDC  ``bytes``                                                     it has the same size and SHA-256
-SPEF                              ``bytes but the *DATE line (the extractor stamps the date)``  its SHA-256 over every line but ``*DATE``
-                                                                                                is the same
-GDS                               ``same cells and shapes (the GDS writer stamps dates)``       it holds the same cells and shapes
-``LEVEL/LEVEL.base.def``          ``base of the metal-only ECO, bytes``                         the rebuilt ``11_finish.def`` has the same
-                                                                                                size and SHA-256
-================================  ============================================================  ==========================================
+================================  =======================================================  ==========================================
+Rows                              Rule                                                     A rebuild passes when
+================================  =======================================================  ==========================================
+DEF, LEF, Liberty, netlists, SDC  ``bytes``                                                it has the same size and SHA-256
+SPEF                              ``bytes but the *DATE line (the extractor stamps the     its SHA-256 over every line but ``*DATE``
+                                  date)``                                                  is the same
+GDS                               ``cells and shapes: SHA-256 over each cell's instances   it holds the same cells, instances and
+                                  and shapes by layer (the GDS writer stamps dates)``      shapes
+``LEVEL/LEVEL.base.def``          ``base of the metal-only ECO, bytes``                    the rebuilt ``11_finish.def`` has the same
+                                                                                           size and SHA-256
+``LEVEL/LEVEL.eco.def``           ``base of the second metal-only ECO, bytes``             the rebuilt ``12_metal_eco.def`` has the
+                                                                                           same size and SHA-256
+================================  =======================================================  ==========================================
 
 The SPEF rule follows review finding K4. Each parasitics file carries the
 date of its extraction, so a checksum over the whole file never matched a
-rebuild. The base rows appear when the views come from the ECO layouts. They
-hold release 1.3's final DEF of each level, which the ECO's build checks
-before it starts (``make eco-base-check``), so one manifest gives both the
-base and the ECO. Before it lists anything, the manifest fails where a file
-is missing or empty, or where an SDC, Liberty, LEF, SPEF or netlist names a
-folder of the build machine (an absolute path that begins with ``opt``,
-``var``, ``work`` or ``root``). The GDS is not scanned.
+rebuild. The GDS writer stamps the date of the run into every file as well.
+A GDS row therefore holds a digest of the layout rather than of the file
+(review finding M3). The manifest reads the GDS with KLayout and takes a
+SHA-256 over every cell in name order: its instances with their
+transformations, arrays and properties, and its shapes on each layer and
+datatype in sorted order. A GDS written again with the same cells and shapes
+gets the same digest.
+
+The base rows appear when the views come from an ECO layout. Each holds a
+DEF from which an ECO started, and which the ECO's build checks before it
+starts, so one manifest gives the bases and the ECO:
+
+=======  ==================================================================
+Release  Base rows of its manifest
+=======  ==================================================================
+1.3      none
+1.4      ``LEVEL/LEVEL.base.def``, release 1.3's ``11_finish.def``
+1.5      ``LEVEL/LEVEL.base.def``, release 1.3's ``11_finish.def``, and
+         ``LEVEL/LEVEL.eco.def``, release 1.4's ``12_metal_eco.def``
+=======  ==================================================================
+
+Release 1.5's manifests (``runs/views_manifest_eco2.tsv`` and
+``runs/views_manifest_d4_eco2.tsv``) thus give release 1.3's base DEF rows,
+release 1.4's DEF rows and release 1.5's own DEFs. ``make eco-base-check``
+holds the rebuilt ``11_finish.def`` to release 1.3's row, and ``make
+eco2-base-check`` the rebuilt ``12_metal_eco.def`` to release 1.4's. Before
+it lists anything, the manifest fails where a file is missing or empty, or
+where an SDC, Liberty, LEF, SPEF or netlist names a folder of the build
+machine (an absolute path that begins with ``opt``, ``var``, ``work`` or
+``root``). The GDS is not scanned.
 
 Compare two manifests, for example those of two builds of the same commit,
 with:
@@ -147,11 +201,37 @@ with:
    python3 scripts/manifest.py --compare A.tsv B.tsv
 
 It pairs the rows by file name and holds each pair to its rule. A file
-listed in only one manifest, or under another rule in each, differs. The GDS
-rows are named and skipped, because cells and shapes are not in the
-manifest. The last line is ``manifest: PASS`` or ``manifest: FAIL`` with the
-counts of files that are the same, skipped and different, and the command
-fails on any difference or on a manifest that does not parse.
+listed in only one manifest, or under another rule in each, differs, and so
+does a GDS whose cells and shapes differ. The manifests of releases 1.3 and
+1.4 hold only the GDS file's own SHA-256, under the rule ``same cells and
+shapes (the GDS writer stamps dates)``, which no rebuild matches. A GDS row
+of such a manifest is named and not compared:
+
+.. code-block:: text
+
+   manifest: tpg_tower/tpg_tower.gds: NOT COMPARED, A.tsv gives the GDS file's own SHA-256 and no digest of its cells and shapes
+
+This passes, and the last line counts the GDS files not compared. Add
+``--gds`` where every GDS must be compared, and such a row then fails the
+command. The last line is ``manifest: PASS`` or ``manifest: FAIL`` with the
+counts, and the command fails on any difference or on a manifest that does
+not parse.
+
+To find where two GDS files differ, list the digest of each cell and layer
+of both and compare the lists:
+
+.. code-block:: sh
+
+   python3 scripts/manifest.py --cells A.gds > a.tsv
+   python3 scripts/manifest.py --cells B.gds > b.tsv
+   diff a.tsv b.tsv
+
+Each line gives a cell, a layer and datatype (or ``instances``), the count
+of its shapes or instances and their digest. The last line gives the number
+of cell layers and the digest of the whole file, which is the one that the
+manifest holds. A GDS written again with the same layout gave the same
+digest and ``--compare`` passed. With one Metal2 shape moved by 5 nm it
+failed with ``tpg_tower.gds: DIFFERS``.
 
 Reload check
 ------------
@@ -165,7 +245,7 @@ hand-off model, and then the level's netlist, parasitics and SDC from
 installation. The session compares the worst setup and hold slack with the
 figures ``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns`` in
 sign-off's report of the level (``build/signoff/NAME/report.json``, where
-``NAME`` is the level's sign-off configuration, such as ``hcal_tpg_eco``, make
+``NAME`` is the level's sign-off configuration, such as ``hcal_tpg_eco2``, make
 variable ``CHECK_SIGNOFF`` for the folder, corners ``slow_1p08V_125C`` and
 ``fast_1p32V_m40C``).
 
@@ -203,8 +283,9 @@ that no other view defines passes where its shapes and placements are the same
 in both configurations.
 
 The configuration that you give make reads its views from ``VIEWS_DIR``.
-The others' files come from make with their own ``CONFIG``, so their default
-folders are read, ``build/views`` and ``build/d4/views``. ``VIEWS_DIR_d3``
+The others' files come from make with their own ``CONFIG`` and the same
+``ECO``, so their default folders of that release are read, such as
+``build/views_eco2`` and ``build/d4/views_eco2``. ``VIEWS_DIR_d3``
 and ``VIEWS_DIR_d4`` point a configuration at other views. The check fails
 where any file is missing or empty, where a file defines nothing that it can
 read, and where any name other than the kit's is defined by two
