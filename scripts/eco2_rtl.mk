@@ -61,3 +61,16 @@ $(ECO2_SYNTH_DIR)/$(TOP_NAME).v: $(ECO2_RTL_STAMP) $(TOP_DESIGN) constraints/hca
 $(ECO2_SYNTH_DIR)/$(TOP_NAME)_sky130.v: $(ECO2_RTL_STAMP) $(TOP_DESIGN) constraints/hcal_tpg.sdc tools/synth.tcl \
                                         flow/common/sky130hd.tcl | $(ECO2_TOP_DESIGN)
 	$(call SYNTHESIZE,$(TOP_NAME),sky130hd,constraints/hcal_tpg.sdc,$(ECO2_SKY130_RTL),,,$@)
+
+# Partition netlist that sign-off takes as the second ECO's synthesis:
+# release 1.4's synthesized partition with a mux in front of each SRAM write
+# enable, as the layout has it. Sign-off proves it equal to the twice-patched
+# RTL and to the layout. A fresh synthesis of the twice-patched RTL comes out
+# 166 cells larger, and sign-off's comparison of it with the layout left 36
+# registers of one fit undecided.
+ECO2_TOWER_SIGNOFF_NETLIST := $(ECO2_DIR)/netlist/$(TOWER_NAME).v
+.PHONY: eco2-netlist-tower
+eco2-netlist-tower: $(ECO2_TOWER_SIGNOFF_NETLIST)
+
+$(ECO2_TOWER_SIGNOFF_NETLIST): $(ECO_SYNTH_DIR)/$(TOWER_NAME).v scripts/sram_hold_copy.py
+	python3 scripts/sram_hold_copy.py $< $@

@@ -42,7 +42,7 @@ reference=$build/synth/${top}_sky130.v
 # Synthesize the patched RTL of the ECO, which its sign-off and the port
 # checks read, beside the layouts
 if [[ $eco == 2 ]]; then
-  step eco2-synth eco2-synth-tower eco2-synth-top eco2-synth-ref eco-synth-tower NUM_CORES=4 &
+  step eco2-synth eco2-synth-tower eco2-synth-top eco2-synth-ref eco-synth-tower eco2-netlist-tower NUM_CORES=4 &
   synth=$!
 elif [[ $eco == 1 ]]; then
   step eco-synth eco-synth-tower eco-synth-top eco-synth-ref NUM_CORES=4 &

@@ -2,8 +2,10 @@
 include = ["signoff/tpg_tower_d4_eco2.limits.toml", "signoff/tpg_tower_d4.feeds.toml"]
 design = "build/d4/eco2/designs/tpg_tower_d4.json"
 
+# Release 1.4's synthesized partition with the SRAM write enables held low
+# in scan as the layout holds them; proved equal to the twice-patched RTL
 [files]
-synth = "build/d4/eco2/synth/tpg_tower_d4.v"
+synth = "build/d4/eco2/netlist/tpg_tower_d4.v"
 def = "build/d4/tpg_tower_d4/13_metal_eco2.def"
 gds = "build/d4/tpg_tower_d4/13_metal_eco2.gds"
 

@@ -2,8 +2,10 @@
 include = ["signoff/tpg_tower_eco2.limits.toml", "signoff/tpg_tower.feeds.toml"]
 design = "build/eco2/designs/tpg_tower.json"
 
+# Release 1.4's synthesized partition with the SRAM write enables held low
+# in scan as the layout holds them; proved equal to the twice-patched RTL
 [files]
-synth = "build/eco2/synth/tpg_tower.v"
+synth = "build/eco2/netlist/tpg_tower.v"
 def = "build/tpg_tower/13_metal_eco2.def"
 gds = "build/tpg_tower/13_metal_eco2.gds"
 
