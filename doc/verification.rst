@@ -988,6 +988,16 @@ reference is always built from the twice-patched RTL. The top's proofs
 compare its ECO netlist with the RTL directly, with the stages of the
 twice-patched synthesis.
 
+Sign-off's own comparison of synthesis with the layout met the same limit.
+Given the twice-patched RTL's synthesis of the partition, it left 36
+registers of one channel's fit undecided (``equiv``, 5 of 6 items, in the
+first release run, see the run record ``eco2``). The partition's
+configurations of release 1.5 therefore take as their synthesis release
+1.4's synthesized partition with a mux in front of each SRAM write enable
+(``make eco2-netlist-tower``, the same copy as the proof chain's). Sign-off
+proves it equal to the twice-patched RTL (``rtl``) and to the layout
+(``equiv``). The tops keep the twice-patched synthesis, which passed both.
+
 ``equiv2-eco-base-tower`` takes the ECO netlist as its reference and release
 1.4's netlist as the one under test. Nothing in release 1.4's partition reads
 ``scan_mode``, and the checker refuses to hold an input that its reference
@@ -1411,7 +1421,8 @@ hold release 1.3's final DEFs and their ``LEVEL.def`` rows release 1.4's. A
 difference stops the build before an ECO starts. With ``ECO`` 1 or 2 the
 patched RTL of the release is synthesized beside the layouts, and the
 release's sign-off configurations, the four-state test and the port checks
-read it.
+read it. Release 1.5's partitions take the netlist described under the
+proofs of release 1.5 instead.
 
 The partition is laid out first. With ``ECO`` 1 or 2 its hand-off abstract
 and timing views are then written into the release's views folder, which

@@ -77,6 +77,11 @@ Run                        Level     Stage          WNS      TNS        Hold    
 `eco`_                     top       12_metal_eco   +0.942   0          +0.067   0         0     387,255     74%          64390cf
 `eco`_                     tower d4  12_metal_eco   +0.684   0          +0.095   0         0     468,380     53.18%       64390cf
 `eco`_                     top d4    12_metal_eco   +1.036   0          +0.056   0         0     411,553     76%          64390cf
+`eco2`_ (first)            tower     13_metal_eco2  +0.626   0          +0.082   0         0     354,808     52.85%       e6624ec
+`eco2`_                    tower     13_metal_eco2  +0.626   0          +0.082   0         0     354,808     52.85%       d0f4dfe
+`eco2`_                    top       13_metal_eco2  +0.942   0          +0.067   0         0     387,255     74%          d0f4dfe
+`eco2`_                    tower d4  13_metal_eco2  +0.684   0          +0.095   0         0     468,380     53.18%       d0f4dfe
+`eco2`_                    top d4    13_metal_eco2  +1.036   0          +0.056   0         0     411,553     76%          d0f4dfe
 =========================  ========  =============  =======  =========  =======  ========  ====  ==========  ===========  ================
 
 The overflow of ``tower_resize`` comes from a global route of the placed
@@ -90,7 +95,10 @@ worst over both corners after hold repair. The ``11_finish`` rows are the
 sign-off's figures on the routed DEF: setup at the slow corner, hold the worst
 over all corners, DRC the router's violations, and cell area without fill.
 The ``12_metal_eco`` rows are the same for the metal-only ECO of release 1.4,
-whose cells are those of the ``11_finish`` layouts.
+whose cells are those of the ``11_finish`` layouts, and the
+``13_metal_eco2`` rows for the second metal-only ECO of release 1.5. The
+first ``13_metal_eco2`` run signed off nothing: its partition failed
+sign-off's ``equiv`` on a fresh synthesis (run record ``eco2``).
 ``make finish-tower`` repeats these runs, and ``make top-finish`` those of
 the top.
 The derivative's trial rows (first, free, fixed and kept) are the flow's own
@@ -116,34 +124,38 @@ runs.
 .. _derivative: derivative.rst
 .. _spares: spares.rst
 .. _eco: eco.rst
+.. _eco2: eco2.rst
 
 Sign-off
 --------
 
-``signoff_tpg_tower_eco.txt`` and ``signoff_hcal_tpg_eco.txt`` are short
-excerpts of the whole sign-off run of each ECO level of the 12-channel
-block, from ``make signoff SIGNOFF_RECORD=--record`` on a clean checkout of
-commit 64390cf, both ending in SIGNOFF PASS. ``signoff_summary.txt`` holds
-that run's summary of every step, with the flat timing and clock-tree slew
-tables, and ``views_manifest.tsv`` is the manifest of its hand-off views,
-written by ``scripts/manifest.py``, with the checksums of the ECO's final
-DEFs and of the base DEFs that the ECO started from. The base rows are
-release 1.3's checksums, which ``make eco-base-check`` compares a rebuilt
-base with. The files with ``_d4`` are the same for the derivative, from
-``make signoff-d4 SIGNOFF_RECORD=--record`` on a clean checkout of the same
-commit. The manifests' tree line reads modified because ``--record`` had
-written ``runs/signoff.csv`` in the clone. ``signoff.csv`` holds the main
-figures of all eight levels (release 1.3's four and the four ECO levels),
-which the ``record`` check of later runs compares with. Each level's rows
-were written by ``signoff run --record`` in that level's release run, and
-were taken from the clones into one file. The pictures
+``signoff_tpg_tower_eco2.txt`` and ``signoff_hcal_tpg_eco2.txt`` are short
+excerpts of the whole sign-off run of each level of release 1.5's
+12-channel block, from ``make signoff SIGNOFF_RECORD=--record`` on a clean
+checkout of commit d0f4dfe, both ending in SIGNOFF PASS.
+``signoff_summary.txt`` holds that run's summary of every step, with the flat
+timing and clock-tree slew tables, and ``views_manifest_eco2.tsv`` is the
+manifest of its hand-off views, written by ``scripts/manifest.py``, with the
+checksums of the second ECO's final DEFs, of release 1.4's DEFs that it
+started from and of release 1.3's base DEFs. ``views_manifest.tsv`` is
+release 1.4's manifest, whose DEF rows ``make eco2-base-check`` and whose
+base rows ``make eco-base-check`` compare a rebuilt layout with. The files
+with ``_d4`` are the same for the derivative, from ``make signoff-d4
+SIGNOFF_RECORD=--record`` on a clean checkout of the same commit. The
+manifests' tree line reads modified because ``--record`` had written
+``runs/signoff.csv`` in the clone. ``signoff.csv`` holds the main figures of
+all twelve levels (release 1.3's four, release 1.4's four and release 1.5's
+four), which the ``record`` check of later runs compares with. Each level's
+rows were written by ``signoff run --record`` in that level's release run,
+and were taken from the clones into one file. The pictures
 ``hcal_tpg_11_finish.png`` and ``hcal_tpg_d4_11_finish.png`` come from
 ``make top-images-routed`` on release 1.3's layouts of each configuration,
 reduced to 32 colours with pngquant, and ``tpg_tower_7_resize_spares.png``
 and ``tpg_tower_d4_7_resize_spares.png`` from ``make images-spares`` on the
 placed partitions, with every spare cluster framed in red. The four
-``*_12_metal_eco_nets.png`` come from ``make images-eco`` on the ECO
-layouts of the release runs of 64390cf and show each level's changed nets.
+``*_12_metal_eco_nets.png`` come from ``make images-eco`` on release 1.4's
+layouts of its release runs, and the four ``*_13_metal_eco2_nets.png`` from
+``make images-eco2`` on release 1.5's, with the spares used framed in green.
 Earlier releases' excerpts stand in their commits.
 
 The run record ``power_feed`` is no layout run. It ran sign-off's drop

@@ -50,6 +50,23 @@ hcal_tpg_d4_eco,setup_slack_ns,1.03645
 hcal_tpg_d4_eco,synth_cells,20249
 hcal_tpg_d4_eco,timed_endpoints,14060
 hcal_tpg_d4_eco,wire_length_um,2.48132e+06
+hcal_tpg_d4_eco2,bench_cycles_per_crossing,3
+hcal_tpg_d4_eco2,bench_latency_cycles,25
+hcal_tpg_d4_eco2,cell_area_um2,411553
+hcal_tpg_d4_eco2,core_area_um2,9.37704e+06
+hcal_tpg_d4_eco2,die_area_um2,9.42652e+06
+hcal_tpg_d4_eco2,die_aspect,2.00936
+hcal_tpg_d4_eco2,excepted_endpoints,1170
+hcal_tpg_d4_eco2,exceptions,10
+hcal_tpg_d4_eco2,hold_slack_ns,0.05565
+hcal_tpg_d4_eco2,latency_spread_cycles,0
+hcal_tpg_d4_eco2,max_delays_ns,8.3167
+hcal_tpg_d4_eco2,period_ns,8.316
+hcal_tpg_d4_eco2,power_mw,105.388
+hcal_tpg_d4_eco2,setup_slack_ns,1.03645
+hcal_tpg_d4_eco2,synth_cells,20254
+hcal_tpg_d4_eco2,timed_endpoints,13976
+hcal_tpg_d4_eco2,wire_length_um,2.48307e+06
 hcal_tpg_eco,bench_cycles_per_crossing,3
 hcal_tpg_eco,bench_latency_cycles,25
 hcal_tpg_eco,cell_area_um2,387255
@@ -67,6 +84,23 @@ hcal_tpg_eco,setup_slack_ns,0.942067
 hcal_tpg_eco,synth_cells,19261
 hcal_tpg_eco,timed_endpoints,13340
 hcal_tpg_eco,wire_length_um,2.26696e+06
+hcal_tpg_eco2,bench_cycles_per_crossing,3
+hcal_tpg_eco2,bench_latency_cycles,25
+hcal_tpg_eco2,cell_area_um2,387255
+hcal_tpg_eco2,core_area_um2,7.50535e+06
+hcal_tpg_eco2,die_area_um2,7.54961e+06
+hcal_tpg_eco2,die_aspect,2.00774
+hcal_tpg_eco2,excepted_endpoints,1170
+hcal_tpg_eco2,exceptions,10
+hcal_tpg_eco2,hold_slack_ns,0.066548
+hcal_tpg_eco2,latency_spread_cycles,0
+hcal_tpg_eco2,max_delays_ns,8.3167
+hcal_tpg_eco2,period_ns,8.316
+hcal_tpg_eco2,power_mw,83.6553
+hcal_tpg_eco2,setup_slack_ns,0.942067
+hcal_tpg_eco2,synth_cells,19281
+hcal_tpg_eco2,timed_endpoints,13256
+hcal_tpg_eco2,wire_length_um,2.26875e+06
 tpg_tower,bench_cycles_per_crossing,3
 tpg_tower,bench_latency_cycles,25
 tpg_tower,cell_area_um2,354808
@@ -109,6 +143,20 @@ tpg_tower_d4_eco,setup_slack_ns,0.683765
 tpg_tower_d4_eco,synth_cells,30452
 tpg_tower_d4_eco,timed_endpoints,13024
 tpg_tower_d4_eco,wire_length_um,1.97058e+06
+tpg_tower_d4_eco2,bench_cycles_per_crossing,3
+tpg_tower_d4_eco2,bench_latency_cycles,25
+tpg_tower_d4_eco2,cell_area_um2,468380
+tpg_tower_d4_eco2,core_area_um2,1.58158e+06
+tpg_tower_d4_eco2,die_area_um2,1.61101e+06
+tpg_tower_d4_eco2,excepted_endpoints,0
+tpg_tower_d4_eco2,exceptions,4
+tpg_tower_d4_eco2,hold_slack_ns,0.095384
+tpg_tower_d4_eco2,period_ns,8.316
+tpg_tower_d4_eco2,power_mw,22.6664
+tpg_tower_d4_eco2,setup_slack_ns,0.683566
+tpg_tower_d4_eco2,synth_cells,30456
+tpg_tower_d4_eco2,timed_endpoints,12764
+tpg_tower_d4_eco2,wire_length_um,1.97466e+06
 tpg_tower_eco,bench_cycles_per_crossing,3
 tpg_tower_eco,bench_latency_cycles,25
 tpg_tower_eco,cell_area_um2,354808
@@ -123,3 +171,17 @@ tpg_tower_eco,setup_slack_ns,0.625673
 tpg_tower_eco,synth_cells,22811
 tpg_tower_eco,timed_endpoints,10058
 tpg_tower_eco,wire_length_um,1.43211e+06
+tpg_tower_eco2,bench_cycles_per_crossing,3
+tpg_tower_eco2,bench_latency_cycles,25
+tpg_tower_eco2,cell_area_um2,354808
+tpg_tower_eco2,core_area_um2,1.20023e+06
+tpg_tower_eco2,die_area_um2,1.22565e+06
+tpg_tower_eco2,excepted_endpoints,0
+tpg_tower_eco2,exceptions,4
+tpg_tower_eco2,hold_slack_ns,0.081793
+tpg_tower_eco2,period_ns,8.316
+tpg_tower_eco2,power_mw,17.4235
+tpg_tower_eco2,setup_slack_ns,0.62562
+tpg_tower_eco2,synth_cells,22814
+tpg_tower_eco2,timed_endpoints,9863
+tpg_tower_eco2,wire_length_um,1.43492e+06
