@@ -826,11 +826,11 @@ their ``+test`` argument (see the verification plan).
      - low
      - None in metal. The buffers keep driving the partitions' pins, so
        that those inputs never float and the frozen pin-out stays, and the
-       run record ``eco`` lists them. Cutting them is listed for the next
-       release that opens the base layers. The target of no cell without a
-       load is stated for the level's own netlist.
+       run record ``eco`` lists them. From release 1.5 every partition's
+       ``scan_mode`` pin drives the partition's first spare repeater, so
+       those buffers drive real loads again.
      - The ECO stage's check for tree buffers without a load, run record
-       ``eco``
+       ``eco``; the second ECO's spare repeaters, run record ``eco2``
    * - L8
      - The specification said that the clock trees stay as released, which
        nothing checked. The frozen ``clock_tree`` comparison covers cells,

@@ -1,6 +1,139 @@
 HCAL trigger primitive generator: release notes
 ===============================================
 
+Release 1.5
+-----------
+
+Release 1.5 is the second metal-only ECO. While ``scan_mode`` is high, the
+write enable (``A_WEN``) of every coefficient SRAM and of every history
+SRAM's write port is held low at the macro, so that scan shift and capture
+leave the SRAM words as they were (review finding L9). Reads stay live, and
+with ``scan_mode`` low the function is release 1.4's. The change is made on
+release 1.4's layouts of all four levels in metal and vias alone, and it is
+the first use of the spare cells of release 1.3: no cell is added, removed,
+moved or resized.
+
+``make signoff`` and ``make signoff-d4``, each on a clean checkout of commit
+d0f4dfe with an empty build folder, passed all 50 and 51 steps in 45 and 66
+minutes, side by side on 15 cores. They rebuilt releases 1.3 and 1.4, found
+every final DEF equal to its release's, ran the second ECO and signed off
+its four levels. All four verdicts are SIGNOFF PASS. An earlier run on
+e6624ec failed the partition's sign-off equivalence on a fresh synthesis of
+the twice-patched RTL (run record ``eco2``).
+
+=================================  ===========  ===========
+Figure                             12-channel   Derivative
+=================================  ===========  ===========
+Cells added, removed, moved,       0            0
+resized (every level)
+SRAM write enables gated,          3 / 2        4 / 2
+partition / top
+Spares used, partition             3 mux2,      4 mux2,
+                                   3 buf_4      4 buf_4
+Spares used, top                   2 mux2       2 mux2
+Wire added, partition / top (um)   2,806 /      4,078 /
+                                   1,786        1,753
+Layers changed against release     6 / 8        8 / 8
+1.4, partition / top
+Layers changed below Metal1        0            0
+Power, block (mW)                  83.66        105.39
+Setup, top, func (ns)              +0.942       +1.036
+Setup, partition, func (ns)        +0.626       +0.684
+Hold, top (ns)                     +0.067       +0.056
+Hold, partition (ns)               +0.082       +0.095
+=================================  ===========  ===========
+
+The 12-channel partition's worst hold was the ``A_WEN`` pin that the mux now
+delays, so it moved from +0.074 ns to another path. Every other worst slack
+moved by 1.2 ps at most (run record ``eco2``).
+
+What changed
+~~~~~~~~~~~~
+
+* ``eco/sram_write_hold.patch``, applied after ``eco/test_enable.patch`` to
+  a fresh copy of the RTL, makes the SRAM wrappers take ``scan_mode`` and
+  gate the write enable in both kits. The twice-patched copy is the
+  reference of the ECO's proofs and simulations and of the sky130 reference.
+  Release 1.3's and 1.4's RTL, patch and layout scripts are unchanged.
+* Stage ``13_metal_eco2`` runs on the rebuilt ``12_metal_eco`` database once
+  it equals release 1.4's checksum. Each ``A_WEN`` is driven by the nearest
+  spare mux that keeps its setup margin. In a partition ``scan_mode`` comes
+  from its pin, which is read again, through a chain of spare buffers on
+  Metal3 and Metal4. At a top the select pins join the ``scan_mode`` tree.
+* Sign-off configurations ``tpg_tower_eco2``, ``hcal_tpg_eco2``,
+  ``tpg_tower_d4_eco2`` and ``hcal_tpg_d4_eco2`` hold the locked limits and a
+  ``[frozen]`` comparison against release 1.3's base. The partitions'
+  ``unread_input`` allowance of ``scan_mode`` is gone, and the tops read the
+  partitions' views, GDS and reports of the second ECO alone (N4). The
+  partitions' configurations take release 1.4's synthesized partition with
+  the write enables held as their synthesis, which sign-off proves equal to
+  the twice-patched RTL and to the layout.
+* New own checks: the base against release 1.4's checksums, the capture and
+  functional proofs against the twice-patched RTL and the proof against
+  release 1.4 in the functional mode, the retention simulation of every
+  level, the scan exit check of the registers that can start a write (N1),
+  the masks against releases 1.4 and 1.3, the spares used against the ECO's
+  record and the changed nets. Release 1.4's capture cycle, ``scan_en``
+  edges and scan shift run on the new layouts.
+* Views are built into a folder for each release (``views_base``,
+  ``views_eco``, ``views_eco2``), each from its own stage (M2), and the
+  manifest compares a GDS by a digest of each cell's shapes and instances
+  (M3). Release 1.5's manifests give release 1.3's, release 1.4's and their
+  own DEF checksums. The derivative run's 12-channel views equal the
+  12-channel run's, GDS included, by ``manifest.py --compare --gds``.
+* The README is cut to its opening, targets, a short closed and open list
+  and the commands, and the history moved here and to the verification and
+  views pages (M1).
+
+What a chip team sees differently
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scan test no longer changes any SRAM word. It must end as the interface
+page gives: all three resets asserted while ``scan_mode`` is still high,
+the scan controls lowered with the clocks stopped, the resets held for
+their minimum length. Afterwards you write the configuration registers
+again and select the live coefficient bank again by a swap; no coefficient
+is loaded again. With releases 1.3 and 1.4 every coefficient must be
+loaded again after a scan test. Pins, timing views and the frozen pin-out
+are unchanged apart from the partition's ``scan_mode`` pin, which now
+drives a spare buffer.
+
+Sign-off runs of this release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` and ``make signoff-d4`` judged release 1.5 on empty build
+folders (above). ``make signoff ECO=1`` then judged release 1.4 in the
+12-channel release folder, which already held release 1.5's views. It built
+release 1.4's views in ``views_eco`` from the ``12_metal_eco`` layouts and
+checked them there. Every run writes its step summary to
+``build/signoff_all``, so release 1.5's summary was copied aside before that
+run, and is the one in ``runs/``. Release 1.3's sign-off (``ECO=0``) and the
+derivative's ``ECO=1`` were not run for this release.
+
+Open
+~~~~
+
+* The 12-channel top's setup margin stays under release 1.0's (F1), and the
+  tops' hold padding and trunk split (K2, K5) and the late SRAM and raw-bus
+  clocks wait for a release that opens the base layers. The buffers that
+  release 1.4 left driving unloaded partition pins (L7) drive the
+  partitions' new ``scan_mode`` repeaters from this release.
+* The scan simulations run at zero delay, so the separate ``clk_ahb``
+  capture (L1) and the arrival of ``scan_mode`` at the SRAMs against the
+  clocks are not timed. Reads during scan and ``A_MEN`` and ``A_REN`` are
+  not checked.
+* No bench run raises ``scan_mode``, so the RTL's gate is tested on the
+  netlists alone.
+* The AHB slave's acknowledge synchronizer and the ``core_ready``
+  synchronizers have no reset by design; the first is listed apart by the
+  scan exit check, the others are outside its set.
+* The direct proof of a routed partition against its RTL stays undecided,
+  and the proofs through release 1.3's placed partition stand in.
+* Still open from earlier releases: surviving mutants, each with its reason;
+  ideal feed points; glitch power; the uncovered reset-sync scan branch; the
+  power-class count of the crossing delay buffers; the derivative's bench
+  runs above the 40 s guide.
+
 Release 1.4
 -----------
 

@@ -1579,8 +1579,8 @@ Routing and records
 
 At every level only the touched nets are unrouted, and the router lays them
 again incrementally. It cures antennas by bridging in metal, because no diode
-may be added. The development runs of the stage left no antenna violation
-and no router violation at any of the four levels. The script compares the
+may be added. The release runs of the stage left no antenna violation and
+no router violation at any of the four levels. The script compares the
 cell census (name, master, place and orientation of every cell) before and
 after the change and fails on any difference. It cuts every tie branch of a
 used spare, and fails where a tie cell is left without a load. It writes
@@ -1597,12 +1597,12 @@ Record                           Rows
                                  distance
 ===============================  ===================================================================
 
-Results of the development runs
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Results
+~~~~~~~
 
-The figures below come from the stage's records and logs in the development
-build of both configurations, on the flow's extraction in the functional
-mode, with setup at the slow corner and hold at the fast corner. Slacks are
+The figures below come from the stage's records and logs in the release
+runs on d0f4dfe, whose layouts equal those of the development build, on the
+flow's extraction in the functional mode, with setup at the slow corner and hold at the fast corner. Slacks are
 in ns, and the gated pin is ``A_WEN`` of each SRAM. The coefficient SRAM of
 channel d is ``g_channel[d].u_channel.u_coef_ram.u_macro``, and the history
 SRAMs are ``u_history_high.u_macro`` and ``u_history_low.u_macro``.
@@ -1652,6 +1652,25 @@ Level              Nets changed      Added  Rewired  Neighbours  Added wire
 
 The added nets are the gated write enables (``sram_write_hold_N``) and, in
 the partitions, the repeated ``scan_mode`` runs.
+
+Sign-off's worst slacks and power on release 1.4's layouts and on release
+1.5's, from the release runs of both (slacks in ns, power in mW):
+
+================  ================  ================  ================  ================  ================
+Level             Setup, func,      Hold, func,       Setup, shift,     Hold, shift,      Power
+                  slow              fast              slow              fast
+================  ================  ================  ================  ================  ================
+``tpg_tower``     0.6257 / 0.6256   0.0735 / 0.0818   28.621 / 28.621   0.0735 / 0.0865   17.423 / 17.424
+``hcal_tpg``      0.9421 / 0.9421   0.0665 / 0.0665   2.4538 / 2.4534   0.0665 / 0.0665   83.649 / 83.655
+``tpg_tower_d4``  0.6838 / 0.6836   0.0949 / 0.0954   27.274 / 27.274   0.0950 / 0.0954   22.665 / 22.666
+``hcal_tpg_d4``   1.0365 / 1.0365   0.0556 / 0.0556   3.1674 / 3.1686   0.0556 / 0.0556   105.382 / 105.388
+================  ================  ================  ================  ================  ================
+
+The mask check found no layer below Metal1 changed, and Metal1 unchanged
+everywhere. Against release 1.4, 6 layers differ in the 12-channel partition
+(Metal2 to Metal4 and their vias), 8 in the derivative's (to Metal5) and 8
+at each top (to Metal5). Against release 1.3, 6, 8, 10 (to TopMetal1) and 12
+(to TopMetal2). The run record ``eco2`` gives the lists.
 
 Targets
 ~~~~~~~

@@ -1004,16 +1004,23 @@ proves it equal to the twice-patched RTL (``rtl``) and to the layout
 does not read. The top's comparison reads the partition's timing view, so
 each partition is compared at its pins.
 
-In the development build of the 12-channel block all six proofs passed: the
-partition's capture and functional chains in 13 s and 12 s, the top's in 17 s
-and 19 s, and each comparison with release 1.4 in about 3 s. The routed
-chains of ``make signoff`` (``equiv-routed-*``, see Equivalence) compare the
-second ECO's netlists with copies of the placed netlists made by the same two
-scripts (``build/equiv_chain/LEVEL_placed_eco2.v``).
+In the release runs on d0f4dfe all six proofs passed at both levels of
+both configurations: the partition's capture and functional chains in 13 s
+and 12 s (derivative 32 s and 29 s), the top's in 16 s each (26 s), and
+each comparison with release 1.4 in 2 to 5 s. The routed chains of ``make
+signoff`` (``equiv-routed-*``, see Equivalence) compare the second ECO's
+netlists with copies of the placed netlists made by the same two scripts
+(``build/equiv_chain/LEVEL_placed_eco2.v``).
 
-These proofs have not yet been shown failing on a bad netlist of release
-1.5. The retention simulation, which fails on release 1.4's netlists at every
-level, is what shows a missing gate on the netlist so far.
+Each proof was seen to fail on a bad netlist. With release 1.4's netlists in
+place of the ECO's, the capture proofs differ at ``A_WEN`` of every SRAM
+(3 in ``tpg_tower``, 4 in ``tpg_tower_d4``, 2 at each top), while the first
+link of the partition's chain passes. With a copy of the 12-channel
+partition's ECO netlist in which ``spare_mux2_1_2``'s ``A0`` and ``A1`` are
+swapped, the functional proof and the comparison with release 1.4 differ at
+channel 0's ``A_WEN``. The bad netlists were kept out of the repository; the
+commands are ``make equiv2-capture-tower ECO2_TOWER_NETLIST=NETLIST
+ECO2_CHECKS_DIR=FOLDER`` and likewise for the others.
 
 Retention simulation
 ~~~~~~~~~~~~~~~~~~~~
