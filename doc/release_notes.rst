@@ -103,9 +103,13 @@ Sign-off runs of this release
 
 ``make signoff`` and ``make signoff-d4`` judged release 1.5 on empty build
 folders (above). ``make signoff ECO=1`` then judged release 1.4 in the
-12-channel release folder, which already held release 1.5's views. It built
-release 1.4's views in ``views_eco`` from the ``12_metal_eco`` layouts and
-checked them there. Every run writes its step summary to
+12-channel release folder, which already held release 1.5's views. It
+passed 41 of 41 steps in 44 minutes, with SIGNOFF PASS for ``tpg_tower_eco``
+and ``hcal_tpg_eco`` and the ``record`` check equal to release 1.4's
+figures. It built release 1.4's views in ``views_eco`` from the
+``12_metal_eco`` layouts and checked them there, and ``manifest.py
+--compare`` found them equal to release 1.4's committed manifest (26 files,
+the two GDS not compared for want of a digest in that manifest). Every run writes its step summary to
 ``build/signoff_all``, so release 1.5's summary was copied aside before that
 run, and is the one in ``runs/``. Release 1.3's sign-off (``ECO=0``) and the
 derivative's ``ECO=1`` were not run for this release.
