@@ -293,7 +293,7 @@ module hcal_tpg
   tpg_tower_result u_result0 (
     .clk                (clk_core),
     .rst_n              (core_reset_n),
-    .scan_mode          (scan_mode),
+    .scan_en            (scan_en),
     .fit_valid          (fit_valid[0]),
     .fit_amp            (fit_amp[0]),
     .fit_time           (fit_time[0]),
@@ -309,7 +309,7 @@ module hcal_tpg
   tpg_tower_result u_result1 (
     .clk                (clk_core),
     .rst_n              (core_reset_n),
-    .scan_mode          (scan_mode),
+    .scan_en            (scan_en),
     .fit_valid          (fit_valid[1]),
     .fit_amp            (fit_amp[1]),
     .fit_time           (fit_time[1]),
@@ -325,7 +325,7 @@ module hcal_tpg
   tpg_tower_result u_result2 (
     .clk                (clk_core),
     .rst_n              (core_reset_n),
-    .scan_mode          (scan_mode),
+    .scan_en            (scan_en),
     .fit_valid          (fit_valid[2]),
     .fit_amp            (fit_amp[2]),
     .fit_time           (fit_time[2]),
@@ -341,7 +341,7 @@ module hcal_tpg
   tpg_tower_result u_result3 (
     .clk                (clk_core),
     .rst_n              (core_reset_n),
-    .scan_mode          (scan_mode),
+    .scan_en            (scan_en),
     .fit_valid          (fit_valid[3]),
     .fit_amp            (fit_amp[3]),
     .fit_time           (fit_time[3]),
@@ -358,7 +358,7 @@ module hcal_tpg
   tpg_primitive u_primitive (
     .clk                (clk_core),
     .rst_n              (core_reset_n),
-    .scan_mode          (scan_mode),
+    .scan_en            (scan_en),
     .result_valid       (result_valid),
     .result_positive    (result_positive),
     .result_energy      (result_energy),
@@ -381,6 +381,7 @@ module hcal_tpg
   );
 
   tpg_hist_ram u_history_low (
+    .scan_mode     (scan_mode),
     .write_clk     (clk_core),
     .write_enable  (history_write),
     .write_address (history_pointer),
@@ -392,6 +393,7 @@ module hcal_tpg
   );
 
   tpg_hist_ram u_history_high (
+    .scan_mode     (scan_mode),
     .write_clk     (clk_core),
     .write_enable  (history_write),
     .write_address (history_pointer),
@@ -434,7 +436,7 @@ module hcal_tpg
   tpg_ahb_slave u_ahb_slave (
     .clk            (clk_ahb),
     .rst_n          (ahb_reset_n),
-    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
     .core_reset_n   (core_released_n),
     .ahb_hsel       (ahb_hsel),
     .ahb_haddr      (ahb_haddr),
@@ -458,7 +460,7 @@ module hcal_tpg
   tpg_config_core u_config_core (
     .clk                     (clk_core),
     .rst_n                   (core_reset_n),
-    .scan_mode               (scan_mode),
+    .scan_en                 (scan_en),
     .request                 (request),
     .held_address            (held_address),
     .held_write              (held_write),

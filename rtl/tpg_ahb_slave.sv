@@ -5,7 +5,7 @@ module tpg_ahb_slave
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_mode,
+  input  logic        scan_en,
 
   // synchronized core reset, core domain
   input  logic        core_reset_n,
@@ -93,14 +93,14 @@ module tpg_ahb_slave
   tpg_clock_gate u_address_gate (
     .clk         (clk),
     .enable      (address_load),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (address_clock)
   );
 
   tpg_clock_gate u_data_gate (
     .clk         (clk),
     .enable      (data_load),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (data_clock)
   );
 

@@ -5,6 +5,7 @@ module tpg_channel
 (
   input  logic                        clk_core,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic                        scan_mode,
 
   // sample from the west-edge register
@@ -73,7 +74,7 @@ module tpg_channel
   // Calibrate the samples
   tpg_linearize u_linearize (
     .clk_core  (clk_core),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .code      (code),
     .capid     (capid),
     .pedestal  (pedestal),
@@ -90,7 +91,7 @@ module tpg_channel
   tpg_sram_schedule u_schedule (
     .clk_core        (clk_core),
     .rst_n           (rst_n),
-    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
     .first_read      (start),
     .bank            (bank),
     .pileup_class    (pileup_class),
@@ -110,6 +111,7 @@ module tpg_channel
 
   tpg_coef_ram u_coef_ram (
     .clk        (clk_core),
+    .scan_en    (scan_en),
     .scan_mode  (scan_mode),
     .enable     (ram_enable),
     .write      (ram_write),
@@ -133,7 +135,7 @@ module tpg_channel
   tpg_clock_gate u_read_word_gate (
     .clk         (clk_core),
     .enable      (coef_done | coef_clear | ~rst_n),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (read_word_clk)
   );
 
@@ -154,7 +156,7 @@ module tpg_channel
   tpg_fit u_fit (
     .clk_core       (clk_core),
     .rst_n          (rst_n),
-    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
     .history        (history),
     .word           (ram_read_data),
     .first          (stage[3]),
@@ -212,7 +214,7 @@ module tpg_channel
   tpg_clock_gate u_result_gate (
     .clk         (clk_core),
     .enable      (stage[10] | stage[11] | ~rst_n),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (result_clk)
   );
 

@@ -5,7 +5,7 @@ module tpg_config_core
 (
   input  logic                         clk,
   input  logic                         rst_n,
-  input  logic                         scan_mode,
+  input  logic                         scan_en,
 
   // request from the AHB slave, with held address and data
   input  logic                         request,
@@ -121,7 +121,7 @@ module tpg_config_core
   tpg_clock_gate u_access_gate (
     .clk         (clk),
     .enable      (accept),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (access_clock)
   );
 
@@ -178,35 +178,35 @@ module tpg_config_core
   tpg_clock_gate u_relock_gate (
     .clk         (clk),
     .enable      (relock_load),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (relock_clock)
   );
 
   tpg_clock_gate u_flag_energy_gate (
     .clk         (clk),
     .enable      (flag_energy_load),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (flag_energy_clock)
   );
 
   tpg_clock_gate u_flag_time_gate (
     .clk         (clk),
     .enable      (flag_time_load),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (flag_time_clock)
   );
 
   tpg_clock_gate u_ro_offset_gate (
     .clk         (clk),
     .enable      (ro_offset_load),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (ro_offset_clock)
   );
 
   tpg_clock_gate u_ro_window_gate (
     .clk         (clk),
     .enable      (ro_window_load),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (ro_window_clock)
   );
 
@@ -265,7 +265,7 @@ module tpg_config_core
   tpg_clock_gate u_response_gate (
     .clk         (clk),
     .enable      (finish),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (response_clock)
   );
 

@@ -6,7 +6,7 @@ module tpg_config_register #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_mode,
+  input  logic             scan_en,
   input  logic             write,
   input  logic [WIDTH-1:0] data,
   output logic [WIDTH-1:0] value
@@ -22,7 +22,7 @@ module tpg_config_register #(
   tpg_clock_gate u_gate (
     .clk         (clk),
     .enable      (open),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
 

@@ -5,7 +5,7 @@ module tpg_fit
 (
   input  logic                            clk_core,
   input  logic                            rst_n,
-  input  logic                            scan_mode,
+  input  logic                            scan_en,
   input  logic [3:0][SAMPLE_W-1:0]        history,
   input  logic [COEF_DATA_W-1:0]          word,
   input  logic                            first,
@@ -68,28 +68,28 @@ module tpg_fit
   tpg_clock_gate u_weigh_gate (
     .clk         (clk_core),
     .enable      (first | second),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (weigh_clk)
   );
 
   tpg_clock_gate u_finish_gate (
     .clk         (clk_core),
     .enable      (first_result | second_load),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (finish_clk)
   );
 
   tpg_clock_gate u_first_kept_gate (
     .clk         (clk_core),
     .enable      (first_load | ~rst_n),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (first_kept_clk)
   );
 
   tpg_clock_gate u_second_kept_gate (
     .clk         (clk_core),
     .enable      (second_load | ~rst_n),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (second_kept_clk)
   );
 

@@ -4,7 +4,7 @@ module tpg_linearize
   import tpg_pkg::*;
 (
   input  logic                        clk_core,
-  input  logic                        scan_mode,
+  input  logic                        scan_en,
   input  logic [CODE_W-1:0]           code,
   input  logic [CAPID_W-1:0]          capid,
   input  logic [3:0][9:0]             pedestal,
@@ -31,21 +31,21 @@ module tpg_linearize
   tpg_clock_gate u_move_gate (
     .clk         (clk_core),
     .enable      (move),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (move_clk)
   );
 
   tpg_clock_gate u_subtract_gate (
     .clk         (clk_core),
     .enable      (subtract),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (subtract_clk)
   );
 
   tpg_clock_gate u_shift_gate (
     .clk         (clk_core),
     .enable      (shift),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (shift_clk)
   );
 

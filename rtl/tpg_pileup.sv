@@ -4,7 +4,7 @@ module tpg_pileup
   import tpg_pkg::*;
 (
   input  logic                             clk_core,
-  input  logic                             scan_mode,
+  input  logic                             scan_en,
   input  logic [DEPTHS-1:0][SAMPLE_W-1:0]  charge,
   input  logic                             charge_valid,
   input  logic                             charge_load,
@@ -34,7 +34,7 @@ module tpg_pileup
   tpg_clock_gate u_total_gate (
     .clk         (clk_core),
     .enable      (charge_load),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (total_clk)
   );
 

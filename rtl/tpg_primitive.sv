@@ -5,7 +5,7 @@ module tpg_primitive
 (
   input  logic                     clk,
   input  logic                     rst_n,
-  input  logic                     scan_mode,
+  input  logic                     scan_en,
 
   // E24 tower results
   input  logic [TOWERS-1:0]        result_valid,
@@ -56,7 +56,7 @@ module tpg_primitive
   tpg_clock_gate u_word_gate (
     .clk         (clk),
     .enable      (word_valid | prim_valid | ~rst_n),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (word_clk)
   );
 

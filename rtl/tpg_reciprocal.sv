@@ -2,7 +2,7 @@
 
 module tpg_reciprocal (
   input  logic        clk,
-  input  logic        scan_mode,
+  input  logic        scan_en,
 
   // stage enables, E21 to E23
   input  logic        load_log,
@@ -95,21 +95,21 @@ module tpg_reciprocal (
   tpg_clock_gate u_log_gate (
     .clk         (clk),
     .enable      (load_log),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (log_clk)
   );
 
   tpg_clock_gate u_index_gate (
     .clk         (clk),
     .enable      (load_index),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (index_clk)
   );
 
   tpg_clock_gate u_reciprocal_gate (
     .clk         (clk),
     .enable      (load_reciprocal),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (reciprocal_clk)
   );
 

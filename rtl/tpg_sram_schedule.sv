@@ -5,7 +5,7 @@ module tpg_sram_schedule
 (
   input  logic                    clk_core,
   input  logic                    rst_n,
-  input  logic                    scan_mode,
+  input  logic                    scan_en,
   input  logic                    first_read,
   input  logic                    bank,
   input  logic [1:0]              pileup_class,
@@ -70,7 +70,7 @@ module tpg_sram_schedule
   tpg_clock_gate u_address_gate (
     .clk         (clk_core),
     .enable      (first_read | second_read | grant),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (address_clk)
   );
 

@@ -35,9 +35,9 @@ module tpg_tower
   output logic [TIME_W*DEPTHS-1:0]     fit_time,
 
   // scan
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                         scan_en,
   input  logic                         scan_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [TOWER_CHAINS-1:0]      scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [TOWER_CHAINS-1:0]      scan_out
@@ -76,7 +76,7 @@ module tpg_tower
   tpg_clock_gate u_sample_gate (
     .clk         (clk_core),
     .enable      (frame_start),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (sample_clk)
   );
 
@@ -104,7 +104,7 @@ module tpg_tower
   // Pileup class from the tower's charge
   tpg_pileup u_pileup (
     .clk_core     (clk_core),
-    .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
     .charge       (previous_charge),
     .charge_valid (charge_valid),
     .charge_load  (charge_load),
@@ -118,7 +118,7 @@ module tpg_tower
   tpg_tower_config u_config (
     .clk_core          (clk_core),
     .rst_n             (rst_n),
-    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
     .cfg_req           (cfg_req),
     .cfg_write         (cfg_write),
     .cfg_addr          (cfg_addr),
@@ -147,6 +147,7 @@ module tpg_tower
     tpg_channel u_channel (
       .clk_core        (clk_core),
       .rst_n           (rst_n),
+      .scan_en         (scan_en),
       .scan_mode       (scan_mode),
       .code            (code[CODE_W*depth +: CODE_W]),
       .capid           (capid[CAPID_W*depth +: CAPID_W]),
@@ -176,7 +177,7 @@ module tpg_tower
   tpg_clock_gate u_fit_gate (
     .clk         (clk_core),
     .enable      (fit_load | ~rst_n),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (fit_clk)
   );
 

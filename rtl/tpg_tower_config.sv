@@ -5,7 +5,7 @@ module tpg_tower_config
 (
   input  logic                                  clk_core,
   input  logic                                  rst_n,
-  input  logic                                  scan_mode,
+  input  logic                                  scan_en,
 
   // requests from the top
   input  logic                                  cfg_req,
@@ -71,7 +71,7 @@ module tpg_tower_config
   ) u_request (
     .clk       (clk_core),
     .rst_n     (rst_n),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .write     (cfg_req),
     .data      ({cfg_write, cfg_addr, cfg_wdata}),
     .value     ({write, address, write_data})
@@ -100,7 +100,7 @@ module tpg_tower_config
   ) u_threshold1 (
     .clk       (clk_core),
     .rst_n     (rst_n),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .write     (register_write && tower_hit && address[3:2] == 2'd0),
     .data      (write_data[15:0]),
     .value     (pileup_threshold1)
@@ -112,7 +112,7 @@ module tpg_tower_config
   ) u_threshold2 (
     .clk       (clk_core),
     .rst_n     (rst_n),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .write     (register_write && tower_hit && address[3:2] == 2'd1),
     .data      (write_data[15:0]),
     .value     (pileup_threshold2)
@@ -124,7 +124,7 @@ module tpg_tower_config
   ) u_threshold3 (
     .clk       (clk_core),
     .rst_n     (rst_n),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .write     (register_write && tower_hit && address[3:2] == 2'd2),
     .data      (write_data[15:0]),
     .value     (pileup_threshold3)
@@ -136,7 +136,7 @@ module tpg_tower_config
   ) u_amp_floor (
     .clk       (clk_core),
     .rst_n     (rst_n),
-    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .write     (register_write && tower_hit && address[3:2] == 2'd3),
     .data      (write_data[AMP_W-2:0]),
     .value     (amp_floor)
@@ -156,7 +156,7 @@ module tpg_tower_config
       ) u_pedestal (
         .clk       (clk_core),
         .rst_n     (rst_n),
-        .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .write     (selected && item == 3'(capacitor)),
         .data      (write_data[9:0]),
         .value     (pedestal[depth][capacitor])
@@ -169,7 +169,7 @@ module tpg_tower_config
     ) u_gain (
       .clk       (clk_core),
       .rst_n     (rst_n),
-      .scan_mode (scan_mode),
+      .scan_en   (scan_en),
       .write     (selected && item == 3'd4),
       .data      (write_data[9:0]),
       .value     (gain[depth])
@@ -181,7 +181,7 @@ module tpg_tower_config
     ) u_nominal_phase (
       .clk       (clk_core),
       .rst_n     (rst_n),
-      .scan_mode (scan_mode),
+      .scan_en   (scan_en),
       .write     (selected && item == 3'd5),
       .data      (write_data[4:0]),
       .value     (nominal_phase[depth])
@@ -192,7 +192,7 @@ module tpg_tower_config
     ) u_staging (
       .clk       (clk_core),
       .rst_n     (rst_n),
-      .scan_mode (scan_mode),
+      .scan_en   (scan_en),
       .write     (staging_write),
       .data      (write_data),
       .value     (coef_data[depth][31:0])
@@ -261,7 +261,7 @@ module tpg_tower_config
   tpg_clock_gate u_answer_gate (
     .clk         (clk_core),
     .enable      (request | memory_done | cfg_ack | ~rst_n),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (answer_clk)
   );
 

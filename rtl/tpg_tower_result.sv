@@ -5,7 +5,7 @@ module tpg_tower_result
 (
   input  logic                     clk,
   input  logic                     rst_n,
-  input  logic                     scan_mode,
+  input  logic                     scan_en,
 
   // fit results from the partition, loaded there at E18
   input  logic                     fit_valid,
@@ -50,28 +50,28 @@ module tpg_tower_result
   tpg_clock_gate u_capture_gate (
     .clk         (clk),
     .enable      (fit_valid),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
 
   tpg_clock_gate u_sum_gate (
     .clk         (clk),
     .enable      (valid_pipe[0]),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (sum_clk)
   );
 
   tpg_clock_gate u_field_gate (
     .clk         (clk),
     .enable      (valid_pipe[1]),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (field_clk)
   );
 
   tpg_clock_gate u_result_gate (
     .clk         (clk),
     .enable      (valid_pipe[4]),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (result_clk)
   );
 
@@ -99,7 +99,7 @@ module tpg_tower_result
   // Take the reciprocal of the energy (E21 to E23)
   tpg_reciprocal u_reciprocal (
     .clk             (clk),
-    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
     .load_log        (valid_pipe[1]),
     .load_index      (valid_pipe[2]),
     .load_reciprocal (valid_pipe[3]),
@@ -126,7 +126,7 @@ module tpg_tower_result
     tpg_clock_gate u_gate (
       .clk         (clk),
       .enable      (valid_pipe[stage+1]),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (carry_clk)
     );
 

@@ -2,6 +2,7 @@
 
 module tpg_coef_ram (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        scan_mode,
   input  logic        enable,
   input  logic        write,
@@ -11,13 +12,18 @@ module tpg_coef_ram (
 );
 
   logic [63:0] macro_data;
+  logic        macro_write;
   logic        accessed;
   logic        capture_clk;
+
+  // Hold the write enable low in scan mode. A_REN stays on the ungated
+  // write, so a write cycle in scan mode neither writes nor reads.
+  assign macro_write = write & ~scan_mode;
 
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable),
-    .A_WEN       (write),
+    .A_WEN       (macro_write),
     .A_REN       (~write),
     .A_ADDR      (address),
     .A_DIN       (write_data),
@@ -43,7 +49,7 @@ module tpg_coef_ram (
   tpg_clock_gate u_capture_gate (
     .clk         (clk),
     .enable      (accessed),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
 

@@ -1,6 +1,7 @@
 // History memory, 512 x 32
 
 module tpg_hist_ram (
+  input  logic        scan_mode,
   input  logic        write_clk,
   input  logic        write_enable,
   input  logic [8:0]  write_address,
@@ -13,12 +14,16 @@ module tpg_hist_ram (
 
   logic [31:0] macro_data;
   logic [31:0] unused_write_port;
+  logic        macro_write;
+
+  // Hold the write enable low in scan mode
+  assign macro_write = write_enable & ~scan_mode;
 
   // Write on port A, read on port B
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
     .A_CLK       (write_clk),
     .A_MEN       (write_enable),
-    .A_WEN       (write_enable),
+    .A_WEN       (macro_write),
     .A_REN       (1'b0),
     .A_ADDR      (write_address),
     .A_DIN       (write_data),

@@ -2,6 +2,7 @@
 
 module tpg_coef_ram (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        scan_mode,
   input  logic        enable,
   input  logic        write,
@@ -11,15 +12,19 @@ module tpg_coef_ram (
 );
 
   logic [63:0] macro_data;
+  logic        macro_write;
   logic        accessed;
   logic        capture_clk;
+
+  // Hold the write enable low in scan mode
+  assign macro_write = write & ~scan_mode;
 
   // Two 32-bit halves on the read-write port. The macro gives its data after
   // the falling edge, so the capture at the next rising edge matches IHP.
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro_low (
     .clk0   (clk),
     .csb0   (~enable),
-    .web0   (~write),
+    .web0   (~macro_write),
     .wmask0 (4'b1111),
     .addr0  (address),
     .din0   (write_data[31:0]),
@@ -33,7 +38,7 @@ module tpg_coef_ram (
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro_high (
     .clk0   (clk),
     .csb0   (~enable),
-    .web0   (~write),
+    .web0   (~macro_write),
     .wmask0 (4'b1111),
     .addr0  (address),
     .din0   (write_data[63:32]),
@@ -53,7 +58,7 @@ module tpg_coef_ram (
   tpg_clock_gate u_capture_gate (
     .clk         (clk),
     .enable      (accessed),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
 

@@ -1,6 +1,7 @@
 // History memory, 512 x 32
 
 module tpg_hist_ram (
+  input  logic        scan_mode,
   input  logic        write_clk,
   input  logic        write_enable,
   input  logic [8:0]  write_address,
@@ -14,11 +15,11 @@ module tpg_hist_ram (
   logic [31:0] macro_data;
   logic [31:0] unused_write_port;
 
-  // Write on port 0, read on port 1
+  // Write on port 0, read on port 1. Port 0 reads instead in scan mode.
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
     .clk0   (write_clk),
     .csb0   (!write_enable),
-    .web0   (1'b0),
+    .web0   (scan_mode),
     .wmask0 (4'hF),
     .addr0  (write_address),
     .din0   (write_data),
