@@ -8,3 +8,7 @@ set_signoff_parts -noise_cures 0
 # repair also moves cells by default, which a routed layout would pay for in
 # new wires.
 set ::eco_setup_options {-skip_cell_moves}
+
+# Keep nothing in hand at ends that already meet the ECO stages' hold
+# margin, so that hold buffers go only to the ends below it
+set ::eco_hold_options {-hold_missed_only}
