@@ -10,6 +10,20 @@ proc repair_hold {margin} {
     set_dont_use $kit(hold_cells)
 }
 
+# Repair hold on the extracted wires only at the ends below the margin. The
+# tool settings can tell the repair to keep nothing in hand at ends that
+# already meet it, which would otherwise be padded too.
+proc eco_hold_repair {margin} {
+    global kit
+    set options {}
+    if {[info exists ::eco_hold_options]} {
+        lappend options {*}$::eco_hold_options
+    }
+    unset_dont_use $kit(hold_cells)
+    repair_timing -hold -hold_margin $margin {*}$options
+    set_dont_use $kit(hold_cells)
+}
+
 # Let one tie cell serve the tied pins near it
 proc share_ties {} {
     global kit

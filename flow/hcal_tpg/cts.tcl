@@ -67,6 +67,14 @@ estimate_parasitics -placement
 report_clock_skew -digits 3
 report_crossing_skew
 
+# Clock the history SRAMs no later than the registers that launch into them,
+# since the SRAMs ask for much hold and a late clock takes it. The raw bus's
+# first stage is checked on the extracted wires of the ECO stage, which read
+# its long trunks far slower than these estimates.
+puts "hcal_tpg: [advance_history_clocks {estimate_parasitics -placement}] history SRAM branches moved"
+read_sdc $paths(sdc)
+estimate_parasitics -placement
+
 # Mend slew, load and fanout, which also keeps scan_en on a buffer tree
 repair_design -max_wire_length $repair(max_wire_length)
 detailed_placement

@@ -32,44 +32,89 @@ proc eco_refresh {} {
 }
 
 # Upsize each tree cell that drives a clock pin slower than the aim, on the
-# extracted wires. The tree builder aims at the limit at the registers alone,
-# and a long trunk into the channels can come out slower.
+# extracted wires, and route its nets again. The tree builder aims at the
+# limit at the registers alone, and a long trunk into the channels can come
+# out slower. A cell of the largest size that drives a single tree cell gets
+# a repeater of its own size at the middle of the net instead, which halves
+# the wire and delays the whole tree below it alike. A clock gate, which has
+# one size, gets a repeater of the middle size in the same way. Check again
+# after each change, since a larger cell loads the net ahead of it.
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
-stage_parasitics
-set resized {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    set index [lsearch -exact $tree(buffers) $master]
-    if {$index < 0 || $index == [llength $tree(buffers)] - 1} continue
-    set output [[$inst findITerm X] getNet]
-    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
-    set slowest 0.0
-    foreach iterm [$output getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set slowest [expr {max($slowest, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    }
-    if {$slowest > $tree(slew_aim)} {
-        lappend resized $inst
+set largest [lindex $tree(buffers) end]
+set upsized 0
+set count 0
+for {set round 0} {$round < 3} {incr round} {
+    stage_parasitics
+    set resized {}
+    set split {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master ni $tree(buffers) && $master ne $kit(clock_gate)} continue
+        set output [[$inst findITerm [expr {$master eq $kit(clock_gate) ? "GCLK" : "X"}]] getNet]
+        if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+        set slowest 0.0
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lappend loads $iterm
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set slowest [expr {max($slowest, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+        if {$slowest <= $tree(slew_aim)} continue
         puts [format "hcal_tpg: %s (%s) drives a clock slew of %.3f ns" [$inst getName] $master $slowest]
+        set single [expr {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] getName] in $tree(buffers)}]
+        if {$master eq $kit(clock_gate) && $single} {
+            lappend split [list $inst [lindex $loads 0] [lindex $tree(buffers) 1] GCLK]
+        } elseif {$master ne $largest && $master ne $kit(clock_gate)} {
+            lappend resized $inst
+        } elseif {$master eq $largest && $single} {
+            lappend split [list $inst [lindex $loads 0] $largest X]
+        } else {
+            puts "hcal_tpg: [$inst getName] can grow no larger and drives [llength $loads] pins, so it stays"
+        }
     }
-}
-global_route -start_incremental
-foreach inst $resized {
-    set master [[$inst getMaster] getName]
-    set bigger [lindex $tree(buffers) [expr {[lsearch -exact $tree(buffers) $master] + 1}]]
-    $inst swapMaster [[ord::get_db] findMaster $bigger]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
+    if {![llength $resized] && ![llength $split]} break
+    global_route -start_incremental
+    foreach inst $resized {
+        set master [[$inst getMaster] getName]
+        set bigger [lindex $tree(buffers) [expr {[lsearch -exact $tree(buffers) $master] + 1}]]
+        $inst swapMaster [[ord::get_db] findMaster $bigger]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+    }
+
+    # Put the repeater halfway between the driver and its load, on the net's rule
+    foreach pair $split {
+        lassign $pair driver load repeater_master output
+        set net [[$driver findITerm $output] getNet]
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        lassign [$driver getLocation] x0 y0
+        lassign [[$load getInst] getLocation] x1 y1
+        set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $repeater_master] clkbuf_trunk_$count]
+        $repeater setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+        $repeater setPlacementStatus PLACED
+        set branch [odb::dbNet_create $block clknet_trunk_$count]
+        $branch setSigType CLOCK
+        $load disconnect
+        $load connect $branch
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm X] connect $branch
+        if {[$net getNonDefaultRule] ne "NULL"} { $branch setNonDefaultRule [$net getNonDefaultRule] }
+        puts "hcal_tpg: [$driver getName] drives [[$load getInst] getName] through the repeater [$repeater getName]"
+        incr count
     }
+    global_connect
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc [file join $paths(build) 10_eco_drc.rpt] -verbose 0
+    incr upsized [llength $resized]
 }
-puts "hcal_tpg: [llength $resized] tree cells upsized for slew"
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc [file join $paths(build) 10_eco_drc.rpt] -verbose 0
+puts "hcal_tpg: $upsized tree cells upsized and $count trunk nets split by a repeater for slew"
 
 # Balance the core and readout trees on extracted wires, first at single
 # early registers, then by the delays at the roots
@@ -80,6 +125,10 @@ puts "hcal_tpg: [delay_early_sinks eco_refresh] early crossing registers delayed
 set steps [trim_crossing 4 eco_refresh]
 puts "hcal_tpg: $steps steps balance the trees on the routed layout"
 puts "hcal_tpg: [delay_skewed_sinks $tree(crossing_limit) eco_refresh] crossing registers delayed for the skew at both corners"
+
+# Check the history SRAM and raw-bus clocks again on the extracted wires
+puts "hcal_tpg: [advance_history_clocks eco_refresh] history SRAM branches moved on the routed layout"
+puts "hcal_tpg: [advance_raw_bus eco_refresh] raw-bus tree cells upsized on the routed layout"
 global_route -end_incremental
 foreach corner {slow fast} {
     lassign [crossing_skew $corner] - - count least greatest
@@ -99,7 +148,7 @@ eco_setup_repair $repair(eco_setup_margin) $repair(eco_setup_options)
 # global-route estimates read the history SRAMs' inputs up to 0.05 ns better
 # than extraction, so those ends come out of routing with little slack.
 unset_case_analysis [get_ports {scan_mode scan_en}]
-repair_hold $repair(eco_hold_margin)
+eco_hold_repair $repair(eco_hold_margin)
 set changed [eco_legalize $before]
 puts "hcal_tpg: setup and hold repair on the extracted wires changed [llength $changed] cells"
 

@@ -67,11 +67,11 @@ $(TOP_BUILD)/9_cts.odb: $(TOP_FLOW)/cts.tcl $(TOP_SETTINGS) $(TOP_FLOW)/report.t
 
 # Partition diodes, global route, hold repair, antenna diodes, detailed route
 # and fill, which fails on any overflow or router violation
-$(TOP_BUILD)/10_route.odb: $(TOP_FLOW)/route.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_BUILD)/9_cts.odb
+$(TOP_BUILD)/10_route.odb: $(TOP_FLOW)/route.tcl $(TOP_FLOW)/route_layers.tcl $(TOP_SETTINGS) $(TOP_BUILD)/9_cts.odb
 	$(call top_stage,route,10_route)
 
 # Balance of the core and readout trees on the extracted routed layout
-$(TOP_BUILD)/10_eco.odb: $(TOP_FLOW)/eco.tcl $(TOP_BUILD)/10_route.odb
+$(TOP_BUILD)/10_eco.odb: $(TOP_FLOW)/eco.tcl $(TOP_SETTINGS) $(TOP_BUILD)/10_route.odb
 	$(call top_stage,eco,10_eco)
 
 # Antenna diodes where OpenROAD's checker, which sign-off runs, finds a rule

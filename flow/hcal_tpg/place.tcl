@@ -56,6 +56,52 @@ foreach inst [$block getInsts] {
     if {![dict exists $label $name] && [dict exists $registers $name]} { dict set label $name free }
 }
 
+# Leave the gates between the towers' result registers and the primitive registers
+# unguided, so that the placer lays them along the data flow from the result columns
+# to the primitive registers. The spread below would give them the result column's
+# guide, and the primitive word's adders then end in one long wire.
+proc gate_cone {starts direction registers} {
+    set seen {}
+    set front $starts
+    while {[llength $front]} {
+        set next {}
+        foreach inst $front {
+            foreach iterm [$inst getITerms] {
+                if {$direction eq "forward" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > 16} continue
+                foreach other [$net getITerms] {
+                    if {$direction eq "forward" ? ![$other isInputSignal] : ![$other isOutputSignal]} continue
+                    set peer [$other getInst]
+                    set name [$peer getName]
+                    if {[$peer isFixed] || [dict exists $registers $name] || [dict exists $seen $name]} continue
+                    dict set seen $name 1
+                    lappend next $peer
+                }
+            }
+        }
+        set front $next
+    }
+    return $seen
+}
+set results {}
+set primitives {}
+foreach inst [$block getInsts] {
+    if {![dict exists $registers [$inst getName]]} continue
+    if {[string match {u_result[0-9].*} [$inst getName]]} { lappend results $inst }
+    if {[string match {u_primitive.*} [$inst getName]]} { lappend primitives $inst }
+}
+set from_results [gate_cone $results forward $registers]
+set to_primitives [gate_cone $primitives backward $registers]
+set between 0
+foreach name [dict keys $from_results] {
+    if {[dict exists $to_primitives $name] && ![dict exists $label $name]} {
+        dict set label $name free
+        incr between
+    }
+}
+puts "hcal_tpg: $between gates between the result and primitive registers left unguided"
+
 # Spread the labels over the gates. A gate whose labelled neighbours all agree takes their
 # label. Wide nets such as clocks, resets and scan enables make no neighbours.
 set neighbours {}

@@ -531,6 +531,252 @@ proc report_functional {} {
     unset_case_analysis $controls
 }
 
+# Clock latency of each register of a clock at a corner, without derates,
+# from a path that it captures
+proc register_latencies {clock corner} {
+    set latency {}
+    foreach end [find_timing_paths -to [all_registers -clock $clock -data_pins] -path_delay max -corner $corner \
+                     -group_path_count 100000 -endpoint_path_count 1] {
+        if {[get_name [$end target_clk]] ne $clock} continue
+        dict set latency [file dirname [get_full_name [$end pin]]] [expr {[$end target_clk_delay] * 1e9}]
+    }
+    return $latency
+}
+
+# Move a branch of a clock tree one level nearer the root: the tree cell
+# that drives the pin takes its input from the net ahead of the cell that
+# drives it now. Returns the cell moved, or nothing at the root.
+proc advance_branch {clock_pin} {
+    global tree
+    set block [ord::get_db_block]
+    set cells [concat $tree(buffers) $tree(root_buffer)]
+    set net [$clock_pin getNet]
+    set leaf {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set leaf [$iterm getInst] }
+    }
+    if {$leaf eq "" || [[$leaf getMaster] getName] ni $cells} { return {} }
+    set input [$leaf findITerm A]
+    set parent {}
+    foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set parent [$iterm getInst] }
+    }
+    if {$parent eq "" || [[$parent getMaster] getName] ni $cells} { return {} }
+    set upstream [[$parent findITerm A] getNet]
+    set old [$input getNet]
+    $input disconnect
+    $input connect $upstream
+    foreach changed [list $old $upstream] {
+        set wire [$changed getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    return $leaf
+}
+
+# Clock every history SRAM port no later than the registers that launch into
+# it, at both corners, by moving the port's branch nearer the root. The
+# launching registers keep their clocks. Returns the branches moved.
+proc advance_history_clocks {refresh} {
+    global history_master paths
+    set block [ord::get_db_block]
+    set moved 0
+    foreach sram [insts_of $history_master] {
+        foreach port {A B} {
+            for {set step 0} {$step < 3} {incr step} {
+                unset_timing_derate
+                set late {}
+                foreach corner {slow fast} {
+                    set inputs [get_pins -of_objects [get_cells [$sram getName]] -filter "direction == input"]
+                    set capture -Inf
+                    set starts {}
+                    foreach end [find_timing_paths -to $inputs -path_delay min -corner $corner \
+                                     -group_path_count 1000 -endpoint_path_count 1] {
+                        if {![string match ${port}_* [file tail [get_full_name [$end pin]]]]} continue
+                        set capture [expr {max($capture, [$end target_clk_delay] * 1e9)}]
+                        dict set starts [file dirname [get_full_name [$end startpoint]]] 1
+                    }
+                    set launch Inf
+                    foreach start [dict keys $starts] {
+                        set ends [find_timing_paths -to [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} $start]] \
+                                      -filter "direction == input"] -path_delay max -corner $corner -group_path_count 1 \
+                                      -endpoint_path_count 1]
+                        foreach end $ends { set launch [expr {min($launch, [$end target_clk_delay] * 1e9)}] }
+                    }
+                    puts [format "hcal_tpg: %s port %s at the %s corner: clock %.3f ns, earliest launching register %.3f ns" \
+                        [$sram getName] $port $corner $capture $launch]
+                    if {$capture > $launch} { lappend late $corner }
+                }
+                read_sdc $paths(sdc)
+                if {![llength $late]} break
+                set leaf [advance_branch [$sram findITerm ${port}_CLK]]
+                if {$leaf eq ""} {
+                    puts "hcal_tpg: [$sram getName] port $port is late, and its branch starts at the root"
+                    break
+                }
+                puts "hcal_tpg: [$sram getName] port $port clock branch [$leaf getName] moved one level nearer the root"
+                incr moved
+                {*}$refresh
+            }
+        }
+    }
+    return $moved
+}
+
+# Clock the raw bus's first stage no later than the clk_ro register nearest
+# the mean clk_ro arrival, from which the raw_in budget counts, at both
+# corners. First the leaf cell of each late register moves one level nearer
+# the root, and the cell that then drives it takes the largest size, since
+# it gains loads. Then each tree cell between a late register and the root
+# that drives first-stage registers alone takes the next larger size, a
+# round at a time. A higher branch moved nearer the root would come out a
+# buffer's delay early at the slow corner and spread the readout tree's
+# port registers.
+# Returns the cells moved or upsized.
+proc advance_raw_bus {refresh} {
+    global paths tree
+    set block [ord::get_db_block]
+    set pattern {u_raw_bus.first_stage*}
+    set upsized 0
+    set moves 0
+    set grow 0
+    for {set round 0} {$round < 8} {incr round} {
+        unset_timing_derate
+
+        # Take the reference register as the budget does: the one whose
+        # arrival lies nearest the mean at its worse corner
+        set latencies {}
+        set gaps {}
+        foreach corner {slow fast} {
+            set latency [register_latencies clk_ro $corner]
+            dict set latencies $corner $latency
+            set values [dict values $latency]
+            set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            dict for {cell value} $latency {
+                set gap [expr {abs($value - $mean)}]
+                if {![dict exists $gaps $cell] || [dict get $gaps $cell] < $gap} { dict set gaps $cell $gap }
+            }
+        }
+        set reference [lindex [lsort -real -stride 2 -index 1 $gaps] 0]
+        set late {}
+        foreach corner {slow fast} {
+            set latency [dict get $latencies $corner]
+            set limit [dict get $latency $reference]
+            set count 0
+            set latest -Inf
+            dict for {cell value} $latency {
+                if {![string match $pattern $cell]} continue
+                incr count
+                set latest [expr {max($latest, $value)}]
+                if {$value > $limit} { dict set late $cell 1 }
+            }
+            puts [format "hcal_tpg: raw bus first stage at the %s corner: %d registers up to %.3f ns, reference %s %.3f ns" \
+                $corner $count $latest $reference $limit]
+        }
+        read_sdc $paths(sdc)
+        if {![dict size $late]} break
+
+        # Move the leaf cells of the late registers in the first round. A
+        # second move gains at the slow corner alone: at the fast corner the
+        # lateness lies in the wire of the trunk into the west channels.
+        if {!$grow && $moves < 1} {
+            incr moves
+            set grow 1
+            set leaves {}
+            foreach cell [dict keys $late] {
+                set pin [[$block findInst $cell] findITerm CLK]
+                foreach iterm [[$pin getNet] getITerms] {
+                    if {[$iterm isOutputSignal]} { dict set leaves [[$iterm getInst] getName] $pin }
+                }
+            }
+            set largest [[ord::get_db] findMaster [lindex $tree(buffers) end]]
+            set moved 0
+            set parents {}
+            dict for {name pin} $leaves {
+                set leaf [$block findInst $name]
+                foreach iterm [[[$leaf findITerm A] getNet] getITerms] {
+                    if {[$iterm isOutputSignal]} { dict set parents [[$iterm getInst] getName] 1 }
+                }
+                set leaf [advance_branch $pin]
+                if {$leaf eq ""} continue
+                incr moved
+                foreach iterm [[[$leaf findITerm A] getNet] getITerms] {
+                    if {![$iterm isOutputSignal]} continue
+                    set driver [$iterm getInst]
+                    if {[[$driver getMaster] getName] ni $tree(buffers) || [$driver getMaster] eq $largest} continue
+                    $driver swapMaster $largest
+                    foreach other [$driver getITerms] {
+                        set net [$other getNet]
+                        if {$net eq "NULL" || [$net isSpecial]} continue
+                        set wire [$net getWire]
+                        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+                    }
+                }
+            }
+            puts "hcal_tpg: [dict size $late] late first-stage registers, $moved leaf cells moved one level nearer the root"
+
+            # Take out a cell that the moves left without a load
+            foreach name [dict keys $parents] {
+                set parent [$block findInst $name]
+                set output [[$parent findITerm X] getNet]
+                set loads 0
+                foreach iterm [$output getITerms] {
+                    if {[$iterm isInputSignal]} { incr loads }
+                }
+                if {$loads} continue
+                odb::dbInst_destroy $parent
+                odb::dbNet_destroy $output
+                puts "hcal_tpg: $name drives nothing after the moves and is taken out"
+            }
+            incr upsized $moved
+            {*}$refresh
+            continue
+        }
+
+        # Grow the tree cells above the late registers whose loads are all first-stage
+        # registers or such cells
+        set chosen {}
+        foreach cell [dict keys $late] {
+            set pin [[$block findInst $cell] findITerm CLK]
+            while {1} {
+                set driver {}
+                foreach iterm [[$pin getNet] getITerms] {
+                    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+                }
+                if {$driver eq "" || [[$driver getMaster] getName] ni $tree(buffers)} break
+                set pure 1
+                foreach iterm [[[$driver findITerm X] getNet] getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set load [$iterm getInst]
+                    if {![string match $pattern [$load getName]] && ![dict exists $chosen [$load getName]]} {
+                        set pure 0
+                    }
+                }
+                if {!$pure} break
+                dict set chosen [$driver getName] $driver
+                set pin [$driver findITerm A]
+            }
+        }
+        set grown 0
+        dict for {name inst} $chosen {
+            set index [lsearch -exact $tree(buffers) [[$inst getMaster] getName]]
+            if {$index < 0 || $index == [llength $tree(buffers)] - 1} continue
+            $inst swapMaster [[ord::get_db] findMaster [lindex $tree(buffers) [expr {$index + 1}]]]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                set wire [$net getWire]
+                if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            }
+            incr grown
+        }
+        puts "hcal_tpg: [dict size $late] late first-stage registers, $grown tree cells above them upsized"
+        if {!$grown} break
+        incr upsized $grown
+        {*}$refresh
+    }
+    return $upsized
+}
+
 # Delay buffers at the root of a clock tree
 proc tree_delays {clock} {
     set found {}

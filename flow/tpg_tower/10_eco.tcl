@@ -23,7 +23,7 @@ remove_fillers
 set before [eco_snapshot]
 global_route -start_incremental
 eco_setup_repair $eco_setup_margin
-repair_hold $eco_hold_margin
+eco_hold_repair $eco_hold_margin
 set changed [eco_legalize $before]
 puts "eco: [llength $changed] cells added, resized or moved"
 global_route -end_incremental

@@ -15,9 +15,11 @@ puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, need %.0f um2 of core a
     $cell_area $sram_area $core_area [expr {100 * $utilization}]]
 puts [format "floorplan: core %.2f x %.2f um (%.0f um2), die %.2f x %.2f um" \
     $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height]
-if {$core_area > $core_width * $core_height} {
-    error [format "floorplan: the netlist needs %.0f um2 of core at %.0f%%, more than the frozen %.2f x %.2f um" \
-        $core_area [expr {100 * $utilization}] $core_width $core_height]
+set projected [expr {$core_area * $utilization / ($core_width * $core_height)}]
+puts [format "floorplan: %.2f%% projected in the frozen core" [expr {100 * $projected}]]
+if {$projected > $utilization_limit} {
+    error [format "floorplan: the netlist would fill %.2f%% of the frozen %.2f x %.2f um core, over %.0f%%" \
+        [expr {100 * $projected}] $core_width $core_height [expr {100 * $utilization_limit}]]
 }
 
 initialize_floorplan -site $kit(site) \

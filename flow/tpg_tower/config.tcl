@@ -3,9 +3,11 @@
 # Outline of each configuration, frozen with the RTL. The core was derived
 # from the configuration's first synthesis: cells with 20% growth for scan,
 # the tree and repair, plus the SRAMs, at 53% utilization, shaped so that the
-# top die is 2:1. The floorplan fails where a netlist no longer fits it. The
+# top die is 2:1. The floorplan fails where a netlist, with the same growth,
+# would fill the frozen core beyond the top of the 52% to 54% band. The
 # 12-channel partition keeps the pins of its first release.
 set utilization 0.53
+set utilization_limit 0.54
 set growth 1.20
 set margin_x 4.8
 set margin_y 3.78
