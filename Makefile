@@ -40,34 +40,11 @@ TOWER_DESIGN := designs/$(TOWER_NAME).json
 REPORTS := build/signoff
 export CONFIG
 
-# Layout that sign-off and the own checks judge. Release 1.5 is the second
-# metal-only ECO on release 1.4's rebuilt layout, and release 1.4 the first
-# on release 1.3's, each with its own sign-off configuration per level.
-# ECO=1 judges release 1.4's layout and ECO=0 release 1.3's, as released.
-ECO ?= 2
-ifeq ($(ECO),2)
-FINAL := 13_metal_eco2
-SIGNOFF_SUFFIX := _eco2
-else ifeq ($(ECO),1)
-FINAL := 12_metal_eco
-SIGNOFF_SUFFIX := _eco
-else ifeq ($(ECO),0)
+# Final stage of both levels, which sign-off and the own checks judge.
+# Releases 1.3 to 1.5 and their metal-only ECOs build from commit 0dbfc2e.
 FINAL := 11_finish
-SIGNOFF_SUFFIX :=
-else
-$(error ECO is 2, 1 or 0, not $(ECO))
-endif
-TOWER_SIGNOFF := $(TOWER_NAME)$(SIGNOFF_SUFFIX)
-TOP_SIGNOFF := $(TOP_NAME)$(SIGNOFF_SUFFIX)
-
-# An ECO's configurations and the four-state test read its patched copy of
-# the RTL. Sign-off also takes the sky130 reference from it.
-SIGNOFF_DESIGNS := $(if $(filter 1,$(ECO)),eco-rtl)$(if $(filter 2,$(ECO)),eco2-rtl)
-ifeq ($(ECO),1)
-FOUR_STATE_DESIGN ?= $(BUILD)/eco/designs/$(TOP_NAME).json
-endif
-ifeq ($(ECO),2)
-FOUR_STATE_DESIGN ?= $(BUILD)/eco2/designs/$(TOP_NAME).json
+ifeq ($(origin ECO),command line)
+$(error ECO=$(ECO) selects a release before 2.0; build releases 1.3 to 1.5 on a checkout of commit 0dbfc2e)
 endif
 
 # Sources as the design files list them; the sky130 reference takes its own
@@ -259,34 +236,34 @@ early: early-tower early-top
 early-tower: $(TOWER)/$(TOWER_PLACED).def
 	$(SIGNOFF_RUN) signoff/$(TOWER_NAME).toml --early $<
 
-early-top: $(TOP_EARLY) $(TOWER_VIEW_FILES)
+# The top's configuration reads the partition's hand-off views
+early-top: $(TOP_EARLY) handoff-views-tower
 	$(SIGNOFF_RUN) signoff/$(TOP_NAME).toml --early $(TOP_EARLY)
 
 # Lock, design files, testbench and its coverage of each level. The top's
 # testbench must be there: a missing one fails.
 bench: bench-tower bench-top
 
-bench-tower: $(SIGNOFF_DESIGNS)
-	$(SIGNOFF_RUN) signoff/$(TOWER_SIGNOFF).toml --only lock,design,bench,coverage
+bench-tower:
+	$(SIGNOFF_RUN) signoff/$(TOWER_NAME).toml --only lock,design,bench,coverage
 
-bench-top: $(SIGNOFF_DESIGNS)
+bench-top:
 	@test -f tb/hcal_tpg_tb.sv || { echo "bench: tb/hcal_tpg_tb.sv is missing"; exit 1; }
-	$(SIGNOFF_RUN) signoff/$(TOP_SIGNOFF).toml --only lock,design,bench,coverage
+	$(SIGNOFF_RUN) signoff/$(TOP_NAME).toml --only lock,design,bench,coverage
 
 # Mutants of each level; a survivor gets a better test
 mutants: mutants-tower mutants-top
 
-mutants-tower: $(SIGNOFF_DESIGNS)
-	$(SIGNOFF_RUN) signoff/$(TOWER_SIGNOFF).toml --only mutants --out $(BUILD)/signoff/$(TOWER_SIGNOFF).mutants
+mutants-tower:
+	$(SIGNOFF_RUN) signoff/$(TOWER_NAME).toml --only mutants --out $(BUILD)/signoff/$(TOWER_NAME).mutants
 
-mutants-top: $(SIGNOFF_DESIGNS)
-	$(SIGNOFF_RUN) signoff/$(TOP_SIGNOFF).toml --only mutants --out $(BUILD)/signoff/$(TOP_SIGNOFF).mutants
+mutants-top:
+	$(SIGNOFF_RUN) signoff/$(TOP_NAME).toml --only mutants --out $(BUILD)/signoff/$(TOP_NAME).mutants
 
 # Checks of every landing, in order, stopping at the first failure
-CI_STEPS := bench-tower bench-top mutants-tower mutants-top synth-tower synth-top place-tower groute-tower views-tower equiv-tower \
-            early-tower top-place top-check early-top check-floorplan spares-placed \
+CI_STEPS := bench-tower bench-top mutants-tower mutants-top synth-tower synth-top place-tower groute-tower views-tower \
+            equiv-tower equiv-capture-tower early-tower top-place top-check early-top check-floorplan spares-placed \
             four-state scan-shift-tower synth-ref port-map frame-proof \
-            eco-base-tower eco-tower-db eco2-base-tower eco2-tower-db equiv2-capture-tower equiv2-eco-base-tower \
             scan-capture-tower retention-tower scan-exit-resets-tower scan-enable-arrival-tower
 CI_MAKE = $(MAKE) --no-print-directory NUM_CORES=8
 
@@ -317,8 +294,8 @@ ci-steps-d4:
 	@echo $(CI_D4_STEPS)
 
 # The bench of the top alone, without coverage
-bench-quick: $(SIGNOFF_DESIGNS)
-	$(SIGNOFF_RUN) signoff/$(TOP_SIGNOFF).toml --only lock,design,bench --out $(BUILD)/signoff/$(TOP_SIGNOFF).bench
+bench-quick:
+	$(SIGNOFF_RUN) signoff/$(TOP_NAME).toml --only lock,design,bench --out $(BUILD)/signoff/$(TOP_NAME).bench
 
 # Top layout stages, where the top's flow has them
 -include flow/hcal_tpg/hcal_tpg.mk
@@ -326,7 +303,7 @@ bench-quick: $(SIGNOFF_DESIGNS)
 # Port checks
 include scripts/port_map.mk
 
-# Own simulations: four-state after reset, scan shift
+# Own simulations: four-state after reset, scan shift and capture
 include tests/tests.mk
 floorplan-top: top-floorplan
 place-top: top-place
@@ -341,10 +318,10 @@ SIGNOFF_JOBS ?= $(NUM_CORES)
 SIGNOFF_RECORD ?=
 .PHONY: signoff-tower signoff-top
 signoff-tower:
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) signoff/$(TOWER_SIGNOFF).toml
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) signoff/$(TOWER_NAME).toml
 
 signoff-top:
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) signoff/$(TOP_SIGNOFF).toml
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) signoff/$(TOP_NAME).toml
 
 # Both levels from their sources to GDS, the sign-off command on each, and
 # the own checks, with a summary in build/signoff_all
@@ -357,8 +334,7 @@ signoff-d4:
 	$(MAKE) CONFIG=d4 signoff
 
 clean:
-	rm -rf $(SYNTH_DIR) $(TOWER) $(BUILD)/signoff $(REPORTS)/$(TOWER_NAME) $(REPORTS)/$(TOP_NAME) \
-	  $(REPORTS)/$(TOWER_NAME)_eco $(REPORTS)/$(TOP_NAME)_eco $(REPORTS)/$(TOWER_NAME)_eco2 $(REPORTS)/$(TOP_NAME)_eco2
+	rm -rf $(SYNTH_DIR) $(TOWER) $(BUILD)/signoff $(REPORTS)/$(TOWER_NAME) $(REPORTS)/$(TOP_NAME)
 include tests/stream/stream.mk
 include scripts/flat_timing.mk
 include scripts/targets.mk
@@ -371,7 +347,7 @@ include scripts/cell_classes.mk
 correlation:
 	@mkdir -p $(BUILD)/correlation
 	for level in $(TOWER_NAME) $(TOP_NAME); do \
-	  python3 scripts/correlation.py $(BUILD)/$$level/$(FINAL)_func_endpoints.tsv $(REPORTS)/$${level}$(SIGNOFF_SUFFIX)/timing/func \
+	  python3 scripts/correlation.py $(BUILD)/$$level/$(FINAL)_func_endpoints.tsv $(REPORTS)/$$level/timing/func \
 	    --table $(BUILD)/correlation/$$level.tsv || exit 1; \
 	done
 include scripts/views.mk
@@ -382,19 +358,9 @@ include scripts/spares.mk
 include scripts/spares_image.mk
 include scripts/reset_tree.mk
 
-# Metal-only ECO of release 1.4 on release 1.3's rebuilt layouts
-include flow/metal_eco.mk
--include scripts/eco_rtl.mk
--include scripts/eco_base.mk
--include scripts/eco_checks.mk
--include scripts/scan_enable_arrival.mk
-include scripts/eco_nets.mk
--include scripts/eco_image.mk
-
-# Second metal-only ECO of release 1.5 on release 1.4's rebuilt layouts
-include flow/metal_eco2.mk
--include scripts/eco2_rtl.mk
--include scripts/eco2_base.mk
--include scripts/eco2_checks.mk
--include scripts/scan_exit_resets.mk
--include tests/retention/retention.mk
+# Scan checks of the final layouts
+include scripts/scan_enable_arrival.mk
+include scripts/scan_exit_resets.mk
+include tests/retention/retention.mk
+-include scripts/rtl_proof.mk
+-include scripts/scan_mode_arrival.mk

@@ -40,7 +40,7 @@ clock-slew clock-slew-tower clock-slew-top:
 	      rm -f $(CLOCK_SLEW_DIR)/$$session.row; \
 	      echo "clock-slew: $$session started, log in $(CLOCK_SLEW_DIR)/$$session.log"; \
 	      CLOCK_SLEW_LEVEL=$$level CLOCK_SLEW_MODE=$$mode CLOCK_SLEW_CORNER=$$corner CLOCK_SLEW_DB=$$db \
-	      CLOCK_SLEW_VIEWS=$$views CLOCK_SLEW_PARASITICS=$(REPORTS)/$${level}$(SIGNOFF_SUFFIX)/parasitics \
+	      CLOCK_SLEW_VIEWS=$$views CLOCK_SLEW_PARASITICS=$(REPORTS)/$$level/parasitics \
 	      CLOCK_SLEW_SDC=$$sdc CLOCK_SLEW_ROW=$(CLOCK_SLEW_DIR)/$$session.row \
 	        timeout $(CLOCK_SLEW_TIME_LIMIT) $(PNR) -threads 4 -exit scripts/clock_slew.tcl > $(CLOCK_SLEW_DIR)/$$session.log 2>&1; \
 	      status=$$?; \

@@ -2,20 +2,6 @@
 
 EQUIV_CHAIN_DIR := $(BUILD)/equiv_chain
 
-# The metal-only ECO moved the clock gates' test enables to scan_en, so its
-# routed netlists are compared with copies of the placed ones whose test
-# enables are on scan_en too
-ifeq ($(FINAL),12_metal_eco)
-EQUIV_PLACED ?= $(EQUIV_CHAIN_DIR)/$(TOWER_NAME)_placed_scan_en.v
-EQUIV_TOP_PLACED ?= $(EQUIV_CHAIN_DIR)/$(TOP_NAME)_placed_scan_en.v
-endif
-
-# The second ECO also holds the SRAM write enables low in scan, so its copies
-# get a mux in front of each of them as well
-ifeq ($(FINAL),13_metal_eco2)
-EQUIV_PLACED ?= $(EQUIV_CHAIN_DIR)/$(TOWER_NAME)_placed_eco2.v
-EQUIV_TOP_PLACED ?= $(EQUIV_CHAIN_DIR)/$(TOP_NAME)_placed_eco2.v
-endif
 EQUIV_PLACED ?= $(TOWER)/$(TOWER_PLACED).v
 EQUIV_ROUTED ?= $(TOWER)/$(FINAL).v
 
@@ -56,16 +42,20 @@ equiv-routed-top: $(EQUIV_TOP_PLACED) $(EQUIV_TOP_ROUTED) $(TOWER_LIB) tools/equ
 	@mkdir -p $(EQUIV_TOP_CHAIN_DIR)
 	$(call EQUIVALENCE_NETLISTS,$(TOP_NAME),$(PLATFORM),$(EQUIV_TOP_PLACED),$(EQUIV_TOP_ROUTED),$(EQUIV_TOP_CHAIN_DIR)/$(TOP_NAME),$(TOP_CLOCKS),$(EQUIV_ROUTED_HELD),$(TOWER_LIB))
 
-# Placed netlists with every clock gate's test enable on scan_en
-$(EQUIV_CHAIN_DIR)/$(TOWER_NAME)_placed_scan_en.v: $(TOWER)/$(TOWER_PLACED).v tests/scan_shift/test_enable_copy.py
-	@mkdir -p $(dir $@)
-	python3 tests/scan_shift/test_enable_copy.py $< $@
+# Capture holds scan_mode high and scan_en low. The functional proofs hold
+# both low and the routed comparisons leave them free, so only these see the
+# clock gates' test enables and the SRAM write enables that scan_mode holds.
+# The routed comparisons above carry both proofs to the routed netlists.
+CAPTURE_HELD := scan_mode=1 scan_en=0
+EQUIV_CAPTURE_DIR ?= $(BUILD)/equiv_capture
 
-$(EQUIV_CHAIN_DIR)/$(TOP_NAME)_placed_scan_en.v: $(TOP_EQUIV_NETLIST) tests/scan_shift/test_enable_copy.py
-	@mkdir -p $(dir $@)
-	python3 tests/scan_shift/test_enable_copy.py $< $@
+.PHONY: equiv-capture equiv-capture-tower equiv-capture-top
+equiv-capture: equiv-capture-tower equiv-capture-top
 
-# Placed netlists as both ECOs leave them: test enables on scan_en and the
-# SRAM write enables held low in scan
-$(EQUIV_CHAIN_DIR)/%_placed_eco2.v: $(EQUIV_CHAIN_DIR)/%_placed_scan_en.v scripts/sram_hold_copy.py
-	python3 scripts/sram_hold_copy.py $< $@
+equiv-capture-tower: $(TOWER_EQUIV_NETLIST) $(SYNTH_DIR)/$(TOWER_NAME).v $(TOWER_RTL) tools/equiv.tcl
+	@mkdir -p $(EQUIV_CAPTURE_DIR)
+	$(call EQUIVALENCE,$(TOWER_NAME),$(PLATFORM),$(TOWER_RTL),$(TOWER_EQUIV_NETLIST),$(SYNTH_DIR)/$(TOWER_NAME)/stages,$(EQUIV_CAPTURE_DIR)/$(TOWER_NAME),clk_core,$(CAPTURE_HELD),scan_out)
+
+equiv-capture-top: $(TOP_EQUIV_NETLIST) $(SYNTH_DIR)/$(TOP_NAME).v $(TOP_RTL) tools/equiv.tcl
+	@mkdir -p $(EQUIV_CAPTURE_DIR)
+	$(call EQUIVALENCE,$(TOP_NAME),$(PLATFORM),$(TOP_RTL),$(TOP_EQUIV_NETLIST),$(SYNTH_DIR)/$(TOP_NAME)/stages,$(EQUIV_CAPTURE_DIR)/$(TOP_NAME),$(TOP_CLOCKS),$(CAPTURE_HELD),scan_out,$(TOWER_NAME))

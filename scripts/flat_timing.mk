@@ -97,9 +97,9 @@ flat-timing-signoff:
 	  for corner in $(FLAT_CORNERS); do \
 	    case $$corner in slow) name=$(signoff_corner_slow) ;; typ) name=$(signoff_corner_typ) ;; \
 	                     fast) name=$(signoff_corner_fast) ;; esac; \
-	    test -f $(REPORTS)/$${level}$(SIGNOFF_SUFFIX)/parasitics/$$name.spef || \
+	    test -f $(REPORTS)/$$level/parasitics/$$name.spef || \
 	      { echo "flat-timing: no sign-off parasitics $$level $$name"; exit 1; }; \
-	    ln -sf $(abspath $(REPORTS))/$${level}$(SIGNOFF_SUFFIX)/parasitics/$$name.spef $(SIGNOFF_SPEF_DIR)/$${level}_$$corner.spef; \
+	    ln -sf $(abspath $(REPORTS))/$$level/parasitics/$$name.spef $(SIGNOFF_SPEF_DIR)/$${level}_$$corner.spef; \
 	  done; \
 	done
 	$(MAKE) --no-print-directory flat-timing FLAT_TOP_SPEF=$(SIGNOFF_SPEF_DIR)/$(TOP_NAME)_%.spef \

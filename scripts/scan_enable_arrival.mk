@@ -1,16 +1,14 @@
 # Scan enable arrival in shift
 
-# Final layouts of releases 1.4 and 1.5. Release 1.3's final stage is 11_finish, whose
-# clock gates take their test enable from scan_mode, so it is timed with
-# ARRIVAL_TEST_ENABLE=scan_mode.
+# Final layouts, whose clock gates take their test enable from scan_en
 ARRIVAL_TOWER_STAGE ?= $(FINAL)
 ARRIVAL_TOP_STAGE ?= $(FINAL)
-ARRIVAL_TEST_ENABLE ?= $(if $(filter 12_metal_eco 13_metal_eco2,$(ARRIVAL_TOP_STAGE)),scan_en,scan_mode)
+ARRIVAL_TEST_ENABLE := scan_en
 ARRIVAL_PERIOD ?=
 
-# The top reads the partition's views of the same layout
-ARRIVAL_TOWER_LEF ?= $(if $(filter 12_metal_eco 13_metal_eco2,$(ARRIVAL_TOWER_STAGE)),$(VIEWS_TOWER)/$(TOWER_NAME).lef,$(TOWER_LEF))
-ARRIVAL_TOWER_LIB ?= $(if $(filter 12_metal_eco 13_metal_eco2,$(ARRIVAL_TOWER_STAGE)),$(VIEWS_TOWER)/$(TOWER_NAME)_slow.lib,$(TOWER_LIB))
+# The top reads the partition's hand-off views of the same layout
+ARRIVAL_TOWER_LEF ?= $(VIEWS_TOWER)/$(TOWER_NAME).lef
+ARRIVAL_TOWER_LIB ?= $(VIEWS_TOWER)/$(TOWER_NAME)_slow.lib
 ARRIVAL_TIME_LIMIT ?= 900
 ARRIVAL_DIR := $(BUILD)/scan_enable
 

@@ -4,10 +4,10 @@
 set -uo pipefail
 
 # Take the configuration's names and folders from the Makefile
-read -r top tower build reports top_dir tower_dir view_names eco final top_signoff tower_signoff < <(make -s \
-  --no-print-directory --eval='signoff-names: ; @echo $(TOP_NAME) $(TOWER_NAME) $(BUILD) $(REPORTS) $(TOP_BUILD) $(TOWER) \
-  $(VIEW_NAMES_CHECK) $(ECO) $(FINAL) $(TOP_SIGNOFF) $(TOWER_SIGNOFF)' signoff-names)
-if [[ -z ${tower_signoff:-} ]]; then
+read -r top tower build reports top_dir tower_dir view_names final < <(make -s --no-print-directory \
+  --eval='signoff-names: ; @echo $(TOP_NAME) $(TOWER_NAME) $(BUILD) $(REPORTS) $(TOP_BUILD) $(TOWER) $(VIEW_NAMES_CHECK) $(FINAL)' \
+  signoff-names)
+if [[ -z ${final:-} ]]; then
   echo "signoff: the Makefile gave no level names or folders"
   exit 1
 fi
@@ -15,11 +15,11 @@ if [[ -n ${BUILD:-} && $BUILD != "$build" ]]; then
   echo "signoff: BUILD is $BUILD, but the Makefile builds in $build"
   exit 1
 fi
-echo "signoff: $tower_signoff and $top_signoff on stage $final in $build, sign-off reports in $reports"
+echo "signoff: $tower and $top on stage $final in $build, sign-off reports in $reports"
 jobs=${NUM_CORES:-8}
 folder=$build/signoff_all
 mkdir -p "$folder"
-rm -f "$folder"/*.log "$folder"/summary.txt
+rm -f "$folder"/*.log "$folder"/*.status "$folder"/summary.txt
 started=$(date +%s)
 
 # Run one make target into its own log, and keep its exit status
@@ -34,53 +34,20 @@ step() {
   echo "signoff: $name ended with status $status after $(( $(date +%s) - begin )) s"
 }
 
-# The sky130 reference of the port checks, from the RTL that the layout holds
+# Synthesize the sky130 reference of the port checks from rtl/ beside the
+# partition's layout
 reference=$build/synth/${top}_sky130.v
-[[ $eco == 1 ]] && reference=$build/eco/synth/${top}_sky130.v
-[[ $eco == 2 ]] && reference=$build/eco2/synth/${top}_sky130.v
+step synth-ref synth-ref NUM_CORES=4 &
+synth=$!
 
-# Synthesize the patched RTL of the ECO, which its sign-off and the port
-# checks read, beside the layouts
-if [[ $eco == 2 ]]; then
-  step eco2-synth eco2-synth-tower eco2-synth-top eco2-synth-ref eco-synth-tower eco2-netlist-tower NUM_CORES=4 &
-  synth=$!
-elif [[ $eco == 1 ]]; then
-  step eco-synth eco-synth-tower eco-synth-top eco-synth-ref NUM_CORES=4 &
-  synth=$!
-else
-  step synth-ref synth-ref &
-  synth=$!
-fi
-
-# Lay out the partition to GDS and its views. Each ECO starts only from a
-# rebuilt layout that equals its release's: release 1.3's for the first,
-# release 1.4's for the second.
-rm -f "$folder"/*.status
-step layout-tower finish-tower NUM_CORES=$jobs
-if [[ $eco -ge 1 ]]; then
-  step base-tower "$tower_dir/11_finish.base_ok"
-  step eco-tower eco-tower NUM_CORES=$jobs
-fi
-if [[ $eco == 2 ]]; then
-  step base2-tower "$tower_dir/12_metal_eco.base_ok"
-  step eco2-tower eco2-tower NUM_CORES=$jobs
-fi
-[[ $eco -ge 1 ]] && step views-tower handoff-views-tower
+# Lay out the partition to GDS, with the views that the top's layout reads
+# and the hand-off views that the top's sign-off reads
+step layout-tower finish-tower handoff-views-tower NUM_CORES=$jobs
 wait $synth
 
 # Sign off the partition while the top is laid out
 step signoff-tower signoff-tower SIGNOFF_JOBS=6 &
-(
-  step layout-top top-finish NUM_CORES=$jobs
-  if [[ $eco -ge 1 ]]; then
-    step base-top "$top_dir/11_finish.base_ok"
-    step eco-top eco-top NUM_CORES=$jobs
-  fi
-  if [[ $eco == 2 ]]; then
-    step base2-top "$top_dir/12_metal_eco.base_ok"
-    step eco2-top eco2-top NUM_CORES=$jobs
-  fi
-) &
+step layout-top top-finish NUM_CORES=$jobs &
 wait
 
 # Sign off the top beside the own checks that need no sign-off output
@@ -95,59 +62,36 @@ step signoff-top signoff-top SIGNOFF_JOBS=$jobs &
     PORT_MAP_REF=$reference
   step stream-compare stream-compare STREAM_REFERENCE=$reference
   step spef spef
-  if [[ $eco == 1 ]]; then
-    step scan-capture-tower scan-capture-tower
-    step scan-capture-top scan-capture-top
-    step masks eco-masks
-    step eco-nets eco-nets
-    step spares-eco spares-eco
-  fi
-  if [[ $eco == 2 ]]; then
-    step scan-capture-tower scan-capture-tower
-    step scan-capture-top scan-capture-top
-    step retention-tower retention-tower
-    step retention-top retention-top
-    step scan-exit-resets scan-exit-resets
-    step masks eco2-masks
-    step eco-nets eco2-nets
-    step spares-eco spares-eco2
-  fi
+  step scan-capture-tower scan-capture-tower
+  step scan-capture-top scan-capture-top
+  step retention-tower retention-tower
+  step retention-top retention-top
+  step scan-exit-resets scan-exit-resets
 ) &
-if [[ $eco == 1 ]]; then
-  (
-    step equiv-capture-tower equiv-capture-chain-tower
-    step equiv-eco-base-tower equiv-eco-base-tower
-    step equiv-capture-top equiv-capture-top
-    step equiv-eco-base-top equiv-eco-base-top
-  ) &
-fi
-if [[ $eco == 2 ]]; then
-  (
-    step equiv-capture-tower equiv2-capture-tower
-    step equiv-function-tower equiv2-function-tower
-    step equiv-eco-base-tower equiv2-eco-base-tower
-  ) &
-  (
-    step equiv-capture-top equiv2-capture-top
-    step equiv-function-top equiv2-function-top
-    step equiv-eco-base-top equiv2-eco-base-top
-  ) &
-fi
 wait
 
-# Prove the placed top against its RTL, then the routed top against the
-# placed one. Both read the placed top's netlist, which the first writes, so
-# they run in turn.
+# Prove the placed top against its RTL in the functional mode and in
+# capture, then the routed top against the placed one. All read the placed
+# top's netlist, which the first writes, so they run in turn.
 (
   step equiv-top equiv-top NUM_CORES=4
+  step equiv-capture-top equiv-capture-top NUM_CORES=4
   step equiv-routed-top equiv-routed-top
 ) &
 
-# Prove the routed partition against the placed one, and build the hand-off
-# views, and in the derivative check their names against the 12-channel
-# block's, beside the checks that read the sign-off runs'
+# Prove the routed partition against the placed one, the placed one in
+# capture, and the RTL against release 1.5's, which must refuse the copies
+# with one change reverted
+(
+  step equiv-routed-tower equiv-routed-tower
+  step equiv-capture-tower equiv-capture-tower NUM_CORES=4
+  step rtl-proof rtl-proof
+  step rtl-proof-mutant rtl-proof-mutant
+) &
+
+# Build the hand-off views, and in the derivative check their names against
+# the 12-channel block's, beside the checks that read the sign-off runs'
 # files: parasitics, currents, slacks and timing reports
-step equiv-routed-tower equiv-routed-tower &
 (
   step views views
   [[ $view_names == yes ]] && step view-names view-names
@@ -160,9 +104,10 @@ step correlation correlation
 step cell-classes-tower cell-classes-tower
 step cell-classes-top cell-classes-top
 step power-classes power-classes
-[[ $eco == 0 ]] && step spares spares
+step spares spares
 step reset-tree reset-tree
-[[ $eco -ge 1 ]] && step scan-enable-arrival scan-enable-arrival
+step scan-enable-arrival scan-enable-arrival
+step scan-mode-arrival scan-mode-arrival
 wait
 step check-views check-views
 step pinout-check pinout-check
@@ -194,9 +139,9 @@ cat "$folder/summary.txt"
 
 # Write the excerpts that runs/ keeps of each level's run
 source_line="from make signoff on commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown)"
-for level in "$tower_signoff" "$top_signoff"; do
+for level in "$tower" "$top"; do
   log=$folder/signoff-tower.log
-  [[ $level == "$top_signoff" ]] && log=$folder/signoff-top.log
+  [[ $level == "$top" ]] && log=$folder/signoff-top.log
   python3 scripts/signoff_excerpt.py --report "$reports/$level/report.json" --log "$log" \
     --source "$source_line" > "$folder/excerpt_$level.txt" || echo "signoff: no excerpt of $level"
 done

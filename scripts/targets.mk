@@ -8,8 +8,8 @@ TARGETS_TOWER_DB ?= $(TOWER)/$(FINAL).odb
 TARGETS_TOP_DB ?= $(TOP_BUILD)/$(FINAL).odb
 
 # Current files of each level's sign-off run
-TARGETS_TOWER_CURRENTS ?= $(REPORTS)/$(TOWER_SIGNOFF)/ir
-TARGETS_TOP_CURRENTS ?= $(REPORTS)/$(TOP_SIGNOFF)/ir
+TARGETS_TOWER_CURRENTS ?= $(REPORTS)/$(TOWER_NAME)/ir
+TARGETS_TOP_CURRENTS ?= $(REPORTS)/$(TOP_NAME)/ir
 
 # Layer of the feed points of each kind of level, which must carry current
 TARGETS_FED_LAYER_partition := TopMetal1

@@ -2,19 +2,7 @@
 
 VIEWS_BUILD ?= $(BUILD)
 
-# Folder and final stage of each release's views: release 1.3 (ECO=0), the
-# first metal-only ECO (ECO=1) and the second (ECO=2)
-VIEWS_RELEASE_0 := views_base 11_finish
-VIEWS_RELEASE_1 := views_eco 12_metal_eco
-VIEWS_RELEASE_2 := views_eco2 13_metal_eco2
-VIEWS_RELEASE := $(VIEWS_RELEASE_$(ECO))
-ifeq ($(VIEWS_RELEASE),)
-$(error views: ECO is 0, 1 or 2, not '$(ECO)')
-endif
-ifneq ($(FINAL),$(word 2,$(VIEWS_RELEASE)))
-$(error views: ECO=$(ECO) hands off stage $(word 2,$(VIEWS_RELEASE)), but FINAL is '$(FINAL)')
-endif
-VIEWS_DIR ?= $(or $(VIEWS_DIR_$(CONFIG)),$(BUILD)/$(firstword $(VIEWS_RELEASE)))
+VIEWS_DIR ?= $(or $(VIEWS_DIR_$(CONFIG)),$(BUILD)/views)
 VIEWS_CORNERS := slow typ fast
 VIEWS_MODES := func shift
 VIEWS_WORK := $(VIEWS_DIR)/work
@@ -48,22 +36,16 @@ $(VIEWS_SOURCE):
 .PHONY: views views-files handoff-views-tower manifest check-views
 views: manifest
 
-# The partition's abstract and timing views, which the top's sign-off reads
+# The partition's abstract and timing views, which the top's sign-off and
+# early sign-off read
 handoff-views-tower: $(VIEWS_TOWER)/$(TOWER_NAME).lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOWER)/$(TOWER_NAME)_$(corner).lib)
 
 views-files: $(VIEWS_FILES)
 
-# A metal-only ECO's manifest also gives the checksums of release 1.3's
-# DEFs, on which both ECOs were made, and the second ECO's those of release
-# 1.4's DEFs, its own base. The GDS rows need the layout reader's Python module.
-VIEWS_BASE_DEFS := $(if $(filter 12_metal_eco 13_metal_eco2,$(FINAL)),\
-  --base-def $(TOWER_NAME)=$(VIEWS_BUILD)/$(TOWER_NAME)/11_finish.def --base-def $(TOP_NAME)=$(VIEWS_BUILD)/$(TOP_NAME)/11_finish.def)
-VIEWS_ECO_DEFS := $(if $(filter 13_metal_eco2,$(FINAL)),\
-  --eco-def $(TOWER_NAME)=$(VIEWS_BUILD)/$(TOWER_NAME)/12_metal_eco.def --eco-def $(TOP_NAME)=$(VIEWS_BUILD)/$(TOP_NAME)/12_metal_eco.def)
+# The GDS rows need the layout reader's Python module
 MANIFEST_PYTHON ?= $(or $(PYTHON_EXE),python3)
 manifest: views-files scripts/manifest.py
-	@$(MANIFEST_PYTHON) scripts/manifest.py --root $(VIEWS_DIR) --output $(VIEWS_DIR)/MANIFEST.tsv $(VIEWS_BASE_DEFS) \
-	  $(VIEWS_ECO_DEFS) $(VIEWS_FILES)
+	@$(MANIFEST_PYTHON) scripts/manifest.py --root $(VIEWS_DIR) --output $(VIEWS_DIR)/MANIFEST.tsv $(VIEWS_FILES)
 
 # Run one step of the views script: $(call view_step,step,level,database,log,variables)
 define view_step
@@ -74,7 +56,7 @@ define view_step
 endef
 
 # Layouts, as the flow streamed them with the SRAMs and partitions merged,
-# and the final DEFs, which a metal-only ECO starts from
+# and the final DEFs
 $(VIEWS_TOWER)/$(TOWER_NAME).gds: $(VIEWS_BUILD)/$(TOWER_NAME)/$(FINAL).gds $(VIEWS_SOURCE)
 $(VIEWS_TOP)/$(TOP_NAME).gds: $(VIEWS_BUILD)/$(TOP_NAME)/$(FINAL).gds $(VIEWS_SOURCE)
 $(VIEWS_TOWER)/$(TOWER_NAME).def: $(VIEWS_BUILD)/$(TOWER_NAME)/$(FINAL).def $(VIEWS_SOURCE)
@@ -190,7 +172,7 @@ check-views: scripts/check_views.tcl
 	  for mode in $(VIEWS_MODES); do \
 	    for corner in $(CHECK_VIEWS_CORNERS); do \
 	      $(VIEWS_ENV) CHECK_LEVEL=$$level CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DIR=$(VIEWS_DIR)/$$level \
-	        CHECK_BLOCK_LIBS="$$blocks" CHECK_REPORT=$(CHECK_SIGNOFF)/$${level}$(SIGNOFF_SUFFIX)/report.json CHECK_ROW=$(CHECK_ROWS) \
+	        CHECK_BLOCK_LIBS="$$blocks" CHECK_REPORT=$(CHECK_SIGNOFF)/$$level/report.json CHECK_ROW=$(CHECK_ROWS) \
 	        timeout $(CHECK_TIME_LIMIT) $(STA) -no_init -no_splash -threads 4 -exit scripts/check_views.tcl > $(VIEWS_LOGS)/check_$${level}_$${mode}_$$corner.log 2>&1 \
 	        || failed=1; \
 	      grep '^check_views: ' $(VIEWS_LOGS)/check_$${level}_$${mode}_$$corner.log \
@@ -205,10 +187,10 @@ check-views: scripts/check_views.tcl
 	fi
 
 # Names of the hand-off views against the other configurations', so that one
-# integration library can hold them all. The others' file lists come from make
-# called by name, which make -n leaves alone, in an environment cleared of this
-# call's overrides. VIEWS_DIR_d3 and VIEWS_DIR_d4 point a configuration at
-# other views.
+# integration library can hold them all. The others' views and file lists come
+# from make called by name, which make -n leaves alone, in an environment
+# cleared of this call's overrides. VIEWS_DIR_d3 and VIEWS_DIR_d4 point a
+# configuration at other views.
 VIEW_NAMES_CONFIGS ?= d3 d4
 VIEW_NAMES_KIT ?= $(FLOW_HOME)/platforms/$(PLATFORM) $(PDK_ROOT)/$(PLATFORM)/libs.ref
 VIEW_NAMES_FILES := $(filter-out %.sdc %.def,$(VIEWS_FILES))
@@ -226,13 +208,13 @@ view-names: scripts/check_view_names.py
 	@if [ "$(VIEW_NAMES_BUILD)" = yes ]; then \
 	  for config in $(VIEW_NAMES_OTHERS); do \
 	    echo "view-names: views of configuration $$config"; \
-	    env -u MAKEFLAGS -u MAKELEVEL -u VIEWS_DIR -u VIEWS_BUILD $(MAKE) --no-print-directory CONFIG=$$config \
-	      ECO=$(ECO) NUM_CORES=$(NUM_CORES) views > $(VIEWS_LOGS)/views_$$config.log 2>&1 || \
+	    env -u MAKEFLAGS -u MAKELEVEL -u VIEWS_DIR -u VIEWS_BUILD make --no-print-directory CONFIG=$$config \
+	      NUM_CORES=$(NUM_CORES) views > $(VIEWS_LOGS)/views_$$config.log 2>&1 || \
 	      { echo "view-names: the views of $$config could not be built, see $(VIEWS_LOGS)/views_$$config.log"; exit 1; }; \
 	  done; \
 	fi
 	python3 scripts/check_view_names.py --kit $(VIEW_NAMES_KIT) --views $(CONFIG) "$(VIEW_NAMES_FILES)" \
 	  $(foreach config,$(VIEW_NAMES_OTHERS),--views $(config) \
-	    "$$(env -u MAKEFLAGS -u MAKELEVEL -u VIEWS_DIR -u VIEWS_BUILD make -s --no-print-directory CONFIG=$(config) ECO=$(ECO) \
+	    "$$(env -u MAKEFLAGS -u MAKELEVEL -u VIEWS_DIR -u VIEWS_BUILD make -s --no-print-directory CONFIG=$(config) \
 	      views-list)") \
 	  2>&1 | tee $(VIEWS_LOGS)/view_names.log

@@ -22,12 +22,13 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# Hardened partition; its views come from its routed layout
+# Hardened partition; its hand-off views, GDS and report come from its final layout
 [[macro]]
 name = "tpg_tower"
-lef = "build/tpg_tower/views/tpg_tower.lef"
-lib = { slow = "build/tpg_tower/views/tpg_tower_slow.lib", typical = "build/tpg_tower/views/tpg_tower_typ.lib", fast = "build/tpg_tower/views/tpg_tower_fast.lib" }
+lef = "build/views/tpg_tower/tpg_tower.lef"
+lib = { slow = "build/views/tpg_tower/tpg_tower_slow.lib", typical = "build/views/tpg_tower/tpg_tower_typ.lib", fast = "build/views/tpg_tower/tpg_tower_fast.lib" }
 gds = "build/tpg_tower/11_finish.gds"
+report = "build/signoff/tpg_tower/report.json"
 
 # Scan chains are stitched in the layout
 [[inserted]]

@@ -22,11 +22,11 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# Hardened partition; its views come from its routed layout
+# Hardened partition; its hand-off views, GDS and report come from its final layout
 [[macro]]
 name = "tpg_tower_d4"
-lef = "build/d4/tpg_tower_d4/views/tpg_tower_d4.lef"
-lib = { slow = "build/d4/tpg_tower_d4/views/tpg_tower_d4_slow.lib", typical = "build/d4/tpg_tower_d4/views/tpg_tower_d4_typ.lib", fast = "build/d4/tpg_tower_d4/views/tpg_tower_d4_fast.lib" }
+lef = "build/d4/views/tpg_tower_d4/tpg_tower_d4.lef"
+lib = { slow = "build/d4/views/tpg_tower_d4/tpg_tower_d4_slow.lib", typical = "build/d4/views/tpg_tower_d4/tpg_tower_d4_typ.lib", fast = "build/d4/views/tpg_tower_d4/tpg_tower_d4_fast.lib" }
 gds = "build/d4/tpg_tower_d4/11_finish.gds"
 report = "build/signoff/tpg_tower_d4/report.json"
 

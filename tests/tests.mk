@@ -23,7 +23,7 @@ tests: four-state scan-shift
 
 # Top RTL from X through its resets. FOUR_STATE_REPLACE names edited copies
 # that stand in for the design files of the same name.
-four-state: $(SIGNOFF_DESIGNS)
+four-state:
 	SIM=$(TEST_SIM) FOUR_STATE_DESIGN=$(FOUR_STATE_DESIGN) tests/four_state/run.sh $(FOUR_STATE_DIR) $(FOUR_STATE_REPLACE)
 
 # Shift through every chain of each level's stitched netlist
@@ -39,6 +39,24 @@ scan-shift-tower: $(SCAN_TOWER_NETLIST)
 scan-shift-top:
 	SIM=$(TEST_SIM) tests/scan_shift/run.sh $(SCAN_TOP_NETLIST) $(TOP_NAME) $(call chain_count,TOP_CHAINS) \
 	  $(SCAN_SHIFT_DIR)/$(TOP_NAME) "$(SCAN_TOP_LOG)" $(SCAN_TOWER_NETLIST) "$(SCAN_TOWER_LOG)"
+
+# Load, capture and unload every chain of each level's final netlist. The
+# top's chains run through the partitions, whose netlist comes too. As for
+# the top's shift, no rule builds the netlists.
+CAPTURE_DIR ?= $(BUILD)/scan_capture
+CAPTURE_TOWER_NETLIST ?= $(TOWER)/$(FINAL).v
+CAPTURE_TOP_NETLIST ?= $(TOP_BUILD)/$(FINAL).v
+
+.PHONY: scan-capture scan-capture-tower scan-capture-top
+scan-capture: scan-capture-tower scan-capture-top
+
+scan-capture-tower:
+	SIM=$(TEST_SIM) tests/scan_shift/capture.sh $(CAPTURE_TOWER_NETLIST) $(TOWER_NAME) $(call chain_count,TOWER_CHAINS) \
+	  $(CAPTURE_DIR)/$(TOWER_NAME)
+
+scan-capture-top:
+	SIM=$(TEST_SIM) tests/scan_shift/capture.sh $(CAPTURE_TOP_NETLIST) $(TOP_NAME) $(call chain_count,TOP_CHAINS) \
+	  $(CAPTURE_DIR)/$(TOP_NAME) $(CAPTURE_TOWER_NETLIST)
 
 # Proof that the crossing of a four-cycle frame is never valid, which the
 # reasons of two surviving partition mutants rest on
