@@ -357,6 +357,7 @@ include scripts/unit_area.mk
 include scripts/spares.mk
 include scripts/spares_image.mk
 include scripts/reset_tree.mk
+include scripts/hold_cells.mk
 
 # Scan checks of the final layouts
 include scripts/scan_enable_arrival.mk

@@ -106,6 +106,7 @@ step cell-classes-top cell-classes-top
 step power-classes power-classes
 step spares spares
 step reset-tree reset-tree
+step hold-cells hold-cells
 step scan-enable-arrival scan-enable-arrival
 step scan-mode-arrival scan-mode-arrival
 wait
