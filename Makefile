@@ -21,7 +21,7 @@ TOWER_NAME := tpg_tower_d4
 TOP_DESIGN := designs/hcal_tpg_d4.json
 BUILD := build/d4
 DEFINES := TPG_DEPTHS=4 TPG_DERIVATIVE=1
-FROZEN_PINS :=
+FROZEN_PINS := signoff/pinout/tpg_tower_d4.pins signoff/pinout/hcal_tpg_d4.pins
 VIEW_NAMES_CHECK := yes
 TOP_FINISH_FROM := 10_antenna
 else ifeq ($(CONFIG),d3)

@@ -68,8 +68,9 @@ set_io_pin_constraint -pin_names [get_ports smp_valid] -region left:[lindex $mid
 
 place_pins -hor_layers [lindex $layers(pins_horizontal) 0] -ver_layers $layers(pins_vertical) -min_distance 0.84
 
-# Keep each pin where release 1.0 put it, so that chip integration can take
-# the views in place of that release's
+# Keep each pin where the configuration's first release put it (1.0 for the
+# 12-channel block, 1.2 for the derivative), so that chip integration can
+# take the views in place of that release's
 if {$plan(frozen_pinout) ne ""} {
     source [file join $root flow common pinout.tcl]
     freeze_pins $plan(frozen_pinout)

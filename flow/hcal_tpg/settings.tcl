@@ -28,7 +28,7 @@ set history_master RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # Die of each configuration, frozen with the RTL. The floorplan derives it
 # again from the partition view and the margins below, and fails where that
-# differs. The 12-channel top keeps the pins of its first release.
+# differs. Each top keeps the pins of its configuration's first release.
 switch $top_name {
     hcal_tpg {
         set plan(die_width) 3893.28
@@ -39,7 +39,7 @@ switch $top_name {
     hcal_tpg_d4 {
         set plan(die_width) 4352.16
         set plan(die_height) 2165.94
-        set plan(frozen_pinout) {}
+        set plan(frozen_pinout) [file join $root signoff pinout hcal_tpg_d4.pins]
         set plan(bus_driver) sg13g2_buf_8
     }
     default {

@@ -22,7 +22,8 @@ set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:$low-$high
 set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:$low-$high
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
-# Keep each pin where release 1.0 put it, so that the top and the chip can
+# Keep each pin where the configuration's first release put it (1.0 for the
+# 12-channel block, 1.2 for the derivative), so that the top and the chip can
 # take the partition's views in place of that release's
 if {$frozen_pinout ne ""} {
     source flow/common/pinout.tcl

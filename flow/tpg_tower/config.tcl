@@ -4,8 +4,8 @@
 # from the configuration's first synthesis: cells with 20% growth for scan,
 # the tree and repair, plus the SRAMs, at 53% utilization, shaped so that the
 # top die is 2:1. The floorplan fails where a netlist, with the same growth,
-# would fill the frozen core beyond the top of the 52% to 54% band. The
-# 12-channel partition keeps the pins of its first release.
+# would fill the frozen core beyond the top of the 52% to 54% band. Each
+# partition keeps the pins of its configuration's first release.
 set utilization 0.53
 set utilization_limit 0.54
 set growth 1.20
@@ -23,7 +23,7 @@ switch $::env(DESIGN_NAME) {
         set core_width 3268.80
         set core_height 483.84
         set sram_count 4
-        set frozen_pinout {}
+        set frozen_pinout signoff/pinout/tpg_tower_d4.pins
         set spare_columns 11
     }
     default {
