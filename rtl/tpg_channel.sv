@@ -92,6 +92,7 @@ module tpg_channel
     .clk_core        (clk_core),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
     .first_read      (start),
     .bank            (bank),
     .pileup_class    (pileup_class),
@@ -150,8 +151,9 @@ module tpg_channel
   end
 
   // Fit both iterations on one set of multipliers. The check waits for the
-  // reset, because a random start state may hold both stages.
-  assert property (@(posedge clk_core) disable iff (!rst_n) !(stage[3] && stage[8]));
+  // reset, because a random start state may hold both stages, and rests
+  // while scan_mode is high, because scan loads any state.
+  assert property (@(posedge clk_core) disable iff (!rst_n || scan_mode) !(stage[3] && stage[8]));
 
   tpg_fit u_fit (
     .clk_core       (clk_core),

@@ -6,6 +6,7 @@ module tpg_sram_schedule
   input  logic                    clk_core,
   input  logic                    rst_n,
   input  logic                    scan_en,
+  input  logic                    scan_mode,
   input  logic                    first_read,
   input  logic                    bank,
   input  logic [1:0]              pileup_class,
@@ -84,8 +85,9 @@ module tpg_sram_schedule
     end
   end
 
-  // Check that the iteration reads and the configuration access never meet
-  assert property (@(posedge clk_core) disable iff (!rst_n)
+  // Check that the iteration reads and the configuration access never meet.
+  // Scan loads any state, so the check rests while scan_mode is high.
+  assert property (@(posedge clk_core) disable iff (!rst_n || scan_mode)
     !(first_read && second_access) && !(first_read && grant) && !(second_access && grant));
 
 endmodule
