@@ -81,7 +81,7 @@
       "+test=reset_ro +seed=7",
       "+test=reset_ahb +seed=8",
       "+test=reset_all +seed=9",
-      "+test=rawbus +seed=10",
+      "+test=scan +seed=10",
       "+test=saturate +seed=12"
     ]
   },

@@ -106,6 +106,15 @@ module hcal_tpg_tb;
     $display("[%s %t] %s", test_name, $realtime, message);
   endfunction
 
+  // Clock stop for a scan test. Each generator stops with its clocks low and resumes where it stopped, so
+  // that clk_core and clk_ro keep their phase.
+  bit clock_stop = 0;
+  bit core_ro_stopped = 0;
+  bit ahb_stopped = 0;
+
+  // Monitors and model at rest in a scan test
+  bit scan_hold = 0;
+
   // Generate clk_core and clk_ro from one source, rising together every third core cycle
   initial begin
     string text;
@@ -123,12 +132,24 @@ module hcal_tpg_tb;
         clk_core = ~clk_core;
       if (tick % 3 == 0)
         clk_ro = ~clk_ro;
+      if (clock_stop && !clk_core && !clk_ro) begin
+        core_ro_stopped = 1;
+        wait (!clock_stop);
+        core_ro_stopped = 0;
+      end
     end
   end
 
   initial begin
     #(3.3);
-    forever #(AHB_PERIOD_NS / 2.0) clk_ahb = ~clk_ahb;
+    forever begin
+      #(AHB_PERIOD_NS / 2.0) clk_ahb = ~clk_ahb;
+      if (clock_stop && !clk_ahb) begin
+        ahb_stopped = 1;
+        wait (!clock_stop);
+        ahb_stopped = 0;
+      end
+    end
   end
 
   // Count edges and follow the reset synchronizers
@@ -541,7 +562,7 @@ module hcal_tpg_tb;
     readout_core_reset();
   end
 
-  always @(negedge clk_core) begin
+  always @(negedge clk_core iff !scan_hold) begin
     longint at_edge;
     bit active;
     at_edge = core_edge;
@@ -907,7 +928,7 @@ module hcal_tpg_tb;
     return word;
   endfunction
 
-  always @(negedge clk_ro) begin
+  always @(negedge clk_ro iff !scan_hold) begin
     longint at_edge;
     bit active;
     at_edge = ro_edge;
@@ -1035,7 +1056,7 @@ module hcal_tpg_tb;
     reset_core_registers();
   end
 
-  always @(negedge clk_ahb) begin
+  always @(negedge clk_ahb iff !scan_hold) begin
     if (ahb_judged && (!rst_ahb_n || ahb_sync < 3)) begin
       if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
         fail("AHB slave not idle with OKAY during its reset");
@@ -3953,6 +3974,480 @@ module hcal_tpg_tb;
     stop_strobes();
   endtask
 
+  // Words of the scan test: every class at the nominal phase and two phases either side. The words off the
+  // template phases differ in their high half, so that no two words of a class are alike.
+  localparam int LOADED_SPREAD = 2;
+
+  function automatic bit is_loaded(int channel, int word_index);
+    int distance;
+    distance = word_index % 32 - settings.nominal_phase[channel];
+    return distance >= -LOADED_SPREAD && distance <= LOADED_SPREAD;
+  endfunction
+
+  function automatic word_t loaded_word(int set, int channel, int word_index);
+    int phase;
+    int nominal;
+    word_t word;
+    phase = word_index % 32;
+    nominal = settings.nominal_phase[channel];
+    if (phase == nominal)
+      return template_word(set, channel, word_index / 32, 0);
+    word = template_word(set, channel, word_index / 32, 1);
+    if (phase != nominal + channel_sign(channel))
+      word[63:48] = word[63:48] ^ {8'(phase + 1), 8'(word_index + 16 * set)};
+    return word;
+  endfunction
+
+  // The low halves of one kind share the staging register, so each kind takes one COEF_LO write
+  task automatic load_shadow_bank(int set);
+    for (int c = 0; c < CHANNELS; c++) begin
+      int nominal;
+      nominal = settings.nominal_phase[c];
+      write_register(coef_address(c, 0), loaded_word(set, c, nominal == 0 ? 1 : 0)[31:0]);
+      for (int w = 0; w < WORDS_PER_BANK; w++)
+        if (is_loaded(c, w) && w % 32 != nominal)
+          write_register(coef_address(c, w) + 4, loaded_word(set, c, w)[63:32]);
+      write_register(coef_address(c, nominal), loaded_word(set, c, nominal)[31:0]);
+      for (int q = 0; q < 4; q++)
+        write_register(coef_address(c, 32 * q + nominal) + 4, loaded_word(set, c, 32 * q + nominal)[63:32]);
+    end
+  endtask
+
+  // Pick a loaded word of a channel
+  function automatic int any_loaded_word(int channel);
+    int word_index;
+    do
+      word_index = $urandom_range(WORDS_PER_BANK - 1);
+    while (!is_loaded(channel, word_index));
+    return word_index;
+  endfunction
+
+  // Read both halves of every loaded shadow-bank word against the model
+  task automatic check_shadow_bank(output int compared);
+    compared = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      for (int w = 0; w < WORDS_PER_BANK; w++)
+        if (settings.known[c][!bank_active][w]) begin
+          check_register(coef_address(c, w));
+          check_register(coef_address(c, w) + 4);
+          compared++;
+        end
+  endtask
+
+  // Scan test
+  localparam real SCAN_PERIOD_NS = 40.0;
+  localparam real SCAN_ENTRY_WAIT_NS = 100.0;
+  localparam real SCAN_STEP_NS = 10.0;
+  localparam int SCAN_DRAIN_PULSES = 40;
+  localparam int SCAN_WRITE_PULSES = 40;
+  localparam int SCAN_QUIET_PULSES = 400;
+  localparam int SCAN_READOUT_PULSES = 2400;
+  localparam int SCAN_UNLOAD_PULSES = 16;
+  localparam int SCAN_FILL_FRAMES = HISTORY_WORDS + 48;
+  localparam int SCAN_STREAM_FRAMES = 60;
+  localparam int FLAG_ENERGY_ADDRESS = 16'h0014;
+
+  bit chains_seen = 0;
+  int scan_pulses = 0;
+  string scan_findings[$];
+
+  // History words before the scan by address, with two candidates next to the write pointer
+  word_t history_at[int][$];
+  bit history_unchecked[int];
+
+  function automatic int history_address(int value);
+    return ((value % HISTORY_WORDS) + HISTORY_WORDS) % HISTORY_WORDS;
+  endfunction
+
+  // Pulse the clocks once at the scan rate. Inputs change only while the clocks are low.
+  task automatic scan_pulse(bit core_ro, bit ahb);
+    scan_in = TOP_CHAINS'($urandom);
+    #(SCAN_PERIOD_NS / 4.0);
+    if (core_ro) begin
+      clk_core = 1;
+      clk_ro = 1;
+    end
+    if (ahb)
+      clk_ahb = 1;
+    #(SCAN_PERIOD_NS / 2.0);
+    clk_core = 0;
+    clk_ro = 0;
+    clk_ahb = 0;
+    #(SCAN_PERIOD_NS / 4.0);
+    if (scan_out != '0)
+      chains_seen = 1;
+    scan_pulses++;
+  endtask
+
+  // Keep a finding of the shift or capture until the exit
+  function automatic void scan_finding(string message);
+    scan_findings.push_back(message);
+  endfunction
+
+  // Write one coefficient word in shift. The address and direction stay on the pins throughout, because the
+  // slave's held copies reload from them at every shift edge.
+  task automatic scan_write(int channel, int word_index, logic [31:0] data, int pulses, bit address_phase);
+    ahb_haddr = 16'(coef_address(channel, word_index) + 4);
+    ahb_hwrite = 1;
+    if (address_phase) begin
+      ahb_hsel = 1;
+      ahb_htrans = 2'b10;
+      scan_pulse(1, 1);
+    end
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = data;
+    repeat (pulses - 1) scan_pulse(1, 1);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      scan_finding($sformatf("write of channel %0d word %0d in shift did not complete (hreadyout %b hresp %b)",
+                             channel, word_index, ahb_hreadyout, ahb_hresp));
+  endtask
+
+  // Pick the readout offset that reaches most unchecked history words for the expected newest word. The
+  // window length follows the offset in shift, because both registers load the same configuration data there.
+  function automatic int scan_offset(int newest);
+    int best;
+    real best_score;
+    best = 2;
+    best_score = -1.0;
+    for (int offset = 2; offset + offset % 64 + 3 <= GUARD_AGE; offset++) begin
+      int reached;
+      real score;
+      reached = 0;
+      for (int i = 0; i <= offset % 64; i++)
+        if (history_unchecked.exists(history_address(newest - offset - i)))
+          reached++;
+      score = real'(reached) / real'(2 * (offset % 64) + 12);
+      if (score > best_score) begin
+        best = offset;
+        best_score = score;
+      end
+    end
+    return best;
+  endfunction
+
+  // Compare a window read in shift with the words before the scan
+  function automatic void scan_window(int offset, logic [31:0] header, logic [31:0] beats[$]);
+    int last;
+    last = int'(header[14:9]);
+    if (last != offset % 64) begin
+      scan_finding($sformatf("window in shift: header %08h, length %0d expected from offset %0d", header, last + 1,
+                             offset));
+      return;
+    end
+    for (int i = 0; i <= last; i++) begin
+      int address;
+      word_t got;
+      word_t candidates[$];
+      bit found;
+      address = history_address(int'(header[8:0]) - offset - last + i);
+      got = {beats[2 * i + 1], beats[2 * i]};
+      history_unchecked.delete(address);
+      if (!history_at.exists(address)) begin
+        scan_finding($sformatf("bench: no word recorded for history address %0d", address));
+        continue;
+      end
+      candidates = history_at[address];
+      found = 0;
+      foreach (candidates[k])
+        if (candidates[k] == got)
+          found = 1;
+      if (!found)
+        scan_finding($sformatf("history word %0d changed in scan: %016h, before the scan %016h", address, got,
+                               history_at[address][0]));
+    end
+  endfunction
+
+  // Read the history through the readout in shift, window after window
+  task automatic scan_read_history();
+    int quiet;
+    int reference;
+    int reference_pulse;
+    int budget;
+    int windows;
+    quiet = 0;
+    for (int i = 0; i < SCAN_QUIET_PULSES && quiet < 16; i++) begin
+      scan_pulse(1, 1);
+      quiet = ro_valid ? 0 : quiet + 1;
+    end
+    reference = -1;
+    reference_pulse = 0;
+    windows = 0;
+    budget = scan_pulses + SCAN_READOUT_PULSES;
+    while (history_unchecked.size() > 0 && scan_pulses < budget) begin
+      int offset;
+      int accept_pulse;
+      logic [31:0] header;
+      logic [31:0] beats[$];
+      bit started;
+      offset = reference < 0 ? 2 : scan_offset(reference + (scan_pulses + 6 - reference_pulse) / 3);
+
+      // Settle the offset through the held, access and readout registers, then accept
+      ahb_hwdata = 32'(offset);
+      repeat (6) scan_pulse(1, 1);
+      accept_pulse = scan_pulses;
+      ro_l1a = 1;
+      scan_pulse(1, 1);
+      ro_l1a = 0;
+      started = 0;
+      header = '0;
+      for (int i = 0; i < 2 * 64 + 24; i++) begin
+        scan_pulse(1, 1);
+        if (ro_valid && ro_first) begin
+          started = 1;
+          header = ro_data;
+          beats.delete();
+        end else if (ro_valid && started) begin
+          beats.push_back(ro_data);
+          if (beats.size() == 2 * (int'(header[14:9]) + 1))
+            break;
+        end
+      end
+      if (!started || beats.size() != 2 * (int'(header[14:9]) + 1)) begin
+        scan_finding($sformatf("no whole window in shift for an accept at offset %0d", offset));
+        continue;
+      end
+      if (reference < 0) begin
+        reference = int'(header[8:0]);
+        reference_pulse = accept_pulse;
+      end
+      scan_window(offset, header, beats);
+      windows++;
+    end
+    note($sformatf("%0d readout windows in shift, %0d history words left", windows, history_unchecked.size()));
+    if (history_unchecked.size() > 0)
+      scan_finding($sformatf("bench: %0d history words left unread in shift", history_unchecked.size()));
+  endtask
+
+  // Capture on a FLAG_ENERGY read that finishes at the capture's clk_ahb edge. In shift the core's response
+  // register reloads at every edge and follows the write data through FLAG_ENERGY. Its gate is closed in
+  // capture, where it must keep the value of the last shift edge and not take the data driven after it.
+  task automatic scan_capture();
+    logic [31:0] data[8];
+    logic [31:0] held;
+    logic [31:0] loaded;
+    logic [31:0] stale;
+    for (int k = 0; k < 8; k++)
+      data[k] = k < 3 ? 32'h1_1111 : (k == 3 ? 32'h2_2222 : (k == 4 ? 32'h3_3333 : 32'h4_4444));
+    held = data[4];
+    loaded = data[5];
+    stale = data[2];
+    ahb_hsel = 1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = 16'(FLAG_ENERGY_ADDRESS);
+    ahb_hwrite = 0;
+    ahb_hwdata = data[0];
+    scan_pulse(1, 1);
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    for (int k = 1; k < 8; k++) begin
+      ahb_hwdata = data[k];
+      scan_pulse(1, 1);
+    end
+
+    // Capture clk_core and clk_ro together, then clk_ahb on its own
+    #(SCAN_STEP_NS);
+    scan_en = 0;
+    #(SCAN_STEP_NS);
+    scan_pulse(1, 0);
+    scan_pulse(0, 1);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      scan_finding($sformatf("FLAG_ENERGY read not finished at the capture (hreadyout %b hresp %b)", ahb_hreadyout,
+                             ahb_hresp));
+    else if (ahb_hrdata === {12'h0, loaded[19:0]})
+      scan_finding($sformatf("capture loaded the core's response register behind its closed gate (hrdata %08h)",
+                             ahb_hrdata));
+    else if (ahb_hrdata === {12'h0, stale[19:0]})
+      scan_finding($sformatf("response register held in shift, as with its test enable low (hrdata %08h)",
+                             ahb_hrdata));
+    else if (ahb_hrdata !== {12'h0, held[19:0]})
+      scan_finding($sformatf("FLAG_ENERGY read in capture gave %08h, expected %08h", ahb_hrdata, held[19:0]));
+    #(SCAN_STEP_NS);
+    scan_en = 1;
+    #(SCAN_STEP_NS);
+  endtask
+
+  // Record the history words as they stand, and the addresses still to read
+  function automatic bit scan_history_image();
+    int k0;
+    if (!k0_candidates.exists(core_epoch) || k0_candidates[core_epoch].size() != 1 || newest_frame < 0) begin
+      fail("bench: history alignment unknown at the stop");
+      return 0;
+    end
+    k0 = k0_candidates[core_epoch][0];
+    history_at.delete();
+    history_unchecked.delete();
+    for (int frame = newest_frame - HISTORY_WORDS - 1; frame <= newest_frame + 2; frame++)
+      if (frame >= k0 && history.exists(frame))
+        history_at[history_address(frame - k0)].push_back(history[frame]);
+    for (int address = 0; address < HISTORY_WORDS; address++)
+      history_unchecked[address] = 1;
+    return 1;
+  endfunction
+
+  // Run the scan test
+  task automatic test_scan();
+    logic [31:0] value;
+    bit okay;
+    bit live_bank;
+    int stop_channel;
+    int stop_word;
+    int compared[2];
+    realtime stop_time;
+    power_up(0);
+    program_calibration();
+    write_register(16'h001c, 32'd6);
+    write_register(16'h0020, 32'd5);
+
+    note("coefficient words of both banks");
+    load_shadow_bank(0);
+    swap_banks_quiet();
+    load_shadow_bank(1);
+
+    // Run traffic until the history has gone round, with the raw bus walking its bits
+    start_strobes(1);
+    wait_locked();
+    raw_mode = 1;
+    wait_ro(RAW_W + 4);
+    raw_mode = 2;
+    wait_ro(RAW_W + 4);
+    raw_mode = 0;
+    issue_accepts(6, 120);
+    wait_frames_after_lock(SCAN_FILL_FRAMES);
+    read_register(16'h0004, value, okay);
+    live_bank = value[0];
+    if (!okay || live_bank != bank_active)
+      fail($sformatf("BANK read %08h before the scan (okay %0b), bank %0d live in the model", value, okay,
+                     bank_active));
+    issue_accepts(1, 0);
+    wait_ro(6);
+
+    // Stop the clocks one cycle into a COEF_HI write, long before it reaches the macro, with a readout
+    // window under way
+    wait (ahb_requests.size() == 0 && ahb_done == ahb_issued);
+    while (l1a_gaps.size() > 0 || l1a_wait > 0 || l1a_driven != l1a_sampled)
+      @(negedge clk_ro);
+    stop_channel = $urandom_range(CHANNELS - 1);
+    stop_word = any_loaded_word(stop_channel);
+    @(negedge clk_ahb);
+    ahb_transfer_open = 1;
+    ahb_hsel <= 1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= 16'(coef_address(stop_channel, stop_word) + 4);
+    ahb_hwrite <= 1;
+    @(negedge clk_ahb);
+    ahb_hsel <= 0;
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= ~settings.coef[stop_channel][!bank_active][stop_word][63:32];
+    clock_stop = 1;
+    wait (core_ro_stopped && ahb_stopped);
+    scan_hold = 1;
+    stop_time = $realtime;
+    note($sformatf("clocks stopped in traffic, crossing %0d, COEF_HI write to channel %0d word %0d in flight",
+                   newest_frame - tracker.first_frame, stop_channel, stop_word));
+    if (!scan_history_image())
+      return;
+    smp_valid = 0;
+    smp_code = '0;
+    smp_capid = '0;
+    ro_l1a = 0;
+
+    // Enter scan with the clocks stopped
+    scan_mode = 1;
+    #(SCAN_ENTRY_WAIT_NS);
+    scan_en = 1;
+    #(SCAN_STEP_NS);
+    chains_seen = 0;
+    scan_pulses = 0;
+    scan_findings.delete();
+
+    // Shift while the write in flight and one write to each channel reach the macros
+    scan_write(stop_channel, stop_word, ~settings.coef[stop_channel][!bank_active][stop_word][63:32],
+               SCAN_DRAIN_PULSES, 0);
+    for (int c = 0; c < CHANNELS; c++) begin
+      int w;
+      w = any_loaded_word(c);
+      scan_write(c, w, ~settings.coef[c][!bank_active][w][63:32], SCAN_WRITE_PULSES, 1);
+    end
+    scan_read_history();
+    scan_capture();
+    repeat (SCAN_UNLOAD_PULSES) scan_pulse(1, 1);
+    note($sformatf("%0d shift and capture cycles, %0d history words read in shift", scan_pulses,
+                   HISTORY_WORDS - history_unchecked.size()));
+
+    // Leave scan with the clocks stopped
+    #(SCAN_STEP_NS);
+    rst_core_n = 0;
+    rst_ro_n = 0;
+    rst_ahb_n = 0;
+    #(SCAN_STEP_NS);
+    scan_mode = 0;
+    scan_en = 0;
+    #(RO_RESET_NS - SCAN_STEP_NS);
+    rst_ro_n = 1;
+    #(CORE_RESET_NS - RO_RESET_NS);
+    rst_core_n = 1;
+    rst_ahb_n = 1;
+    #(SCAN_STEP_NS);
+
+    // Judge the shift and capture only where no chain moved, because a stitched netlist shifts chain data
+    // instead of running its logic
+    if (chains_seen)
+      note($sformatf("chains moved at scan_out, so %0d findings in shift and capture are not judged",
+                     scan_findings.size()));
+    else
+      foreach (scan_findings[i])
+        fail(scan_findings[i]);
+
+    // Restart the clocks with the bench's view reset
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 0;
+    ahb_hwdata = '0;
+    ahb_transfer_open = 0;
+    raw_sampled.delete();
+    l1a_sampled = l1a_driven;
+    top_shadow[7] = 4;
+    top_shadow[8] = 3;
+    ro_offset_cfg = 4;
+    ro_window_cfg = 3;
+    ro_offset_other = 4;
+    ro_window_other = 3;
+    strobe_on = 0;
+    scan_hold = 0;
+    clock_stop = 0;
+    wait_core_active();
+    wait_ahb(6);
+    note($sformatf("exit done %0.1f ns after the stop", $realtime - stop_time));
+
+    // Restore the configuration and the live bank
+    expect_register(16'h0004, 32'h0, 32'h1);
+    program_calibration();
+    write_register(16'h001c, 32'd6);
+    write_register(16'h0020, 32'd5);
+    if (live_bank)
+      swap_banks_quiet();
+    expect_register(16'h0004, 32'(live_bank), 32'h1);
+
+    // Compare every loaded coefficient word of both banks
+    check_shadow_bank(compared[0]);
+    swap_banks_quiet();
+    check_shadow_bank(compared[1]);
+    swap_banks_quiet();
+    note($sformatf("%0d coefficient words compared after the exit", compared[0] + compared[1]));
+
+    // Check a primitive stream and its readout
+    start_strobes(2);
+    wait_locked();
+    issue_accepts(4, 40);
+    wait_frames_after_lock(SCAN_STREAM_FRAMES);
+    stop_strobes();
+    wait_readout_idle();
+    check_dropped(-1, -1);
+    if (raw_rose != '1 || raw_fell != '1)
+      fail($sformatf("raw bits that never toggled: %h", ~(raw_rose & raw_fell)));
+  endtask
+
   // Stop a run that hangs
   initial begin
     string name;
@@ -4007,6 +4502,7 @@ module hcal_tpg_tb;
       "reset_all": test_reset_all();
       "rawbus": test_rawbus();
       "saturate": test_saturate();
+      "scan": test_scan();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
