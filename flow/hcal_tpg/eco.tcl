@@ -116,19 +116,25 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "hcal_tpg: $upsized tree cells upsized and $count trunk nets split by a repeater for slew"
 
+# Check the history SRAM and raw-bus clocks again on the extracted wires,
+# before the balance of the core and readout trees, which must see the trees
+# as they end
+stage_parasitics
+global_route -start_incremental
+puts "hcal_tpg: [advance_history_clocks eco_refresh] history SRAM branches moved on the routed layout"
+puts "hcal_tpg: [advance_raw_bus eco_refresh] raw-bus tree cells moved or upsized on the routed layout"
+
 # Balance the core and readout trees on extracted wires, first at single
 # early registers, then by the delays at the roots
-stage_parasitics
 report_crossing_skew
-global_route -start_incremental
 puts "hcal_tpg: [delay_early_sinks eco_refresh] early crossing registers delayed"
 set steps [trim_crossing 4 eco_refresh]
 puts "hcal_tpg: $steps steps balance the trees on the routed layout"
 puts "hcal_tpg: [delay_skewed_sinks $tree(crossing_limit) eco_refresh] crossing registers delayed for the skew at both corners"
 
-# Check the history SRAM and raw-bus clocks again on the extracted wires
-puts "hcal_tpg: [advance_history_clocks eco_refresh] history SRAM branches moved on the routed layout"
-puts "hcal_tpg: [advance_raw_bus eco_refresh] raw-bus tree cells upsized on the routed layout"
+# Report the history SRAM and raw-bus clocks as the balance leaves them
+advance_history_clocks eco_refresh 0
+advance_raw_bus eco_refresh 0
 global_route -end_incremental
 foreach corner {slow fast} {
     lassign [crossing_skew $corner] - - count least greatest

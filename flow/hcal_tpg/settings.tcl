@@ -576,7 +576,7 @@ proc advance_branch {clock_pin} {
 # Clock every history SRAM port no later than the registers that launch into
 # it, at both corners, by moving the port's branch nearer the root. The
 # launching registers keep their clocks. Returns the branches moved.
-proc advance_history_clocks {refresh} {
+proc advance_history_clocks {refresh {fix 1}} {
     global history_master paths
     set block [ord::get_db_block]
     set moved 0
@@ -607,7 +607,7 @@ proc advance_history_clocks {refresh} {
                     if {$capture > $launch} { lappend late $corner }
                 }
                 read_sdc $paths(sdc)
-                if {![llength $late]} break
+                if {![llength $late] || !$fix} break
                 set leaf [advance_branch [$sram findITerm ${port}_CLK]]
                 if {$leaf eq ""} {
                     puts "hcal_tpg: [$sram getName] port $port is late, and its branch starts at the root"
@@ -632,7 +632,7 @@ proc advance_history_clocks {refresh} {
 # buffer's delay early at the slow corner and spread the readout tree's
 # port registers.
 # Returns the cells moved or upsized.
-proc advance_raw_bus {refresh} {
+proc advance_raw_bus {refresh {fix 1}} {
     global paths tree
     set block [ord::get_db_block]
     set pattern {u_raw_bus.first_stage*}
@@ -673,7 +673,7 @@ proc advance_raw_bus {refresh} {
                 $corner $count $latest $reference $limit]
         }
         read_sdc $paths(sdc)
-        if {![dict size $late]} break
+        if {![dict size $late] || !$fix} break
 
         # Move the leaf cells of the late registers in the first round. A
         # second move gains at the slow corner alone: at the fast corner the
