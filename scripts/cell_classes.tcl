@@ -33,6 +33,7 @@ set rules {
     {clock tree}                    name   clkload*
     {clock tree}                    name   clkinv*
     {clock tree}                    name   clk_ro_delay*
+    {clock tree}                    name   clk_core_delay*
     {clock tree}                    name   clk_*_sink_delay*
     {hold repair}                   name   hold*
     {hold repair}                   master sg13g2_dlygate*
