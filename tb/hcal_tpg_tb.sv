@@ -3974,14 +3974,17 @@ module hcal_tpg_tb;
     stop_strobes();
   endtask
 
-  // Words of the scan test: every class at the nominal phase and two phases either side. The words off the
-  // template phases differ in their high half, so that no two words of a class are alike.
+  // Words of the scan test: every class at the nominal phase and two phases either side, and every word of one
+  // channel drawn by the seed. The words off the template phases differ in their high half, so that no two words
+  // of a channel are alike.
   localparam int LOADED_SPREAD = 2;
+
+  int full_channel = 0;
 
   function automatic bit is_loaded(int channel, int word_index);
     int distance;
     distance = word_index % 32 - settings.nominal_phase[channel];
-    return distance >= -LOADED_SPREAD && distance <= LOADED_SPREAD;
+    return channel == full_channel || (distance >= -LOADED_SPREAD && distance <= LOADED_SPREAD);
   endfunction
 
   function automatic word_t loaded_word(int set, int channel, int word_index);
@@ -4040,8 +4043,11 @@ module hcal_tpg_tb;
   localparam real SCAN_STEP_NS = 10.0;
   localparam int SCAN_DRAIN_PULSES = 40;
   localparam int SCAN_WRITE_PULSES = 40;
-  localparam int SCAN_QUIET_PULSES = 400;
-  localparam int SCAN_READOUT_PULSES = 2400;
+  localparam int SCAN_QUIET_PULSES = 16;
+  localparam int SCAN_SETTLE_PULSES = 6;
+  localparam int SCAN_TAIL_PULSES = 10;
+  localparam int SCAN_WINDOW_LIMIT = 40;
+  localparam int SCAN_POINTER_MARGIN = 2;
   localparam int SCAN_UNLOAD_PULSES = 16;
   localparam int SCAN_FILL_FRAMES = HISTORY_WORDS + 48;
   localparam int SCAN_STREAM_FRAMES = 60;
@@ -4054,6 +4060,9 @@ module hcal_tpg_tb;
   // History words before the scan by address, with two candidates next to the write pointer
   word_t history_at[int][$];
   bit history_unchecked[int];
+  bit history_planned[int];
+  int scan_k0;
+  due_t scan_last_start;
 
   function automatic int history_address(int value);
     return ((value % HISTORY_WORDS) + HISTORY_WORDS) % HISTORY_WORDS;
@@ -4103,8 +4112,24 @@ module hcal_tpg_tb;
                              channel, word_index, ahb_hreadyout, ahb_hresp));
   endtask
 
-  // Pick the readout offset that reaches most unchecked history words for the expected newest word. The
-  // window length follows the offset in shift, because both registers load the same configuration data there.
+  // Newest history address that an accept at a core edge in shift takes. The frames keep their three-cycle
+  // cadence in shift, and the write pointer moves on although the SRAM writes are held off. The queue entry
+  // takes the pointer as it stood two edges before the accept, behind the readout's sampling register.
+  function automatic int scan_newest(longint accept_edge);
+    int delay;
+    delay = latency < 0 ? LATENCY : latency;
+    return history_address(scan_last_start.frame - scan_k0 +
+                           int'((accept_edge - 2 - scan_last_start.start_edge - delay) / 3));
+  endfunction
+
+  function automatic int window_pulses(int last);
+    return SCAN_SETTLE_PULSES + 1 + 2 * (last + 1) + SCAN_TAIL_PULSES;
+  endfunction
+
+  // Pick the readout offset whose window covers most of the words still planned, for the newest word that the
+  // model expects. The window length follows the offset in shift, because both registers load the same
+  // configuration data there. A word counts only away from the window's ends, which leaves room for the
+  // pointer to stand a word or two off the model's.
   function automatic int scan_offset(int newest);
     int best;
     real best_score;
@@ -4114,10 +4139,10 @@ module hcal_tpg_tb;
       int reached;
       real score;
       reached = 0;
-      for (int i = 0; i <= offset % 64; i++)
-        if (history_unchecked.exists(history_address(newest - offset - i)))
+      for (int i = SCAN_POINTER_MARGIN; i <= offset % 64 - SCAN_POINTER_MARGIN; i++)
+        if (history_planned.exists(history_address(newest - offset - i)))
           reached++;
-      score = real'(reached) / real'(2 * (offset % 64) + 12);
+      score = real'(reached) / real'(window_pulses(offset % 64));
       if (score > best_score) begin
         best = offset;
         best_score = score;
@@ -4158,63 +4183,89 @@ module hcal_tpg_tb;
     end
   endfunction
 
-  // Read the history through the readout in shift, window after window
+  // Read the history through the readout in shift, window after window. The offsets and pulse counts follow
+  // the model's pointer and never the headers, because a stitched netlist shifts chain data here instead and
+  // must get the same stimulus edge for edge as the reference.
   task automatic scan_read_history();
-    int quiet;
-    int reference;
-    int reference_pulse;
-    int budget;
     int windows;
-    quiet = 0;
-    for (int i = 0; i < SCAN_QUIET_PULSES && quiet < 16; i++) begin
+    int whole;
+    int skew_low;
+    int skew_high;
+    bit busy;
+    busy = 0;
+    repeat (SCAN_QUIET_PULSES) begin
       scan_pulse(1, 1);
-      quiet = ro_valid ? 0 : quiet + 1;
+      busy |= ro_valid !== 1'b0;
     end
-    reference = -1;
-    reference_pulse = 0;
+    if (busy)
+      scan_finding("readout still busy after the writes in shift");
+
+    for (int address = 0; address < HISTORY_WORDS; address++)
+      history_planned[address] = 1;
     windows = 0;
-    budget = scan_pulses + SCAN_READOUT_PULSES;
-    while (history_unchecked.size() > 0 && scan_pulses < budget) begin
+    whole = 0;
+    skew_low = HISTORY_WORDS;
+    skew_high = -HISTORY_WORDS;
+    while (history_planned.size() > 0 && windows < SCAN_WINDOW_LIMIT) begin
+      int newest;
       int offset;
-      int accept_pulse;
+      int last;
       logic [31:0] header;
       logic [31:0] beats[$];
+      int stray;
+      int skew;
       bit started;
-      offset = reference < 0 ? 2 : scan_offset(reference + (scan_pulses + 6 - reference_pulse) / 3);
 
-      // Settle the offset through the held, access and readout registers, then accept
+      // Plan the window on the model's pointer
+      newest = scan_newest(core_edge + SCAN_SETTLE_PULSES + 1);
+      offset = scan_offset(newest);
+      last = offset % 64;
+      for (int i = SCAN_POINTER_MARGIN; i <= last - SCAN_POINTER_MARGIN; i++)
+        history_planned.delete(history_address(newest - offset - i));
+      windows++;
+
+      // Settle the offset through the held, access and readout registers, accept, and read for a fixed time
       ahb_hwdata = 32'(offset);
-      repeat (6) scan_pulse(1, 1);
-      accept_pulse = scan_pulses;
+      repeat (SCAN_SETTLE_PULSES) scan_pulse(1, 1);
       ro_l1a = 1;
       scan_pulse(1, 1);
       ro_l1a = 0;
       started = 0;
+      stray = 0;
       header = '0;
-      for (int i = 0; i < 2 * 64 + 24; i++) begin
+      beats.delete();
+      repeat (window_pulses(last) - SCAN_SETTLE_PULSES - 1) begin
         scan_pulse(1, 1);
-        if (ro_valid && ro_first) begin
+        if (ro_valid === 1'b1 && ro_first === 1'b1) begin
+          stray += started;
           started = 1;
           header = ro_data;
           beats.delete();
-        end else if (ro_valid && started) begin
+        end else if (ro_valid === 1'b1 && started) begin
           beats.push_back(ro_data);
-          if (beats.size() == 2 * (int'(header[14:9]) + 1))
-            break;
+        end else if (ro_valid !== 1'b0) begin
+          stray++;
         end
       end
-      if (!started || beats.size() != 2 * (int'(header[14:9]) + 1)) begin
-        scan_finding($sformatf("no whole window in shift for an accept at offset %0d", offset));
+
+      // Judge the window against the words before the scan
+      if (!started || stray > 0 || beats.size() != 2 * (int'(header[14:9]) + 1)) begin
+        scan_finding($sformatf("window %0d in shift at offset %0d: header %0b, %0d beats, %0d stray", windows,
+                               offset, started, beats.size(), stray));
         continue;
       end
-      if (reference < 0) begin
-        reference = int'(header[8:0]);
-        reference_pulse = accept_pulse;
-      end
+      skew = history_address(int'(header[8:0]) - newest + 256) - 256;
+      skew_low = skew < skew_low ? skew : skew_low;
+      skew_high = skew > skew_high ? skew : skew_high;
+      whole++;
       scan_window(offset, header, beats);
-      windows++;
     end
-    note($sformatf("%0d readout windows in shift, %0d history words left", windows, history_unchecked.size()));
+    note($sformatf("%0d readout windows in shift, %0d whole, %0d history words left", windows, whole,
+                   history_unchecked.size()));
+    if (whole > 0)
+      note($sformatf("history pointer in shift %0d to %0d words off the model's", skew_low, skew_high));
+    if (whole > 0 && (skew_low < -SCAN_POINTER_MARGIN || skew_high > SCAN_POINTER_MARGIN))
+      scan_finding($sformatf("history pointer in shift %0d to %0d words off the model's", skew_low, skew_high));
     if (history_unchecked.size() > 0)
       scan_finding($sformatf("bench: %0d history words left unread in shift", history_unchecked.size()));
   endtask
@@ -4275,6 +4326,12 @@ module hcal_tpg_tb;
       return 0;
     end
     k0 = k0_candidates[core_epoch][0];
+    if (frame_starts.size() == 0) begin
+      fail("bench: no frame start known at the stop");
+      return 0;
+    end
+    scan_k0 = k0;
+    scan_last_start = frame_starts[$];
     history_at.delete();
     history_unchecked.delete();
     for (int frame = newest_frame - HISTORY_WORDS - 1; frame <= newest_frame + 2; frame++)
@@ -4299,7 +4356,8 @@ module hcal_tpg_tb;
     write_register(16'h001c, 32'd6);
     write_register(16'h0020, 32'd5);
 
-    note("coefficient words of both banks");
+    full_channel = $urandom_range(CHANNELS - 1);
+    note($sformatf("coefficient words of both banks, all %0d of channel %0d", WORDS_PER_BANK, full_channel));
     load_shadow_bank(0);
     swap_banks_quiet();
     load_shadow_bank(1);
@@ -4457,6 +4515,10 @@ module hcal_tpg_tb;
     // Give saturate 2.5 ms, because its windows alone take at least 131,070 readout cycles (1.63 ms)
     if ($value$plusargs("test=%s", name) && name == "saturate")
       limit = 2_500_000.0;
+
+    // Give scan 1.2 ms, because it takes 0.7 ms at 16 channels with one channel's banks written and read in full
+    if ($value$plusargs("test=%s", name) && name == "scan")
+      limit = 1_200_000.0;
     #(limit);
     fail("watchdog: run did not finish");
     finish_run();
