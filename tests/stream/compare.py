@@ -71,6 +71,12 @@ def compare(reference, netlist):
     differing = [index for index, (one, other) in enumerate(zip(reference.stream, netlist.stream)) if one != other]
     if differing:
         problems.append(f"{len(differing)} lines differ")
+
+        # Name a shift in time with the same words, which points at stimulus that waits on the design
+        shifts = {netlist.stream[index][0] - reference.stream[index][0] for index in differing}
+        same_words = all(reference.stream[index][1] == netlist.stream[index][1] for index in differing)
+        if same_words and len(shifts) == 1:
+            problems.append(f"same words, the netlist {shifts.pop():+d} edges off from line {differing[0] + 1}")
         for index in differing[:SHOWN]:
             (edge, word), (other_edge, other_word) = reference.stream[index], netlist.stream[index]
             print(f"    line {index + 1}: reference edge {edge} {word}, netlist edge {other_edge} {other_word}")
