@@ -82,6 +82,10 @@ Run                        Level     Stage          WNS      TNS        Hold    
 `eco2`_                    top       13_metal_eco2  +0.942   0          +0.067   0         0     387,255     74%          d0f4dfe
 `eco2`_                    tower d4  13_metal_eco2  +0.684   0          +0.095   0         0     468,380     53.18%       d0f4dfe
 `eco2`_                    top d4    13_metal_eco2  +1.036   0          +0.056   0         0     411,553     76%          d0f4dfe
+`release2`_                tower     11_finish      +0.634   0          +0.050   0         0     355,392     52.90%       2712def
+`release2`_                top       11_finish      +1.203   0          +0.032   0         0     385,103     74%          2712def
+`release2`_                tower d4  11_finish      +0.603   0          +0.068   0         0     469,374     53.24%       2712def
+`release2`_                top d4    11_finish      +0.980   0          +0.026   0         0     411,324     76%          2712def
 =========================  ========  =============  =======  =========  =======  ========  ====  ==========  ===========  ================
 
 The overflow of ``tower_resize`` comes from a global route of the placed
@@ -125,38 +129,38 @@ runs.
 .. _spares: spares.rst
 .. _eco: eco.rst
 .. _eco2: eco2.rst
+.. _release2: release2.rst
 
 Sign-off
 --------
 
-``signoff_tpg_tower_eco2.txt`` and ``signoff_hcal_tpg_eco2.txt`` are short
-excerpts of the whole sign-off run of each level of release 1.5's
-12-channel block, from ``make signoff SIGNOFF_RECORD=--record`` on a clean
-checkout of commit d0f4dfe, both ending in SIGNOFF PASS.
-``signoff_summary.txt`` holds that run's summary of every step, with the flat
-timing and clock-tree slew tables, and ``views_manifest_eco2.tsv`` is the
-manifest of its hand-off views, written by ``scripts/manifest.py``, with the
-checksums of the second ECO's final DEFs, of release 1.4's DEFs that it
-started from and of release 1.3's base DEFs. ``views_manifest.tsv`` is
-release 1.4's manifest, whose DEF rows ``make eco2-base-check`` and whose
-base rows ``make eco-base-check`` compare a rebuilt layout with. The files
-with ``_d4`` are the same for the derivative, from ``make signoff-d4
-SIGNOFF_RECORD=--record`` on a clean checkout of the same commit. The
-manifests' tree line reads modified because ``--record`` had written
-``runs/signoff.csv`` in the clone. ``signoff.csv`` holds the main figures of
-all twelve levels (release 1.3's four, release 1.4's four and release 1.5's
-four), which the ``record`` check of later runs compares with. Each level's
-rows were written by ``signoff run --record`` in that level's release run,
-and were taken from the clones into one file. The pictures
-``hcal_tpg_11_finish.png`` and ``hcal_tpg_d4_11_finish.png`` come from
-``make top-images-routed`` on release 1.3's layouts of each configuration,
-reduced to 32 colours with pngquant, and ``tpg_tower_7_resize_spares.png``
-and ``tpg_tower_d4_7_resize_spares.png`` from ``make images-spares`` on the
-placed partitions, with every spare cluster framed in red. The four
-``*_12_metal_eco_nets.png`` come from ``make images-eco`` on release 1.4's
-layouts of its release runs, and the four ``*_13_metal_eco2_nets.png`` from
-``make images-eco2`` on release 1.5's, with the spares used framed in green.
-Earlier releases' excerpts stand in their commits.
+``signoff_tpg_tower.txt`` and ``signoff_hcal_tpg.txt`` are short excerpts of
+the whole sign-off run of each level of release 2.0's 12-channel block, from
+``make signoff SIGNOFF_RECORD=--record`` on a clean checkout of commit
+2712def, both ending in SIGNOFF PASS. ``signoff_summary.txt`` holds that
+run's summary of every step, with the flat timing and clock-tree slew
+tables, and ``views_manifest.tsv`` is the manifest of its hand-off views,
+written by ``scripts/manifest.py``. The files with ``_d4`` are the same for
+the derivative, from ``make signoff-d4 SIGNOFF_RECORD=--record`` on a clean
+checkout of the same commit. The manifests' tree line reads modified because
+``--record`` had written ``runs/signoff.csv`` in the clone. ``signoff.csv``
+holds the main figures of release 2.0's four levels, which the ``record``
+check of later runs compares with, and those of release 1.4's and 1.5's ECO
+levels (``_eco``, ``_eco2``) as their runs wrote them. Each level's rows were
+written by ``signoff run --record`` in that level's release run, and were
+taken from the clones into one file. The pictures ``tpg_tower_11_finish.png``,
+``hcal_tpg_11_finish.png``, ``tpg_tower_d4_11_finish.png`` and
+``hcal_tpg_d4_11_finish.png`` come from ``make images-tower
+TOWER_PLACED=11_finish`` and ``make top-images-routed`` on release 2.0's
+layouts of each configuration, reduced to 32 colours with pngquant, and
+``tpg_tower_7_resize_spares.png`` and ``tpg_tower_d4_7_resize_spares.png``
+from ``make images-spares`` on release 1.3's placed partitions, with every
+spare cluster framed in red. The four ``*_12_metal_eco_nets.png`` come from
+``make images-eco`` on release 1.4's layouts of its release runs, and the
+four ``*_13_metal_eco2_nets.png`` from ``make images-eco2`` on release
+1.5's, with the spares used framed in green; both targets are those of
+release 1.5's commit 0dbfc2e. Earlier releases' excerpts stand in their
+commits.
 
 The run record ``power_feed`` is no layout run. It ran sign-off's drop
 analysis alone on the layouts of f2c251a with the new feed points, and the
