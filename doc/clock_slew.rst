@@ -60,16 +60,14 @@ Input                  File
 =====================  ==========================================================================
 Cell and SRAM Liberty  the kit's files of the corner (the SRAMs' fast view is at -55 C)
 Partition views        ``build/views/tpg_tower/tpg_tower_CORNER.lib``, at the top only
-Layout                 ``build/LEVEL/12_metal_eco.odb``
+Layout                 ``build/LEVEL/11_finish.odb``
 Parasitics             ``build/signoff/NAME/parasitics/CORNER.spef``, as sign-off extracted them
                        (``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``)
 Constraints            the level's SDC, in the session's mode, with the clock tree marked as built
 =====================  ==========================================================================
 
-``NAME`` is the level's sign-off configuration, ``tpg_tower_eco`` or
-``hcal_tpg_eco`` for the layouts of release 1.4. With ``ECO=0`` the sessions
-read release 1.3's layouts (``11_finish.odb``) and the sign-off runs named
-after the levels alone.
+``NAME`` is the level's sign-off configuration, ``tpg_tower`` or
+``hcal_tpg``.
 
 At the top the partitions are macros, and their clock pins are the ends of
 the top's ``clk_core`` tree. The partition's own tree is checked in the
@@ -158,26 +156,27 @@ tpg_tower``.
 Results
 -------
 
-The release 1.4 runs checked the ECO layouts of all four levels: ``make
-signoff`` and ``make signoff-d4``, each on a clean checkout of commit
-64390cf. Every session passed, and no pin is over its limit.
-The slowest pin of each level lies at the slow corner and is the same in both
-modes:
+``make signoff`` and ``make signoff-d4`` on 2712def checked the final
+layouts of all four levels. Every
+session passed, and no pin is over its limit. The
+slowest pin of each level lies at the slow corner and is the same in both
+modes. Release 1.4's figures (``make signoff`` and ``make signoff-d4`` on
+commit 64390cf, on the ECO layouts) stand beside them:
 
-================  =====  ===========  ===============================  ==========
-Level             Pins   Worst (ns)   Worst pin                        p99 (ns)
-================  =====  ===========  ===============================  ==========
-``tpg_tower``     2682   0.199        ``clkbuf_0__00293_/A``           0.160
-``hcal_tpg``      4006   0.234        ``clkbuf_3_0_0_clk_ro/A``        0.148
-``tpg_tower_d4``  3405   0.226        ``clkbuf_2_0__f_clk_core/A``     0.153
-``hcal_tpg_d4``   4190   0.222        ``clkbuf_leaf_6_clk_ahb/A``      0.145
-================  =====  ===========  ===============================  ==========
+================  =====  ===========  ===============================  ==========  ===========================================
+Level             Pins   Worst (ns)   Worst pin                        p99 (ns)    Release 1.4: worst (ns), pin
+================  =====  ===========  ===============================  ==========  ===========================================
+``tpg_tower``     2626   0.205        ``clkbuf_leaf_2_clk_core/A``     0.153       0.199, ``clkbuf_0__00293_/A``
+``hcal_tpg``      3930   0.203        ``clkbuf_5_6_0_clk_ro/A``        0.144       0.234, ``clkbuf_3_0_0_clk_ro/A``
+``tpg_tower_d4``  3435   0.233        ``clkbuf_leaf_0_clk_core/A``     0.147       0.226, ``clkbuf_2_0__f_clk_core/A``
+``hcal_tpg_d4``   4262   0.200        ``clkbuf_7_0_0_clk_ro/A``        0.142       0.222, ``clkbuf_leaf_6_clk_ahb/A``
+================  =====  ===========  ===============================  ==========  ===========================================
 
-Release 1.3 (commit c51ab43) gave the same figures at every level but the
-derivative's top, whose worst pin was ``clkbuf_leaf_78_clk_ro/A`` at
-0.249 ns, 1 ps under the limit (review K2). The ECO routed the ``clk_ro``
-net into that buffer again at twice the trunk's width on Metal4 and Metal5,
-and the pin is no longer among the ten slowest of the session, which end at
-0.183 ns. The slowest ``clk_ro`` pin of that top is now
-``clkbuf_leaf_87_clk_ro/A`` at 0.215 ns. The new worst pin is one of the seven
-leaf buffers of ``clk_ahb``, which read 0.222 ns in both releases.
+Release 1.3 (commit c51ab43) gave the derivative's top a worst pin of
+``clkbuf_leaf_78_clk_ro/A`` at 0.249 ns, 1 ps under the limit (review K2).
+Release 1.4's ECO routed the ``clk_ro`` net into that buffer again at twice
+the trunk's width. From release 2.0 the top's ECO stage mends clock slew as
+the partition's route stage does, upsizing a tree cell that drives a clock
+pin slower than 0.225 ns and splitting a slow single-load trunk with a
+repeater. On the layouts of 2712def no cell of either top needed
+either.

@@ -23,10 +23,19 @@ ECO of release 1.4 added E1 to E4. A review of release 1.3 added K1 to K5.
 The ECO's text in the specification, the interface description and the
 integration notes was given, with the statement of work alone, to a reviewer,
 which added L1 to L9. A review of release 1.4 added M1 to M3, and the review
-of the plan for release 1.5's second metal-only ECO added N1 to N4.
-Rows whose fix reads "open" are known faults of the present design. The table keeps every finding that held, with the fix now in the
-specification and the test or run that covers it. Bench runs are named by
-their ``+test`` argument (see the verification plan).
+of the plan for release 1.5's second metal-only ECO added N1 to N4. A review
+of release 1.5 added U1 to U3 (named P1 to P3 in that review, renamed here
+because P1 is a closure finding), and the review of the plan for release 2.0
+added Q1 to Q4. Both are listed under Review of release 2.0.
+
+Rows whose fix reads "open" are known faults of the present design. The
+tables keep every finding that held, with the fix now in the specification
+and the test or run that covers it. Bench runs are named by their ``+test``
+argument (see the verification plan). The checks of the two metal-only ECOs
+that rows E1 to E4, L3 to L6 and L8 name (``eco-base-check``,
+``equiv-eco-base-*``, ``equiv2-*``, ``spares-eco*``, the ECO's run records)
+belong to releases 1.4 and 1.5, and run from commit 0dbfc2e with the ``ECO``
+make variable (verification plan, Earlier releases).
 
 .. list-table::
    :header-rows: 1
@@ -387,19 +396,16 @@ their ``+test`` argument (see the verification plan).
        load at every core edge, because their hold now lies only in the
        clock gate, so in a capture cycle the ports differ from release 1.0.
      - low
-     - Release 1.4 takes every clock gate's test enable from ``scan_en`` in
-       a metal-only ECO on release 1.3's layouts, so in capture a register
-       whose gate's enable is low holds its value (specification, Scan
-       controls and Metal-only ECO of release 1.4). Release 1.3 keeps the
-       behaviour of the finding, and its specification states it. Hold
-       multiplexers in the data path would have cost 264 cells a partition.
-     - ``equiv-capture-chain-tower`` (the partition through its placed
-       netlist, since the direct proof ends undecided) and
-       ``equiv-capture-top``,
-       ``equiv-eco-base-tower`` and ``equiv-eco-base-top``, and the capture
-       cycle of ``scan-capture-tower`` and ``scan-capture-top``. Both capture
-       checks are shown failing on release 1.3's netlists in the run record
-       ``eco``
+     - Every clock gate takes its test enable from ``scan_en``, so in
+       capture a register whose gate's enable is low holds its value
+       (specification, Scan controls). Release 1.4 made the change in metal
+       on release 1.3's layouts, and release 2.0 has it in the RTL. Release
+       1.3 keeps the behaviour of the finding. Hold multiplexers in the data
+       path would have cost 264 cells a partition.
+     - ``equiv-capture-tower`` and ``equiv-capture-top`` against the RTL,
+       ``rtl-proof``, and the capture cycle of ``scan-capture-tower`` and
+       ``scan-capture-top``. Both capture checks are shown failing on
+       release 1.3's netlists in the run record ``eco``
    * - A7
      - Sign-off's comparison of each netlist with its RTL rests in part on
        20,000 random cycles (345 of 6,407 points of the partition, 132 of
@@ -499,10 +505,17 @@ their ``+test`` argument (see the verification plan).
      - Run record ``derivative`` gives the path reports of both runs. From
        release 1.3 the ECO stage of every level repairs setup on the
        extracted wires, the top's by sizes alone (up to 1.1 ns of slack) and
-       the partition's by sizes and buffers (up to 0.6 ns). The path itself
-       came out of the new placement with more than 1 ns, and the top's worst
-       setup path is now inside a tower's time product (run record
-       ``spares``).
+       the partition's by sizes and buffers (up to 0.6 ns). From release 2.0
+       the top's placement leaves the 1,027 gates between the result
+       registers (``u_result*``) and ``u_primitive`` unguided, so the placer
+       lays them along the data flow, where the label spread had fenced them
+       into a result column. In the flow's timing (slow corner, extracted,
+       with OCV) the path keeps +1.163 ns in release 1.5, with two hops of
+       253 and 350 um, and +1.582 ns on the layout of ``make signoff`` on
+       2712def, with its gates strung from (3000, 495) to (3205, 472)
+       um and hops of 117, 372 and 205 um to the primitive register at
+       (3355, 960) um (run record ``release2``). The 12-channel top's worst
+       setup path now lies inside the towers' result units.
      - Run records ``derivative`` and ``spares``; sign-off slack of both
        tops
    * - F2
@@ -712,15 +725,17 @@ their ``+test`` argument (see the verification plan).
        0.25 ns. The partition's route stage splits a long single-load trunk,
        and the tops' route stages do not.
      - medium
-     - The ECO of each top gives every clock net that reads more than
-       0.240 ns at the slow corner a rule of twice the trunk's width on
-       Metal4 and Metal5 and routes it again. Only
-       ``clknet_8_20__f_clk_ro`` of the derivative's top qualifies. The
-       tops' trunk split is listed for the next release that opens the base
-       layers.
-     - ``clock-slew`` and ``flat-timing`` on the ECO layouts in ``make
-       signoff-d4``. The net's slew and arrival and the crossing skew are in
-       run record ``eco``
+     - Fixed at the cause in release 2.0. The top's ECO stage mends clock
+       slew as the partition's route stage does: up to three rounds on the
+       extracted wires, in which each tree cell that drives a clock pin
+       slower than 0.225 ns is upsized, and a largest-size cell or clock gate
+       that drives a single tree cell gets a repeater at the middle of the
+       net. On the layouts of 2712def no cell of either top needed
+       either. Release 1.4's ECO had routed
+       ``clknet_8_20__f_clk_ro`` again at twice the trunk's width instead
+       (run record ``eco``).
+     - ``clock-slew`` and ``flat-timing`` in ``make signoff-d4``, and the
+       ECO stage's log of upsized and split cells
    * - K3
      - The derivative's flat hold at the fast corner is +0.015 ns (group
        ``clk_core``), while its top alone reads +0.056 ns, its partition
@@ -744,11 +759,15 @@ their ``+test`` argument (see the verification plan).
        endpoints in the 12-channel top and 372 for 50 endpoints in the
        derivative's.
      - medium
-     - The run record ``eco`` names those endpoints, their hold slack before
-       repair at each corner and mode, and the cause. The fix at the cause
-       waits for the next release that opens the base layers, and is listed
-       there.
-     - Run record ``eco``
+     - Fixed at the cause in release 2.0 (Q1). The ECO stages repair hold
+       only at ends below their 0.03 ns margin and keep nothing in hand at
+       ends that already meet it, and each top clocks its history SRAMs no
+       later than the registers that launch into them. The 12-channel top
+       holds 117 hold buffers on the layout of ``make signoff`` on
+       2712def, against 326 in release 1.5, and the derivative's top
+       149 on the layout of ``make signoff-d4`` on 2712def, against 455.
+     - ``hold-cells`` in ``make signoff``; sign-off hold at the fast corner;
+       run record ``eco`` for release 1.4's endpoints
    * - L1
      - Capture is untimed and the three clocks took their capture edge
        together. The AHB slave's ``held_address``, ``held_write`` and
@@ -772,12 +791,11 @@ their ``+test`` argument (see the verification plan).
      - After the ECO nothing reads the partition's ``scan_mode`` input, and
        sign-off's structure check fails an unread input.
      - medium
-     - Both partition ECO configurations allow it (``unread_input``,
-       ``scan_mode``) with the reason that the clock gates take their test
-       enable from ``scan_en`` since release 1.4 and the pin stays for the
-       frozen pin-out. The specification's targets and the integration notes
-       name it.
-     - Sign-off of ``tpg_tower_eco`` and ``tpg_tower_d4_eco``
+     - Both partition ECO configurations of release 1.4 allow it
+       (``unread_input``, ``scan_mode``), with the reason that the pin stays
+       for the frozen pin-out. From release 1.5 the SRAM write gates read the
+       pin, and release 2.0's configurations need no allowance.
+     - Sign-off of ``tpg_tower`` and ``tpg_tower_d4``
    * - L3
      - The bound on the fall of ``scan_en`` left out terms and named no
        reference clock.
@@ -824,13 +842,13 @@ their ``+test`` argument (see the verification plan).
        ``58121``, ``58124``) and 8 of the derivative's drive nothing but
        partitions' ``scan_mode`` pins, which have no load inside.
      - low
-     - None in metal. The buffers keep driving the partitions' pins, so
-       that those inputs never float and the frozen pin-out stays, and the
-       run record ``eco`` lists them. From release 1.5 every partition's
-       ``scan_mode`` pin drives the partition's first spare repeater, so
-       those buffers drive real loads again.
-     - The ECO stage's check for tree buffers without a load, run record
-       ``eco``; the second ECO's spare repeaters, run record ``eco2``
+     - Closed by the RTL in release 2.0. Every partition's ``scan_mode``
+       pin drives the write gates of its coefficient SRAMs as ordinary
+       logic, so synthesis and the layout buffer the net to real loads. The
+       tops' buffers that drove only unloaded pins and the partition's chain
+       of spare repeaters of release 1.5 are gone.
+     - ``scan-mode-arrival``, which finds every write gate behind the
+       partition's pin; sign-off's structure check of both partitions
    * - L8
      - The specification said that the clock trees stay as released, which
        nothing checked. The frozen ``clock_tree`` comparison covers cells,
@@ -850,16 +868,17 @@ their ``+test`` argument (see the verification plan).
        SRAMs at random. A test engineer would run functional tests after scan
        on corrupted coefficients.
      - low
-     - Release 1.5's second metal-only ECO holds the write enable of every
-       SRAM low at the macro while ``scan_mode`` is high (specification,
-       Second metal-only ECO of release 1.5). The specification, the
-       interface description and the integration notes give the SRAM
-       contents through scan by release. Releases 1.3 and 1.4 need every
-       coefficient loaded again after scan, and release 1.5 keeps them.
-     - The capture and functional equivalences of release 1.5
-       (``equiv2-capture-*``, ``equiv2-function-*``), and the retention
-       simulation of every level (``retention-tower``, ``retention-top``),
-       which fails on release 1.4's netlists
+     - The write enable of every SRAM is held low at the macro while
+       ``scan_mode`` is high, by release 1.5's second metal-only ECO and, from
+       release 2.0, by the SRAM wrappers of the RTL (specification, SRAM
+       contents in scan). The specification, the interface description and
+       the integration notes give the SRAM contents through scan by release.
+       Releases 1.3 and 1.4 need every coefficient loaded again after scan,
+       and releases 1.5 and 2.0 keep them.
+     - ``equiv-capture-tower`` and ``equiv-capture-top`` against the RTL,
+       ``rtl-proof``, the bench's ``scan`` run, and the retention simulation
+       of every level (``retention-tower``, ``retention-top``), which fails
+       on release 1.4's netlists
    * - N1
      - Leaving scan could write the SRAMs before a reset cleared their
        enables. When ``scan_mode`` falls, the enables and the configuration
@@ -883,10 +902,11 @@ their ``+test`` argument (see the verification plan).
        and a choice made macro by macro could not match it.
      - medium
      - The same pin, ``A_WEN``, is gated the same way on every coefficient
-       and history SRAM, in the patch and in the layout (specification,
-       Second metal-only ECO of release 1.5).
-     - ``equiv2-capture-tower`` and ``equiv2-capture-top``, which compare
-       every macro at its pins with the twice-patched RTL
+       and history SRAM, in release 1.5's patch and layout and in release
+       2.0's wrappers (specification, SRAM contents in scan).
+     - ``equiv-capture-tower`` and ``equiv-capture-top``, which compare
+       every macro at its pins with the RTL, and ``scan-mode-arrival``,
+       which counts the gated write enables of each level
    * - N3
      - The retained words are not the coefficients in use after a scan test.
        The configuration registers and the live bank's select are chain
@@ -905,13 +925,14 @@ their ``+test`` argument (see the verification plan).
        1.5. Both have the same pins and names, so nothing failed where the
        top's sign-off read the older partition's views, GDS or report.
      - low
-     - The tops' ``_eco2`` configurations read the partitions' hand-off
-       views from release 1.5's own views folder, and their GDS and sign-off
-       reports from the second ECO alone (specification, Stage and
-       sign-off). Each release's views have a folder of their own (M2).
-     - Sign-off of ``hcal_tpg_eco2`` and ``hcal_tpg_d4_eco2``, and the top's
-       retention simulation, which runs on the top's netlist with the
-       partition netlist of the second ECO
+     - Release 1.5's top configurations read the partitions' views from
+       that release's own folder. Release 2.0 builds one release, whose tops
+       read the partition's hand-off views from ``build/views`` and its GDS
+       and sign-off report of ``11_finish``, and releases 1.3 to 1.5 build
+       only from commit 0dbfc2e.
+     - Sign-off of ``hcal_tpg`` and ``hcal_tpg_d4``, and the top's retention
+       simulation, which runs on the top's netlist with the partition's
+       final netlist
    * - M1
      - The README had grown to about 21,700 characters, with CI's steps, the
        history of earlier sign-off runs and long caveats mixed into the
@@ -931,13 +952,12 @@ their ``+test`` argument (see the verification plan).
        release 1.4 build checked the ECO's views, which were newer than the
        base databases, and built none of release 1.3's.
      - low
-     - Each release's sign-off builds and checks its own views in a folder
-       of its own (``views_base``, ``views_eco``, ``views_eco2``), named by
-       a stamp of the stage and build folder, with every view rule on its
-       own stage's database. ``check-views`` fails on a folder that holds no
-       views of the stage.
-     - ``views`` and ``check-views`` in ``make signoff`` with each ``ECO``
-       value
+     - Release 1.5 kept each release's views in a folder of its own. Release
+       2.0 has one set in ``build/views``, still marked by a stamp of the
+       stage and build folder, with every view rule on ``11_finish``.
+       ``check-views`` fails on a folder that holds no views of that stage
+       and build.
+     - ``views`` and ``check-views`` in ``make signoff``
    * - M3
      - The manifests held each GDS's file checksum, which no rebuild matches
        because the writer stamps dates, so ``--compare`` skipped every GDS.
@@ -948,3 +968,95 @@ their ``+test`` argument (see the verification plan).
        the digest of each cell and layer.
      - ``manifest.py --compare``, seen to pass on a rewritten but equal GDS
        and to fail on one Metal2 shape moved by 5 nm (views page)
+
+Review of release 2.0
+---------------------
+
+The review of release 1.5 and the review of the plan for release 2.0 gave
+the findings below. Release 2.0 writes both metal-only ECOs into the RTL and
+lays out every mask again, so these fixes could reach the base layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The tops' ECO stages of release 1.5 placed 236 (12-channel) and 372
+       (derivative) hold buffers, 224 and 329 of them at ends that already
+       met the 0.03 ns margin, where keeping nothing in hand would have
+       needed 7 and 30. After the tree stage's delay cells the history
+       SRAMs' inputs missed hold by at most 0.035 ns, because their clocks
+       arrived later than those of the registers that launch into them.
+     - medium
+     - Answered in part. The ECO stages repair hold only at ends below the
+       margin and keep nothing in hand at the others. After the tree is
+       built, and again on the extracted wires, a history SRAM port whose
+       clock arrives later than the earliest of its launching registers
+       (``u_primitive``, ``u_history``, ``u_readout``) at either corner has
+       its branch moved one level nearer the root, and no launching register
+       is delayed. The tree stage keeps its 0.05 ns margin and its delay
+       cells, because the macros ask 0.28 to 0.38 ns of hold at the fast
+       corner. On the layouts of 2712def every port is clocked at
+       least 10 ps (12-channel) and 5 ps (derivative) ahead of its sources
+       at both corners.
+     - The tops' tree and ECO stages, sign-off hold at the fast corner,
+       ``hold-cells`` in ``make signoff`` (see K5)
+   * - Q2
+     - A readout window started soon after a core reset could send words
+       written before the reset.
+     - rejected
+     - No change. The window rule bounds the oldest word by the count of
+       words written since the core reset (R17), so such a window is
+       dropped.
+     - ``readout`` (an accept soon after the core reset) and ``reset_core``
+   * - Q3
+     - The scan entry was not specified or timed. ``scan_mode`` could rise
+       with the clocks running and reach an SRAM gate inside a write, and the
+       testbench's scan runs entered scan in mid-traffic.
+     - medium
+     - The entry mirrors the exit: clocks stopped, ``scan_mode`` raised, a
+       wait of at least 80 ns, then ``scan_en`` raised and the clocks started
+       with the first shift (specification, Entry to a scan test).
+       ``scan-mode-arrival`` times both edges of ``scan_mode`` at every SRAM
+       write gate and reset bypass against the waits of the entry and the
+       exit, and the bench stops the clocks before it enters scan.
+     - The bench's ``scan`` run and ``scan-mode-arrival`` in ``make signoff``
+   * - Q4
+     - A mutant that puts a clock gate's test enable back on ``scan_mode``
+       would survive the bench, because no run took a capture cycle.
+     - low
+     - The bench's ``scan`` run takes one capture cycle during a
+       ``FLAG_ENERGY`` read and requires the core's response register,
+       whose gate is closed in capture, to keep the value of the last shift
+       edge.
+     - The bench's ``scan`` run in the mutant checks; ``rtl-proof-mutant``
+       (its ``test_enable`` copy)
+   * - U1
+     - The README had grown to about 12,700 characters, with a row for
+       every check of both ECOs.
+     - low
+     - The ECO rows and the ECO history leave the README, which keeps to
+       about 10,000 characters. The release notes keep the history.
+     - The text
+   * - U2
+     - No bench run raised ``scan_mode``, so a fault in an SRAM write gate
+       was seen only by the netlist simulations.
+     - low
+     - The bench's ``scan`` run raises ``scan_mode``, writes a coefficient
+       word of every channel and reads the history through the readout
+       while it shifts, and compares every loaded word after the exit.
+     - The bench's ``scan`` run, in the bench and mutant checks of
+       ``hcal_tpg`` and ``hcal_tpg_d4``
+   * - U3
+     - Neither edge of ``scan_mode`` was timed at the SRAM write gates.
+     - low
+     - ``scan-mode-arrival`` times both edges at every write gate and reset
+       bypass of both levels (specification, Edges of scan_mode at the SRAM
+       gates and reset bypasses).
+     - ``scan-mode-arrival`` in ``make signoff``, seen to fail with an entry
+       wait of 0.1 ns

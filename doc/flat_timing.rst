@@ -17,21 +17,20 @@ files.
 Hand-off parasitics
 -------------------
 
-``make spef`` extracts each level's final database, one corner per session,
-with the same rules and options as the partition's timing views. From release
-1.4 the final database is the metal-only ECO's (stage ``12_metal_eco``), and
-``ECO=0`` selects release 1.3's ``11_finish`` in every name below:
+``make spef`` extracts each level's final database (``11_finish``), one
+corner per session, with the same rules and options as the partition's
+timing views:
 
-============================================  ===============
-File                                          Level
-============================================  ===============
-``build/tpg_tower/12_metal_eco_slow.spef``    ``tpg_tower``
-``build/tpg_tower/12_metal_eco_typ.spef``     ``tpg_tower``
-``build/tpg_tower/12_metal_eco_fast.spef``    ``tpg_tower``
-``build/hcal_tpg/12_metal_eco_slow.spef``     ``hcal_tpg``
-``build/hcal_tpg/12_metal_eco_typ.spef``      ``hcal_tpg``
-``build/hcal_tpg/12_metal_eco_fast.spef``     ``hcal_tpg``
-============================================  ===============
+=========================================  ===============
+File                                       Level
+=========================================  ===============
+``build/tpg_tower/11_finish_slow.spef``    ``tpg_tower``
+``build/tpg_tower/11_finish_typ.spef``     ``tpg_tower``
+``build/tpg_tower/11_finish_fast.spef``    ``tpg_tower``
+``build/hcal_tpg/11_finish_slow.spef``     ``hcal_tpg``
+``build/hcal_tpg/11_finish_typ.spef``      ``hcal_tpg``
+``build/hcal_tpg/11_finish_fast.spef``     ``hcal_tpg``
+=========================================  ===============
 
 Each file is extracted as sign-off extracts: OpenROAD's extractor with the
 kit's rules and the technology LEF's via resistances, and the wire
@@ -63,14 +62,13 @@ the layouts as they stand, mark both databases as old:
 
 .. code-block:: sh
 
-   make flat-timing -o build/tpg_tower/12_metal_eco.odb -o build/hcal_tpg/12_metal_eco.odb
+   make flat-timing -o build/tpg_tower/11_finish.odb -o build/hcal_tpg/11_finish.odb
 
 ``make signoff`` runs ``make flat-timing-signoff`` instead, once both levels
 are signed off. It times the same sessions on the parasitics that the sign-off
 runs extracted (``build/signoff/NAME/parasitics``, where ``NAME`` is the
-level's sign-off configuration, ``tpg_tower_eco`` and ``hcal_tpg_eco`` from
-release 1.4), which carry each corner's wire capacitance, so the slacks agree
-with sign-off's. On the same layout the flow's own extraction read the top's
+level's sign-off configuration, ``tpg_tower`` or ``hcal_tpg``), which carry
+each corner's wire capacitance, so the slacks agree with sign-off's. On the same layout the flow's own extraction read the top's
 worst setup path 0.32 ns better (see the run record ``top_readout``).
 
 These variables select the inputs. A ``%`` in a parasitics file name stands
@@ -79,10 +77,10 @@ for the corner.
 ======================  =========================================  ===================================
 Variable                Default                                    Contents
 ======================  =========================================  ===================================
-``FLAT_TOP_NETLIST``    ``build/hcal_tpg/12_metal_eco.v``          top netlist
-``FLAT_TOWER_NETLIST``  ``build/tpg_tower/12_metal_eco.v``         partition netlist
-``FLAT_TOP_SPEF``       ``build/hcal_tpg/12_metal_eco_%.spef``     top parasitics
-``FLAT_TOWER_SPEF``     ``build/tpg_tower/12_metal_eco_%.spef``    partition parasitics
+``FLAT_TOP_NETLIST``    ``build/hcal_tpg/11_finish.v``             top netlist
+``FLAT_TOWER_NETLIST``  ``build/tpg_tower/11_finish.v``            partition netlist
+``FLAT_TOP_SPEF``       ``build/hcal_tpg/11_finish_%.spef``        top parasitics
+``FLAT_TOWER_SPEF``     ``build/tpg_tower/11_finish_%.spef``       partition parasitics
 ``FLAT_SDC``            ``constraints/hcal_tpg.sdc``               top constraints
 ``FLAT_MODES``          ``func shift``                             modes
 ``FLAT_CORNERS``        ``slow fast``                              corners
@@ -180,79 +178,83 @@ its page) reads every pin of the trees.
 Results
 -------
 
-The release 1.4 runs timed the ECO layouts on the parasitics of the ECO
-levels' sign-off runs (``tpg_tower_eco`` and ``hcal_tpg_eco``, and
-``tpg_tower_d4_eco`` and ``hcal_tpg_d4_eco``). ``make signoff`` on a clean
-checkout of commit 64390cf gave the 12-channel block:
+``make signoff`` on 2712def timed the final layouts of the 12-channel
+block on the parasitics of its sign-off runs (``tpg_tower`` and
+``hcal_tpg``):
 
 .. code-block:: text
 
    mode   corner    setup     hold boundary boundary   failing     partition    other-side boundary  core-ro   clk_ro   time status
-                                      setup     hold setup/hold     insertion     insertion     skew     skew   spread    (s) 
-   func   slow      0.625    0.198    1.243    0.490       0/0  2.248..2.426  2.286..2.480   -0.190   +0.074    0.156      5 PASS
-   func   fast      3.016    0.044    3.563    0.116       0/0  0.978..1.064  0.970..1.037   -0.083   -0.083    0.094      5 PASS
-   shift  slow      2.056    0.198    2.056    0.490       0/0  2.248..2.426  2.286..2.480   -0.190   +0.074    0.156      5 PASS
-   shift  fast      5.875    0.044    5.875    0.116       0/0  0.978..1.064  0.970..1.037   -0.083   -0.083    0.094      4 PASS
+                                      setup     hold setup/hold     insertion     insertion     skew     skew   spread    (s)
+   func   slow      0.635    0.176    1.730    0.347       0/0  2.037..2.176  2.084..2.250   -0.200   -0.053    0.193      8 PASS
+   func   fast      3.159    0.032    3.627    0.080       0/0  0.851..0.936  0.882..0.932   +0.061   -0.064    0.076      7 PASS
+   shift  slow      2.780    0.180    2.780    0.347       0/0  2.037..2.176  2.084..2.250   -0.200   -0.053    0.193      7 PASS
+   shift  fast      6.116    0.035    6.116    0.080       0/0  0.851..0.936  0.882..0.932   +0.061   -0.064    0.076      6 PASS
 
 .. code-block:: text
 
-   flat_timing: clk_core less clk_ro at 67 crossing paths: -0.069 to +0.074 ns, worst +0.074 ns from u_history.written_count[7]$_DFFE_PP0P_/CLK to u_readout.count[7]$_DFF_P_/CLK
-   flat_timing: clk_core less clk_ro at 67 crossing paths: -0.083 to -0.040 ns, worst -0.083 ns from u_readout.dropped_accepts[4]$_DFF_PP0_/CLK to u_config_core.dropped_accepts[4]$_DFF_P_/CLK
-   flat_timing: clk_ro at 420 port registers: 2.447 ns (u_readout.ro_data[4]$_DFF_PP0_/CLK) to 2.603 ns (u_raw_bus.first_stage[128]$_DFF_P_/CLK), spread 0.156 ns
-   flat_timing: clk_ro at 420 port registers: 1.069 ns (u_readout.ro_valid$_DFF_PP0_/CLK) to 1.163 ns (u_raw_bus.first_stage[123]$_DFF_P_/CLK), spread 0.094 ns
+   flat_timing: clk_core less clk_ro at 67 crossing paths: -0.053 to +0.024 ns, worst -0.053 ns from u_readout.dropped_windows[12]$_DFF_PP0_/CLK to u_config_core.dropped_windows[12]$_DFF_P_/CLK
+   flat_timing: clk_core less clk_ro at 67 crossing paths: -0.064 to -0.030 ns, worst -0.064 ns from u_readout.dropped_windows[12]$_DFF_PP0_/CLK to u_config_core.dropped_windows[12]$_DFF_P_/CLK
+   flat_timing: clk_ro at 420 port registers: 2.124 ns (u_raw_bus.first_stage[33]$_DFF_P_/CLK) to 2.317 ns (u_raw_bus.raw_out[6]$_DFF_P_/CLK), spread 0.193 ns
+   flat_timing: clk_ro at 420 port registers: 0.937 ns (u_readout.accept$_DFF_PP0_/CLK) to 1.013 ns (u_raw_bus.raw_out[73]$_DFF_P_/CLK), spread 0.076 ns
 
-``make signoff-d4`` on a clean checkout of the same commit gave the
-derivative:
+``make signoff-d4`` on 2712def gave the derivative:
 
 .. code-block:: text
 
    mode   corner    setup     hold boundary boundary   failing     partition    other-side boundary  core-ro   clk_ro   time status
-                                      setup     hold setup/hold     insertion     insertion     skew     skew   spread    (s) 
-   func   slow      0.684    0.212    1.445    0.608       0/0  2.089..2.183  1.991..2.180   +0.161   +0.083    0.145      7 PASS
-   func   fast      3.180    0.015    3.502    0.156       0/0  0.920..0.979  0.820..0.977   +0.137   -0.046    0.099      7 PASS
-   shift  slow      2.233    0.212    2.233    0.609       0/0  2.089..2.183  1.991..2.180   +0.161   +0.083    0.145      6 PASS
-   shift  fast      5.900    0.015    5.900    0.156       0/0  0.920..0.979  0.820..0.977   +0.137   -0.046    0.099      6 PASS
+                                      setup     hold setup/hold     insertion     insertion     skew     skew   spread    (s)
+   func   slow      0.602    0.189    1.358    0.399       0/0  2.277..2.396  2.305..2.463   +0.109   +0.084    0.194      7 PASS
+   func   fast      3.022    0.026    3.488    0.079       0/0  0.988..1.069  0.973..1.067   +0.069   -0.086    0.083      7 PASS
+   shift  slow      2.320    0.216    2.320    0.399       0/0  2.277..2.396  2.305..2.431   +0.109   +0.084    0.194      6 PASS
+   shift  fast      5.968    0.026    5.968    0.079       0/0  0.988..1.069  0.973..1.067   +0.069   -0.086    0.083      6 PASS
 
 .. code-block:: text
 
-   flat_timing: clk_core less clk_ro at 67 crossing paths: -0.019 to +0.083 ns, worst +0.083 ns from u_history.written_count[1]$_DFFE_PP0P_/CLK to u_readout.count[1]$_DFF_P_/CLK
-   flat_timing: clk_core less clk_ro at 67 crossing paths: -0.046 to +0.017 ns, worst -0.046 ns from u_readout.dropped_accepts[6]$_DFF_PP0_/CLK to u_config_core.dropped_accepts[6]$_DFF_P_/CLK
-   flat_timing: clk_ro at 420 port registers: 1.948 ns (u_raw_bus.first_stage[163]$_DFF_P_/CLK) to 2.093 ns (u_raw_bus.raw_out[129]$_DFF_P_/CLK), spread 0.145 ns
-   flat_timing: clk_ro at 420 port registers: 0.835 ns (u_raw_bus.raw_out[160]$_DFF_P_/CLK) to 0.934 ns (u_raw_bus.first_stage[70]$_DFF_P_/CLK), spread 0.099 ns
+   flat_timing: clk_core less clk_ro at 67 crossing paths: -0.018 to +0.084 ns, worst +0.084 ns from u_history.write_pointer[7]$_DFFE_PP0P_/CLK to u_readout.pointer[7]$_DFF_P_/CLK
+   flat_timing: clk_core less clk_ro at 67 crossing paths: -0.086 to -0.038 ns, worst -0.086 ns from u_config_core.ro_offset[8]$_DFF_PP0_/CLK to u_readout.offset[8]$_DFF_P_/CLK
+   flat_timing: clk_ro at 420 port registers: 2.174 ns (u_raw_bus.first_stage[172]$_DFF_P_/CLK) to 2.369 ns (u_raw_bus.raw_out[106]$_DFF_P_/CLK), spread 0.194 ns
+   flat_timing: clk_ro at 420 port registers: 0.985 ns (u_raw_bus.first_stage[46]$_DFF_P_/CLK) to 1.067 ns (u_raw_bus.raw_out[185]$_DFF_P_/CLK), spread 0.083 ns
 
-In each group of lines the slow corner comes first. Every session passed in
-both configurations, and no path fails. The worst setup path is the
-partition's own in both (+0.625 ns and +0.684 ns), and the worst hold slack
-is at the fast corner (+0.044 ns and +0.015 ns). Across the boundaries the
-worst setup path keeps +1.243 ns in the 12-channel block and +1.445 ns in the
-derivative. The worst hold path across a boundary keeps +0.490 ns and
-+0.608 ns at the slow corner and +0.116 ns and +0.156 ns at the fast one.
+Every session of the derivative passed, and no path fails. The crossing
+skew keeps 16 ps to the 100 ps bound of the specification (Clock
+trees) at the slow corner, from ``u_history.write_pointer[7]`` to
+``u_readout.pointer[7]``, and 14 ps at the fast corner, from
+``u_config_core.ro_offset[8]`` to ``u_readout.offset[8]``.
 
-Release 1.3 (commit c51ab43) gave every figure of these tables within 2 ps,
-except two:
+In each group of lines the slow corner comes first. Every session of the
+12-channel block passed, and no path fails. The worst setup path is the
+partition's own configuration read-back in ``u_tower2``, to
+``u_config.cfg_rdata[7]`` (+0.635 ns). The worst hold path lies at the fast
+corner, from ``u_primitive.prim_data[40]`` to the write data of the history
+SRAM ``u_history_high`` (+0.032 ns), inside the top alone. Across the
+boundaries the worst setup path keeps +1.730 ns, and the worst hold path
++0.347 ns at the slow corner and +0.080 ns at the fast one. Against release
+1.4 (``make signoff`` on commit 64390cf, the last run of this page on the
+ECO layouts) the 12-channel figures moved as follows:
 
-==========================================  ==================  ===========  ===========
-Figure                                      Configuration       Release 1.3  Release 1.4
-==========================================  ==================  ===========  ===========
-Hold slack, fast corner (``func``,          12 channels         +0.062,      +0.044,
-``shift``)                                                      +0.063 ns    +0.044 ns
-``clk_ro`` spread at its port registers,    16 channels         0.116 ns     0.099 ns
-fast corner
-==========================================  ==================  ===========  ===========
+========================================  =========================  =========================
+Figure                                    Release 1.4                Release 2.0
+========================================  =========================  =========================
+Worst setup, slow corner                  +0.625 ns                  +0.635 ns
+Worst hold, fast corner                   +0.044 ns (``scan_out``)   +0.032 ns (history SRAM)
+Boundary setup, slow corner               +1.243 ns                  +1.730 ns
+Boundary hold, slow and fast corner       +0.490 ns, +0.116 ns       +0.347 ns, +0.080 ns
+Crossing skew, slow corner                -0.069 to +0.074 ns        -0.053 to +0.024 ns
+Crossing skew, fast corner                -0.083 to -0.040 ns        -0.064 to -0.030 ns
+``clk_ro`` spread, slow and fast corner   0.156 ns, 0.094 ns         0.193 ns, 0.076 ns
+========================================  =========================  =========================
 
-The derivative's readout tree is tighter because its top's ECO routed the
-``clk_ro`` net into ``clkbuf_leaf_78_clk_ro`` again at twice the trunk's
-width (review K2). That leaf clocks ``u_raw_bus.raw_out[0]``, the latest port
-register of release 1.3 at the fast corner (0.951 ns). The 12-channel hold
-is explained below.
+The history SRAMs' hold at the fast corner is the one that the tops' tree
+stage pads with delay cells, because the macros ask 0.28 to 0.38 ns of hold
+there (design review, Q1). Each session log also prints the worst setup and
+hold path of every path group in full, with the clock paths at both ends. A
+session stops where a printed path does not carry its group's name and slack,
+as every session did while the group ``path delay`` was passed to the report
+as two words.
 
-Each session log also prints the worst setup and hold path of every path group
-in full, with the clock paths at both ends. A session stops where a printed
-path does not carry its group's name and slack, as every session did while the
-group ``path delay`` was passed to the report as two words.
-
-The derivative's worst hold path (review K3), at the fast corner in both
-modes, lies in the top alone. It runs from
+In releases 1.3 and 1.4 the derivative's worst hold path (review K3), at
+the fast corner in both modes, lay in the top alone. It ran from
 ``u_result0.time_capture[27]$_DFF_P_`` through one output buffer to the port
 ``scan_out[1]`` and touches no partition, so the partition's views, clock
 tree and parasitics play no part. In release 1.3 the top's sign-off read this
@@ -281,47 +283,19 @@ Flat, top's reference pin  ``u_result1.time_capture[81]$_DFF_P_/CLK``           
 Flat, as run               ``u_tower3/g_channel[2].u_channel.u_fit.amplitude_time[16]$_DFF_P_/CLK``  0.984         0.017         1.018     +0.015
 =========================  ========================================================================  ============  ============  ========  ======
 
-The release 1.4 run reads the same path at +0.170 ns in the top's sign-off
-and +0.015 ns flat, and the top's and partition's worst holds stay at
-+0.056 ns and +0.095 ns. Its flat session takes
-``u_tower2/g_channel[1].u_channel.second_step[3]$_DFFE_PN0P_/CLK`` as the
-reference pin, with the same late arrival (0.984 ns) and pessimism
-(0.017 ns), so the required time and slack are unchanged.
-
-The 12-channel block's worst flat hold is also a port path of its top. In
-release 1.3 it was ``ro_data[24]`` at +0.062 ns, +0.110 ns in the top's
-sign-off. ``clk_ro`` has no register in the partitions, so those 48 ps come
-from the timers alone, and the path reads the same in release 1.4. The
-release 1.4 worst is ``scan_out[3]`` at +0.044 ns, launched from
-``u_result0.weighted_time[10]$_DFF_P_`` through one output buffer, which the
-top's sign-off reads at +0.153 ns in both releases. The output budgets of the
-``scan_out`` ports count from the register nearest the mean ``clk_core``
-arrival, and the flat session takes that mean over the partitions' registers
-too. At the fast corner the ECO moved the mean by 0.01 ps, from 1.0331360 ns
-to 1.0331248 ns, which made another register the nearest. Both reference
-pins see the clock at 1.085 ns. The new one in ``u_tower3`` shares only the
-top's first two clock buffers with the launch register, where the old one in
-the top shared its first eight, so the session removes 49 ps less pessimism
-and the required time rises by as much. The figures are from the flat
-session's reading of each release's layouts and sign-off parasitics at the
-fast corner in ``func`` mode, with the path to ``scan_out[3]`` reported at four
-decimals:
-
-=======================  ===========================================================  ============  ============  ========  =======
-Release                  Reference pin                                                Reference     Pessimism     Required  Slack
-                                                                                      arrival (ns)  removed (ns)  (ns)      (ns)
-=======================  ===========================================================  ============  ============  ========  =======
-1.3 (commit c51ab43)     ``u_config_core.access_wdata[0]$_DFF_P_/CLK``                1.0848        0.0686        1.0662    +0.0926
-1.4 (commit 64390cf)     ``u_tower3/u_config.u_request.value[33]$_DFF_PN0_/CLK``      1.0848        0.0198        1.1150    +0.0437
-=======================  ===========================================================  ============  ============  ========  =======
+On the layouts of 2712def the derivative's worst flat hold is
++0.026 ns at the fast corner, from ``u_readout.read_address[6]`` to the
+history SRAM ``u_history_low``, inside the top alone.
 
 The top's ECO stage delays the early register of every crossing path whose
-skew lies beyond 85 ps at the slow or fast corner, 30 registers in the
-12-channel top and 4 in the derivative's. The 12-channel block then keeps
-26 ps to its 100 ps bound at the slow corner and 17 ps at the fast one, and
-the derivative keeps 17 ps and 54 ps, in both releases. On commit 8a97680 the
-12-channel block had read -116 ps at the fast corner, 16 ps over the bound.
-The readout tree's spread stays within 156 ps in both configurations, against
+skew lies beyond 85 ps at the slow or fast corner. Release 1.4 needed 30
+such registers in the 12-channel top and 4 in the derivative's. On the
+layouts of 2712def the 12-channel top needed none, and keeps 47 ps to
+the 100 ps bound at the slow corner and 36 ps at the fast one. The
+derivative's top carries 27 such delay buffers on crossing registers' clock
+pins and two more in its ``clk_core`` tree (``clk_core_delay*``), and keeps
+16 ps at the slow corner and 14 ps at the fast one. The
+readout tree's spread stays within 194 ps in both configurations, against
 its bound of 300 ps.
 
 The balance has moved with each layout. On the layouts of commit f2c251a it
@@ -386,7 +360,7 @@ Derivative
 
 ``make CONFIG=d4 flat-timing-signoff`` reads the derivative's routed netlists
 and sign-off's parasitics with the level names ``hcal_tpg_d4`` and
-``tpg_tower_d4``. Its release 1.4 figures are given under Results. Given the
+``tpg_tower_d4``. Its figures are given under Results. Given the
 partition name ``tpg_tower_d4`` with the 12-channel netlists, a session
 stopped with ``u_tower0 is a module other than tpg_tower_d4`` and wrote a
 failing row.

@@ -12,9 +12,11 @@ neighbour's 192-bit raw-data bus from the west edge to the east edge.
 
 The block is a second-source port of a sky130 part to IHP SG13G2, closed at
 120.24 MHz. The sky130 netlist is synthesized only, as the functional and area
-reference. Ports and registers are given in the interface description
-(interface.rst). This document gives the function bit by bit, the pipeline,
-the clocks, the floorplan and the power plan.
+reference. Ports and registers are given in the interface description.
+
+This specification describes release 2.0. Releases 1.3 to 1.5 have the same
+function, pins and outline, and differ in how scan reaches the clock gates
+and the SRAMs and in how they were laid out (see Earlier releases).
 
 Levels
 ------
@@ -66,20 +68,20 @@ acceptable because the release is timed like any path of ``clk_core``, with
 recovery and removal checks at every reset pin at both corners, so every
 register leaves reset in the same cycle however the delays spread, and
 nothing in the design needs the pins to see the edge together. ``make
-reset-tree`` measures the distribution on the final layout (release 1.3,
-flow extraction, functional mode):
+reset-tree`` measures the distribution on the final layouts (release runs on
+2712def, flow extraction, functional mode):
 
 ==================  ======  ==========  ================  ===========  =====================
 Partition           Corner  Reset pins  Port to pin (ns)  Spread (ns)  Least slack (ns)
 ==================  ======  ==========  ================  ===========  =====================
-``tpg_tower``       slow    974         0.35 to 3.50      3.15         1.19 (recovery)
-``tpg_tower``       fast    974         0.13 to 1.27      1.14         0.18 (removal)
-``tpg_tower_d4``    slow    1244        0.37 to 3.14      2.77         1.51 (recovery)
-``tpg_tower_d4``    fast    1244        0.13 to 1.16      1.03         0.16 (removal)
+``tpg_tower``       slow    974         0.44 to 3.32      2.88         1.30 (recovery)
+``tpg_tower``       fast    974         0.16 to 1.21      1.05         0.24 (removal)
+``tpg_tower_d4``    slow    1244        0.78 to 3.21      2.43         1.26 (recovery)
+``tpg_tower_d4``    fast    1244        0.27 to 1.17      0.90         0.36 (removal)
 ==================  ======  ==========  ================  ===========  =====================
 
 The slow rows give the late delays and recovery, the fast rows the early
-delays and removal. The longest chains hold 14 cells (12 channels) and 18
+delays and removal. The longest chains hold 17 cells (12 channels) and 22
 (derivative). A balanced tree would narrow the spread, but no check needs
 that, and the recovery slack already covers the longest chain.
 
@@ -93,36 +95,29 @@ Scan controls
 ~~~~~~~~~~~~~
 
 Two ports control scan. ``scan_en`` selects the chain input of every scan
-flop (pin ``SCE`` of ``sg13g2_sdfrbpq_*``). ``scan_mode`` switches the output
-multiplexer of each reset synchronizer (``tpg_reset_sync``) at the top, so
-that the registers' reset pins follow the ``rst_*`` ports directly. The test
-enable of a clock gate (pin ``SCE`` of ``sg13g2_slgcp_1`` in
-``tpg_clock_gate``) opens the gate whatever its functional enable. Release
-1.3 takes every test enable from ``scan_mode``, and releases 1.4 and 1.5 take
-it from ``scan_en``. The reset bypass stays on ``scan_mode`` in every
-release. From release 1.5 ``scan_mode`` also holds the write enable of every
-SRAM low at the macro (see SRAM contents in scan below).
+flop (pin ``SCE`` of ``sg13g2_sdfrbpq_*``) and is the test enable of every
+clock gate (pin ``SCE`` of ``sg13g2_slgcp_1`` in ``tpg_clock_gate``), which
+opens the gate whatever its functional enable. ``scan_mode`` switches the
+output multiplexer of each reset synchronizer (``tpg_reset_sync``) at the
+top, so that the registers' reset pins follow the ``rst_*`` ports directly.
+It also holds the write enable of every SRAM low at the macro (see SRAM
+contents in scan below).
 
-===============  ========  ==========================================  ==========================================
-Control          Release   Shift (``scan_mode`` 1, ``scan_en`` 1)      Capture (``scan_mode`` 1, ``scan_en`` 0)
-===============  ========  ==========================================  ==========================================
-``scan_en``      1.3       scan flops take their chain input           scan flops take their functional input
-``scan_en``      1.4, 1.5  scan flops take their chain input, clock    scan flops take their functional input,
-                           gates open                                  clock gates follow their enables
-``scan_mode``    1.3       reset bypass, clock gates open              reset bypass, clock gates open
-``scan_mode``    1.4       reset bypass                                reset bypass
-``scan_mode``    1.5       reset bypass, SRAM writes held off          reset bypass, SRAM writes held off
-===============  ========  ==========================================  ==========================================
+=============  ==========================================  ==========================================
+Control        Shift (``scan_mode`` 1, ``scan_en`` 1)      Capture (``scan_mode`` 1, ``scan_en`` 0)
+=============  ==========================================  ==========================================
+``scan_en``    scan flops take their chain input, clock    scan flops take their functional input,
+               gates open                                  clock gates follow their enables
+``scan_mode``  reset bypass, SRAM writes held off          reset bypass, SRAM writes held off
+=============  ==========================================  ==========================================
 
-Functional operation needs both controls low, and shift needs both high, so
-neither of these two states changes the registers' behaviour between the
-releases. Only a capture cycle differs. In release 1.3 every register loads
-at the capture edge, and the captured state follows none of the functional
-register loading (design review, G1). From release 1.4 a register behind a
-gate whose enable is low holds its value in capture, and the other registers
-take their next state as they would in functional operation. The resets must
-be held high through shift and capture, because the bypass hands the reset
-pins to the ports.
+Functional operation needs both controls low, and shift needs both high. In
+a capture cycle a register behind a gate whose enable is low holds its
+value, and the other registers take their next state as they would in
+functional operation. The resets must be held high through shift and
+capture, because the bypass hands the reset pins to the ports. Releases 1.3
+and 1.4 behave differently in capture and towards the SRAMs (see Earlier
+releases).
 
 A capture cycle pulses ``clk_ahb`` apart from ``clk_core`` and ``clk_ro``,
 so that each asynchronous domain has a capture cycle of its own.
@@ -131,39 +126,65 @@ edge. The AHB slave's ``held_address``, ``held_write`` and ``held_wdata``
 (``clk_ahb``, behind ``u_address_gate`` and ``u_data_gate``) feed
 ``u_config_core.access_*`` (``clk_core``, behind ``u_access_gate``)
 directly, 47 bits in all. Hold between the two clocks is a false path in both
-modes, and at the fast corner ``clk_ahb`` reaches its registers at about
-0.285 ns and ``clk_core`` at about 1.006 ns. If both clocks pulse at one capture
-edge while both gates are open, ``access_*`` therefore loads the new held
-value in place of the old one.
-
-Release 1.4 moves the test enables in metal alone on release 1.3's layouts
-(see Metal-only ECO of release 1.4), and release 1.5 gates the SRAM write
-enables in metal alone on release 1.4's (see Second metal-only ECO of
-release 1.5).
+modes, and at the fast corner ``clk_ahb`` reaches its registers well before
+``clk_core`` reaches its own (0.285 against 1.006 ns on release 1.3's
+layout, run record ``eco``). If both clocks pulse at one capture edge while
+both gates are open, ``access_*`` therefore loads the new held value in
+place of the old one.
 
 SRAM contents in scan
 ~~~~~~~~~~~~~~~~~~~~~
 
 The enables of the coefficient and history SRAMs come from registers on the
-chains, and the macros' clocks are not gated. In releases 1.3 and 1.4 every
-shift and capture edge can therefore write a random word to a random address,
-and the SRAM contents are lost in scan. From release 1.5 each SRAM wrapper
-holds the macro's write enable low while ``scan_mode`` is high (pin
-``A_WEN`` of every coefficient SRAM and of every history SRAM's write port).
-Reads stay live, and every other macro pin is driven as in release 1.4.
+chains, and the macros' clocks are not gated. Without a gate, every shift and
+capture edge could write a random word to a random address. Each SRAM
+wrapper therefore holds the macro's write enable low while ``scan_mode`` is
+high, and a scan test leaves every SRAM word as it was. Reads stay live.
 
-=======  ==============================================  ==============================================
-Release  SRAM writes in shift and capture                What a scan test leaves
-=======  ==============================================  ==============================================
-1.3      random words at random addresses                no SRAM word that can be trusted
-1.4      random words at random addresses                no SRAM word that can be trusted
-1.5      none, ``A_WEN`` is low at every macro while     every SRAM word as it was before the test
-         ``scan_mode`` is high
-=======  ==============================================  ==============================================
+==========================  ======  ==========================================
+Wrapper and port            Kit     Write enable at the macro
+==========================  ======  ==========================================
+``tpg_coef_ram``            IHP     ``A_WEN`` = ``write & ~scan_mode``
+``tpg_hist_ram``, port A    IHP     ``A_WEN`` = ``write_enable & ~scan_mode``
+``tpg_coef_ram``            sky130  ``web0`` = ``~(write & ~scan_mode)``
+``tpg_hist_ram``, port 0    sky130  ``web0`` = ``scan_mode``
+==========================  ======  ==========================================
 
-In releases 1.3 and 1.4 every coefficient must be loaded again after a scan
-test. The history needs nothing in any release, because the readout sends no
-word written before the core reset (History buffer and readout).
+The coefficient macro keeps ``A_MEN`` on the access enable and ``A_REN`` on
+the inverted write, so a write cycle in scan mode neither writes nor reads,
+and a read cycle reads as in functional operation. The history macro keeps
+``A_MEN`` on its write enable, and its read port is not gated. The sky130
+history macro's port 0 reads instead of writing in scan mode. ``scan_mode``
+reaches the wrappers through ``tpg_channel``, ``tpg_tower`` and
+``hcal_tpg``. One wrapper of each kind serves every instance, so every macro
+is gated at the same pin in the same way.
+
+Entry to a scan test
+~~~~~~~~~~~~~~~~~~~~
+
+A scan test starts from functional operation, with ``scan_mode`` and
+``scan_en`` low and the three resets released. The entry mirrors the exit:
+
+#. The three clocks stop.
+#. ``scan_mode`` is raised, while ``scan_en`` stays low and the resets stay
+   high.
+#. The tester waits at least 80 ns.
+#. ``scan_en`` is raised.
+#. The clocks start with the first shift.
+
+``scan_mode`` must not change while a clock runs (design review, Q3). If it
+rose with the clocks running, its rise could reach an SRAM gate inside the
+setup and hold window of a write, or ``scan_en`` could reach the wrappers'
+registers before ``scan_mode`` reached the gate. The first shift edge would
+then write chain data into a live bank. With the clocks stopped no write is
+under way while the gates close, and the wait lets the rise reach every SRAM
+gate and every reset bypass before ``scan_en`` rises.
+
+The wait of 80 ns is the minimum length of ``rst_core_n``, which the exit
+already waits after the fall of ``scan_mode``, and two cycles of the 40 ns
+shift clock. It is about 20 times the latest arrival of the rise at an
+``A_WEN`` pin with its setup (see Edges of scan_mode at the SRAM gates and
+reset bypasses below).
 
 Exit from a scan test
 ~~~~~~~~~~~~~~~~~~~~~
@@ -190,8 +211,8 @@ domain then leaves reset two cycles of its own clock after the clocks start,
 and the partitions' ``rst_n`` follows the core reset.
 
 Every register that can start an SRAM write has a reset that this order
-asserts, and ``make scan-exit-resets`` traces them in the netlists (the
-verification plan, Checks of the release 1.5 ECO). Two flops are outside
+asserts, and ``make scan-exit-resets`` traces them in the final netlists (see
+the verification plan). Two flops are outside
 that rule by design, the AHB slave's acknowledge synchronizer
 (``u_ahb_slave.u_acknowledge``). It has no reset, so that after a bus reset
 the slave still sees an acknowledge that the core holds. Its flops can only
@@ -205,26 +226,27 @@ bus transfer.
 Restore after a scan test
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Only the SRAM words outlast a scan test. The configuration registers and the
-select of the live coefficient bank are chain registers, so the exit resets
-them, with bank 0 live, whichever bank was live before (design review, N3).
-From release 1.5 the block is restored by writing the configuration
+Only the SRAM words outlast a scan test, and they all do. The configuration
+registers and the select of the live coefficient bank are chain registers,
+so the exit resets them, with bank 0 live, whichever bank was live before
+(design review, N3). You restore the block by writing the configuration
 registers again and, where bank 1 was live before the test, by a bank swap
 (a write of 1 to ``BANK``), which makes it live again. No coefficient is
-loaded again, and the other bank keeps its words as well. In releases 1.3 and
-1.4 every coefficient must be loaded again.
+loaded again, and the other bank keeps its words as well. The history needs
+nothing, because the readout sends no word written before the core reset
+(History buffer and readout).
 
 Edges of scan_en around a capture edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off times ``func`` and ``shift`` with both controls as constants, so it
 times no edge of ``scan_en``. In a capture, ``scan_en`` falls before the
-capture edge and rises again before the first shift edge after it. From
-release 1.4 both edges also reach the clock gates. The fall closes the gates
-whose enables are low, and such a gate stays closed until the rise reaches
-its ``SCE``. Both edges must therefore meet one bound at every scan-enable pin
-(``SCE`` of the scan flops) and every test-enable pin (``SCE`` of the clock
-gates). At the slow corner the bound reads
+capture edge and rises again before the first shift edge after it. Both
+edges also reach the clock gates. The fall closes the gates whose enables
+are low, and such a gate stays closed until the rise reaches its ``SCE``.
+Both edges must therefore meet one bound at every scan-enable pin (``SCE``
+of the scan flops) and every test-enable pin (``SCE`` of the clock gates).
+At the slow corner the bound reads
 
    reference arrival + 10 ns + port-to-pin delay + setup + setup uncertainty
    <= 40 ns + clock arrival at the pin's own cell
@@ -235,30 +257,141 @@ does. The port-to-pin delay is the later of the two edges. The clock arrival
 is taken at the pin's own cell because a gate closes at its own ``CLK`` pin,
 which lies upstream of the registers that it gates.
 
-``make scan-enable-arrival`` measures the bound on the ECO layouts of all four
-levels. It launches ``scan_en`` at 0 ns, takes the latest arrival of either
-edge at each pin and reports the margin as 40 ns - 10 ns - delay - setup. At a
-top it follows ``scan_en`` through each partition's pin to the pins inside the
-partition. The margin leaves out two terms. The reference arrival exceeds the
-earliest clock arrival at a gate or flop by less than 2.5 ns at the slow
-corner, and the largest setup uncertainty is 0.6 ns (``clk_ahb``). Together
-they come to less than 3.1 ns, far below the worst margin of 21.84 ns that
-the release runs of 64390cf read on the ECO layouts (run record ``eco``).
+``make scan-enable-arrival`` measures the bound on the final layouts
+(``11_finish``) of all four levels. It launches ``scan_en`` at 0 ns, takes
+the latest arrival of either edge at each pin and reports the margin as
+40 ns - 10 ns - delay - setup. At a top it follows ``scan_en`` through each
+partition's pin to the pins inside the partition, and reads the partition
+from its hand-off views. The margin leaves out two terms. The reference
+arrival exceeds the earliest clock arrival at a gate or flop by less than
+2.5 ns at the slow corner, and the largest setup uncertainty is 0.6 ns
+(``clk_ahb``). Together they come to less than 3.1 ns, far below the worst
+margin of 22.968 ns in the table below, from the release runs on
+2712def.
 
 =============  ================================================  ============  ==========  ===========
 Level          Worst pin                                         Port to pin   Setup (ns)  Margin (ns)
                                                                  (ns)
 =============  ================================================  ============  ==========  ===========
-tpg_tower      ``g_channel[2].u_channel.u_schedule.              2.183         0.374       27.443
-               ram_address[4]`` (scan flop)
-hcal_tpg       ``u_raw_bus.first_stage[148]`` (scan flop)        7.714         0.414       21.873
-tpg_tower_d4   ``u_config.g_channel[1].u_staging.value[2]``      2.028         0.357       27.614
+tpg_tower      ``u_config.g_channel[0].u_staging.value[6]``      1.993         0.347       27.660
                (scan flop)
-hcal_tpg_d4    ``u_raw_bus.first_stage[159]`` (scan flop)        7.749         0.413       21.838
+hcal_tpg       ``u_raw_bus.first_stage[124]`` (scan flop)        5.072         0.400       24.528
+tpg_tower_d4   ``g_channel[3].u_channel.                         2.171         0.365       27.464
+               u_coef_ram.read_data[1]`` (scan flop)
+hcal_tpg_d4    ``u_tower0/g_channel[3].                          6.667         0.365       22.968
+               u_channel.u_coef_ram.read_data[1]`` (scan flop)
 =============  ================================================  ============  ==========  ===========
 
-The worst test-enable pins read 28.068 and 27.798 ns of margin in the
-partitions and 25.553 and 25.950 ns among the tops' own clock gates.
+The worst test-enable pins read 27.703 and 27.666 ns of margin in the
+partitions and 26.251 and 24.496 ns among the tops' own clock gates.
+
+Edges of scan_mode at the SRAM gates and reset bypasses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off holds ``scan_mode`` constant in both modes, so it times neither
+edge. The entry and the exit change ``scan_mode`` only while the clocks are
+stopped, and each edge must reach its loads before the wait after it ends.
+A reset bypass then switches between two equal inputs. At the entry both the
+port and the synchronizer are high, and at the exit the asserted port has
+already cleared the synchronizer. An edge that arrives in time therefore
+never moves a reset pin.
+
+=====  ======================  ===================================================  =============
+Edge   Pin                     Must arrive, with the ``A_WEN`` setup at an SRAM,    Wait (ns)
+                               before
+=====  ======================  ===================================================  =============
+Rise   ``A_WEN`` of each SRAM  the end of the entry's wait, when ``scan_en`` rises  80
+                               and the clocks may start
+Rise   each reset bypass       the end of the entry's wait                          80
+Fall   ``A_WEN`` of each SRAM  the first clock edge                                 80
+Fall   each reset bypass       the release of its own reset                         80 (``rst_core_n``,
+                                                                                    ``rst_ahb_n``),
+                                                                                    50 (``rst_ro_n``)
+=====  ======================  ===================================================  =============
+
+The waits of the fall follow from the exit's order. ``scan_mode`` falls with
+the clocks stopped and the resets asserted. Each reset is then held for its
+minimum length (interface description, Resets), counted from that fall, before
+it is released, and the clocks start only after the last release. A rise that
+meets its bound at an ``A_WEN`` pin also reaches the gate before ``scan_en``
+reaches the wrappers' registers, because ``scan_en`` rises only when the wait
+ends.
+
+The margin of a pin is its wait less the latest arrival of the edge at the
+slow corner and, at an SRAM, less the ``A_WEN`` setup to ``A_CLK`` (a
+negative setup counts as zero). Three terms are left out, and each would only
+add to the margin: the clock's insertion delay to ``A_CLK``, the delay of
+``scan_en`` to the wrappers' registers and the delay of a reset port to its
+bypass.
+
+``make scan-mode-arrival`` measures these margins on the final layouts of both
+levels. It reads each layout with the functional constraints, frees
+``scan_mode``, extracts the routed wires as sign-off does and launches each
+edge alone at 0 ns. It finds the pins by tracing the netlist from
+``scan_mode``. The gate of an SRAM is the last cell in front of its ``A_WEN``
+pin that is not a buffer or an inverter, and a reset bypass is a cell on
+``scan_mode`` whose output reaches an asynchronous reset and whose other
+inputs come from one reset port. The arrival at a bypass is read at its
+output. At a top the check adds each partition's own figures behind the
+partition's ``scan_mode`` pin, as the check of ``scan_en`` does. It fails
+where a level holds other counts than the RTL gives it, where an SRAM or a
+bypass is not reached by both edges, where it finds no pin, and where any
+margin is below zero. The counts are these:
+
+================  ==============================  ========================
+Level             SRAM write enables on           Reset bypasses
+                  ``scan_mode``
+================  ==============================  ========================
+``tpg_tower``     3 (coefficient SRAMs)           none
+``tpg_tower_d4``  4 (coefficient SRAMs)           none
+Each top          2 (history SRAMs), and those    3 (``rst_core_n``,
+                  of its 4 partitions             ``rst_ro_n``,
+                                                  ``rst_ahb_n``)
+================  ==============================  ========================
+
+The check counts write enables, not gates, because synthesis may share one
+gate between SRAMs that take the same write enable. At both tops one
+``sg13g2_and2_1`` gates the two history SRAMs. At each top ``scan_mode``
+also reaches two cells of the AHB slave's load logic, which uses the
+bypassed reset as data. They feed no SRAM and no reset, and the check lists
+them without timing them.
+
+The figures below come from the release runs on 2712def. The arrival
+includes the setup at the SRAMs.
+
+================  ============  =====  ==============  =========  ===========
+Level             Pin           Edge   Arrival (ns)    Wait (ns)  Margin (ns)
+================  ============  =====  ==============  =========  ===========
+``tpg_tower``     SRAM gate     rise   1.971           80         78.029
+``tpg_tower``     SRAM gate     fall   1.776           80         78.224
+``hcal_tpg``      SRAM gate     rise   3.118           80         76.882
+``hcal_tpg``      SRAM gate     fall   2.813           80         77.187
+``hcal_tpg``      reset bypass  rise   1.653           80         78.347
+``hcal_tpg``      reset bypass  fall   1.520           50         48.480
+``tpg_tower_d4``  SRAM gate     rise   2.478           80         77.522
+``tpg_tower_d4``  SRAM gate     fall   2.163           80         77.837
+``hcal_tpg_d4``   SRAM gate     rise   3.836           80         76.164
+``hcal_tpg_d4``   SRAM gate     fall   3.342           80         76.658
+``hcal_tpg_d4``   reset bypass  rise   1.615           80         78.385
+``hcal_tpg_d4``   reset bypass  fall   1.429           50         48.571
+================  ============  =====  ==============  =========  ===========
+
+The latest SRAM gate of every level is that of channel 0
+(``g_channel[0].u_channel.u_coef_ram``), at the tops in ``u_tower3``. The
+bypass of ``rst_ro_n`` is the latest at both tops, and its fall has the
+least margin of all, because ``rst_ro_n`` has the shortest minimum length.
+
+The partitions' own figures are measured with the edge that the partition's
+constraints give its port (about 0.04 ns). The tops drive the partition pins
+with edges of up to 0.566 ns (12-channel) and 0.871 ns (derivative), so the
+partition's input cell is somewhat slower in the block than measured. The
+margins exceed that by far.
+
+.. note::
+
+   The waits are the make variables ``SCAN_MODE_ENTRY_WAIT_NS`` and
+   ``SCAN_MODE_RESET_LENGTHS_NS``. With an entry wait of 0.1 ns the check
+   fails at the partition.
 
 Frame
 -----
@@ -490,7 +623,9 @@ SRAM schedule
    both rules. After a lengthened frame an iteration-2 read can fall on t+3,
    so the configuration access takes the first macro edge that neither
    iteration uses, at most one frame later. An assertion in the partition
-   fails if two accesses meet.
+   fails if two accesses meet, and another if both iterations would use a
+   channel's multipliers in the same cycle. Both rest while ``scan_mode`` is high, because
+   scan can load any state.
 
 Throughput
    Every channel starts both iterations of one window per frame, so the block
@@ -604,10 +739,9 @@ Wrapper                         Count  IHP SG13G2                             sk
 The IHP macros' BIST inputs are tied inactive, and ``A_DLY`` and ``B_DLY`` are
 tied to 1. ``tpg_coef_ram`` also holds the read register behind a clock gate of its
 own, which opens at the edge after each access, so it takes the clock gates'
-test enable as every gated unit does.
-From release 1.5 both SRAM wrappers also take ``scan_mode`` and hold the
-macro's write enable low while it is high (see Second metal-only ECO of
-release 1.5).
+test enable as every gated unit does. Both SRAM wrappers also take
+``scan_mode`` and hold the macro's write enable low while it is high (see
+SRAM contents in scan).
 
 Size and depth channels
 -----------------------
@@ -633,7 +767,11 @@ this specification.
 The two tables below give the synthesized standard cells of each RTL unit. They
 are generated by ``make unit-area`` from a synthesis of each level with every
 module kept, which uses the constraints, Liberty files and don't-use list of
-the real synthesis. The figures are synthesized cells before scan, the clock
+the real synthesis. The partition's table is that of release 2.0's RTL. The
+top's table is that of release 1.3's frozen RTL, without the two scan gates,
+because ``make unit-area`` now stops at the top, where it counts the other
+configuration's partition name, which the top's RTL also holds, as a unit
+without cells. The figures are synthesized cells before scan, the clock
 tree and repair. A unit's row sums its own cells over all its instances,
 without the units that it places, so the shares add up to the level's total.
 The row of the level's own module holds the logic outside its units. The SRAM
@@ -643,21 +781,22 @@ synthesis and are not in its table.
 =========================  =========  ========  ===========  =======
 Partition unit             Instances  Cells     Area (um2)   Share
 =========================  =========  ========  ===========  =======
-``tpg_fit``                3          12,625    139,216      47.1%
-``tpg_phase_select``       3          4,190     39,739       13.4%
-``tpg_channel``            3          2,214     33,114       11.2%
-``tpg_linearize``          3          2,195     30,359       10.3%
+``tpg_fit``                3          12,579    139,007      47.1%
+``tpg_phase_select``       3          4,200     39,890       13.5%
+``tpg_channel``            3          2,184     32,879       11.1%
+``tpg_linearize``          3          2,190     30,302       10.3%
 ``tpg_config_register``    26         502       19,033       6.4%
-``tpg_coef_ram``           3          291       10,260       3.5%
-``tpg_tower``              1          180       7,582        2.6%
-``tpg_tower_config``       1          475       6,039        2.0%
-``tpg_sram_schedule``      3          187       4,121        1.4%
-``tpg_pileup``             1          273       3,289        1.1%
+``tpg_coef_ram``           3          294       10,279       3.5%
+``tpg_tower``              1          182       7,600        2.6%
+``tpg_tower_config``       1          477       6,078        2.1%
+``tpg_sram_schedule``      3          186       4,194        1.4%
+``tpg_pileup``             1          272       3,264        1.1%
 ``tpg_clock_gate``         63         63        1,943        0.7%
-``tpg_frame_control``      1          21        895          0.3%
-Total                                 23,216    295,591      100%
-Flat synthesis                        22,811    291,907
+``tpg_frame_control``      1          21        893          0.3%
+Total                                 23,150    295,361      100%
+Flat synthesis                        22,977    293,096
 =========================  =========  ========  ===========  =======
+
 
 =========================  =========  ========  ===========  =======
 Top unit                   Instances  Cells     Area (um2)   Share
@@ -681,7 +820,7 @@ Flat synthesis                        19,358    290,584
 =========================  =========  ========  ===========  =======
 
 Because no logic is shared across a kept border, each total lies above the
-flat synthesis of the same RTL, by 1.3% in the partition and 1.5% in the top.
+flat synthesis of the same RTL, by 0.8% in the partition and 1.5% in the top.
 Both synthesize the same registers (1,802 in the partition and 2,721 in the
 top).
 
@@ -703,9 +842,10 @@ south edges. A 40 um west margin holds the input buffers, and an east region
 of about 1 mm holds the top's own logic and the history SRAMs.
 
 Partition
-   The partition's core must reach 53% utilization on the final layout. Its
-   area is derived from the synthesized cell area with 20% growth for scan,
-   the clock tree, repair and hold buffers:
+   The partition's core is sized for 53% utilization, and the final layout
+   must lie within the band of 52% to 54%. Its area is derived from the
+   synthesized cell area with 20% growth for scan, the clock tree, repair and
+   hold buffers:
 
    ==================================  ===================
    Item                                Area (um2)
@@ -718,10 +858,16 @@ Partition
 
    The die's 2:1 aspect sets the shape. With a partition of width w and height
    h, the die is ``4h + 0.2`` mm high and ``w + 0.99`` mm wide, and
-   ``w*h`` = 1.181 mm2, which gives h = 0.423 mm and w = 2.79 mm. The flow
-   computes the same figures from the netlist of each run. The routed
-   partition is 2819.52 x 434.70 um, at 53.4% utilization. The three
-   coefficient SRAMs (784.5 x 118.8 um) stand along the north edge, each
+   ``w*h`` = 1.181 mm2, which gives h = 0.423 mm and w = 2.79 mm. The
+   routed partition of release 1.0 is 2819.52 x 434.70 um, at 53.4%
+   utilization, and this outline is frozen (see RTL freeze). The floorplan
+   stage computes the same figures from the netlist of each run, and fails
+   only where that netlist with 20% growth would fill the frozen core above
+   54%, the top of the band. Release 2.0's netlists project 52.61% in the
+   12-channel partition and 53.01% in the derivative's (release runs on
+   2712def).
+
+   The three coefficient SRAMs (784.5 x 118.8 um) stand along the north edge, each
    centred over its own channel's third of the width, with their pins facing
    south into the logic band. Channel 0 sits at the west. Sample pins are on the
    west edge at the logic band's height, and the results, configuration, frame,
@@ -739,6 +885,22 @@ Top
    the readout between them, pins facing the readout logic. The SRAMs stand
    within partition bands, so that the bus rows at the channel heights pass
    them to the east edge.
+
+Result to primitive
+   The placement guides each tower's capture, sums and reciprocal into the
+   logic column beside its partition. The gates between the towers' result
+   registers (``u_result*``) and the primitive registers (``u_primitive``)
+   are left unguided (1,027 gates in the 12-channel top and 1,029 in the
+   derivative's), so that the placer lays them along the data flow from the
+   result columns to the primitive registers. A guide spread from their
+   neighbours had fenced them into a result column, and
+   the path from ``u_result0.result_product[24]`` to
+   ``u_primitive.prim_data[15]`` ended in long hops (design review, F1).
+   That path of the 12-channel top now reads +1.582 ns of setup slack at
+   the slow corner on the flow's extracted wires, against +1.163 ns in
+   release 1.5 (run record ``release2``, on the layout of the release run
+   on 2712def).
+   The top's worst setup paths now lie inside the towers' result units.
 
 Raw-data bus
    The bus enters along the west edge and crosses in the three channels on
@@ -795,17 +957,24 @@ Trunk wires          nets that reach no register, clock gate or macro: Metal4
 Leaf wires           default rule, any signal layer
 Skew in a tree       0.15 ns
 Clock-path slew      0.25 ns at the slow corner (``set_max_transition
-                     -clock_path``), with 0.225 ns as the aim of the top's ECO
+                     -clock_path``), with 0.225 ns as the aim of the repair
+                     on the routed layout
 Core and readout     balanced at the crossing registers by ``sg13g2_buf_8``
                      delays at the root of the earlier tree, on the placement,
                      the global routes and the extracted routed layout; then,
                      on the routed layout, an ``sg13g2_buf_1`` in front of the
                      early register of every crossing path whose skew lies
                      beyond 85 ps at the slow or the fast corner
-Slow trunks          on the routed partition, a tree cell that drives a clock
-                     pin slower than the aim is upsized; the largest cell or a
-                     clock gate that drives a single tree cell gets a
-                     repeater at the middle of the net
+Slow trunks          in the partition's route stage, and on the extracted
+                     wires in the top's ECO stage ``10_eco`` (up to three
+                     rounds), a tree cell that drives a clock pin slower than
+                     the aim is upsized; the largest cell or a clock gate that
+                     drives a single tree cell gets a repeater at the middle
+                     of the net
+History SRAMs        each port clocked no later than the registers that
+                     launch into it, at both corners (below)
+Raw-bus first stage  clocked no later than the ``clk_ro`` reference register,
+                     at both corners (below)
 ===================  ============================================================
 
 The slew limit follows from sign-off's bound of 0.15 ns at the register clock
@@ -816,28 +985,136 @@ wide trunks that carry less of their delay in wire, make the core and readout
 trees track from the slow to the fast corner, so the 100 ps balance holds at
 both.
 
+The top splits slow trunks because a long single-load trunk of the
+derivative's top once read 0.249 ns against the 0.25 ns limit (design
+review, K2). In the release runs on 2712def neither top had a trunk
+above the aim, so no cell was upsized and no net was split.
+
+History SRAM clocks
+~~~~~~~~~~~~~~~~~~~
+
+The history SRAMs ask 0.28 to 0.38 ns of hold at their inputs at the fast
+corner. An SRAM clock that arrives after the registers that launch into it
+(``u_primitive``, ``u_history`` and ``u_readout``) adds to that, and costs
+hold buffers on every input (design review, Q1). The top therefore clocks
+each port of each history SRAM no later than the earliest of its launching
+registers, at both corners. The launching registers keep their clocks.
+
+The flow compares the two arrivals after the tree is built and balanced, on
+the placement, and again on the extracted wires in the ECO stage. Where a
+port is later, its branch (the tree cell that drives the macro's clock pin)
+moves one level nearer the root, and the comparison runs again.
+
+In the release runs on 2712def the 12-channel top needed no move. At
+the ECO stage's comparison every port was clocked 10 ps or more before its
+earliest launching register at both corners. The derivative's top needed no
+move on the placement and moved one branch on the routed layout (port B of
+``u_history_high``, which read 17 ps late at the slow corner). After that
+every port was clocked 5 ps or more before its sources. In the flow's
+timing of the final layouts the history SRAMs' inputs keep at least
++0.032 ns (12-channel) and +0.026 ns (derivative) of hold at the fast
+corner.
+
+Raw-bus first stage
+~~~~~~~~~~~~~~~~~~~
+
+The ``raw_in`` budget counts from the ``clk_ro`` register whose arrival lies
+nearest the mean ``clk_ro`` arrival at its worse corner (the reference
+register). A first-stage register clocked after it takes ``raw_in`` later
+than the budget allows for, which costs hold at the port (design review,
+K5). The first-stage trunks run far into the channels, and on the extracted
+wires they read much slower than the tree stage's estimates. The top's ECO
+stage therefore checks the first stage on the extracted wires at both
+corners, and where registers are later than the reference it
+
+#. moves the leaf tree cell of each late register one level nearer the root,
+   gives the cell that then drives it the largest size, and takes out a cell
+   that the move left without a load, and
+#. then upsizes, a round at a time, each tree cell that drives first-stage
+   registers alone, until none is late or no cell can grow.
+
+Other steps were weighed and dropped. Leaves moved without upsizing
+their new drivers came out later, because those drivers were overloaded.
+Moving the highest branch that holds only first-stage registers would have
+taken a whole buffer (about 0.25 ns) out of their path and spread the
+readout tree's port registers. A second round of leaf moves gained at the
+slow corner alone.
+
+The last comparison of the ECO stage in the release runs on 2712def
+reads:
+
+===============  ======  ========================  ==============  ==========
+Top              Corner  Latest first-stage        Reference (ns)  Result
+                         register (ns)
+===============  ======  ========================  ==============  ==========
+``hcal_tpg``     slow    2.166                     2.217           met
+``hcal_tpg``     fast    0.993                     0.952           41 ps late
+``hcal_tpg_d4``  slow    2.255                     2.296           met
+``hcal_tpg_d4``  fast    1.004                     1.035           met
+===============  ======  ========================  ==============  ==========
+
+The 12-channel top moved 24 leaf cells, took out the 6 cells that the moves
+left without a load, and upsized 45 tree cells in four rounds. The
+derivative's top moved 8 leaf cells and met the reference at both corners.
+The 12-channel top's first stage stays 41 ps late at the fast corner, and
+this is left open. At that corner the lateness lies in the wire of the trunk
+into the west channels, which no cell size mends. The hold of ``raw_in`` at
+the fast corner reads +0.163 ns in that top and +0.090 ns in the
+derivative's (flow timing of the final layouts).
+
 Hold repair, ties and antenna diodes
 ------------------------------------
 
 Hold is repaired with the kit's delay cells (``sg13g2_dlygate4sd1_1`` to
 ``sd3_1``), which every other step keeps out. A delay cell gives several
 times the delay of a buffer of its area, so one or two mend a path that
-took a chain of buffers. Most hold repair sits on the coefficient SRAMs'
-inputs, whose hold time at the fast corner grows as the data edge gets
-sharper.
+took a chain of buffers. Most hold repair sits on the SRAMs' inputs, whose
+hold time at the fast corner grows as the data edge gets sharper.
 
-==============================  =================  ==================================================
-Stage                           Margin             Reason
-==============================  =================  ==================================================
-Partition, tree and global      0.07 ns            the estimates read the SRAM inputs up to 0.045 ns
-routes                                             better than extraction, and the flow reads within
-                                                   17 ps of sign-off
-Top, tree                       0.05 ns            as before, on the placement
-Top, global routes              none               hold is left to the ECO, since the estimates
-                                                   there read some paths better and others worse
-                                                   than extraction
-Top, ECO on extracted wires     0.03 ns            covers the 17 ps between the flow and sign-off
-==============================  =================  ==================================================
+==============================  ===================  ==================================================
+Stage                           Margin               Reason
+==============================  ===================  ==================================================
+Partition, tree and global      0.07 ns              the estimates read the SRAM inputs up to 0.045 ns
+routes                                               better than extraction, and the flow reads within
+                                                     17 ps of sign-off
+Top, tree                       0.05 ns              as before, on the placement
+Top, global routes              none                 hold is left to the ECO stage, since the
+                                                     estimates there read some paths better and
+                                                     others worse than extraction
+ECO stage of each level, on     0.03 ns, at the      covers the 17 ps between the flow and sign-off
+extracted wires                 ends below it only
+==============================  ===================  ==================================================
+
+The ECO stages repair only the ends below their margin and keep nothing in
+hand at the ends that already meet it. A repair that also padded those ends
+added 236 hold buffers for 14 ends below the margin in the 12-channel top of
+release 1.3, and 372 for 50 in the derivative's (design review, K5 and Q1).
+The option that keeps nothing in hand is a setting of the router, kept with
+the project's other tool settings. The top's tree stage keeps its 0.05 ns
+margin and its delay cells. The history SRAMs' data inputs ask 0.28 to
+0.38 ns of hold at the fast corner, and the tree stage's repair reads them
+at up to -0.392 ns (12-channel) and -0.409 ns (derivative) before it mends
+them. The ECO stage then adds only what the extracted wires show to be
+missing.
+
+``make hold-cells`` counts the hold buffers (the instances that hold repair
+named ``hold*``) and the delay cells (``sg13g2_dlygate4sd*``) of each final
+layout:
+
+================  =================  =================  =================  =================
+Level             Release 1.5,       Release 1.5,       Release 2.0,       Release 2.0,
+                  hold buffers       delay cells        hold buffers       delay cells
+================  =================  =================  =================  =================
+``tpg_tower``     355                255                351                239
+``hcal_tpg``      326                97                 117                97
+``tpg_tower_d4``  453                364                407                355
+``hcal_tpg_d4``   455                121                149                118
+================  =================  =================  =================  =================
+
+Release 1.5's counts are those of its final stage ``13_metal_eco2``, and
+release 2.0's come from the release runs on 2712def. The partitions
+keep about the same repair, and the tops shed most of the hold buffers that
+the padding had added.
 
 A flop without reset is mapped to ``sg13g2_dfrbpq_1`` with its ``RESET_B``
 tied high, and the SRAMs' BIST, mask and delay inputs are tied. One tie cell
@@ -862,10 +1139,12 @@ RTL freeze
 The RTL of both levels was frozen for release 1.0 at commit e04351c. A later
 change to the RTL needs a reason from a report, a review finding or a failing
 test, and both levels are then laid out and signed off again. Release 1.1
-changed it for register loading (design review A6). Release 1.4 keeps it
-and applies its own change as a patch to a copy, on release 1.3's layouts
-changed in metal alone (Metal-only ECO of release 1.4). The final layouts
-built from the frozen RTL give these outlines, which join the limits:
+changed it for register loading (design review A6). Releases 1.4 and 1.5
+kept it and applied their changes as patches to a copy, in metal alone (see
+Earlier releases). Release 2.0 writes both patches into the RTL, and its RTL
+is proved equal to release 1.5's twice-patched RTL (see Checks of release
+2.0). The final layouts of release 1.0 give these outlines, which join the
+limits and are kept by every later release:
 
 ============  ===================  ===================  ==============  ==============  ===========
 Level         Die (um)             Core (um)            Standard cells  Macros (um2)    Utilization
@@ -880,9 +1159,10 @@ four partitions and the two history SRAMs, and its utilization counts them
 whole. The die is 2.01:1, and the channels between the partitions are
 39.90 um wide.
 
-The pins of both levels are frozen at release 1.0. The pin stage of each
-level puts every signal pin where release 1.0's abstract has it, from the
-listing that ``scripts/pinout.py`` wrote of that abstract
+The pins of both levels are frozen at each configuration's first release,
+1.0 for the 12-channel block and 1.2 for the derivative. The pin stage of
+each level puts every signal pin where that release's abstract has it, from
+the listing that ``scripts/pinout.py`` wrote of that abstract
 (``signoff/pinout/``), and ``make pinout-check`` compares each new abstract
 with the same listing.
 
@@ -918,26 +1198,29 @@ Size
 ~~~~
 
 The derivative's synthesis (IHP slow corner, registers kept) gives these
-cells, from ``make CONFIG=d4 unit-area``:
+cells, from ``make CONFIG=d4 unit-area``. As in the 12-channel block, the
+partition's table is that of release 2.0's RTL and the top's that of
+release 1.3's frozen RTL:
 
 =========================  =========  ========  ===========  =======
 Partition unit             Instances  Cells     Area (um2)   Share
 =========================  =========  ========  ===========  =======
-``tpg_fit``                4          16,811    185,029      47.4%
-``tpg_phase_select``       4          5,642     53,476       13.7%
-``tpg_channel``            4          2,964     44,489       11.4%
-``tpg_linearize``          4          2,945     40,358       10.3%
-``tpg_config_register``    33         600       23,431       6.0%
-``tpg_coef_ram``           4          388       13,679       3.5%
-``tpg_tower_d4``           1          249       10,172       2.6%
-``tpg_tower_config``       1          561       6,918        1.8%
-``tpg_sram_schedule``      4          254       5,544        1.4%
-``tpg_pileup``             1          336       3,924        1.0%
+``tpg_fit``                4          16,827    185,061      47.4%
+``tpg_phase_select``       4          5,621     53,215       13.6%
+``tpg_channel``            4          2,996     44,497       11.4%
+``tpg_linearize``          4          2,921     40,390       10.4%
+``tpg_config_register``    33         601       23,429       6.0%
+``tpg_coef_ram``           4          392       13,713       3.5%
+``tpg_tower_d4``           1          255       10,215       2.6%
+``tpg_tower_config``       1          568       6,876        1.8%
+``tpg_sram_schedule``      4          249       5,533        1.4%
+``tpg_pileup``             1          337       3,915        1.0%
 ``tpg_clock_gate``         81         81        2,498        0.6%
-``tpg_frame_control``      1          21        895          0.2%
-Total                                 30,852    390,410      100%
-Flat synthesis                        30,452    386,485
+``tpg_frame_control``      1          21        894          0.2%
+Total                                 30,869    390,237      100%
+Flat synthesis                        30,575    387,928
 =========================  =========  ========  ===========  =======
+
 
 =========================  =========  ========  ===========  =======
 Top unit                   Instances  Cells     Area (um2)   Share
@@ -961,7 +1244,7 @@ Flat synthesis                        20,250    306,094
 =========================  =========  ========  ===========  =======
 
 The units that scale with the channels grow by a third, as expected, and the
-partition's flat synthesis is 1.32 times the 12-channel one (2,342 registers
+partition's flat synthesis is 1.33 times the 12-channel one (2,342 registers
 against 1,802). The top's own logic grows by 5% (2,881 registers), mainly in
 the tower sums. Release 1.1 placed 1.13 cells in the partition and 1.28 at the
 top for each synthesized cell, so the partition places about 34,400 cells and
@@ -971,7 +1254,8 @@ difference: its segments are 1.45 mm long, against 1.30 mm in the 12-channel
 die, and repair strung about seven small buffers along each bus bit. The
 derivative's top therefore drives each of the 576 segments with one
 ``sg13g2_buf_8`` beside the register or at the channel's west end (see the
-raw-data bus below). The 12-channel top keeps its released layout.
+raw-data bus below). The 12-channel top keeps the bus as repair buffers
+it.
 
 Outline
 ~~~~~~~
@@ -1006,7 +1290,8 @@ hcal_tpg_d4   4352.16 x 2165.94    4344.48 x 2158.38    2.009:1
 
 The outline was reviewed before it was frozen (design review, D1 to D8) and
 is frozen from release 1.2 in the flow's settings of each level, which fail
-where a netlist no longer fits it. The final layouts give:
+where a netlist no longer fits it (for the partition, where it would fill the
+core above 54%, see Floorplan). Release 1.2's final layouts give:
 
 ============  ==============  ==============  ===========
 Level         Standard cells  Macros (um2)    Utilization
@@ -1023,10 +1308,12 @@ neighbours and 16.3 um to the core's east and west edges, which holds their
 5 um halos and the rows that the tap cells need. The logic band below them
 is 357 um high, and holds the 40 sample pins on the west edge and the 267
 result, configuration, frame, reset, scan and clock pins on the east edge,
-as in the 12-channel partition. The derivative's pins are placed by the same
-constraints, with no listing to follow before its first release. Its release
-commits the listing of its final abstracts under ``signoff/pinout``, and
-``pinout-check`` compares every later build with it.
+as in the 12-channel partition. The derivative's pins were placed by the
+same constraints for its first release, and the listings of that release's
+abstracts are committed under ``signoff/pinout``. From release 2.0 the pin
+stages of the derivative's partition and top also put every pin where those
+listings have it, as the 12-channel block's stages always did, because a new
+netlist had moved the derivative partition's pins.
 
 At the top the four partitions stand from ``u_tower0`` in the south, 40.32 um
 from the west and south edges, with channels of 39.90 um (the partition
@@ -1053,9 +1340,9 @@ level keeps 1.5% of the 3% budget. The top is fed only at the ends of its
 TopMetal2 straps, so a drop set by the straps would grow with the square of
 the die's width, by (4352.16 / 3893.28)^2 = 1.25, from release 1.1's 0.41% to
 about 0.51%, and each strap end carries about 12% more current. Sign-off read
-0.39% (VDD) and 0.38% (VSS) instead. At both configurations' tops the worst
+0.39% (VDD) and 0.40% (VSS) instead. At both configurations' tops the worst
 point lies at the raw-data bus's first register stage in a channel (at
-1306, 967 um in the 12-channel top and at a bus driver at 1606, 1617 um in
+1320, 960 um in the 12-channel top and at a bus driver at 1597, 1617 um in
 the derivative), where the channel's own rails feed the dense register rows,
 not at the middle of a strap. The partition is fed at every
 TopMetal2 crossing of its TopMetal1 pins, so its drop does not grow with its
@@ -1078,6 +1365,10 @@ starts from a released layout rebuilt from its commit, cuts the ties of the
 spares that it needs and wires them into the changed logic on the routing
 layers. Sign-off's frozen comparison then holds the cells, their places and
 the fill equal to the released layout.
+
+Release 2.0 is laid out anew, so every level carries its full set again by
+the same rules, in new places and with new listings. The gates that release
+1.5 made of spares are ordinary logic of release 2.0's RTL.
 
 Clusters
 ~~~~~~~~
@@ -1163,7 +1454,7 @@ Budget
 The spares and their ties take between 1% and 2% of each level's
 standard-cell area, counted without fill and without the spares. The
 partitions stay within the 52% to 54% utilization band, and every level keeps
-at least 200 cells under its cell ceiling. The figures below are planned on
+at least 200 cells under its cell ceiling. The figures below were planned on
 release 1.2's final layouts.
 
 ============  ========  ===============  ==========  ====================  =====  =================  ===========
@@ -1175,6 +1466,19 @@ tpg_tower_d4  33        528              7,005       462,933               1.51%
 hcal_tpg_d4   28        448              6,960       403,189               1.73%  25,473 of 26,000
 ============  ========  ===============  ==========  ====================  =====  =================  ===========
 
+Release 2.0's final layouts give these figures (``make spares``, release runs
+on 2712def). The distance is the largest, over the kinds, from a logic
+cell to the nearest spare of that kind.
+
+================  ========  ===============  ==========  ====================  =====  ================
+Level             Clusters  Cells with ties  Area (um2)  Standard cells (um2)  Share  Distance (um)
+================  ========  ===============  ==========  ====================  =====  ================
+``tpg_tower``     27        432              5,732       349,660               1.64%  201 of 270
+``hcal_tpg``      28        448              6,960       378,143               1.84%  347 of 500
+``tpg_tower_d4``  33        528              7,005       462,369               1.52%  171 of 270
+``hcal_tpg_d4``   28        448              6,960       404,364               1.72%  418 of 500
+================  ========  ===============  ==========  ====================  =====  ================
+
 Flow and listing
 ~~~~~~~~~~~~~~~~
 
@@ -1184,13 +1488,15 @@ grid place (``spare_nand2_3_1``, with ties ``spare_tie0_3_1`` to
 ``spare_tie3_3_1``). Spares and ties are fixed in place (``FIRM``), so that
 no later legalization moves them. The combinational spares, the ties and the
 tie nets are marked not to be touched, so that repair, the clock tree and the
-ECO neither resize, buffer nor remove them. The flops are left unmarked,
+ECO stage neither resize, buffer nor remove them. The flops are left unmarked,
 because a marked flop stops the clock-tree builder, and no repair touches a
 flop without a clock or a load.
 
 The stage writes the level's listing (instance, kind, master, place,
 orientation and the tie net of each input) to the build folder, and the
-release's listing is committed in ``signoff/spares``. The own check
+release's listing is committed in ``signoff/spares``, one file per level
+(``tpg_tower.tsv``, ``hcal_tpg.tsv``, ``tpg_tower_d4.tsv`` and
+``hcal_tpg_d4.tsv``), taken from release 2.0's final layouts. The own check
 ``spares`` compares a layout with the committed listing. It fails unless
 every listed cell is in the layout with its master, place and orientation,
 every spare input is on a tie net driven by a listed tie cell, every spare
@@ -1209,545 +1515,137 @@ flops, and fails where one of them is found on a chain. The scan shift
 simulation traces every chain from its ports, so the spares, which no chain
 reaches, are outside it.
 
-Metal-only ECO of release 1.4
------------------------------
-
-Release 1.4 moves the test enable of every clock gate from ``scan_mode`` to
-``scan_en`` (see Clocks, resets and modes). The change is made in metal and
-vias on release 1.3's layouts of all four levels, so the cells, their places
-and the fill stay as released. The clock trees keep their cells, places and
-sinks. Where the router lays the changed nets anew it may also re-route a
-neighbouring wire, a clock wire included, and the run record ``eco`` lists
-every re-routed net by class.
-
-Base and reference
-~~~~~~~~~~~~~~~~~~
-
-Release 1.3's RTL, constraints and flow scripts are not changed. ``make``
-rebuilds release 1.3's final database of each level (stage ``11_finish``),
-and stops unless every rebuilt final DEF has the SHA-256 that the committed
-views manifest gives for it (``make eco-base-check``). The RTL change is a
-patch in ``eco/`` (``eco/test_enable.patch``), which make applies to a copy of
-the RTL in the build folder (``eco/rtl``). That copy is the reference of the ECO's
-equivalence checks and simulations, and the sky130 reference of the stream
-comparison is synthesized from it.
-
-The ECO script reads the rebuilt ``11_finish`` database of a level, finds
-the nets and pins below by query, and writes stage ``12_metal_eco`` (the
-database, DEF, netlist and GDS). The partition goes first, and the top's ECO
-and sign-off read the partition's views written from its ECO layout. Each
-level is signed off under its own configuration (``tpg_tower_eco``,
-``hcal_tpg_eco``, ``tpg_tower_d4_eco`` and ``hcal_tpg_d4_eco``), with the
-locked limits of the released level.
-
-Partitions
-~~~~~~~~~~
-
-In a partition ``scan_mode`` feeds nothing but test-enable pins, through a
-tree of buffers and inverters that repair built to the library's fanout,
-slew and capacitance limits. The root of that tree is the input buffer of
-the ``scan_mode`` pin. The ECO moves the input of that buffer from the
-``scan_mode`` net to the ``scan_en`` net. The tree below the root keeps its
-cells and wires, and no spare is needed. Two nets change (``scan_mode`` and
-``scan_en``). The ``scan_mode`` pin keeps its shape and place, and in
-release 1.4 it has no load inside the partition. Release 1.5 reads it again
-(see Second metal-only ECO of release 1.5).
-
-The two pins stand 220 um apart on the east edge, so the ``scan_en`` net
-gains 218 um of routed wire in ``tpg_tower`` and 246 um in
-``tpg_tower_d4``, while the ``scan_mode`` net loses its 21 um of wire, and the root
-buffer's input now loads the partition's ``scan_en`` pin as well. In the slow
-timing view the pin's capacitance rises from 10.2 to 51.6 fF. The
-partition's hand-off views are written from its ECO layout, so the top's
-sign-off sees the new pin capacitance.
-
-=================  ================  ==================  ============
-Partition          Root buffer       Test-enable pins    Nets changed
-=================  ================  ==================  ============
-``tpg_tower``      ``sg13g2_buf_4``  63                  2
-``tpg_tower_d4``   ``sg13g2_buf_8``  81                  2
-=================  ================  ==================  ============
-
-Tops
-~~~~
-
-At a top ``scan_mode`` keeps the reset bypass. Its tree drives the select
-pins of the reset synchronizers' multiplexers (``sg13g2_mux2``), two
-``sg13g2_o21ai`` gates of the reset logic, the four partitions' ``scan_mode``
-pins and the top's 46 clock gates (36 in the tower result units with their
-reciprocal units, 7 in the configuration core, 2 in the AHB slave and 1 in
-the primitive formatter). The ECO cuts this tree only at a buffer that
-drives nothing but test-enable pins, and moves the input of that buffer to a
-net of the ``scan_en`` tree. A test-enable pin on a net with other loads is
-moved on its own. Each moved input joins the nearest net of the ``scan_en``
-tree whose driver stays within the fanout limit of 8 with it. The
-``scan_en`` port's own net is never a target, so the block's ``scan_en`` pin
-keeps its load and antenna gate area. The script stops where no such net
-lies within 150 um of a moved input, so that a spare buffer of release 1.3
-can be wired there instead. No input of release 1.4 needed one. The tree is cut at the highest buffer that
-drives only test-enable pins, and a net with other loads gives up only its
-test-enable pins, so every buffer of the ``scan_mode`` tree keeps a load in
-the top's own netlist.
-
-Some of those loads are partitions' ``scan_mode`` pins, which have no load
-inside from release 1.4. After the ECO, 9 buffers of ``hcal_tpg``
-(``load_slew58107``, ``58108``, ``58109``, ``58111``, ``58114``, ``58116``,
-``58119``, ``58121`` and ``58124``) and 8 of ``hcal_tpg_d4`` drive nothing
-but those pins. They keep driving them, so that the partitions' inputs never
-float and the frozen pin-out stays, and the run record ``eco`` lists them.
-Removing them needs the base layers, so it is listed for the next release
-that opens them.
-
-The counts below come from release 1.3's final netlists, and the nets and
-wire that change from the release runs of 64390cf.
-
-=================  ===============  ================  ============  ============  ===========
-Top                Buffers rewired  Pins behind them  Pins rewired  Nets changed  Added wire
-                                                      one by one                  (um)
-=================  ===============  ================  ============  ============  ===========
-``hcal_tpg``       5                30                16            24            -655.5
-``hcal_tpg_d4``    5                26                20            27, and 1     -1,383.0
-                                                                    widened
-=================  ===============  ================  ============  ============  ===========
-
-The moved inputs join nets nearer than the ones they leave, so the tops'
-rewired nets lose wire. Every moved input found a net within 73 um. The
-router laid seven neighbouring nets of the derivative's top again (run
-record ``eco``).
-
-The ECO of a top also widens every clock net whose slew at the slow corner
-reads more than 0.240 ns, 10 ps under the clock-slew limit of 0.25 ns. The
-tree's cells are frozen, so the net takes a rule of twice the trunk's width
-on Metal4 and Metal5 and is routed again. Only the derivative's
-``clknet_8_20__f_clk_ro`` qualifies, whose input at
-``clkbuf_leaf_78_clk_ro`` read 0.249 ns in release 1.3. Routed again, it
-crosses the channel on TopMetal2, reads 0.132 ns there, and the top's worst
-clock slew becomes 0.222 ns. The partition's
-route stage splits a long single-load trunk with a repeater, and the tops'
-route stages do not. That split needs a new cell, so it is listed for the
-next release that opens the base layers. The balance of the core and readout
-clocks at the crossing registers must stay within 100 ps at both corners
-(see Clock trees).
-
-Spares used
-~~~~~~~~~~~
-
-A partition may use at most one spare buffer, and its ECO needs none. A top
-would use a spare buffer where no net of the ``scan_en`` tree lies within
-150 um of a moved input, and none does. Every spare used is recorded with its
-instance, kind and nets in the ECO's record (``12_metal_eco_spares.tsv``),
-which ``make spares-eco`` checks against the layout.
-
-=================  =====================  ==========  ======================
-Level              Spares allowed         Used        Left of each kind
-=================  =====================  ==========  ======================
-``tpg_tower``      one buffer             none        27
-``hcal_tpg``       buffers where needed   none        28
-``tpg_tower_d4``   one buffer             none        33
-``hcal_tpg_d4``    buffers where needed   none        28
-=================  =====================  ==========  ======================
-
-The figures come from ``make spares-eco`` in the release runs of 64390cf.
-
-Targets
-~~~~~~~
-
-The ECO must meet these targets at every level, besides the released
-level's locked limits:
-
-==================================  ================================================  ====================================
-Target                              Required                                          Check
-==================================  ================================================  ====================================
-Cells                               none added, removed, moved or resized             sign-off's frozen comparison
-                                                                                      (``placement``, ``base_layers``)
-Fill, pins and outline              as in the rebuilt base                            frozen comparison (``base_layers``,
-                                                                                      ``pins``, ``pin_order``, ``outline``)
-Clock trees                         cells, places and sinks as in the rebuilt base,   frozen comparison (``clock_tree``),
-                                    wires judged anew                                 ``clock-slew``, ``flat-timing``
-Re-routed nets                      every one listed by class                         ECO run, run record ``eco``
-New connections                     metal and vias alone                              mask check
-Cells without a load                none in the level's own netlist, where a          ECO run, run record ``eco``
-                                    partition pin counts as a load
-Unread inputs                       the partition's ``scan_mode`` alone, allowed by   sign-off's structure check
-                                    name in both partition ECO configurations
-Spares                              at most one buffer per partition, every spare     ECO run, run record ``eco``
-                                    used at a top recorded with instance, kind and
-                                    nets
-Masks                               no change below Metal1                            mask check
-Sign-off                            pass under the level's ECO configuration          ``signoff``
-Equivalence and capture cycle       as in Checks of the change below                  equivalence checks, scan simulation
-Edges of ``scan_en``                both within the bound (Clocks, resets and         ``make scan-enable-arrival``
-                                    modes)
-Clock slew, derivative's top        0.240 ns at most on ``clk_ro`` into               ``clock-slew``
-                                    ``clkbuf_leaf_78_clk_ro``
-==================================  ================================================  ====================================
-
-Sign-off's structure check fails an input that nothing reads. Both
-partition ECO configurations (``tpg_tower_eco`` and ``tpg_tower_d4_eco``)
-therefore allow ``scan_mode`` as an unread input, with the reason that the
-clock gates take their test enable from ``scan_en`` since release 1.4 and the
-pin stays for the frozen pin-out.
-
-The frozen comparison of each ECO configuration starts from the level's
-rebuilt ``11_finish`` DEF.
-
-Checks of the change
-~~~~~~~~~~~~~~~~~~~~
-
-Three checks cover the change:
-
-* The equivalence of each ECO netlist with the patched RTL in capture, with
-  ``scan_mode`` high and ``scan_en`` low.
-* The equivalence of each ECO netlist with its base netlist in functional
-  operation, with both controls low.
-* A capture cycle in the scan simulation. The chains are shifted in, one
-  capture edge follows with ``scan_mode`` high and ``scan_en`` low, and the
-  chains are shifted out. A register behind a gate whose enable is low must
-  hold its value, and every other register must take its next state. The
-  simulation pulses all three clocks together at zero delay, so it checks
-  the gating logic, not the race between ``clk_ahb`` and ``clk_core`` that
-  the capture rule avoids (Clocks, resets and modes).
-
-The first and the third tell the two wirings apart. Release 1.3's netlists
-must fail both, because their gates stay open in capture. The second holds
-the functional logic to the released layout.
-
-Masks
-~~~~~
-
-The ECO may change only the metal layers from Metal1 to TopMetal2 and the
-via layers between them. No layer below Metal1 may change (the wells, active
-area, gate poly, implants and contacts). The mask check compares the ECO GDS
-of each level with its base GDS layer by layer and writes the list of layers
-that differ, which is the mask list of the hand-off. It fails on any
-difference in a layer below Metal1. In the release runs of 64390cf no layer
-below Metal1 changed, and Metal1 itself changed nowhere:
-
-=================  ==========================================================================
-Level              Layers that differ
-=================  ==========================================================================
-``tpg_tower``      Metal2, Via2, Metal3, Via3, Metal4
-``hcal_tpg``       Metal2, Via1, Via2, Metal3, Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1
-``tpg_tower_d4``   Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
-``hcal_tpg_d4``    Metal2, Via1, Via2, Metal3, Via3, Metal4, Via4, Metal5, TopVia1,
-                   TopMetal1, TopVia2, TopMetal2
-=================  ==========================================================================
-
-A top's list includes its partitions' changes, because the top's GDS holds
-the partitions.
-
-Second metal-only ECO of release 1.5
-------------------------------------
-
-Release 1.5 holds the write enable of every SRAM low at the macro while
-``scan_mode`` is high, so that a scan test leaves the SRAM words as they were
-(see Clocks, resets and modes, and design review L9). The change is made in
-metal and vias on release 1.4's layouts of all four levels. The cells, their
-places and the fill stay those of release 1.3, on which both ECOs are made,
-and the change puts release 1.3's spare cells to use for the first time.
-With ``scan_mode`` low the function is release 1.4's.
-
-Base and reference
-~~~~~~~~~~~~~~~~~~
-
-The RTL, the first patch and the layout scripts of releases 1.3 and 1.4 are
-not changed. ``make`` rebuilds release 1.3's ``11_finish`` and holds it to
-release 1.3's manifest as before (stamp ``11_finish.base_ok``), runs release
-1.4's stage ``12_metal_eco`` on it, and stops unless every rebuilt
-``12_metal_eco.def`` has the size and SHA-256 that release 1.4's views
-manifest gives for the level's DEF (``make eco2-base-check``, stamp
-``12_metal_eco.base_ok``). The new stage depends on that stamp, so it never
-starts from another layout.
-
-The RTL change is a second patch, ``eco/sram_write_hold.patch``. Make applies
-``eco/test_enable.patch`` and then the second patch to a fresh copy of the
-RTL in the build folder (``eco2/rtl``). It stops where a hunk of either patch
-does not apply exactly, and where a macro write enable still takes the bare
-write. The twice-patched copy is the reference of the second ECO's
-equivalence checks and simulations, the bench, coverage and mutants of its
-sign-off configurations run on it, and the sky130 reference of the port
-checks is synthesized from it.
-
-==========================  ======  =============================  ==========================================
-Wrapper and port            Kit     Release 1.4                    Release 1.5
-==========================  ======  =============================  ==========================================
-``tpg_coef_ram``            IHP     ``A_WEN`` = ``write``          ``A_WEN`` = ``write & ~scan_mode``
-``tpg_hist_ram``, port A    IHP     ``A_WEN`` = ``write_enable``   ``A_WEN`` = ``write_enable & ~scan_mode``
-``tpg_coef_ram``            sky130  ``web0`` = ``~write``          ``web0`` = ``~(write & ~scan_mode)``
-``tpg_hist_ram``, port 0    sky130  ``web0`` = 0                   ``web0`` = ``scan_mode``
-==========================  ======  =============================  ==========================================
-
-The coefficient macro keeps ``A_MEN`` on the access enable and ``A_REN`` on
-the inverted write, so a write cycle in scan mode neither writes nor reads,
-and a read cycle reads as before. The history macro keeps ``A_MEN`` on its
-write enable and its read port as they were. The sky130 history macro's port
-0 reads instead of writing in scan mode. ``scan_mode`` reaches the wrappers
-through ``tpg_channel``, ``tpg_tower`` and ``hcal_tpg``, so the partition's
-``scan_mode`` pin is read again.
-
-Every macro is gated at the same pin in the same way, because one wrapper of
-each kind serves every instance. A gate chosen macro by macro from what the
-layout offers could not match that wrapper, and the capture equivalence,
-which compares each macro at its pins, would fail it (design review, N2).
-
-Stage and sign-off
-~~~~~~~~~~~~~~~~~~
-
-The ECO script reads the rebuilt ``12_metal_eco`` database of a level, finds
-the SRAMs' write-enable pins and the free spares by query, and writes stage
-``13_metal_eco2`` (the database, DEF, netlist and GDS). The partition goes
-first. The top's ECO and sign-off read the partition's hand-off views from
-release 1.5's own views folder (``views_eco2``), and its GDS and sign-off
-report from its second ECO, so no view of an earlier release reaches the top
-(design review, N4). Each level is signed off under its own configuration
-(``tpg_tower_eco2``, ``hcal_tpg_eco2``, ``tpg_tower_d4_eco2`` and
-``hcal_tpg_d4_eco2``), with the locked limits of the released level. Its
-frozen comparison starts from release 1.3's rebuilt ``11_finish`` DEF, the
-base layers of both ECOs. Release 1.4's allowance for an unread
-``scan_mode`` is gone from the partitions' configurations.
-
-Partitions
-~~~~~~~~~~
-
-Each coefficient SRAM's ``A_WEN`` pin is cut from its net and driven by a
-spare ``sg13g2_mux2_1``. Its ``S`` takes ``scan_mode``, ``A0`` the functional
-write-enable net, and ``A1`` stays on its cluster's tie-low cell, so the
-output follows the write enable while ``scan_mode`` is low and is 0 while it
-is high. For each pin the script takes the nearest free mux, by Manhattan
-distance from its output to the pin, whose estimated setup slack at the pin
-stays above the partition's ECO setup margin of 0.6 ns, in the functional
-mode at the slow corner. In both partitions the nearest mux was taken for
-every pin.
-
-``scan_mode`` runs from the partition's pin on the east edge to the select
-pins, nearest first, through a chain of spare ``sg13g2_buf_4`` repeaters. The
-first repeater is the one nearest the pin, so that the top sees a small pin
-load. Whenever the next select pin lies more than 1000 um from the current
-repeater, another repeater is taken from the cluster of the last select pin
-reached. A single buffer gave 1.9 ns of slew at the farthest select pin of
-the 2.2 mm run on estimated wires, against the library's limit of 2.507 ns.
-The script therefore fails where a select pin's slew exceeds half of that
-limit (1.254 ns), on estimated wires before routing and on extracted wires
-after it. The repeated nets (``scan_mode_sram_N``) are held to Metal3 and
-Metal4, so that the router can bridge an antenna in metal.
-
-=================  =========================  ===================================================  ============
-Partition          Repeater                   Loads                                                Farthest
-                                                                                                   load (um)
-=================  =========================  ===================================================  ============
-``tpg_tower``      ``spare_buf_large_8_2``    ``spare_mux2_7_2/S``, ``spare_buf_large_7_2/A``      327.62
-``tpg_tower``      ``spare_buf_large_7_2``    ``spare_mux2_4_2/S``, ``spare_buf_large_4_2/A``      940.17
-``tpg_tower``      ``spare_buf_large_4_2``    ``spare_mux2_1_2/S``                                 941.12
-``tpg_tower_d4``   ``spare_buf_large_10_2``   ``spare_mux2_9_2/S``, ``spare_buf_large_9_2/A``      309.79
-``tpg_tower_d4``   ``spare_buf_large_9_2``    ``spare_mux2_6_2/S``, ``spare_buf_large_6_2/A``      898.95
-``tpg_tower_d4``   ``spare_buf_large_6_2``    ``spare_mux2_4_2/S``, ``spare_buf_large_4_2/A``      606.02
-``tpg_tower_d4``   ``spare_buf_large_4_2``    ``spare_mux2_1_2/S``                                 893.60
-=================  =========================  ===================================================  ============
-
-The first repeater's input lies 183.3 um (``tpg_tower``) and 205.0 um
-(``tpg_tower_d4``) from the ``scan_mode`` pin's net. The partition's
-``scan_mode`` pin thus drives one ``sg13g2_buf_4`` input again.
-
-Tops
-~~~~
-
-Each history SRAM's ``A_WEN`` pin is cut and driven by a spare
-``sg13g2_mux2_2``, chosen as in the partition against the top's ECO setup
-margin of 1.1 ns. Its select joins the nearest net of the top's
-``scan_mode`` buffer tree that carries the port's polarity and whose driver
-has fewer than 8 loads. The port's own net is never a target, so the block's
-``scan_mode`` pin keeps its single load.
-
-===============  ===================  ==================  ============  ===================  =============
-Top              Spare                SRAM                Select net    Driver of the net    Distance (um)
-===============  ===================  ==================  ============  ===================  =============
-``hcal_tpg``     ``spare_mux2_e2_1``  ``u_history_high``  ``net58107``  ``load_slew58107``,  665.25
-                                                                        ``sg13g2_buf_4``
-``hcal_tpg``     ``spare_mux2_e2_2``  ``u_history_low``   ``net58107``  the same             404.09
-``hcal_tpg_d4``  ``spare_mux2_e2_1``  ``u_history_high``  ``net38201``  ``load_slew38201``,  603.04
-                                                                        ``sg13g2_buf_2``
-``hcal_tpg_d4``  ``spare_mux2_e2_2``  ``u_history_low``   ``net38201``  the same             514.08
-===============  ===================  ==================  ============  ===================  =============
-
-``load_slew58107`` is one of the buffers that release 1.4 left driving
-nothing but the partitions' ``scan_mode`` pins (design review, L7). From
-release 1.5 those pins have a load again, the partition's first repeater,
-and that buffer drives two select pins as well.
-
-Routing and records
-~~~~~~~~~~~~~~~~~~~
-
-At every level only the touched nets are unrouted, and the router lays them
-again incrementally. It cures antennas by bridging in metal, because no diode
-may be added. The release runs of the stage left no antenna violation and
-no router violation at any of the four levels. The script compares the
-cell census (name, master, place and orientation of every cell) before and
-after the change and fails on any difference. It cuts every tie branch of a
-used spare, and fails where a tie cell is left without a load. It writes
-three records beside each level's stage:
-
-===============================  ===================================================================
-Record                           Rows
-===============================  ===================================================================
-``13_metal_eco2_pins.tsv``       each gated pin with its spare, distance, and setup and hold slack
-                                 before and after
-``13_metal_eco2_spares.tsv``     each used spare with its kind, cluster, master, distance, the pins
-                                 it drives and the nets on all its pins
-``13_metal_eco2_moves.tsv``      each pin moved, with the net it left, the net it joined and the
-                                 distance
-===============================  ===================================================================
-
-Results
-~~~~~~~
-
-The figures below come from the stage's records and logs in the release
-runs on d0f4dfe, whose layouts equal those of the development build, on the
-flow's extraction in the functional mode, with setup at the slow corner and hold at the fast corner. Slacks are
-in ns, and the gated pin is ``A_WEN`` of each SRAM. The coefficient SRAM of
-channel d is ``g_channel[d].u_channel.u_coef_ram.u_macro``, and the history
-SRAMs are ``u_history_high.u_macro`` and ``u_history_low.u_macro``.
-
-================  ==================  ===================  =============  ============  ===========  ===========  ==========
-Level             SRAM                Spare                Distance (um)  Setup before  Setup after  Hold before  Hold after
-================  ==================  ===================  =============  ============  ===========  ===========  ==========
-``tpg_tower``     channel 0           ``spare_mux2_1_2``   69.73          6.566         6.212        0.090        0.197
-``tpg_tower``     channel 1           ``spare_mux2_4_2``   64.93          6.751         6.428        0.074        0.168
-``tpg_tower``     channel 2           ``spare_mux2_7_2``   65.41          6.004         5.630        0.263        0.380
-``tpg_tower_d4``  channel 0           ``spare_mux2_1_2``   106.16         6.112         5.641        0.265        0.414
-``tpg_tower_d4``  channel 1           ``spare_mux2_4_2``   187.40         6.140         5.516        0.227        0.428
-``tpg_tower_d4``  channel 2           ``spare_mux2_6_2``   172.78         6.210         5.580        0.204        0.404
-``tpg_tower_d4``  channel 3           ``spare_mux2_9_2``   97.90          6.310         5.851        0.195        0.337
-``hcal_tpg``      ``u_history_high``  ``spare_mux2_e2_1``  181.38         6.307         6.020        0.126        0.231
-``hcal_tpg``      ``u_history_low``   ``spare_mux2_e2_2``  184.85         6.765         6.343        0.085        0.218
-``hcal_tpg_d4``   ``u_history_high``  ``spare_mux2_e2_1``  190.92         6.417         6.132        0.133        0.224
-``hcal_tpg_d4``   ``u_history_low``   ``spare_mux2_e2_2``  190.45         6.788         6.412        0.069        0.171
-================  ==================  ===================  =============  ============  ===========  ===========  ==========
-
-Setup at the gated pins fell by 0.285 to 0.630 ns and stays above 5.5 ns,
-and hold rose by 0.091 to 0.201 ns. In the flow's own report of the
-12-channel partition the worst hold, which was at an SRAM write-enable pin,
-moved from +0.074 to +0.082 ns.
-
-================  ===========================  ======================  =================================
-Level             Spares used                  Left of each kind used  Worst select slew, extracted (ns)
-================  ===========================  ======================  =================================
-``tpg_tower``     3 ``mux2``, 3 ``buf_large``  24 and 24               0.490
-``hcal_tpg``      2 ``mux2``                   26                      0.487
-``tpg_tower_d4``  4 ``mux2``, 4 ``buf_large``  29 and 29               0.332
-``hcal_tpg_d4``   2 ``mux2``                   26                      0.565
-================  ===========================  ======================  =================================
-
-``make eco2-nets`` compares each level's DEF with release 1.4's and counts
-the nets that changed:
-
-=================  ================  =====  =======  ==========  ===========
-Level              Nets changed      Added  Rewired  Neighbours  Added wire
-                                                     re-routed   (um)
-=================  ================  =====  =======  ==========  ===========
-``tpg_tower``      19 of 26,220      6      11       2           +2,806.4
-``hcal_tpg``       9 of 26,144       2      7        0           +1,786.0
-``tpg_tower_d4``   24 of 34,989      8      14       2           +4,078.2
-``hcal_tpg_d4``    9 of 26,674       2      7        0           +1,752.8
-=================  ================  =====  =======  ==========  ===========
-
-The added nets are the gated write enables (``sram_write_hold_N``) and, in
-the partitions, the repeated ``scan_mode`` runs.
-
-Sign-off's worst slacks and power on release 1.4's layouts and on release
-1.5's, from the release runs of both (slacks in ns, power in mW):
-
-================  ================  ================  ================  ================  ================
-Level             Setup, func,      Hold, func,       Setup, shift,     Hold, shift,      Power
-                  slow              fast              slow              fast
-================  ================  ================  ================  ================  ================
-``tpg_tower``     0.6257 / 0.6256   0.0735 / 0.0818   28.621 / 28.621   0.0735 / 0.0865   17.423 / 17.424
-``hcal_tpg``      0.9421 / 0.9421   0.0665 / 0.0665   2.4538 / 2.4534   0.0665 / 0.0665   83.649 / 83.655
-``tpg_tower_d4``  0.6838 / 0.6836   0.0949 / 0.0954   27.274 / 27.274   0.0950 / 0.0954   22.665 / 22.666
-``hcal_tpg_d4``   1.0365 / 1.0365   0.0556 / 0.0556   3.1674 / 3.1686   0.0556 / 0.0556   105.382 / 105.388
-================  ================  ================  ================  ================  ================
-
-The mask check found no layer below Metal1 changed, and Metal1 unchanged
-everywhere. Against release 1.4, 6 layers differ in the 12-channel partition
-(Metal2 to Metal4 and their vias), 8 in the derivative's (to Metal5) and 8
-at each top (to Metal5). Against release 1.3, 6, 8, 10 (to TopMetal1) and 12
-(to TopMetal2). The run record ``eco2`` gives the lists.
-
-Targets
-~~~~~~~
-
-The ECO must meet these targets at every level, besides the released
-level's locked limits:
-
-==================================  ================================================  ====================================
-Target                              Required                                          Check
-==================================  ================================================  ====================================
-Base                                the rebuilt ``12_metal_eco`` DEF equal to         ``eco2-base-check``
-                                    release 1.4's
-Cells                               none added, removed, moved or resized against     sign-off's frozen comparison
-                                    release 1.3's base                                (``placement``, ``base_layers``),
-                                                                                      the stage's cell census
-Fill, pins and outline              as in release 1.3's rebuilt base                  frozen comparison (``base_layers``,
-                                                                                      ``pins``, ``pin_order``, ``outline``)
-Clock trees                         cells, places and sinks as in the base, wires     frozen comparison (``clock_tree``),
-                                    judged anew                                       ``clock-slew``, ``flat-timing``
-Gated pins                          ``A_WEN`` of every coefficient and history SRAM,  capture and functional equivalences
-                                    gated the same way on every macro
-Setup at a gated pin                estimated slack above 0.6 ns (partition) and      ECO run
-                                    1.1 ns (top) for the spare chosen
-Slew at a select pin                at most 1.254 ns, half of the library's limit,    ECO run
-                                    estimated and extracted
-Antennas and router                 no violation, antennas cured in metal             ECO run, sign-off
-Spares                              every spare used recorded, its cut inputs off     ECO run, ``spares-eco2``
-                                    their ties, no tie left without a load
-New connections                     metal and vias alone                              mask check
-Masks                               no change below Metal1 against release 1.4 or     ``eco2-masks``
-                                    release 1.3
-Unread inputs                       none in the partitions, and at the tops           sign-off's structure check
-                                    ``ahb_htrans[0]`` alone, as in every release
-SRAM words through a scan test      every word kept, and at the top the restored      ``retention-tower``,
-                                    stream equal to the model                         ``retention-top``
-Resets at scan exit                 every register that can start an SRAM write       ``scan-exit-resets``
-                                    cleared by a reset port with ``scan_mode`` high
-Sign-off                            pass under the level's ``_eco2`` configuration    ``signoff``
-Equivalence                         as in Checks of the change below                  equivalence checks
-==================================  ================================================  ====================================
-
-Checks of the change
-~~~~~~~~~~~~~~~~~~~~
-
-Four kinds of check cover the change. The verification plan (Checks of the
-release 1.5 ECO) gives their inputs, results and limits.
-
-* The equivalence of each ECO netlist with the twice-patched RTL, in capture
-  (``scan_mode`` high, ``scan_en`` low) and in functional operation (both
-  low). The partition is proved through a copy of its placed netlist with
-  the test enables on ``scan_en`` and a mux in front of every ``A_WEN``,
-  because the direct proof of a routed partition does not end.
-* The equivalence of each ECO netlist with release 1.4's in functional
-  operation, register by register.
-* The retention simulation of every level. It writes every SRAM word through
-  the functional path, runs random patterns through every chain with
-  capture cycles, leaves scan by the exit order of Clocks, resets and modes,
-  and compares every word. At a top it restores the block as that section
-  gives and compares the primitive stream with the reference model.
-* The trace of every register that can start an SRAM write to a reset port
-  that clears it with ``scan_mode`` high (``scan-exit-resets``).
-
-The capture equivalence and the retention simulation tell the gated wiring
-from the ungated one, and the retention simulation fails on release 1.4's
-netlists at every level. The functional checks hold the rest of the logic to
-release 1.4's. Release 1.4's own checks stay: the capture cycle
-of the scan simulation, now on the ``13_metal_eco2`` netlists, the edges of
-``scan_en`` and the scan shift of every chain.
-
-Masks
-~~~~~
-
-As in release 1.4 the ECO may change only the metal layers from Metal1 to
-TopMetal2 and the via layers between them. The mask check compares every
-layer of each level's ``13_metal_eco2`` GDS with release 1.4's
-(``12_metal_eco``) and with release 1.3's (``11_finish``) and fails where a
-layer below Metal1 differs from either. Its lists of the layers that differ
-are the mask lists of the hand-off, against each earlier release. A top's
-lists include its partitions' changes, because the top's GDS holds the
-partitions.
+Checks of release 2.0
+---------------------
+
+Release 2.0 is signed off by ``make signoff`` (12-channel block) and ``make
+signoff-d4`` (derivative). Each runs the flow to ``11_finish`` at both
+levels, writes one set of hand-off views, and signs each level off under its
+own configuration (``tpg_tower``, ``hcal_tpg``, ``tpg_tower_d4`` and
+``hcal_tpg_d4``) against its locked limits. The verification plan gives
+every step with its limit. These steps hold the release to this
+specification:
+
+==========================  =================================================  ====================================
+Check                       Passes where                                       Section
+==========================  =================================================  ====================================
+``rtl-proof``               the RTL equals release 1.5's twice-patched RTL     RTL proof below
+                            at both levels, with the scan controls free
+``rtl-proof-mutant``        both proofs refuse each of the two mutants         RTL proof below
+``equiv-capture-tower``,    the placed netlist equals the RTL in capture       Scan controls
+``equiv-capture-top``       (``scan_mode`` 1, ``scan_en`` 0), and the routed
+                            netlist equals the placed one
+``scan-capture-tower``,     in one capture cycle a register behind a closed    Scan controls
+``scan-capture-top``        gate holds and every other takes its next state
+``retention-tower``,        every SRAM word outlasts random patterns with      SRAM contents in scan, Restore
+``retention-top``           capture cycles, and at the top the restored        after a scan test
+                            stream equals the model
+``scan-exit-resets``        every register that can start an SRAM write is     Exit from a scan test
+                            cleared by a reset port with ``scan_mode`` high
+``scan-enable-arrival``     both edges of ``scan_en`` meet their bound         Edges of scan_en around a capture
+                                                                               edge
+``scan-mode-arrival``       both edges of ``scan_mode`` arrive within their    Edges of scan_mode at the SRAM
+                            waits                                              gates and reset bypasses
+``spares``                  every level's spares match the committed listing   Spare cells
+``pinout-check``            every pin stands where the committed listing       RTL freeze
+                            has it
+``hold-cells``              counts only, with no limit                         Hold repair, ties and antenna
+                                                                               diodes
+==========================  =================================================  ====================================
+
+The capture proofs take the flow's synthesis stages as their guide, and the
+proofs of the routed netlist against the placed one carry them to the
+routed layout. They fail on release 1.3's placed netlists, whose ``A_WEN``
+pins take the bare write.
+
+RTL proof
+~~~~~~~~~
+
+``make rtl-proof`` rebuilds release 1.5's RTL from commit 0dbfc2e at every
+run: the ``rtl``, ``designs`` and ``eco`` folders and ``design.json`` of that
+commit, with its two patches applied in order and without fuzz. It fails
+with a message where git, the commit or an exact fit of a patch is missing.
+The equivalence checker takes no RTL as its candidate, so a fresh synthesis
+of release 2.0's RTL stands between the two. At each level that netlist is
+proved equal to release 2.0's RTL and to release 1.5's twice-patched RTL,
+and the statement that the two RTL versions are equal rests on both proofs.
+No input is held, so ``scan_mode`` and ``scan_en`` are free and
+``scan_out`` is compared. The checker matches the registers itself. At the
+top the partition is a black box, and ``clk_core``, ``clk_ro`` and
+``clk_ahb`` are the clocks. Both RTL versions leave some multi-way
+multiplexers of the top with ``x`` defaults (in ``u_frame``,
+``u_ahb_slave`` and ``u_config_core``), which the checker treats as
+don't-care on both sides. The target then proves the two RTL versions equal
+directly with the open tools, with no synthesis between them. That proof
+keeps the cells and SRAMs as black boxes and pairs wires, registers and
+black boxes by name, and it passes only where every equivalence is
+proved.
+
+``make rtl-proof-mutant`` copies ``rtl/`` twice and reverts one line in each
+copy. The ``sram`` copy writes the coefficient SRAM in scan mode again
+(partition level), and the ``test_enable`` copy puts the AHB slave's two
+clock gates back on ``scan_mode`` (top level). Both proofs of each copy
+against release 1.5's RTL must refuse it: the netlist proof must end "not
+equivalent", and the direct proof must leave an equivalence unproven. An
+undecided or broken proof leaves the mutant uncaught, which fails the
+check. A first top-level mutant
+on the primitive formatter's gate ended undecided after 7.5 minutes,
+because that gate's word is zero whenever the gate is shut, so the AHB
+slave's gates are used instead. The history SRAMs' gate is not mutated.
+
+The release runs on 2712def give these results. The last column
+names the first difference that the netlist proof reports.
+
+================  ==============================  ====================================================
+Level             Proofs against release 1.5      Mutant and where the proof refuses it
+================  ==============================  ====================================================
+``tpg_tower``     both netlist proofs equal,      ``sram``: ``A_WEN`` of
+                  direct proof 10,285 of 10,285   ``g_channel[1].u_channel.u_coef_ram.u_macro``,
+                                                  direct proof 6 of 10,285 unproven
+``hcal_tpg``      both netlist proofs equal,      ``test_enable``: ``u_tower0.cfg_addr[12]``, direct
+                  direct proof 8,150 of 8,150     proof 5 of 8,152 unproven
+``tpg_tower_d4``  both netlist proofs equal,      ``sram``: ``A_WEN`` of
+                  direct proof 13,381 of 13,381   ``g_channel[0].u_channel.u_coef_ram.u_macro``,
+                                                  direct proof 8 of 13,381 unproven
+``hcal_tpg_d4``   both netlist proofs equal,      ``test_enable``: ``u_tower0.cfg_write``, direct
+                  direct proof 8,630 of 8,630     proof 5 of 8,632 unproven
+================  ==============================  ====================================================
+
+Release 2.0's RTL differs from release 1.5's patched copy only in the two
+assertions of the channel pipeline, which rest while ``scan_mode`` is high
+(see Pipeline and latency) and which synthesis ignores. The proof therefore
+mainly guards later edits of the RTL.
+
+Earlier releases
+----------------
+
+Releases 1.3, 1.4 and 1.5 have release 2.0's function, pins, outline, macro
+places and floorplan. Release 1.3 is the base layout, and releases 1.4 and
+1.5 are metal-only ECOs on it. Each ECO applied its RTL change as a patch to
+a copy of the frozen RTL and changed only the metal and via layers of the
+layout before it. Release 1.4 rewired the existing buffer trees, and release
+1.5 built its gates from release 1.3's spare cells.
+
+=======  ===============================================  =======================
+Release  Scan controls                                    Final stage
+=======  ===============================================  =======================
+1.3      ``scan_mode`` is the test enable of every clock  ``11_finish``
+         gate, and the SRAM writes are not held in scan
+1.4      test enables moved to ``scan_en``                ``12_metal_eco``
+1.5      ``A_WEN`` of every SRAM also held low while      ``13_metal_eco2``
+         ``scan_mode`` is high
+=======  ===============================================  =======================
+
+In release 1.3 every register loads in a capture cycle, so the captured
+state follows none of the functional register loading (design review, G1).
+In releases 1.3 and 1.4 scan writes random words at random addresses of
+both SRAMs, and after a scan test you must load every coefficient again.
+Release 1.5 behaves in scan as release 2.0 does.
+
+Release 2.0 writes both changes into the RTL and lays out every mask anew.
+You can still build and sign off releases 1.3 to 1.5 from commit 0dbfc2e:
+check it out and run ``make signoff ECO=0`` (release 1.3), ``make signoff
+ECO=1`` (release 1.4) or ``make signoff ECO=2`` (release 1.5, the default
+there), and the same with ``make signoff-d4``. Release 2.0's Makefile stops
+with an error where ``ECO`` is given on the command line. The release notes and the run records
+``eco`` and ``eco2`` give the ECOs' nets, spares, results and mask lists.

@@ -33,21 +33,19 @@ The inputs are make variables:
 ==========================  =======================================  ===========================================
 Variable                    Default                                  Meaning
 ==========================  =======================================  ===========================================
-``TARGETS_TOWER_DB``        ``build/tpg_tower/12_metal_eco.odb``     final partition, or an edited DEF copy
-``TARGETS_TOP_DB``          ``build/hcal_tpg/12_metal_eco.odb``      final top, or an edited DEF copy
-``TARGETS_TOWER_CURRENTS``  ``build/signoff/tpg_tower_eco/ir``       folder with ``VDD.current.csv`` and
+``TARGETS_TOWER_DB``        ``build/tpg_tower/11_finish.odb``        final partition, or an edited DEF copy
+``TARGETS_TOP_DB``          ``build/hcal_tpg/11_finish.odb``         final top, or an edited DEF copy
+``TARGETS_TOWER_CURRENTS``  ``build/signoff/tpg_tower/ir``           folder with ``VDD.current.csv`` and
                                                                      ``VSS.current.csv`` of the partition
-``TARGETS_TOP_CURRENTS``    ``build/signoff/hcal_tpg_eco/ir``        the same for the top
+``TARGETS_TOP_CURRENTS``    ``build/signoff/hcal_tpg/ir``            the same for the top
 ``UTILIZATION_TOLERANCE``   ``1.0``                                  points of utilization either side of 53%
 ``ASPECT_MIN``              ``1.9``                                  lowest width over height of the die
 ``ASPECT_MAX``              ``2.1``                                  highest width over height of the die
 ==========================  =======================================  ===========================================
 
-The defaults point at the ECO layouts of release 1.4 and at the folders that
-a plain ``signoff run`` of each ECO level writes, and ``make signoff`` runs the
-checks once both levels are signed off. With ``ECO=0`` they point at release
-1.3's layouts (``11_finish.odb``) and its sign-off runs
-(``build/signoff/tpg_tower/ir`` and ``build/signoff/hcal_tpg/ir``).
+The defaults point at the final layouts and at the folders that a plain
+``signoff run`` of each level writes, and ``make signoff`` runs the checks
+once both levels are signed off.
 
 Both levels together take under half a minute on four threads. Most of it is the
 current density check of the top, which matches 220,000 segments of each net
@@ -228,7 +226,7 @@ make variables:
 ====================  ========================================  ==========================
 Variable              Default                                   Meaning
 ====================  ========================================  ==========================
-``FEEDS_TOP_DEF``     ``build/hcal_tpg/12_metal_eco.def``       routed top
+``FEEDS_TOP_DEF``     ``build/hcal_tpg/11_finish.def``          routed top
 ``FEEDS_TOWER_LEF``   ``build/tpg_tower/views/tpg_tower.lef``   abstract of the partition
 ``FEEDS_TOP_LIST``    ``signoff/hcal_tpg.feeds.toml``           feed list of the top
 ``FEEDS_TOWER_LIST``  ``signoff/tpg_tower.feeds.toml``          feed list of the partition
@@ -237,62 +235,62 @@ Variable              Default                                   Meaning
 Results
 -------
 
-These figures come from the release 1.4 run of the 12-channel block, ``make
-signoff`` on a clean checkout of commit 64390cf. It ran ``make targets`` on
-the ECO layouts of both levels and on the current files of the ECO levels'
-sign-off runs (``tpg_tower_eco`` and ``hcal_tpg_eco``), which analyse the
-drop with the feed points above. It ended with ``targets: 57 passed, 0
-failed``. Release 1.3 (commit c51ab43) gave the same figure on every line.
+These figures come from ``make signoff`` on 2712def, which ran ``make
+targets`` on the final layouts of both levels and on the current files of
+their sign-off runs, which analyse the drop with the feed points above. It
+ended with ``targets: 57 passed, 0 failed``. The release 1.4 run (``make
+signoff`` on commit 64390cf, on the ECO layouts) stands beside each figure
+that changed:
 
-============================  ====================================  ==================
-Target                        Measured                              Bound
-============================  ====================================  ==================
-Partition utilization         52.85% (634,349 of 1,200,229 um2,     52% to 54%
-                              51,340 fill cells left out)
-Die                           3893.28 x 1939.14 um, aspect 2.008    1.9 to 2.1
-Partition order               ``u_tower0`` to ``u_tower3``          south to north
-Channels                      39.90 um, all three                   at most 40 um
-South, north, west margins    40.32 um each                         40 um, below one
+============================  ====================================  ==================  ==========================
+Target                        Measured                              Bound               Release 1.4
+============================  ====================================  ==================  ==========================
+Partition utilization         52.90% (634,934 of 1,200,229 um2,     52% to 54%          52.85% (634,349 um2)
+                              51,167 fill cells left out)
+Die                           3893.28 x 1939.14 um, aspect 2.008    1.9 to 2.1          the same
+Partition order               ``u_tower0`` to ``u_tower3``          south to north      the same
+Channels                      39.90 um, all three                   at most 40 um       the same
+South, north, west margins    40.32 um each                         40 um, below one    the same
                                                                     grid step more
-============================  ====================================  ==================
+============================  ====================================  ==================  ==========================
 
-The drop at each level was:
+The drop at each level, from the sign-off runs of the same commit, was:
 
-=========  ==================  ==================  ==========
-Level      VDD                 VSS                 Bound
-=========  ==================  ==================  ==========
-tpg_tower  0.027% (0.33 mV)    0.021% (0.25 mV)    1.5%
-hcal_tpg   0.422% (5.06 mV)    0.287% (3.44 mV)    1.5%
-Sum        0.449%              0.308%              3%
-=========  ==================  ==================  ==========
+=========  ==================  ==================  ==========  ==========================
+Level      VDD                 VSS                 Bound       Release 1.4, VDD and VSS
+=========  ==================  ==================  ==========  ==========================
+tpg_tower  0.033% (0.40 mV)    0.026% (0.31 mV)    1.5%        0.027%, 0.021%
+hcal_tpg   0.435% (5.23 mV)    0.293% (3.52 mV)    1.5%        0.422%, 0.287%
+Sum        0.469%              0.319%              3%          0.449%, 0.308%
+=========  ==================  ==================  ==========  ==========================
 
 The worst current density ratios, as a share of each layer's limit, were:
 
 ==========  ===============  ===============  ===============  ===============
 Layer       tpg_tower VDD    tpg_tower VSS    hcal_tpg VDD     hcal_tpg VSS
 ==========  ===============  ===============  ===============  ===============
-Metal1      0.091            0.064            0.371            0.197
-Via1        0.006            0.007            0.041            0.010
-Via2        0.006            0.007            0.041            0.010
-Via3        0.006            0.007            0.041            0.010
-Metal4      0.003            0.003            0.015            0.027
-Via4        0.006            0.007            0.041            0.010
-Metal5      0.003            0.002            0.019            0.021
-TopVia1     0.006            0.007            0.029            0.014
-TopMetal1   0.001            0.001            0.031            0.031
-TopVia2                                       0.031            0.026
+Metal1      0.085            0.083            0.392            0.130
+Via1        0.008            0.008            0.043            0.010
+Via2        0.008            0.008            0.043            0.010
+Via3        0.008            0.008            0.043            0.010
+Metal4      0.003            0.003            0.015            0.026
+Via4        0.008            0.008            0.043            0.010
+Metal5      0.003            0.002            0.018            0.021
+TopVia1     0.008            0.008            0.031            0.013
+TopMetal1   0.001            0.001            0.030            0.031
+TopVia2                                       0.031            0.025
 TopMetal2                                     0.024            0.025
 ==========  ===============  ===============  ===============  ===============
 
-Every segment was found on a shape (149,009 and 146,575 in the partition,
-224,227 and 218,722 in the top). In the partition the worst Metal1 segments
-lie in the pin fingers of cells (0.26 um wide), because its TopMetal1 pins are
-fed every 50 um and carry at most 0.034 mA. In the top the worst segment is
-a VDD rail in the west margin beside the channel between ``u_tower1`` and
-``u_tower2``, at (24.00, 982.80) um. It carries 0.163 mA on 0.44 um, because
-the rails of the margins and channels run parallel to the TopMetal2 straps
-and take a share of the current near the feed points. The top's TopMetal2
-straps carry up to 2.02 mA next to a feed point (VSS at (13.84, 1213.78) um).
+Every segment was found on a shape (148,800 and 146,436 in the partition,
+224,719 and 219,322 in the top). In the partition the worst Metal1 segments
+lie on 0.44 um cell rails, and its TopMetal1 pins, fed every 50 um, carry at
+most 0.032 mA. In the top the worst segment is a VDD rail in the west margin
+beside the channel between ``u_tower1`` and ``u_tower2``, at (24.60, 982.80)
+um. It carries 0.172 mA on 0.44 um, because the rails of the margins and
+channels run parallel to the TopMetal2 straps and take a share of the current
+near the feed points. The top's TopMetal2 straps carry up to 1.99 mA next to
+a feed point (VSS at (13.84, 1213.78) um).
 
 Failures on bad inputs
 ----------------------
@@ -417,12 +415,14 @@ Derivative
 ``make CONFIG=d4 targets`` runs the same checks on the derivative's final
 layouts, with its partition named ``tpg_tower_d4`` and its top
 ``hcal_tpg_d4``. The script takes the level's kind (partition or top) apart
-from its name, so the fed layers and bounds follow the kind. Its release 1.4
-run (``make signoff-d4`` on commit 64390cf) ended with ``targets: 57 passed, 0
-failed`` on the ECO layouts: partition 53.18% (841,102 of 1,581,576 um2), die
-4352.16 x 2165.94 um (2.009), channels and margins as in ``hcal_tpg``, and
-current density at most 0.214 of the limit (a VDD rail of the top's west
-margin). Release 1.3 gave the same figures. The new argument checks were seen
+from its name, so the fed layers and bounds follow the kind. ``make
+signoff-d4`` on 2712def ended with ``targets: 57 passed, 0
+failed``: partition 53.24% (842,097 of 1,581,576 um2), die 4352.16 x 2165.94
+um (2.009), channels and margins as in ``hcal_tpg``, and current density at
+most 0.224 of the limit (a VDD rail of the top's west margin, at (38.84,
+1617.84) um). Release 1.4 (``make signoff-d4`` on commit
+64390cf, on the ECO layouts) read 53.18% (841,102 of 1,581,576 um2) and
+0.214 (a VDD rail of the top's west margin). The argument checks were seen
 to fail on bad inputs: the top's kind with the 12-channel settings stopped
 with ``the top's settings are for hcal_tpg, not hcal_tpg_d4``, an unknown kind
 with ``unknown kind of level``, and a partition name that the database does

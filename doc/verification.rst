@@ -30,9 +30,10 @@ project root. The sign-off command builds and runs it for each configuration:
    signoff run -j 4 signoff/hcal_tpg_d4.toml --only lock,design,bench --out build/bench_d4
 
 The runs are listed in the design files (``design.json`` and
-``designs/hcal_tpg_d4.json``, and those of the partitions, which run the same
-bench without ``saturate``). The two top lists must stay equal, and so must
-the two partition lists.
+``designs/hcal_tpg_d4.json``, and those of the partitions). The partitions
+run the same bench through the top, without ``saturate`` and with
+``rawbus`` in place of ``scan``. The two top lists must stay equal, and so
+must the two partition lists.
 
 ``+seed=N`` selects the random stream and ``+period_ns=P`` the
 ``clk_core`` period (8.316 ns by default). The sign-off command adds
@@ -257,12 +258,27 @@ Runs
        whole map, read-only and write-one-to-clear bits, traffic after each
        round
      - R5
-   * - ``rawbus``
-     - Walking ones, walking zeros and random words on ``raw_in``, readout
-       and core resets
-     - ``raw_out`` equals ``raw_in`` two ``clk_ro`` cycles earlier, every bit
-       rises and falls
-     -
+   * - ``scan``
+     - Calibration and coefficient words in both banks. Traffic with walking
+       ones and zeros on ``raw_in`` until the history has gone round, then
+       the clocks stop one cycle into a ``COEF_HI`` write, with a readout
+       window under way. The entry of the specification (Entry to a scan
+       test), with a wait of 100 ns. At 25 MHz, the write in flight and one
+       ``COEF_HI`` write to every channel driven at the pins while the
+       chains shift, readout windows that read the history in shift, one
+       capture (``clk_core`` and ``clk_ro`` together, then ``clk_ahb``
+       alone) at the end of a ``FLAG_ENERGY`` read, and 16 more shifts.
+       Then the exit with the clocks stopped, the configuration written
+       again, the live bank swapped back, and a stream with accepts
+     - On the RTL, where no chain moves ``scan_out``, every write in shift
+       completes on the bus, every history word read in shift equals its
+       value before the scan, and the capture leaves the core's response
+       register, behind a closed gate, at its last shift value. After the
+       exit ``BANK`` reads its reset value, every loaded coefficient word of
+       both banks is unchanged, every word and window of the stream matches,
+       and every bit of ``raw_out`` rises and falls. On a stitched netlist
+       the findings of shift and capture are printed and not judged
+     - Q3, Q4, U2
    * - ``saturate``
      - ``RO_OFFSET`` 511 and bursts of accepts in consecutive readout cycles
        until ``RO_DROPPED_WINDOWS`` is at most 128 below 65535, then accepts
@@ -281,8 +297,13 @@ Runs
 Every run also checks at every cycle that ``prim_data``, ``ro_data`` and
 ``ahb_hrdata`` are zero where the interface description says so, that
 ``ro_first`` comes only with ``ro_valid``, that an ERROR response takes two
-cycles, that the slave is idle with OKAY between transfers and during its
-reset, and that the raw bus matches. R3 is also covered by the partition's own
+cycles, and that the slave is idle with OKAY between transfers and during its
+reset. At every ``clk_ro`` edge of every run ``raw_out`` must equal
+``raw_in`` two cycles earlier, with random words unless the run walks its
+bits, so the readout and core resets of the reset runs cover the raw bus as
+well. The ``scan`` run walks a one and a zero through ``raw_in`` and
+requires every bit of ``raw_out`` to rise and fall, which the ``rawbus`` run
+of the partitions' lists also does. R3 is also covered by the partition's own
 assertion on the coefficient SRAM slots, which is active in every run.
 
 Dropped counters at saturation
@@ -367,48 +388,42 @@ The bench rests on these readings where the documents are not explicit:
 Results
 -------
 
-Run on the patched RTL of release 1.4 with the IHP wrapper list, each run
-with its own seed, at 8.316 ns, four runs at a time as the sign-off command
-starts them. The times are the simulator's processor seconds of each run in
-the bench check of the release 1.4 sign-off runs of the tops' ECO
-configurations on commit 64390cf, ``hcal_tpg_eco`` in ``make signoff`` for
-12 channels and ``hcal_tpg_d4_eco`` in ``make signoff-d4`` for 16
-channels:
+Run on the RTL of release 2.0 with the IHP wrapper list, each run with its
+own seed, at 8.316 ns, eight runs at a time as the sign-off command starts
+them with ``NUM_CORES=8``. The times are the simulator's wall seconds of each
+run in the bench check of ``make signoff`` on 2712def (``hcal_tpg``, 12
+channels) and ``make signoff-d4`` on 2712def (``hcal_tpg_d4``, 16 channels):
 
 ==============  ==========  ==========  ==============  ==============  ===============  ======
 Run             Time, 12    Time, 16    Words compared  Words compared  Readout windows  Result
-                channels    channels    (12 channels)   (16 channels)   (both)
+                channels    channels    (12 channels)   (16 channels)   (12 channels)
 ==============  ==========  ==========  ==============  ==============  ===============  ======
-``workload``    0.25        0.66        530             530             9                pass
-``fit``         0.60        0.86        1666            1666            0                pass
-``phase``       1.76        3.35        2178            2926            0                pass
-``frame``       0.14        0.27        1051            1183            0                pass
-``bank``        0.25        0.46        1590            1837            8                pass
-``readout``     0.31        0.47        2843            2843            30               pass
-``reset_core``  0.25        0.25        593             593             23               pass
-``reset_ro``    0.09        0.23        513             513             16               pass
-``reset_ahb``   1.49        2.55        12068           12193           6                pass
-``reset_all``   0.37        0.97        177             177             6                pass
-``rawbus``      0.06        0.10        222             222             0                pass
-``saturate``    5.44        7.16        135             135             1                pass
+``workload``    0.27        0.72        530             530             9                pass
+``fit``         0.55        1.33        1666            1666            0                pass
+``phase``       1.69        2.81        2178            2926            0                pass
+``frame``       0.15        0.29        1051            1183            0                pass
+``bank``        0.25        0.56        1590            1837            8                pass
+``readout``     0.38        0.50        2843            2843            30               pass
+``reset_core``  0.15        0.35        593             593             23               pass
+``reset_ro``    0.11        0.26        513             513             16               pass
+``reset_ahb``   1.17        1.70        12068           12193           6                pass
+``reset_all``   0.46        1.10        177             177             6                pass
+``scan``        1.87        2.88        622             622             10               pass
+``saturate``    6.03        8.49        135             135             1                pass
 ==============  ==========  ==========  ==============  ==============  ===============  ======
 
 All runs print ``latency_cycles`` 25, and ``workload`` prints
-``cycles_per_crossing`` 3.000 in both configurations. The ``workload`` run
-drives exactly what it drove in release 1.1, and its log on the 12-channel
-block matches that of the released bench line for line. Sign-off summed the
-runs (``rtl_simulation_s``) to 11.0 s for the 12-channel block and to 17.3 s
-for the derivative, against its guide of 40 s. Processor seconds grow with
-the machine's load, and each release run shared the machine with another
-run. On the released RTL of release 1.3 the same runs compared the same words
-and windows in 9.9 s and 13.9 s, and the release 1.2 sign-off runs had summed
-them to 37.8 s and 40.9 s. The change of the testbench's AHB wait (the notes
-on the tests, Testbench run times) brought the derivative under 40 s, and
-every run still compares the same number of words. ``saturate`` alone takes
-5.4 s and 7.2 s.
+``cycles_per_crossing`` 3.000 in both configurations. The ``workload``
+run drives exactly what it drove in release 1.1. In the 12-channel block the
+``scan`` run stopped the clocks at crossing 562 with a ``COEF_HI`` write in
+flight, took 2,174 shift and capture cycles, read all 512 history words
+through 15 readout windows in shift and compared 656 coefficient words after
+the exit (2,487 cycles, 20 windows and 776 words in the derivative). Sign-off
+summed the runs (``rtl_simulation_s``) to 12.9 s for the 12-channel block and
+to 20.2 s for the derivative, against its guide of 40 s.
 
-Coverage was measured with the sign-off command in both configurations and at
-both levels:
+You can measure coverage alone with the sign-off command, in both
+configurations and at both levels:
 
 .. code-block:: sh
 
@@ -417,19 +432,23 @@ both levels:
    signoff run -j 4 signoff/hcal_tpg_d4.toml --only lock,design,bench,coverage --out build/verify/cov_d4
    signoff run -j 4 signoff/tpg_tower_d4.toml --only lock,design,bench,coverage --out build/verify/cov_tower_d4
 
-=================  ==================  ==================
-Level              Lines               Branches
-=================  ==================  ==================
-``hcal_tpg``       100% (651 of 651)   99.6% (282 of 283)
-``tpg_tower``      100% (208 of 208)   100% (96 of 96)
-``hcal_tpg_d4``    100% (651 of 651)   99.6% (282 of 283)
-``tpg_tower_d4``   100% (208 of 208)   100% (96 of 96)
-=================  ==================  ==================
+The coverage checks of ``make signoff`` and ``make signoff-d4`` on 2712def
+gave:
 
-The sign-off runs of the four ECO levels in the release 1.4 runs measured
-the same figures on the patched RTL (see Checks of the release 1.4 ECO).
-The branch left at both tops is given under Not checked. Release 1.1's count
-at the top was 636 lines and 280 branches.
+=================  =============================  =============================
+Level              Lines                          Branches
+=================  =============================  =============================
+``hcal_tpg``       100% (651 of 651)              100% (283 of 283)
+``tpg_tower``      100% (208 of 208)              100% (96 of 96)
+``hcal_tpg_d4``    100% (651 of 651)              100% (283 of 283)
+``tpg_tower_d4``   100% (208 of 208)              100% (96 of 96)
+=================  =============================  =============================
+
+In release 1.5 the tops reached 99.6% of branches (282 of 283), because no
+run raised ``scan_mode`` and the reset synchronizers' bypass stayed
+uncovered. The ``scan`` run now selects it. Release 1.1's count at the top
+was 636 lines and 280 branches.
+
 The first eleven runs also passed in the four-state simulator from its
 unknown start, and ``fit``, ``phase`` and the four reset runs passed from
 random starts with seeds 2 and 3, before the cases of the next section were
@@ -600,7 +619,8 @@ Mutants
 The sign-off mutant check draws 50 mutants at each level and runs every bench
 run against each. Both configurations draw from the same RTL, and the
 derivative's partition adds the mutants of its fourth channel to the draw.
-With the present bench the four checks give:
+The mutant checks of ``make signoff`` and ``make signoff-d4`` on 2712def
+gave:
 
 ==============================  ============  ===============  ==========  =======================
 Level                           All (of 30)   Control (of 20)  Equivalent  Survivors
@@ -611,12 +631,13 @@ Level                           All (of 30)   Control (of 20)  Equivalent  Survi
 ``tpg_tower_d4``                28            15               5           7
 ==============================  ============  ===============  ==========  =======================
 
-Every level is above the bars of 85% and 70%. The 12-channel figures equal
-those of release 1.1, the ECO levels of release 1.4 gave the same figures
-on the patched RTL (see Checks of the release 1.4 ECO), and those of release
-1.5 on the twice-patched RTL (see Checks of the release 1.5 ECO). A mutant that
-sign-off set aside by its RAM rule is not counted (one at each level but the
-derivative's top). The runs were:
+Every level must be above the bars of 85% and 70%. The 12-channel figures and
+survivors are those of releases 1.1 to 1.5. A mutant that
+sign-off set aside by its RAM rule is not counted. In the 12-channel
+draws both mutants of the coefficient SRAMs' write gate (``macro_write``
+stuck at 1) were caught, and a clock gate's test enable held at 1 survived
+in the partition for the reason given below. You can repeat a check alone
+with:
 
 .. code-block:: sh
 
@@ -631,9 +652,7 @@ The sign-off command finds a module by the text of its declaration, so on
 that RTL the mutant check built the unmutated module in place of the mutated
 one (the 12-channel partition's check caught 0 of 30), and the 12-channel
 top's design check stopped with ``macro tpg_tower has no behavioural model``.
-The RTL now writes every declaration out, chosen by ``TPG_DERIVATIVE``, and
-the release runs of both configurations repeat these checks on it (see the
-README for their figures).
+The RTL now writes every declaration out, chosen by ``TPG_DERIVATIVE``.
 
 The ``phase`` run, the class and reciprocal cases of ``fit``, the complement
 and second read of the register map, and the early transfers of the reset
@@ -760,14 +779,21 @@ prove each level in two steps instead: the placed netlist against the RTL
 (``equiv-tower`` in CI, ``equiv-top`` in the sign-off targets) and the
 routed netlist against the placed one.
 
-=======================  ===========================  ===============================
-Target                   Netlists                     Results in
-=======================  ===========================  ===============================
-``equiv-tower``          placed partition and RTL     ``build/tpg_tower/equiv``
-``equiv-routed-tower``   routed and placed partition  ``build/equiv_chain/tpg_tower``
-``equiv-top``            placed top and RTL           ``build/hcal_tpg/equiv``
-``equiv-routed-top``     routed and placed top        ``build/equiv_chain/hcal_tpg``
-=======================  ===========================  ===============================
+========================  ===========================  =================================
+Target                    Netlists                     Results in
+========================  ===========================  =================================
+``equiv-tower``           placed partition and RTL     ``build/tpg_tower/equiv``
+``equiv-capture-tower``   the same, in capture         ``build/equiv_capture/tpg_tower``
+``equiv-routed-tower``    routed and placed partition  ``build/equiv_chain/tpg_tower``
+``equiv-top``             placed top and RTL           ``build/hcal_tpg/equiv``
+``equiv-capture-top``     the same, in capture         ``build/equiv_capture/hcal_tpg``
+``equiv-routed-top``      routed and placed top        ``build/equiv_chain/hcal_tpg``
+========================  ===========================  =================================
+
+The capture proofs hold ``scan_mode`` at 1 and ``scan_en`` at 0, where every
+clock gate opens only with its own enable and every SRAM's ``A_WEN`` is held
+low (see Scan checks). The routed comparisons leave both controls free, so
+they carry the functional and the capture proof to the routed netlist.
 
 In the top's checks the four ``tpg_tower`` partitions are black boxes, like
 the two history SRAMs. Their inputs are compare points, and their outputs are
@@ -781,33 +807,35 @@ database, so ``equiv-top`` first writes ``build/hcal_tpg/7_resize.v`` from
 ``7_resize.odb``. Note that the RTL check reads the RTL of your checkout, so
 it must be run on a layout of the same RTL.
 
-``make signoff`` runs ``equiv-top`` and then ``equiv-routed-top`` after the
-top's layout. CI runs only ``equiv-tower``, because it reaches the top's
-placement only after that step.
+``make signoff`` runs ``equiv-top``, ``equiv-capture-top`` and
+``equiv-routed-top`` in turn after the top's layout, and beside them
+``equiv-routed-tower`` and ``equiv-capture-tower``. CI runs ``equiv-tower``
+and ``equiv-capture-tower``, because it reaches the top's placement only
+after them.
 
-From release 1.4 the routed netlist is the ECO's (``12_metal_eco.v``), whose
-clock gates take their test enable from ``scan_en``, while the placed
-netlist's gates still take ``scan_mode``. From commit 64390cf the second step
-therefore compares the ECO netlist with a copy of the placed netlist in which
-every test enable is on ``scan_en``
-(``build/equiv_chain/LEVEL_placed_scan_en.v``, written by
-``tests/scan_shift/test_enable_copy.py``). The first step is unchanged. In
-the release runs on that commit both routed steps passed, with 10,343
-points and 1,892 registers in the partition and 15,210 points and 2,795
-registers at the top of the 12-channel block, and 13,449 points and 2,456
-registers and 16,050 points and 2,955 registers in the derivative. Earlier
-runs of the same layouts on commit d9242e0, whose chain compared the ECO
-netlist with the placed netlist itself, failed both routed steps with the
-input of every clock gate among the differing points (63 and 81 in the
-partitions, 46 at each top).
+The placed and the routed netlist come from the same RTL, so the second step
+compares them as they are. Releases 1.4 and 1.5 compared their ECO netlists
+with edited copies of the placed netlist instead (see Earlier releases).
+``make signoff`` and ``make signoff-d4`` on 2712def gave:
 
-From release 1.5 the routed netlist is the second ECO's
-(``13_metal_eco2.v``), which also holds every SRAM's write enable low in
-scan. The second step compares it with a copy of the placed netlist that has
-both changes, every test enable on ``scan_en`` and a mux in front of every
-``A_WEN`` (``build/equiv_chain/LEVEL_placed_eco2.v``, written by
-``scripts/sram_hold_copy.py`` from the copy above). The first step is
-unchanged.
+========================  =======================================  =======================================
+Target                    12 channels                              16 channels
+========================  =======================================  =======================================
+``equiv-tower``           pass, in CI on faf8bfb                   not run
+``equiv-capture-tower``   pass, 14 s                               pass, 17 s
+``equiv-routed-tower``    pass, 10,343 points, 1,892 registers,    pass, 13,449 points, 2,456 registers,
+                          3 s                                      2 s
+``equiv-top``             pass, 13 s                               pass, 11 s
+``equiv-capture-top``     pass, 11 s                               pass, 11 s
+``equiv-routed-top``      pass, 15,210 points, 2,795 registers,    pass, 16,050 points, 2,955 registers,
+                          2 s                                      4 s
+========================  =======================================  =======================================
+
+``equiv-tower`` is a CI step and not one of the sign-off targets. CI has not
+been run on 2712def. Its last run, on commit faf8bfb, proved the placed
+12-channel partition netlist that 2712def builds byte for byte. CI does not
+run the derivative's ``equiv-tower``, so the derivative's placed partition
+has not been proved against its RTL in the functional mode on this layout.
 
 The top's chain was run on the released layouts of release 1.0 (``make
 signoff`` on commit 8b09026) in ``build/``, on four threads. The RTL was that
@@ -845,231 +873,191 @@ failed the netlist check with three differences. Two scan inputs of
 ``u_tower1`` swapped with each other failed both checks at those partition
 pins.
 
-Checks of the release 1.4 ECO
------------------------------
+Proof against release 1.5
+-------------------------
 
-Release 1.4 moves the test enable of every clock gate from ``scan_mode`` to
-``scan_en`` in metal alone. The bench and the functional equivalence checks
-hold both scan controls low, and the scan shift test holds both high, so none
-of them sees which control drives a test enable. Three checks look at
-capture, with ``scan_mode`` high and ``scan_en`` low, where a gate that still
-follows ``scan_mode`` stays open. The notes on the tests (Test enables of the
-clock gates) give their inputs, variables and failures.
+Release 2.0 writes both metal-only ECOs into the RTL, and ``make rtl-proof``
+(``scripts/rtl_proof.mk``) proves that this RTL does what release 1.5's
+twice-patched RTL did, at both levels and with both scan controls free. The
+reference is rebuilt from git at every run: ``git archive 0dbfc2e rtl
+designs design.json eco``, then that commit's ``eco/test_enable.patch`` and
+``eco/sram_write_hold.patch`` applied in order with ``patch --fuzz=0``. The
+target fails with its reason where git is missing, where the commit is not
+in the repository and where a patch does not apply exactly.
 
-==========================  =============================  ==========================================================
-Check                       Targets                        Passes when
-==========================  =============================  ==========================================================
-Equivalence in capture      ``equiv-capture-chain-tower``  the ECO netlist equals the patched RTL with ``scan_mode``
-                            ``equiv-capture-top``          high and ``scan_en`` low. The partition is proved through
-                                                           a copy of its placed netlist with every test enable on
-                                                           ``scan_en``, because the direct proof of the routed
-                                                           partition does not end
-Equivalence with the base   ``equiv-eco-base-tower``       the ECO netlist equals release 1.3's final netlist
-                            ``equiv-eco-base-top``         register by register with both controls low
-Capture cycle               ``scan-capture-tower``         after a scan load and one capture edge with ``scan_en``
-                            ``scan-capture-top``           low, every flop behind a closed gate shows its loaded bit
-                                                           and every other flop its next state
-==========================  =============================  ==========================================================
+The equivalence checker takes no RTL as the netlist under test (it refused
+one), so a synthesis of the release 2.0 RTL stands between the two, written
+to ``build/rtl_proof/synth`` apart from the flow's netlists. At each level
+that netlist is proved equal to the release 2.0 RTL and to release 1.5's
+twice-patched RTL, with no input held and ``scan_out`` compared. The top
+reads the partition as a black box and lists ``clk_core``, ``clk_ro`` and
+``clk_ahb`` as clocks. Each proof shows that the netlist can stand in for
+that RTL, with the registers matched by the checker, so the statement that
+the two RTL versions agree rests on the pair. At the top both versions leave
+the default of some multi-way muxes unknown (in ``u_frame``,
+``u_ahb_slave`` and ``u_config_core``), and the checker takes those values
+as free.
 
-The first and the third tell the two wirings apart. Both fail on release
-1.3's netlists, whose gates stay open in capture. The second holds the
-functional logic to the released layout. ``make signoff ECO=1`` runs all
-six targets on the ECO netlists, the partition's capture proof under the step
-name ``equiv-capture-tower``. The release 1.4 runs gave:
+A third proof compares the two RTL versions directly with the open tools
+(``scripts/rtl_proof_direct.tcl``). Yosys reads each version flat through
+its SystemVerilog front end, with the cells and SRAMs as black boxes known
+by their Liberty pins, and pairs wires, registers and black boxes by name.
+A register or black box without a partner of the same name and type stops
+the proof. Each paired register keeps one output for both sides, so the
+pairs start equal and need no reset, and every pair is then proved by SAT
+and induction. Both sides read an unknown value as 0. The proof passes only
+where no equivalence is left unproven. A level passes only where all three
+proofs end with their own pass line, and an undecided proof fails it.
 
-=============================  ===================================  ===================================
-Target                         12 channels                          16 channels
-=============================  ===================================  ===================================
-``equiv-capture-chain-tower``  pass, 1,190 points against the RTL,  pass, 1,566 points against the RTL,
-                               10,343 against the copy              13,449 against the copy
-``equiv-capture-top``          pass, 1,497 points                   pass, 1,537 points
-``equiv-eco-base-tower``       pass, 10,343 points, 1,892           pass, 13,449 points, 2,456
-                               registers                            registers
-``equiv-eco-base-top``         pass, 15,210 points, 2,795           pass, 16,050 points, 2,955
-                               registers                            registers
-``scan-capture-tower``         pass, 1,802 flops, 910 behind a      pass, 2,342 flops, 1,304 behind a
-                               closed gate                          closed gate
-``scan-capture-top``           pass, 9,929 flops, 4,328 behind a    pass, 12,249 flops, 5,311 behind a
-                               closed gate                          closed gate
-=============================  ===================================  ===================================
+``make rtl-proof-mutant`` is the check's failure test. It copies ``rtl/``
+twice and reverts exactly one line in each copy (the rule fails where its
+edit changes any other number of lines):
 
-The sign-off configurations of the ECO levels (``tpg_tower_eco``,
-``hcal_tpg_eco``, ``tpg_tower_d4_eco`` and ``hcal_tpg_d4_eco``) run the
-bench, coverage and mutants on the patched RTL. ``make eco-rtl`` applies the
-patch of ``eco/`` to a copy of the RTL in ``build/eco/rtl`` (``build/d4/eco/rtl``
-for the derivative), and the ECO's design files list that copy. Every figure
-of these checks equals release 1.3's on the released RTL at all four levels:
+=================  =========  ====================================================================
+Copy               Level      Line reverted
+=================  =========  ====================================================================
+``sram``           partition  ``assign macro_write = write;`` in the coefficient SRAM wrapper
+``test_enable``    top        the ``scan_en`` connection of ``u_ahb_slave`` in ``hcal_tpg.sv``
+                              back to ``scan_mode``
+=================  =========  ====================================================================
 
-==========================  ====================================================================
-Check                       Release 1.4 and release 1.3
-==========================  ====================================================================
-Bench                       every run passes, ``latency_cycles`` 25 in every run,
-                            ``cycles_per_crossing`` 3.000, and each run compares the words and
-                            windows of the table under Results
-Coverage                    the table under Results
-Mutants                     the table under Mutants, with the same mutants drawn, the same
-                            verdicts and the same survivors
-==========================  ====================================================================
+Each copy is synthesized and proved against release 1.5's twice-patched RTL,
+and it counts as caught only where the checker ends with "not equivalent".
+The direct proof must also leave an equivalence of the copy unproven. An
+undecided, refused or broken proof leaves the copy uncaught and fails the
+target. The first ``test_enable`` copy reverted the primitive formatter's
+gate and ended undecided after 7.5 minutes, because that gate's word is zero
+whenever the gate is shut. The copy therefore reverts the AHB slave's gates.
+The history SRAMs' gate is not reverted by this check.
 
-Only two things differ. The run that first catches a mutant changed for
-some of them, and the patch adds two lines to ``tpg_tower.sv``, so the
-survivor ``~rst_n`` in the enable of the partition's result gate stands at
-line 180 of the patched copy, not 178. The times of the runs are given under
-Results.
+==========================  ========================================  ========================================
+Figure                      ``make signoff`` on 2712def               ``make signoff-d4`` on 2712def
+==========================  ========================================  ========================================
+``rtl-proof``               all six proofs pass, 130 s                all six proofs pass, 168 s
+Direct proof                10,285 (partition) and 8,150 (top)        13,381 (partition) and 8,630 (top)
+                            equivalences proved                       equivalences proved
+Synthesis, partition        22,980 cells                              30,579 cells
+Synthesis, top              19,287 cells                              20,260 cells
+``rtl-proof-mutant``        both copies refused by both proofs,       both copies refused by both proofs,
+                            202 s                                     306 s
+Difference of ``sram``      ``A_WEN`` of all three coefficient        ``A_WEN`` of all four coefficient
+                            SRAMs, 6 of 10,285 direct pairs           SRAMs, 8 of 13,381 direct pairs
+                            unproven                                  unproven
+Difference of               the inputs of ``u_ahb_slave``'s address   the same gate inputs, 5 of 8,632
+``test_enable``             and data gate cells, 5 of 8,152 direct    direct pairs unproven
+                            pairs unproven
+==========================  ========================================  ========================================
 
-Checks of the release 1.5 ECO
------------------------------
+Note that ``rtl/`` differs from the patched copy only in two assertions of
+the channel and its SRAM schedule, which rest while ``scan_mode`` is high and
+which the proofs leave out, so the proof guards the later edits of the RTL.
 
-Release 1.5 holds the write enable of every SRAM low at the macro while
-``scan_mode`` is high. The bench, the functional equivalence checks and the
-stream comparison hold ``scan_mode`` low, and the scan shift and capture
-tests neither write nor read the SRAMs, so none of them sees the hold. The
-checks below do. ``make signoff`` runs all of them with ``ECO=2``, the
-default, and CI runs the partition's (see Continuous integration).
+Scan checks
+-----------
 
-===================================  =================================  ==========================================================
-Check                                Targets                            Passes when
-===================================  =================================  ==========================================================
-Base of the second ECO               ``eco2-base-check``                every rebuilt ``12_metal_eco.def`` has the size and
-                                     (``eco2-base-tower`` in CI)        SHA-256 of release 1.4's manifest row, which writes the
-                                                                        stamp ``12_metal_eco.base_ok`` that the new stage needs
-Equivalence with the twice-patched   ``equiv2-capture-tower``,          a copy of release 1.3's placed partition, with every test
-RTL, partition                       ``equiv2-function-tower``          enable on ``scan_en`` and a mux in front of every
-                                                                        ``A_WEN``, equals the twice-patched RTL, and the ECO
-                                                                        netlist equals that copy register by register, both with
-                                                                        ``scan_mode`` 1 and ``scan_en`` 0 (capture) or both 0
-                                                                        (functional)
-Equivalence with the twice-patched   ``equiv2-capture-top``,            the top's ECO netlist equals the twice-patched RTL with the
-RTL, top                             ``equiv2-function-top``            same controls held, the partitions as black boxes
-Equivalence with release 1.4         ``equiv2-eco-base-tower``,         the ECO netlist equals release 1.4's register by register
-                                     ``equiv2-eco-base-top``            with both controls low
-Retention through scan               ``retention-tower``,               every SRAM word survives random scan patterns and the
-                                     ``retention-top``                  exit, and at the top the restored block's primitive stream
-                                                                        matches the reference model
-Resets at scan exit                  ``scan-exit-resets``               every register that can start an SRAM write is cleared by
-                                     (``-tower`` and ``-top``)          a reset port through buffers, inverters and the reset
-                                                                        bypass with ``scan_mode`` high
-Spares used                          ``spares-eco2``                    the used spares match the ECO's record, and the others the
-                                                                        committed listing
-Masks                                ``eco2-masks``                     no layer below Metal1 differs from release 1.4's or
-                                                                        release 1.3's GDS
-Nets changed                         ``eco2-nets``                      a report of the nets changed against release 1.4's DEF, by
-                                                                        class, with the wire added
-===================================  =================================  ==========================================================
+Every clock gate takes its test enable from ``scan_en``, and every SRAM's
+write enable is held low while ``scan_mode`` is high (specification, Scan
+controls and SRAM contents in scan). A scan test is entered and left with
+the clocks stopped (specification, Entry to a scan test and Exit from a scan
+test). Sign-off times both modes with the scan controls constant, and every
+bench run but ``scan`` holds them low, so the checks below look at the scan
+controls themselves. All of them read the final layouts (``11_finish``) of
+both levels, except the capture proofs, which read the placed netlists. The
+notes on the tests give the simulations in full.
 
-Release 1.4's checks stay. The capture cycle (``scan-capture-*``) now runs
-on the ``13_metal_eco2`` netlists, and the edges of ``scan_en``
-(``scan-enable-arrival``) and the scan shift of every chain are checked as
-before. The sign-off configurations of release 1.5 (``tpg_tower_eco2``,
-``hcal_tpg_eco2``, ``tpg_tower_d4_eco2`` and ``hcal_tpg_d4_eco2``) run the
-bench, coverage and mutants on the twice-patched RTL.
+===========================  ===========================  ===================================================  ===================================================
+Check                        Targets                      Passes when                                          Seen to fail on
+===========================  ===========================  ===================================================  ===================================================
+Scan shift                   ``scan-shift-tower``,        every bit leaves ``scan_out`` exactly the chain's    a chain with two flops swapped, a top chain that
+                             ``scan-shift-top``           length of shifts after it went in, and each chain    skips a partition
+                                                          has the length of the stitch logs
+Equivalence in capture       ``equiv-capture-tower``,     the placed netlist equals the RTL with               release 1.3's placed netlists, at ``A_WEN``
+                             ``equiv-capture-top``        ``scan_mode`` 1 and ``scan_en`` 0
+Capture cycle                ``scan-capture-tower``,      after a load and one capture edge, every flop        release 1.3's final netlists, and a copy with one
+                             ``scan-capture-top``         behind a closed gate shows its loaded bit and        gate put back on ``scan_mode``
+                                                          every other flop its next state
+Retention through scan       ``retention-tower``,         every SRAM word survives random patterns and the     release 1.4's netlists, and copies gated on
+                             ``retention-top``            exit, and at the top the restored stream matches     ``scan_en``
+                                                          the reference model
+Resets at scan exit          ``scan-exit-resets``         every register that can start an SRAM write is       a reset tied high, a reset moved to ``scan_en``, an
+                                                          cleared by a reset port with ``scan_mode`` high      inverter in a reset path
+Edges of ``scan_en``         ``scan-enable-arrival``      both edges reach every scan-enable and               a shift period of 12 ns
+                                                          test-enable pin within the shift budget
+Edges of ``scan_mode``       ``scan-mode-arrival``        both edges reach every SRAM write gate and reset     entry waits of 0.1 and 3 ns, a readout reset of
+                                                          bypass within the wait after them                    1 ns, release 1.4's partition
+===========================  ===========================  ===================================================  ===================================================
 
-Equivalence chain
-~~~~~~~~~~~~~~~~~
+The bench's ``scan`` run covers the same controls on the RTL (see Runs).
 
-The direct proof of a routed partition against its RTL does not end, so the
-partition's proofs go through release 1.3's placed partition, as release
-1.4's did. ``tests/scan_shift/test_enable_copy.py`` puts every test enable of
-a copy on ``scan_en``, and ``scripts/sram_hold_copy.py`` puts in front of
-every ``A_WEN`` a mux that selects 0 while ``scan_mode`` is high. The copy is
-proved equal to the twice-patched RTL, and the ECO netlist equal to the copy.
-Both links must pass, so an error in the copy can only fail the target. In
-capture ``scan_en`` is low and ``scan_mode`` high, so a gate that is missing
-or selects on ``scan_en`` differs from the RTL there. The functional proof
-holds the rest of the logic to the RTL with both controls low.
+Capture
+~~~~~~~
 
-The checker's search is guided by the stages of a synthesis. The partition's
-proofs take the stages of release 1.4's synthesis, whose netlist matches the
-placed partition that the copy comes from. With the stages of the
-twice-patched RTL's own synthesis, which came out 166 cells larger, the first
-link was still undecided after 15 minutes and was stopped. With release
-1.4's it ends in seconds. The stages only guide the search, and the
-reference is always built from the twice-patched RTL. The top's proofs
-compare its ECO netlist with the RTL directly, with the stages of the
-twice-patched synthesis.
+The capture proofs are described under Equivalence, and the capture cycle in
+the notes on the tests (Capture checks). With seed 1 the capture cycle
+closed 42 of the 12-channel partition's 63 gates and 189 of the 298 gates of
+the top with its four partitions (48 of 81 and 229 of 370 in the
+derivative), and every gate took its test enable from ``scan_en``. ``make
+signoff`` and ``make signoff-d4`` on 2712def gave:
 
-Sign-off's own comparison of synthesis with the layout met the same limit.
-Given the twice-patched RTL's synthesis of the partition, it left 36
-registers of one channel's fit undecided (``equiv``, 5 of 6 items, in the
-first release run, see the run record ``eco2``). The partition's
-configurations of release 1.5 therefore take as their synthesis release
-1.4's synthesized partition with a mux in front of each SRAM write enable
-(``make eco2-netlist-tower``, the same copy as the proof chain's). Sign-off
-proves it equal to the twice-patched RTL (``rtl``) and to the layout
-(``equiv``). The tops keep the twice-patched synthesis, which passed both.
-
-``equiv2-eco-base-tower`` takes the ECO netlist as its reference and release
-1.4's netlist as the one under test. Nothing in release 1.4's partition reads
-``scan_mode``, and the checker refuses to hold an input that its reference
-does not read. The top's comparison reads the partition's timing view, so
-each partition is compared at its pins.
-
-In the release runs on d0f4dfe all six proofs passed at both levels of
-both configurations: the partition's capture and functional chains in 13 s
-and 12 s (derivative 32 s and 29 s), the top's in 16 s each (26 s), and
-each comparison with release 1.4 in 2 to 5 s. The routed chains of ``make
-signoff`` (``equiv-routed-*``, see Equivalence) compare the second ECO's
-netlists with copies of the placed netlists made by the same two scripts
-(``build/equiv_chain/LEVEL_placed_eco2.v``).
-
-Each proof was seen to fail on a bad netlist. With release 1.4's netlists in
-place of the ECO's, the capture proofs differ at ``A_WEN`` of every SRAM
-(3 in ``tpg_tower``, 4 in ``tpg_tower_d4``, 2 at each top), while the first
-link of the partition's chain passes. With a copy of the 12-channel
-partition's ECO netlist in which ``spare_mux2_1_2``'s ``A0`` and ``A1`` are
-swapped, the functional proof and the comparison with release 1.4 differ at
-channel 0's ``A_WEN``. The bad netlists were kept out of the repository; the
-commands are ``make equiv2-capture-tower ECO2_TOWER_NETLIST=NETLIST
-ECO2_CHECKS_DIR=FOLDER`` and likewise for the others.
+========================  ==================================  ==================================
+Target                    12 channels                         16 channels
+========================  ==================================  ==================================
+``scan-shift-tower``      8 chains of 225 or 226 flops pass   8 chains of 292 or 293 flops pass
+``scan-shift-top``        10 chains of 90 to 1,144 flops      10 chains of 90 to 1,432 flops
+                          pass                                pass
+``scan-capture-tower``    1,802 flops pass, 949 behind a      2,342 flops pass, 938 behind a
+                          closed gate                         closed gate
+``scan-capture-top``      9,929 flops pass, 4,456 behind a    12,249 flops pass, 5,121 behind a
+                          closed gate                         closed gate
+========================  ==================================  ==================================
 
 Retention simulation
 ~~~~~~~~~~~~~~~~~~~~
 
-The notes on the tests (SRAM retention through scan) give the bench. It
-loads every SRAM word through the functional path. The partition writes all
-256 words of each coefficient SRAM through ``cfg_*``, in both banks. The top
-writes every coefficient word through AHB (6,236 transfers, 8,308 in the
-derivative) with a bank swap, so that bank 1 is live, and fills the history
-with at least 528 windows while the stream is checked against the reference
-model. Eight patterns of random chain data are then shifted for the longest
-chain, each followed by 4 capture cycles, in which the top pulses
-``clk_ahb`` in a cycle of its own. A 64-bit flush through every chain shows
-that the scan reached every flop. The exit follows the order of the
-specification (Exit from a scan test), with the resets held 80 ns (core),
-50 ns (readout) and 80 ns (AHB), and every word is compared 20 core cycles
-after the release. At the top the same configuration is written again, a
-``BANK`` swap makes bank 1 live again, no coefficient is loaded, and at
-least 64 windows must match the model (70 are compared). The reference model
-is the bench's own package, ``tpg_model_pkg``.
+The retention test loads every SRAM word through the functional path. The
+partition writes all 256 words of each coefficient SRAM through ``cfg_*``,
+in both banks. The top writes every coefficient word through AHB (6,236
+transfers, 8,308 in the derivative) with a bank swap, so that bank 1 is
+live, and fills the history with at least 528 windows while the stream is
+checked against the reference model. Eight patterns of random chain data
+are then shifted for the longest chain, each followed by 4 capture cycles,
+in which the top pulses ``clk_ahb`` in a cycle of its own. A 64-bit flush
+through every chain shows that the scan reached every flop. The exit follows
+the specification (Exit from a scan test), with the resets held 80 ns
+(core), 50 ns (readout) and 80 ns (AHB), and every word is compared 20 core
+cycles after the release. At the top the same configuration is written
+again, a ``BANK`` swap makes bank 1 live again, no coefficient is loaded,
+and at least 64 windows must match the model (70 are compared).
 
-==================  ====================================================  ===========================
-Level               Release 1.4's netlists                                Release 1.5's netlists
-==================  ====================================================  ===========================
-``tpg_tower``       fails: 211, 206 and 194 of 256 words changed          12 passed
-``tpg_tower_d4``    fails: 215, 218, 215 and 176 of 256 words changed     13 passed
-``hcal_tpg``        fails: 512 of 512 words in both history halves,       28 passed
+==================  ====================================================  ====================================
+Level               Release 1.4's netlists                                Release 2.0 (``make signoff`` and
+                                                                          ``make signoff-d4`` on 2712def)
+==================  ====================================================  ====================================
+``tpg_tower``       fails: 211, 206 and 194 of 256 words changed          12 passed, 2 s
+``tpg_tower_d4``    fails: 215, 218, 215 and 176 of 256 words changed     13 passed, 4 s
+``hcal_tpg``        fails: 512 of 512 words in both history halves,       28 passed, 26 s
                     11 coefficient SRAMs lost all 256 words and one 255,
                     all 70 windows after scan differ from the model
-``hcal_tpg_d4``     fails: 512 of 512 words in both history halves,       32 passed
+``hcal_tpg_d4``     fails: 512 of 512 words in both history halves,       32 passed, 45 s
                     15 coefficient SRAMs lost all 256 words and one 255,
                     all 70 windows after scan differ from the model
-==================  ====================================================  ===========================
+==================  ====================================================  ====================================
 
-A partition takes 2 to 3 s and a top 26 to 45 s. Besides release 1.4's
-netlists, the test was seen to fail on copies whose added muxes select on
-``scan_en`` in place of ``scan_mode``. The partition lost 8 to 12 words, and
-the top 16 words in each history half, with 47 of 70 windows wrong after
-scan.
-It also failed on a netlist with no SRAM, a chain count of 0, a missing
-netlist, a time-out of 5 s and a define that the simulator refused.
+Besides release 1.4's netlists, the test was seen to fail on copies whose
+added muxes select on ``scan_en`` in place of ``scan_mode``. The partition
+lost 8 to 12 words, and the top 16 words in each history half, with 47 of 70
+windows wrong after scan. It also failed on a netlist with no SRAM, a chain
+count of 0, a missing netlist, a time-out of 5 s and a define that the
+simulator refused.
 
 The cells switch without their timing, so the test checks the logic of the
-hold and not the arrival of ``scan_mode`` at the macros. The reads of the
-SRAMs in scan, ``A_MEN`` and ``A_REN`` are not checked. The history words are
-compared with their own state before scan, not with the model, and the
-readout is not exercised. A gate that selects on ``scan_en`` can write only
-in the capture cycles, so the test catches it through its 32 capture edges,
-and that catch was seen at three seeds.
+hold and not the arrival of ``scan_mode`` at the macros, which
+``scan-mode-arrival`` times. The reads of the SRAMs in scan, ``A_MEN`` and
+``A_REN`` are not checked. The history words are compared with their own
+state before scan, not with the model, and the readout is not exercised. A
+gate that selects on ``scan_en`` can write only in the capture cycles, so
+the test catches it through its 32 capture edges, and that catch was seen at
+three seeds.
 
 Resets at scan exit
 ~~~~~~~~~~~~~~~~~~~
@@ -1106,8 +1094,9 @@ Level              Registers traced                                             
 ``hcal_tpg_d4``    ``rst_n`` pins                                                      ``rst_core_n``
 =================  ==================================================================  ======================
 
-The figures are the same on the netlists of releases 1.4 and 1.5, because
-the second ECO changes no register and no reset. At the tops the two flops
+These are the figures of ``make signoff`` on 2712def for the
+12-channel block and of ``make signoff-d4`` on 2712def for the
+derivative, the same as on the layouts of releases 1.4 and 1.5. At the tops the two flops
 of the AHB slave's acknowledge synchronizer (``u_ahb_slave.u_acknowledge.u_first``
 and ``u_second``) are listed apart, with their reason. They have no reset by
 design, so that after a bus reset the slave still sees an acknowledge that
@@ -1124,42 +1113,111 @@ inverter added in a reset path, with a register renamed as one that resets
 to 1, on a line that does not parse, and with the top's patterns given to
 the partition.
 
-Spares, masks and base
-~~~~~~~~~~~~~~~~~~~~~~
+Edges of scan_en
+~~~~~~~~~~~~~~~~
 
-``spares-eco2`` checks the spares that the ECO used against its record
-(``13_metal_eco2_spares.tsv``). Each must keep the master, place and
-orientation of the base listing, have its pins on exactly the recorded nets
-and its output loaded, and each cut input must be off its tie and clear of
-the tie's wiring. The recorded distance must hold within 0.5 um. The other
-spares are checked as before. The generated listings
-``signoff/spares/NAME_eco2.tsv`` keep the used spares as rows marked
-``# used by 13_metal_eco2``. The check was seen to fail on nine bad inputs:
-a wrong ``A1`` net, tie wiring left on a cut pin, an input left on its tie, a
-used buffer missing from the record, a wrong distance, a driven pin not on the
-output net, an edited listing, a listing without the used rows and a missing
-record.
+``make scan-enable-arrival`` times both edges of ``scan_en`` at every
+scan-enable pin (``SCE`` of the scan flops) and every test-enable pin (``SCE``
+of the clock gates) of both levels, against the bound of the specification
+(Edges of scan_en around a capture edge). It reads each final layout in the
+shift mode at the slow corner, extracts it as sign-off does, launches
+``scan_en`` at 0 ns and reports each pin's margin as 40 ns less the 10 ns
+budget, the later edge's arrival and the pin's setup. At a top it follows
+``scan_en`` through each partition's pin into the partition, reading the
+partition's hand-off views. It fails on a negative margin, on a search that
+returns 100,000 ends or more and on a session that ends without its pass
+line. It was seen to fail on the partition of the development layouts of
+release 2.0 with the shift period given as 12 ns (``ARRIVAL_PERIOD=12``),
+where 225 pins missed it, the worst by 0.340 ns::
 
-``eco2-masks`` compares every GDS layer of ``13_metal_eco2`` with release
-1.4's (``12_metal_eco``) and release 1.3's (``11_finish``) in one run and
-fails where a layer below Metal1 differs. It was seen to fail on a GDS with
-one Activ box added. Its lists come from the release runs.
+   scan_enable: fault: 225 pins miss the shift period
+   scan_enable: FAIL tpg_tower at 11_finish in 10.3 s
 
-``eco2-base-check`` was seen to fail on a DEF with one character changed
-(``sg13g2_mux2_1`` to ``sg13g2_mux2_2``), which left no stamp, so the second
-ECO could not start.
+``make signoff`` and ``make signoff-d4`` on 2712def gave these worst
+margins, which the specification gives
+with their pins. Release 1.4's layouts (commit 64390cf) read 27.443 and
+21.873 ns at the 12-channel block's scan flops:
 
-Mutants
-~~~~~~~
+================  ==========================================  ==========================================
+Level             Worst scan flop (ns)                        Worst clock gate (ns)
+================  ==========================================  ==========================================
+``tpg_tower``     27.660                                      27.703
+``hcal_tpg``      24.528 (``u_raw_bus.first_stage``)          24.624 (in ``u_tower2``)
+``tpg_tower_d4``  27.464                                      27.666
+``hcal_tpg_d4``   22.968 (in ``u_tower0``)                    23.169 (in ``u_tower0``)
+================  ==========================================  ==========================================
 
-The mutant checks of release 1.5 draw from the twice-patched RTL. They
-caught 28 of 30 at ``tpg_tower_eco2`` (15 of 20 control mutants) and 30 of 30
-at ``hcal_tpg_eco2`` (19 of 20), and the same in the derivative. The
-survivors are release 1.4's (see Mutants). The draws included mutants of the
-new text, ``macro_write`` stuck at 1 and ``scan_mode`` stuck at 1 in
-``~scan_mode``, and the bench killed both. No bench run raises ``scan_mode``,
-so a mutant that holds the gate's ``scan_mode`` at 0 would survive if it were
-drawn. The retention simulation is what catches that fault, on the netlist.
+Edges of scan_mode
+~~~~~~~~~~~~~~~~~~
+
+``make scan-mode-arrival`` (``scripts/scan_mode_arrival.mk``) times both
+edges of ``scan_mode`` at every SRAM write gate and reset bypass of both
+levels, against the waits that the entry and the exit leave
+(specification, Edges of scan_mode at the SRAM gates and reset bypasses). It
+reads each final layout at the slow corner with extracted wires, frees
+``scan_mode`` and launches each edge alone at 0 ns. The gate of an SRAM is
+the last cell before its ``A_WEN`` that is not a buffer or an inverter, and
+a reset bypass is a cell on ``scan_mode`` whose output reaches an
+asynchronous reset and whose other inputs come from one reset port. The
+bounds are:
+
+=====  ==============  ===============================================================
+Edge   Pin             Must arrive within
+=====  ==============  ===============================================================
+rise   SRAM gate       the entry's wait (80 ns), less the ``A_WEN`` setup
+rise   reset bypass    the entry's wait (80 ns)
+fall   SRAM gate       80 ns, the longest reset, after whose release the clocks start
+fall   reset bypass    its own reset's minimum length (``rst_core_n`` 80 ns,
+                       ``rst_ro_n`` 50 ns, ``rst_ahb_n`` 80 ns)
+=====  ==============  ===============================================================
+
+The waits are make variables (``SCAN_MODE_ENTRY_WAIT_NS``,
+``SCAN_MODE_RESET_LENGTHS_NS``). The check fails on counts other than the
+RTL gives (3 or 4 write enables a partition, 2 a top, 3 bypasses and 4
+partitions at a top), on a pin that is not reached by both edges, on a level
+without such pins and on a negative margin. It was seen to fail with
+``SCAN_MODE_ENTRY_WAIT_NS=0.1`` (partition, -1.871 ns) and ``=3`` (top,
+-0.118 ns), with ``rst_ro_n`` given 1 ns (top, -0.520 ns), and on release
+1.4's partition, whose ``A_WEN`` pins ``scan_mode`` does not reach.
+
+At both tops synthesis shares one ``sg13g2_and2_1`` between the two history
+SRAMs, so the check counts write enables, not gates. Two ``o21ai`` cells of
+the AHB slave's load logic also take ``scan_mode``. They feed no SRAM and no
+reset, and the check lists them without timing them. The worst margins were:
+
+================  ======================================  ===========================================
+Level             ``make signoff`` and ``make             Release 1.5's layouts
+                  signoff-d4`` on 2712def (ns)
+================  ======================================  ===========================================
+``tpg_tower``     78.029                                  77.640
+``hcal_tpg``      48.480 (fall at the ``rst_ro_n``        49.186
+                  bypass)
+``tpg_tower_d4``  77.522                                  77.301
+``hcal_tpg_d4``   48.571 (fall at the ``rst_ro_n``        49.018
+                  bypass)
+================  ======================================  ===========================================
+
+Hold buffers and delay cells
+----------------------------
+
+``make hold-cells`` (``scripts/hold_cells.py``) counts in each level's final
+DEF the hold buffers, which the hold repair names ``hold*``, and the delay
+cells (``sg13g2_dlygate4sd*``). It prints the masters of the hold buffers
+and writes ``build/hold_cells.tsv``. The counts have no bound. They show
+whether the hold repair keeps to the ends that need it (design review, K5
+and Q1). The script fails on a DEF without its ``COMPONENTS`` section, on a
+missing DEF and on an argument that is not ``LEVEL=DEF``, and was seen to do
+so on each.
+
+================  ===================================  ==========================================
+Level             Release 1.5 (``13_metal_eco2``),     Release 2.0 (``make signoff`` and
+                  hold buffers / delay cells           ``make signoff-d4`` on 2712def)
+================  ===================================  ==========================================
+``tpg_tower``     355 / 255                            351 / 239
+``hcal_tpg``      326 / 97                             117 / 97
+``tpg_tower_d4``  453 / 364                            407 / 355
+``hcal_tpg_d4``   455 / 121                            149 / 118
+================  ===================================  ==========================================
 
 Power by class
 --------------
@@ -1239,46 +1297,46 @@ table gives a partition any power, because that power would then count twice.
 Each check prints a ``PASS`` or ``FAIL`` line, and the last line is
 ``power_classes: PASS, 19 checks`` or the count of failed checks.
 
-In the release 1.4 runs on commit 64390cf, which summed the ECO levels'
-sign-off tables, all 19 checks passed in each configuration, as they did in
-release 1.3. All but two agree within 1 nW. The top's clock tree and gates
-group reads 56.3 uW below
-sign-off's ``clock_power_mw`` in the 12-channel block (5.2 uW in the
-derivative), and the combinational group as much above. That power is the
-delay buffers that the top's ECO puts on crossing registers' clock pins (30
-``clk_core_sink_delay*`` and 4 ``clk_ro_sink_delay*``). No class rule names
-them, so they count as logic, while sign-off counts them as clock power. The
-12-channel difference is 0.067% of ``power_mw``, within the 0.1% tolerance.
-The spares draw leakage alone, 0.0001 mW at each level in
-the class tables:
+In ``make signoff`` on 2712def all 19 checks passed, and every sum
+equals its sign-off figure within 1 nW. ``make signoff-d4`` on
+2712def gave ``power_classes: PASS, 19 checks`` as well.
+In release 1.4 the top's clock tree and gates group of the 12-channel block
+read 56.3 uW below sign-off's ``clock_power_mw``, because no class rule names
+the delay buffers (``clk_core_sink_delay*``, ``clk_ro_sink_delay*``) that the
+top's ECO stage puts on crossing registers' clock pins. The 12-channel top
+of release 2.0 needs none of them. The derivative's top carries 27 of them
+and two ``clk_core_delay*`` buffers in its core tree, which no class rule
+names either, so its group reads 63.4 uW below ``clock_power_mw``, within the
+tolerance of 106 uW. The spares draw leakage alone, 0.0001 mW
+at each level in the class tables:
 
-================  ======  ==============  =====================================
-Level             Cells   Spare power     Of which spare flops
-================  ======  ==============  =====================================
-``tpg_tower``     432     0.074 uW        27 flops, 0.020 uW
-``hcal_tpg``      448     0.107 uW        28 flops, 0.022 uW
-``tpg_tower_d4``  528     0.090 uW        33 flops, 0.024 uW
-``hcal_tpg_d4``   448     0.107 uW        28 flops, 0.022 uW
-================  ======  ==============  =====================================
+================  ======  ==========================  =====================================
+Level             Cells   Spare power                 Of which spare flops
+================  ======  ==========================  =====================================
+``tpg_tower``     432     0.074 uW                    27 flops, 0.019 uW
+``hcal_tpg``      448     0.107 uW                    28 flops, 0.022 uW
+``tpg_tower_d4``  528     0.090 uW                    33 flops, 0.024 uW
+``hcal_tpg_d4``   448     0.107 uW                    28 flops, 0.022 uW
+================  ======  ==========================  =====================================
 
 The power in uW is the sum of the spares' lines in sign-off's power table,
-which the class tables round to 0.0001 mW, and is the same in both
-releases. The 12-channel block's power divides as follows (mW, corner
-``typ_1p20V_25C``, run ``workload``, release 1.4, commit 64390cf). Release
-1.3 differed by at most 0.3 uW in any cell of the table:
+which the class tables round to 0.0001 mW. The 12-channel block's power
+divides as follows (mW, corner ``typ_1p20V_25C``, run ``workload``, ``make
+signoff`` on 2712def), with release 1.4's block figures (commit
+64390cf) beside it:
 
-=========================  ========  ==================  ========  =======  =====
-Class                      Top       Four partitions     Block     Leakage  Share
-=========================  ========  ==================  ========  =======  =====
-registers                  6.0359    17.6813             23.7173   0.0068   28.4%
-clock tree and gates       3.2273    10.5715             13.7987   0.0015   16.5%
-SRAMs                      0.1087    28.2498             28.3585   0.0030   33.9%
-logic                      0.5300    9.6957              10.2257   0.0119   12.2%
-port buffers and repair    4.0574    3.4913              7.5486    0.0026   9.0%
-tie, fill and antenna      0.0000    0.0000              0.0001    0.0001   0.0%
-spare                      0.0001    0.0003              0.0004    0.0004   0.0%
-total                      13.9595   69.6899             83.6493   0.0263   100%
-=========================  ========  ==================  ========  =======  =====
+=========================  ========  ==================  ========  =======  =====  ===========
+Class                      Top       Four partitions     Block     Leakage  Share  Release 1.4
+=========================  ========  ==================  ========  =======  =====  ===========
+registers                  5.7836    17.7342             23.5178   0.0068   28.4%  23.7173
+clock tree and gates       3.3335    9.4594              12.7929   0.0012   15.5%  13.7987
+SRAMs                      0.1087    28.2498             28.3586   0.0030   34.3%  28.3585
+logic                      0.4785    9.9198              10.3983   0.0118   12.6%  10.2257
+port buffers and repair    4.3260    3.3799              7.7059    0.0027   9.3%   7.5486
+tie, fill and antenna      0.0000    0.0000              0.0001    0.0001   0.0%   0.0001
+spare                      0.0001    0.0003              0.0004    0.0004   0.0%   0.0004
+total                      14.0305   68.7435             82.7739   0.0261   100%   83.6493
+=========================  ========  ==================  ========  =======  =====  ===========
 
 The check was seen to fail on scratch copies of release 1.0's tables in the
 build folder, which never entered the repository. With line 1000 of the
@@ -1338,20 +1396,21 @@ Each count of pins holds ``VDD`` and ``VSS``. If a release changes the pin-out
 on purpose, you write its listings with ``scripts/pinout.py LEF --release N
 --output signoff/pinout/LEVEL.pins``.
 
-The 16-channel derivative has no released pin-out yet, so ``make CONFIG=d4
-pinout-check`` fails on both levels with ``no released pin-out at
-signoff/pinout/tpg_tower_d4.pins`` (and ``hcal_tpg_d4.pins``). At its release
-you write both listings from its final views and commit them to
-``signoff/pinout/``:
+The derivative's listings are those of release 1.2, written from its final
+views with:
 
 .. code-block:: sh
 
    make CONFIG=d4 pinout-listings PINOUT_RELEASE=N PINOUT_LISTINGS=signoff/pinout
 
 Without ``PINOUT_LISTINGS`` the listings go to ``build/d4/pinout/release/``.
-On the derivative's first layouts the partition's abstract was 3278.4 by
-491.4 um with 307 pins and 478 port shapes, and the top's 4352.16 by 2165.94 um
-with 765 pins and 1025 port shapes.
+The partition's abstract is 3278.4 by 491.4 um with 307 pins and 478 port
+shapes, and the top's 4352.16 by 2165.94 um with 765 pins and 1025 port
+shapes. From release 2.0 the derivative's partition and top take these
+committed pin-outs in their pin stages, as the 12-channel block takes
+release 1.0's, because a new netlist had moved the derivative partition's
+pins. ``make signoff`` on 2712def ended with ``pinout-check: PASS``,
+and ``make signoff-d4`` on 2712def as well.
 
 The check was seen to fail on a scratch copy of the partition's abstract in
 the build folder with the ``cfg_ack`` rectangle moved up by 0.2 um::
@@ -1377,20 +1436,26 @@ the design file's bench on both sides. The memory and clock-cell map sizes
 its rows from the package with the design file's defines (the port map,
 Memories), so it expects 18 memories where the block has 14.
 
-These ran on the derivative's first routed layouts, with the sky130 reference
-from ``make CONFIG=d4 synth-ref`` (2 min 38 s on four threads):
+``make signoff-d4`` on 2712def ran them on the derivative's final
+layouts, with the sky130 reference that ``make CONFIG=d4 synth-ref``
+synthesized from ``rtl/``:
 
-====================================  ========================================  ========
+====================================  ========================================  ========================
 Target                                Result                                    Time (s)
-====================================  ========================================  ========
-``four-state``                        9 passed, 0 failed                        1.0
-``scan-shift-tower``                  8 chains of 292 or 293 flops pass         1.9
-``scan-shift-top``, routed partition  10 chains of 90 to 1432 flops pass        7.4
-``port-map``, routed netlists         17 rows pass, 18 memories                 3.9
-``stream-compare``                    12 tests, every stream equal, latency 25  173
-``views``, into a scratch folder      24 files and the manifest                 95
-``view-names``, against release 1.1   passed                                    9.2
-====================================  ========================================  ========
+====================================  ========================================  ========================
+``four-state``                        9 passed, 0 failed                        1
+``scan-shift-tower``                  8 chains of 292 or 293 flops pass         3
+``scan-shift-top``                    10 chains of 90 to 1,432 flops pass       8
+``port-map``                          17 rows pass, 18 memories                 4
+``stream-compare``                    12 tests, every stream matches            187
+``views``                             26 files and the manifest                 57
+``view-names``                        passed, no name defined twice             489
+``check-views``                       16 figures within 0.8 ps                  50
+====================================  ========================================  ========================
+
+The check of ``view-names`` itself took 7.4 s. The rest of its time went to
+the 12-channel layouts and views, which make built in the derivative's build
+folder for the comparison.
 
 Each check was seen to fail on a bad input kept in a scratch folder. The
 four-state test failed on the AHB slave copy without the reset of ``state``
@@ -1401,78 +1466,77 @@ design file (the port map, Running the check). The stream comparison failed
 when the defines were left out (``STREAM_DEFINES=``), because the testbench
 then looks for ``hcal_tpg`` in the derivative's netlists. The view name
 check failed as the notes on the hand-off views describe (Names of both
-configurations). ``check-views`` needs the derivative's sign-off reports and
-was not run.
+configurations).
 
 Whole sign-off
 --------------
 
-``make signoff`` (``scripts/signoff.sh``) signs off both levels of a
-configuration, and ``make signoff-d4`` the derivative's. ``ECO`` selects the
-release that they judge:
+``make signoff`` (``scripts/signoff.sh``) lays out and signs off both levels
+of the 12-channel block on their final stage, ``11_finish``, and ``make
+signoff-d4`` does the same for the derivative. The sky130 reference of the
+port checks is synthesized from ``rtl/`` beside the partition's layout. The
+partition is laid out first, with the hand-off views that the top's layout
+and sign-off read, and is signed off while the top is laid out. The top is
+then signed off beside the own checks that need no sign-off output. Giving
+``ECO`` stops make with a pointer to commit 0dbfc2e (see Earlier releases).
+The steps, in order of their start:
 
-===========  =======  ========================  =======================================================
-``ECO``      Release  Stage and configurations  Layout steps before sign-off
-===========  =======  ========================  =======================================================
-2 (default)  1.5      ``13_metal_eco2``,        release 1.3's layouts rebuilt and held to release 1.3's
-                      ``LEVEL_eco2``            manifest, release 1.4's ECO run on them and held to
-                                                release 1.4's manifest, then the second ECO
-1            1.4      ``12_metal_eco``,         release 1.3's layouts rebuilt and held to its manifest,
-                      ``LEVEL_eco``             then the first ECO
-0            1.3      ``11_finish``, ``LEVEL``  release 1.3's layouts rebuilt
-===========  =======  ========================  =======================================================
+=================================================  ==============================================================
+Steps                                              What they do
+=================================================  ==============================================================
+``synth-ref``                                      the sky130 reference from the release's RTL
+``layout-tower``, ``signoff-tower``                the partition to GDS with its views, and its sign-off
+``layout-top``, ``signoff-top``                    the top to GDS, and its sign-off
+``scan-shift-tower``, ``scan-shift-top``           the scan shift of both final netlists
+``four-state``                                     the four-state reset test
+``port-map``                                       the memory and clock-cell map on the final netlists
+``stream-compare``                                 the stream comparison with the sky130 reference
+``spef``                                           the hand-off parasitics of both levels
+``scan-capture-tower``, ``scan-capture-top``       the capture cycle
+``retention-tower``, ``retention-top``             the retention simulation
+``scan-exit-resets``                               the resets at scan exit
+``equiv-top``, ``equiv-capture-top``,              the placed top against the RTL in the functional mode and in
+``equiv-routed-top``                               capture, then the routed top against the placed one
+``equiv-routed-tower``, ``equiv-capture-tower``    the routed partition against the placed one, and the placed
+                                                   one against the RTL in capture
+``rtl-proof``, ``rtl-proof-mutant``                the proof against release 1.5 and its failure test
+``views``, ``view-names``                          the hand-off views, and in the derivative their names
+``flat-timing``, ``clock-slew``, ``targets``,      flat timing, clock-tree slew, layout targets, feed lists and
+``feeds-check``, ``correlation``                   the correlation with sign-off
+``cell-classes-tower``, ``cell-classes-top``,      cells and power by class
+``power-classes``
+``spares``                                         the spares against the committed listings
+``reset-tree``                                     the partition's reset distribution
+``hold-cells``                                     hold buffers and delay cells
+``scan-enable-arrival``, ``scan-mode-arrival``     the edges of both scan controls
+``check-views``, ``pinout-check``                  the reload check of the views and the pin-out check
+=================================================  ==============================================================
 
-The manifests are the committed ``runs/views_manifest.tsv`` and
-``runs/views_manifest_d4.tsv`` of release 1.4. Their ``LEVEL.base.def`` rows
-hold release 1.3's final DEFs and their ``LEVEL.def`` rows release 1.4's. A
-difference stops the build before an ECO starts. With ``ECO`` 1 or 2 the
-patched RTL of the release is synthesized beside the layouts, and the
-release's sign-off configurations, the four-state test and the port checks
-read it. Release 1.5's partitions take the netlist described under the
-proofs of release 1.5 instead.
+Every step writes its log and status to ``build/signoff_all``
+(``build/d4/signoff_all`` for the derivative). The script prints a summary
+of every step with its result and time, writes it to ``summary.txt`` in that
+folder with the sign-off excerpts of both levels, and ends with the sign-off
+verdicts. It fails if any step fails, unless ``signoff/pending`` lists that
+step as open. ``SIGNOFF_RECORD=--record`` makes the sign-off runs write
+their figures to ``runs/signoff.csv``. ``make signoff`` on 2712def ended
+with ``signoff: 39 passed, 0 open, 0 failed in 2769 s`` and ``SIGNOFF PASS``
+for ``hcal_tpg`` and ``tpg_tower``. ``make signoff-d4`` on 2712def ended
+with ``signoff: 39 passed, 1 open, 0 failed in 3825 s`` and ``SIGNOFF PASS``
+for ``hcal_tpg_d4`` and ``tpg_tower_d4``. Its 40 steps include
+``view-names``.
 
-The partition is laid out first. With ``ECO`` 1 or 2 its hand-off abstract
-and timing views are then written into the release's views folder, which
-the top's sign-off reads, and release 1.3's top reads the flow's own
-partition views. The partition is signed off while the top is laid out, and
-the top is signed off beside the own checks that need no sign-off output. Every step
-writes its log and status to ``build/signoff_all`` (``build/d4/signoff_all``
-for the derivative). The own checks are:
-
-=====================================  ==============================================================
-Group                                  Steps
-=====================================  ==============================================================
-Every release                          scan shift of both levels, four-state reset test, memory and
-                                       clock-cell map, stream comparison with the sky130 reference
-                                       of the release's RTL, parasitics, the placed and routed
-                                       equivalence chains of both levels, hand-off views and, in the
-                                       derivative, their names, flat timing, clock-tree slew, layout
-                                       targets, feed lists, correlation with sign-off, cell and power
-                                       classes, reset distribution, reload check of the views and
-                                       pin-out check
-Release 1.5 (``ECO=2``)                capture cycle, retention and resets at scan exit of both
-                                       levels, the masks against both earlier releases, the nets
-                                       changed, the spares used, the capture, functional and base
-                                       equivalences of both levels (see Checks of the release 1.5
-                                       ECO) and the edges of ``scan_en``
-Release 1.4 (``ECO=1``)                capture cycle, masks, nets changed, spares used, the capture
-                                       and base equivalences (see Checks of the release 1.4 ECO)
-                                       and the edges of ``scan_en``
-Release 1.3 (``ECO=0``)                spares against the committed listing
-=====================================  ==============================================================
-
-``make signoff-d4`` also builds the 12-channel views where they are missing,
-for its name check. The script prints a summary of every step with its
-result and time, writes it to ``build/signoff_all/summary.txt``, and ends
-with the sign-off verdicts. It fails if any step fails, unless
-``signoff/pending`` lists that step as open. ``SIGNOFF_RECORD=--record``
-makes the sign-off runs write their figures to ``runs/signoff.csv``.
-
-Each release's sign-off reports stay in folders of their own
-(``build/signoff/LEVEL``, ``LEVEL_eco`` and ``LEVEL_eco2``), and so do its
-views (``views_base``, ``views_eco`` and ``views_eco2`` in the build folder,
-see the notes on the hand-off views). The summary folder is shared and holds
-the last run's.
+The open step of ``make signoff-d4`` is ``correlation``, which failed and
+which ``signoff/pending`` lists. It read the partition's output port
+``scan_out[5]`` 66 ps lower in the flow's timing than in sign-off's (0.784
+against 0.850 ns of setup slack at the slow corner), against the bound of
+50 ps, because the place-and-route tool counts an output budget from the
+early arrival at the reference register and sign-off from the mean. Every
+register endpoint of the 50 agreed within 5 ps. The target stops at the
+first level that fails, so the derivative top's correlation was not run.
+``flat-timing`` and ``cell-classes-top`` passed on the derivative's layouts
+of 2712def, with a crossing skew of at most 86 ps against the bound of
+100 ps (the notes on flat timing, Results) and every added cell in a class.
+The 12-channel block passed all three.
 
 Continuous integration
 ----------------------
@@ -1484,57 +1548,75 @@ block, and every step of ``make ci-steps-d4`` for the derivative beside them
 on four cores of its own. Every step runs, so that one failure does not hide
 the others, and the run ends with the counts of passed and failed steps. It
 fails on any failed step, and when the derivative's steps did not all run.
-``make ci`` runs the same steps but stops at the first failure. Both run on
-the default ``ECO=2``, so the bench, coverage and mutants run on the
-twice-patched RTL.
+``make ci`` runs the same steps but stops at the first failure. The bench,
+coverage and mutants run on ``rtl/``.
 
-The 12-channel block has 31 steps and the derivative 5. The 12-channel
+The 12-channel block has 26 steps and the derivative 5. The 12-channel
 block's steps, in order:
 
-===========================================  ===============================================================
-Steps                                        What they check
-===========================================  ===============================================================
-``bench-tower``, ``bench-top``               the testbench with coverage at both levels, on the
-                                             twice-patched RTL
-``mutants-tower``, ``mutants-top``           the mutant check of both levels
-``synth-tower``, ``synth-top``               synthesis of release 1.3's RTL, as the layouts need it
-``place-tower``, ``groute-tower``,           the partition's placement and global route, its abstract
-``views-tower``                              and timing views
-``equiv-tower``                              the placed partition against its RTL
-``early-tower``, ``top-place``,              the partition's early sign-off, the top's placement and its
-``top-check``, ``early-top``                 check, and the top's early sign-off
-``check-floorplan``, ``spares-placed``       the floorplan targets, and the placed partition's spares
-                                             against the committed listing
-``four-state``, ``scan-shift-tower``         the four-state reset test, the scan shift of the placed
-                                             partition
-``synth-ref``, ``port-map``                  the sky130 reference synthesis and the memory and clock-cell
-                                             map
-``frame-proof``                              the four-cycle frame proof
-``eco-base-tower``, ``eco-tower-db``         the partition rebuilt to ``11_finish`` and held to release
-                                             1.3's checksum, and release 1.4's ECO on it
-``eco2-base-tower``, ``eco2-tower-db``       release 1.4's partition held to its checksum, and the second
-                                             ECO on it
-``equiv2-capture-tower``,                    the second ECO's capture proof and its comparison with
-``equiv2-eco-base-tower``                    release 1.4's netlist
-``scan-capture-tower``, ``retention-tower``  the capture cycle and the retention simulation of the
-                                             partition
-``scan-exit-resets-tower``                   the resets of the partition's SRAM write starters
-``scan-enable-arrival-tower``                the edges of ``scan_en`` in the partition
-===========================================  ===============================================================
+============================================  ===============================================================
+Steps                                         What they check
+============================================  ===============================================================
+``bench-tower``, ``bench-top``                the testbench with coverage at both levels
+``mutants-tower``, ``mutants-top``            the mutant check of both levels
+``synth-tower``, ``synth-top``                synthesis of both levels
+``place-tower``, ``groute-tower``,            the partition's placement and global route, its abstract
+``views-tower``                               and timing views
+``equiv-tower``, ``equiv-capture-tower``      the placed partition against its RTL, in the functional mode
+                                              and in capture
+``early-tower``, ``top-place``,               the partition's early sign-off, the top's placement and its
+``top-check``, ``early-top``                  check, and the top's early sign-off
+``check-floorplan``, ``spares-placed``        the floorplan targets, and the placed partition's spares
+                                              against the committed listing
+``four-state``, ``scan-shift-tower``          the four-state reset test, the scan shift of the placed
+                                              partition
+``synth-ref``, ``port-map``                   the sky130 reference synthesis and the memory and clock-cell
+                                              map
+``frame-proof``                               the four-cycle frame proof
+``scan-capture-tower``, ``retention-tower``   the capture cycle and the retention simulation of the
+                                              partition
+``scan-exit-resets-tower``                    the resets of the partition's SRAM write starters
+``scan-enable-arrival-tower``                 the edges of ``scan_en`` in the partition
+============================================  ===============================================================
 
-The derivative's steps are its synthesis (``synth-tower``), its partition's
+The partition's capture cycle, retention simulation, reset trace and
+``scan_en`` edges read its final layout, which ``views-tower`` builds. The
+derivative's steps are its synthesis (``synth-tower``), its partition's
 placement (``place-tower``) with the floorplan check, its spares against
 the committed listing and its bench without coverage (``bench-quick``). CI
 leaves to the sign-off targets the routed tops, the whole sign-off of every
-level, the partition's functional proof of the second ECO, and every own
-check on the tops' ECO layouts, all of the derivative's included but those
-above. The release notes give the CI runs of each release.
+level, the proof against release 1.5, the edges of ``scan_mode`` and every
+own check on the tops' final layouts. CI has not been run on 2712def. Its
+last run, on commit faf8bfb, passed all 31 steps. The commits since then
+change the tops' ECO stage, one rule of the cell-class check, the pending
+list, the testbench's ``scan`` run and the stream comparison, so the bench
+and mutant steps have not run in CI with the present testbench. The sign-off
+runs of 2712def ran both in full.
+
+Earlier releases
+----------------
+
+Releases 1.3, 1.4 and 1.5 build and sign off from release 1.5's commit
+0dbfc2e, with its ``ECO`` make variable: ``make signoff`` builds release
+1.5 (``ECO=2``, the default), ``make signoff ECO=1`` release 1.4 and ``make
+signoff ECO=0`` release 1.3, and ``make signoff-d4`` the same for the
+derivative. The checks that belong to the two metal-only ECOs run there
+alone: the base checks of the rebuilt layouts against the released
+manifests (``eco-base-check``, ``eco2-base-check``), the masks against the
+earlier releases (``eco-masks``, ``eco2-masks``), the nets changed
+(``eco-nets``, ``eco2-nets``), the spares used (``spares-eco``,
+``spares-eco2``), the ECO netlists against their bases and against edited
+copies of the placed netlists (``equiv-eco-base-*``, ``equiv2-*``,
+``equiv-capture-chain-tower``), and the ECO levels' sign-off configurations
+(``LEVEL_eco``, ``LEVEL_eco2``), whose ``.limits.toml`` files stay in
+``signoff/`` as locked copies. That commit's verification plan gives their
+figures and failures.
 
 Not checked
 -----------
 
-Scan shift and the ``shift`` mode are covered by the scan simulation, not by
-this bench. ``OFFPHASE_COUNT`` is not driven to 65535. A queued accept's wait
+The scan chains are covered by the scan simulations of the netlists, not by
+this bench, because the RTL has no chains. ``OFFPHASE_COUNT`` is not driven to 65535. A queued accept's wait
 is never driven to its saturation at 504. It can reach 504 words only with
 seven windows sent ahead of it and the seventh exactly 52 words long (see
 Mutants), and the outcome is then the same as the guard's.
@@ -1545,30 +1627,28 @@ the mutant checks of all four configurations built the unmutated module (see
 Mutants). The figures of this plan for those checks were first taken on a
 copy of the RTL with the names written out.
 
-One branch stays uncovered, the reset synchronizer bypass in scan mode. Only
-``scan_mode`` selects it, and the bench holds ``scan_mode`` at 0. The scan
-tests and the retention simulation drive it on the netlists, where coverage
-is not counted. The case of review finding R19 has not been seen to fail on
-the RTL, because no faulty RTL was at hand.
+The case of review finding R19 has not been seen to fail on the RTL,
+because no faulty RTL was at hand. The ``scan`` run's findings in shift and
+capture are judged on the RTL alone, because on a stitched netlist the
+chains carry scan data in place of the logic's.
 
-Scan is checked without timing. Sign-off times ``func`` and ``shift`` with
-both scan controls constant, so only the project's own checks read their
-edges and slews. ``scan-enable-arrival`` reads the edges of ``scan_en``. The
-partitions' ``scan_en`` pin carries 51.6 fF from release 1.4 (10.2 fF in
-release 1.3), and the tops drive it with a slew of up to 0.605 ns, under the
-view's limit of 2.50 ns. The second ECO's script reads the slew of
-``scan_mode`` at the gated SRAMs' select pins. No simulation runs a capture
-cycle or the scan exit with cell delays, so the race between ``clk_ahb``
-and ``clk_core`` that the separate capture of ``clk_ahb`` avoids (review
-finding L1), and the fall of ``scan_mode`` against the clocks, are unchecked.
-The exit stops the clocks before ``scan_mode`` falls, so that no edge meets
-it.
+Sign-off times ``func`` and ``shift`` with both scan controls constant, so
+only the project's own checks read their edges. ``scan-enable-arrival`` and
+``scan-mode-arrival`` time them at the slow corner and leave out the terms
+that the specification names. No simulation runs a capture cycle, the scan
+entry or the scan exit with cell delays, so the race between ``clk_ahb`` and
+``clk_core`` that the separate capture of ``clk_ahb`` avoids (review finding
+L1) is unchecked. The entry and the exit stop the clocks before
+``scan_mode`` changes, so that no clock edge meets it.
 
 The stream comparison runs the cells without delays, so it checks function
 and latency, not timing. The project's own equivalence check of the routed
 partition directly against its RTL ends undecided, in functional mode and in
 capture, so the chains through the placed netlist stand in for both (Tools,
-Equivalence). Sign-off's power comes from an activity run without cell
+Equivalence). The checker's proofs against release 1.5 go through a
+synthesized netlist, because it takes no RTL as the netlist under test, and
+the direct proof reads an unknown value as 0 on both sides. The failure test
+does not revert the history SRAMs' gate. Sign-off's power comes from an activity run without cell
 delays, so glitch power is left out. The drop analysis holds each feed point
 at an ideal supply (the integration notes, Limits).
 

@@ -4,28 +4,19 @@ HCAL trigger primitive generator: hand-off views
 Chip integration receives both levels of the design as views of their final
 routed layouts: the partition ``tpg_tower`` and the top ``hcal_tpg``, which
 places four partitions and the two history SRAMs. Each level gets a folder of
-its own, written from its final database with nothing taken from the sign-off
-installation. The make variable ``ECO`` selects the release, and each
-release's views go to a folder of their own:
-
-=======  ===============  ============================  ====================  =======================
-Release  ``ECO``          Final database                Views                 Derivative's views
-=======  ===============  ============================  ====================  =======================
-1.5      2, the default   ``13_metal_eco2.odb``, the    ``build/views_eco2``  ``build/d4/views_eco2``
-                          second metal-only ECO
-1.4      1                ``12_metal_eco.odb``, the     ``build/views_eco``   ``build/d4/views_eco``
-                          first metal-only ECO
-1.3      0                ``11_finish.odb``             ``build/views_base``  ``build/d4/views_base``
-=======  ===============  ============================  ====================  =======================
-
-Release 1.4 rewires the clock gates' test enables on release 1.3's layout,
-and release 1.5 gates the SRAMs' write enables on release 1.4's. Make stops
-on any other value of ``ECO``.
+its own under ``build/views``, written from its final database
+(``11_finish.odb``) with nothing taken from the sign-off installation.
+Release 2.0 lays out every mask again, so its layouts, netlists, timing
+models and parasitics are new, while the pin-out and the outline are
+release 1.5's. The views of releases
+1.3 to 1.5 are built from commit 0dbfc2e with that commit's ``ECO`` make
+variable, each release into a folder of its own (``views_base``,
+``views_eco`` and ``views_eco2``).
 
 The 16-channel derivative is handed off the same way. Its levels are named
 ``tpg_tower_d4`` and ``hcal_tpg_d4`` in every view, so that one integration
 library can hold both configurations, and ``make CONFIG=d4 views`` writes
-them from the layouts in ``build/d4``.
+them from the layouts in ``build/d4`` to ``build/d4/views``.
 
 Views
 -----
@@ -36,7 +27,7 @@ Each level's folder holds these files, where ``LEVEL`` is ``tpg_tower`` or
 ===========================  ==========================================================================
 File                         Contents
 ===========================  ==========================================================================
-``LEVEL.def``                final layout, the base of a later metal-only ECO
+``LEVEL.def``                final layout, the base of any later metal-only ECO
 ``LEVEL.gds``                layout, with the SRAMs' and, at the top, the partitions' layouts merged in
 ``LEVEL.lef``                abstract with signal and supply pins, blocked on every layer the level owns
 ``LEVEL_CORNER.lib``         timing model at the slow, typical and fast corner
@@ -47,10 +38,7 @@ File                         Contents
 ===========================  ==========================================================================
 
 The DEF is the final database's own, and the GDS is the one that the flow
-streams from it. The DEFs from which the ECOs started, release 1.3's and, for
-release 1.5, release 1.4's, are not views, but the manifest gives their sizes
-and checksums (see Building).
-The partition's abstract blocks Metal1 to TopMetal1 over its whole outline, so
+streams from it. The partition's abstract blocks Metal1 to TopMetal1 over its whole outline, so
 the top routes over it on TopMetal2 alone. The top's abstract blocks Metal1 to
 TopMetal2, and writing it fails when one of them is left open.
 
@@ -70,8 +58,10 @@ rules and the via resistances of the technology LEF. The three corner files
 differ only in their capacitance unit, which carries sign-off's scale (1.12 at
 the slow corner, 1.00 at the typical and 0.88 at the fast). The top's
 extraction reads the partition's hand-off abstract and stops at its pins. On
-the ECO layouts of release 1.4 every file of all four levels matched
-sign-off's own parasitics line for line, apart from the ``*DATE`` line.
+the layouts of ``make signoff`` on 2712def every file of both levels
+matched sign-off's own parasitics line for line, apart from the ``*DATE``
+line, and so did those of the derivative in ``make signoff-d4`` on
+2712def.
 Sign-off writes the typical corner's unit as ``1 PF`` where these files have
 ``1.00 PF``.
 
@@ -117,28 +107,27 @@ Build the views, the manifest and the path check with:
 Variable             Default                     Contents
 ===================  ==========================  ===========================================
 ``VIEWS_BUILD``      ``build``                   build folder that holds both final layouts
-``VIEWS_DIR``        the release's folder above  output, one folder per level
+``VIEWS_DIR``        ``$(BUILD)/views``          output, one folder per level
 ``MANIFEST_PYTHON``  ``PYTHON_EXE``, else        Python with KLayout's module, which reads
                      ``python3``                 the GDS for its digest
 ===================  ==========================  ===========================================
 
 Make writes each view once its inputs change, and keeps its logs in
 ``VIEWS_DIR/logs`` and its scratch files in ``VIEWS_DIR/work``. Every tool
-session runs on four threads. On the last signed-off layouts the whole set
-took about a minute.
+session runs on four threads. In ``make signoff`` on 2712def the
+whole set, with the manifest, took 47 s.
 
-Every view rule depends on its own release's final database, and on a stamp
-in ``VIEWS_DIR/source`` named after that stage and the build folder. Views
-that another stage or build folder left in ``VIEWS_DIR`` are therefore all
+Every view rule depends on the final database, and on a stamp in
+``VIEWS_DIR/source`` named after the stage and the build folder. Views that
+another stage or build folder left in ``VIEWS_DIR`` are therefore all
 written again, and the folder holds the stamp of one source alone. ``make
-check-views`` fails where the folder holds no views of the stage that
-``ECO`` selects (``holds no views of stage ...; run make views first``), so a
-sign-off of one release never checks another's views (review finding M2).
-The tops' sign-off configurations read the partition's abstract and timing
-views from their release's folder: ``hcal_tpg_eco`` from ``build/views_eco``
-and ``hcal_tpg_eco2`` from ``build/views_eco2`` (the derivative's from the
-same folders under ``build/d4``). Release 1.3's top configuration still reads
-the flow's own partition views in ``build/tpg_tower/views``.
+check-views`` fails where the folder holds no views of that stage and build
+(``holds no views of stage 11_finish in BUILD; run make views first``), so a
+sign-off never checks views of another layout (review finding M2). The
+top's sign-off configuration reads the partition's abstract and timing views
+from ``build/views/tpg_tower`` (the derivative's from
+``build/d4/views/tpg_tower_d4``), and ``make signoff`` writes them right
+after the partition's layout.
 
 ``make manifest``, which ``make views`` runs last, writes
 ``VIEWS_DIR/MANIFEST.tsv``. It lists every hand-off file with its size, its
@@ -154,10 +143,6 @@ SPEF                              ``bytes but the *DATE line (the extractor stam
                                   date)``                                                  is the same
 GDS                               ``cells and shapes: SHA-256 over each cell's instances   it holds the same cells, instances and
                                   and shapes by layer (the GDS writer stamps dates)``      shapes
-``LEVEL/LEVEL.base.def``          ``base of the metal-only ECO, bytes``                    the rebuilt ``11_finish.def`` has the same
-                                                                                           size and SHA-256
-``LEVEL/LEVEL.eco.def``           ``base of the second metal-only ECO, bytes``             the rebuilt ``12_metal_eco.def`` has the
-                                                                                           same size and SHA-256
 ================================  =======================================================  ==========================================
 
 The SPEF rule follows review finding K4. Each parasitics file carries the
@@ -170,25 +155,12 @@ transformations, arrays and properties, and its shapes on each layer and
 datatype in sorted order. A GDS written again with the same cells and shapes
 gets the same digest.
 
-The base rows appear when the views come from an ECO layout. Each holds a
-DEF from which an ECO started, and which the ECO's build checks before it
-starts, so one manifest gives the bases and the ECO:
-
-=======  ==================================================================
-Release  Base rows of its manifest
-=======  ==================================================================
-1.3      none
-1.4      ``LEVEL/LEVEL.base.def``, release 1.3's ``11_finish.def``
-1.5      ``LEVEL/LEVEL.base.def``, release 1.3's ``11_finish.def``, and
-         ``LEVEL/LEVEL.eco.def``, release 1.4's ``12_metal_eco.def``
-=======  ==================================================================
-
-Release 1.5's manifests (``runs/views_manifest_eco2.tsv`` and
-``runs/views_manifest_d4_eco2.tsv``) thus give release 1.3's base DEF rows,
-release 1.4's DEF rows and release 1.5's own DEFs. ``make eco-base-check``
-holds the rebuilt ``11_finish.def`` to release 1.3's row, and ``make
-eco2-base-check`` the rebuilt ``12_metal_eco.def`` to release 1.4's. Before
-it lists anything, the manifest fails where a file is missing or empty, or
+The manifests of the release runs are kept as ``runs/views_manifest.tsv``
+and ``runs/views_manifest_d4.tsv``. The manifests of releases 1.4 and 1.5 also
+held rows for the DEFs from which their ECOs started (rules ``base of the
+metal-only ECO, bytes`` and ``base of the second metal-only ECO, bytes``),
+which that commit's base checks held the rebuilt layouts to. Release 2.0's
+manifests have no such rows. Before it lists anything, the manifest fails where a file is missing or empty, or
 where an SDC, Liberty, LEF, SPEF or netlist names a folder of the build
 machine (an absolute path that begins with ``opt``, ``var``, ``work`` or
 ``root``). The GDS is not scanned.
@@ -245,7 +217,7 @@ hand-off model, and then the level's netlist, parasitics and SDC from
 installation. The session compares the worst setup and hold slack with the
 figures ``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns`` in
 sign-off's report of the level (``build/signoff/NAME/report.json``, where
-``NAME`` is the level's sign-off configuration, such as ``hcal_tpg_eco2``, make
+``NAME`` is the level's sign-off configuration, such as ``hcal_tpg``, make
 variable ``CHECK_SIGNOFF`` for the folder, corners ``slow_1p08V_125C`` and
 ``fast_1p32V_m40C``).
 
@@ -283,9 +255,8 @@ that no other view defines passes where its shapes and placements are the same
 in both configurations.
 
 The configuration that you give make reads its views from ``VIEWS_DIR``.
-The others' files come from make with their own ``CONFIG`` and the same
-``ECO``, so their default folders of that release are read, such as
-``build/views_eco2`` and ``build/d4/views_eco2``. ``VIEWS_DIR_d3``
+The others' files come from make with their own ``CONFIG``, so their
+default folders are read, ``build/views`` and ``build/d4/views``. ``VIEWS_DIR_d3``
 and ``VIEWS_DIR_d4`` point a configuration at other views. The check fails
 where any file is missing or empty, where a file defines nothing that it can
 read, and where any name other than the kit's is defined by two
@@ -313,77 +284,47 @@ also failed, as it must, while the derivative had no views yet
 Results on the release layouts
 ------------------------------
 
-The release 1.4 runs built the views from the ECO layouts and checked them
-against the sign-off reports of the ECO levels (``tpg_tower_eco``,
-``hcal_tpg_eco``, ``tpg_tower_d4_eco`` and ``hcal_tpg_d4_eco``): ``make
-signoff`` for the 12-channel block and ``make signoff-d4`` for the
-derivative, each on a clean checkout of commit 64390cf. Slacks are in ns.
+``make signoff`` on 2712def built the 12-channel views from the final
+layouts and checked them against the sign-off reports of ``tpg_tower`` and
+``hcal_tpg``. Slacks are in ns.
 
 ================  ======  ======  =====  ========  ========  ==========
 Level             Mode    Corner  Check  Sign-off  Reload    Difference
 ================  ======  ======  =====  ========  ========  ==========
-``tpg_tower``     func    slow    setup    0.6257    0.6257     -0.0000
-``tpg_tower``     func    slow    hold     0.1978    0.1978     +0.0000
-``tpg_tower``     func    fast    setup    3.4412    3.4404     -0.0008
-``tpg_tower``     func    fast    hold     0.0735    0.0735     -0.0000
-``tpg_tower``     shift   slow    setup   28.6207   28.6201     -0.0007
-``tpg_tower``     shift   slow    hold     0.1978    0.1978     -0.0000
-``tpg_tower``     shift   fast    setup   29.3315   29.3307     -0.0008
-``tpg_tower``     shift   fast    hold     0.0735    0.0735     -0.0000
-``hcal_tpg``      func    slow    setup    0.9421    0.9421     -0.0000
-``hcal_tpg``      func    slow    hold     0.2271    0.2270     -0.0001
-``hcal_tpg``      func    fast    setup    3.0154    3.0154     +0.0000
-``hcal_tpg``      func    fast    hold     0.0665    0.0665     -0.0000
-``hcal_tpg``      shift   slow    setup    2.4538    2.4538     -0.0000
-``hcal_tpg``      shift   slow    hold     0.2271    0.2270     -0.0001
-``hcal_tpg``      shift   fast    setup    6.1058    6.1058     +0.0000
-``hcal_tpg``      shift   fast    hold     0.0665    0.0665     -0.0000
-``tpg_tower_d4``  func    slow    setup    0.6838    0.6838     +0.0000
-``tpg_tower_d4``  func    slow    hold     0.2428    0.2433     +0.0005
-``tpg_tower_d4``  func    fast    setup    3.1883    3.1875     -0.0008
-``tpg_tower_d4``  func    fast    hold     0.0949    0.0949     -0.0000
-``tpg_tower_d4``  shift   slow    setup   27.2740   27.2745     +0.0005
-``tpg_tower_d4``  shift   slow    hold     0.2428    0.2433     +0.0005
-``tpg_tower_d4``  shift   fast    setup   28.8723   28.8715     -0.0008
-``tpg_tower_d4``  shift   fast    hold     0.0950    0.0950     -0.0000
-``hcal_tpg_d4``   func    slow    setup    1.0365    1.0365     +0.0000
-``hcal_tpg_d4``   func    slow    hold     0.2119    0.2167     +0.0047
-``hcal_tpg_d4``   func    fast    setup    3.1800    3.1800     -0.0000
-``hcal_tpg_d4``   func    fast    hold     0.0556    0.0556     -0.0000
-``hcal_tpg_d4``   shift   slow    setup    3.1674    3.1674     -0.0000
-``hcal_tpg_d4``   shift   slow    hold     0.2119    0.2167     +0.0047
-``hcal_tpg_d4``   shift   fast    setup    6.3833    6.3833     -0.0000
-``hcal_tpg_d4``   shift   fast    hold     0.0556    0.0556     -0.0000
+``tpg_tower``     func    slow    setup    0.6343    0.6343     +0.0000
+``tpg_tower``     func    slow    hold     0.1762    0.1762     +0.0000
+``tpg_tower``     func    fast    setup    3.4123    3.4125     +0.0002
+``tpg_tower``     func    fast    hold     0.0495    0.0497     +0.0002
+``tpg_tower``     shift   slow    setup   28.0544   28.0550     +0.0006
+``tpg_tower``     shift   slow    hold     0.1769    0.1774     +0.0005
+``tpg_tower``     shift   fast    setup   29.0963   29.0965     +0.0002
+``tpg_tower``     shift   fast    hold     0.0495    0.0497     +0.0002
+``hcal_tpg``      func    slow    setup    1.2026    1.2026     +0.0000
+``hcal_tpg``      func    slow    hold     0.1799    0.1799     +0.0000
+``hcal_tpg``      func    fast    setup    3.1586    3.1586     -0.0000
+``hcal_tpg``      func    fast    hold     0.0316    0.0316     +0.0000
+``hcal_tpg``      shift   slow    setup    4.0847    4.0847     +0.0000
+``hcal_tpg``      shift   slow    hold     0.1799    0.1799     -0.0000
+``hcal_tpg``      shift   fast    setup    6.7064    6.7064     -0.0000
+``hcal_tpg``      shift   fast    hold     0.0348    0.0348     -0.0000
 ================  ======  ======  =====  ========  ========  ==========
 
-All 32 figures agree within 4.7 ps, and both targets passed. The largest
-difference is the derivative top's slow-corner hold slack, 4.7 ps above
-sign-off's in both modes (3.7 ps in release 1.3). The 12-channel figures
-agree within 0.8 ps, as they did in release 1.3. The partitions' figures
-differ by a few ps because one hand-off SDC serves all three corners and
-picks each port budget's reference register at every corner together, where
-sign-off picks it at each corner alone.
+All 16 figures agree within 0.6 ps, and ``check-views`` passed. The
+partition's figures differ by a few tenths of a ps because one hand-off SDC
+serves all three corners and picks each port budget's reference register at
+every corner together, where sign-off picks it at each corner alone. In
+release 1.4 (``make signoff`` on commit 64390cf, on the ECO layouts) the
+12-channel figures agreed within 0.8 ps. In ``make signoff-d4`` on
+2712def the derivative's 16 figures agreed within 0.8 ps (the
+partition's shift-mode setup at the slow corner), where release 1.4 had
+agreed within 4.7 ps, and ``check-views`` passed.
 
-The derivative's release run also builds the 12-channel views where they are
-missing, for its name check, so it built them a second time from the same
-commit in its own build folder. ``python3 scripts/manifest.py --compare``
-held that manifest to the 12-channel run's:
-
-.. code-block:: text
-
-   manifest: tpg_tower/tpg_tower.base.def: same, by base of the metal-only ECO, bytes
-   manifest: hcal_tpg/hcal_tpg.base.def: same, by base of the metal-only ECO, bytes
-   manifest: PASS, 26 files the same, 2 GDS not compared, 0 differ
-
-Every DEF, abstract, netlist, timing model and SDC rebuilt to the same bytes,
-every SPEF to the same bytes but its ``*DATE`` line, and both base DEFs to
-the checksums of release 1.3's views. The two GDS files were not compared.
-The base DEFs of the derivative's manifest also equal its release 1.3 DEFs.
-The same comparison passed for both configurations between these manifests
-and those of earlier runs of the same layouts on commit d9242e0, whose build
-inputs differ only in the equivalence-chain script. Each manifest notes one
-changed path in its working tree, the sign-off record ``runs/signoff.csv``,
-which the sign-off run had rewritten before the views were listed.
+Each manifest of these runs lists 26 files under the run's commit, with the
+tree marked ``modified (1 paths differ from the commit or are untracked)``.
+That path is ``runs/signoff.csv``, which the sign-off runs of the same
+target had already written with ``SIGNOFF_RECORD=--record``. Release 1.4 held its manifests to those of a second
+build of the same commit with ``manifest.py --compare``, and a later build
+of release 2.0 can be held to these in the same way.
 
 An earlier try on the layouts of commit f2c251a failed the top's two
 shift-mode setup figures by 98 and 74 ps. That sign-off had read the
