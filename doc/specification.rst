@@ -1427,9 +1427,10 @@ cell.
 Partition
    The grid covers the logic band below the SRAM row, in 3 rows, with
    columns about 300 um apart: 9 in the 12-channel partition (312.2 um by
-   100.3 um) and 11 in the derivative's (297.2 um by 119.0 um). The
-   farthest logic cells stand in the rows beside the SRAM row at the west
-   and east edges, about 235 um from the nearest cluster.
+   100.3 um) and 11 in the derivative's (297.2 um by 119.0 um). On the
+   layouts of the release runs on 2712def the farthest logic cell lies
+   201 um from a spare of its kind in the 12-channel partition, between two
+   SRAMs near (939, 376) um, and 171 um in the derivative's (``spares``).
 
 Top
    The grid covers the east region, from the partitions' east halo to the
