@@ -9,14 +9,13 @@ the west and east ends of its TopMetal2 straps, and bring it three clocks,
 three resets and the scan controls. The functions of the ports are given in
 the interface description.
 
-Figures come from ``make signoff`` on a clean checkout of commit 64390cf,
-the release 1.4 run, unless a figure names another run. That run rebuilds
-release 1.3's layouts, makes the metal-only ECO on them and signs off the
-ECO (see Metal-only ECO of release 1.4). The outline, pins and feed points
-are those of release 1.0, and the run's pin-out check found its pins equal to
-the committed listing. The drop analysis of the run record ``power_feed`` was
-made on the layouts of commit f2c251a with the same grid, and the release
-run's own drop figures are given beside it.
+Figures come from ``make signoff`` on a clean checkout of commit 2712def,
+the release 2.0 run, unless a figure names another run. That run builds both
+levels from the RTL to GDS and signs them off. The outline, pins and feed
+points are those of release 1.0, and the run's pin-out check found its pins
+equal to the committed listing. The drop analysis of the run record
+``power_feed`` was made on the layouts of commit f2c251a with the same grid,
+and the release run's own drop figures are given beside it.
 
 Outline and layers
 ------------------
@@ -112,9 +111,9 @@ Left to the chip                   2.535% (30.4 mV)     2.691% (32.3 mV)
 The block's figures come from sign-off's drop analysis on the layouts of
 commit f2c251a, with the feed points above (run record ``power_feed``). The
 partition's figures are the higher of its two patterns of feed points. The
-release 1.4 run read 0.422% (5.06 mV) at the top and 0.027% (0.33 mV) in the
-partition, on the worse rail of each (``VDD`` at both levels), 0.449% in
-sum, the same as release 1.3. Hold your own static drop at every feed point
+release 2.0 run read 0.435% (5.23 mV) at the top and 0.033% (0.40 mV) in the
+partition, on the worse rail of each (``VDD`` at both levels), 0.469% in
+sum. Hold your own static drop at every feed point
 to 2.5% of the supply on both rails, which keeps 3% with either run's
 figures. The drops are static, at the workload's average power.
 
@@ -154,15 +153,13 @@ Clock difference at the 67 crossing     Slow corner         Fast corner
 paths, ``clk_core`` less ``clk_ro``
 ======================================  ==================  ==================
 Bound                                   -100 to +100 ps     -100 to +100 ps
-Block, from its pins                    -69 to +74 ps       -83 to -40 ps
-Offset at the pins left to the chip     -31 to +26 ps       -17 to +140 ps
+Block, from its pins                    -53 to +24 ps       -64 to -30 ps
+Offset at the pins left to the chip     -47 to +76 ps       -36 to +130 ps
 ======================================  ==================  ==================
 
-The block's figures are the flat timing of the release 1.4 run, which
-passed at both corners. So ``clk_core`` may reach its pin up to 17 ps before
-``clk_ro`` or up to 26 ps after it, the tighter of the two corners. Release
-1.3 read -68 ps at the slow corner, which left -32 ps there, and the same
-tighter limits. Flat
+The block's figures are the flat timing of the release 2.0 run, which
+passed at both corners. So ``clk_core`` may reach its pin up to 36 ps before
+``clk_ro`` or up to 76 ps after it, the tighter of the two corners. Flat
 timing checks the block's own figure at both corners in every ``make
 signoff``.
 
@@ -172,21 +169,24 @@ Insertion delays
 The port budgets count from the mean arrival of each clock at the top's
 registers, from the block's clock pin. Your tree must balance the chip's
 registers that talk to the block against these delays. The table gives the
-mean in ns at the port registers from sign-off's report of the release 1.4
-run, the same in both modes and the same as in release 1.3:
+mean in ns at the port registers from sign-off's report of the release 2.0
+run, the same in both modes:
 
 =============  ====================  ======================  ====================
 Clock          Slow (1.08 V, 125 C)  Typical (1.20 V, 25 C)  Fast (1.32 V, -40 C)
 =============  ====================  ======================  ====================
-``clk_core``   2.447                 1.528                   1.006
-``clk_ro``     2.508                 1.601                   1.100
-``clk_ahb``    0.684                 0.431                   0.285
+``clk_core``   2.195                 1.370                   0.905
+``clk_ro``     2.207                 1.407                   0.961
+``clk_ahb``    0.793                 0.495                   0.326
 =============  ====================  ======================  ====================
 
-The partitions' registers are not in these figures. The samples go straight
-from the pins to registers inside the partitions, which see ``clk_core`` at
-2.248 to 2.426 ns at the slow corner in flat timing, and their budget counts
-from the same mean arrival as above.
+The clock trees are new in release 2.0, so these delays differ from release
+1.5's (``clk_core`` 2.447, ``clk_ro`` 2.508 and ``clk_ahb`` 0.684 ns at the
+slow corner). Balance your tree against the new figures. The partitions'
+registers are not in them. The samples go straight from the pins to
+registers inside the partitions, which see ``clk_core`` at 2.037 to
+2.176 ns at the slow corner in flat timing, and their budget counts from the
+same mean arrival as above.
 
 Clock slew
 ~~~~~~~~~~
@@ -195,9 +195,9 @@ The constraints limit the slew on every clock path in the block to 0.25 ns,
 which binds at the slow corner. The block's trees were built for a
 ``sg13g2_buf_4`` driving each clock pin, as every input is timed. Drive each
 clock pin at least as sharply, and check the limit with your own driver and
-wire. In the release 1.4 run, as in release 1.3, the clock-tree slew check
-read at most 0.234 ns at the top (``clkbuf_3_0_0_clk_ro/A``) and 0.199 ns in
-the partition, both at the slow corner.
+wire. In the release 2.0 run the clock-tree slew check read at most
+0.203 ns at the top (``clkbuf_5_6_0_clk_ro/A``) and 0.205 ns in the
+partition (``clkbuf_leaf_2_clk_core/A``), both at the slow corner.
 
 Resets
 ------
@@ -232,7 +232,7 @@ The top has 10 chains and each partition 8. Core chain k runs from
 and ``u_tower3`` and then through the top's ``clk_core`` registers to
 ``scan_out[k]``. The top's ``clk_ro`` and ``clk_ahb`` registers have one chain
 each, and no chain mixes clock domains. Lengths were read from the scan shift
-test of the release 1.4 run, and are those of release 1.3:
+test of the release 2.0 run, and are those of release 1.5:
 
 =======  ============  ==========================================  ==============
 Chain    Clock         Registers                                   Flops
@@ -255,40 +255,59 @@ still high. Pulse ``clk_ahb`` in a capture cycle of its own, apart from
 slave's new held address and data. ``clk_core`` and ``clk_ro`` may capture
 together. In functional operation hold both controls low.
 
+The clock gates take their test enable from ``scan_en``, so in capture they
+follow their functional enables and a register whose gate stays closed holds
+its value. Both edges of ``scan_en`` around a capture edge reach the clock
+gates. The fall closes the gates whose enables are low, and the rise opens
+them again for the first shift edge after the capture. Drive both edges to
+the pin within the 10 ns shift budget of the scan chains, counted from the
+mean arrival of ``clk_core`` as every input budget is (Port timing). The
+specification (Clocks, resets and modes) gives the bound behind that budget
+and its margin.
+
+Sign-off times shift and functional operation alone, as the modes ``func``
+and ``shift``, with ``scan_mode`` and ``scan_en`` as constants. A capture
+cycle in scan mode and a change of either control while the clocks run are
+not timed by sign-off.
+
 The SRAMs' enables come from scan registers and their clocks are not gated.
-What a scan test leaves in them depends on the release:
+While ``scan_mode`` is high the RTL holds the write enable of every
+coefficient SRAM and of each history SRAM's write port low at the macro, so a
+scan test leaves every SRAM word as it was. What a scan test leaves in the
+SRAMs depends on the release:
 
 =======  ==========================================  ==========================================
 Release  SRAMs in shift and capture                  After the test
 =======  ==========================================  ==========================================
 1.3      written at random                           load every coefficient of both banks again
 1.4      written at random                           load every coefficient of both banks again
-1.5      every write held off at the macro while     every word kept, so write the configuration
-         ``scan_mode`` is high, reads live           again and select the live bank by a swap
+1.5      every write held off by a metal-only ECO,   every word kept
+         reads live
+2.0      every write held off by the RTL, reads      every word kept
+         live
 =======  ==========================================  ==========================================
 
 The history needs nothing in any release, because the readout sends no
 history word written before the core reset.
 
-In release 1.3 ``scan_mode`` also holds every clock gate open, so every
-register loads at the capture edge. From release 1.4 the clock gates take
-their test enable from ``scan_en``, so in capture they follow their
-functional enables and a register whose gate stays closed holds its value.
-The interface description (Scan controls) gives both cases.
+Entering and leaving a scan test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off times shift and functional operation alone, as the modes ``func``
-and ``shift``, with ``scan_mode`` and ``scan_en`` as constants. A capture
-cycle in scan mode and a change of either control while the clocks run are
-not timed by sign-off. From release 1.4 both edges of ``scan_en`` around a
-capture edge also reach the clock gates. The fall closes the gates whose
-enables are low, and the rise opens them again for the first shift edge
-after the capture. Drive both edges to the pin within the 10 ns shift budget
-of the scan chains, counted from the mean arrival of ``clk_core`` as every
-input budget is (Port timing). The specification (Clocks, resets and modes)
-gives the bound behind that budget and its margin on the ECO layouts.
+Your test controller must change ``scan_mode`` only while the three clocks
+are stopped. Enter a scan test in this order, the mirror of the exit:
 
-After a scan test
-~~~~~~~~~~~~~~~~~
+#. Stop the three clocks, with ``scan_mode`` and ``scan_en`` low and the
+   resets high.
+#. Raise ``scan_mode``, keeping ``scan_en`` low and the resets high.
+#. Wait at least 80 ns.
+#. Raise ``scan_en``, and start the clocks with the first shift.
+
+The wait lets ``scan_mode`` reach every SRAM gate and reset bypass before any
+edge can write. It equals the minimum length of ``rst_core_n`` and two shift
+cycles. ``make scan-mode-arrival`` times both edges of ``scan_mode`` on the
+final layouts against these waits (the specification, Entry to a scan test).
+In the release 2.0 run the least margin was 48.48 ns, at the fall of
+``scan_mode`` at the bypass of ``rst_ro_n``, whose wait is 50 ns.
 
 Leaving scan with the clocks running could let a chain register left by the
 last pattern start an SRAM write before a reset clears it. End every scan
@@ -300,33 +319,30 @@ Leaving a scan test):
    is still high, so that the reset bypass clears every register at once.
 #. Lower ``scan_mode`` and ``scan_en``, with the clocks stopped.
 #. Hold the resets for at least 80 ns (``rst_core_n``, ``rst_ahb_n``) and
-   50 ns (``rst_ro_n``), and release them. The partitions' ``rst_n``
-   follows ``rst_core_n`` through the top's synchronizer.
+   50 ns (``rst_ro_n``) after ``scan_mode`` falls, and release them. The
+   partitions' ``rst_n`` follows ``rst_core_n`` through the top's
+   synchronizer.
 #. Start the clocks.
 
 Only the SRAM words outlast the exit. The configuration registers and the
 select of the live coefficient bank are chain registers, so they come back
-at their reset values, with bank 0 live. With release 1.5 your test program
-must therefore:
+at their reset values, with bank 0 live. Your test program must therefore:
 
 * read ``BANK`` before the scan test, to know which bank was live,
 * write the top's and the towers' configuration registers again after the
   exit, as after power-up, and
 * write 1 to ``BANK`` where bank 1 was live, which swaps it back in.
 
-It must not load any coefficient, because both banks keep their words. With
-releases 1.3 and 1.4 it must load every coefficient of both banks again and
-then select the bank that it wants. A tester that cannot stop the clocks
-before ``scan_mode`` falls does not meet the exit order, and the SRAM words
-are then not assured.
+It must not load any coefficient, because both banks keep their words. A
+tester that cannot stop the clocks before ``scan_mode`` changes does not
+meet the entry or the exit, and the SRAM words are then not assured.
 
 Spare cells
 -----------
 
-From release 1.3 the base layers of every level hold spare cells, so that a
-late logic fix can be made in metal and vias alone. They stand in clusters,
-each with one cell of twelve kinds and four ``sg13g2_tielo`` cells that hold
-their inputs low:
+The base layers of every level hold spare cells, so that a late logic fix can
+be made in metal and vias alone. They stand in clusters, each with one cell
+of twelve kinds and four ``sg13g2_tielo`` cells that hold their inputs low:
 
 =============  =========  ==========================================================
 Level          Clusters   Where
@@ -345,92 +361,24 @@ the same way. A partition's cluster holds ``sg13g2_inv_1``, ``inv_4``,
 ``sdfrbpq_2``, the others as in the partition). Every spare is named
 ``spare_KIND_CLUSTER`` and fixed in place, its outputs are open, and its
 clock and reset pins, where it has them, are tied low. The spares are in the
-netlists and the GDS of the views, and those still unused draw leakage alone.
-Release 1.5 wires some of them in (see Second metal-only ECO of release 1.5).
-They stand in no scan chain and on no clock net. ``signoff/spares`` lists every spare and tie
-of each level with its place and tie nets, and the specification (Spare cells) gives
-their plan. A metal-only ECO starts from the released DEF of the views
-(``tpg_tower.def``, ``hcal_tpg.def``), whose checksum the views' manifest
-holds.
+netlists and the GDS of the views and draw leakage alone. Release 2.0 uses
+none of them, so every level carries its full set again. They stand in no
+scan chain and on no clock net. ``signoff/spares`` lists every spare and tie
+of each level with its place and tie nets, and the specification (Spare
+cells) gives their plan. A metal-only ECO starts from the released DEF of the
+views (``tpg_tower.def``, ``hcal_tpg.def``), whose checksum the views'
+manifest holds.
 
-Metal-only ECO of release 1.4
------------------------------
+Masks
+-----
 
-Release 1.4 rewires the clock gates' test enables in metal and vias on the
-layouts of release 1.3. The outline, the pins, the supply straps, the feed
-points, the cells and their places are those of release 1.3, so your
-floorplan, your grid and your pin connections stay as they are. You see
-three differences in both configurations.
-
-Capture
-   In a capture cycle the clock gates follow their enables, and both edges
-   of ``scan_en`` around the capture edge reach them (see Scan above). Shift
-   and functional operation behave as in release 1.3.
-
-Partition pin ``scan_mode``
-   Inside the block, the ``scan_mode`` pin of each partition has no load.
-   The top still drives the four pins through the buffers of release 1.3, so
-   that they never float, and the netlists keep the connection. A lint or
-   LVS run that reads the partitions' netlists sees an input of the
-   partition that reaches no gate. That is intended. Sign-off's structure
-   check, which fails an unread input, allows this one by name in both
-   partition ECO configurations, because the clock gates take their test
-   enable from ``scan_en`` since release 1.4 and the pin stays for the
-   frozen pin-out. The block's own ``scan_mode`` pin still drives the reset
-   bypass and needs no change, and the block's ``scan_en`` pin keeps its
-   load.
-
-Mask list
-   Only metal and via layers from Metal1 up may change, and no layer below
-   Metal1. A wafer whose base layers were made for release 1.3 can therefore
-   take release 1.4 with new masks for the listed layers alone. The ECO's
-   mask check compares each level's GDS with release 1.3's layer by layer
-   and writes the list:
-
-   ================  ==============================================================
-   Level             Layers that differ
-   ================  ==============================================================
-   ``tpg_tower``     Metal2, Via2, Metal3, Via3, Metal4
-   ``hcal_tpg``      Metal2, Via1, Via2, Metal3, Via3, Metal4, Via4, Metal5,
-                     TopVia1, TopMetal1
-   ``tpg_tower_d4``  Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
-   ``hcal_tpg_d4``   Metal2, Via1, Via2, Metal3, Via3, Metal4, Via4, Metal5,
-                     TopVia1, TopMetal1, TopVia2, TopMetal2
-   ================  ==============================================================
-
-   Metal1 and every layer below it are the same as in release 1.3 at all
-   four levels. The lists come from the mask check of the release 1.4 runs,
-   which compared 34 layers of each partition and 40 of each top.
-
-In the derivative's top the ECO also routes the ``clk_ro`` net into
-``clkbuf_leaf_78_clk_ro`` again at twice the trunk's width on Metal4 and
-Metal5, which gives the slew there the margin under the limit that release
-1.3 lacked (the specification, Metal-only ECO of release 1.4). The worst
-clock slew of that top fell from 0.249 ns to 0.222 ns.
-
-The figures of these notes are those of the release 1.4 runs. The ECO
-leaves the outline, pins, feed points and scan chains as they were. Timing,
-drop, clock slew, insertion delays and power were measured again on the ECO
-layouts, and these figures moved against release 1.3:
-
-================================  ================  ===========  ===========
-Figure                            Level             Release 1.3  Release 1.4
-================================  ================  ===========  ===========
-Worst clock slew, slow corner     ``hcal_tpg_d4``   0.249 ns     0.222 ns
-``clk_ro`` mean arrival, slow /   ``hcal_tpg_d4``   2.004 /      2.003 /
-typical / fast corner                               1.283 /      1.282 /
-                                                    0.875 ns     0.874 ns
-Crossing skew, slow corner,       ``hcal_tpg``      -68 ps       -69 ps
-least
-Power at the workload             ``hcal_tpg_d4``   105.39 mW    105.38 mW
-================================  ================  ===========  ===========
-
-Every other figure of these notes, the drops included, is the same in both
-releases at the precision given. The worst setup and hold slack of each level,
-over every corner and mode, moved by at most 2 ps at sign-off. In flat timing
-the 12-channel block's worst hold fell from +0.062 ns to +0.044 ns at the fast
-corner, on a scan output whose budget counts from another reference register
-(the flat timing notes, Results).
+Release 2.0 is a full mask set. Every level was synthesized, placed and
+routed anew, so its layers from the wells up to Metal5 are new, and a wafer
+whose base layers were made for release 1.3, 1.4 or 1.5 cannot take it. The
+views, the GDS and the netlists are new as well. The outline, the pins, the
+supply straps and the feed points are release 1.5's, so your floorplan, your
+grid and your pin connections need no change. Read the new timing views and
+insertion delays, because the clock trees are new.
 
 Port timing
 -----------
@@ -467,23 +415,10 @@ edges of ``scan_en`` around a capture edge). The slave never reads
 Views
 -----
 
-``make views`` writes the hand-off views of each level of the release that
-``ECO`` selects into a folder of that release, and the folder's
-``MANIFEST.tsv`` lists every file with its size and SHA-256:
-
-=======  ==============  ========================  ===============================
-Release  Make variable   Final stage               Views of the 12-channel block
-=======  ==============  ========================  ===============================
-1.5      ``ECO=2``,      ``13_metal_eco2``         ``build/views_eco2/LEVEL/``
-         the default
-1.4      ``ECO=1``       ``12_metal_eco``          ``build/views_eco/LEVEL/``
-1.3      ``ECO=0``       ``11_finish``             ``build/views_base/LEVEL/``
-=======  ==============  ========================  ===============================
-
-The derivative's views go to the same folders under ``build/d4/``. The manifest
-of release 1.4 also gives the checksum of each level's release 1.3 DEF, from
-which its ECO started, and that of release 1.5 the checksums of both earlier
-releases' DEFs (the views page, Building). The views of ``hcal_tpg`` are:
+``make views`` writes the hand-off views of each level from its
+``11_finish`` layout into ``build/views/LEVEL/``, and
+``build/views/MANIFEST.tsv`` lists every file with its size and SHA-256
+(the views page, Building). The views of ``hcal_tpg`` are:
 
 =====================================  ==========================================================
 File                                   Contents
@@ -504,7 +439,7 @@ File                                   Contents
 ``hcal_tpg_shift.sdc``                 final layout
 =====================================  ==========================================================
 
-The release's ``tpg_tower/`` folder holds the same files of the partition,
+The ``tpg_tower/`` folder beside it holds the same files of the partition,
 which the top's netlist instantiates four times. Use the views as follows:
 
 ======================  ==================================================================
@@ -517,8 +452,8 @@ Chip timing             ``hcal_tpg_CORNER.lib``, or ``hcal_tpg.v`` with
 LVS                     ``hcal_tpg_pg.v`` with ``tpg_tower_pg.v`` and ``hcal_tpg.gds``
 ======================  ==================================================================
 
-The 16-channel derivative's views are built the same way, into the
-release's folder under ``build/d4/``. Every cell, macro, module and library in
+The 16-channel derivative's views are built the same way, into
+``build/d4/views/``. Every cell, macro, module and library in
 them carries the derivative's names (``hcal_tpg_d4``, ``tpg_tower_d4``, ``hcal_tpg_d4_slow``
 and so on). Apart from the kit's cells and the layout's generated vias, which
 are the same in both, no name appears in both configurations, so you can keep
@@ -558,8 +493,8 @@ same way, so its antenna repair places diodes only where a rule needs them.
 Rebuilding the views
 --------------------
 
-Every view can be rebuilt from a clean checkout. The test command, which CI
-runs, is ``make ci``. The views of a release come from:
+Every view can be rebuilt from a clean checkout. CI runs its steps through
+``.ci/run``. The views of the release come from:
 
 .. code-block:: sh
 
@@ -581,11 +516,11 @@ clock-cell map holds both kits' netlists to the tables of the port map
 (Memories, Clock cells), and the stream comparison runs the testbench on the
 sky130 reference and on the routed netlists (the notes on the tests, Stream
 comparison).
-Both passed in the release 1.4 runs, ``make signoff`` and ``make
-signoff-d4`` on commit 64390cf. The port map passed all 17 rows and
-the stream comparison matched every stream of its 12 tests in each
-configuration, with the patched RTL as the sky130 reference. The README
-(Targets and results) gives the figures of both runs.
+In the release 2.0 runs, ``make signoff`` and ``make signoff-d4`` on
+2712def, the port map passed all 17 rows in each configuration and the
+stream comparison found all 12 streams equal in each, with a
+synthesis of ``rtl/`` as the sky130 reference. The README (Targets
+and results) gives the figures of both runs.
 
 Derivative with four depth channels
 -----------------------------------
@@ -598,11 +533,10 @@ except the figures of this section. Its views carry the names
 ``hcal_tpg_d4`` and ``tpg_tower_d4``, so that one library can hold both
 configurations: no cell, module or macro is defined by both (``make
 signoff-d4`` checks this with ``view-names``). ``make CONFIG=d4 views``
-writes its views to ``build/d4/views_eco2`` (``views_eco`` and
-``views_base`` with ``ECO=1`` and ``ECO=0``).
+writes its views to ``build/d4/views``.
 
-Figures come from ``make signoff-d4`` on a clean checkout of commit 64390cf,
-the derivative's release 1.4 run.
+Figures come from ``make signoff-d4`` on a clean checkout of
+2712def, the derivative's release 2.0 run.
 
 Outline
    A rectangle from (0, 0) to (4352.16, 2165.94) um, 2.009:1, with the long
@@ -628,18 +562,19 @@ Pins
    enters and leaves at the mouths of the three channels, 64 bits in each,
    in the order of ``hcal_tpg``. The derivative's pins follow its own
    listing in ``signoff/pinout``, not those of ``hcal_tpg``, and
-   ``pinout-check`` compares each new abstract with that listing.
+   ``pinout-check`` compares each new abstract with that listing. The
+   derivative's layout takes that listing as frozen.
 
 Supply
    The block is fed at both ends of each TopMetal2 strap that reaches the
    east or west edge, 2.5 um inside the die: 86 points on ``VDD`` and 86 on
    ``VSS`` (``signoff/hcal_tpg_d4.feeds.toml``). Each partition is fed where
    the top's TopMetal2 straps land on its TopMetal1 pins. Sign-off read a
-   static drop of 0.365% (4.38 mV, ``VSS``) at the top and 0.039%
-   (0.47 mV, ``VSS``) in the partition on the worse rail, 0.404% in sum, as
-   in release 1.3, which leaves 2.596% of the 3% budget to the chip. The
-   top's straps are 12% longer than in ``hcal_tpg``, so hold your own drop at
-   the feed points to 2.5% of the supply on both rails as above.
+   static drop of 0.396% (4.75 mV, ``VSS``) at the top and 0.048%
+   (0.58 mV, ``VDD``) in the partition on the worse rail, 0.444% in sum,
+   which leaves 2.556% of the 3% budget to the chip. The top's straps are
+   12% longer than in ``hcal_tpg``, so hold your own drop at the feed points
+   to 2.5% of the supply on both rails as above.
 
 Insertion delays
    The mean arrival at the top's port registers, in ns, from sign-off's
@@ -648,26 +583,26 @@ Insertion delays
    =============  ====================  ======================  ====================
    Clock          Slow (1.08 V, 125 C)  Typical (1.20 V, 25 C)  Fast (1.32 V, -40 C)
    =============  ====================  ======================  ====================
-   ``clk_core``   2.049                 1.289                   0.856
-   ``clk_ro``     2.003                 1.282                   0.874
-   ``clk_ahb``    0.693                 0.437                   0.290
+   ``clk_core``   2.405                 1.517                   1.006
+   ``clk_ro``     2.296                 1.498                   1.035
+   ``clk_ahb``    0.783                 0.490                   0.323
    =============  ====================  ======================  ====================
 
-   The partitions' registers see ``clk_core`` at 2.089 to 2.183 ns at the
+   The partitions' registers see ``clk_core`` at 2.277 to 2.396 ns at the
    slow corner in flat timing. At the 67 crossing paths ``clk_core`` less
-   ``clk_ro`` reads -19 to +83 ps at the slow corner and -46 to +17 ps at the
-   fast one, which leaves an offset at the pins of -54 to +17 ps to the chip.
-   The same rules of balance and slew apply to your clocks at the pins.
+   ``clk_ro`` reads -18 to +84 ps at the slow corner and -86 to -38 ps at
+   the fast one, and flat timing passed at both. That leaves an offset at
+   the pins of -82 to +16 ps at the slow corner and -14 to +138 ps at the
+   fast one, so ``clk_core`` may reach its pin up to 14 ps before
+   ``clk_ro`` or up to 16 ps after it. The rules of slew apply to your
+   clocks at the pins as above.
 
 Clock slew
    The clock-tree slew check passed at both levels. The partition read at
-   most 0.226 ns (``clkbuf_2_0__f_clk_core/A``), and the top 0.222 ns
-   (``clkbuf_leaf_6_clk_ahb/A``), both at the slow corner. In release 1.3
-   the top read 0.249 ns at ``clkbuf_leaf_78_clk_ro/A``, 1 ps below the
-   0.250 ns limit, and the ECO's wider route of that net took it out of the
-   ten slowest pins. The slowest ``clk_ro`` pin now reads 0.215 ns
-   (``clkbuf_leaf_87_clk_ro/A``). Drive each clock pin at least as sharply
-   as the ``sg13g2_buf_4`` that the block was timed with.
+   most 0.233 ns (``clkbuf_leaf_0_clk_core/A``) and the top 0.200 ns
+   (``clkbuf_7_0_0_clk_ro/A``), both at the slow corner. Drive each clock
+   pin at least as sharply as the ``sg13g2_buf_4`` that the block was timed
+   with.
 
 Scan
    The partitions' chains hold 292 or 293 flops, and the top's core chains
@@ -681,46 +616,27 @@ Antenna values
    a wire that you lay to a pin must meet the rules with the pin's gate area.
 
 Power
-   Sign-off's power at the workload and typical corner is 105.38 mW for the
-   block (105.39 mW in release 1.3), of which the four partitions take
-   4 x 22.67 mW and the top's own cells and SRAMs the rest.
+   Sign-off's power at the workload and typical corner is 106.08 mW for the
+   block (105.39 mW in release 1.5), of which the four partitions take
+   4 x 22.61 mW and the top's own cells and SRAMs the rest.
 
-Second metal-only ECO of release 1.5
-------------------------------------
+Earlier releases
+----------------
 
-Release 1.5 holds the write enable of every coefficient SRAM and of every
-history SRAM's write port low at the macro while ``scan_mode`` is high. It is
-made in metal and vias on the layouts of release 1.4, with release 1.3's
-cells, places and fill, and uses spare cells of release 1.3's base layers.
-The outline, the pins, the supply straps, the feed points and the scan
-chains stay as they were, so your floorplan, grid and pin connections stay as
-they are. You see these differences in both configurations.
+Releases 1.3 to 1.5 share release 2.0's pins, outline, feed points and scan
+chains. Release 1.3 was the last full mask set before release 2.0. Release
+1.4 moved the clock gates' test enables from ``scan_mode`` to ``scan_en`` in
+metal and vias alone on release 1.3's base layers, and release 1.5 held the
+SRAM write enables low in scan in the same way on release 1.4's layouts. A
+wafer whose base layers were made for release 1.3 could take either with new
+masks from Metal1 up. Their mask lists are in the release notes and the run
+records ``eco`` and ``eco2``.
 
-SRAM contents through scan
-   A scan test that ends as described under Scan (After a scan test) leaves
-   every SRAM word as it was. Reads stay live in scan, and functional
-   operation is that of release 1.4.
-
-Restore after scan
-   You write the configuration again and select the live bank by a swap,
-   and you load no coefficient (see Scan).
-
-Partition pin ``scan_mode``
-   Inside the block, the ``scan_mode`` pin of each partition drives the
-   input of one ``sg13g2_buf_4`` again, the first of a chain of spare
-   buffers that carries ``scan_mode`` to the coefficient SRAMs. A lint or
-   LVS run no longer finds an unread partition input, and the partitions'
-   sign-off configurations allow none. The block's own ``scan_mode`` pin keeps its
-   single load.
-
-Mask list
-   Only metal and via layers from Metal1 up may change, and no layer below
-   Metal1, against release 1.4 and against release 1.3. A wafer whose base
-   layers were made for release 1.3 or 1.4 can therefore take release 1.5
-   with new masks for the listed layers alone. The ECO's mask check compares
-   each level's GDS layer by layer with both earlier releases and writes
-   one list against each. The lists of all four levels, with the other
-   figures of the release runs, are in the run record ``eco2``.
+Every earlier release still builds and signs off from release 1.5's commit,
+whose ``ECO`` variable selects the release. ``git checkout 0dbfc2e``, then
+``make signoff`` builds release 1.5, ``make signoff ECO=1`` release 1.4 and
+``make signoff ECO=0`` release 1.3. ``make signoff-d4`` takes the same
+variable for the derivative.
 
 Limits
 ------

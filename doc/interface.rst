@@ -70,8 +70,8 @@ Port                   Dir    Bits  Meaning
 ``fit_amp``            out    54    amp of channel d in bits 18d+17:18d
 ``fit_time``           out    66    time of channel d in bits 22d+21:22d
 ``scan_en``            in     1     scan shift enable
-``scan_mode``          in     1     scan mode, holds the SRAM writes off from release 1.5 and
-                                    has no load inside in release 1.4 (see Scan controls)
+``scan_mode``          in     1     scan mode, holds the coefficient SRAMs' writes off
+                                    (see Scan controls)
 ``scan_in``            in     8     chain inputs
 ``scan_out``           out    8     chain outputs
 =====================  =====  ====  =========================================================
@@ -143,9 +143,8 @@ Here d runs from 0 to ``DEPTHS`` - 1 and w = {class[1:0], phase[4:0]} from 0
 to 127. A write to ``COEF_LO`` loads the channel's staging register. A write
 to ``COEF_HI`` writes ``{wdata, staging}`` into word w of the shadow bank, the
 one that is not active. A read of either half reads word w of the shadow bank
-and returns that half. The SRAM contents survive every reset. Releases 1.3
-and 1.4 overwrite them in scan, and from release 1.5 they survive a scan test
-as well (see Scan controls).
+and returns that half. The SRAM contents survive every reset, and a scan
+test that you run as Scan controls gives.
 
 Where requests meet
 -------------------
@@ -253,46 +252,54 @@ Scan controls
 
 You shift with ``scan_mode`` and ``scan_en`` high and capture with
 ``scan_mode`` high and ``scan_en`` low, running all three clocks at 25 MHz.
-Pulse ``clk_ahb`` in a capture cycle of its own, apart from ``clk_core`` and
-``clk_ro``, which may capture together. Hold both controls low in functional
-operation. While ``scan_mode`` is high, the registers' reset pins follow the
-``rst_*`` ports directly, so hold the three resets high through shift and
-capture, until the exit below.
+Hold both controls low in functional operation.
 
-What each control does depends on the release:
+=============  ======================================  ======================================
+Control        Shift                                   Capture
+=============  ======================================  ======================================
+``scan_en``    chain input of every scan flop, every   functional input of every scan flop,
+               clock gate open                         clock gates follow their enables
+``scan_mode``  reset bypass, SRAM writes held off      reset bypass, SRAM writes held off
+=============  ======================================  ======================================
 
-=======  =============  ==============================  ===================================  ========================
-Release  Control        Shift                           Capture                              SRAM writes
-=======  =============  ==============================  ===================================  ========================
-1.3      ``scan_en``    chain input of every scan flop  functional input of every scan flop  not affected
-1.3      ``scan_mode``  reset bypass, every clock gate  reset bypass, every clock gate       not held, so scan writes
-                        open                            open, so every register loads        the SRAMs at random
-1.4      ``scan_en``    chain input, every clock gate   functional input, clock gates        not affected
-                        open                            follow their enables
-1.4      ``scan_mode``  reset bypass                    reset bypass                         not held, so scan writes
-                                                                                             the SRAMs at random
-1.5      ``scan_en``    as in release 1.4               as in release 1.4                    not affected
-1.5      ``scan_mode``  reset bypass, SRAM writes       reset bypass, SRAM writes            held off at every macro,
-                        held off                        held off                             reads stay live
-=======  =============  ==============================  ===================================  ========================
+While ``scan_mode`` is high, the registers' reset pins follow the ``rst_*``
+ports directly, so hold the three resets high from the entry to the exit
+below. In a capture cycle a register behind a clock gate whose enable is low
+holds its value, and the others take their next state as in functional
+operation. Both edges of ``scan_en`` reach the clock gates, so the fall must
+arrive before the capture edge and the rise before the first shift edge after
+it. The specification (Clocks, resets and modes) gives the roles of both
+controls, the reason for the separate ``clk_ahb`` capture and the bounds on
+the edges of both controls.
 
-In shift and in functional operation the registers behave alike in every
-release. In a capture cycle of release 1.3 every register loads, so the
-captured state follows none of the functional register loading. From release
-1.4 a register behind a gate whose enable is low holds its value, and the
-others take their next state, as in functional operation. Both edges of
-``scan_en`` then reach the clock gates, so the fall must arrive before the
-capture edge and the rise before the first shift edge after it. The
-specification (Clocks, resets and modes) gives the roles of both controls,
-the reason for the separate ``clk_ahb`` capture and the bound on both edges
-of ``scan_en``.
+The enables of the coefficient and history SRAMs come from scan registers,
+and the macros' clocks are not gated. While ``scan_mode`` is high, the write
+enable (``A_WEN``) of every coefficient SRAM and of each history SRAM's write
+port is therefore held low at the macro. Reads stay live. The SRAM words
+survive a scan test that you enter and leave as below.
 
-The enables of the coefficient and history SRAMs come from scan registers
-and the macros' clocks are not gated. In releases 1.3 and 1.4 scan therefore
-writes random words into both, and after a scan test you must load every
-coefficient again. From release 1.5 every SRAM's write enable is held low at
-the macro while ``scan_mode`` is high, so the words survive a scan test that
-ends as below.
+Running a scan test
+~~~~~~~~~~~~~~~~~~~
+
+Change ``scan_mode`` only while the three clocks are stopped. If it rose with
+a clock running, the first shift edge could write chain data into a live
+coefficient bank before the gates had closed.
+
+#. Stop ``clk_core``, ``clk_ro`` and ``clk_ahb``, with ``scan_mode`` and
+   ``scan_en`` low and the resets high.
+#. Raise ``scan_mode``, keeping ``scan_en`` low and the resets high.
+#. Wait at least 80 ns, so that ``scan_mode`` reaches every SRAM gate and
+   reset bypass before anything can write.
+#. Raise ``scan_en``, and start the clocks with the first shift edge.
+#. Shift each pattern in and out at 25 MHz.
+#. To capture, lower ``scan_en`` and give one edge of ``clk_core`` and
+   ``clk_ro`` together, and one edge of ``clk_ahb`` in a cycle of its own.
+   Raise ``scan_en`` again before the next shift edge.
+#. After the last shift, leave the test as below.
+
+The wait of 80 ns is the minimum length of ``rst_core_n`` and two cycles of
+the shift clock. The specification (Entry to a scan test) gives the margin of
+each ``scan_mode`` edge against it.
 
 Leaving a scan test
 ~~~~~~~~~~~~~~~~~~~
@@ -306,7 +313,7 @@ last pattern can start an SRAM write before a reset has cleared it:
    once, the partitions' included.
 #. Lower ``scan_mode`` and ``scan_en``, with the clocks still stopped.
 #. Hold each reset low for at least its minimum length, counted from the
-   edge of step 2, and then release it:
+   fall of ``scan_mode`` in step 3, and then release it:
 
    ===============  ==============
    Reset            Minimum length
@@ -334,8 +341,8 @@ Restoring the block
 The exit resets every register that has a reset, and only the SRAM words
 outlast it. The configuration registers and the select of the live
 coefficient bank are chain registers, so after the exit they hold their reset
-values (see Register map) and bank 0 is live. Read ``BANK`` before the scan test, so that
-you know which bank was live. From release 1.5, after the exit:
+values (see Register map) and bank 0 is live. Read ``BANK`` before the scan
+test, so that you know which bank was live. After the exit:
 
 #. Write the top registers (``RELOCK_COUNT``, ``FLAG_ENERGY``,
    ``FLAG_TIME``, ``RO_OFFSET``, ``RO_WINDOW``) and the tower registers
@@ -344,17 +351,32 @@ you know which bank was live. From release 1.5, after the exit:
 #. If bank 1 was live before the test, write 1 to ``BANK``. The swap makes
    bank 1 live again, and the write completes once the swap has taken effect.
 
-Load no coefficient. Both banks hold their words as before the test. The
-history needs nothing, because the readout sends no word written before the
-core reset. In releases 1.3 and 1.4 write the configuration registers as in
-step 1, load every coefficient of both banks again, and then select the bank
-that you want.
+Load no coefficient, because both banks hold their words as before the test.
+The history needs nothing, because the readout sends no word written before
+the core reset.
 
-The ``scan_mode`` pin of ``tpg_tower`` (and of ``tpg_tower_d4``) has no load
-inside the partition in release 1.4. The pin kept its shape and place, and
-the top still drives it, so the partition's ports are unchanged. From release
-1.5 the pin drives the input of one buffer inside, which repeats
-``scan_mode`` to the gates of the coefficient SRAMs' write enables.
+Inside each partition the ``scan_mode`` pin drives the gates of the
+coefficient SRAMs' write enables. The reset bypass is at the top.
+
+Earlier releases
+~~~~~~~~~~~~~~~~
+
+Releases 1.3 to 1.5 have the same ports and register map, and differ in scan
+alone:
+
+=======  ===============================================  ==========================================
+Release  Scan behaviour                                   After a scan test
+=======  ===============================================  ==========================================
+1.3      ``scan_mode`` holds every clock gate open, so    load every coefficient of both banks
+         every register loads in capture, and scan        again, then select the bank
+         writes the SRAMs at random
+1.4      clock gates as in release 2.0, and scan writes   load every coefficient of both banks
+         the SRAMs at random                              again, then select the bank
+1.5      as release 2.0, made as a metal-only ECO         as release 2.0
+=======  ===============================================  ==========================================
+
+In release 1.4 the partitions' ``scan_mode`` pin has no load inside. These
+releases build from commit 0dbfc2e (the release notes, Release 2.0).
 
 AHB-Lite transfers
 ------------------

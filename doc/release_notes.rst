@@ -1,6 +1,184 @@
 HCAL trigger primitive generator: release notes
 ===============================================
 
+Release 2.0
+-----------
+
+Release 2.0 is a full mask set of all four levels. The RTL now holds both
+metal-only ECOs, and the layouts are built from it anew, which lets the
+layout fix at their cause the findings that releases 1.4 and 1.5 had to leave
+to new base layers. The function, the pin-out, the outline, the macro places,
+the partition floorplan and the power grid are release 1.5's.
+
+``make signoff`` and ``make signoff-d4``, each on a clean checkout of
+commit 2712def with an empty build folder, passed 39 of 39 and 39 of 40
+steps in 46 and 64 minutes, side by side on 8 cores each. The derivative's
+``correlation`` step stayed open (see Open). All four verdicts
+(``tpg_tower``, ``hcal_tpg``, ``tpg_tower_d4``, ``hcal_tpg_d4``) are
+SIGNOFF PASS. CI (``.ci/run``) passed 31 of 31 steps in 21 minutes on a
+clean clone of 2712def. The table gives release 1.5's figures in brackets.
+
+=================================  =====================  =====================
+Figure                             12-channel             Derivative
+=================================  =====================  =====================
+Setup, partition, func (ns)        +0.634 (+0.626)        +0.603 (+0.684)
+Hold, partition (ns)               +0.050 (+0.082)        +0.068 (+0.095)
+Setup, top, func (ns)              +1.203 (+0.942)        +0.980 (+1.036)
+Hold, top (ns)                     +0.032 (+0.067)        +0.026 (+0.056)
+Placed cells, partition            26,509 (26,255)        35,145 (35,021)
+Placed cells, top                  24,772 (25,316)        25,288 (25,628)
+Hold and delay cells, partition    351, 239 (355, 255)    407, 355 (453, 364)
+Hold and delay cells, top          117, 97 (326, 97)      149, 118 (455, 121)
+Power, block (mW)                  82.77 (83.66)          106.08 (105.39)
+Least ``scan_mode`` margin (ns)    48.48 (49.19)          48.57 (49.02)
+=================================  =====================  =====================
+
+The tops' hold is thinner than in release 1.5 because the ECO stage no
+longer pads ends that already meet its margin. The 12-channel top's setup
+margin is above release 1.0's +1.086 ns again, and its worst path now lies
+inside the towers' result units. The derivative's top lost 56 ps of setup
+margin against release 1.5.
+
+What changed
+~~~~~~~~~~~~
+
+RTL:
+
+* Every clock gate (``tpg_clock_gate``) takes its test enable from
+  ``scan_en``, as release 1.4's ECO made it in metal.
+* The coefficient SRAM wrapper and the history SRAM wrapper hold ``A_WEN``
+  low while ``scan_mode`` is high, as release 1.5's ECO made it in metal.
+  ``A_REN`` of the coefficient SRAM stays on the ungated write. The sky130
+  wrappers do the same, and the sky130 history SRAM's port 0 reads in scan
+  mode.
+* Each partition's ``scan_mode`` pin drives the coefficient SRAMs' gates as
+  ordinary logic. The tops' buffers that drove only unloaded partition pins
+  (L7) and the partition's spare-buffer chain of release 1.5 are gone.
+* The channel's two pipeline assertions rest while ``scan_mode`` is high,
+  because scan can load any state. They are not synthesized.
+
+Layout:
+
+* The ECO stage of every level repairs hold on the extracted wires only at
+  ends below its 0.03 ns margin and keeps nothing in hand at the others (K5,
+  Q1). The tree stage keeps its 0.05 ns margin and its delay cells on the
+  history SRAMs' data paths, whose macros ask for 0.28 to 0.38 ns of hold at
+  the fast corner.
+* The top's tree and ECO stages compare each history SRAM port's clock with
+  the earliest register that launches into it, at both corners, and move a
+  late port's branch one level nearer the root. Launching registers are
+  never delayed. The 12-channel top needed no move, and the derivative's
+  moved one branch on the routed layout. Every port's clock then arrives
+  at least 10 ps (12-channel) and 5 ps (derivative) before its earliest
+  launching register at both corners, in the flow's timing.
+* The top's ECO stage pulls the raw bus's first stage toward the ``clk_ro``
+  register from which the ``raw_in`` budget counts. It moves the leaf tree
+  cell of each late register one level nearer the root, gives the new
+  driver the largest size, takes out a cell left without a load, and then
+  upsizes, a round at a time, the tree cells that drive first-stage
+  registers alone. The history SRAM and raw-bus moves come before the
+  balance of the core and readout trees, so the balance sees the trees as
+  they end. A development run that made them after it had left the
+  derivative's crossing skew at -110 ps at the fast corner, and the release
+  run reads -86 to +84 ps.
+* The top's ECO stage mends clock slew as the partition's route stage does,
+  and splits a slow trunk that drives a single tree cell with a repeater at
+  its middle (K2). Neither top needed a change.
+* The top's placement leaves the 1,027 gates between the towers' result
+  registers and ``u_primitive`` unguided, so the placer lays them along the
+  data flow instead of in a result column (F1).
+* The partition floorplan fails only where the netlist with 20% growth would
+  fill the frozen core above 54%, the top of the 52% to 54% band. The
+  derivative's partition projects 53.01%.
+* The derivative's partition and top take their committed pin-outs as
+  frozen, as the 12-channel block does, because the new netlist had moved
+  the partition's pins.
+* Every level carries its full set of spares by release 1.3's rules, with
+  new listings in ``signoff/spares``.
+
+Checks:
+
+* ``rtl-proof`` proves the release 2.0 RTL equal to release 1.5's
+  twice-patched RTL, rebuilt from commit 0dbfc2e at every run, with both scan
+  controls free. The equivalence checker takes no RTL as its candidate, so a
+  fresh synthesis of the release 2.0 RTL is proved against each of the two.
+  A direct proof of the two RTL versions, register by register, stands
+  beside it. ``rtl-proof-mutant`` must see both proofs refuse two copies of
+  ``rtl/``, one with a coefficient SRAM gate and one with a test enable
+  reverted.
+* ``scan-mode-arrival`` times both edges of ``scan_mode`` at every SRAM gate
+  and reset bypass against the waits of the scan entry and exit.
+* ``hold-cells`` counts each level's hold buffers and delay cells.
+* ``cell-classes-top`` counts a delay buffer at the root of the core tree as
+  clock tree, as it does the readout tree's. The derivative's top has two
+  (``clk_core_delay41367`` and ``clk_core_delay41369``).
+* ``equiv-capture-tower`` and ``equiv-capture-top`` prove the placed
+  netlists equal to ``rtl/`` in capture. The scan shift, capture, retention,
+  scan exit and ``scan_en`` checks read every level's ``11_finish`` layout.
+* The top's bench has a scan run, which enters a scan test with the clocks
+  stopped, takes one capture cycle and asserts that a register behind a
+  closed gate holds (Q3, Q4, U2). It takes the place of the raw-bus run among
+  the top's twelve runs. It also reaches the reset synchronizers' scan
+  bypass, so the top's branch coverage reads 100% (99.6% in release 1.5).
+
+Build:
+
+* The ECO patches, the ECO stages ``12_metal_eco`` and ``13_metal_eco2``,
+  their make includes and the ECO sign-off configurations are gone. The
+  final stage of every level is ``11_finish``, signed off by
+  ``signoff/tpg_tower.toml``, ``hcal_tpg.toml``, ``tpg_tower_d4.toml`` and
+  ``hcal_tpg_d4.toml``. The eight ``*_eco*.limits.toml`` files stay as
+  locked copies for release 1.5's commit.
+* One set of hand-off views is built, into ``build/views`` and
+  ``build/d4/views``.
+* The sky130 reference of the port map and the stream comparison is
+  synthesized from ``rtl/`` (``make synth-ref``).
+* Giving ``ECO`` to ``make`` stops with an error that points to commit
+  0dbfc2e, from which releases 1.3 to 1.5 still build and sign off.
+
+What a chip team sees differently
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every mask is new, as are the views, the GDS and the netlists. The pins, the
+outline and the feed points are release 1.5's, so the chip's floorplan and
+grid need no change, but every timing view must be read again. A scan test
+now starts with its own entry. With the clocks stopped, raise ``scan_mode``
+and wait at least 80 ns before ``scan_en`` rises (the interface
+description, Running a scan test). The exit and the restore are those of
+release 1.5, and no coefficient is loaded again after a scan test.
+
+Open
+~~~~
+
+* The derivative partition's flow reads the setup of ``scan_out[5]`` at
+  +0.784 ns against sign-off's +0.850 ns. The two lie 66 ps apart where
+  ``correlation`` allows 50 ps, because the flow counts an output port's
+  budget from the early arrival at the constraints' reference register and
+  sign-off from the mean arrival. Every register endpoint of the 50 agrees
+  within 5 ps. ``signoff/pending`` lists the step with this reason. The
+  check stops at the partition, so the derivative's top was not compared.
+* The 12-channel top clocks the raw bus's first stage 41 ps after the
+  ``clk_ro`` reference at the fast corner, while it meets the reference at
+  the slow corner. The lateness lies in the wire of the trunk into the west
+  channels. Moving leaves without upsizing their new driver made them later,
+  and moving the highest branch that holds only first-stage registers would
+  have taken out a whole buffer of about 0.25 ns. Sign-off reads ``raw_in``
+  hold at the fast corner at +0.186 ns or more.
+* Scan is simulated at zero delay, so the separate ``clk_ahb`` capture (L1)
+  is not timed by a simulation.
+* The AHB slave's acknowledge synchronizer and the ``core_ready``
+  synchronizers have no reset by design.
+* The direct proof of a routed partition against its RTL stays undecided,
+  and the proofs through the placed partition stand in. While ``rtl/``
+  equals release 1.5's patched copy, the proofs between the two guard only
+  later edits. ``rtl-proof-mutant`` does not revert the history SRAM's gate.
+* One top mutant and seven partition mutants survive in each configuration,
+  each with its reason in the verification plan. One of them holds a
+  partition clock gate's test enable at 1, which the partition's bench cannot
+  show because only the top's bench has a scan run.
+* Still open from earlier releases are the ideal feed points of the drop
+  analysis and the glitch power that sign-off leaves out.
+
 Release 1.5
 -----------
 
