@@ -122,8 +122,9 @@ This stays open.
 route stage does, upsizing a tree cell that drives a clock pin slower than
 0.225 ns and giving a largest cell that drives one tree cell a repeater at
 the middle of its net, up to three rounds. No cell needed it at either top.
-``clock-slew`` reads 0.203 ns at worst at the 12-channel top (release 1.5:
-0.234 ns) and 0.233 ns at the derivative's (0.226 ns).
+``clock-slew`` reads 0.203 ns at worst at the 12-channel top and 0.200 ns
+at the derivative's. The worst of each configuration is 0.205 ns and
+0.233 ns, both in a partition (release 1.5: 0.234 and 0.226 ns).
 
 *Balance.* ``flat-timing`` reads the core less readout clock at the crossing
 registers between -64 and +24 ps (12-channel) and -86 and +84 ps (derivative),
