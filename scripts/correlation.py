@@ -10,6 +10,8 @@ parser.add_argument("signoff", help="sign-off timing folder of the mode, holding
 parser.add_argument("--count", type=int, default=50)
 parser.add_argument("--bound", type=float, default=0.050, help="largest difference in ns")
 parser.add_argument("--table", help="write the compared endpoints here")
+parser.add_argument("--level", required=True, help="level name for the list of misses")
+parser.add_argument("--misses", required=True, help="write the endpoints over the bound here")
 args = parser.parse_args()
 
 corners = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
@@ -65,11 +67,23 @@ if args.table:
 for corner, check in (("slow", "setup"), ("fast", "hold")):
     diffs = [row[5] for row in rows if row[0] == corner and row[5] is not None]
     if diffs:
-        print(f"correlation: {check} at {corner}, {len(diffs)} endpoints, flow less sign-off "
+        print(f"correlation: {args.level} {check} at {corner}, {len(diffs)} endpoints, flow less sign-off "
               f"{min(diffs):+.3f} to {max(diffs):+.3f} ns, mean {sum(diffs) / len(diffs):+.3f} ns")
+
+# An endpoint missing from the flow's list leaves the level unjudged, so the
+# list of misses gets no end line
 if missing:
-    print(f"correlation: {missing} of sign-off's worst endpoints are missing from the flow's list")
-if missing or worst > args.bound:
-    print(f"correlation: FAIL, largest difference {worst:.3f} ns against {args.bound:.3f}")
+    sys.exit(f"correlation: {args.level}: {missing} of sign-off's worst endpoints are missing from the flow's list")
+
+# List each endpoint over the bound by its check and name, with the size of
+# its difference rounded to the picosecond
+over = [row for row in rows if abs(row[5]) > args.bound]
+with open(args.misses, "w") as handle:
+    for corner, check, end, slack, mine, diff in over:
+        handle.write(f"miss {args.level} {check}/{end} {abs(diff):.3f}\n")
+        print(f"correlation: {args.level} {check} at {corner}, {end}: flow less sign-off {diff:+.3f} ns")
+    handle.write(f"end {args.level}\n")
+if over:
+    print(f"correlation: {args.level} FAIL, {len(over)} endpoints over the {args.bound:.3f} ns bound, largest {worst:.3f} ns")
     sys.exit(1)
-print(f"correlation: pass, largest difference {worst:.3f} ns")
+print(f"correlation: {args.level} pass, largest difference {worst:.3f} ns")

@@ -19,16 +19,17 @@ echo "signoff: $tower and $top on stage $final in $build, sign-off reports in $r
 jobs=${NUM_CORES:-8}
 folder=$build/signoff_all
 mkdir -p "$folder"
-rm -f "$folder"/*.log "$folder"/*.status "$folder"/summary.txt
+rm -f "$folder"/*.log "$folder"/*.status "$folder"/*.misses "$folder"/summary.txt
 started=$(date +%s)
 
-# Run one make target into its own log, and keep its exit status
+# Run one make target into its own log, and keep its exit status. A step
+# that can keep a miss open lists its misses in the file that MISSES names.
 step() {
   local name=$1
   shift
   local begin=$(date +%s)
   echo "signoff: $name started"
-  make --no-print-directory "$@" > "$folder/$name.log" 2>&1
+  make --no-print-directory "$@" MISSES="$folder/$name.misses" > "$folder/$name.log" 2>&1
   local status=$?
   echo "$status $(( $(date +%s) - begin ))" > "$folder/$name.status"
   echo "signoff: $name ended with status $status after $(( $(date +%s) - begin )) s"
@@ -113,30 +114,16 @@ wait
 step check-views check-views
 step pinout-check pinout-check
 
-# List every step, and take a failed own check as open where signoff/pending lists it
-failed=0
-opened=0
-passed=0
-{
-  printf "%-20s %-7s %8s\n" step result seconds
-  for file in "$folder"/*.status; do
-    name=$(basename "$file" .status)
-    read -r status seconds < "$file"
-    result=pass
-    if [[ $status -ne 0 ]]; then
-      if [[ -f signoff/pending ]] && grep -qE "^${name//-/_}[[:space:]]" signoff/pending; then
-        result=open
-      else
-        result=FAIL
-      fi
-    fi
-    printf "%-20s %-7s %8s\n" "$name" "$result" "$seconds"
-  done
-} > "$folder/summary.txt"
+# List every step. A failed step is open only where each of its misses has
+# a row in signoff/pending that names its level and item, at no more than
+# the row's figure.
+python3 scripts/open_items.py "$folder" --levels "$tower" "$top"
+summary=$?
+[[ -f $folder/summary.txt ]] || echo "error: no summary" > "$folder/summary.txt"
 passed=$(grep -c ' pass ' "$folder/summary.txt")
 opened=$(grep -c ' open ' "$folder/summary.txt")
 failed=$(grep -c ' FAIL ' "$folder/summary.txt")
-cat "$folder/summary.txt"
+errors=$(grep -c '^error: ' "$folder/summary.txt")
 
 # Write the excerpts that runs/ keeps of each level's run
 source_line="from make signoff on commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown)"
@@ -146,6 +133,6 @@ for level in "$tower" "$top"; do
   python3 scripts/signoff_excerpt.py --report "$reports/$level/report.json" --log "$log" \
     --source "$source_line" > "$folder/excerpt_$level.txt" || echo "signoff: no excerpt of $level"
 done
-echo "signoff: $passed passed, $opened open, $failed failed in $(( $(date +%s) - started )) s"
+echo "signoff: $passed passed, $opened open, $failed failed, $errors errors in $(( $(date +%s) - started )) s"
 grep -h '^SIGNOFF ' "$folder"/signoff-*.log
-[[ $failed -eq 0 ]]
+[[ $summary -eq 0 && $failed -eq 0 ]]
