@@ -240,6 +240,12 @@ early-tower: $(TOWER)/$(TOWER_PLACED).def
 early-top: $(TOP_EARLY) handoff-views-tower
 	$(SIGNOFF_RUN) signoff/$(TOP_NAME).toml --early $(TOP_EARLY)
 
+# The top's early sign-off on its synthesized netlist, where CI does not
+# place the top
+.PHONY: early-top-synth
+early-top-synth: $(SYNTH_DIR)/$(TOP_NAME).v handoff-views-tower
+	$(SIGNOFF_RUN) signoff/$(TOP_NAME).toml --early $<
+
 # Lock, design files, testbench and its coverage of each level. The top's
 # testbench must be there: a missing one fails.
 bench: bench-tower bench-top
@@ -270,7 +276,8 @@ CI_MAKE = $(MAKE) --no-print-directory NUM_CORES=8
 # Checks of the derivative in every landing: its synthesis, its placed
 # partition against the floorplan targets, and its bench. They run beside the
 # 12-channel steps on four cores of their own.
-CI_D4_STEPS := synth-tower place-tower check-floorplan spares-placed bench-quick
+CI_D4_STEPS := synth-tower place-tower check-floorplan spares-placed early-tower equiv-tower synth-top early-top-synth \
+               bench-quick
 CI_D4_MAKE = $(MAKE) --no-print-directory CONFIG=d4 NUM_CORES=4
 
 ci:
@@ -342,14 +349,20 @@ include scripts/equiv_chain.mk
 include scripts/clock_slew.mk
 include scripts/cell_classes.mk
 
-# Flow against sign-off on the 50 worst setup and hold endpoints of each level
+# Flow against sign-off on the 50 worst setup and hold endpoints of each
+# level. Every level is compared before the target fails, and each writes a
+# list of its endpoints over the bound, which MISSES gathers for sign-off.
 .PHONY: correlation
 correlation:
 	@mkdir -p $(BUILD)/correlation
+	@rm -f $(BUILD)/correlation/*.misses $(MISSES)
+	status=0; \
 	for level in $(TOWER_NAME) $(TOP_NAME); do \
 	  python3 scripts/correlation.py $(BUILD)/$$level/$(FINAL)_func_endpoints.tsv $(REPORTS)/$$level/timing/func \
-	    --table $(BUILD)/correlation/$$level.tsv || exit 1; \
-	done
+	    --level $$level --table $(BUILD)/correlation/$$level.tsv --misses $(BUILD)/correlation/$$level.misses || status=1; \
+	  $(if $(MISSES),[[ ! -f $(BUILD)/correlation/$$level.misses ]] || cat $(BUILD)/correlation/$$level.misses >> $(MISSES);) \
+	done; \
+	exit $$status
 include scripts/views.mk
 include scripts/power_classes.mk
 include scripts/pinout.mk
