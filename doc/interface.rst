@@ -98,7 +98,8 @@ Address     Name                    Access  Reset       Content
                                                         in the ``clk_ahb`` domain, in every reset state
                                                         but its own
 0x0004      ``BANK``                RW      0           read: bit 0 is the active bank. Writing 1 to bit 0
-                                                        swaps the banks (see below)
+                                                        swaps the banks (see below). Writing 0 has no
+                                                        effect
 0x0008      ``RELOCK_COUNT``        RW      4           bits 3:0, consecutive strobes on a new phase that
                                                         re-lock the frame; 0 acts as 1
 0x000C      ``STATUS``              RW      0           bit 0 locked (R), bit 1 off-phase strobe seen,
@@ -106,7 +107,8 @@ Address     Name                    Access  Reset       Content
                                                         bit 3 lock sequence running (R)
 0x0010      ``OFFPHASE_COUNT``      RW      0           bits 15:0, off-phase strobes, saturating; any
                                                         write clears it
-0x0014      ``FLAG_ENERGY``         RW      0xFFFFF     bits 19:0, delayed-flag energy threshold
+0x0014      ``FLAG_ENERGY``         RW      0xFFFFF     bits 19:0, delayed-flag energy threshold,
+                                                        unsigned
 0x0018      ``FLAG_TIME``           RW      0x0F        bits 4:0, delayed-flag time threshold, signed
 0x001C      ``RO_OFFSET``           RW      4           bits 8:0, window offset behind the accept
 0x0020      ``RO_WINDOW``           RW      3           bits 5:0, window length minus one
@@ -130,7 +132,8 @@ Offset                 Name                    Access  Reset   Content
 0x0000                 ``PILEUP_T1``           RW      0x7FFF  bits 15:0, signed pileup threshold
 0x0004                 ``PILEUP_T2``           RW      0x7FFF  bits 15:0, signed
 0x0008                 ``PILEUP_T3``           RW      0x7FFF  bits 15:0, signed
-0x000C                 ``AMP_FLOOR``           RW      64      bits 16:0, amplitude floor for phase select
+0x000C                 ``AMP_FLOOR``           RW      64      bits 16:0, amplitude floor for phase select,
+                                                               unsigned
 0x0100(d+1) + 4q       ``PEDESTAL`` q          RW      0       bits 9:0, channel d, capacitor ID q (0 to 3)
 0x0100(d+1) + 0x10     ``GAIN``                RW      512     bits 9:0, channel d, unity is 512
 0x0100(d+1) + 0x14     ``NOMINAL_PHASE``       RW      16      bits 4:0, channel d
@@ -140,9 +143,9 @@ Offset                 Name                    Access  Reset   Content
 =====================  ======================  ======  ======  ==================================================
 
 Here d runs from 0 to ``DEPTHS`` - 1 and w = {class[1:0], phase[4:0]} from 0
-to 127. A write to ``COEF_LO`` loads the channel's staging register. A write
-to ``COEF_HI`` writes ``{wdata, staging}`` into word w of the shadow bank, the
-one that is not active. A read of either half reads word w of the shadow bank
+to 127. A write to ``COEF_LO`` loads the channel's staging register, which
+resets to 0. A write to ``COEF_HI`` writes ``{wdata, staging}`` into word w of
+the shadow bank, the one that is not active. A read of either half reads word w of the shadow bank
 and returns that half. The SRAM contents survive every reset, and a scan
 test that you run as Scan controls gives.
 
@@ -172,7 +175,9 @@ Calibration registers against crossings in flight
    after it is performed. A window in flight at that time may use the old value
    in some stages and the new one in others, so the order is free for the
    windows whose processing spans the write. Write them while no valid crossing
-   is in flight, or discard the next eleven windows.
+   is in flight, or discard the next eleven windows and, where the tail terms
+   c or d are in use, every later window of a channel until one keeps no
+   positive amplitude.
 
 Readout window registers
    A window uses the ``RO_OFFSET`` and ``RO_WINDOW`` values at its start.
@@ -186,9 +191,14 @@ Accept against a history write
    header's crossing number is then the address of that word or of the one
    before it.
 
+``RELOCK_COUNT`` against strobes
+   A write to ``RELOCK_COUNT`` takes effect in the cycle after it is performed
+   and applies to the run in progress.
+
 Configuration access during the lock sequence
    A configuration access is held until the lock sequence ends, at most nine
-   cycles.
+   cycles. ``STATUS`` bit 0 sets when the first lock sequence ends. Bit 3 reads
+   1 only when a sequence starts in the cycle in which the core takes the read.
 
 Resets
 ------
@@ -237,15 +247,15 @@ While the core-in-reset flag is set:
 
 * every AHB access but ``ID`` gets ERROR, and an access that is waiting for
   the core when the flag sets ends with ERROR (a write may or may not have been
-  performed);
+  performed before the core reset);
 * the readout refuses accepts, ends the window in progress after the current
   beat, empties its queue, and counts every refused or emptied accept in
   ``RO_DROPPED_ACCEPTS`` and in the next header. A window that was cut short
   is not counted.
 
-After each reset, the first cycle in which its domain is out of reset accepts
-a transfer: an ``ro_l1a`` or an AHB access in that cycle is taken, and the
-first ``smp_valid`` in it locks the frame.
+After each reset, the third rising edge of the domain's clock after the pin
+rises is the first that takes an ``ro_l1a``, an AHB address phase or the
+``smp_valid`` that locks the frame.
 
 Scan controls
 -------------
@@ -385,4 +395,10 @@ A transfer starts when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are
 high. ``ID`` answers with no wait state. Every other register answers after the
 handshake with the core, with ``ahb_hreadyout`` low meanwhile. ERROR takes the
 usual two cycles (``ahb_hresp`` high with ``ahb_hreadyout`` low, then with it
-high). ``ahb_hrdata`` is zero outside a read's last data cycle.
+high). With no transfer in its data phase the slave drives ``ahb_hreadyout``
+high with OKAY. ``ahb_hrdata`` is zero outside the last data cycle of a read
+that ends with OKAY.
+
+An access other than ``ID`` ends within 9 cycles of ``clk_ahb`` plus 38
+cycles of ``clk_core`` after its address phase, 496 ns at the nominal clocks.
+The specification (Configuration) derives the bound.

@@ -27,7 +27,7 @@ Item                   Name
 Top level              ``hcal_tpg``
 Hardened partition     ``tpg_tower``, placed four times
 Partition instances    ``u_tower0`` (south) to ``u_tower3`` (north)
-Sizing parameter       ``DEPTHS`` in ``tpg_pkg`` (3 to 5), never overridden
+Sizing parameter       ``DEPTHS`` in ``tpg_pkg`` (3 or 4), never overridden
 Modes                  ``func`` and ``shift``
 =====================  ==========================================================
 
@@ -407,10 +407,12 @@ Lock
 
 Re-lock
    While locked, a strobe in any other cycle of the frame is ignored, counted in
-   ``OFFPHASE_COUNT`` and flagged in ``STATUS``. When ``RELOCK_COUNT``
-   consecutive strobes fall on one new phase, the frame re-locks to it. A strobe
-   on the locked phase clears the run; a strobe on a third phase starts a new
-   run of one. A frame without a strobe does not break the run.
+   ``OFFPHASE_COUNT`` and flagged in ``STATUS``. Consecutive strobes on one new
+   phase form a run, and the frame re-locks to that phase at the first strobe
+   that brings the run to ``RELOCK_COUNT`` or more. The strobe that triggers a
+   re-lock is neither counted nor flagged. A strobe on the locked phase clears
+   the run; a strobe on a third phase starts a new run of one. A frame without
+   a strobe does not break the run.
 
 Lock sequence
    Lock and re-lock run the same sequence. The strobe that triggers it is at
@@ -600,6 +602,8 @@ E22    hcal_tpg    logarithm L
 E23    hcal_tpg    antilog R
 E24    hcal_tpg    product S*R and shift, energy field
 E25    hcal_tpg    ``prim_data``, ``prim_valid``
+E26    hcal_tpg    history word of crossing n written, write pointer and ``HISTORY``
+                   advanced
 =====  ==========  ===============================================================
 
 The stage split inside each level may change in timing closure, but the
@@ -659,8 +663,10 @@ written since the core reset saturates at 512.
 The readout runs on ``clk_ro``. It samples the core's write pointer through a
 timed synchronous path. On ``ro_l1a`` it queues the accept with its crossing
 number, which is the address of the newest word written as seen in the readout
-domain. The queue holds 8 accepts, and an accept that finds it full is dropped
-and counted.
+domain. The queue holds 8 accepts behind the window in progress, and an accept
+that finds it full is dropped and counted. An accept leaves the queue when its
+window is checked, two ``clk_ro`` cycles before the last beat of the window in
+progress.
 
 For each accept taken from the queue, the window is the W = ``RO_WINDOW`` + 1
 words whose newest address is ``acc - RO_OFFSET`` (modulo 512), read oldest
@@ -705,6 +711,32 @@ reset of one side alone would look like a request. A 64-bit coefficient word is
 written as two 32-bit accesses and committed to the shadow bank on the second.
 The partition's ``cfg_`` port carries these accesses in the core domain. A bank
 swap takes effect at a frame boundary for all channels at once.
+
+The longest access is a ``BANK`` write that follows another access at once and
+meets a lock sequence. Its steps, counted from its address phase, are:
+
+=================================================================  ===========  ============
+Step                                                               ``clk_ahb``  ``clk_core``
+=================================================================  ===========  ============
+The core sees the previous request fall and drops its acknowledge               3
+The slave sees the acknowledge fall and raises the request         2
+The core's synchronizer passes the request                                      2
+A lock sequence holds it                                                        8
+The core takes and decodes the write                                            2
+The swap waits for the next frame start (frames of at most four)                4
+Four frames pass after the swap                                                 16
+The core raises its acknowledge                                                 1
+The slave sees it and ends the data phase                          4
+The second cycle of an ERROR response                              1
+A first stage that resolves late, once in each crossing            2            2
+Total                                                              9            38
+=================================================================  ===========  ============
+
+An access other than ``ID`` therefore ends within 9 cycles of ``clk_ahb`` plus
+38 cycles of ``clk_core`` after its address phase, 496 ns at the nominal
+clocks. A tower access waits for ``cfg_ack``, at most 12 cycles, in place of the
+swap's 21. Of the accesses that reach the core, only a tower access or one
+cut by a core reset ends with ERROR.
 
 Raw-data bus
 ------------
