@@ -86,6 +86,10 @@ Run                        Level     Stage          WNS      TNS        Hold    
 `release2`_                top       11_finish      +1.203   0          +0.032   0         0     385,103     74%          2712def
 `release2`_                tower d4  11_finish      +0.603   0          +0.068   0         0     469,374     53.24%       2712def
 `release2`_                top d4    11_finish      +0.980   0          +0.026   0         0     411,324     76%          2712def
+`signoff_scope`_           tower     11_finish      +0.634   0          +0.050   0         0     355,392     52.90%       cbf5d57
+`signoff_scope`_           top       11_finish      +1.203   0          +0.032   0         0     385,103     74%          cbf5d57
+`signoff_scope`_           tower d4  11_finish      +0.603   0          +0.068   0         0     469,374     53.24%       cbf5d57
+`signoff_scope`_           top d4    11_finish      +0.980   0          +0.026   0         0     411,324     76%          cbf5d57
 =========================  ========  =============  =======  =========  =======  ========  ====  ==========  ===========  ================
 
 The overflow of ``tower_resize`` comes from a global route of the placed
@@ -130,6 +134,7 @@ runs.
 .. _eco: eco.rst
 .. _eco2: eco2.rst
 .. _release2: release2.rst
+.. _signoff_scope: signoff_scope.rst
 
 Sign-off
 --------
@@ -137,18 +142,18 @@ Sign-off
 ``signoff_tpg_tower.txt`` and ``signoff_hcal_tpg.txt`` are short excerpts of
 the whole sign-off run of each level of release 2.0's 12-channel block, from
 ``make signoff SIGNOFF_RECORD=--record`` on a clean checkout of commit
-2712def, both ending in SIGNOFF PASS. ``signoff_summary.txt`` holds that
+cbf5d57, both ending in SIGNOFF PASS. That commit builds the layouts of
+release 2.0 (2712def) byte for byte. ``signoff_summary.txt`` holds that
 run's summary of every step, with the flat timing and clock-tree slew
 tables, and ``views_manifest.tsv`` is the manifest of its hand-off views,
 written by ``scripts/manifest.py``. The files with ``_d4`` are the same for
 the derivative, from ``make signoff-d4 SIGNOFF_RECORD=--record`` on a clean
-checkout of the same commit. The manifests' tree line reads modified because
-``--record`` had written ``runs/signoff.csv`` in the clone. ``signoff.csv``
-holds the main figures of release 2.0's four levels, which the ``record``
-check of later runs compares with, and those of release 1.4's and 1.5's ECO
-levels (``_eco``, ``_eco2``) as their runs wrote them. Each level's rows were
-written by ``signoff run --record`` in that level's release run, and were
-taken from the clones into one file. The pictures ``tpg_tower_11_finish.png``,
+checkout of the same commit. ``signoff.csv`` holds the main figures of
+release 2.0's four levels, which the ``record`` check of later runs compares
+with, and those of release 1.4's and 1.5's ECO levels (``_eco``, ``_eco2``)
+as their runs wrote them. Each level's rows were written by ``signoff run
+--record`` in that level's release run on 2712def, and were taken from the
+clones into one file. The runs on cbf5d57 wrote the same rows. The pictures ``tpg_tower_11_finish.png``,
 ``hcal_tpg_11_finish.png``, ``tpg_tower_d4_11_finish.png`` and
 ``hcal_tpg_d4_11_finish.png`` come from ``make images-tower
 TOWER_PLACED=11_finish`` and ``make top-images-routed`` on release 2.0's
