@@ -1,6 +1,31 @@
 HCAL trigger primitive generator: release notes
 ===============================================
 
+Checks after release 2.0
+------------------------
+
+Commit cbf5d57 changes the checks and documents of release 2.0, and no RTL,
+constraint or layout. A pending row of an own step now names the level, the
+item and the largest figure that it keeps open, and the summary of ``make
+signoff`` fails any other miss of that step, a step that could not run and a
+row under which nothing failed. ``correlation`` compares both levels before
+it reports. CI runs the derivative partition's early sign-off on its
+placement and its placed netlist against the RTL, and the derivative top's
+early sign-off on its synthesized netlist. The ECO patches, stages, checks
+and sign-off configurations of releases 1.4 and 1.5 stand in the tree again,
+outside the build, and run on commit 0dbfc2e. The interface description and
+the specification say what the RTL does in fourteen places where a reader
+had to guess, and correct two of their statements.
+
+``make signoff`` and ``make signoff-d4`` on clean checkouts of cbf5d57
+passed 39 of 39 and 39 of 40 steps in 56 and 75 minutes, side by side on 8
+cores each, with SIGNOFF PASS at all four levels. Both built release 2.0's
+layouts and views byte for byte, and every sign-off figure is release
+2.0's. ``correlation`` keeps open only the derivative partition's
+``scan_out[5]`` (66 ps), and the derivative top, compared for the first time,
+agrees within 12 ps. CI on a clean clone of cbf5d57 passed 35 of 35 steps in 24 minutes (run
+record ``signoff_scope``).
+
 Release 2.0
 -----------
 
@@ -15,8 +40,7 @@ commit 2712def with an empty build folder, passed 39 of 39 and 39 of 40
 steps in 46 and 64 minutes, side by side on 8 cores each. The derivative's
 ``correlation`` step stayed open (see Open). All four verdicts
 (``tpg_tower``, ``hcal_tpg``, ``tpg_tower_d4``, ``hcal_tpg_d4``) are
-SIGNOFF PASS. CI (``.ci/run``) passed 31 of 31 steps in 21 minutes on a
-clean clone of 2712def. The table gives release 1.5's figures in brackets.
+SIGNOFF PASS. The table gives release 1.5's figures in brackets.
 
 =================================  =====================  =====================
 Figure                             12-channel             Derivative
@@ -124,8 +148,9 @@ Checks:
 Build:
 
 * The ECO patches, the ECO stages ``12_metal_eco`` and ``13_metal_eco2``,
-  their make includes and the ECO sign-off configurations are gone. The
-  final stage of every level is ``11_finish``, signed off by
+  their make includes and the ECO sign-off configurations are out of the
+  build. The tree keeps them again, as they stand at 0dbfc2e, where they
+  run. The final stage of every level is ``11_finish``, signed off by
   ``signoff/tpg_tower.toml``, ``hcal_tpg.toml``, ``tpg_tower_d4.toml`` and
   ``hcal_tpg_d4.toml``. The eight ``*_eco*.limits.toml`` files stay as
   locked copies for release 1.5's commit.
@@ -155,8 +180,8 @@ Open
   ``correlation`` allows 50 ps, because the flow counts an output port's
   budget from the early arrival at the constraints' reference register and
   sign-off from the mean arrival. Every register endpoint of the 50 agrees
-  within 5 ps. ``signoff/pending`` lists the step with this reason. The
-  check stops at the partition, so the derivative's top was not compared.
+  within 5 ps, and the derivative top within 12 ps (runs on cbf5d57).
+  ``signoff/pending`` lists this endpoint, its figure and its reason.
 * The 12-channel top clocks the raw bus's first stage 41 ps after the
   ``clk_ro`` reference at the fast corner, while it meets the reference at
   the slow corner. The lateness lies in the wire of the trunk into the west

@@ -816,12 +816,13 @@ after them.
 The placed and the routed netlist come from the same RTL, so the second step
 compares them as they are. Releases 1.4 and 1.5 compared their ECO netlists
 with edited copies of the placed netlist instead (see Earlier releases).
-``make signoff`` and ``make signoff-d4`` on 2712def gave:
+``make signoff`` and ``make signoff-d4`` on 2712def gave (``equiv-tower`` from
+CI on cbf5d57, whose layouts are those of 2712def):
 
 ========================  =======================================  =======================================
 Target                    12 channels                              16 channels
 ========================  =======================================  =======================================
-``equiv-tower``           pass, in CI on faf8bfb                   not run
+``equiv-tower``           pass, in CI                              pass, in CI
 ``equiv-capture-tower``   pass, 14 s                               pass, 17 s
 ``equiv-routed-tower``    pass, 10,343 points, 1,892 registers,    pass, 13,449 points, 2,456 registers,
                           3 s                                      2 s
@@ -831,11 +832,8 @@ Target                    12 channels                              16 channels
                           2 s                                      4 s
 ========================  =======================================  =======================================
 
-``equiv-tower`` is a CI step and not one of the sign-off targets. CI has not
-been run on 2712def. Its last run, on commit faf8bfb, proved the placed
-12-channel partition netlist that 2712def builds byte for byte. CI does not
-run the derivative's ``equiv-tower``, so the derivative's placed partition
-has not been proved against its RTL in the functional mode on this layout.
+``equiv-tower`` is a CI step of both configurations and not one of the
+sign-off targets.
 
 The top's chain was run on the released layouts of release 1.0 (``make
 signoff`` on commit 8b09026) in ``build/``, on four threads. The RTL was that
@@ -1516,23 +1514,29 @@ Every step writes its log and status to ``build/signoff_all``
 (``build/d4/signoff_all`` for the derivative). The script prints a summary
 of every step with its result and time, writes it to ``summary.txt`` in that
 folder with the sign-off excerpts of both levels, and ends with the sign-off
-verdicts. It fails if any step fails, unless ``signoff/pending`` lists that
-step as open. ``SIGNOFF_RECORD=--record`` makes the sign-off runs write
-their figures to ``runs/signoff.csv``. ``make signoff`` on 2712def ended
-with ``signoff: 39 passed, 0 open, 0 failed in 2769 s`` and ``SIGNOFF PASS``
-for ``hcal_tpg`` and ``tpg_tower``. ``make signoff-d4`` on 2712def ended
-with ``signoff: 39 passed, 1 open, 0 failed in 3825 s`` and ``SIGNOFF PASS``
-for ``hcal_tpg_d4`` and ``tpg_tower_d4``. Its 40 steps include
-``view-names``.
+verdicts. It fails if any step fails, unless the step is open. A failed step
+is open only if it listed its misses in the file that ``MISSES`` names, with
+an end line for each level of the run, and each miss has a row of its step,
+level and item in ``signoff/pending`` at no more than the row's figure
+(``scripts/open_items.py``). A crash, a missing input and a row under which
+nothing failed fail the run. ``SIGNOFF_RECORD=--record`` makes the sign-off
+runs write their figures to ``runs/signoff.csv``. ``make signoff`` on cbf5d57
+ended with ``signoff: 39 passed, 0 open, 0 failed, 0 errors in 3343 s`` and
+``SIGNOFF PASS`` for ``hcal_tpg`` and ``tpg_tower``. ``make signoff-d4`` on
+cbf5d57 ended with ``signoff: 39 passed, 1 open, 0 failed, 0 errors in 4499
+s`` and ``SIGNOFF PASS`` for ``hcal_tpg_d4`` and ``tpg_tower_d4``. Its 40
+steps include ``view-names``. Both built the layouts of 2712def byte for
+byte, and every sign-off figure in this plan is the same in both runs.
 
-The open step of ``make signoff-d4`` is ``correlation``, which failed and
-which ``signoff/pending`` lists. It read the partition's output port
-``scan_out[5]`` 66 ps lower in the flow's timing than in sign-off's (0.784
-against 0.850 ns of setup slack at the slow corner), against the bound of
-50 ps, because the place-and-route tool counts an output budget from the
-early arrival at the reference register and sign-off from the mean. Every
-register endpoint of the 50 agreed within 5 ps. The target stops at the
-first level that fails, so the derivative top's correlation was not run.
+``correlation`` compares the 50 worst setup and hold endpoints of each level
+with the flow's timing, against a bound of 50 ps, and fails only after every
+level is compared. Its one open miss is the derivative partition's output
+port ``scan_out[5]``, 66 ps lower in the flow's timing than in sign-off's
+(0.784 against 0.850 ns of setup slack at the slow corner), because the
+place-and-route tool counts an output budget from the early arrival at the
+reference register and sign-off from the mean. Every register endpoint of
+the 50 agreed within 5 ps, and the derivative top within 12 ps. The
+12-channel levels agreed within 20 and 9 ps (run record ``signoff_scope``).
 ``flat-timing`` and ``cell-classes-top`` passed on the derivative's layouts
 of 2712def, with a crossing skew of at most 86 ps against the bound of
 100 ps (the notes on flat timing, Results) and every added cell in a class.
@@ -1551,7 +1555,7 @@ fails on any failed step, and when the derivative's steps did not all run.
 ``make ci`` runs the same steps but stops at the first failure. The bench,
 coverage and mutants run on ``rtl/``.
 
-The 12-channel block has 26 steps and the derivative 5. The 12-channel
+The 12-channel block has 26 steps and the derivative 9. The 12-channel
 block's steps, in order:
 
 ============================================  ===============================================================
@@ -1581,17 +1585,16 @@ Steps                                         What they check
 
 The partition's capture cycle, retention simulation, reset trace and
 ``scan_en`` edges read its final layout, which ``views-tower`` builds. The
-derivative's steps are its synthesis (``synth-tower``), its partition's
-placement (``place-tower``) with the floorplan check, its spares against
-the committed listing and its bench without coverage (``bench-quick``). CI
-leaves to the sign-off targets the routed tops, the whole sign-off of every
-level, the proof against release 1.5, the edges of ``scan_mode`` and every
-own check on the tops' final layouts. CI has not been run on 2712def. Its
-last run, on commit faf8bfb, passed all 31 steps. The commits since then
-change the tops' ECO stage, one rule of the cell-class check, the pending
-list, the testbench's ``scan`` run and the stream comparison, so the bench
-and mutant steps have not run in CI with the present testbench. The sign-off
-runs of 2712def ran both in full.
+derivative's steps are its partition's synthesis, placement, floorplan check
+and spares (``synth-tower``, ``place-tower``, ``check-floorplan``,
+``spares-placed``), the partition's early sign-off on that placement
+(``early-tower``), its placed netlist against the RTL (``equiv-tower``), the
+top's synthesis and its early sign-off on that netlist with the partition's
+hand-off views (``synth-top``, ``early-top-synth``), and the bench without
+coverage (``bench-quick``). CI leaves to the sign-off targets the routed
+tops, the whole sign-off of every level, the proof against release 1.5, the
+edges of ``scan_mode`` and every own check on the tops' final layouts. CI on
+a clean clone of cbf5d57 passed all 35 steps in 24 minutes.
 
 Earlier releases
 ----------------
