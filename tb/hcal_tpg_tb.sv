@@ -251,6 +251,8 @@ module hcal_tpg_tb;
   int capped_rooms_seen[CHANNELS][16];
   int deep_negative_seen[CHANNELS];
   int stat_index_edge = 0;
+  bit antilog_below[256];
+  bit antilog_above[256];
   longint prim_first_edge = -1;
   longint prim_last_edge = -1;
   int prim_count = 0;
@@ -393,6 +395,7 @@ module hcal_tpg_tb;
       if (window.energy_sum[t] > 0 && window.energy_sum[t] < (1 << 18) &&
           ((logarithm(window.energy_sum[t]) & 255) < 8 || (logarithm(window.energy_sum[t]) & 255) >= 248))
         stat_index_edge++;
+      count_antilog(window.energy_sum[t], window.time_sum[t]);
     end
     for (int c = 0; c < CHANNELS; c++) begin
       if (!window.owner[c])
@@ -409,6 +412,32 @@ module hcal_tpg_tb;
         stat_tail++;
       count_phase(window, c);
     end
+  endfunction
+
+  // Record the antilog entries whose change by one would change the time field
+  function automatic void count_antilog(int energy, int time_sum);
+    int k;
+    int entry;
+    int field;
+    if (energy <= 0 || energy >= (1 << 18))
+      return;
+    k = leading_one(energy);
+    entry = (logarithm(energy) >> 8) & 255;
+    field = time_field_at(time_sum, antilog_table[entry], k);
+    if (time_field_at(time_sum, antilog_table[entry] - 1, k) != field)
+      antilog_below[entry] = 1;
+    if (time_field_at(time_sum, antilog_table[entry] + 1, k) != field)
+      antilog_above[entry] = 1;
+  endfunction
+
+  function automatic int time_field_at(int time_sum, int reciprocal, int k);
+    longint quotient;
+    quotient = (longint'(time_sum) * longint'(reciprocal)) >>> (16 + k);
+    if (quotient > 15)
+      return 15;
+    if (quotient < -16)
+      return -16;
+    return int'(quotient);
   endfunction
 
   // Record the phase steps and the clamps that a channel reached
@@ -2108,6 +2137,119 @@ module hcal_tpg_tb;
     return int'(sum);
   endfunction
 
+  // Per-channel time contributions of two samples at weight 127, with the picks of both
+  int pair_values[$];
+  int pair_pick[int];
+
+  function automatic void list_pairs();
+    pair_values.delete();
+    pair_pick.delete();
+    foreach (sample_values[i])
+      for (int m = i; m < sample_values.size(); m++) begin
+        int value;
+        value = (127 * (sample_values[i] + sample_values[m])) >>> 6;
+        if (!pair_pick.exists(value))
+          pair_pick[value] = sample_pick[sample_values[i]] * 1024 + sample_pick[sample_values[m]];
+      end
+
+    // List the values in signed order by range, because a simulator may walk the keys, or sort a queue of
+    // int, as unsigned numbers
+    for (int value = (254 * sample_values[0]) >>> 6; value <= (254 * sample_values[sample_values.size() - 1]) >>> 6;
+         value++)
+      if (pair_pick.exists(value))
+        pair_values.push_back(value);
+  endfunction
+
+  function automatic int nearest_pair(int target);
+    int low;
+    int high;
+    low = 0;
+    high = pair_values.size() - 1;
+    while (high - low > 1) begin
+      int middle;
+      middle = (low + high) / 2;
+      if (pair_values[middle] <= target)
+        low = middle;
+      else
+        high = middle;
+    end
+    return target - pair_values[low] <= pair_values[high] - target ? pair_values[low] : pair_values[high];
+  endfunction
+
+  // Split a sum over the depth channels, of single samples or of sample pairs: the first channels near the rest
+  // less a margin, the last two as an exact pair
+  function automatic bit split_pair(int total, bit pairs, int margin, output int parts[DEPTHS]);
+    int rest;
+    int start;
+    int size;
+    rest = total;
+    for (int d = 0; d < DEPTHS - 2; d++) begin
+      parts[d] = pairs ? nearest_pair(rest - margin) : nearest_sample(rest - margin);
+      rest -= parts[d];
+    end
+    size = pairs ? pair_values.size() : sample_values.size();
+    start = 0;
+    while (start < size - 1 && (pairs ? pair_values[start] : sample_values[start]) < rest / 2)
+      start++;
+    for (int n = 0; n < 64; n++) begin
+      int m;
+      int value;
+      m = start + (n % 2 == 1 ? (n + 1) / 2 : -(n / 2));
+      if (m < 0 || m >= size)
+        continue;
+      value = pairs ? pair_values[m] : sample_values[m];
+      if (pairs ? pair_pick.exists(rest - value) : sample_pick.exists(rest - value)) begin
+        parts[DEPTHS-2] = value;
+        parts[DEPTHS-1] = rest - value;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Find a tower energy at antilog entry j and a time sum whose field changes when the entry moves by one
+  // towards side (-1 or +1). Energies with the highest leading one come first, because they allow the largest
+  // time sums within the field, and a large sum crosses a step boundary most often.
+  function automatic bit plan_antilog(int j, int side, output int energy, output int time_sum);
+    int reciprocal;
+    int highest;
+    int parts[DEPTHS];
+    reciprocal = antilog_table[j];
+    highest = DEPTHS * sample_values[sample_values.size() - 1];
+    for (int k = 14; k >= 8; k--) begin
+      int low;
+      int count;
+      int first;
+      low = int'($floor($pow(2.0, k + j / 256.0))) - 2;
+      count = int'($floor($pow(2.0, k + (j + 1) / 256.0))) + 2 - low + 1;
+      first = $urandom_range(count - 1);
+      for (int n = 0; n < count; n++) begin
+        int candidate;
+        longint boundary;
+        candidate = low + (first + n) % count;
+        if (candidate < (1 << k) || candidate >= (2 << k) || candidate > highest)
+          continue;
+        if (((logarithm(candidate) >> 8) & 255) != j || !split_pair(candidate, 0, 200, parts))
+          continue;
+        for (int step = 15; step >= -15; step--) begin
+          if (step == 0)
+            continue;
+          boundary = longint'(step) << (16 + k);
+          for (longint sum = boundary / reciprocal - 1; sum <= boundary / reciprocal + 1; sum++) begin
+            if (time_field_at(int'(sum), reciprocal, k) == time_field_at(int'(sum), reciprocal + side, k))
+              continue;
+            if (!split_pair(int'(sum), 1, 300, parts))
+              continue;
+            energy = candidate;
+            time_sum = int'(sum);
+            return 1;
+          end
+        end
+      end
+    end
+    return 0;
+  endfunction
+
   // Run the directed arithmetic cases
   task automatic test_fit();
     samples_t samples;
@@ -2376,6 +2518,73 @@ module hcal_tpg_tb;
     run_directed();
     if (stat_index_edge < 4 * 128)
       fail($sformatf("only %0d tower sums with the logarithm next to an antilog index boundary", stat_index_edge));
+
+    // Put a time sum at each antilog entry where the entry one lower, and one higher, would change the time
+    // field. A change of one in an entry moves the product by the time sum, so the sums must be large. A gain
+    // of 1023 and time weights of 127 on both later samples give sums up to about 95,900.
+    note("every antilog entry from both sides");
+    for (int c = 0; c < CHANNELS; c++) begin
+      write_register(channel_address(c, 16'h10), 32'd1023);
+      write_coef(c, 16, make_word(64, 0, 0, 0, 127, 127, 0, 0));
+    end
+    swap_banks_quiet();
+    list_samples(0);
+    list_pairs();
+    foreach (antilog_below[j]) begin
+      antilog_below[j] = 0;
+      antilog_above[j] = 0;
+    end
+    for (int group = 0; group < 128; group++) begin
+      samples_t amplitudes;
+      samples_t first_times;
+      samples_t second_times;
+      amplitudes = blank_samples();
+      first_times = blank_samples();
+      second_times = blank_samples();
+      for (int t = 0; t < TOWERS; t++) begin
+        int j;
+        int side;
+        int energy;
+        int time_sum;
+        int parts[DEPTHS];
+        j = (group * TOWERS + t) / 2;
+        side = (group * TOWERS + t) % 2 == 0 ? -1 : 1;
+        if (!plan_antilog(j, side, energy, time_sum)) begin
+          fail($sformatf("bench: no tower sums show antilog entry %0d moved by %0d", j, side));
+          continue;
+        end
+        void'(split_pair(energy, 0, 200, parts));
+        amplitudes = with_samples(amplitudes, t, parts);
+        void'(split_pair(time_sum, 1, 300, parts));
+        for (int d = 0; d < DEPTHS; d++) begin
+          int pick;
+          pick = pair_pick[parts[d]];
+          first_times.code[8*(t*DEPTHS + d) +: 8] = 8'((pick / 1024) / 4);
+          first_times.capid[2*(t*DEPTHS + d) +: 2] = 2'((pick / 1024) % 4);
+          second_times.code[8*(t*DEPTHS + d) +: 8] = 8'((pick % 1024) / 4);
+          second_times.capid[2*(t*DEPTHS + d) +: 2] = 2'((pick % 1024) % 4);
+        end
+      end
+      queue_crossing(amplitudes);
+      queue_crossing(first_times);
+      queue_crossing(second_times);
+    end
+    queue_blank(2);
+    run_directed();
+    begin
+      int below_missed;
+      int above_missed;
+      below_missed = 0;
+      above_missed = 0;
+      foreach (antilog_below[j]) begin
+        below_missed += !antilog_below[j];
+        above_missed += !antilog_above[j];
+      end
+      if (below_missed != 0 || above_missed != 0)
+        fail($sformatf("antilog entries not shown: %0d from below, %0d from above", below_missed, above_missed));
+      else
+        note("all 256 antilog entries shown from both sides");
+    end
   endtask
 
   // Phase select on every channel
