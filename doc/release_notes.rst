@@ -4,6 +4,22 @@ HCAL trigger primitive generator: release notes
 Checks after release 2.0
 ------------------------
 
+Commit 40d5436 adds a case to the bench's ``fit`` run and changes no RTL,
+constraint or layout. For each of the 256 antilog entries of the reciprocal,
+one tower window's time field changes if the entry is one lower and
+another's if it is one higher, and the bench fails unless every entry is
+shown from both sides. Antilog entry 155 one lower had passed every run
+before. One-off faults in the logarithm and slope tables are still not
+targeted, and three of them pass every run (verification plan, Not checked).
+
+``make signoff`` and ``make signoff-d4`` on clean checkouts of 40d5436
+passed 39 of 39 and 39 of 40 steps in 110 and 148 minutes, side by side on 8
+cores each and beside CI, with SIGNOFF PASS at all four levels. They built
+the same layouts and views as the runs on cbf5d57, and every sign-off figure,
+the coverage and the percentages of mutants caught are unchanged. CI on a clean clone of
+40d5436 passed 35 of 35 steps in 74 minutes beside those runs (run record
+``antilog_entries``).
+
 Commit cbf5d57 changes the checks and documents of release 2.0, and no RTL,
 constraint or layout. A pending row of an own step now names the level, the
 item and the largest figure that it keeps open, and the summary of ``make

@@ -142,11 +142,14 @@ Runs
        its own amplitude, prompt pulses (2q, q, 0), 512 windows per tower
        whose energy covers every antilog index (half of them within 8 of an
        index boundary) and whose time sum sits exactly on a time step and one
-       below it
+       below it, and for every antilog entry one window whose time field
+       changes if the entry is one lower and one whose field changes if it is
+       one higher
      - Every word field by field, and that each case was reached (phase moves
        up, down and to the clamp, energy saturation, time beyond both ends,
        energy at or below zero, a non-owner crossing, a tail, all four
-       classes, energies at an index boundary)
+       classes, energies at an index boundary, all 256 antilog entries from
+       both sides)
      - R1, R2, R7, R16
    * - ``phase``
      - Pulses in one channel of each tower at a time, with a word at every
@@ -620,7 +623,8 @@ The sign-off mutant check draws 50 mutants at each level and runs every bench
 run against each. Both configurations draw from the same RTL, and the
 derivative's partition adds the mutants of its fourth channel to the draw.
 The mutant checks of ``make signoff`` and ``make signoff-d4`` on 2712def
-gave:
+gave the figures below. Those on 40d5436, with the antilog-entry case, gave
+the same percentages of all and of control mutants caught:
 
 ==============================  ============  ===============  ==========  =======================
 Level                           All (of 30)   Control (of 20)  Equivalent  Survivors
@@ -657,6 +661,31 @@ The RTL now writes every declaration out, chosen by ``TPG_DERIVATIVE``.
 The ``phase`` run, the class and reciprocal cases of ``fit``, the complement
 and second read of the register map, and the early transfers of the reset
 runs were added for mutants that earlier draws left alive.
+
+The last case of ``fit`` was added for a fault outside the draw: antilog
+entry 155 one lower (43073 for 43074) passed every run. A change of one in
+an entry moves the product of time sum and reciprocal by the time sum alone,
+so it changes the time field only where that product lies less than one time
+sum from a step boundary. The earlier cases put sums on a step boundary, but
+sums below 8000 cross it only by chance. The case now plans, for each of the
+256 entries, a tower energy at that entry and a time sum whose field changes
+if the entry is one lower, and another whose field changes if it is one
+higher. The quotient moves monotonically with the entry, so every change of
+a single entry changes a primitive word. The bench records from the model's
+sums which entries each window shows, and fails unless every entry is shown
+from both sides.
+
+The case was seen to fail on scratch copies outside the repository, in the
+``fit`` run. With entry 155 at 43073 it reported one wrong word in each
+configuration::
+
+   ERROR  165388.6 ns: primitive of crossing 6609 (window edge 19863, bank 0): expected 1186958595859585 got 1186118595859585 valid 1
+     tower 2: energy 389/389 time 5/4 flag 1/0 (expected/got); E 12465 S 62320 t 5 class 0 Q 23400
+
+With entry 0 one higher (65537), entry 100 one higher (50263) and entry 255
+one lower (32856), the 12-channel run reported one wrong word each. A copy of
+the bench that left the second time crossing of each case empty reported
+``antilog entries not shown: 256 from below, 256 from above``.
 
 No port of the block can show any of the survivors below, so each keeps a
 written reason instead of a test. The partition's mutants are driven through
@@ -1520,11 +1549,12 @@ an end line for each level of the run, and each miss has a row of its step,
 level and item in ``signoff/pending`` at no more than the row's figure
 (``scripts/open_items.py``). A crash, a missing input and a row under which
 nothing failed fail the run. ``SIGNOFF_RECORD=--record`` makes the sign-off
-runs write their figures to ``runs/signoff.csv``. ``make signoff`` on cbf5d57
-ended with ``signoff: 39 passed, 0 open, 0 failed, 0 errors in 3343 s`` and
+runs write their figures to ``runs/signoff.csv``. ``make signoff`` on 40d5436
+ended with ``signoff: 39 passed, 0 open, 0 failed, 0 errors in 6629 s`` and
 ``SIGNOFF PASS`` for ``hcal_tpg`` and ``tpg_tower``. ``make signoff-d4`` on
-cbf5d57 ended with ``signoff: 39 passed, 1 open, 0 failed, 0 errors in 4499
-s`` and ``SIGNOFF PASS`` for ``hcal_tpg_d4`` and ``tpg_tower_d4``. Its 40
+40d5436 ended with ``signoff: 39 passed, 1 open, 0 failed, 0 errors in 8891
+s`` and ``SIGNOFF PASS`` for ``hcal_tpg_d4`` and ``tpg_tower_d4``. Both ran
+side by side and beside CI. Its 40
 steps include ``view-names``. Both built the layouts of 2712def byte for
 byte, and every sign-off figure in this plan is the same in both runs.
 
@@ -1594,7 +1624,8 @@ hand-off views (``synth-top``, ``early-top-synth``), and the bench without
 coverage (``bench-quick``). CI leaves to the sign-off targets the routed
 tops, the whole sign-off of every level, the proof against release 1.5, the
 edges of ``scan_mode`` and every own check on the tops' final layouts. CI on
-a clean clone of cbf5d57 passed all 35 steps in 24 minutes.
+a clean clone of cbf5d57 passed all 35 steps in 24 minutes, and on a clean
+clone of 40d5436 in 74 minutes, beside the two release runs.
 
 Earlier releases
 ----------------
@@ -1660,7 +1691,17 @@ bursts is not checked, because the specification leaves the readout's pace
 free. The bench checks their sum there, and each counter alone only in the
 phases that take it across 65535.
 
-The reciprocal's boundary cases use tower energies up to 8000 (leading one at
-bit 12), because an exact sum above that needs more than two full-scale
-channels. Larger energies are checked only with the values that the other runs
-give.
+The reciprocal's index-boundary cases use tower energies up to 8000 (leading
+one at bit 12), because an exact sum above that needs more than two
+full-scale channels at unity gain. The antilog-entry case reaches energies
+with the leading one at bits 13 and 14 through its gain of 1023, but only the
+energies that it plans. Other large energies are checked only with the values
+that the other runs give.
+
+The logarithm and slope tables of the reciprocal are not tested entry by
+entry. They are reached only through the index-boundary case, whose energies
+are random. A probe ran the 12-channel top's bench on scratch copies of the
+RTL with four one-off faults. ``LOG_TABLE`` entry 16 one higher failed
+``fit`` with two wrong words. ``LOG_TABLE`` entry 45 one lower,
+``SLOPE_TABLE`` entry 10 one higher and ``SLOPE_TABLE`` entry 50 one lower
+passed all twelve runs.
