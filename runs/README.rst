@@ -90,6 +90,10 @@ Run                        Level     Stage          WNS      TNS        Hold    
 `signoff_scope`_           top       11_finish      +1.203   0          +0.032   0         0     385,103     74%          cbf5d57
 `signoff_scope`_           tower d4  11_finish      +0.603   0          +0.068   0         0     469,374     53.24%       cbf5d57
 `signoff_scope`_           top d4    11_finish      +0.980   0          +0.026   0         0     411,324     76%          cbf5d57
+`antilog_entries`_         tower     11_finish      +0.634   0          +0.050   0         0     355,392     52.90%       40d5436
+`antilog_entries`_         top       11_finish      +1.203   0          +0.032   0         0     385,103     74%          40d5436
+`antilog_entries`_         tower d4  11_finish      +0.603   0          +0.068   0         0     469,374     53.24%       40d5436
+`antilog_entries`_         top d4    11_finish      +0.980   0          +0.026   0         0     411,324     76%          40d5436
 =========================  ========  =============  =======  =========  =======  ========  ====  ==========  ===========  ================
 
 The overflow of ``tower_resize`` comes from a global route of the placed
@@ -135,6 +139,7 @@ runs.
 .. _eco2: eco2.rst
 .. _release2: release2.rst
 .. _signoff_scope: signoff_scope.rst
+.. _antilog_entries: antilog_entries.rst
 
 Sign-off
 --------
@@ -142,7 +147,7 @@ Sign-off
 ``signoff_tpg_tower.txt`` and ``signoff_hcal_tpg.txt`` are short excerpts of
 the whole sign-off run of each level of release 2.0's 12-channel block, from
 ``make signoff SIGNOFF_RECORD=--record`` on a clean checkout of commit
-cbf5d57, both ending in SIGNOFF PASS. That commit builds the layouts of
+40d5436, both ending in SIGNOFF PASS. That commit builds the layouts of
 release 2.0 (2712def) byte for byte. ``signoff_summary.txt`` holds that
 run's summary of every step, with the flat timing and clock-tree slew
 tables, and ``views_manifest.tsv`` is the manifest of its hand-off views,
@@ -153,7 +158,7 @@ release 2.0's four levels, which the ``record`` check of later runs compares
 with, and those of release 1.4's and 1.5's ECO levels (``_eco``, ``_eco2``)
 as their runs wrote them. Each level's rows were written by ``signoff run
 --record`` in that level's release run on 2712def, and were taken from the
-clones into one file. The runs on cbf5d57 wrote the same rows. The pictures ``tpg_tower_11_finish.png``,
+clones into one file. The runs on cbf5d57 and 40d5436 wrote the same rows. The pictures ``tpg_tower_11_finish.png``,
 ``hcal_tpg_11_finish.png``, ``tpg_tower_d4_11_finish.png`` and
 ``hcal_tpg_d4_11_finish.png`` come from ``make images-tower
 TOWER_PLACED=11_finish`` and ``make top-images-routed`` on release 2.0's
